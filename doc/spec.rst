@@ -1,0 +1,630 @@
+Geyserite-VQD specification
+===========================
+
+Geyserite-VQD is the vector-quantized latent entropy decoder of the 8K
+television SoC. It takes range-coded codebook indices from the bitstream DMA
+on the system fabric and returns the 128-bit codebook vectors that they select
+to the NPU cluster. The design is built on ASAP7 at 960 MHz as a three-level
+hierarchy: the top ``vqd_top``, four copies of the lane partition ``vqd_lane``
+(``u_lane0`` to ``u_lane3``) and one codebook partition ``vqd_codebook``
+(``u_codebook``).
+
+This document is the reference for the RTL, the reference model in
+``model/`` and the testbench. The ports and registers are given in the
+interface manual (Geyserite-VQD interface manual), and the findings of the
+plan review in the design review record.
+
+Data flow
+---------
+
+The bitstream arrives on a 64-bit AXI4-Stream port in the ``clk_fab``
+domain and crosses into ``clk_core`` through an asynchronous FIFO. The parser
+reads packets from the FIFO. Configuration packets start a frame and go to
+every lane. Codebook-load packets go to the codebook partition. Data packets
+carry the words of 16 substreams, one for each horizontal band of the frame,
+and the splitter hands each word to the lane and substream that the header
+names.
+
+Band ``b`` (0 to 15) is decoded by lane ``b / 4`` as substream ``b mod 4``.
+Each lane decodes one 16-ary symbol per cycle, its four substreams taking the
+pipeline in turn, and forms a 12-bit index from three symbols. The lane sends
+each index to the codebook with a tag that holds the substream number and a
+band-last flag. The codebook reads the vector from one of four banks and
+returns it to the lane's return queue. The assembler pairs two vectors of one
+band into a 256-bit beat on the output port, with the band number on
+``vec_tdest``.
+
+Rates
+-----
+
+An 8K60 frame holds 960 x 540 positions with 40 indices each, so the decoder
+must deliver 960 x 540 x 40 x 60 = 1.244e9 indices per second. Four lanes at
+one symbol per cycle give 4/3 index per cycle, which is 1.280e9 per second at
+960 MHz. The sustained rate with the workload's bank conflicts must stay at or
+above 1.3 index per cycle (1.248e9 per second, 1300 per thousand cycles), so
+holds and conflicts may cost at most 2.5% of the ideal rate.
+
+A band is a run of 32,400 positions in raster order (1,296,000 indices), so
+that every band takes the same number of cycles. A band may start in
+mid-row, and a position has a left neighbour only inside its own band and
+row.
+
+The input carries 64 bits per ``clk_fab`` cycle at 800 MHz, which is 53.3
+bits per ``clk_core`` cycle. A data header is followed by at most 12 data
+words, so at least 12/13 of the input is data, and at the full rate of 4/3
+index per cycle the input carries 53.3 x 12/13 x 3/4 = 36.9 bits of
+substream data per index. Streams whose substreams need more than 36.9 bits
+per index on average are input-bound and decode below the full rate.
+
+The output needs 4/3 vector per cycle, which is 0.67 beat per cycle of the
+256-bit port.
+
+Bitstream format
+----------------
+
+The stream is a sequence of 64-bit words. Each packet starts with a header
+word whose bits 63:60 hold the packet type.
+
+.. list-table:: Packet types
+   :header-rows: 1
+
+   * - Type (bits 63:60)
+     - Packet
+     - Words after the header
+   * - 1 to 12
+     - data
+     - as many data words as the type gives
+   * - 13
+     - configuration
+     - none
+   * - 14
+     - codebook load
+     - two for each vector
+   * - 0, 15
+     - illegal
+     - none
+
+The DMA marks the last word of each packet with ``bs_tlast``. A packet whose
+``bs_tlast`` comes before its last word ends at that word, and the parser
+flags it (``err_packet``). A missing ``bs_tlast`` is not checked.
+
+Data header
+~~~~~~~~~~~
+
+A data header of type ``N`` (1 to 12) is followed by ``N`` data words. Entry
+``i`` (0 to ``N``-1) lies in bits ``5i+4:5i`` and names the i-th data word:
+
+.. list-table:: Data header entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 4
+     - band-last: this is the band's last word in the frame
+   * - 3:0
+     - band (lane is bits 3:2, substream bits 1:0)
+
+Bits 59:``5N`` of the header are written as zero and ignored.
+
+Configuration packet
+~~~~~~~~~~~~~~~~~~~~
+
+A configuration packet is one word and starts a frame.
+
+.. list-table:: Configuration word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Legal values
+   * - 59:58
+     - adaptation rate code ``rate``; the shift is ``4 + rate``
+     - 0, 1, 2
+   * - 57:46
+     - row width ``W`` in positions
+     - 1 to 4095
+   * - 45:30
+     - band length ``L`` in positions
+     - 1 to 65535
+   * - 29:0
+     - zero
+     -
+
+A configuration word with an illegal field is dropped and flagged
+(``err_packet``). The full-size frame uses ``W`` = 960 and ``L`` = 32,400.
+
+Codebook-load packet
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Codebook-load header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 59:48
+     - first index ``F``
+   * - 47:36
+     - vector count less one ``C``
+   * - 35:0
+     - zero
+
+The header is followed by ``2(C+1)`` words. Vector ``F + k`` (modulo 4096)
+takes words ``2k`` (bits 63:0 of the vector) and ``2k+1`` (bits 127:64).
+
+Frames
+~~~~~~
+
+A frame is a configuration packet followed by the data packets that carry
+every word of its 16 bands. The frame is open in the parser from its
+configuration packet until the 16th band-last word has been passed to the
+splitter. Codebook-load and configuration packets are legal only while no
+frame is open. One found inside an open frame is dropped with its payload
+words and flagged (``err_packet``). Data packets found while no frame is
+open, and data entries for a band whose band-last word has already passed,
+are dropped and flagged the same way.
+
+Word order
+~~~~~~~~~~
+
+The data words of the 16 substreams are interleaved one word at a time in
+the order in which the lanes' hold test first requires them (see "Hold
+rule"). The reference encoder computes that order by running each lane's
+hold test on the symbol counts of the lane and merging the four lanes'
+requirements by the key (lane symbol count, lane, substream), smallest
+first. Headers are then formed from runs of up to 12 consecutive words.
+
+A substream's band-last word is the last word that the hold test requires.
+Bits that the encoder's flush produces beyond it are never read, so they are
+not sent.
+
+Indices and contexts
+--------------------
+
+A band is decoded position by position in raster order, and each position
+holds 40 indices in channel-group order (group 0 to 39). Index ``g`` of a
+position is coded as three 4-bit symbols, most significant first: the
+leading symbol ``s0`` in slot 0, then ``s1`` in slot 1 and ``s2`` in slot 2,
+so that ``index = 256 s0 + 16 s1 + s2``.
+
+Each symbol is decoded with one of 128 context CDFs of its lane. The context
+is a 7-bit number formed from the slot, the leading symbol ``left`` of the
+same channel group at the left position, and the leading symbol ``previous``
+of channel group ``g - 1`` at the same position:
+
+Slot 0 uses context ``8 left[3:1] + previous[3:1]`` (0 to 63), slot
+1 uses ``64 + 8 left[3:2] + previous[3:1]`` and slot 2 uses ``96 + 8
+left[3:2] + previous[3:1]``. ``left`` reads as 0 where the position has no
+left neighbour (the first position of the band, or column 0 of a row), and
+``previous`` reads as 0 for group 0.
+
+Position ``p`` of band ``b`` (``p`` from 0) is at column ``(b L + p) mod W``
+of the frame. Each substream keeps the 40 leading symbols of its last
+position in registers, which supply ``left``.
+
+Range decoding
+--------------
+
+Each substream has its own range coder. Its state is the range ``R`` (16
+bits) and the window ``D`` (16 bits), with ``D < R``. Before each symbol ``R``
+is normalized to 32768 to 65535.
+
+A CDF holds fifteen 15-bit cumulative frequencies ``c[1]`` to ``c[15]``, with
+``0 <= c[1] <= c[2] <= ... <= c[15] <= 32767``. Symbol ``s`` has the interval
+from bound ``u[s]`` to bound ``u[s+1]`` of the range, where ``u[0] = 0``,
+``u[16] = R`` and, for ``k`` = 1 to 15::
+
+    u[k] = floor(((R >> 8) * (c[k] >> 6)) / 2) + 4 k
+
+The product is the reduced 8 x 9-bit product. The term ``4 k`` keeps every
+symbol's interval at least 4 wide, and ``u[15] <= R - 4``, so the bounds
+strictly increase.
+
+The decoded symbol is the largest ``s`` with ``u[s] <= D``. The coder then
+sets ``D' = D - u[s]`` and ``R' = u[s+1] - u[s]``. Renormalization shifts
+both left by ``n``, the number of leading zeros of ``R'`` as a 16-bit number
+(0 to 13, since ``R' >= 4``), and fills the low ``n`` bits of ``D`` with the
+next ``n`` bits of the substream, most significant first::
+
+    R = R' << n
+    D = (D' << n) | next_bits(n)
+
+The encoder keeps the low end ``Lo`` as an unbounded integer, sets ``Lo = Lo
++ u[s]`` and ``R' = u[s+1] - u[s]`` for each symbol, and shifts both by the
+same ``n``. At the end it writes ``Lo`` as a number of ``16 + K`` bits, most
+significant bit first, where ``K`` is the total shift. At the start of a band
+``R = 65535``, ``Lo = 0``, and the decoder loads ``D`` from the first 16 bits
+of the substream.
+
+CDF adaptation
+--------------
+
+Each lane has a frame rate shift ``r = 4 + rate`` (4, 5 or 6). After symbol
+``s`` is decoded with context ``x``, the CDF of ``x`` is updated, for ``k`` =
+1 to 15::
+
+    if k <= s:  c[k] = c[k] - (c[k] >> r)
+    else:       c[k] = c[k] + ((32768 - c[k]) >> r)
+
+The update keeps the CDF ordered and within 0 to 32767. At the start of each
+frame every lane writes the uniform CDF ``c[k] = 2048 k`` into its 128
+contexts.
+
+CDF visibility
+~~~~~~~~~~~~~~
+
+Symbols are numbered in lane order: symbol ``n`` of a lane is the n-th symbol
+to enter stage S0, and it belongs to substream ``n mod 4``. Symbol ``n`` is
+decoded with the CDF that holds the updates of every symbol up to ``n - 2``,
+because the update of symbol ``n - 1`` is made in the same cycle as the
+compares of symbol ``n``. The update of symbol ``n`` is applied to the CDF
+with every update up to ``n - 1``, so no update is lost. Only a context that
+symbols ``n - 1`` and ``n`` share is affected: symbol ``n`` then sees the CDF
+as it was before symbol ``n - 1``'s update. The reference encoder applies
+exactly this rule.
+
+Hold rule
+---------
+
+Each substream has a bit buffer of three 64-bit words behind its window.
+``A`` is the number of bits in the buffer that renormalization has not yet
+taken. Symbol ``n`` of a lane enters S0 only when, for every substream ``t``
+of the lane whose band is still being decoded, either ``A(t) >= 13`` after
+every renormalization of symbols before ``n``, or ``t``'s band-last word has
+arrived. ``13`` is the largest shift, because the lane decides a cycle ahead,
+before the new range is known. The lane also holds while its index FIFO
+lacks room for every index that the symbols in the pipeline can complete.
+Every hold stops the whole lane: all stages and the SRAM enables keep their
+state, so the lane never sends a bubble through one substream's slot.
+
+A substream's first word loads ``D`` with its top 16 bits and leaves ``A =
+48``. The reference encoder walks the lane's symbols in lane order, and
+before symbol ``n`` appends the next word of each substream ``t`` (0 to 3)
+that the rule above would hold for, with the key (``n``, lane, ``t``). The
+renormalization of substream ``t``'s previous symbol is made in S0 of its
+next symbol, so it takes bits at that symbol.
+
+Deadlock freedom
+~~~~~~~~~~~~~~~~
+
+The splitter passes words in stream order and blocks on a substream whose
+buffer is full. Take lane ``l`` held at its symbol ``n`` for a word ``w`` of
+substream ``t``. Every word ahead of ``w`` in the stream has a key no later
+than ``(n, l, t)``. A word of the same lane with such a key is one that its
+substream has already required by symbol ``n``. Once a substream has every
+word that it required by ``n``, ``A <= 12 + 64 = 76`` bits, which with the
+word in the window's refill needs at most two of the three buffer words.
+Words for the same lane ahead of ``w`` therefore always find room, and ``w``
+arrives. A word for another lane ``m`` whose buffer is full waits only for
+lane ``m`` to decode, and lane ``m`` does not wait for lane ``l``: its own
+required words are in its buffer, its indices go to its own request register
+and return queue, and the assembler serves every lane independently. The
+third buffer word absorbs the drift between lanes that bank conflicts and
+output back-pressure cause, so that such waits are short.
+
+End of band
+~~~~~~~~~~~
+
+A substream ends its band when it has decoded ``120 L`` symbols. Bits left in
+its buffer are then dropped, and words that arrive for it before its
+band-last word are dropped too. A substream whose renormalization needs bits
+beyond its band-last word takes zeros, sets its sticky underrun flag
+(``err_underrun`` of its band) and goes on to its count. The lane's frame ends
+when its four substreams have ended and its index FIFO is empty.
+
+Lane decode pipeline
+--------------------
+
+.. list-table:: Stages
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - S0
+     - context select from the substream's history, CDF read address and
+       enable, renormalization of the substream's range and window
+   * - S1
+     - SRAM read data, first bypass, CDF register, bit refill
+   * - S2
+     - second bypass, fifteen scaled products and carry-save compares against
+       the window, symbol select
+   * - S3
+     - third bypass, CDF adaptation and SRAM write, the symbol's two bounds,
+       new range and window before renormalization, context history
+
+Each substream has exactly one symbol in flight, so its loop is four cycles.
+The three bypass points follow from the visibility rule. In S1 the update of
+symbol ``n - 3``, written at the edge at which symbol ``n`` is read, replaces
+the SRAM data. In S2 the update of symbol ``n - 2`` replaces the CDF
+register. In S3 the update of symbol ``n - 1`` becomes the base of the
+adaptation. Each is selected by a context compare made a cycle ahead.
+
+A CDF is 225 bits and is spread over the lane's four 128 x 64 SRAMs as four,
+four, four and three frequencies (``c[1:4]``, ``c[5:8]``, ``c[9:12]``,
+``c[13:15]``), 15 bits each from bit 0. SRAM 3 keeps 19 spare bits, written
+as zero. The adaptation shift comes from a per-symbol rate register at the
+S2 to S3 boundary, loaded from the frame's rate.
+
+Lane frame control
+~~~~~~~~~~~~~~~~~~
+
+A configuration from the parser waits in the lane's pending register and
+takes effect at the lane's own frame end, or at once when the lane is idle.
+The lane then writes the uniform CDF into its 128 contexts (128 cycles),
+resets each substream's decoder, takes each substream's first word, and
+clears its underrun flags. A lane reports ``cfg_done`` while it has no frame
+in progress and ``cfg_pending`` while its pending register is full.
+
+Codebook
+--------
+
+The codebook holds 4,096 vectors of 128 bits in four banks of four 256 x
+128 SRAMs. Bank ``k`` holds the indices with ``index[1:0] = k``. Within a
+bank ``index[11:10]`` selects the SRAM and ``index[9:2]`` the row, so one
+SRAM of a bank is enabled per read.
+
+Each lane has a request register at the codebook's edge. Every cycle each
+bank grants one of the lanes whose request targets it, by fixed priority
+with lane 0 highest, and the losers retry in the next cycle. The four bank
+arbiters are one module (``vqd_bank_arbiter``). A lane's request is accepted
+only while its return queue has a free entry, which is reserved at
+acceptance. Bank latency is fixed, so returns reach each lane's queue in
+issue order. The queue depth is ``RETURN_QUEUE_DEPTH``.
+
+Codebook writes come from the parser on the ``cbw_`` port, two beats to a
+vector, and only while the codebook is idle (no request held or in flight
+and every return queue empty). A write takes its bank's SRAM in the cycle of
+its second beat, and a read request for that bank waits a cycle.
+
+Assembler
+---------
+
+The assembler keeps one vector for each band. The first vector of a pair
+waits there, and the second forms a beat with it: bits 127:0 hold the first,
+bits 255:128 the second, ``vec_tdest`` the band and ``vec_tlast`` the
+band-last flag of the second. Beats of one band leave in order, and beats of
+different bands may interleave in any order. A two-entry output slice drives
+the port, and ``vec_tready`` reaches its load enables through the slice's
+clock gates.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup and hold uncertainty
+     - Domain
+   * - ``clk_core``
+     - 1.0416 ns (960 MHz)
+     - 30 ps and 8 ps
+     - everything but the FIFO's write side
+   * - ``clk_fab``
+     - 1.25 ns (800 MHz)
+     - 25 ps and 8 ps
+     - FIFO write side and ``bs_tready``
+
+The clocks are asynchronous. The only crossings are the FIFO's Gray
+pointers, its data words (qualified by the synchronized write pointer), the
+reset handshake flags and the resets. Each is bounded by a maximum delay of
+1.0 ns. In the ``shift`` mode both clock ports run at 100 MHz with
+``scan_en`` held at 1.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_fab_n`` are asynchronous and active low. Each is
+synchronized in each domain that it reaches, on assertion as well as on
+release, by a ``vqd_reset_sync`` of two flip-flops, so no raw reset reaches
+logic. All other registers use synchronous reset. The clock-gate wrapper
+opens its gate during its domain's reset, so that registers behind it take
+the reset.
+
+A core reset stops the FIFO's write side from its fab-side synchronizer
+first, which closes ``bs_tready`` at a ``clk_fab`` edge. The read side then
+drops every word in the FIFO, and the parser, splitter, lanes, codebook and
+assembler return to their reset state, which drops every frame in progress.
+``vec_tvalid`` is low while the core reset is active. A fab reset alone closes
+``bs_tready``, drops the words in the FIFO, returns the parser to its header
+state, and ends every open band of the current frame as short: the parser
+passes each such band a zero word marked band-last and sets
+``err_stream_reset``. Codebook contents, lane configuration and decoded
+vectors in flight are kept. ``bs_tready`` opens again only after both sides
+of the FIFO have left reset.
+
+Ports
+-----
+
+The interface manual gives each port's timing and the outcome where requests
+meet. Scan ports stand in the RTL with their outputs tied low, and the flow
+stitches the chains.
+
+.. list-table:: ``vqd_top``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``, ``clk_fab``
+     - in
+     - 1
+     -
+     - clocks
+   * - ``rst_core_n``, ``rst_fab_n``
+     - in
+     - 1
+     -
+     - asynchronous resets, active low
+   * - ``bs_tdata``
+     - in
+     - 64
+     - ``clk_fab``
+     - bitstream word
+   * - ``bs_tlast``, ``bs_tvalid``
+     - in
+     - 1
+     - ``clk_fab``
+     - last word of a packet, valid
+   * - ``bs_tready``
+     - out
+     - 1
+     - ``clk_fab``
+     - ready
+   * - ``vec_tdata``
+     - out
+     - 256
+     - ``clk_core``
+     - two vectors of one band
+   * - ``vec_tdest``
+     - out
+     - 4
+     - ``clk_core``
+     - band
+   * - ``vec_tlast``, ``vec_tvalid``
+     - out
+     - 1
+     - ``clk_core``
+     - band's last beat, valid
+   * - ``vec_tready``
+     - in
+     - 1
+     - ``clk_core``
+     - ready
+   * - ``err_underrun``
+     - out
+     - 16
+     - ``clk_core``
+     - sticky, per band: a substream read past its band-last word
+   * - ``err_packet``
+     - out
+     - 1
+     - ``clk_core``
+     - sticky: a packet was illegal, misplaced or cut short, and dropped
+   * - ``err_stream_reset``
+     - out
+     - 1
+     - ``clk_core``
+     - sticky: a fab reset ended open bands as short
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 58
+     - both
+     - scan chains: 0 for ``clk_fab``, 1 to 7 for the top's ``clk_core``
+       registers, 8 + 10 l + j for chain j of lane l, 48 + j for chain j
+       of the codebook
+
+The error flags are held until the next frame start (a configuration taking
+effect).
+
+.. list-table:: ``vqd_lane``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk_core``, ``rst_core_n``
+     - in
+     - 1
+     - clock and registered synchronous reset from the top, active low
+   * - ``sub_valid``, ``sub_data``
+     - in
+     - 1, 64
+     - data word from the splitter
+   * - ``sub_substream``, ``sub_last``
+     - in
+     - 2, 1
+     - its substream and band-last flag
+   * - ``sub_ready``
+     - out
+     - 4
+     - one for each substream: its buffer can take a word
+   * - ``cfg_valid``
+     - in
+     - 1
+     - frame start (one cycle)
+   * - ``cfg_rate``, ``cfg_width``, ``cfg_length``
+     - in
+     - 2, 12, 16
+     - rate code, row width ``W``, band length ``L``
+   * - ``cfg_column``
+     - in
+     - 48
+     - starting column of each substream's band, 12 bits each, substream 0 in
+       bits 11:0
+   * - ``cfg_done``, ``cfg_pending``
+     - out
+     - 1, 1
+     - no frame in progress; pending register full
+   * - ``cfg_underrun``
+     - out
+     - 4
+     - sticky underrun flag of each substream
+   * - ``idx_valid``, ``idx_index``, ``idx_tag``
+     - out
+     - 1, 12, 3
+     - index request; tag is band-last flag (bit 2) and substream
+   * - ``idx_ready``
+     - in
+     - 1
+     - the codebook takes the request
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 10, 10
+     - scan
+
+.. list-table:: ``vqd_codebook``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk_core``, ``rst_core_n``
+     - in
+     - 1
+     - clock and registered synchronous reset from the top, active low
+   * - ``req_valid``, ``req_ready``
+     - in, out
+     - 4, 4
+     - one slice for each lane
+   * - ``req_index``, ``req_tag``
+     - in
+     - 48, 12
+     - lane l in bits 12l+11:12l and 3l+2:3l
+   * - ``cbw_valid``, ``cbw_index``, ``cbw_half``, ``cbw_data``
+     - in
+     - 1, 12, 1, 64
+     - codebook write beat: half 0 is bits 63:0, half 1 bits 127:64 and the
+       write
+   * - ``cbw_idle``
+     - out
+     - 1
+     - no request held or in flight and every return queue empty
+   * - ``ret_valid``, ``ret_ready``
+     - out, in
+     - 4, 4
+     - one slice for each lane
+   * - ``ret_data``, ``ret_tag``
+     - out
+     - 512, 12
+     - lane l in bits 128l+127:128l and 3l+2:3l
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 10, 10
+     - scan
+
+Every partition output comes straight from a register, and every partition
+input reaches a register through a few gates at most. ``sub_ready``,
+``idx_valid``, ``req_ready`` and ``ret_valid`` are registered as the state
+after the edge, so a ready or valid flag is exact in the cycle in which it is
+seen. ``ret_ready`` comes from a register of the assembler that is high when
+the assembler's input register for that lane will be empty.
