@@ -86,7 +86,11 @@ word whose bits 63:60 hold the packet type.
 
 The DMA marks the last word of each packet with ``bs_tlast``. A packet whose
 ``bs_tlast`` comes before its last word ends at that word, and the parser
-flags it (``err_packet``). A missing ``bs_tlast`` is not checked.
+flags it (``err_packet``). The words up to and including that word are
+processed as words of the packet, and the parser then expects a header. A
+codebook vector is written only when both of its words have arrived, and a
+``bs_tlast`` on a header that announces payload ends the packet at the
+header. A missing ``bs_tlast`` is not checked.
 
 Data header
 ~~~~~~~~~~~
@@ -130,8 +134,10 @@ A configuration packet is one word and starts a frame.
      - zero
      -
 
-A configuration word with an illegal field is dropped and flagged
-(``err_packet``). The full-size frame uses ``W`` = 960 and ``L`` = 32,400.
+A configuration word with an illegal field (rate code 3, ``W`` = 0 or ``L``
+= 0) is dropped and flagged (``err_packet``). Bits 29:0 of the configuration
+word and bits 35:0 of the codebook-load header are written as zero and
+ignored. The full-size frame uses ``W`` = 960 and ``L`` = 32,400.
 
 Codebook-load packet
 ~~~~~~~~~~~~~~~~~~~~
@@ -160,8 +166,10 @@ configuration packet until the 16th band-last word has been passed to the
 splitter. Codebook-load and configuration packets are legal only while no
 frame is open. One found inside an open frame is dropped with its payload
 words and flagged (``err_packet``). Data packets found while no frame is
-open, and data entries for a band whose band-last word has already passed,
-are dropped and flagged the same way.
+open, and data words for a band whose band-last word has already passed,
+are dropped and flagged the same way. Data words are checked one entry at a
+time, so the other entries of such a packet are still processed. A stream
+that ends inside an open frame leaves that frame's output undefined.
 
 Word order
 ~~~~~~~~~~
@@ -175,7 +183,10 @@ first. Headers are then formed from runs of up to 12 consecutive words.
 
 A substream's band-last word is the last word that the hold test requires.
 Bits that the encoder's flush produces beyond it are never read, so they are
-not sent.
+not sent. Where the hold test requires a word beyond the end of the flushed
+bits, the encoder sends that word filled with zeros. Every band's first word
+has the key (0, lane, substream), so a frame's data begins with the first
+words of bands 0 to 15 in order.
 
 Indices and contexts
 --------------------
@@ -268,7 +279,8 @@ Hold rule
 Each substream has a bit buffer of three 64-bit words behind its window.
 ``A`` is the number of bits in the buffer that renormalization has not yet
 taken. Symbol ``n`` of a lane enters S0 only when, for every substream ``t``
-of the lane whose band is still being decoded, either ``A(t) >= 13`` after
+of the lane whose last symbol has not yet entered S0 (``n <= 4(120 L - 1) +
+t``), either ``A(t) >= 13`` after
 every renormalization of symbols before ``n``, or ``t``'s band-last word has
 arrived. ``13`` is the largest shift, because the lane decides a cycle ahead,
 before the new range is known. The lane also holds while its index FIFO
@@ -292,7 +304,9 @@ substream ``t``. Every word ahead of ``w`` in the stream has a key no later
 than ``(n, l, t)``. A word of the same lane with such a key is one that its
 substream has already required by symbol ``n``. Once a substream has every
 word that it required by ``n``, ``A <= 12 + 64 = 76`` bits, which with the
-word in the window's refill needs at most two of the three buffer words.
+word in the window's refill needs at most two of the three buffer words. The
+reference model's flow simulation confirms this: with two-word buffers no
+generated stream deadlocks, and one-word buffers do.
 Words for the same lane ahead of ``w`` therefore always find room, and ``w``
 arrives. A word for another lane ``m`` whose buffer is full waits only for
 lane ``m`` to decode, and lane ``m`` does not wait for lane ``l``: its own
@@ -308,7 +322,9 @@ A substream ends its band when it has decoded ``120 L`` symbols. Bits left in
 its buffer are then dropped, and words that arrive for it before its
 band-last word are dropped too. A substream whose renormalization needs bits
 beyond its band-last word takes zeros, sets its sticky underrun flag
-(``err_underrun`` of its band) and goes on to its count. The lane's frame ends
+(``err_underrun`` of its band) and goes on to its count. The renormalization
+after a substream's last symbol is never made, so it takes no bits and cannot
+underrun. The lane's frame ends
 when its four substreams have ended and its index FIFO is empty.
 
 Lane decode pipeline
@@ -351,7 +367,9 @@ A configuration from the parser waits in the lane's pending register and
 takes effect at the lane's own frame end, or at once when the lane is idle.
 The lane then writes the uniform CDF into its 128 contexts (128 cycles),
 resets each substream's decoder, takes each substream's first word, and
-clears its underrun flags. A lane reports ``cfg_done`` while it has no frame
+clears its underrun flags. A lane takes no data word of the next frame
+(``sub_ready`` low) until that frame's configuration has taken effect, so
+the end-of-band dropping applies only to the current frame's words. A lane reports ``cfg_done`` while it has no frame
 in progress and ``cfg_pending`` while its pending register is full.
 
 Codebook
@@ -436,195 +454,8 @@ of the FIFO have left reset.
 Ports
 -----
 
-The interface manual gives each port's timing and the outcome where requests
-meet. Scan ports stand in the RTL with their outputs tied low, and the flow
-stitches the chains.
-
-.. list-table:: ``vqd_top``
-   :header-rows: 1
-
-   * - Port
-     - Dir
-     - Width
-     - Clock
-     - Function
-   * - ``clk_core``, ``clk_fab``
-     - in
-     - 1
-     -
-     - clocks
-   * - ``rst_core_n``, ``rst_fab_n``
-     - in
-     - 1
-     -
-     - asynchronous resets, active low
-   * - ``bs_tdata``
-     - in
-     - 64
-     - ``clk_fab``
-     - bitstream word
-   * - ``bs_tlast``, ``bs_tvalid``
-     - in
-     - 1
-     - ``clk_fab``
-     - last word of a packet, valid
-   * - ``bs_tready``
-     - out
-     - 1
-     - ``clk_fab``
-     - ready
-   * - ``vec_tdata``
-     - out
-     - 256
-     - ``clk_core``
-     - two vectors of one band
-   * - ``vec_tdest``
-     - out
-     - 4
-     - ``clk_core``
-     - band
-   * - ``vec_tlast``, ``vec_tvalid``
-     - out
-     - 1
-     - ``clk_core``
-     - band's last beat, valid
-   * - ``vec_tready``
-     - in
-     - 1
-     - ``clk_core``
-     - ready
-   * - ``err_underrun``
-     - out
-     - 16
-     - ``clk_core``
-     - sticky, per band: a substream read past its band-last word
-   * - ``err_packet``
-     - out
-     - 1
-     - ``clk_core``
-     - sticky: a packet was illegal, misplaced or cut short, and dropped
-   * - ``err_stream_reset``
-     - out
-     - 1
-     - ``clk_core``
-     - sticky: a fab reset ended open bands as short
-   * - ``scan_en``
-     - in
-     - 1
-     -
-     - scan shift enable
-   * - ``scan_in``, ``scan_out``
-     - in, out
-     - 58
-     - both
-     - scan chains: 0 for ``clk_fab``, 1 to 7 for the top's ``clk_core``
-       registers, 8 + 10 l + j for chain j of lane l, 48 + j for chain j
-       of the codebook
-
-The error flags are held until the next frame start (a configuration taking
-effect).
-
-.. list-table:: ``vqd_lane``
-   :header-rows: 1
-
-   * - Port
-     - Dir
-     - Width
-     - Function
-   * - ``clk_core``, ``rst_core_n``
-     - in
-     - 1
-     - clock and registered synchronous reset from the top, active low
-   * - ``sub_valid``, ``sub_data``
-     - in
-     - 1, 64
-     - data word from the splitter
-   * - ``sub_substream``, ``sub_last``
-     - in
-     - 2, 1
-     - its substream and band-last flag
-   * - ``sub_ready``
-     - out
-     - 4
-     - one for each substream: its buffer can take a word
-   * - ``cfg_valid``
-     - in
-     - 1
-     - frame start (one cycle)
-   * - ``cfg_rate``, ``cfg_width``, ``cfg_length``
-     - in
-     - 2, 12, 16
-     - rate code, row width ``W``, band length ``L``
-   * - ``cfg_column``
-     - in
-     - 48
-     - starting column of each substream's band, 12 bits each, substream 0 in
-       bits 11:0
-   * - ``cfg_done``, ``cfg_pending``
-     - out
-     - 1, 1
-     - no frame in progress; pending register full
-   * - ``cfg_underrun``
-     - out
-     - 4
-     - sticky underrun flag of each substream
-   * - ``idx_valid``, ``idx_index``, ``idx_tag``
-     - out
-     - 1, 12, 3
-     - index request; tag is band-last flag (bit 2) and substream
-   * - ``idx_ready``
-     - in
-     - 1
-     - the codebook takes the request
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - in, in, out
-     - 1, 10, 10
-     - scan
-
-.. list-table:: ``vqd_codebook``
-   :header-rows: 1
-
-   * - Port
-     - Dir
-     - Width
-     - Function
-   * - ``clk_core``, ``rst_core_n``
-     - in
-     - 1
-     - clock and registered synchronous reset from the top, active low
-   * - ``req_valid``, ``req_ready``
-     - in, out
-     - 4, 4
-     - one slice for each lane
-   * - ``req_index``, ``req_tag``
-     - in
-     - 48, 12
-     - lane l in bits 12l+11:12l and 3l+2:3l
-   * - ``cbw_valid``, ``cbw_index``, ``cbw_half``, ``cbw_data``
-     - in
-     - 1, 12, 1, 64
-     - codebook write beat: half 0 is bits 63:0, half 1 bits 127:64 and the
-       write
-   * - ``cbw_idle``
-     - out
-     - 1
-     - no request held or in flight and every return queue empty
-   * - ``ret_valid``, ``ret_ready``
-     - out, in
-     - 4, 4
-     - one slice for each lane
-   * - ``ret_data``, ``ret_tag``
-     - out
-     - 512, 12
-     - lane l in bits 128l+127:128l and 3l+2:3l
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - in, in, out
-     - 1, 10, 10
-     - scan
-
-Every partition output comes straight from a register, and every partition
-input reaches a register through a few gates at most. ``sub_ready``,
-``idx_valid``, ``req_ready`` and ``ret_valid`` are registered as the state
-after the edge, so a ready or valid flag is exact in the cycle in which it is
-seen. ``ret_ready`` comes from a register of the assembler that is high when
-the assembler's input register for that lane will be empty.
+The ports of every level are given in the interface manual
+(Geyserite-VQD interface manual, "Ports"), in doc/interface.rst. Every partition output comes
+straight from a register, and every partition input reaches a register
+through a few gates at most, so paths across the top are register to
+register.

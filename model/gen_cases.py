@@ -1,0 +1,558 @@
+import argparse
+import random
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import vqd_model as vm
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+GENERATOR_COMMAND = "python3 model/gen_cases.py"
+
+
+@dataclass
+class Case:
+    name: str
+    purpose: str
+    stream: list
+    intended: list
+    expected_events: list = field(default_factory=list)
+    expected_packet: int = 0
+    expected_underrun: int = 0
+
+
+# index sources
+
+def drifting_band(rng, length, keep=0.2, hit=0.4, change=0.05):
+    favourite = [rng.randrange(16) for _ in range(vm.SLOTS)]
+    indices = []
+    above = None
+    for _ in range(length):
+        row = []
+        for group in range(vm.GROUPS):
+            symbols = []
+            for slot in range(vm.SLOTS):
+                if rng.random() < change:
+                    favourite[slot] = rng.randrange(16)
+                if slot == 0 and above is not None and rng.random() < keep:
+                    symbol = above[group] >> 8
+                elif slot < 2 and rng.random() < hit:
+                    symbol = (favourite[slot] + rng.choice((0, 0, 0, 1, -1))) & 15
+                else:
+                    symbol = rng.randrange(16)
+                symbols.append(symbol)
+            row.append((symbols[0] << 8) | (symbols[1] << 4) | symbols[2])
+        indices += row
+        above = row
+    return indices
+
+
+def palette_band(rng, length, palette):
+    return [rng.choice(palette) for _ in range(vm.GROUPS * length)]
+
+
+def busy_index(rng):
+    # leading symbols 2 to 13 keep clear of the contexts of the steady substreams
+    return (rng.randrange(2, 14) << 8) | (rng.randrange(8) << 4) | rng.randrange(16)
+
+
+def vector_table(seed):
+    rng = random.Random(seed)
+    return [rng.getrandbits(128) for _ in range(vm.CODEBOOK_SIZE)]
+
+
+def used_indices(frame):
+    return {index for band in frame.indices for index in band}
+
+
+# stream pieces
+
+def flat(packets):
+    return [word for packet in packets for word in packet]
+
+
+def frame_packets(frame):
+    words, _ = vm.encode_frame(frame)
+    return [vm.config_packet(frame)] + vm.data_packets(words)
+
+
+def truncate_band(words, band, dropped):
+    numbers = [w.number for w in words if w.band == band]
+    keep = len(numbers) - dropped
+    if keep < 1:
+        raise vm.ModelError(f"band {band} has too few words to cut")
+    result = []
+    for word in words:
+        if word.band == band and word.number >= keep:
+            continue
+        if word.band == band and word.number == keep - 1:
+            word = vm.DataWord(word.key, word.band, word.number, word.value, True)
+        result.append(word)
+    return result
+
+
+def cut_packet(packets, position, keep):
+    # header keeps its full count, tlast comes early, the rest goes in a new packet
+    packet = packets[position]
+    header = packet[0][1]
+    payload = packet[1:]
+    count = header >> 60
+    first = [(0, header)] + [(0, value) for _, value in payload[:keep]]
+    first[-1] = (1, first[-1][1])
+    rest_entries = [(header >> (5 * i)) & 31 for i in range(keep, count)]
+    rest_header = (len(rest_entries) << 60)
+    for i, entry in enumerate(rest_entries):
+        rest_header |= entry << (5 * i)
+    rest = [(0, rest_header)] + [(0, value) for _, value in payload[keep:]]
+    rest[-1] = (1, rest[-1][1])
+    return packets[:position] + [first, rest] + packets[position + 1:]
+
+
+def first_band_last_packet(packets):
+    for position, packet in enumerate(packets):
+        header = packet[0][1]
+        count = header >> 60
+        if not 1 <= count <= vm.MAX_DATA_WORDS:
+            continue
+        for i in range(count):
+            entry = (header >> (5 * i)) & 31
+            if entry >> 4:
+                return position, entry & 15
+    raise vm.ModelError("no band-last word found")
+
+
+def decoy_words(rng, count):
+    # payload words shaped like headers, so that a parser that misses a packet boundary goes wrong
+    shapes = [vm.config_word(1, 7, 3), vm.data_header([(3, 0), (4, 1)]), vm.load_header(0, 4)]
+    return [(0, rng.choice(shapes) ^ rng.getrandbits(20)) for _ in range(count)]
+
+
+# cases
+
+def case_workload():
+    rng = random.Random(101)
+    codebook = vector_table(1101)
+    frames = [vm.Frame(rate, 16, 6, [drifting_band(rng, 6) for _ in range(vm.BANDS)]) for rate in (0, 1)]
+    stream = vm.load_packet(0, codebook)
+    for frame in frames:
+        stream += flat(frame_packets(frame))
+    return Case("workload", "full codebook load, then two frames of W = 16 and L = 6 for the sustained rate",
+                stream, [f.indices for f in frames])
+
+
+def case_basic():
+    rng = random.Random(102)
+    codebook = vector_table(1102)
+    palette = [4093, 4094, 4095, 0, 1, 2] + rng.sample(range(3, 4093), 26)
+    frame = vm.Frame(1, 5, 3, [palette_band(rng, 3, palette) for _ in range(vm.BANDS)])
+    stream = flat(vm.load_packets_for(used_indices(frame), codebook))
+    stream += flat(frame_packets(frame))
+    return Case("basic", "one frame of W = 5 and L = 3 at rate 1, with a load that wraps from index 4095 to 0",
+                stream, [frame.indices])
+
+
+def case_one_context():
+    rng = random.Random(103)
+    codebook = vector_table(1103)
+    bands = []
+    for lane in range(vm.LANES):
+        if lane == vm.LANES - 1:
+            sequence = [0x5A6] * (vm.GROUPS * 8)
+        else:
+            sequence = palette_band(rng, 8, rng.sample(range(vm.CODEBOOK_SIZE), 24))
+        bands += [list(sequence) for _ in range(vm.SUBSTREAMS)]
+    frame = vm.Frame(0, 4, 8, bands)
+    for lane in range(vm.LANES):
+        contexts = [vm.band_symbols(frame, vm.SUBSTREAMS * lane + t)[1] for t in range(vm.SUBSTREAMS)]
+        if any(c != contexts[0] for c in contexts):
+            raise vm.ModelError("one_context: substreams do not share contexts")
+    stream = flat(vm.load_packets_for(used_indices(frame), codebook))
+    stream += flat(frame_packets(frame))
+
+    # a decoder that sees one update more or two fewer must fail on this case
+    for lag in (0, 3):
+        if vm.decode_stream(stream, lag).frames[0].indices == frame.indices:
+            raise vm.ModelError(f"one_context: decodes correctly with {lag} hidden updates")
+    return Case("one_context", "the four substreams of each lane use the same context at every symbol",
+                stream, [frame.indices])
+
+
+def case_one_bank():
+    rng = random.Random(104)
+    codebook = vector_table(1104)
+    palette = [index << 2 for index in rng.sample(range(1024), 96)]
+    frame = vm.Frame(2, 7, 5, [palette_band(rng, 5, palette) for _ in range(vm.BANDS)])
+    stream = flat(vm.load_packets_for(used_indices(frame), codebook))
+    stream += flat(frame_packets(frame))
+    return Case("one_bank", "every index in bank 0 (index[1:0] = 0)", stream, [frame.indices])
+
+
+def case_skew():
+    rng = random.Random(105)
+    codebook = vector_table(1105)
+    bands = []
+    for band in range(vm.BANDS):
+        t = band % vm.SUBSTREAMS
+        if t in (0, 2):
+            steady = 0 if t == 0 else 0xFFF
+            bands.append([steady if rng.random() < 0.995 else busy_index(rng) for _ in range(vm.GROUPS * 12)])
+        else:
+            bands.append([busy_index(rng) for _ in range(vm.GROUPS * 12)])
+    frame = vm.Frame(1, 8, 12, bands)
+    stream = flat(vm.load_packets_for(used_indices(frame), codebook))
+    stream += flat(frame_packets(frame))
+    return Case("skew", "substreams 0 and 2 nearly certain, substreams 1 and 3 near 4 bits per symbol",
+                stream, [frame.indices])
+
+
+def case_reload():
+    rng = random.Random(106)
+    first_values = vector_table(1106)
+    second_values = vector_table(2106)
+    palette = rng.sample(range(vm.CODEBOOK_SIZE), 300)
+    frames = [vm.Frame(0, 9, 4, [palette_band(rng, 4, palette) for _ in range(vm.BANDS)]),
+              vm.Frame(2, 3, 5, [palette_band(rng, 5, palette) for _ in range(vm.BANDS)])]
+    if not used_indices(frames[0]) & used_indices(frames[1]):
+        raise vm.ModelError("reload: frames share no index")
+    stream = flat(vm.load_packets_for(used_indices(frames[0]), first_values))
+    stream += flat(frame_packets(frames[0]))
+    stream += flat(vm.load_packets_for(used_indices(frames[1]), second_values))
+    stream += flat(frame_packets(frames[1]))
+    return Case("reload", "two frames with a codebook reload and a change from rate 0 to rate 2 between them",
+                stream, [f.indices for f in frames])
+
+
+def case_edges():
+    rng = random.Random(107)
+    codebook = vector_table(1107)
+    palette = rng.sample(range(vm.CODEBOOK_SIZE), 64)
+    frames = [vm.Frame(2, 1, 2, [palette_band(rng, 2, palette) for _ in range(vm.BANDS)]),
+              vm.Frame(0, 4095, 3, [palette_band(rng, 3, palette) for _ in range(vm.BANDS)])]
+    stream = []
+    for frame in frames:
+        stream += flat(vm.load_packets_for(used_indices(frame), codebook))
+        stream += flat(frame_packets(frame))
+    return Case("edges", "W = 1 (no left neighbour anywhere) and W = 4095, the widest row",
+                stream, [f.indices for f in frames])
+
+
+def settle_loads(build):
+    # damaged bands decode to indices that only the model knows, so loads follow the decoded set
+    extra = None
+    for _ in range(3):
+        stream = build(extra)
+        result = vm.decode_stream(stream)
+        needed = [{i for band in frame.indices for i in band} for frame in result.frames]
+        if all(frame.unknown_vectors == 0 for frame in result.frames):
+            return stream
+        extra = needed
+    raise vm.ModelError("loads do not settle")
+
+
+def damaged_band(frame, words, band):
+    # cut words from the end of the band until the decoder reads past its last word
+    for dropped in (1, 2, 3):
+        cut = truncate_band(words, band, dropped)
+        trial = vm.config_packet(frame) + flat(vm.data_packets(cut))
+        if vm.decode_stream(trial).frames[0].underrun[band]:
+            return cut
+    raise vm.ModelError(f"band {band} does not underrun")
+
+
+def case_malformed():
+    rng = random.Random(108)
+    first_values = vector_table(1108)
+    second_values = vector_table(2108)
+    decoy_values = vector_table(3108)
+    partial = rng.randrange(vm.CODEBOOK_SIZE - 3)
+    palette = [partial, partial + 1, partial + 2] + rng.sample(range(vm.CODEBOOK_SIZE), 40)
+    first_palette = rng.sample(range(vm.CODEBOOK_SIZE), 64)
+    first_bands = [palette_band(rng, 3, first_palette) for _ in range(vm.BANDS)]
+    first_bands[12] = [0x777] * (vm.GROUPS * 3)
+    frames = [vm.Frame(1, 6, 3, first_bands),
+              vm.Frame(0, 5, 2, [palette_band(rng, 2, palette) for _ in range(vm.BANDS)])]
+    if not {partial, partial + 1, partial + 2} <= used_indices(frames[1]):
+        raise vm.ModelError("malformed: frame 1 misses a vector of the cut load")
+
+    # frame 0 with an underrun, a cut packet and a packet without tlast
+    words, _ = vm.encode_frame(frames[0])
+    words = damaged_band(frames[0], words, 5)
+    packets = vm.data_packets(words)
+    packets = cut_packet(packets, 3, 5)
+    packets[6] = packets[6][:-1] + [(0, packets[6][-1][1])]
+    position, passed_band = first_band_last_packet(packets)
+    if position + 8 > len(packets):
+        raise vm.ModelError("malformed: first band-last word comes too late")
+
+    # misplaced and illegal packets inside the open frame
+    stray = [(0, vm.data_header([(passed_band, 0)])), (1, rng.getrandbits(64))]
+    lone_header = [(1, vm.data_header([(1, 0), (2, 0), (3, 0)]))]
+    inside_load = [(0, vm.load_header(0, 4))] + decoy_words(rng, 7) + [(1, rng.getrandbits(64))]
+    inside_config = [(1, vm.config_word(2, 9, 9))]
+    illegal = [[(1, rng.getrandbits(60))], [(1, (15 << 60) | rng.getrandbits(60))]]
+    packets = (packets[:position + 1] + [stray] + packets[position + 1:position + 3]
+               + [inside_load] + packets[position + 3:position + 5] + [inside_config, lone_header]
+               + packets[position + 5:position + 7] + illegal + packets[position + 7:])
+
+    def build(extra):
+        first_set = used_indices(frames[0]) | {partial + 2}
+        if extra:
+            first_set |= extra[0]
+        stream = flat(vm.load_packets_for(first_set, first_values))
+        stream += flat([vm.config_packet(frames[0])] + packets)
+
+        # between the frames
+        stream += [(0, vm.data_header([(0, 0), (1, 0), (2, 1)]))] + decoy_words(rng, 2) + [(1, 0)]
+        stream += [(1, vm.config_word(3, 5, 2)), (1, vm.config_word(0, 0, 2))]
+        cut_load = [(0, vm.load_header(partial, 4))]
+        for index in range(partial, partial + 3):
+            cut_load += [(0, decoy_values[index] & vm.MASK64), (0, decoy_values[index] >> 64)]
+        stream += cut_load[:5] + [(1, cut_load[5][1])]
+        stream += [(1, vm.load_header(partial + 2, 1))]
+        second_set = used_indices(frames[1]) - {partial, partial + 1, partial + 2}
+        stream += flat(vm.load_packets_for(second_set, second_values))
+        stream += flat(frame_packets(frames[1]))
+        return stream
+
+    events = ["illegal type 0", "illegal type 15", "configuration inside an open frame",
+              "codebook load inside an open frame", "data packet cut short by tlast",
+              "data packet cut short by tlast", f"data word for band {passed_band} after its band-last word",
+              "data packet outside a frame", "illegal configuration field", "illegal configuration field",
+              "codebook load cut short by tlast", "codebook load cut short by tlast"]
+    return Case("malformed", "misplaced, illegal and cut-short packets and an underrun, then a clean frame",
+                settle_loads(build), [None, frames[1].indices], events, 0, 0)
+
+
+def case_errors_held():
+    rng = random.Random(109)
+    values = vector_table(1109)
+    palette = rng.sample(range(vm.CODEBOOK_SIZE), 64)
+    frame = vm.Frame(2, 7, 3, [palette_band(rng, 3, palette) for _ in range(vm.BANDS)])
+    words, _ = vm.encode_frame(frame)
+    words = damaged_band(frame, words, 9)
+    packets = vm.data_packets(words)
+    packets = cut_packet(packets, 2, 8)
+    packets = packets[:4] + [[(1, vm.config_word(1, 8, 3))]] + packets[4:]
+
+    def build(extra):
+        loaded = used_indices(frame) | (extra[0] if extra else set())
+        stream = flat(vm.load_packets_for(loaded, values))
+        stream += flat([vm.config_packet(frame)] + packets)
+        stream += [(1, (15 << 60) | 1)]
+        return stream
+
+    events = ["data packet cut short by tlast", "configuration inside an open frame", "illegal type 15"]
+    return Case("errors_held", "errors inside and after the last frame, so the flags stay set at the end",
+                settle_loads(build), [None], events, 1, None)
+
+
+def case_underrun():
+    rng = random.Random(110)
+    values = vector_table(1110)
+    palette = rng.sample(range(vm.CODEBOOK_SIZE), 64)
+    frame = vm.Frame(1, 10, 3, [palette_band(rng, 3, palette) for _ in range(vm.BANDS)])
+    words, _ = vm.encode_frame(frame)
+    words = damaged_band(frame, words, 6)
+
+    def build(extra):
+        loaded = used_indices(frame) | (extra[0] if extra else set())
+        stream = flat(vm.load_packets_for(loaded, values))
+        stream += vm.config_packet(frame) + flat(vm.data_packets(words))
+        return stream
+
+    return Case("underrun", "band 6 loses its last words, so its substream reads past its band-last word",
+                settle_loads(build), [None], [], 0, None)
+
+
+CASES = [case_workload, case_basic, case_one_context, case_one_bank, case_skew, case_reload,
+         case_edges, case_malformed, case_errors_held, case_underrun]
+
+
+# checks and files
+
+def check_case(case, result):
+    if len(result.frames) != len(case.intended):
+        raise vm.ModelError(f"{case.name}: {len(result.frames)} frames decoded, {len(case.intended)} intended")
+    for frame, intended in zip(result.frames, case.intended):
+        if frame.unknown_vectors:
+            raise vm.ModelError(f"{case.name}: frame {frame.number} reads unloaded vectors")
+        if intended is not None and frame.indices != intended:
+            raise vm.ModelError(f"{case.name}: frame {frame.number} does not decode to its indices")
+        if intended is not None and any(frame.underrun):
+            raise vm.ModelError(f"{case.name}: clean frame {frame.number} underruns")
+        if intended is not None and vm.stream_word_order(frame) != vm.required_words(frame):
+            raise vm.ModelError(f"{case.name}: frame {frame.number} words are not in hold-test order")
+        if len(frame.beats) != vm.BANDS * vm.GROUPS * frame.length // 2:
+            raise vm.ModelError(f"{case.name}: frame {frame.number} beat count")
+    texts = sorted(text for _, text in result.events)
+    if texts != sorted(case.expected_events):
+        raise vm.ModelError(f"{case.name}: flagged {texts}, expected {sorted(case.expected_events)}")
+    if result.err_packet != case.expected_packet:
+        raise vm.ModelError(f"{case.name}: err_packet {result.err_packet}")
+    if case.expected_underrun is None:
+        if not result.err_underrun:
+            raise vm.ModelError(f"{case.name}: no underrun flagged")
+    elif result.err_underrun != case.expected_underrun:
+        raise vm.ModelError(f"{case.name}: err_underrun {result.err_underrun:04x}")
+
+    # word flow with 3-word buffers, with and without lane stalls
+    for frame in result.frames:
+        entries = vm.frame_flow_entries(frame)
+        for seed, stall, burst in ((0, 0.0, 0.0), (1, 0.3, 0.6), (2, 0.1, 0.95)):
+            flow = vm.simulate_word_flow(entries, frame.renormalizations, frame.length, seed=seed,
+                                         lane_stall=stall, stall_burst=burst)
+            if not flow.completed:
+                raise vm.ModelError(f"{case.name}: frame {frame.number} word flow stops at cycle {flow.cycles}")
+
+
+def statistics(case, result):
+    indices = sum(vm.BANDS * vm.GROUPS * frame.length for frame in result.frames)
+    data_words = sum(len(words) for frame in result.frames for words in frame.band_words)
+    headers = sum(frame.data_headers for frame in result.frames)
+    return {
+        "words": len(case.stream),
+        "beats": sum(len(frame.beats) for frame in result.frames),
+        "frames": len(result.frames),
+        "indices": indices,
+        "data_bits": vm.WORD_BITS * data_words / indices,
+        "packet_bits": vm.WORD_BITS * (data_words + headers) / indices,
+        "total_bits": vm.WORD_BITS * len(case.stream) / indices,
+        "err_packet": result.err_packet,
+        "err_underrun": result.err_underrun,
+    }
+
+
+def write_case(folder, case, result):
+    (folder / f"{case.name}.stream.hex").write_text("\n".join(vm.stream_hex(case.stream)) + "\n")
+    lines = []
+    for frame in result.frames:
+        for band, last, data in frame.beats:
+            lines.append(f"{frame.number:02x}{band:01x}{last:01x}{data:064x}")
+    (folder / f"{case.name}.expect.hex").write_text("\n".join(lines) + "\n")
+    info = [len(case.stream), len(lines), len(result.frames), result.err_underrun, result.err_packet,
+            result.err_stream_reset]
+    for frame in result.frames:
+        info += [frame.start_position, len(frame.beats)]
+    (folder / f"{case.name}.info.hex").write_text("\n".join(f"{value:08x}" for value in info) + "\n")
+
+
+README_HEAD = """Generated test cases
+====================
+
+Every file in this folder is generated by the reference model with
+``{command}``, run from the repository root, and must not be edited by
+hand. The generator uses fixed seeds, so a second run gives the same files.
+
+Each case has three files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``NAME.stream.hex``
+     - One bitstream word per line in 17 hex digits: ``bs_tlast``, then
+       ``bs_tdata[63:0]``.
+   * - ``NAME.expect.hex``
+     - One output beat per line in 68 hex digits: frame number (2 digits,
+       from 0, counting configurations that take effect), band
+       (``vec_tdest``), ``vec_tlast`` and ``vec_tdata[255:0]`` (64 digits).
+       Lines are ordered by frame, band and beat.
+   * - ``NAME.info.hex``
+     - 32-bit words for ``$readmemh``: stream words, expected beats, frames,
+       final ``err_underrun``, final ``err_packet``, final
+       ``err_stream_reset``, then for each frame the index of its first
+       stream word and its number of beats. A frame's first word is the
+       first codebook-load packet accepted after the previous frame, or its
+       configuration word where no load comes between.
+
+Beats of different bands may leave the design in any order, so the order in
+``NAME.expect.hex`` holds only within one band of one frame. The data words
+of every clean frame follow the hold-test order. Every frame of every case
+was also run through the model of the splitter and lanes with 3-word
+buffers, with and without random lane stalls, and finished without a
+deadlock.
+
+Data bits count the substream words, packet bits add the data headers, and
+total bits count every stream word, loads included. Each is given per
+decoded index.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Purpose
+     - Words
+     - Beats
+     - Frames
+     - Data bits
+     - Packet bits
+     - Total bits
+     - Final flags
+"""
+
+EVENTS_HEAD = """
+Flagged packets
+---------------
+
+The damaged cases hold the packets below, which the parser drops or cuts
+short and flags on ``err_packet``. Words are counted from 0 in the stream
+file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Word
+     - Reason
+"""
+
+
+def write_readme(folder, rows):
+    text = README_HEAD.format(command=GENERATOR_COMMAND)
+    for case, stats, _ in rows:
+        flags = f"packet {stats['err_packet']}, underrun {stats['err_underrun']:04x}"
+        text += (f"   * - ``{case.name}``\n     - {case.purpose[0].upper() + case.purpose[1:]}\n"
+                 f"     - {stats['words']}\n     - {stats['beats']}\n     - {stats['frames']}\n"
+                 f"     - {stats['data_bits']:.2f}\n     - {stats['packet_bits']:.2f}\n"
+                 f"     - {stats['total_bits']:.2f}\n     - {flags}\n")
+    text += EVENTS_HEAD
+    for case, _, result in rows:
+        for position, reason in result.events:
+            text += f"   * - ``{case.name}``\n     - {position}\n     - {reason[0].upper() + reason[1:]}\n"
+    (folder / "README.rst").write_text(text)
+
+
+def generate(folder, names=None):
+    folder.mkdir(parents=True, exist_ok=True)
+    rows = []
+    for make in CASES:
+        case = make()
+        if names and case.name not in names:
+            continue
+        result = vm.decode_stream(case.stream)
+        check_case(case, result)
+        write_case(folder, case, result)
+        rows.append((case, statistics(case, result), result))
+    if not names:
+        write_readme(folder, rows)
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=Path, default=REPOSITORY / "tests" / "cases")
+    parser.add_argument("cases", nargs="*")
+    arguments = parser.parse_args()
+    rows = generate(arguments.out, arguments.cases)
+    print(f"{'case':12} {'words':>6} {'beats':>6} {'frames':>6} {'data':>7} {'packets':>7} {'total':>7}  flags")
+    for case, stats, _ in rows:
+        print(f"{case.name:12} {stats['words']:6} {stats['beats']:6} {stats['frames']:6} "
+              f"{stats['data_bits']:7.2f} {stats['packet_bits']:7.2f} {stats['total_bits']:7.2f}  "
+              f"packet {stats['err_packet']} underrun {stats['err_underrun']:04x}")
+
+
+if __name__ == "__main__":
+    main()
