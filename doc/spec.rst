@@ -386,12 +386,28 @@ with lane 0 highest, and the losers retry in the next cycle. The four bank
 arbiters are one module (``vqd_bank_arbiter``). A lane's request is accepted
 only while its return queue has a free entry, which is reserved at
 acceptance. Bank latency is fixed, so returns reach each lane's queue in
-issue order. The queue depth is ``RETURN_QUEUE_DEPTH``.
+issue order. The queue depth is ``RETURN_QUEUE_DEPTH``, set to 9 at the first synthesis
+(see "Cell counts").
+
+A request taken at edge ``t`` gives ``ret_valid`` in the cycle after edge
+``t + 4``. The request register frees at its grant, and ``req_ready`` is
+registered, so a lane can place a request at most every second cycle, which
+covers its rate of one index in three cycles.
+
+Fixed priority does not bound the wait of lanes 2 and 3: two or three higher
+lanes that keep one bank busy hold it in every cycle. One bank serves at most
+one index per cycle, so a frame whose indices all fall in one bank decodes at
+that rate whatever the arbitration. The waits end when the higher lanes run
+out of words or indices, so they cost rate but never deadlock the decoder.
 
 Codebook writes come from the parser on the ``cbw_`` port, two beats to a
 vector, and only while the codebook is idle (no request held or in flight
-and every return queue empty). A write takes its bank's SRAM in the cycle of
-its second beat, and a read request for that bank waits a cycle.
+and every return queue empty). The second beat is registered at the port,
+and the write takes its bank's SRAM in the next cycle, with the index of the
+second beat and the data of the latest half-0 beat. A request for that bank
+is not granted in that cycle and retries in the next. A request taken at the
+edge that takes the second beat, or later, reads the new vector. ``cbw_idle``
+is high from the first edge of a core reset.
 
 Assembler
 ---------
@@ -459,3 +475,30 @@ The ports of every level are given in the interface manual
 straight from a register, and every partition input reaches a register
 through a few gates at most, so paths across the top are register to
 register.
+
+Cell counts
+-----------
+
+Cells were counted at the first synthesis of each level at the slow corner,
+with registers kept by name, and are set beside the plan's estimates. The
+SRAM macros are included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - First synthesis
+   * - ``vqd_codebook``, ``RETURN_QUEUE_DEPTH`` = 7
+     - 21,000
+     - 14,059 (4,543 registers)
+   * - ``vqd_codebook``, ``RETURN_QUEUE_DEPTH`` = 8
+     - 21,000
+     - 15,716 (5,083 registers)
+   * - ``vqd_codebook``, ``RETURN_QUEUE_DEPTH`` = 9
+     - 21,000
+     - 16,861 (5,619 registers)
+
+``RETURN_QUEUE_DEPTH`` is 9, the depth that brings the codebook nearest to its
+estimate. The codebook stays 20% under it, and no logic was added to close the
+gap.

@@ -1,0 +1,165 @@
+Geyserite-VQD design review record
+==================================
+
+The architecture plan was reviewed against the requirements before design
+work began, by working concrete cases through it. The plan was fixed as each
+row's fix says, and the specification follows the fixed plan. Rows DR-1 to
+DR-13 come from the first review. Rows DR-14 to DR-18 come from a second
+reading of the plan and the requirements, after the first fixes. Bench runs
+are named by their plusargs in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-1
+     - serious
+     - Four substreams of a lane share one context. A bubble in one slot,
+       from a late word or output back-pressure, lets a symbol see an update
+       that the encoder did not apply, because visibility was counted in
+       cycles.
+     - Visibility is counted in symbols. The whole lane holds, decided a
+       cycle ahead, through the stage clock gates and the SRAM enables.
+     - Bench ``test=one_context`` with random ``vec_tready`` and input gaps.
+       Murphi lane pipeline model with nondeterministic holds.
+   * - DR-2
+     - serious
+     - A registered ``vec_tready`` halves the output rate to 0.5 beat per
+       cycle against 0.67 needed.
+     - Two-entry output slice whose load enables take ``vec_tready``
+       through its clock gates.
+     - Bench ``test=workload`` (rate figure with ``vec_tready`` high) and
+       ``test=basic +ready=toggle``.
+   * - DR-3
+     - serious
+     - A codebook load or the next frame's configuration reaches the lanes
+       while bits of the current frame remain, so late indices use the new
+       codebook or rate, or the drain deadlocks.
+     - Loads and configuration only between frames, lane frame-done and
+       codebook idle flags, a pending configuration register in each lane,
+       mid-frame packets dropped and flagged.
+     - Bench ``test=reload`` under back-pressure and ``test=errors`` (case
+       ``malformed``).
+   * - DR-4
+     - serious
+     - Two-word buffers behind one in-order splitter starve 15 substreams
+       while a long packet for one band drains.
+     - Words interleaved one at a time in the order of the hold test, typed
+       headers for up to 12 words, three-word buffers, deadlock freedom
+       derived in the specification.
+     - Bench ``test=workload`` and ``test=one_bank`` (lanes held unevenly by
+       conflicts). Model self-tests (flow simulation with stalls).
+   * - DR-5
+     - serious
+     - 540 rows in 16 bands give bands of 34 and 33 rows, which lowers the
+       rate ceiling below the conflict budget.
+     - Bands of 32,400 positions that may start in mid-row, with the left
+       neighbour only inside the band's row.
+     - Cases ``workload`` and ``basic`` start bands in mid-row, ``edges``
+       uses ``W`` = 1 and ``W`` = 4095. Model self-test of the left-neighbour
+       rule.
+   * - DR-6
+     - serious
+     - ``rst_fab_n`` in mid-packet lets the parser take data as a header
+       after the DMA restarts, which can overwrite codebook vectors.
+     - A fab reset returns the parser to its header state and ends open
+       bands as short, with ``err_stream_reset``.
+     - Bench ``test=fab_reset`` (reset at each word of a packet).
+   * - DR-7
+     - serious
+     - Registers behind a clock gate that is closed during reset never take
+       their synchronous reset.
+     - The clock-gate wrapper ORs the domain's reset into its enable.
+     - Bench ``test=core_reset`` (frame checked from its first vector after
+       a mid-traffic reset).
+   * - DR-8
+     - serious
+     - S2 and S3 exceed the 1,041.6 ps period at SS.
+     - Renormalization and refill move into S0 and S1, products reduced to
+       8 x 9 bits, S2 in fast cells, bypass-select flip-flops replicated.
+     - Placed timing at SS (runs record of the first placement).
+   * - DR-9
+     - serious
+     - The late rate change adds a decision ahead of the adaptation select
+       in S3 that a frozen design can't absorb.
+     - The shift comes from a per-symbol rate register at the S2 to S3
+       boundary, and nine spare SRAM bits are reserved.
+     - The lane ECO's sign-off at SS (not built yet).
+   * - DR-10
+     - serious
+     - A 410 x 205 um outline leaves the east strip too narrow for the
+       assembler's flip-flops and the ``ret_`` and ``vec_`` nets.
+     - Outline of about 420 x 210 um with an east strip of about 18 um.
+     - Placement of the top and the floorplan check script.
+   * - DR-11
+     - minor
+     - ``bs_tready`` stays high after a core reset asserts, so the DMA
+       completes a transfer that the write side drops.
+     - ``bs_tready`` closes from a ``clk_fab`` register before the core side
+       resets (see DR-17).
+     - Bench ``test=core_reset`` checks the port with ``bs_tvalid`` high.
+   * - DR-12
+     - minor
+     - Oldest-first arbitration inside each bank arbiter exceeds the
+       150-cell ECO limit.
+     - One arbiter module sees every lane, so the older-than bits can be
+       shared.
+     - The codebook ECO's cell count (not built yet).
+   * - DR-13
+     - minor
+     - A lane slab of 205 x 41 um runs above its starting utilization.
+     - Slabs of about 205 x 43 um.
+     - Utilization from the floorplan check script.
+   * - DR-14
+     - serious
+     - The hold test assumes the largest shift. With one substream needing
+       no bits for many symbols and another needing 4 bits a symbol, a
+       word order by consumption fills the busy substream's buffer and
+       blocks the word that would release the lane.
+     - A word's place in the stream is the symbol at which the lane's
+       worst-case hold test first requires it, and the encoder uses the
+       same test. The specification derives the buffer depth from it.
+     - Bench ``test=skew``. Model self-tests (a round-robin order sticks
+       on ``skew``).
+   * - DR-15
+     - serious
+     - The plan turns the lane SRAMs by 90 degrees, which ASAP7's fixed fin
+       and gate direction does not allow, and which turns their M4 pins
+       and supply stripes against the layer's direction.
+     - Macros only in R0, R180, MX and MY. The lane SRAMs stand upright in
+       mirrored pairs in the 43 um slab.
+     - Floorplan check script (macro orientation).
+   * - DR-16
+     - serious
+     - A full-height codebook leaves no horizontal top-level route between
+       the west side and the east strip, since the top has only the
+       vertical M7 above the partitions.
+     - The codebook is about 10 um shorter and wider, with a top-level
+       channel of at most 12 um along its south edge for clock, reset,
+       scan and status wires.
+     - Floorplan of the top and the floorplan check script (channels).
+   * - DR-17
+     - serious
+     - Asynchronous reset assertion reaches live logic: ``bs_tready`` can
+       fall inside the DMA's setup window, and a fab reset near a
+       ``clk_core`` edge leaves the parser in a mixed state.
+     - Every reset is synchronized in each receiving domain on assertion
+       and release. A core reset closes ``bs_tready`` from a ``clk_fab``
+       register before the FIFO and core logic reset.
+     - Bench ``test=reset_sweep`` (both resets at minimum length, swept over
+       clock phases), ``test=core_reset`` and ``test=fab_reset``.
+   * - DR-18
+     - serious
+     - With 16 substreams a data header's 16 four-bit entries fill the
+       word, so no packet type or band-last mark fits and a short final
+       group can't be expressed.
+     - Typed headers: 4-bit type, data headers of 1 to 12 words with
+       five-bit entries holding a band-last flag. The input limit becomes
+       36.9 bits per index.
+     - Every case stream uses the typed headers. Bench ``test=errors``
+       (illegal types and early ``bs_tlast``).
