@@ -476,6 +476,366 @@ straight from a register, and every partition input reaches a register
 through a few gates at most, so paths across the top are register to
 register.
 
+Timing constraints
+------------------
+
+Each level has one constraints file (``constraints/vqd_top.sdc``,
+``constraints/vqd_lane.sdc`` and ``constraints/vqd_codebook.sdc``) in
+picoseconds and femtofarads. Sign-off reads it once for each mode, with
+``SIGNOFF_MODE`` set to ``func`` or ``shift``. Without that variable the file
+gives the flow's setting, which times the functional periods and leaves
+``scan_en`` free, so that the shift paths are repaired for hold along with the
+functional ones.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``clk_core``
+     - ``clk_fab``
+     - ``scan_en``
+   * - ``func``
+     - 1041.6 ps
+     - 1250 ps
+     - 0 by case analysis
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1 by case analysis
+   * - flow
+     - 1041.6 ps
+     - 1250 ps
+     - free
+
+The setup uncertainty is 30 ps on ``clk_core`` and 25 ps on ``clk_fab``. In
+the ``shift`` mode both clocks take 30 ps, the least that the sign-off limits
+allow there for any clock. The hold uncertainty is 8 ps on both. Cell and net
+delays are derated by 5% early and late. The SRAMs (``fakeregfile_128x64`` and
+``fakeram_256x128``) have a typical view only and are derated by 10% both
+ways, so every figure that rests on them is an estimate.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port delay is given against the mean clock arrival at the registers of
+its clock, as sign-off measures it once the clock tree is built. Every input,
+the clock ports included, is driven by a ``BUFx2_ASAP7_75t_R``, and every
+output drives 5 fF. The budgets are the same in both modes.
+
+.. list-table:: ``vqd_top`` ports
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (max, min)
+     - Output delay (max, min)
+   * - ``bs_tdata``, ``bs_tlast``, ``bs_tvalid``
+     - ``clk_fab``
+     - 600 ps, 0
+     -
+   * - ``bs_tready``
+     - ``clk_fab``
+     -
+     - 550 ps, 0
+   * - ``vec_tdata``, ``vec_tdest``, ``vec_tlast``, ``vec_tvalid``
+     - ``clk_core``
+     -
+     - 400 ps, 0
+   * - ``vec_tready``
+     - ``clk_core``
+     - 400 ps, 0
+     -
+   * - ``err_underrun``, ``err_packet``, ``err_stream_reset``
+     - ``clk_core``
+     -
+     - 400 ps, 0
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk_fab``
+     - 400 ps, 0
+     - 400 ps, 0
+   * - ``scan_in[57:1]``, ``scan_out[57:1]``
+     - ``clk_core``
+     - 400 ps, 0
+     - 400 ps, 0
+
+``rst_core_n`` and ``rst_fab_n`` have no input delay. They are bounded by a
+maximum delay of 1000 ps to the first stages of their synchronizers, and
+their hold is not checked.
+
+The partition budgets follow from the rule that every partition output comes
+straight from a register and every partition input reaches a register through
+a few gates. The ``clk_core`` cycle, 1011.6 ps after the setup uncertainty, is
+split along a path from a register in one partition to a register in the next.
+
+.. list-table:: Split of a path between partitions
+   :header-rows: 1
+
+   * - Segment
+     - Budget
+   * - Register to output pin in the sending partition
+     - 211.6 ps
+   * - Wire and buffers at the top
+     - 288.4 ps
+   * - Input pin through its gates to the register, with setup, in the receiving partition
+     - 511.6 ps
+
+Each partition's output delay is the part that lies beyond its pin, the top's
+wire and the far side's input logic (800 ps). Its input delay is the part that
+lies before its pin, the far side's register and the wire (500 ps). The minimum
+delays are 0, so each partition keeps its own hold margin at its ports. These
+budgets apply to every port of ``vqd_lane`` and ``vqd_codebook``, the
+registered ``rst_core_n``, ``scan_en`` and the scan ports included.
+
+At the first synthesis, timed at the slow corner without wires or repair, a
+register reached an output pin in 78 ps in the lane and 92 ps in the codebook.
+The slowest input paths took 416 ps in the lane (``idx_ready`` to the index
+FIFO) and 443 ps in the codebook (``ret_ready`` to a return queue's read
+pointer), against 511.6 ps less setup.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Only the top has two clocks. Every crossing and asynchronous input is bounded
+by a maximum delay of 1000 ps that ignores clock latency, and its hold check is
+cut. No clock group or full false path is used, so no crossing loses its bound.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - Crossing
+     - Endpoint
+     - Why the bound suffices
+   * - FIFO write and read pointers (Gray)
+     - first stages of ``u_bs_fifo.g_pointer_sync``
+     - The bound is below both periods, so the far side never sees two Gray
+       steps at once.
+   * - FIFO words
+     - ``u_bs_fifo.word_data``, ``u_bs_fifo.word_last``
+     - An entry is loaded only after the synchronized write pointer shows it,
+       at least two ``clk_core`` edges after the write.
+   * - Reset handshake flags ``held`` and ``flush``
+     - first stages of ``u_bs_fifo.u_held_sync`` and ``u_flush_sync``
+     - The flags are levels that last many cycles, and the bound keeps each
+       step of the handshake within one cycle of the other clock.
+   * - ``rst_core_n``, ``rst_fab_n``
+     - first stages of ``u_rst_core_sync``, ``u_rst_core_fab_sync`` and
+       ``u_rst_fab_sync``
+     - The minimum reset length counts on the port reaching its synchronizers
+       within one cycle.
+
+The lane and codebook partitions have no crossing. Inside each clock there is
+no multicycle or false path.
+
+Netlist clustering
+------------------
+
+The first synthesis of each level was clustered by logic contraction to check
+the planned partition shapes and to find long nets before the outline is fixed.
+``scripts/cluster_netlist.py`` follows the Seed-Growth method of "Pre-layout
+Physical Connectivity Prediction with Applications in Clustering, Placement and
+Logic Synthesis" (sections 2.1, 3.2, 3.3 and 4.2). Cells are the nodes and nets
+the hyperedges, and each pair of cells on a net of ``n`` pins is joined with a
+weight of ``1 / (n - 1)``. A cluster grows from the unclustered cell of highest
+degree by the neighbour most strongly joined to it, up to three times the
+expected cluster area, and is then cut back to the prefix of least local Rent
+exponent found beyond half that area. The ratio reported for a cluster is its
+logic contraction, the weight of its connections to the outside over the
+weight inside it.
+
+Ports, SRAMs and, at the top, the hardened partitions stand where the
+floorplan puts them, so they are fixed terminals that belong to no cluster.
+Clock nets are left out, since they become trees. A net is reported as long
+when its pins lie in many clusters or on many terminals.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Terminals
+     - Target clusters
+     - Clusters of 50 cells or more
+   * - ``vqd_lane``
+     - 11,312
+     - 4 SRAMs, 197 port bits
+     - 24
+     - 12
+   * - ``vqd_codebook``
+     - 17,361
+     - 16 SRAMs, 702 port bits
+     - 24
+     - 17
+   * - ``vqd_top``
+     - 9,272
+     - 5 partitions, 469 port bits
+     - 16
+     - 9
+
+Lane
+~~~~
+
+.. list-table:: Main clusters of ``vqd_lane``
+   :header-rows: 1
+
+   * - Clusters
+     - Cells
+     - Ratio
+     - Registers
+     - Ties
+   * - four
+     - 1,045 to 1,493 each
+     - 0.28 to 0.33
+     - ``u_stage1``, ``u_stage3`` and part of ``u_stage2``
+     - one CDF SRAM each (90 to 120 nets)
+   * - one
+     - 1,416
+     - 0.21
+     - ``u_stage2`` (81%)
+     - none
+   * - two
+     - 647 and 827
+     - 0.31 and 0.26
+     - bit buffers
+     - ``sub_`` (768 pins)
+   * - one
+     - 1,192
+     - 0.05
+     - history of substreams 1 to 3, index FIFO
+     - ``idx_``
+   * - one
+     - 1,560
+     - 0.11
+     - history of substream 0, frame control
+     - read addresses and enables of all four SRAMs
+   * - one
+     - 235
+     - 0.58
+     - frame control
+     - ``cfg_``
+
+The lane falls into four columns, one for each CDF SRAM, each holding the
+bypass, adaptation and part of the compare logic of that SRAM's frequencies.
+The S2 compare and select logic forms a cluster of its own that ties to no
+port or SRAM and exchanges 82 to 196 nets with each column. The bit buffers
+tie only to ``sub_`` and the history and index FIFO to ``idx_``, so the order
+from the west edge to the east edge is buffers, columns with S2 among them,
+then history. This fits the planned slab with the SRAMs along its south edge.
+
+The longest nets are the S1 registers that start the S2 stage, the window
+(``window2``), the range (``range2``) and the scaled terms (``triple2``).
+Each bit reaches all four columns and the S2 cluster, and S2 is the tightest
+stage of the lane. These registers belong at the middle of the slab, or in one
+copy per column. The frame-start initialization select reaches seven clusters.
+
+Codebook
+~~~~~~~~
+
+.. list-table:: Main clusters of ``vqd_codebook``
+   :header-rows: 1
+
+   * - Clusters
+     - Cells
+     - Ratio
+     - Registers
+     - Ties
+   * - fourteen
+     - 27 to 1,050 each
+     - 0.58 to 1.04
+     - one return queue each (three or four for each queue)
+     - ``ret_`` only
+   * - one
+     - 1,391
+     - 0.27
+     - request registers and arbitration
+     - ``req_``, ``cbw_``, and the address pins of all 16 SRAMs
+   * - two
+     - 1,100 and 2,260
+     - 1.33 and 0.82
+     - bank read registers and the return crossbar
+     - read data of the SRAMs
+   * - one
+     - 262
+     - 1.08
+     - codebook write data
+     - data pins of all 16 SRAMs, ``cbw_``
+
+Each return queue forms clusters of its own, split by bit slices, and ties
+only to ``ret_``, which fits the queues at the east end of the band between the
+SRAM rows. The request registers and the arbitration tie to ``req_`` and
+``cbw_``, which fits the west end. The bank read registers and the crossbar have
+the highest ratios of the partition, as the return data of every bank reaches
+every queue.
+
+The longest nets are the 128 write-data bits (``low_half`` and ``high_half``),
+each of which reaches all 16 SRAMs in both rows. Their registers belong at the
+middle of the band, or in one copy for each row. The load selects of each
+return queue, driven from ``ret_ready`` and the queue's occupancy, have about
+130 pins each and lie on the slowest input path of the partition.
+
+Top
+~~~
+
+.. list-table:: Main clusters of ``vqd_top``
+   :header-rows: 1
+
+   * - Clusters
+     - Cells
+     - Ratio
+     - Registers
+     - Ties
+   * - one
+     - 767
+     - 0.25
+     - FIFO entries, input and output words of 45 bits
+     - ``bs_``
+   * - one
+     - 1,657
+     - 0.18
+     - FIFO entries of the other 20 bits, pointers and synchronizers, parser
+     - ``bs_``, ``cfg_`` of the lanes, ``cbw_``
+   * - one
+     - 895
+     - 0.36
+     - parser and splitter
+     - 257 nets to each lane, 53 to the codebook
+   * - six
+     - 774 to 1,813 each
+     - 0.47 to 0.54
+     - assembler
+     - ``ret_`` of the codebook and ``vec_``
+   * - one
+     - 48
+     - 0.90
+     - error flags
+     - ``err_``
+
+The FIFO splits by bit slices, and with the parser and splitter it clusters by
+the bitstream pins and the assembler by the codebook's ``ret_`` pins and the
+vector pins, as the west and east strips of the outline assume. The longest
+nets are the buses that the parser and splitter send to all four lanes
+(``sub_data``, ``sub_substream``, ``sub_last``, ``cfg_column``, ``cfg_width``,
+``cfg_length`` and ``cfg_rate``, about 145 nets), which must run north and
+south through the west strip past every lane, and ``scan_en``, which reaches
+all five partitions. In the assembler the output-slice selects (114 to 130 pins
+each) reach seven or eight of its clusters and lie on the path from
+``vec_tready``.
+
+Limits of the study
+~~~~~~~~~~~~~~~~~~~
+
+The netlists are the first syntheses, before buffering and repair, and the
+lane has 11,312 cells against the 24,000 of the plan, so its clusters may
+change as its RTL grows. The top was synthesized with the partitions as black
+boxes. Compared with the flow's first trial placement of the lane and the
+codebook, each cluster sat where its ties put it (the four SRAM columns side by
+side, the bit buffers at the west edge, the write-data registers beside the
+``cbw_`` pins), and the nets named above were long. The ratio itself did not
+rank the spread of these clusters well. With the half-perimeter of each
+cluster divided by the square root of its cell count, the share of cluster
+pairs in the expected order (the c-ratio of section 3.2) was 0.52 in the lane
+and 0.67 in the codebook. The reference reports 0.90 and more, but for clusters
+of equal size, where ours differ by a factor of 20.
+
 Cell counts
 -----------
 
