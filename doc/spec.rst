@@ -283,8 +283,10 @@ of the lane whose last symbol has not yet entered S0 (``n <= 4(120 L - 1) +
 t``), either ``A(t) >= 13`` after
 every renormalization of symbols before ``n``, or ``t``'s band-last word has
 arrived. ``13`` is the largest shift, because the lane decides a cycle ahead,
-before the new range is known. The lane also holds while its index FIFO
-lacks room for every index that the symbols in the pipeline can complete.
+before the new range is known. The lane also holds while its index FIFO would
+be full after the current cycle and the symbol that reaches S3 in the next
+cycle completes an index. The FIFO holds four indices, one of them in the
+port register.
 Every hold stops the whole lane: all stages and the SRAM enables keep their
 state, so the lane never sends a bubble through one substream's slot.
 
@@ -339,25 +341,35 @@ Lane decode pipeline
      - context select from the substream's history, CDF read address and
        enable, renormalization of the substream's range and window
    * - S1
-     - SRAM read data, first bypass, CDF register, bit refill
+     - SRAM read data, first and second bypass, CDF register, bit refill
    * - S2
-     - second bypass, fifteen scaled products and carry-save compares against
-       the window, symbol select
+     - fifteen scaled products and carry-save compares against the window,
+       symbol select
    * - S3
      - third bypass, CDF adaptation and SRAM write, the symbol's two bounds,
        new range and window before renormalization, context history
 
 Each substream has exactly one symbol in flight, so its loop is four cycles.
-The three bypass points follow from the visibility rule. In S1 the update of
-symbol ``n - 3``, written at the edge at which symbol ``n`` is read, replaces
-the SRAM data. In S2 the update of symbol ``n - 2`` replaces the CDF
-register. In S3 the update of symbol ``n - 1`` becomes the base of the
-adaptation. Each is selected by a context compare made a cycle ahead.
+The three bypasses follow from the visibility rule. In S1 the update of
+symbol ``n - 3``, written at the edge at which symbol ``n`` is read, and the
+update of symbol ``n - 2``, made in S3 in the same cycle, replace the SRAM
+data on its way into the CDF register. In S3 the update of symbol ``n - 1``
+becomes the base of the adaptation. Each is selected by a context compare made
+a cycle ahead, and the select flip-flops are kept once for each SRAM group to
+split their fanout. The plan applied the update of ``n - 2`` in S2, to the CDF
+register. Applying it in S1 gives the same CDF and keeps a 225-bit multiplexer
+out of S2, the tightest stage.
+
+Each of the fifteen compares in S2 is one sum whose sign answers whether
+``u[k] <= D``: the product rows of ``(R >> 8) (c[k] >> 6)`` (with ``3 (R >>
+8)`` formed in S1), plus ``8 k``, less ``2 D + 2``. S3 selects the symbol's two
+bounds from the CDF that the compares saw, not the adapted one.
 
 A CDF is 225 bits and is spread over the lane's four 128 x 64 SRAMs as four,
 four, four and three frequencies (``c[1:4]``, ``c[5:8]``, ``c[9:12]``,
-``c[13:15]``), 15 bits each from bit 0. SRAM 3 keeps 19 spare bits, written
-as zero. The adaptation shift comes from a per-symbol rate register at the
+``c[13:15]``), 15 bits each from bit 0. The spare bits of every SRAM (4 in SRAMs 0 to 2, 19 in SRAM 3) are
+written as zero. Nine of SRAM 3's spare bits are reserved for the late change
+of the adaptation rate. The adaptation shift comes from a per-symbol rate register at the
 S2 to S3 boundary, loaded from the frame's rate.
 
 Lane frame control
@@ -370,7 +382,11 @@ resets each substream's decoder, takes each substream's first word, and
 clears its underrun flags. A lane takes no data word of the next frame
 (``sub_ready`` low) until that frame's configuration has taken effect, so
 the end-of-band dropping applies only to the current frame's words. A lane reports ``cfg_done`` while it has no frame
-in progress and ``cfg_pending`` while its pending register is full.
+in progress and no configuration pending, and ``cfg_pending`` while its
+pending register is full. It takes ``cfg_valid`` from the first cycle in which
+``rst_core_n`` is high. A buffer word is free for a new word once the symbol
+that takes its last bits has left S1, and a substream takes no word after its
+band-last word until the next configuration takes effect.
 
 Codebook
 --------
@@ -849,6 +865,9 @@ SRAM macros are included.
    * - Level
      - Estimate
      - First synthesis
+   * - ``vqd_lane``
+     - 24,000
+     - 11,606 (2,592 registers, 20 clock gates)
    * - ``vqd_codebook``, ``RETURN_QUEUE_DEPTH`` = 7
      - 21,000
      - 14,059 (4,543 registers)
@@ -860,5 +879,6 @@ SRAM macros are included.
      - 16,861 (5,619 registers)
 
 ``RETURN_QUEUE_DEPTH`` is 9, the depth that brings the codebook nearest to its
-estimate. The codebook stays 20% under it, and no logic was added to close the
-gap.
+estimate. The codebook stays 20% under it and the lane 52% under its
+estimate, and no logic was added to close either gap. The lane's slab is sized
+from its measured cells at the starting utilization, not from the estimate.
