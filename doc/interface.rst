@@ -96,9 +96,10 @@ stitches the chains.
        of the codebook
 
 The error flags are sticky. ``err_packet`` and ``err_stream_reset`` are
-cleared when the parser accepts a configuration word, and the
-``err_underrun`` flags of a lane when that lane's configuration takes effect.
-Codebook contents that were never loaded are undefined.
+cleared when the parser takes a legal configuration word outside a frame.
+``err_underrun`` shows each lane's ``cfg_underrun`` one cycle later, and a lane
+clears its bits when a configuration takes effect in it. A core reset clears
+every flag. Codebook contents that were never loaded are undefined.
 
 .. list-table:: ``vqd_lane``
    :header-rows: 1

@@ -18,7 +18,10 @@ Data flow
 ---------
 
 The bitstream arrives on a 64-bit AXI4-Stream port in the ``clk_fab``
-domain and crosses into ``clk_core`` through an asynchronous FIFO. The parser
+domain and crosses into ``clk_core`` through an asynchronous FIFO of eight
+words. Each word enters an input register and is written into the FIFO one
+cycle later, and ``bs_tready`` counts that word, so the FIFO takes one word a
+``clk_fab`` cycle while the read side keeps up. The parser
 reads packets from the FIFO. Configuration packets start a frame and go to
 every lane. Codebook-load packets go to the codebook partition. Data packets
 carry the words of 16 substreams, one for each horizontal band of the frame,
@@ -375,6 +378,15 @@ S2 to S3 boundary, loaded from the frame's rate.
 Lane frame control
 ~~~~~~~~~~~~~~~~~~
 
+The parser starts a configuration only when no lane reports
+``cfg_pending``. It computes ``L mod W`` by restoring division and the start
+column ``(b L) mod W`` of each band by modular addition, two cycles a step.
+Lane 0 sees ``cfg_valid`` 42 cycles after the parser takes the configuration
+word and each next lane 8 cycles later. ``cfg_column`` holds the lane's four
+columns only in its ``cfg_valid`` cycle, and ``cfg_rate``, ``cfg_width`` and
+``cfg_length`` hold until the next configuration. The parser reads no further
+word until the last lane has its configuration.
+
 A configuration from the parser waits in the lane's pending register and
 takes effect at the lane's own frame end, or at once when the lane is idle.
 The lane then writes the uniform CDF into its 128 contexts (128 cycles),
@@ -416,6 +428,12 @@ one index per cycle, so a frame whose indices all fall in one bank decodes at
 that rate whatever the arbitration. The waits end when the higher lanes run
 out of words or indices, so they cost rate but never deadlock the decoder.
 
+The parser starts the beats of a codebook-load packet only after its
+registered status has shown, for two consecutive cycles, ``cfg_done`` and no
+``cfg_pending`` from every lane, no ``idx_valid`` from any lane, ``cbw_idle``
+and an idle assembler. It checks this once, at the header, and the beats then
+follow at most one a cycle.
+
 Codebook writes come from the parser on the ``cbw_`` port, two beats to a
 vector, and only while the codebook is idle (no request held or in flight
 and every return queue empty). The second beat is registered at the port,
@@ -435,6 +453,12 @@ band-last flag of the second. Beats of one band leave in order, and beats of
 different bands may interleave in any order. A two-entry output slice drives
 the port, and ``vec_tready`` reaches its load enables through the slice's
 clock gates.
+
+``ret_ready`` is a register of the assembler. It is high when the lane's input
+register will be free at the next edge, that is when the register is empty or
+holds the first vector of a pair, which moves to its holding register in that
+cycle. A lane returns at most two vectors in three cycles, and the assembler
+sends one beat a cycle while pairs wait and ``vec_tready`` stays high.
 
 Clocks
 ------
@@ -464,24 +488,200 @@ reset handshake flags and the resets. Each is bounded by a maximum delay of
 Resets
 ------
 
-``rst_core_n`` and ``rst_fab_n`` are asynchronous and active low. Each is
-synchronized in each domain that it reaches, on assertion as well as on
-release, by a ``vqd_reset_sync`` of two flip-flops, so no raw reset reaches
-logic. All other registers use synchronous reset. The clock-gate wrapper
-opens its gate during its domain's reset, so that registers behind it take
-the reset.
+``rst_core_n`` and ``rst_fab_n`` are asynchronous and active low. Each enters
+logic only through a ``vqd_reset_sync`` of two flip-flops in the receiving
+domain, which synchronizes assertion as well as release. There are three:
+``u_rst_core_sync`` (``rst_core_n`` in clk_core), ``u_rst_fab_sync``
+(``rst_fab_n`` in clk_fab) and ``u_rst_core_fab_sync`` (``rst_core_n`` in
+clk_fab). All other registers use synchronous reset. Both clocks must run
+while either reset is asserted and until ``bs_tready`` opens again.
 
-A core reset stops the FIFO's write side from its fab-side synchronizer
-first, which closes ``bs_tready`` at a ``clk_fab`` edge. The read side then
-drops every word in the FIFO, and the parser, splitter, lanes, codebook and
-assembler return to their reset state, which drops every frame in progress.
-``vec_tvalid`` is low while the core reset is active. A fab reset alone closes
-``bs_tready``, drops the words in the FIFO, returns the parser to its header
-state, and ends every open band of the current frame as short: the parser
-passes each such band a zero word marked band-last and sets
-``err_stream_reset``. Codebook contents, lane configuration and decoded
-vectors in flight are kept. ``bs_tready`` opens again only after both sides
-of the FIFO have left reset.
+The FIFO's two sides run a four-phase handshake. The write side raises
+``held`` when either reset reaches it, and ``bs_tready`` closes at the same
+clk_fab edge. The read side, seeing ``held``, drops every word by copying the
+synchronized write pointer, and raises ``flush``. Seeing ``flush``, the write
+side sets its pointer to zero. It lowers ``held`` once its reset has ended,
+and the read side ends its flush two cycles after it sees ``held`` low, so
+that it has copied the zeroed pointer. ``bs_tready`` opens at the clk_fab
+edge after the write side sees ``flush`` low. A new request of the write side
+waits for that last phase, so that every fall of ``held`` reaches the read
+side. When both resets reach the write side together, it raises ``held`` at
+once, which also settles an unknown start state. A pointer therefore changes
+only while the other side is not sampling it.
+
+The parser takes ``flush`` as its stream reset. It never sees a raw reset.
+
+.. list-table:: Reset registers of the top
+   :header-rows: 1
+
+   * - Register
+     - Domain
+     - Function
+   * - ``core_reset``
+     - clk_core
+     - set while the synchronized ``rst_core_n`` is low and ``held`` or
+       ``flush`` is seen, cleared when it is high
+   * - ``lane_rst_n[l]``, ``codebook_rst_n``
+     - clk_core
+     - ``rst_core_n`` of each partition, one register after ``core_reset``
+   * - ``parser_reset``, ``splitter_reset``, ``assembler_reset``
+     - clk_core
+     - two registers after ``core_reset``, so that the top's units and the
+       partitions (whose own input register is the second stage) take and
+       leave reset at the same edge
+   * - ``held``, ``waiting``, ``zeroed``, ``open``
+     - clk_fab
+     - write side of the handshake
+   * - ``flush``
+     - clk_core
+     - read side of the handshake, high from the first cycle of a hold or a
+       core reset until two cycles after both have ended
+
+Core reset
+~~~~~~~~~~
+
+A core reset first closes ``bs_tready``: ``u_rst_core_fab_sync`` raises
+``held`` at a clk_fab edge. The core logic enters reset only when the
+synchronized core reset meets ``held`` or ``flush`` in clk_core, so the read
+side drops the FIFO's words and the core logic resets after ``bs_tready`` has
+closed. ``vec_tvalid`` and the ``err_`` flags take their reset value directly
+from the synchronized core reset. Every core register, the partitions'
+included, takes one reset edge. The codebook SRAMs are not cleared.
+
+Fab reset
+~~~~~~~~~
+
+A fab reset alone closes ``bs_tready`` and makes the read side flush the
+FIFO. The parser drops the packet that it was reading and returns to its
+header state. If a frame is open, the parser waits until the splitter has
+delivered the words that it holds and then passes each band without its
+band-last word a zero word marked band-last, one a cycle, each to a band whose
+substream shows ``sub_ready``, lowest band first. It sets
+``err_stream_reset`` with the first such word. Choosing only ready substreams
+keeps the lanes free of deadlock, since a lane that is held for bits has a
+substream with room. Codebook contents, lane configuration and vectors in
+flight are kept. A configuration word that the parser has read when the fab
+reset arrives is passed to the lanes whole, and all 16 bands of that frame are
+then ended short.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+In the bounds below ``d`` is the 1.0 ns bound on every
+crossing and on the wire from a reset port to its synchronizer, ``Tf`` the
+clk_fab period and ``Tc`` the clk_core period. A two-flop synchronizer changes
+its output more than one and at most three periods of its own clock after its
+input changes (the third period covers a first stage that resolves to the old
+value).
+
+A core reset takes effect in the core only if the synchronized ``rst_core_n``
+is still low when ``held`` or ``flush`` reaches clk_core. That output falls no
+earlier than one ``Tc`` after ``rst_core_n`` rises.
+
+.. list-table:: Worst case from the fall of rst_core_n
+   :header-rows: 1
+
+   * - Step
+     - Write side idle
+     - Write side ending an earlier reset
+   * - synchronizer in clk_fab asserted
+     - d + 3 Tf
+     - d + 3 Tf
+   * - ``held`` high, ``bs_tready`` low
+     - d + 4 Tf
+     - after the read side's flush has ended and been seen, at most
+       2d + 4 Tf + 3 Tc
+   * - ``held`` seen in clk_core
+     - 2d + 4 Tf + 3 Tc
+     - 3d + 4 Tf + 6 Tc
+   * - ``core_reset`` set
+     - 2d + 4 Tf + 4 Tc
+     - 3d + 4 Tf + 7 Tc
+   * - required length of ``rst_core_n``
+     - 2d + 4 Tf + 3 Tc (10.1 ns)
+     - 3d + 4 Tf + 6 Tc (14.3 ns)
+
+When both resets are asserted while the FIFO is still ending an earlier
+reset, the write side raises ``held`` at once. A flush that the read side had
+just ended then starts again, and its end must have passed the clk_fab
+synchronizer before the write side lowers ``held``. This needs the later of
+the two assertions to precede the later release by 3d + 6 Tf + 4 Tc (14.7 ns).
+
+After ``core_reset`` is set, the reset reaches the partition logic through
+the partition reset register and the partition's own input register, and the
+top's units through two matching registers. These stages add latency but no
+length, because one cycle of ``core_reset`` gives every register one reset
+edge, and each clock gate opens during its domain's reset.
+
+A fab reset alone needs only to be taken by ``u_rst_fab_sync`` at one clean
+edge. The handshake then completes by itself, and a fab reset that arrives
+while the FIFO is ending an earlier reset is remembered and run after it.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Length
+     - At 800 MHz and 960 MHz
+   * - ``rst_core_n``, alone or with ``rst_fab_n``
+     - 8 clk_fab cycles plus 7 clk_core cycles
+     - 17.3 ns
+   * - ``rst_fab_n`` alone
+     - 2 clk_fab cycles
+     - 2.5 ns
+   * - both together
+     - the later assertion precedes the later release by 8 clk_fab cycles
+       plus 7 clk_core cycles
+     - 17.3 ns
+
+The cycle counts cover the bounds above for any clocks whose periods are at
+least ``d``. A reset shorter than its minimum may be ignored, or may act as a
+fab reset, and both resets together below their minimum can corrupt the FIFO.
+
+Latency
+~~~~~~~
+
+.. list-table:: Worst case at the ports
+   :header-rows: 1
+
+   * - Event
+     - Bound
+     - At 800 MHz and 960 MHz
+   * - ``bs_tready`` low after either reset falls
+     - d + 4 Tf
+     - 6.0 ns
+   * - ``vec_tvalid`` and ``err_`` flags low after ``rst_core_n`` falls
+     - d + 4 Tc
+     - 5.2 ns
+   * - ``bs_tready`` high after an isolated reset rises
+     - 3d + 8 Tf + 5 Tc
+     - 18.2 ns
+
+``bs_tready`` opens later when a reset arrives while the FIFO is still ending
+an earlier one. The DMA waits for ``bs_tready``, and a word offered in its
+first cycle is taken.
+
+Recovery of the stream
+~~~~~~~~~~~~~~~~~~~~~~
+
+After a core reset the decoder holds no frame, configuration or vector in
+flight, and the error flags are clear. The codebook SRAMs keep their
+contents. A vector is written whole at its second beat, so a codebook-load
+packet cut by the reset leaves each of its vectors either old or new. The DMA
+restarts at a packet boundary. It sends again any codebook-load packet that
+was cut, then a configuration packet and the frame from its first data
+packet. The NPU discards the vectors that it received of the cut frame.
+
+After a fab reset alone the core keeps its configuration, its codebook and the
+vectors already decoded. The lanes decode the ended bands to their full
+length, taking zeros past the last word, so the rest of the cut frame still
+arrives on ``vec_``, with ``err_underrun`` set for each band that ran out of
+bits and ``err_stream_reset`` set. The cut frame cannot be resumed. The DMA
+restarts at a packet boundary. It sends again any codebook-load packet that
+was cut, then the configuration of the next frame and its data. That
+configuration waits in the lanes' pending registers until the cut frame ends.
+A fab reset between frames ends no band and leaves ``err_stream_reset`` clear,
+and the DMA goes on with its next packet.
 
 Ports
 -----
