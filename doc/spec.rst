@@ -1068,6 +1068,9 @@ SRAM macros are included.
    * - ``vqd_lane``
      - 24,000
      - 11,606 (2,592 registers, 20 clock gates)
+   * - ``vqd_top`` (own cells, partitions as black boxes)
+     - 9,000
+     - 9,300 (4,362 registers)
    * - ``vqd_codebook``, ``RETURN_QUEUE_DEPTH`` = 7
      - 21,000
      - 14,059 (4,543 registers)

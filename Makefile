@@ -1,0 +1,35 @@
+PYTHON ?= python3
+LEVELS := vqd_lane vqd_codebook vqd_top
+BUILD := build
+
+.PHONY: test model-test cases cases-check bench mutants early flow-ci equivalence-lane floorplan-check model signoff
+
+# everything that CI runs
+test:
+	bash scripts/run_tests.sh
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# the committed cases must equal a fresh generation
+cases-check:
+	rm -rf $(BUILD)/cases-check
+	mkdir -p $(BUILD)/cases-check
+	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases-check
+	diff -r -x README.rst tests/cases $(BUILD)/cases-check
+
+bench:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff-bench/$$level || exit 1; \
+	done
+
+mutants:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only mutants --out $(BUILD)/signoff-mutants/$$level || exit 1; \
+	done
+
+model:
+	$(MAKE) -C model/murphi

@@ -1,0 +1,85 @@
+#!/usr/bin/env bash
+# runs every CI step, keeps going past a failure, and ends with a count
+set -u
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log="$log_dir/$name.log"
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/    /'
+  fi
+}
+
+signoff_step() {
+  local out=$1
+  shift
+  signoff run "$@" --out "$out"
+}
+
+# steps that run side by side report through status files
+background_step() {
+  local name=$1
+  shift
+  ( "$@" >"$log_dir/$name.log" 2>&1; echo $? >"$log_dir/$name.status" ) &
+}
+
+collect() {
+  local name=$1
+  local status
+  status=$(cat "$log_dir/$name.status" 2>/dev/null || echo missing)
+  step "$name" test "$status" = 0
+  if [ "$status" != 0 ]; then
+    tail -n 25 "$log_dir/$name.log" | sed 's/^/    /'
+  fi
+}
+
+levels="vqd_lane vqd_codebook vqd_top"
+
+# model and generated cases
+step model_tests make model-test
+step cases_current make cases-check
+
+# function at every level, the three levels side by side
+for level in $levels; do
+  rm -f "$log_dir/bench_$level.status"
+  background_step "bench_$level" signoff_step "build/signoff-ci/bench/$level" "signoff/$level.toml" --only lock,design,bench,mutants
+done
+wait
+for level in $levels; do
+  collect "bench_$level"
+done
+
+# the main partition's flow through global placement and scan, then its equivalence with the RTL
+step lane_flow make -C flow ci-lane THREADS=8
+step lane_equivalence make -C flow equivalence-lane THREADS=8
+
+# constraints of every level: the lane on its placed design, the others on their netlists
+step early_vqd_lane signoff_step build/signoff-ci/early/vqd_lane signoff/vqd_lane.toml --early build/flow/lane/scan_stitch.def
+for level in codebook top; do
+  step "synth_$level" make -C flow "synth-$level" THREADS=8
+  step "early_vqd_$level" signoff_step "build/signoff-ci/early/vqd_$level" "signoff/vqd_$level.toml" --early "build/flow/$level/synth/netlist.v"
+done
+
+# the floorplan check on its bad inputs
+step floorplan_check_self_test make -C flow check-self-test
+
+echo "$passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  printf 'failed: %s\n' "${failures[@]}"
+  exit 1
+fi
