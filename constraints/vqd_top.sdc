@@ -56,11 +56,11 @@ set_input_delay {*}$fab -min 0 $bitstream_inputs
 set_output_delay {*}$fab -max 550 [get_ports bs_tready]
 set_output_delay {*}$fab -min 0 [get_ports bs_tready]
 
-# clk_fab: scan chain 0
-set_input_delay {*}$fab -max 400 [get_ports {scan_in[0]}]
-set_input_delay {*}$fab -min 0 [get_ports {scan_in[0]}]
-set_output_delay {*}$fab -max 400 [get_ports {scan_out[0]}]
-set_output_delay {*}$fab -min 0 [get_ports {scan_out[0]}]
+# clk_fab: scan chains 0 and 1
+set_input_delay {*}$fab -max 400 [get_ports {scan_in[0] scan_in[1]}]
+set_input_delay {*}$fab -min 0 [get_ports {scan_in[0] scan_in[1]}]
+set_output_delay {*}$fab -max 400 [get_ports {scan_out[0] scan_out[1]}]
+set_output_delay {*}$fab -min 0 [get_ports {scan_out[0] scan_out[1]}]
 
 # clk_core: vector output
 set vector_outputs [get_ports {vec_tdata[*] vec_tdest[*] vec_tlast vec_tvalid}]
@@ -74,10 +74,10 @@ set error_outputs [get_ports {err_underrun[*] err_packet err_stream_reset}]
 set_output_delay {*}$core -max 400 $error_outputs
 set_output_delay {*}$core -min 0 $error_outputs
 
-# clk_core: scan chains 1 to 57
+# clk_core: scan chains 2 to 58
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 1} {$chain < 58} {incr chain} {
+for {set chain 2} {$chain < 59} {incr chain} {
   lappend core_scan_inputs "scan_in\[$chain\]"
   lappend core_scan_outputs "scan_out\[$chain\]"
 }

@@ -89,10 +89,10 @@ stitches the chains.
      - scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 58
+     - 59
      - both
-     - scan chains: 0 for ``clk_fab``, 1 to 7 for the top's ``clk_core``
-       registers, 8 + 10 l + j for chain j of lane l, 48 + j for chain j
+     - scan chains: 0 and 1 for ``clk_fab``, 2 to 8 for the top's ``clk_core``
+       registers, 9 + 10 l + j for chain j of lane l, 49 + j for chain j
        of the codebook
 
 The error flags are sticky. ``err_packet`` and ``err_stream_reset`` are

@@ -16,8 +16,8 @@ module vqd_top (
   output logic         err_packet,
   output logic         err_stream_reset,
   input  logic         scan_en,
-  input  logic [57:0]  scan_in,
-  output logic [57:0]  scan_out
+  input  logic [58:0]  scan_in,
+  output logic [58:0]  scan_out
 );
 
   logic         core_rst_n_sync;
@@ -227,8 +227,8 @@ module vqd_top (
     .idx_tag      (req_tag[2:0]),
     .idx_ready    (req_ready[0]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[17:8]),
-    .scan_out     (scan_out[17:8])
+    .scan_in      (scan_in[18:9]),
+    .scan_out     (scan_out[18:9])
   );
 
   vqd_lane u_lane1 (
@@ -252,8 +252,8 @@ module vqd_top (
     .idx_tag      (req_tag[5:3]),
     .idx_ready    (req_ready[1]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[27:18]),
-    .scan_out     (scan_out[27:18])
+    .scan_in      (scan_in[28:19]),
+    .scan_out     (scan_out[28:19])
   );
 
   vqd_lane u_lane2 (
@@ -277,8 +277,8 @@ module vqd_top (
     .idx_tag      (req_tag[8:6]),
     .idx_ready    (req_ready[2]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[37:28]),
-    .scan_out     (scan_out[37:28])
+    .scan_in      (scan_in[38:29]),
+    .scan_out     (scan_out[38:29])
   );
 
   vqd_lane u_lane3 (
@@ -302,8 +302,8 @@ module vqd_top (
     .idx_tag      (req_tag[11:9]),
     .idx_ready    (req_ready[3]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[47:38]),
-    .scan_out     (scan_out[47:38])
+    .scan_in      (scan_in[48:39]),
+    .scan_out     (scan_out[48:39])
   );
 
   // codebook
@@ -324,8 +324,8 @@ module vqd_top (
     .ret_data  (ret_data),
     .ret_tag   (ret_tag),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[57:48]),
-    .scan_out  (scan_out[57:48])
+    .scan_in   (scan_in[58:49]),
+    .scan_out  (scan_out[58:49])
   );
 
   vqd_assembler u_assembler (
@@ -358,6 +358,6 @@ module vqd_top (
   end
 
   // the top's own chains are stitched in the layout
-  assign scan_out[7:0] = '0;
+  assign scan_out[8:0] = '0;
 
 endmodule

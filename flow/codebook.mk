@@ -1,0 +1,25 @@
+# synthesis
+TOP := vqd_codebook
+RTL_DIRS := common codebook
+MACROS := fakeram_256x128
+BLACKBOXES :=
+CLOCKS := clk_core
+RESETS := rst_core_n
+
+# the crossbar and queues run register to register, so RVT and LVT suffice
+VT := RVT LVT
+LEAK_PRICE := 0.3
+
+# power grid
+# the sixteen SRAMs draw 80 mW, so the straps are twice as dense as the lane's
+PDN_STRAP_PITCH := 2.7
+MAX_ROUTING_LAYER := M6
+
+# placement
+PLACE_DENSITY := 0.60
+PLACE_SEED := 1
+
+# scan
+SCAN_CHAINS := clk_core {0 1 2 3 4 5 6 7 8 9}
+
+PICTURE_RESOLUTION := 0.15

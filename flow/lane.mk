@@ -1,0 +1,27 @@
+# synthesis
+TOP := vqd_lane
+RTL_DIRS := common lane
+MACROS := fakeregfile_128x64
+BLACKBOXES :=
+CLOCKS := clk_core
+RESETS := rst_core_n
+
+# SLVT is offered for the decode loop's S2 cone; the leakage price keeps it
+# off paths with slack, and the floorplan check holds it to 28% of cells
+VT := RVT LVT SLVT
+LEAK_PRICE := 0.3
+
+# power grid
+# straps at the kit's 5.4 um pitch; the drop is judged at sign-off
+PDN_STRAP_PITCH := 5.4
+MAX_ROUTING_LAYER := M6
+
+# placement
+# a target density well above the 46% start keeps each stage's cells together
+PLACE_DENSITY := 0.62
+PLACE_SEED := 1
+
+# scan
+SCAN_CHAINS := clk_core {0 1 2 3 4 5 6 7 8 9}
+
+PICTURE_RESOLUTION := 0.08

@@ -1,0 +1,195 @@
+import math
+import re
+
+# placement site of the kit
+SITE_WIDTH = 0.054
+
+# partitions leave ten sites between core and die at the west and east edges;
+# rows reach the north and south edges, where macros stand flush
+CORE_MARGIN_X = 0.54
+CORE_MARGIN_Y = 0.0
+
+# keep-out around each macro, counted against utilization
+MACRO_HALO = 1.08
+
+# partitions sit on a 0.432 x 2.16 um grid in the top, where site, row, M4
+# and M5 tracks all repeat, so that their M4 and M5 pins land on the top's
+# tracks; their heights are multiples of 2.16 um for the same reason
+PARTITION_GRID_X = 0.432
+PARTITION_GRID_Y = 2.16
+
+# top outline
+# The codebook stands 200.88 um high over an 8.64 um channel for clock, reset,
+# scan and status wires, which sets the height of the 2:1 outline. Four lanes
+# of 43.2 um with three 10.8 um channels stack north to south behind the west
+# strip, and the east strip takes what the partitions leave of the width.
+TOP_ASPECT = 2.0
+WEST_STRIP = 9.072
+EAST_STRIP_MIN = 18.144
+CHANNEL = 10.8
+SOUTH_CHANNEL = 8.64
+LANE_COUNT = 4
+
+# a third of the M7 tracks over the whole top outline is left to the chip's
+# NoC: 50 of every 150 tracks (3.2 um in 9.6 um), the top's M7 straps in the rest
+M7_PERIOD = 9.6
+M7_RESERVED = 3.2
+
+# lane macro pairs, centred at these shares of the core width
+LANE_PAIR_CENTERS = (1 / 3, 2 / 3)
+
+# narrowest room between the two macros of a codebook pair
+MIN_PAIR_CHANNEL = 4.0
+
+LEVELS = {
+    "lane": {
+        "top": "vqd_lane",
+        "height": 43.2,
+        "utilization": 0.46,
+        # macros that abut side by side, each group flush with the south edge
+        "macro_groups": [2, 2],
+    },
+    "codebook": {
+        "top": "vqd_codebook",
+        "height": 200.88,
+        "utilization": 0.44,
+        # in each row, the backs of neighbouring pairs abut, and the two end
+        # macros stand alone
+        "macro_groups": [1, 2, 2, 2, 1] * 2,
+    },
+    "top": {
+        "top": "vqd_top",
+    },
+}
+
+# flip-flop to scan twin, counted at the twin's area from the start
+SCAN_TWINS = {
+    "DFFHQNx1": "SDFHx1",
+    "DFFHQNx2": "SDFHx2",
+    "DFFHQNx3": "SDFHx3",
+}
+
+
+def snap_up(value, grid):
+    return math.ceil(value / grid - 1e-9) * grid
+
+
+def snap_down(value, grid):
+    return math.floor(value / grid + 1e-9) * grid
+
+
+def snap(value, grid):
+    return round(value / grid) * grid
+
+
+def read_lef_macros(paths):
+    macros = {}
+    for path in paths:
+        name = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    macros[name] = {"class": "CORE", "pins": {}}
+                elif name and words[0] == "CLASS":
+                    macros[name]["class"] = words[1]
+                elif name and words[0] == "SIZE":
+                    macros[name]["width"] = float(words[1])
+                    macros[name]["height"] = float(words[3])
+                elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = None
+    return macros
+
+
+def scan_twin(master):
+    match = re.match(r"(DFFHQNx\d)(_ASAP7_75t_\w+)$", master)
+    if match and match.group(1) in SCAN_TWINS:
+        return SCAN_TWINS[match.group(1)] + match.group(2)
+    return master
+
+
+def netlist_cells(path, top):
+    """Instance masters of the flat netlist's top module."""
+    masters = []
+    inside = False
+    instance = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(")
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("module "):
+                inside = line.split()[1].split("(")[0] == top
+                continue
+            if line.startswith("endmodule"):
+                inside = False
+                continue
+            if inside:
+                match = instance.match(line)
+                if match and match.group(1) not in ("module", "input", "output", "wire", "inout", "assign"):
+                    masters.append(match.group(1))
+    return masters
+
+
+def cell_area(masters, library, with_scan=True):
+    """Standard-cell area (flip-flops at their scan twin's size) and macro masters."""
+    area = 0.0
+    blocks = []
+    for master in masters:
+        if master not in library:
+            raise SystemExit(f"no LEF view of cell {master}")
+        if library[master]["class"] == "BLOCK":
+            blocks.append(master)
+            continue
+        twin = scan_twin(master) if with_scan else master
+        view = library.get(twin, library[master])
+        area += view["width"] * view["height"]
+    return area, blocks
+
+
+# pins: horizontal M4 on the west and east edges, vertical M5 on the south
+# and north edges, each on its own track grid (layer, offset, pitch)
+PIN_LAYERS = {
+    "west": ("M4", 0.012, 0.048),
+    "east": ("M4", 0.012, 0.048),
+    "south": ("M5", 0.012, 0.048),
+    "north": ("M5", 0.012, 0.048),
+}
+PIN_MIN_STEP = 0.144
+
+
+def top_height():
+    return SOUTH_CHANNEL + LEVELS["codebook"]["height"]
+
+
+def top_width():
+    return TOP_ASPECT * top_height()
+
+
+def lane_origin(lane):
+    """South edge of lane 0 (north) to 3 (south) in the top."""
+    height = LEVELS["lane"]["height"]
+    return top_height() - (lane + 1) * height - lane * CHANNEL
+
+
+def codebook_origin(lane_width=None):
+    x = None if lane_width is None else WEST_STRIP + lane_width + CHANNEL
+    return (x, SOUTH_CHANNEL)
+
+
+def middle_channel():
+    """South and north edge of the channel between lanes 1 and 2, in the top."""
+    return (lane_origin(1) - CHANNEL, lane_origin(1))
+
+
+def lane_index_span():
+    """Part of the lane's east edge that holds the index request, which the
+    codebook's request slice for that lane faces one to one."""
+    height = LEVELS["lane"]["height"]
+    return (0.2 * height, 0.8 * height)
+
+
+def codebook_return_span(height):
+    """The 532 return pins, 0.15 um apart on M4, centred on the codebook."""
+    span = 80.0
+    return (height / 2 - span / 2, height / 2 + span / 2)

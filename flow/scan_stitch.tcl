@@ -1,0 +1,240 @@
+source $::env(FLOW_DIR)/load.tcl
+set_dont_use $::env(DONT_USE)
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+proc scan_flop {inst} {
+  string match SDFH* [[$inst getMaster] getName]
+}
+
+# the instance behind a net's driver, through buffers and inverters; a port
+# gives its name
+proc source_of {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    if {![regexp {^(BUF|INV|HB|CKINV)} [[$driver getMaster] getName]]} {
+      return [list inst $driver]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return {}
+    }
+    set net [$input getNet]
+  }
+  return {}
+}
+
+# removes a net that drives nothing, and its drivers back to the first
+# cell that still drives something else
+proc remove_dead_logic {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    set driver [$iterm getInst]
+  }
+  set inputs {}
+  if {$driver ne ""} {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+        return
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_dead_logic $input
+  }
+}
+
+proc distance {inst box} {
+  set cell [$inst getBBox]
+  expr {abs([$cell xMin] - [$box xMin]) + abs([$cell yMin] - [$box yMin])}
+}
+
+# flip-flops of each clock, as the constraints define the clocks
+set domain_of {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  foreach register [all_registers -clock $clock -edge_triggered] {
+    set inst [sta::sta_to_db_inst $register]
+    if {![scan_flop $inst]} continue
+    if {[dict exists $domain_of [$inst getName]] && [dict get $domain_of [$inst getName]] ne $name} {
+      error "scan stitch: [$inst getName] is clocked by [dict get $domain_of [$inst getName]] and $name"
+    }
+    dict set domain_of [$inst getName] $name
+  }
+}
+
+# a synchronizer's first stage samples a port or another clock's register;
+# no chain may end on one
+proc first_stage {inst domain_of} {
+  foreach pattern $::env(SYNC_FIRST_STAGES) {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set source [source_of $net]
+  if {[lindex $source 0] eq "port"} {
+    return 1
+  }
+  if {[lindex $source 0] eq "inst"} {
+    set other [[lindex $source 1] getName]
+    if {[dict exists $domain_of $other] && [dict get $domain_of $other] ne [dict get $domain_of [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# position along a Hilbert curve over a grid of 2^order cells a side, which
+# keeps neighbours on the curve near each other in both directions
+proc hilbert {x y order} {
+  set index 0
+  for {set side [expr {1 << ($order - 1)}]} {$side > 0} {set side [expr {$side >> 1}]} {
+    set right [expr {($x & $side) > 0}]
+    set up [expr {($y & $side) > 0}]
+    incr index [expr {$side * $side * ((3 * $right) ^ $up)}]
+    if {!$up} {
+      if {$right} {
+        set x [expr {$side - 1 - $x}]
+        set y [expr {$side - 1 - $y}]
+      }
+      lassign [list $y $x] x y
+    }
+  }
+  return $index
+}
+
+# chains of a domain follow a Hilbert curve over the die in cells of
+# SCAN_CELL um, and are cut into equal runs, one for each chain index that
+# the domain has; a curve keeps a chain out of the long hops between the
+# strips that rows across the die would make
+set cell [expr {$::env(SCAN_CELL) * $units}]
+set order 1
+set die [$block getDieArea]
+while {(1 << $order) * $cell < max([$die dx], [$die dy])} {
+  incr order
+}
+set report [open $::env(STAGE_DIR)/chains.txt w]
+puts $report "chain\tdomain\tlength\tfirst\tlast\tlast_is_first_stage"
+
+foreach {domain chains} $::env(SCAN_CHAINS) {
+  set flops {}
+  dict for {name clock} $domain_of {
+    if {$clock ne $domain} continue
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set column [expr {int(([$box xCenter] - [$die xMin]) / $cell)}]
+    set row [expr {int(([$box yCenter] - [$die yMin]) / $cell)}]
+    lappend flops [list [hilbert $column $row $order] $inst]
+  }
+  set flops [lmap entry [lsort -integer -index 0 $flops] {lindex $entry 1}]
+  set count [llength $flops]
+  set chain_count [llength $chains]
+  if {$count == 0} {
+    error "scan stitch: no scan flip-flops on $domain"
+  }
+  set length [expr {($count + $chain_count - 1) / $chain_count}]
+  if {$length > $::env(SCAN_MAX_LENGTH)} {
+    error "scan stitch: $count flip-flops on $domain need chains of $length, over $::env(SCAN_MAX_LENGTH)"
+  }
+
+  foreach chain $chains {
+    set members [lrange $flops 0 [expr {$length - 1}]]
+    set flops [lrange $flops $length end]
+    if {![llength $members]} {
+      error "scan stitch: chain $chain of $domain is empty"
+    }
+
+    # the chain ends at the member nearer its scan_out pin, which shortens
+    # the one path of the chain that is timed at speed
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+      error "scan stitch: no port scan_in or scan_out \[$chain\]"
+    }
+    set pin [$scan_out getBBox]
+    if {[distance [lindex $members 0] $pin] < [distance [lindex $members end] $pin]} {
+      set members [lreverse $members]
+    }
+
+    # a chain that would end on a first stage ends on the flip-flop before it
+    set last [expr {[llength $members] - 1}]
+    while {$last >= 0 && [first_stage [lindex $members $last] $domain_of]} {
+      incr last -1
+    }
+    if {$last < 0} {
+      error "scan stitch: chain $chain holds only synchronizer first stages"
+    }
+    set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+
+    set previous [$scan_in getNet]
+    foreach inst $members {
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      if {[$output getNet] eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_[$inst getName]"]
+        $output connect $net
+      }
+      set previous [$output getNet]
+    }
+
+    # scan_out was tied low in the RTL; the tie and any buffers behind it go
+    set tied [$scan_out getNet]
+    $scan_out disconnect
+    remove_dead_logic $tied
+    $scan_out connect $previous
+
+    set final [lindex $members end]
+    puts $report [join [list $chain $domain [llength $members] [[lindex $members 0] getName] \
+      [$final getName] [first_stage $final $domain_of]] "\t"]
+  }
+}
+close $report
+
+set unstitched [llength [lmap inst [$block getInsts] {
+  if {![scan_flop $inst] || [[$inst findITerm SI] getNet] ne "NULL"} continue
+  set inst
+}]]
+if {$unstitched} {
+  error "scan stitch: $unstitched scan flip-flops are on no chain"
+}
+
+# scan_en gets a buffer tree; it may be held by case analysis in the
+# functional mode, which repair otherwise leaves alone
+set_max_fanout $::env(SCAN_MAX_FANOUT) [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -case_ports
+
+source $::env(FLOW_DIR)/report.tcl
+write_verilog $::env(STAGE_DIR)/netlist.v
+
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
