@@ -2,7 +2,7 @@ PYTHON ?= python3
 LEVELS := vqd_lane vqd_codebook vqd_top
 BUILD := build
 
-.PHONY: test model-test cases cases-check bench mutants early flow-ci equivalence-lane floorplan-check model signoff
+.PHONY: test model-test cases cases-check bench mutants model picture
 
 # everything that CI runs
 test:
@@ -33,3 +33,8 @@ mutants:
 
 model:
 	$(MAKE) -C model/murphi
+
+# the README's picture, from the placed top
+picture:
+	$(MAKE) -C flow picture-top
+	convert $(BUILD)/flow/top/top.png -resize 900x doc/images/vqd_top_placed.png

@@ -692,6 +692,83 @@ straight from a register, and every partition input reaches a register
 through a few gates at most, so paths across the top are register to
 register.
 
+Floorplan
+---------
+
+The outline follows the data flow from west to east. The lanes are stacked
+from north to south behind a west strip that holds the bitstream pins, the
+FIFO, the parser and the splitter. The codebook stands east of the lanes with
+``req_`` on its west edge and ``ret_`` on its east edge, and the east strip
+holds the assembler and the ``vec_`` pins. Clocks, resets, scan and the error
+flags are on the south edge, each partition's scan pins below it. Channels
+between partitions are at most 12 um wide.
+
+.. list-table:: Outlines at the first placement
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Starting utilization
+     - Macros
+   * - ``vqd_lane``
+     - 127.9 x 43.2
+     - 45.9% (target 46%)
+     - four 128 x 64 SRAMs upright on the south edge in two mirrored pairs
+       (R0 and MY), back to back, at a third and two thirds of the width
+   * - ``vqd_codebook``
+     - 161.1 x 200.9
+     - 43.9% (target 44%)
+     - sixteen 256 x 128 SRAMs in a north and a south row, flush with the
+       edges, mirrored in pairs (MY and R0) so that pins face the channels
+   * - ``vqd_top``
+     - 419.0 x 209.5 (2:1)
+     -
+     - four lanes and the codebook
+
+Utilization is the standard-cell area over the core less the macros and their
+1.08 um halos. Partition heights are multiples of 2.16 um, and the partitions
+sit on a 0.432 by 2.16 um grid in the top, where site, row, M4 and M5 tracks
+repeat.
+
+ASAP7 fixes the direction of fins and gates, so a macro may be placed only in
+R0, R180, MX or MY. The plan turned the lane SRAMs by 90 degrees to lie along
+the slab's south edge, which would also have turned their M4 pins and supply
+stripes against M4's direction. They stand upright instead, 33.6 um high in
+the 43.2 um slab.
+
+The codebook is 200.9 um high, about 9 um less than the top, so that a channel
+of 8.64 um runs along its south edge. The top has only the vertical M7 above
+the partitions, and this channel carries the clock, reset, scan and status
+wires between the west side and the east strip.
+
+The plan sized the lane slab for 24,000 cells as 205 x 43 um. The lane has
+about 12,300 cells after placement, so at 46% it is 128 um wide, and the
+top's 2:1 outline, set by the codebook's height, leaves an east strip of
+about 110 um instead of 18 um. The top outline is fixed at RTL freeze.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Partitions route on M1 to M6 and bring their supply pins out on M6. The top
+routes on M1 to M7, and a third of the M7 tracks over the whole outline (50 of
+every 150) is blocked for the chip's NoC links. The top's M7 straps run in the
+remaining tracks. The SRAMs get M5 and M6 straps joined to their M4 supply
+pins. The codebook's straps are twice as dense as the lane's (2.7 um against
+5.4 um pitch), since its sixteen SRAMs draw 80 mW.
+
+Scan
+~~~~
+
+Synthesis maps every flip-flop to a DFFHQN cell, and the flow swaps each for
+the SDFH cell of the same drive and threshold after the floorplan. After
+global placement the flip-flops of each clock are ordered along a Hilbert
+curve and cut into equal chains of at most 600, one for each scan port that
+the level gives that clock. A chain ends at the member nearer its
+``scan_out`` pin and never on a synchronizer's first stage. ``scan_en`` gets a
+buffer tree. The SDFH cells have an inverting output, so each chain inverts
+at every stage. The top's ``clk_fab`` registers (614 flip-flops) take two
+chains.
+
 Timing constraints
 ------------------
 

@@ -1,0 +1,112 @@
+Runs
+====
+
+One row for each run that decided something, newest last. Slack is setup
+slack at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, 5% OCV, the
+SRAMs' 10% derate and the uncertainties, as the flow reports it after
+detailed placement. Hold before the clock tree is only indicative. No run has
+gone past detailed placement, so there is no DRC count yet. Area is the
+standard-cell area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - GR overflow
+     - DRC
+     - Area
+     - Record
+   * - lane
+     - detailed placement
+     - +30.0
+     - 0
+     - -1.7
+     - not run
+     - not run
+     - 1,914
+     - :doc:`placement-lane`
+   * - codebook
+     - detailed placement
+     - -206.8
+     - -24,455
+     - +13.2
+     - not run
+     - not run
+     - 3,825
+     - :doc:`placement-codebook`
+   * - codebook
+     - detailed placement
+     - +36.6
+     - 0
+     - +19.0
+     - 0
+     - not run
+     - 3,828
+     - :doc:`placement-codebook`
+   * - lane
+     - detailed placement
+     - +74.6
+     - 0
+     - +5.6
+     - 0
+     - not run
+     - 1,975
+     - :doc:`placement-lane`
+   * - top
+     - scan stitching (failed)
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - :doc:`placement-top`
+   * - top
+     - detailed placement (chain limit raised to 620, trial)
+     - +32.7
+     - 0
+     - -7.2
+     - 0
+     - not run
+     - 2,578
+     - :doc:`placement-top`
+   * - top
+     - detailed placement (Hilbert-curve stitch, trial)
+     - +94.5
+     - 0
+     - -5.9
+     - 0
+     - not run
+     - 2,465
+     - :doc:`placement-top`
+   * - lane
+     - detailed placement (Hilbert-curve stitch)
+     - +64.7
+     - 0
+     - +3.7
+     - 0
+     - not run
+     - 1,977
+     - :doc:`placement-lane`
+   * - codebook
+     - detailed placement (Hilbert-curve stitch)
+     - +36.8
+     - 0
+     - +23.4
+     - 0
+     - not run
+     - 3,786
+     - :doc:`placement-codebook`
+   * - top
+     - detailed placement (two ``clk_fab`` chains)
+     - +88.7
+     - 0
+     - -5.6
+     - 0
+     - not run
+     - 2,487
+     - :doc:`placement-top`
