@@ -1,0 +1,69 @@
+{
+  "top": "vqd_lane",
+  "files": [
+    "rtl/common/vqd_clock_gate.sv",
+    "rtl/lane/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0416,
+      "target_ns": 1.0416
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "vqd_tb",
+    "files": [
+      "rtl/common/vqd_reset_sync.sv",
+      "rtl/common/vqd_sync.sv",
+      "rtl/codebook/*.sv",
+      "rtl/top/*.sv",
+      "tb/vqd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=basic +cases=basic,edges +ready=toggle",
+      "+test=one_context +ready=random +gaps=20 +seed=3",
+      "+test=one_bank +ready=burst +seed=4",
+      "+test=skew +gaps=5 +seed=5",
+      "+test=reload +ready=random +ready_pct=40 +seed=6",
+      "+test=errors +cases=malformed,underrun,errors_held +gaps=30 +ready=burst +seed=7",
+      "+test=core_reset +ready=random +seed=9",
+      "+test=fab_reset +cases=basic,malformed +ready=burst +seed=10",
+      "+test=reset_sweep +ready=random +ready_pct=70 +seed=11"
+    ],
+    "instance": "dut.u_lane0"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/vqd_model.py",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lane.mk",
+    "sdc": [
+      "constraints/vqd_lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "indices_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
