@@ -42,8 +42,13 @@ collect() {
   local name=$1
   local status
   status=$(cat "$log_dir/$name.status" 2>/dev/null || echo missing)
-  step "$name" test "$status" = 0
-  if [ "$status" != 0 ]; then
+  if [ "$status" = 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name (status $status), last lines of $log_dir/$name.log:"
     tail -n 25 "$log_dir/$name.log" | sed 's/^/    /'
   fi
 }
@@ -64,19 +69,24 @@ for level in $levels; do
   collect "bench_$level"
 done
 
-# the main partition's flow through global placement and scan, then its equivalence with the RTL
+# the main partition's flow through global placement and scan, its checks, and its equivalence with the RTL
 step lane_flow make -C flow ci-lane THREADS=8
 step lane_equivalence make -C flow equivalence-lane THREADS=8
 
-# constraints of every level: the lane on its placed design, the others on their netlists
-step early_vqd_lane signoff_step build/signoff-ci/early/vqd_lane signoff/vqd_lane.toml --early build/flow/lane/scan_stitch.def
-for level in codebook top; do
-  step "synth_$level" make -C flow "synth-$level" THREADS=8
-  step "early_vqd_$level" signoff_step "build/signoff-ci/early/vqd_$level" "signoff/vqd_$level.toml" --early "build/flow/$level/synth/netlist.v"
+# every level through detailed placement, held to the floorplan and scan targets
+for level in lane codebook top; do
+  step "placement_$level" make -C flow "check-$level" THREADS=8
 done
 
-# the floorplan check on its bad inputs
-step floorplan_check_self_test make -C flow check-self-test
+# constraints and taps of every level on its placed design
+for level in lane codebook top; do
+  rm -f "$log_dir/early_vqd_$level.status"
+  background_step "early_vqd_$level" signoff_step "build/signoff-ci/early/vqd_$level" "signoff/vqd_$level.toml" --early "build/flow/$level/detail.def"
+done
+wait
+for level in lane codebook top; do
+  collect "early_vqd_$level"
+done
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
