@@ -205,3 +205,107 @@ input reaches a register through a few gates at most. ``sub_ready``,
 after the edge, so a ready or valid flag is exact in the cycle in which it is
 seen. ``ret_ready`` comes from a register of the assembler that is high when
 the assembler's input register for that lane will be empty.
+
+Timing at the ports
+-------------------
+
+The top's port budgets are given against the mean clock arrival at the
+registers of each port's clock. Partition budgets split a path between two
+partitions into 211.6 ps from the register to the output pin, 288.4 ps of
+top-level wire and 511.6 ps from the input pin through its gates to the
+register. Both are listed in the specification (Geyserite-VQD specification,
+"Timing constraints").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``bs_tdata``, ``bs_tlast``, ``bs_tvalid``
+     - ``clk_fab``
+     - 600 ps
+     -
+   * - ``bs_tready``
+     - ``clk_fab``
+     -
+     - 550 ps
+   * - ``vec_tdata``, ``vec_tdest``, ``vec_tlast``, ``vec_tvalid``
+     - ``clk_core``
+     -
+     - 400 ps
+   * - ``vec_tready``
+     - ``clk_core``
+     - 400 ps
+     -
+   * - ``err_`` flags, ``scan_in``, ``scan_out``
+     - ``clk_core`` (scan chains 0 and 1 ``clk_fab``)
+     - 400 ps
+     - 400 ps
+
+``bs_tready`` is a ``clk_fab`` register ANDed with one other ``clk_fab``
+register. ``vec_tready`` is the one input that drives logic before a register,
+the load enables of the output slice.
+
+Configuration
+-------------
+
+The decoder has no register that software writes. Its configuration comes in
+the bitstream: configuration packets carry the adaptation rate, the row width
+and the band length of a frame, and codebook-load packets write vectors.
+Their formats are given in the specification (Geyserite-VQD specification,
+"Bitstream format").
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Two substreams of a lane on one context within the bypass window
+     - Fixed by the visibility rule: symbol ``n`` sees every update up to
+       ``n - 2``, and its own update is applied on top of ``n - 1``'s. The
+       result does not depend on holds or timing.
+   * - Two or more lanes on one bank in one cycle
+     - The lowest-numbered lane is granted and the others retry in the next
+       cycle. Each lane's returns stay in its issue order. Fixed priority
+       does not bound the wait of lanes 2 and 3.
+   * - A codebook write against reads
+     - Writes come only while the codebook is idle, so they meet no read in
+       a legal stream. The write takes its bank in the cycle after its second
+       beat, and a request for that bank in that cycle waits one cycle. A
+       request taken at the edge of the second beat, or later, reads the new
+       vector.
+   * - Two beats of one codebook write
+     - Half 0 is held until half 1 arrives. A vector is written whole at its
+       second beat and never in part.
+   * - A configuration against a frame in flight
+     - A configuration packet inside an open frame is dropped and flagged. One
+       between frames waits in each lane's pending register until that lane's
+       frame ends, and the parser sends no further configuration while any
+       lane's pending register is full.
+   * - A codebook load against a frame in flight
+     - A load inside an open frame is dropped with its payload and flagged.
+       One between frames waits until every lane is done, the codebook and the
+       assembler are idle.
+   * - Data words of the next frame against the current one
+     - A lane takes no word of the next frame until that frame's
+       configuration has taken effect in it.
+   * - Vectors of different bands at the output
+     - Beats of one band leave in order. Beats of different bands may
+       interleave in any order.
+   * - ``rst_core_n`` and ``rst_fab_n`` together
+     - Either order of assertion and release is allowed. Each must meet its
+       minimum length, and the later assertion must precede the later release
+       by 8 ``clk_fab`` cycles plus 7 ``clk_core`` cycles (17.3 ns). The core
+       reset then acts as described for it alone, and the FIFO's pointers
+       return to zero.
+   * - A reset against a transfer on ``bs_``
+     - A word taken by ``bs_tready`` before a reset closes it is dropped with
+       the FIFO's contents. No word is taken while either side of the FIFO is
+       in reset. The reset sequences, minimum lengths and the recovery of the
+       stream are given in the specification (Geyserite-VQD specification,
+       "Resets").

@@ -687,7 +687,7 @@ Ports
 -----
 
 The ports of every level are given in the interface manual
-(Geyserite-VQD interface manual, "Ports"), in doc/interface.rst. Every partition output comes
+(Geyserite-VQD interface manual, "Ports"). Every partition output comes
 straight from a register, and every partition input reaches a register
 through a few gates at most, so paths across the top are register to
 register.
