@@ -59,7 +59,9 @@
   "model": "model/vqd_model.py",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "vqd_lane",
+    "vqd_codebook"
   ],
   "platform": "asap7",
   "flow": {
