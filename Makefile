@@ -2,6 +2,8 @@ PYTHON ?= python3
 LEVELS := vqd_lane vqd_codebook vqd_top
 BUILD := build
 
+include scripts/checks.mk
+
 .PHONY: test model-test cases cases-check bench mutants model picture
 
 # everything that CI runs

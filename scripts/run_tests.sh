@@ -78,6 +78,11 @@ for level in lane codebook top; do
   step "placement_$level" make -C flow "check-$level" THREADS=8
 done
 
+# the stitched chains of every level shift, and control outputs are known after reset
+step scan_shift make scan-shift
+step reset_unknowns make reset-x
+step own_checks_self_test make checks-self-test
+
 # constraints and taps of every level on its placed design
 for level in lane codebook top; do
   rm -f "$log_dir/early_vqd_$level.status"

@@ -204,12 +204,14 @@ module vqd_lane_control (
   assign stage_enable = advance | start;
 
   // status
+  // the frame state takes its reset a cycle after the port, so the internal
+  // reset counts here too, or cfg_done is unknown for a cycle after a short reset
   always_ff @(posedge clk) begin
     if (port_reset) begin
       cfg_done <= 1'b1;
       cfg_pending <= 1'b0;
     end else begin
-      cfg_done <= ~in_frame_next & ~pending_next;
+      cfg_done <= ~(in_frame_next & ~reset) & ~pending_next;
       cfg_pending <= pending_next;
     end
   end

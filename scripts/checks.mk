@@ -1,0 +1,30 @@
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+include $(CHECKS_ROOT)/tools/checks.mk
+
+PYTHON ?= python3
+CHECKS_BUILD ?= $(CHECKS_ROOT)/build
+CHECKS_STAGE ?= detail
+CHECKS_OPTIONS = --build $(CHECKS_BUILD) --stage $(CHECKS_STAGE)
+
+.PHONY: scan-shift reset-x scan-shift-self-test reset-x-self-test checks-self-test checks-netlists
+
+# shift through every chain of the stitched netlists
+scan-shift:
+	$(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py $(CHECKS_OPTIONS) --work $(CHECKS_BUILD)/checks/scan_shift
+
+# control outputs known after a minimum reset from an unknown state
+reset-x:
+	$(PYTHON) $(CHECKS_ROOT)/scripts/reset_x_check.py $(CHECKS_OPTIONS) --work $(CHECKS_BUILD)/checks/reset_x
+
+# each check on bad copies of the netlists, where it must fail
+scan-shift-self-test:
+	$(PYTHON) $(CHECKS_ROOT)/scripts/checks_self_test.py scan-shift $(CHECKS_OPTIONS) --work $(CHECKS_BUILD)/checks/self_test
+
+reset-x-self-test:
+	$(PYTHON) $(CHECKS_ROOT)/scripts/checks_self_test.py reset-x $(CHECKS_OPTIONS) --work $(CHECKS_BUILD)/checks/self_test
+
+checks-self-test: scan-shift-self-test reset-x-self-test
+
+# the netlists that the checks read, brought up to date by the flow
+checks-netlists:
+	$(MAKE) -C $(CHECKS_ROOT)/flow detail-lane detail-codebook detail-top THREADS=8
