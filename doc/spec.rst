@@ -769,6 +769,42 @@ buffer tree. The SDFH cells have an inverting output, so each chain inverts
 at every stage. The top's ``clk_fab`` registers (614 flip-flops) take two
 chains.
 
+Model checking
+--------------
+
+Two Murphi models run with ``make model``, outside CI. The codebook model has
+two lanes, two banks, return queues of two entries and a bank latency of
+three cycles, the smallest at which one lane has two reads in the banks at
+once. It checks ownership of queue entries and credits, the vector that each
+request returns, per-lane order and deadlock. The lane model checks, cycle by
+cycle with free holds, that symbol ``n``'s compares see exactly the updates up
+to ``n - 2`` and its adaptation base exactly those up to ``n - 1``, and, with
+two lanes of four substreams and three-word buffers fed in the stream order
+of the hold test, that no renormalization reads past its buffer and no state
+deadlocks. Each model fails, as it should, on variants with a fault removed:
+no credit check, uneven bank latency, a write that leaves its bank free, a
+dropped losing request, each of the three bypasses removed, bypass selects or
+the SRAM write not held during a hold, one-word buffers, and band-by-band word
+order. The models leave out the arithmetic of the range coder and the CDF,
+the context function, shifts between none and the largest, resets, the
+pending configuration and the index FIFO, whose holds are drawn at random.
+
+Writing the models settled these points:
+
+* The S1 bypass covers a read at the edge of the write to the same context,
+  so the result does not depend on what the SRAM returns then. The bypass
+  selects and the update register hold with the stages.
+* A buffer word is freed by the refill in S1, which a hold stops. One buffer
+  word for each substream deadlocks, two are enough to avoid deadlock, and
+  the third absorbs the drift between lanes.
+* Under fixed priority lane 0 waits at most one cycle (for a write) and, with
+  two lanes, lane 1 at most two. With three lanes, lanes 0 and 1 alternating on
+  one bank hold lane 2 off for as long as they have credits.
+* A hold register loaded from the bit counts after the edge, which tests the
+  substream in S0 one symbol later than the hold rule, is also free of
+  overrun and deadlock, because that substream's next symbol comes three
+  symbols later. The RTL applies the hold rule exactly.
+
 Timing constraints
 ------------------
 
