@@ -34,9 +34,9 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=basic +cases=basic,edges +ready=toggle",
-      "+test=one_context +ready=random +gaps=20 +seed=3",
-      "+test=one_bank +ready=burst +seed=4",
+      "+test=basic +cases=basic,edges,rows +ready=toggle",
+      "+test=one_context +cases=one_context,late_words +ready=random +gaps=20 +seed=3",
+      "+test=one_bank +cases=one_bank,buffers +ready=burst +hold_output +seed=4",
       "+test=skew +gaps=5 +seed=5",
       "+test=reload +ready=random +ready_pct=40 +seed=6",
       "+test=errors +cases=malformed,underrun,errors_held +gaps=30 +ready=burst +seed=7",

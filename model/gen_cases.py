@@ -21,6 +21,7 @@ class Case:
     expected_events: list = field(default_factory=list)
     expected_packet: int = 0
     expected_underrun: int = 0
+    late_words: list = None
 
 
 # index sources
@@ -129,6 +130,27 @@ def decoy_words(rng, count):
     return [(0, rng.choice(shapes) ^ rng.getrandbits(20)) for _ in range(count)]
 
 
+def add_late_words(rng, words, late):
+    # The band-last flag moves from each band's last required word to the last of its late words.
+    # A lane's late words follow its last required word, so the lane has every word that it needs
+    # ahead of them and a late word that finds its buffer full waits only for the band to end.
+    result = []
+    for word in words:
+        if word.last:
+            word = vm.DataWord(word.key, word.band, word.number, word.value, False)
+        result.append(word)
+    for lane in range(vm.LANES):
+        bands = range(vm.SUBSTREAMS * lane, vm.SUBSTREAMS * lane + vm.SUBSTREAMS)
+        place = max(i for i, word in enumerate(result) if word.band in bands) + 1
+        extra = []
+        for band in bands:
+            first = sum(1 for word in words if word.band == band)
+            for k in range(late[band]):
+                extra.append(vm.DataWord(None, band, first + k, rng.getrandbits(64), k == late[band] - 1))
+        result[place:place] = extra
+    return result
+
+
 # cases
 
 def case_workload():
@@ -189,22 +211,33 @@ def case_one_bank():
     return Case("one_bank", "every index in bank 0 (index[1:0] = 0)", stream, [frame.indices])
 
 
-def case_skew():
-    rng = random.Random(105)
-    codebook = vector_table(1105)
+def skewed_bands(rng, steady_substreams, certainty):
     bands = []
     for band in range(vm.BANDS):
         t = band % vm.SUBSTREAMS
-        if t in (0, 2):
-            steady = 0 if t == 0 else 0xFFF
-            bands.append([steady if rng.random() < 0.995 else busy_index(rng) for _ in range(vm.GROUPS * 12)])
+        if t in steady_substreams:
+            steady = 0 if t % 2 == 0 else 0xFFF
+            bands.append([steady if rng.random() < certainty else busy_index(rng) for _ in range(vm.GROUPS * 12)])
         else:
             bands.append([busy_index(rng) for _ in range(vm.GROUPS * 12)])
-    frame = vm.Frame(1, 8, 12, bands)
-    stream = flat(vm.load_packets_for(used_indices(frame), codebook))
-    stream += flat(frame_packets(frame))
-    return Case("skew", "substreams 0 and 2 nearly certain, substreams 1 and 3 near 4 bits per symbol",
-                stream, [frame.indices])
+    return bands
+
+
+def case_skew():
+    rng = random.Random(105)
+    codebook = vector_table(1105)
+
+    # In the second frame the steady substreams take about 0.4 bit a symbol and need a word every 160
+    # symbols or so, while the busy ones need one every sixteen. A hold test that asks for a steady
+    # substream's word a few bits early stalls its lane while the stream still carries several words
+    # of the busy substreams ahead of that word, and their buffers fill.
+    frames = [vm.Frame(1, 8, 12, skewed_bands(rng, (0, 2), 0.995)),
+              vm.Frame(1, 8, 12, skewed_bands(rng, (1, 3), 0.99))]
+    stream = flat(vm.load_packets_for(used_indices(frames[0]) | used_indices(frames[1]), codebook))
+    for frame in frames:
+        stream += flat(frame_packets(frame))
+    return Case("skew", "substreams 0 and 2 nearly certain and 1 and 3 near 4 bits per symbol, then the other "
+                "way round with the steady substreams at about 0.4 bit per symbol", stream, [f.indices for f in frames])
 
 
 def case_reload():
@@ -238,6 +271,98 @@ def case_edges():
                 stream, [f.indices for f in frames])
 
 
+def case_rows():
+    # W - 1 = 2^b for b = 4 to 11, and W = 100. Every frame has a band that starts at column 0, where
+    # a row-end compare that loses a bit of W - 1 ends the row, and in the first four a band crosses
+    # the row end.
+    rng = random.Random(111)
+    codebook = vector_table(1111)
+    palette = rng.sample(range(vm.CODEBOOK_SIZE), 48)
+    shapes = ((65, 6), (100, 7), (17, 2), (33, 4), (129, 2), (257, 2), (513, 2), (1025, 2), (2049, 2))
+    frames = [vm.Frame(number % 3, width, length, [palette_band(rng, length, palette) for _ in range(vm.BANDS)])
+              for number, (width, length) in enumerate(shapes)]
+    for frame in frames:
+        if not any(frame.column(0, position) == 0 for position in range(frame.length)):
+            raise vm.ModelError(f"rows: W = {frame.width} has no band at column 0")
+    stream = flat(vm.load_packets_for(set(palette), codebook))
+    for frame in frames:
+        stream += flat(frame_packets(frame))
+    return Case("rows", "W - 1 = 64 with a band that crosses the row end, W = 100, and W = 17 to 2049 with W - 1 "
+                "a power of two", stream, [f.indices for f in frames])
+
+
+def buffered_bands(rng, palette, bursts):
+    # Lanes 0 and 1 have a burst at the start of the second position and are busy in the last. Lanes
+    # 2 and 3 are busy in the last two, and every band is steady elsewhere.
+    bands = []
+    for band in range(vm.BANDS):
+        if band % vm.SUBSTREAMS == 0:
+            steady = rng.randrange(vm.CODEBOOK_SIZE)
+        noise = [rng.choice(palette) for _ in range(2 * vm.GROUPS)]
+        if band < 8:
+            burst = bursts[band]
+            bands.append([steady] * vm.GROUPS + noise[:burst] + [steady] * (2 * vm.GROUPS - burst)
+                         + noise[-vm.GROUPS:])
+        else:
+            bands.append([steady] * (2 * vm.GROUPS) + noise)
+    return bands
+
+
+def case_buffers():
+    # Each band of lanes 0 and 1 needs its third word in the second position and its fourth in the
+    # last, while lanes 2 and 3 need their second to fourth words in the third. With the output
+    # held from the start the lanes stop within the steady first position, having freed no word,
+    # and the splitter stops at the first fourth word, which the generator keeps eight words or
+    # more behind the third words of lanes 0 and 1.
+    lane_symbols = vm.SUBSTREAMS * vm.SYMBOLS_PER_POSITION
+    codebook = vector_table(1113)
+    bursts = [3] * 8
+    for _ in range(40):
+        rng = random.Random(113)
+        palette = rng.sample(range(vm.CODEBOOK_SIZE), 64)
+        frame = vm.Frame(0, 12, 4, buffered_bands(rng, palette, bursts))
+        words, _ = vm.encode_frame(frame)
+        position = {(w.band, w.number): w.key[0] // lane_symbols for w in words}
+        settled = True
+        for band in range(8):
+            if position.get((band, 2), 4) > 1:
+                bursts[band] += 1
+                settled = False
+            elif position.get((band, 3), 4) < 3:
+                bursts[band] -= 1
+                settled = False
+        if settled:
+            break
+    else:
+        raise vm.ModelError("buffers: bursts do not settle")
+    order = [(w.band, w.number) for w in words]
+    first_fourth = min(i for i, (_, number) in enumerate(order) if number == 3)
+    if any(first_fourth - order.index((band, 2)) < 8 for band in range(8)):
+        raise vm.ModelError("buffers: a third word of lanes 0 and 1 is too close to the first fourth word")
+    stream = flat(vm.load_packets_for(used_indices(frame), codebook))
+    stream += flat(frame_packets(frame))
+    return Case("buffers", "bands of lanes 0 and 1 need a third word early and a fourth late, so that a held "
+                "output leaves three words in their buffers", stream, [frame.indices])
+
+
+def case_late_words():
+    rng = random.Random(112)
+    codebook = vector_table(1112)
+    palette = rng.sample(range(vm.CODEBOOK_SIZE), 64)
+    frames = [vm.Frame(1, 7, 3, [palette_band(rng, 3, palette) for _ in range(vm.BANDS)]),
+              vm.Frame(2, 3, 2, [palette_band(rng, 2, palette) for _ in range(vm.BANDS)])]
+
+    # six late words a band in lane 0, more than a buffer holds, and one to six in the others
+    late = [6] * vm.SUBSTREAMS + [(1, 2, 4, 6)[(band + band // 4) % 4] for band in range(vm.SUBSTREAMS, vm.BANDS)]
+    words, _ = vm.encode_frame(frames[0])
+    words = add_late_words(rng, words, late)
+    stream = flat(vm.load_packets_for(used_indices(frames[0]) | used_indices(frames[1]), codebook))
+    stream += vm.config_packet(frames[0]) + flat(vm.data_packets(words))
+    stream += flat(frame_packets(frames[1]))
+    return Case("late_words", "words for every band after its symbol count and before its band-last word, then "
+                "a clean frame", stream, [f.indices for f in frames], late_words=[late, None])
+
+
 def settle_loads(build):
     # damaged bands decode to indices that only the model knows, so loads follow the decoded set
     extra = None
@@ -251,9 +376,9 @@ def settle_loads(build):
     raise vm.ModelError("loads do not settle")
 
 
-def damaged_band(frame, words, band):
+def damaged_band(frame, words, band, least=1):
     # cut words from the end of the band until the decoder reads past its last word
-    for dropped in (1, 2, 3):
+    for dropped in range(least, least + 3):
         cut = truncate_band(words, band, dropped)
         trial = vm.config_packet(frame) + flat(vm.data_packets(cut))
         if vm.decode_stream(trial).frames[0].underrun[band]:
@@ -292,9 +417,10 @@ def case_malformed():
     inside_load = [(0, vm.load_header(0, 4))] + decoy_words(rng, 7) + [(1, rng.getrandbits(64))]
     inside_config = [(1, vm.config_word(2, 9, 9))]
     illegal = [[(1, rng.getrandbits(60))], [(1, (15 << 60) | rng.getrandbits(60))]]
+    cut_inside_load = [(0, vm.load_header(0, 6))] + decoy_words(rng, 2) + [(1, rng.getrandbits(64))]
     packets = (packets[:position + 1] + [stray] + packets[position + 1:position + 3]
                + [inside_load] + packets[position + 3:position + 5] + [inside_config, lone_header]
-               + packets[position + 5:position + 7] + illegal + packets[position + 7:])
+               + packets[position + 5:position + 7] + illegal + [cut_inside_load] + packets[position + 7:])
 
     def build(extra):
         first_set = used_indices(frames[0]) | {partial + 2}
@@ -305,6 +431,7 @@ def case_malformed():
 
         # between the frames
         stream += [(0, vm.data_header([(0, 0), (1, 0), (2, 1)]))] + decoy_words(rng, 2) + [(1, 0)]
+        stream += [(0, vm.data_header([(3, 0), (4, 0), (5, 0), (6, 1)])), (1, vm.config_word(1, 4, 2))]
         stream += [(1, vm.config_word(3, 5, 2)), (1, vm.config_word(0, 0, 2))]
         cut_load = [(0, vm.load_header(partial, 4))]
         for index in range(partial, partial + 3):
@@ -317,8 +444,9 @@ def case_malformed():
         return stream
 
     events = ["illegal type 0", "illegal type 15", "configuration inside an open frame",
-              "codebook load inside an open frame", "data packet cut short by tlast",
-              "data packet cut short by tlast", f"data word for band {passed_band} after its band-last word",
+              "codebook load inside an open frame", "codebook load inside an open frame",
+              "data packet cut short by tlast", "data packet cut short by tlast",
+              f"data word for band {passed_band} after its band-last word", "data packet outside a frame",
               "data packet outside a frame", "illegal configuration field", "illegal configuration field",
               "codebook load cut short by tlast", "codebook load cut short by tlast"]
     return Case("malformed", "misplaced, illegal and cut-short packets and an underrun, then a clean frame",
@@ -352,25 +480,58 @@ def case_underrun():
     rng = random.Random(110)
     values = vector_table(1110)
     palette = rng.sample(range(vm.CODEBOOK_SIZE), 64)
-    frame = vm.Frame(1, 10, 3, [palette_band(rng, 3, palette) for _ in range(vm.BANDS)])
-    words, _ = vm.encode_frame(frame)
-    words = damaged_band(frame, words, 6)
+    shapes = ((1, 10, 3, 6), (0, 4, 2, 12), (2, 9, 3, 9))
+    flagged = (0, 1, 2, 3, shapes[-1][3])
+    frames = [vm.Frame(rate, width, length, [palette_band(rng, length, palette) for _ in range(vm.BANDS)])
+              for rate, width, length, _ in shapes]
+
+    # lane 0 loses three words or more a band, so that its substreams decode long on zeros
+    packets = []
+    for frame, (_, _, _, other) in zip(frames, shapes):
+        words, _ = vm.encode_frame(frame)
+        for band in (0, 1, 2, 3, other):
+            words = damaged_band(frame, words, band, 3 if band < 4 else 1)
+        packets.append(vm.config_packet(frame) + flat(vm.data_packets(words)))
 
     def build(extra):
-        loaded = used_indices(frame) | (extra[0] if extra else set())
+        loaded = set().union(*(used_indices(frame) for frame in frames))
+        if extra:
+            loaded |= set().union(*extra)
         stream = flat(vm.load_packets_for(loaded, values))
-        stream += vm.config_packet(frame) + flat(vm.data_packets(words))
+        for packet in packets:
+            stream += packet
         return stream
 
-    return Case("underrun", "band 6 loses its last words, so its substream reads past its band-last word",
-                settle_loads(build), [None], [], 0, None)
+    return Case("underrun", "three frames in which bands 0 to 3 and one other band lose their last words, so "
+                "that their substreams read past their band-last words", settle_loads(build), [None] * len(frames),
+                [], 0, sum(1 << band for band in flagged))
 
 
 CASES = [case_workload, case_basic, case_one_context, case_one_bank, case_skew, case_reload,
-         case_edges, case_malformed, case_errors_held, case_underrun]
+         case_edges, case_rows, case_late_words, case_buffers, case_malformed, case_errors_held, case_underrun]
 
 
 # checks and files
+
+def late_word_order(frame, late):
+    # the required words in stream order, once each band's late words are checked and set apart
+    order = vm.stream_word_order(frame)
+    if late is None:
+        return order
+    required = {}
+    for band, number in vm.required_words(frame):
+        required[band] = max(required.get(band, 0), number + 1)
+    position = {word: place for place, word in enumerate(order)}
+    for band in range(vm.BANDS):
+        if len(frame.band_words[band]) != required[band] + late[band]:
+            raise vm.ModelError(f"band {band} has {len(frame.band_words[band])} words, not {required[band]} and "
+                                f"{late[band]} late")
+        lane = band // vm.SUBSTREAMS
+        lane_last = max(position[(b, required[b] - 1)] for b in range(4 * lane, 4 * lane + 4))
+        if any(position[(band, number)] < lane_last for number in range(required[band], len(frame.band_words[band]))):
+            raise vm.ModelError(f"a late word of band {band} comes before a required word of its lane")
+    return [(band, number) for band, number in order if number < required[band]]
+
 
 def check_case(case, result):
     if len(result.frames) != len(case.intended):
@@ -382,7 +543,8 @@ def check_case(case, result):
             raise vm.ModelError(f"{case.name}: frame {frame.number} does not decode to its indices")
         if intended is not None and any(frame.underrun):
             raise vm.ModelError(f"{case.name}: clean frame {frame.number} underruns")
-        if intended is not None and vm.stream_word_order(frame) != vm.required_words(frame):
+        late = case.late_words[frame.number] if case.late_words else None
+        if intended is not None and late_word_order(frame, late) != vm.required_words(frame):
             raise vm.ModelError(f"{case.name}: frame {frame.number} words are not in hold-test order")
         if len(frame.beats) != vm.BANDS * vm.GROUPS * frame.length // 2:
             raise vm.ModelError(f"{case.name}: frame {frame.number} beat count")
@@ -470,10 +632,11 @@ Each case has three files.
 
 Beats of different bands may leave the design in any order, so the order in
 ``NAME.expect.hex`` holds only within one band of one frame. The data words
-of every clean frame follow the hold-test order. Every frame of every case
-was also run through the model of the splitter and lanes with 3-word
-buffers, with and without random lane stalls, and finished without a
-deadlock.
+of every clean frame follow the hold-test order, except the late words of
+``late_words``, which follow the last required word of their lane. Every
+frame of every case was also run through the model of the splitter and
+lanes with 3-word buffers, with and without random lane stalls, and
+finished without a deadlock.
 
 Data bits count the substream words, packet bits add the data headers, and
 total bits count every stream word, loads included. Each is given per
@@ -499,7 +662,8 @@ Flagged packets
 
 The damaged cases hold the packets below, which the parser drops or cuts
 short and flags on ``err_packet``. Words are counted from 0 in the stream
-file.
+file. A packet that is dropped for its type or place is listed once, also
+where ``bs_tlast`` cuts it short.
 
 .. list-table::
    :header-rows: 1

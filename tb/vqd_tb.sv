@@ -10,6 +10,9 @@ module vqd_tb;
   localparam int BANDS = 16;
   localparam int STALL_CYCLES = 20000;
   localparam int MIN_RATE = 1300;
+  localparam int BUFFER_WORDS = 3;
+  localparam int FIFO_WORDS = 8;
+  localparam int HELD_QUIET_CYCLES = 1000;
 
   // a frame counts as open once this many words have followed its configuration,
   // because by then the configuration has left the 8-word FIFO and the parser
@@ -79,12 +82,14 @@ module vqd_tb;
   int ready_pct = 60;
   int check_frame = 0;
   bit trace = 1'b0;
+  bit hold_output = 1'b0;
 
   // case contents
   logic [67:0] stream_words [STREAM_DEPTH];
   logic [271:0] expect_beats [EXPECT_DEPTH];
   logic [31:0] case_info [INFO_DEPTH];
   bit header_word [STREAM_DEPTH];
+  int word_band [STREAM_DEPTH];
   bit band_last_word [STREAM_DEPTH];
   int stream_count;
   int expect_count;
@@ -285,6 +290,7 @@ module vqd_tb;
     for (position = 0; position < stream_count; position++) begin
       header_word[position] = 1'b0;
       band_last_word[position] = 1'b0;
+      word_band[position] = -1;
     end
 
     position = 0;
@@ -306,6 +312,7 @@ module vqd_tb;
         if (kind <= 12) begin
           entry = header[5 * word +: 5];
           band_last_word[position + 1 + word] = entry[4];
+          word_band[position + 1 + word] = entry[3:0];
         end
         cut = stream_words[position + 1 + word][64];
         word++;
@@ -556,6 +563,7 @@ module vqd_tb;
   int burst_left = 0;
   bit burst_level = 1'b1;
   bit vec_stalled = 1'b0;
+  bit sink_held = 1'b0;
   logic [260:0] stalled_beat;
 
   function automatic void take_beat();
@@ -639,7 +647,9 @@ module vqd_tb;
       fail($sformatf("no progress for %0d clk_core cycles; %s", STALL_CYCLES, queue_summary()));
 
     sink_random = next_random(sink_random);
-    case (ready_mode)
+    if (sink_held)
+      vec_tready <= 1'b0;
+    else case (ready_mode)
       READY_RANDOM: vec_tready <= (sink_random % 100) < ready_pct;
       READY_TOGGLE: vec_tready <= ~vec_tready;
       READY_BURST: begin
@@ -845,9 +855,54 @@ module vqd_tb;
     recover(core, fab, state, frame, restart, what);
   endtask
 
+  // The splitter takes every word of the first frame up to the first one that would be a
+  // substream's fourth, since each bit buffer holds three words and the lanes' decoding only frees
+  // more. The FIFO then fills with the next eight, the input register counted among them.
+  function automatic int held_intake_bound();
+    int taken [BANDS];
+    int position;
+    int band;
+    for (band = 0; band < BANDS; band++)
+      taken[band] = 0;
+    for (position = 0; position < stream_count; position++) begin
+      band = word_band[position];
+      if (position > frame_close_word[0])
+        break;
+      if (band >= 0) begin
+        if (taken[band] == BUFFER_WORDS)
+          break;
+        taken[band]++;
+      end
+    end
+    return (position + FIFO_WORDS < stream_count) ? position + FIFO_WORDS : stream_count;
+  endfunction
+
+  // vec_tready low from the start until bs_tready has stayed low, then the ready pattern
+  task automatic check_held_intake();
+    int quiet;
+    int bound;
+    quiet = 0;
+    sink_held = 1'b1;
+    source_start(0, stream_count);
+    while (quiet < HELD_QUIET_CYCLES && source_position < source_end) begin
+      @(negedge clk_fab);
+      quiet = (bs_tready === 1'b0) ? quiet + 1 : 0;
+    end
+    bound = held_intake_bound();
+    $display("case %s: %0d words taken with vec_tready held low, at least %0d expected", case_name,
+             source_position, bound);
+    if (source_position < bound)
+      fail($sformatf("%0d words taken with vec_tready held low, fewer than the %0d that the buffers and FIFO hold",
+                     source_position, bound));
+    sink_held = 1'b0;
+  endtask
+
   task automatic run_stream();
     power_on_reset();
-    source_start(0, stream_count);
+    if (hold_output)
+      check_held_intake();
+    else
+      source_start(0, stream_count);
     finish_stream("end of stream");
     $display("case %s: %0d words, %0d beats in %0d frames, %0d clk_core cycles so far, %0d indices per kcycle",
              case_name, stream_count, beats_taken, frame_count, core_cycle, steady_rate());
@@ -1050,6 +1105,7 @@ module vqd_tb;
     void'($value$plusargs("ready_pct=%d", ready_pct));
     void'($value$plusargs("frame=%d", check_frame));
     trace = $test$plusargs("trace");
+    hold_output = $test$plusargs("hold_output");
     ready_name = "always";
     void'($value$plusargs("ready=%s", ready_name));
     case (ready_name)
