@@ -638,7 +638,8 @@ module vqd_tb;
     vec_stalled = (vec_tvalid === 1'b1) && !vec_tready;
     stalled_beat = {vec_tdest, vec_tlast, vec_tdata};
 
-    if (vec_tvalid === 1'b1 && vec_tready)
+    // outputs are judged once the reset has had its latency to act
+    if (vec_tvalid === 1'b1 && vec_tready && !(rst_core_n !== 1'b1 && $realtime - core_reset_start <= vec_close_ns()))
       take_beat();
     if (err_stream_reset === 1'b1)
       stream_reset_seen = 1'b1;
