@@ -53,7 +53,9 @@ are named by their plusargs in ``design.json``.
        headers for up to 12 words, three-word buffers, deadlock freedom
        derived in the specification.
      - Bench ``test=workload`` and ``test=one_bank`` (lanes held unevenly by
-       conflicts). Model self-tests (flow simulation with stalls).
+       conflicts). Model self-tests (flow simulation with stalls). Murphi lane
+       model (two lanes, three-word buffers, every shift profile of its
+       abstraction).
    * - DR-5
      - serious
      - 540 rows in 16 bands give bands of 34 and 33 rows, which lowers the
@@ -124,8 +126,9 @@ are named by their plusargs in ``design.json``.
      - A word's place in the stream is the symbol at which the lane's
        worst-case hold test first requires it, and the encoder uses the
        same test. The specification derives the buffer depth from it.
-     - Bench ``test=skew``. Model self-tests (a round-robin order sticks
-       on ``skew``).
+     - Bench ``test=skew`` (both frames). Model self-tests (a round-robin
+       order sticks on ``skew``). Murphi lane model, whose uneven profiles
+       pass and whose band-by-band order deadlocks.
    * - DR-15
      - serious
      - The plan turns the lane SRAMs by 90 degrees, which ASAP7's fixed fin
