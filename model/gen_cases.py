@@ -201,6 +201,37 @@ def case_one_context():
                 stream, [frame.indices])
 
 
+def case_split_context():
+    # leading symbols 0 to 7 against 8 to 15 keep substream 1's contexts apart wherever a
+    # neighbour exists, so that symbol n often shares its context with n - 3 and not with n - 2
+    rng = random.Random(115)
+    codebook = vector_table(1115)
+    bands = []
+    for lane in range(vm.LANES):
+        shared = palette_band(rng, 8, rng.sample(range(vm.CODEBOOK_SIZE // 2), 24))
+        other = palette_band(rng, 8, rng.sample(range(vm.CODEBOOK_SIZE // 2, vm.CODEBOOK_SIZE), 24))
+        bands += [list(shared), list(other), list(shared), list(shared)]
+    frame = vm.Frame(0, 4, 8, bands)
+
+    for lane in range(vm.LANES):
+        contexts = [vm.band_symbols(frame, vm.SUBSTREAMS * lane + t)[1] for t in range(vm.SUBSTREAMS)]
+        if contexts[2] != contexts[0] or contexts[3] != contexts[0]:
+            raise vm.ModelError("split_context: substreams 0, 2 and 3 do not share contexts")
+        order = [contexts[n % vm.SUBSTREAMS][n // vm.SUBSTREAMS] for n in range(vm.SUBSTREAMS * len(contexts[0]))]
+        reaching = sum(1 for n in range(3, len(order)) if order[n] == order[n - 3] and order[n] != order[n - 2])
+        if 5 * reaching < len(order):
+            raise vm.ModelError(f"split_context: only {reaching} symbols of lane {lane} need the update of n - 3 alone")
+    stream = flat(vm.load_packets_for(used_indices(frame), codebook))
+    stream += flat(frame_packets(frame))
+
+    for lag in (0, 3):
+        if vm.decode_stream(stream, lag).frames[0].indices == frame.indices:
+            raise vm.ModelError(f"split_context: decodes correctly with {lag} hidden updates")
+    return Case("split_context", "substreams 0, 2 and 3 of each lane share their contexts and substream 1 uses "
+                "others, so that symbol n often needs the update of n - 3 and not that of n - 2",
+                stream, [frame.indices])
+
+
 def case_one_bank():
     rng = random.Random(104)
     codebook = vector_table(1104)
@@ -508,7 +539,8 @@ def case_underrun():
 
 
 CASES = [case_workload, case_basic, case_one_context, case_one_bank, case_skew, case_reload,
-         case_edges, case_rows, case_late_words, case_buffers, case_malformed, case_errors_held, case_underrun]
+         case_edges, case_rows, case_late_words, case_buffers, case_malformed, case_errors_held, case_underrun,
+         case_split_context]
 
 
 # checks and files

@@ -25,6 +25,12 @@ module vqd_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_TOGGLE = 2;
   localparam int READY_BURST = 3;
+  localparam int READY_SWEEP = 4;
+
+  // One stall in three leaves the two beats in three cycles that four lanes fill. The extra stall
+  // in every 13th cycle moves by one cycle against the 12-cycle round of slots and substreams.
+  localparam int SWEEP_BASE = 3;
+  localparam int SWEEP_STEP = 13;
 
   localparam int UNCHECKED = 1 << 30;
   localparam int ZERO_INDEX = 1 << 29;
@@ -562,6 +568,9 @@ module vqd_tb;
   int unsigned sink_random = 1;
   int burst_left = 0;
   bit burst_level = 1'b1;
+  int burst_high = 40;
+  int burst_low = 24;
+  int sweep_cycle = 0;
   bit vec_stalled = 1'b0;
   bit sink_held = 1'b0;
   logic [260:0] stalled_beat;
@@ -656,10 +665,14 @@ module vqd_tb;
       READY_BURST: begin
         if (burst_left == 0) begin
           burst_level = ~burst_level;
-          burst_left = 1 + (sink_random >> 8) % (burst_level ? 40 : 24);
+          burst_left = 1 + (sink_random >> 8) % (burst_level ? burst_high : burst_low);
         end
         burst_left--;
         vec_tready <= burst_level;
+      end
+      READY_SWEEP: begin
+        sweep_cycle = (sweep_cycle + 1) % (SWEEP_BASE * SWEEP_STEP);
+        vec_tready <= (sweep_cycle % SWEEP_BASE != 0) && (sweep_cycle % SWEEP_STEP != 0);
       end
       default: vec_tready <= 1'b1;
     endcase
@@ -1089,12 +1102,23 @@ module vqd_tb;
     finish_stream("end of stream after the reset sweep");
   endtask
 
+  function automatic void split_list(string text, ref string items [$]);
+    int start;
+    start = 0;
+    for (int position = 0; position <= text.len(); position++)
+      if (position == text.len() || text[position] == ",") begin
+        if (position > start)
+          items.push_back(text.substr(start, position - 1));
+        start = position + 1;
+      end
+  endfunction
+
   initial begin
     string ready_name;
     string case_list;
+    string gap_list;
     string names [$];
-    int start;
-    int position;
+    string gaps [$];
 
     void'($value$plusargs("test=%s", test_name));
     case_list = test_name;
@@ -1102,7 +1126,10 @@ module vqd_tb;
       case_list = "basic";
     void'($value$plusargs("cases=%s", case_list));
     void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("gaps=%d", gap_pct));
+    gap_list = "0";
+    void'($value$plusargs("gaps=%s", gap_list));
+    void'($value$plusargs("burst_high=%d", burst_high));
+    void'($value$plusargs("burst_low=%d", burst_low));
     void'($value$plusargs("ready_pct=%d", ready_pct));
     void'($value$plusargs("frame=%d", check_frame));
     trace = $test$plusargs("trace");
@@ -1114,23 +1141,25 @@ module vqd_tb;
       "random": ready_mode = READY_RANDOM;
       "toggle": ready_mode = READY_TOGGLE;
       "burst": ready_mode = READY_BURST;
+      "sweep": ready_mode = READY_SWEEP;
       default: fail({"unknown ready pattern ", ready_name});
     endcase
     seed_state = 32'h9e3779b9 ^ (seed * 32'h85ebca6b);
     source_random = next_random(seed_state ^ 32'h1234567);
     sink_random = next_random(seed_state ^ 32'h7654321);
 
-    // comma-separated case names
-    start = 0;
-    for (position = 0; position <= case_list.len(); position++)
-      if (position == case_list.len() || case_list[position] == ",") begin
-        if (position > start)
-          names.push_back(case_list.substr(start, position - 1));
-        start = position + 1;
-      end
+    // comma-separated case names, and input gaps for each case, the last one for the rest
+    split_list(case_list, names);
+    split_list(gap_list, gaps);
+    if (gaps.size() == 0)
+      fail({"no input gaps in ", gap_list});
+    foreach (gaps[index])
+      if (gaps[index] != $sformatf("%0d", gaps[index].atoi()) || !(gaps[index].atoi() inside {[0:100]}))
+        fail({"input gaps of ", gaps[index], "%"});
 
     foreach (names[index]) begin
       case_name = names[index];
+      gap_pct = gaps[(index < gaps.size()) ? index : gaps.size() - 1].atoi();
       load_case(case_name);
       if (check_frame < 0 || check_frame >= frame_count)
         fail($sformatf("frame %0d not in case %s", check_frame, case_name));
