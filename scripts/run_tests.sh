@@ -62,7 +62,7 @@ step cases_current make cases-check
 # function at every level, the three levels side by side
 for level in $levels; do
   rm -f "$log_dir/bench_$level.status"
-  background_step "bench_$level" signoff_step "build/signoff-ci/bench/$level" "signoff/$level.toml" --only lock,design,bench,mutants
+  background_step "bench_$level" signoff_step "build/signoff-ci/bench/$level" "signoff/$level.toml" --only lock,design,bench,coverage,mutants
 done
 wait
 for level in $levels; do
