@@ -27,6 +27,13 @@ vt_libs = $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
           $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
 STD_LIBS := $(foreach vt,$(VT),$(call vt_libs,$(vt)))
 STD_LEFS := $(foreach vt,$(VT),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+STD_GDS := $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+
+# fast corner (FF, 0.77 V, 0 C) for hold from the clock tree on, and the
+# typical corner (TT) for the views that power and clock slew are read at;
+# the kit's SRAMs have a typical view only
+FAST_STD_LIBS := $(subst _SS_,_FF_,$(STD_LIBS))
+TYPICAL_STD_LIBS := $(subst _SS_,_TT_,$(STD_LIBS))
 
 # SRAMs come from the kit, partitions from their own flow
 PARTITIONS := vqd_lane vqd_codebook
@@ -35,7 +42,10 @@ PARTITION_LEVEL.vqd_codebook := codebook
 kit_macros := $(filter-out $(PARTITIONS),$(MACROS))
 partition_macros := $(filter $(PARTITIONS),$(MACROS))
 partition_views := $(foreach macro,$(partition_macros),$(BUILD)/$(PARTITION_LEVEL.$(macro))/abstract/$(macro))
-MACRO_LIBS := $(foreach macro,$(kit_macros),$(LIB_DIR)/$(macro).lib) $(addsuffix .lib,$(partition_views))
+MACRO_LIBS := $(foreach macro,$(kit_macros),$(LIB_DIR)/$(macro).lib) $(addsuffix _slow.lib,$(partition_views))
+FAST_MACRO_LIBS := $(foreach macro,$(kit_macros),$(LIB_DIR)/$(macro).lib) $(addsuffix _fast.lib,$(partition_views))
+TYPICAL_MACRO_LIBS := $(foreach macro,$(kit_macros),$(LIB_DIR)/$(macro).lib) $(addsuffix _typical.lib,$(partition_views))
+partition_gds := $(foreach macro,$(partition_macros),$(BUILD)/$(PARTITION_LEVEL.$(macro))/final.gds)
 MACRO_LEFS := $(foreach macro,$(kit_macros),$(LEF_DIR)/$(macro).lef) $(addsuffix .lef,$(partition_views))
 
 # tiny and x1p5 cells crowd the pins of M1 and M2; flip-flops with a Q pin
@@ -57,6 +67,26 @@ SCAN_CELL := 2.16
 SCAN_MAX_FANOUT := 24
 SYNC_FIRST_STAGES := *stage1*
 
+# clock tree
+# LVT buffers on M5 estimates; the slew aim at the slow corner keeps clock
+# pins under 60 ps at the typical one, and the skew limit keeps port
+# registers near the mean arrival that the port budgets count from
+CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+CTS_MAX_SLEW := 45
+CTS_MAX_SKEW := 20
+# each SRAM's clock pins get a buffer of their own at the level of the leaves
+CTS_SRAM_BUFFER := BUFx8_ASAP7_75t_L
+# hold is repaired 10 ps past the uncertainty at the fast corner, which
+# leaves the 4 to 6 ps that a block's hold loses in flat timing
+HOLD_MARGIN := 10
+
+# routing
+# fillers close every row for the rules deck; SRAMs ship no layout, so their
+# cells stay empty in the GDS
+FILL_CELLS := $(foreach vt,$(VT),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
+GDS_ALLOW_EMPTY := fake.*
+
 RTL_FILES := $(foreach dir,$(RTL_DIRS),$(sort $(wildcard $(ROOT)/rtl/$(dir)/*.sv)))
 SDC := $(ROOT)/constraints/$(TOP).sdc
 
@@ -64,6 +94,10 @@ export LEVEL TOP FLOW_DIR PLATFORM_DIR TECH_LEF SDC THREADS PDN_STRAP_PITCH PLAC
 export SCAN_CHAINS SYNC_FIRST_STAGES SCAN_CELL SCAN_MAX_LENGTH SCAN_MAX_FANOUT MAX_ROUTING_LAYER SETUP_MARGIN
 export LIBS := $(STD_LIBS) $(MACRO_LIBS)
 export LEFS := $(STD_LEFS) $(MACRO_LEFS)
+
+export FAST_LIBS := $(FAST_STD_LIBS) $(FAST_MACRO_LIBS)
+export TYPICAL_LIBS := $(TYPICAL_STD_LIBS) $(TYPICAL_MACRO_LIBS)
+export CTS_SRAM_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SLEW CTS_MAX_SKEW HOLD_MARGIN FILL_CELLS GDS_ALLOW_EMPTY
 
 export STD_LIBS MACRO_LIBS STD_LEFS MACRO_LEFS DONT_USE SYNTH_DONT_USE BLACKBOXES LEAK_PRICE RTL_FILES
 
@@ -82,6 +116,8 @@ SETTINGS := LEVEL TOP PLATFORM_DIR THREADS PDN_STRAP_PITCH PLACE_DENSITY PLACE_S
   DONT_USE LIBS LEFS
 stage_base = $(STAGE) --name $(LEVEL)-$(1) --stamp $(LEVEL_DIR)/$(1).stamp --log $(LEVEL_DIR)/logs/$(1).log
 stage_run = $(stage_base) --variables $(SETTINGS)
+LATE_SETTINGS := FAST_LIBS CTS_SRAM_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SLEW CTS_MAX_SKEW HOLD_MARGIN FILL_CELLS
+late_stage_run = $(stage_run) --variables $(LATE_SETTINGS)
 
 .PHONY: synth floorplan macros pins pdn taps scan_swap place scan_stitch detail
 
@@ -155,16 +191,64 @@ detail: scan_stitch
 	  '&&' SIGNOFF_MODE=func INPUT_DB=$(LEVEL_DIR)/detail.odb STAGE_DIR=$(LEVEL_DIR)/detail/func \
 	     $(LAYOUT) $(FLOW_DIR)/timing.tcl
 
-# partition views for the top; the clock port's driving cell would count
-# into every arc of the timing view, so its constraints go without
+# clock tree, then setup and hold repair against the built tree
+LATE_SHARED := $(SHARED) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/report_corners.tcl
+.PHONY: cts grt route final gds
+cts: detail
+	@mkdir -p $(LEVEL_DIR)/cts
+	@$(call late_stage_run,cts) --inputs $(LEVEL_DIR)/detail.odb $(LATE_SHARED) $(FLOW_DIR)/cts.tcl \
+	  --outputs $(LEVEL_DIR)/cts.odb -- $(call layout_run,detail,cts)
+
+# global routing with repair on its wires; the stage fails on overflow
+grt: cts
+	@mkdir -p $(LEVEL_DIR)/grt
+	@$(call late_stage_run,grt) --inputs $(LEVEL_DIR)/cts.odb $(LATE_SHARED) $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/sram_access.tcl \
+	  --outputs $(LEVEL_DIR)/grt.odb -- $(call layout_run,cts,grt)
+
+# detailed routing and fill
+route: grt
+	@mkdir -p $(LEVEL_DIR)/route
+	@$(call late_stage_run,route) --inputs $(LEVEL_DIR)/grt.odb $(LATE_SHARED) $(FLOW_DIR)/route.tcl \
+	  --outputs $(LEVEL_DIR)/route.odb $(LEVEL_DIR)/route.def -- $(call layout_run,grt,route)
+
+# database, DEF and netlist of the routed level, then extracted timing at
+# each corner, one corner a session
+final: route
+	@mkdir -p $(LEVEL_DIR)/final
+	@$(call late_stage_run,final) --inputs $(LEVEL_DIR)/route.odb $(LATE_SHARED) $(FLOW_DIR)/final.tcl \
+	  $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/final_timing.tcl \
+	  --outputs $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.def $(LEVEL_DIR)/final.v \
+	  -- $(call layout_run,route,final) \
+	  '&&' INPUT_DB=$(LEVEL_DIR)/final.odb STAGE_DIR=$(LEVEL_DIR)/final/slow $(LAYOUT) $(FLOW_DIR)/final_timing.tcl \
+	  '&&' LIBS='"$(FAST_LIBS)"' INPUT_DB=$(LEVEL_DIR)/final.odb STAGE_DIR=$(LEVEL_DIR)/final/fast $(LAYOUT) $(FLOW_DIR)/final_timing.tcl
+
+# the routed DEF and the cells' layouts merged into one GDS
+gds: final
+	@$(call late_stage_run,gds) --inputs $(LEVEL_DIR)/final.def $(FLOW_DIR)/gds.py $(STD_GDS) $(partition_gds) $(MACRO_LEFS) \
+	  --variables GDS_ALLOW_EMPTY \
+	  --outputs $(LEVEL_DIR)/final.gds \
+	  -- klayout -zz -r $(FLOW_DIR)/gds.py -rd design_def=$(LEVEL_DIR)/final.def -rd top=$(TOP) \
+	     -rd lefs='"$(TECH_LEF) $(STD_LEFS) $(MACRO_LEFS)"' -rd gds='"$(STD_GDS) $(partition_gds)"' \
+	     -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$(LEVEL_DIR)/final.gds
+
+# partition views for the top, from the routed level, one corner a session:
+# with several corners loaded, the fast view would take the slow corner's
+# clock-to-output. The clock port's driving cell would count into every arc
+# of the timing view, so the constraints go without it
 .PHONY: abstract
-abstract: detail
+abstract: gds
 	@mkdir -p $(LEVEL_DIR)/abstract
-	@$(call stage_run,abstract) --inputs $(LEVEL_DIR)/detail.odb $(SHARED) $(FLOW_DIR)/abstract.tcl \
-	  --outputs $(LEVEL_DIR)/abstract/$(TOP).lef $(LEVEL_DIR)/abstract/$(TOP).lib \
+	@$(call late_stage_run,abstract) --inputs $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.gds $(SHARED) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/abstract_lef.py \
+	  --variables TYPICAL_LIBS \
+	  --outputs $(LEVEL_DIR)/abstract/$(TOP).lef $(foreach corner,slow fast typical,$(LEVEL_DIR)/abstract/$(TOP)_$(corner).lib) \
 	  -- grep -v set_driving_cell $(SDC) '>' $(LEVEL_DIR)/abstract/views.sdc \
-	  '&&' SDC=$(LEVEL_DIR)/abstract/views.sdc INPUT_DB=$(LEVEL_DIR)/detail.odb STAGE_DIR=$(LEVEL_DIR)/abstract \
-	     $(LAYOUT) $(FLOW_DIR)/abstract.tcl
+	  '&&' VIEW_CORNER=slow SDC=$(LEVEL_DIR)/abstract/views.sdc INPUT_DB=$(LEVEL_DIR)/final.odb STAGE_DIR=$(LEVEL_DIR)/abstract \
+	     $(LAYOUT) $(FLOW_DIR)/abstract.tcl \
+	  '&&' VIEW_CORNER=fast LIBS='"$(FAST_LIBS)"' SDC=$(LEVEL_DIR)/abstract/views.sdc INPUT_DB=$(LEVEL_DIR)/final.odb \
+	     STAGE_DIR=$(LEVEL_DIR)/abstract $(LAYOUT) $(FLOW_DIR)/abstract.tcl \
+	  '&&' VIEW_CORNER=typical LIBS='"$(TYPICAL_LIBS)"' SDC=$(LEVEL_DIR)/abstract/views.sdc INPUT_DB=$(LEVEL_DIR)/final.odb \
+	     STAGE_DIR=$(LEVEL_DIR)/abstract $(LAYOUT) $(FLOW_DIR)/abstract.tcl \
+	  '&&' python3 $(FLOW_DIR)/abstract_lef.py $(LEVEL_DIR)/abstract/$(TOP).lef
 
 # checks of the placed design against the floorplan and scan targets
 CHECK_STAGE ?= detail
@@ -189,6 +273,14 @@ picture: detail
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit $(FLOW_DIR)/picture.tcl \
 	  > $(LEVEL_DIR)/logs/picture.log 2>&1
 	@echo "$(LEVEL)-picture: $(LEVEL_DIR)/$(LEVEL).png"
+
+# picture of the routed level, without the supply grid
+.PHONY: picture_routed
+picture_routed: final
+	@PICTURE_DEF=$(LEVEL_DIR)/final.def PICTURE=$(LEVEL_DIR)/$(LEVEL)_routed.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit $(FLOW_DIR)/picture.tcl \
+	  > $(LEVEL_DIR)/logs/picture_routed.log 2>&1
+	@echo "$(LEVEL)-picture_routed: $(LEVEL_DIR)/$(LEVEL)_routed.png"
 
 # continuous integration: the flow to the stitched placement, then its checks
 .PHONY: ci check_design

@@ -1,6 +1,19 @@
+# one corner's view of the routed partition; LIBS holds that corner alone
+set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef $::env(STAGE_DIR)/$::env(VIEW_CORNER).spef
+write_spef $spef
+read_spef $spef
 
-# the partition is not routed yet, so its view blocks every layer it uses
-write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/$::env(TOP).lef
-write_timing_model -library_name $::env(TOP) $::env(STAGE_DIR)/$::env(TOP).lib
+# port timing counts from the extracted tree
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+set corner $::env(VIEW_CORNER)
+write_timing_model -library_name $::env(TOP)_$corner $::env(STAGE_DIR)/$::env(TOP)_$corner.lib
+
+# the routed partition blocks every layer it uses, up to its top routing layer
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/$::env(TOP).lef
+}

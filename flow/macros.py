@@ -50,7 +50,9 @@ def codebook_places(block, macros):
         places.append((rams[1], right, die_top - height, "R0"))
         places.append((rams[2], left, 0.0, "MY"))
         places.append((rams[3], right, 0.0, "R0"))
-        left = plan.snap_up(right + width, plan.SITE_WIDTH)
+        # the next pair abuts this one exactly, since a snap to the site grid
+        # would leave 20 nm between the two macros' M4 obstructions
+        left = right + width
     if left > core[2]:
         raise SystemExit("codebook: the macro rows do not fit in the core")
     return places

@@ -173,8 +173,18 @@ foreach {domain chains} $::env(SCAN_CHAINS) {
       error "scan stitch: chain $chain of $domain is empty"
     }
 
-    # the chain ends at the member nearer its scan_out pin, which shortens
-    # the one path of the chain that is timed at speed
+    # a run of the curve over input registers alone takes in the flip-flops
+    # after it up to the first one that may end a chain
+    while {[llength $flops] && [llength $members] < $::env(SCAN_MAX_LENGTH)
+           && ![llength [lsearch -all [lmap member $members { first_stage $member $domain_of }] 0]]} {
+      lappend members [lindex $flops 0]
+      set flops [lrange $flops 1 end]
+    }
+
+    # the chain runs toward its scan_out pin and ends at the member nearest
+    # it, which shortens the one path of the chain that is timed at speed; the
+    # chain leaves the curve once for that, on a shift path timed at 10 ns.
+    # It never ends on a synchronizer's first stage
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
@@ -184,11 +194,13 @@ foreach {domain chains} $::env(SCAN_CHAINS) {
     if {[distance [lindex $members 0] $pin] < [distance [lindex $members end] $pin]} {
       set members [lreverse $members]
     }
-
-    # a chain that would end on a first stage ends on the flip-flop before it
-    set last [expr {[llength $members] - 1}]
-    while {$last >= 0 && [first_stage [lindex $members $last] $domain_of]} {
-      incr last -1
+    set last -1
+    for {set index 0} {$index < [llength $members]} {incr index} {
+      set member [lindex $members $index]
+      if {[first_stage $member $domain_of]} continue
+      if {$last < 0 || [distance $member $pin] < [distance [lindex $members $last] $pin]} {
+        set last $index
+      }
     }
     if {$last < 0} {
       error "scan stitch: chain $chain holds only synchronizer first stages"

@@ -1,6 +1,11 @@
 include = ["signoff/vqd_codebook.limits.toml", "signoff/vqd_codebook.timing.toml"]
 design = "designs/vqd_codebook.json"
 
+[files]
+synth = "build/flow/codebook/synth/netlist.v"
+def = "build/flow/codebook/final.def"
+gds = "build/flow/codebook/final.gds"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]

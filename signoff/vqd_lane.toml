@@ -1,6 +1,11 @@
 include = ["signoff/vqd_lane.limits.toml", "signoff/vqd_lane.timing.toml"]
 design = "designs/vqd_lane.json"
 
+[files]
+synth = "build/flow/lane/synth/netlist.v"
+def = "build/flow/lane/final.def"
+gds = "build/flow/lane/final.gds"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]

@@ -35,12 +35,6 @@ from = ["rst_core_n", "rst_fab_n"]
 modes = ["func"]
 reason = "asynchronous resets, synchronized on assertion and release by two flip-flops in each domain that they reach"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_fab_n"]
-modes = ["shift"]
-reason = "in shift the first synchronizer stages also take scan data through their scan muxes, so the reset-only structure is proved in func"
-
 # bitstream fifo
 [[crossing]]
 scheme = "synchroniser"

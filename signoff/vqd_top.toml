@@ -1,12 +1,23 @@
 include = ["signoff/vqd_top.limits.toml", "signoff/vqd_top.timing.toml"]
 design = "design.json"
 
+[files]
+synth = "build/flow/top/synth/netlist.v"
+def = "build/flow/top/final.def"
+gds = "build/flow/top/final.gds"
+
 # partitions, placed as blocks; their views join at routing
 [[macro]]
 name = "vqd_lane"
+lef = "build/flow/lane/abstract/vqd_lane.lef"
+gds = "build/flow/lane/final.gds"
+lib = { slow = "build/flow/lane/abstract/vqd_lane_slow.lib", typical = "build/flow/lane/abstract/vqd_lane_typical.lib", fast = "build/flow/lane/abstract/vqd_lane_fast.lib" }
 
 [[macro]]
 name = "vqd_codebook"
+lef = "build/flow/codebook/abstract/vqd_codebook.lef"
+gds = "build/flow/codebook/final.gds"
+lib = { slow = "build/flow/codebook/abstract/vqd_codebook_slow.lib", typical = "build/flow/codebook/abstract/vqd_codebook_typical.lib", fast = "build/flow/codebook/abstract/vqd_codebook_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"

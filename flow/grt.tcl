@@ -1,0 +1,28 @@
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/corners.tcl
+set_propagated_clock [all_clocks]
+set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25
+
+source $::env(FLOW_DIR)/sram_access.tcl
+
+# a route with overflow stops here, ahead of detailed routing
+global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
+
+# slew, load and timing repair on the global routes' wires, then the routes
+# again for the cells that moved. Slew and load keep a margin, and long nets
+# are cut, since global routes read a 140 um net's slew far below its
+# extracted 430 ps
+estimate_parasitics -global_routing
+repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 60
+repair_timing -setup -setup_margin 0 -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
+
+estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/report_corners.tcl
+
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
