@@ -36,7 +36,7 @@ mutants:
 model:
 	$(MAKE) -C model/murphi
 
-# the README's picture, from the placed top
+# the README's picture, from the routed top
 picture:
-	$(MAKE) -C flow picture-top
-	convert $(BUILD)/flow/top/top.png -resize 900x doc/images/vqd_top_placed.png
+	$(MAKE) -C flow picture_routed-top
+	convert $(BUILD)/flow/top/top_routed.png -resize 900x doc/images/vqd_top_routed.png

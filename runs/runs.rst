@@ -4,9 +4,9 @@ Runs
 One row for each run that decided something, newest last. Slack is setup
 slack at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, 5% OCV, the
 SRAMs' 10% derate and the uncertainties, as the flow reports it after
-detailed placement. Hold before the clock tree is only indicative. No run has
-gone past detailed placement, so there is no DRC count yet. Area is the
-standard-cell area in um2.
+detailed placement, and as the sign-off command reports it (extracted, SS
+for setup and FF for hold) for the whole runs. Hold before the clock tree is
+only indicative. Area is the standard-cell area in um2.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +110,48 @@ standard-cell area in um2.
      - not run
      - 2,487
      - :doc:`placement-top`
+   * - codebook
+     - whole sign-off #1 (clock slew aim 55 ps)
+     - +27.2
+     -
+     - +10.0
+     - 0
+     - 0
+     - 3,929
+     - :doc:`signoff-first`
+   * - codebook
+     - whole sign-off #2 (clock slew aim 45 ps)
+     - +21.9
+     -
+     - +9.4
+     - 0
+     - 0
+     - 3,961
+     - :doc:`signoff-first`
+   * - lane
+     - whole sign-off #6
+     - +29.9
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 2,090
+     - :doc:`signoff-first`
+   * - codebook
+     - whole sign-off #3
+     - +11.8
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 4,057
+     - :doc:`signoff-first`
+   * - top
+     - whole sign-off #3 (routed partition views)
+     - +108.0
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 2,858
+     - :doc:`signoff-first`

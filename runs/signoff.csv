@@ -1,0 +1,33 @@
+name,figure,value
+vqd_codebook,bench_cycles,16373
+vqd_codebook,bench_indices_per_kcycle,1333
+vqd_codebook,bench_steady_end_ns,16266
+vqd_codebook,bench_steady_start_ns,10871
+vqd_codebook,cell_area_um2,4057.03
+vqd_codebook,core_area_um2,32586
+vqd_codebook,die_area_um2,32802.9
+vqd_codebook,excepted_endpoints,0
+vqd_codebook,exceptions,2
+vqd_codebook,hold_slack_ns,0.010279
+vqd_codebook,period_ns,1.0416
+vqd_codebook,power_mw,138.758
+vqd_codebook,setup_slack_ns,0.011768
+vqd_codebook,synth_cells,17266
+vqd_codebook,timed_endpoints,27982
+vqd_codebook,wire_length_um,420629
+vqd_lane,bench_cycles,16373
+vqd_lane,bench_indices_per_kcycle,1333
+vqd_lane,bench_steady_end_ns,16266
+vqd_lane,bench_steady_start_ns,10871
+vqd_lane,cell_area_um2,2089.82
+vqd_lane,core_area_um2,5477.41
+vqd_lane,die_area_um2,5524.07
+vqd_lane,excepted_endpoints,0
+vqd_lane,exceptions,2
+vqd_lane,hold_slack_ns,0.010249
+vqd_lane,period_ns,1.0416
+vqd_lane,power_mw,39.8919
+vqd_lane,setup_slack_ns,0.0299
+vqd_lane,synth_cells,11439
+vqd_lane,timed_endpoints,11056
+vqd_lane,wire_length_um,77935.6
