@@ -769,6 +769,27 @@ buffer tree. The SDFH cells have an inverting output, so each chain inverts
 at every stage. The top's ``clk_fab`` registers (614 flip-flops) take two
 chains.
 
+Clock trees and routing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition's tree is built from LVT buffers with the clock wires' RC taken
+from M5, a slew aim of 45 ps at SS and a skew limit of 20 ps. The SRAM clock
+pins are taken off before the tree is built, since the tree builder would put
+them on a tree of their own, and each SRAM then gets its own BUFx8 on the
+register tree's leaf level. Hanging the SRAM pins directly on a leaf made that
+leaf 90 ps late. The top's tree is built on the partitions' routed views, so
+their insertion delays count in its balance. Port buffers follow the tree,
+and setup and hold are repaired with a hold margin of 10 ps, which leaves room
+for the few picoseconds that flat timing loses against a block timed alone.
+
+Global routing must end without overflow, and slew and load are repaired there
+with margins before timing. During detailed routing an M5 blockage lies over
+each SRAM pin column, because vias from M5 onto the narrow M4 pins broke the
+end-of-line rule against the macros' M4 obstruction. Each partition's LEF
+view is cut to the die and opened over its south M5 pins, so that the top's
+wires reach them. Timing views are written one corner to a session from the
+constraints without ``set_driving_cell``.
+
 Model checking
 --------------
 
