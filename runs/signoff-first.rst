@@ -66,6 +66,10 @@ The lane and codebook runs with ``--record`` ended::
     SIGNOFF PASS vqd_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
     SIGNOFF PASS vqd_codebook: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
+The top's run, after the lane and codebook had passed, ended::
+
+    SIGNOFF PASS vqd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 The margins that are thin are the lane's IR drop (0.993% against 1%), the
 codebook's clock slew (57.4 ps against 60 ps) and its setup slack, which the
 flow's own extraction reads up to 16 ps worse than sign-off. The top added

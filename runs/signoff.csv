@@ -31,3 +31,20 @@ vqd_lane,setup_slack_ns,0.0299
 vqd_lane,synth_cells,11439
 vqd_lane,timed_endpoints,11056
 vqd_lane,wire_length_um,77935.6
+vqd_top,bench_cycles,16373
+vqd_top,bench_indices_per_kcycle,1333
+vqd_top,bench_steady_end_ns,16266
+vqd_top,bench_steady_start_ns,10871
+vqd_top,cell_area_um2,2857.62
+vqd_top,core_area_um2,87571
+vqd_top,die_area_um2,87797.3
+vqd_top,excepted_endpoints,312
+vqd_top,exceptions,10
+vqd_top,hold_slack_ns,0.01082
+vqd_top,max_delays_ns,1
+vqd_top,period_ns,1.0416
+vqd_top,power_mw,303.369
+vqd_top,setup_slack_ns,0.108035
+vqd_top,synth_cells,9126
+vqd_top,timed_endpoints,19816
+vqd_top,wire_length_um,191996
