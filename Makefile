@@ -3,6 +3,7 @@ LEVELS := vqd_lane vqd_codebook vqd_top
 BUILD := build
 
 include scripts/checks.mk
+include scripts/signoff_checks.mk
 
 .PHONY: test model-test cases cases-check bench mutants model picture
 

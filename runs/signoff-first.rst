@@ -75,5 +75,14 @@ codebook's clock slew (57.4 ps against 60 ps) and its setup slack, which the
 flow's own extraction reads up to 16 ps worse than sign-off. The top added
 about 3,400 hold buffers at global route for 715 assembler endpoints. Figures
 that rest on the SRAMs use their typical-only views with a 10% derate and are
-estimates. Flat timing across the hierarchy and the IR split between levels
-were not run here.
+estimates.
+
+Flat timing over the whole hierarchy (``make flat-timing``, each level's final
+netlist and extracted parasitics, one corner a session) gave +29.9 ps of
+setup at SS, inside the lanes (``u_stage2.base_from_update3`` to
+``u_stage1.cdf2``), and +10.25 ps of hold at FF, the same as the lane's own
+run. The IR split (``make ir-split``) passes: the worst sum of the top's drop
+at a partition's pins and the partition's own drop is 1.74% on VDD at the
+lanes, against 3%. Both scripts failed, as they must, on bad copies of the
+runs: a clock of 700 ps, a partition's parasitics left out, a missing netlist,
+an unparsed report, a raised drop and a partition run on another layout.

@@ -1,0 +1,24 @@
+SIGNOFF_CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+PYTHON ?= python3
+SIGNOFF_RUNS ?= $(SIGNOFF_CHECKS_ROOT)/build/signoff
+FLAT_BUILD ?= $(SIGNOFF_CHECKS_ROOT)/build/flat
+
+.PHONY: flat-timing ir-split flat-timing-self-test ir-split-self-test signoff-checks-self-test
+
+# setup at SS and hold at FF over the whole hierarchy, from each level's routed run
+flat-timing:
+	$(PYTHON) $(SIGNOFF_CHECKS_ROOT)/scripts/flat_timing.py --signoff $(SIGNOFF_RUNS) --work $(FLAT_BUILD)/timing
+
+# static IR drop of the top's grid and of each partition against their shares of the rail
+ir-split:
+	$(PYTHON) $(SIGNOFF_CHECKS_ROOT)/scripts/ir_split.py --signoff $(SIGNOFF_RUNS) --output $(FLAT_BUILD)/ir/split.tsv
+
+# each on bad copies of the runs, where it must fail
+flat-timing-self-test:
+	$(PYTHON) $(SIGNOFF_CHECKS_ROOT)/scripts/signoff_checks_self_test.py flat-timing --signoff $(SIGNOFF_RUNS) --work $(FLAT_BUILD)/self_test
+
+ir-split-self-test:
+	$(PYTHON) $(SIGNOFF_CHECKS_ROOT)/scripts/signoff_checks_self_test.py ir-split --signoff $(SIGNOFF_RUNS) --work $(FLAT_BUILD)/self_test
+
+signoff-checks-self-test: flat-timing-self-test ir-split-self-test
