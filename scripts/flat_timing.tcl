@@ -128,13 +128,13 @@ if {[catch {
   close $channel
 
   # constraints
-  # the port budgets are measured on the built tree, so the helper in the
+  # the port budgets are measured on the built tree, so the clock arrival procedure in the
   # constraints needs the flag before they are read
   set ::clock_tree_built 1
   set ::env(SIGNOFF_MODE) func
 
   # port budgets count from the mean clock arrival at the top's own registers,
-  # where the partitions are blocks. flat, the helper would average the
+  # where the partitions are blocks. flat, that procedure would average the
   # partitions' registers and SRAMs in as well and move every port budget, so
   # its register list is cut back to the top's each time it is sourced
   set ::partition_prefixes [lmap instance $partitions { string cat $instance / }]
@@ -149,7 +149,7 @@ if {[catch {
   }
   proc top_registers_only {} {
     if {[info commands ::clock_arrival::latencies] eq ""} {
-      error "the clock arrival helper has no latencies procedure"
+      error "the clock arrival procedures have no latencies procedure"
     }
     if {[info commands ::clock_arrival::all_latencies] ne ""} {
       rename ::clock_arrival::all_latencies {}
@@ -174,7 +174,7 @@ if {[catch {
   rename source {}
   rename ::flat_source source
   if {![info exists ::top_registers_only]} {
-    error "the constraints never sourced the clock arrival helper"
+    error "the constraints never sourced the clock arrival procedures"
   }
   set_propagated_clock [all_clocks]
   set references [lsort [array names ::clock_arrival::chosen]]

@@ -1,3 +1,4 @@
+import argparse
 import os
 import re
 import shlex
@@ -379,6 +380,30 @@ def add_simulator_arguments(parser):
     parser.add_argument("--library-option", default=os.environ.get("CHECK_SIMULATOR_LIBRARY", ""))
     parser.add_argument("--top-option", default=os.environ.get("CHECK_SIMULATOR_TOP", ""))
     parser.add_argument("--timeout", type=int, default=int(os.environ.get("CHECK_SIMULATOR_TIMEOUT", "300")))
+
+
+def check_options(work):
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--stage", default="detail")
+    parser.add_argument("--work", default=work)
+    parser.add_argument("--levels", nargs="+", default=["lane", "codebook", "top"])
+    parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=PATH",
+                        help="a netlist to use in place of the stage's")
+    add_simulator_arguments(parser)
+    return parser.parse_args()
+
+
+# the top needs the partitions' netlists as well as its own
+def level_netlists(options):
+    paths = {name: stage_netlist(options.build, name, options.stage) for name in LEVELS
+             if name in options.levels or (name != "top" and "top" in options.levels)}
+    for entry in options.netlist:
+        name, _, path = entry.partition("=")
+        if name not in LEVELS or not Path(path).exists():
+            fail(f"bad --netlist {entry}")
+        paths[name] = Path(path)
+    return paths
 
 
 def fail(message):

@@ -1,4 +1,3 @@
-import argparse
 import re
 import sys
 import time
@@ -401,23 +400,8 @@ def check_level(name, levels, netlists, options):
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--build", default="build")
-    parser.add_argument("--stage", default="detail")
-    parser.add_argument("--work", default="build/checks/scan_shift")
-    parser.add_argument("--levels", nargs="+", default=["lane", "codebook", "top"])
-    parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=PATH",
-                        help="a netlist to use in place of the stage's")
-    gates.add_simulator_arguments(parser)
-    options = parser.parse_args()
-
-    paths = {name: gates.stage_netlist(options.build, name, options.stage) for name in gates.LEVELS
-             if name in options.levels or (name != "top" and "top" in options.levels)}
-    for entry in options.netlist:
-        name, _, path = entry.partition("=")
-        if name not in gates.LEVELS or not Path(path).exists():
-            gates.fail(f"bad --netlist {entry}")
-        paths[name] = Path(path)
+    options = gates.check_options("build/checks/scan_shift")
+    paths = gates.level_netlists(options)
 
     modules = {}
     for name, path in paths.items():
