@@ -90,6 +90,7 @@ set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
 # scan_en settles between shift and capture while the clocks run slow, so the
 # flow bounds its buffer tree into both domains instead of timing it to a clock
 if {$mode eq "flow"} {
+  set_input_delay 0 -clock clk_core [get_ports scan_en]
   set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en]
   set_false_path -hold -from [get_ports scan_en]
 }
@@ -98,6 +99,13 @@ if {$mode eq "flow"} {
 # both resets enter only the first stages of their synchronizers. the bound
 # keeps the port-to-synchronizer wire within one cycle, which the minimum reset
 # length counts on, and hold is cut because the resets have no phase to either clock
+# in the flow they also get an arrival at the clock edge, without which the
+# bound starts nowhere and the first stages count as unconstrained; the
+# bound ignores clock latency, so the arrival takes none either
+if {$mode eq "flow"} {
+  set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+  set_input_delay 0 -clock clk_fab [get_ports rst_fab_n]
+}
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]
 
