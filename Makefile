@@ -5,11 +5,16 @@ BUILD := build
 include scripts/checks.mk
 include scripts/signoff_checks.mk
 
-.PHONY: test model-test cases cases-check bench mutants model picture
+.PHONY: test model-test cases cases-check bench mutants model picture signoff
 
 # everything that CI runs
 test:
 	bash scripts/run_tests.sh
+
+# every level rebuilt to GDS, each whole sign-off run and the own checks on
+# the routed levels; it runs outside CI
+signoff:
+	bash scripts/make_signoff.sh
 
 model-test:
 	$(PYTHON) model/test_model.py

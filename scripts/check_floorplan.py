@@ -309,14 +309,19 @@ def check_layers(report, level, block):
         wire = net.getWire()
         if wire is None:
             continue
-        shapes = odb.dbWireShapeItr()
-        shapes.begin(wire)
+        # every segment and via of the net, by its layer; a via counts at its top layer
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
         while True:
-            shape = odb.dbShape()
-            if not shapes.next(shape):
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
                 break
-            layer = shape.getTechLayer()
-            if layer is not None and LAYERS.index(layer.getName()) > top_layer:
+            if opcode in (odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA):
+                via = decoder.getTechVia() if opcode == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
+                layer = via.getTopLayer() if via is not None else None
+            else:
+                layer = decoder.getLayer()
+            if layer is not None and layer.getName() in LAYERS and LAYERS.index(layer.getName()) > top_layer:
                 problems.append(f"net {net.getName()} is routed on {layer.getName()}")
                 break
     if level == "top":

@@ -318,8 +318,10 @@ def directions_for(partitions):
     return directions
 
 
+# the routed level's netlist leaves out taps and fillers
 def stage_netlist(build, level, stage):
-    path = Path(build) / "flow" / level / stage / "netlist.v"
+    folder = Path(build) / "flow" / level
+    path = folder / "final.v" if stage == "final" else folder / stage / "netlist.v"
     if not path.exists():
         raise NetlistError(f"{path} is missing; run the flow's {stage} stage for {level}")
     return path

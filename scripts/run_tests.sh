@@ -78,6 +78,10 @@ for level in lane codebook top; do
   step "placement_$level" make -C flow "check-$level" THREADS=8
 done
 
+# the other levels' constraint and supply checks, each on its stitched placement
+step codebook_flow make -C flow ci-codebook THREADS=8
+step top_flow make -C flow ci-top THREADS=8
+
 # the stitched chains of every level shift, and control outputs are known after reset
 step scan_shift make scan-shift
 step reset_unknowns make reset-x

@@ -98,8 +98,40 @@ def too_much_slvt(block):
 
 
 def routed_too_high(block):
-    os.environ["MAX_ROUTING_LAYER"] = "M7"
+    level = os.environ["CHECK_LEVEL"]
+    above = check.LAYERS[check.LAYERS.index(check.TARGETS[level]["top_layer"]) + 1]
+    os.environ["MAX_ROUTING_LAYER"] = above
     return "routing layers"
+
+
+def wire_too_high(block):
+    """A signal net with a 2 um wire one layer above the level's top layer."""
+    level = os.environ["CHECK_LEVEL"]
+    above = check.LAYERS[check.LAYERS.index(check.TARGETS[level]["top_layer"]) + 1]
+    layer = block.getDataBase().getTech().findLayer(above)
+    net = next(net for net in block.getNets() if net.getSigType() == "SIGNAL" and net.getITermCount() > 1)
+    wire = net.getWire()
+    if wire is not None:
+        odb.dbWire_destroy(wire)
+    wire = odb.dbWire_create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    encoder.newPath(layer, "ROUTED")
+    box = block.getCoreArea()
+    x, y = box.xMin() + 10000, box.yMin() + 10000
+    encoder.addPoint(x, y)
+    encoder.addPoint(x + 2000, y)
+    encoder.end()
+    return "routing layers"
+
+
+def wide_channel(block):
+    """The codebook moved 4 um east, which opens its channel to the lanes past 12 um."""
+    inst = block.findInst("u_codebook")
+    x, y = inst.getLocation()
+    inst.setPlacementStatus("PLACED")
+    inst.setLocation(x + 4000, y)
+    return "top outline"
 
 
 def crowded_start(block):
@@ -112,7 +144,9 @@ def crowded_start(block):
 
 
 MUTATIONS = [turn_macro, row_in_halo, pin_on_wrong_side, chain_on_first_stage, chain_too_long, mixed_clocks,
-             too_much_slvt, routed_too_high, crowded_start]
+             too_much_slvt, routed_too_high, wire_too_high]
+# the top has no starting utilization to crowd, and the partitions no outline of their own
+LEVEL_MUTATIONS = {"lane": [crowded_start], "codebook": [crowded_start], "top": [wide_channel]}
 
 
 def run_checks(level, floorplan, placed):
@@ -123,6 +157,8 @@ def run_checks(level, floorplan, placed):
     check.check_pins(report, level, placed)
     check.check_layers(report, level, placed)
     check.check_scan(report, placed)
+    if level == "top":
+        check.check_top_outline(report, placed)
     return report
 
 
@@ -135,6 +171,7 @@ def main():
     options = parser.parse_args()
     os.makedirs(options.out, exist_ok=True)
     setting = os.environ["MAX_ROUTING_LAYER"]
+    os.environ["CHECK_LEVEL"] = options.level
 
     passed = failed = 0
     report = run_checks(options.level, check.load(options.floorplan), check.load(options.placed))
@@ -145,7 +182,7 @@ def main():
         print("pass  the good input passes every check")
         passed += 1
 
-    for mutation in MUTATIONS:
+    for mutation in MUTATIONS + LEVEL_MUTATIONS[options.level]:
         os.environ["MAX_ROUTING_LAYER"] = setting
         floorplan = check.load(options.floorplan)
         placed = check.load(options.placed)
