@@ -12,8 +12,9 @@ VT := RVT LVT SLVT
 LEAK_PRICE := 0.3
 
 # power grid
-# straps at the kit's 5.4 um pitch; the drop is judged at sign-off
-PDN_STRAP_PITCH := 5.4
+# at the kit's 5.4 um pitch, one or two straps of each net crossed an SRAM and
+# the drop there was 0.99% of the 1% share; at 2.7 um it is 0.30%
+PDN_STRAP_PITCH := 2.7
 MAX_ROUTING_LAYER := M6
 
 # placement
