@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/clock_leaves.tcl
 set block [ord::get_db_block]
 
 # SRAM clock pins leave the clock nets ahead of the tree, so that the
@@ -27,37 +28,7 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
 # clock (never one behind a clock gate), driven by that buffer's input net:
 # hung on a leaf, the SRAM pins' 25 fF would make that leaf and its
 # flip-flops late
-proc clock_root {net} {
-  while {![llength [$net getBTerms]]} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return $net
-}
-
-set leaves {}
-foreach net [$block getNets] {
-  set driver ""
-  set flops 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[string match {*DF*} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-      incr flops
-    }
-  }
-  if {$driver eq "" || !$flops || ![string match BUF* [[$driver getMaster] getName]]} continue
-  lappend leaves [list $driver [clock_root $net]]
-}
+set leaves [clock_leaves]
 
 set srams {}
 foreach pin $sram_pins {

@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/clock_leaves.tcl
 set_propagated_clock [all_clocks]
 set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25
 
@@ -15,6 +16,8 @@ global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
 estimate_parasitics -global_routing
 repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 60
 repair_timing -setup -setup_margin 0 -skip_last_gasp
+detailed_placement
+rehang_far_flops 25
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
