@@ -14,6 +14,17 @@ This document is the reference for the RTL, the reference model in
 interface manual (Geyserite-VQD interface manual), and the findings of the
 plan review in the design review record.
 
+RTL freeze
+----------
+
+The RTL under ``rtl/`` and the simulation models under ``models/`` are frozen
+as of commit ``a70deeb``, their last change, and the outlines in the table
+under "Floorplan" are fixed with them. A later RTL change needs a reason from
+a report, a design review finding or a failing test, named in its commit. The
+two late changes, the lanes' count-based adaptation rate and the codebook's
+oldest-first arbitration, come as ECOs on the frozen routed databases, with
+their RTL as patches applied to a copy.
+
 Data flow
 ---------
 
@@ -703,26 +714,30 @@ holds the assembler and the ``vec_`` pins. Clocks, resets, scan and the error
 flags are on the south edge, each partition's scan pins below it. Channels
 between partitions are at most 12 um wide.
 
-.. list-table:: Outlines at the first placement
+.. list-table:: Outlines, fixed at RTL freeze
    :header-rows: 1
 
    * - Level
      - Die (um)
+     - Core (um)
      - Starting utilization
      - Macros
    * - ``vqd_lane``
-     - 127.9 x 43.2
+     - 127.872 x 43.200
+     - (0.540, 0) to (127.332, 43.200)
      - 45.9% (target 46%)
      - four 128 x 64 SRAMs upright on the south edge in two mirrored pairs
        (R0 and MY), back to back, at a third and two thirds of the width
    * - ``vqd_codebook``
-     - 161.1 x 200.9
-     - 43.9% (target 44%)
+     - 163.296 x 200.880
+     - (0.540, 0) to (162.756, 200.880)
+     - 43.8% (target 44%)
      - sixteen 256 x 128 SRAMs in a north and a south row, flush with the
        edges, mirrored in pairs (MY and R0) so that pins face the channels
    * - ``vqd_top``
-     - 419.0 x 209.5 (2:1)
-     -
+     - 419.040 x 209.520 (2:1)
+     - (0.540, 0) to (418.500, 209.520)
+     - 
      - four lanes and the codebook
 
 Utilization is the standard-cell area over the core less the macros and their
@@ -741,10 +756,33 @@ of 8.64 um runs along its south edge. The top has only the vertical M7 above
 the partitions, and this channel carries the clock, reset, scan and status
 wires between the west side and the east strip.
 
-The plan sized the lane slab for 24,000 cells as 205 x 43 um. The lane has
-about 12,300 cells after placement, so at 46% it is 128 um wide, and the
-top's 2:1 outline, set by the codebook's height, leaves an east strip of
-about 110 um instead of 18 um. The top outline is fixed at RTL freeze.
+Each partition's width comes from its frozen netlist: the cell area, with
+every flip-flop at its scan twin's size, at the starting utilization, plus the
+macros and their halos, over the fixed height, rounded up to the partition
+grid. The heights are the plan's: 43.2 um for a lane, which holds the 33.6 um
+SRAMs and a band of logic above them, and 200.88 um for the codebook, whose
+two rows of 84 um SRAMs leave a 32.9 um band for the crossbar and return
+queues. The top is 8.64 um higher than the codebook, for the south channel,
+and twice as wide as high. The four lanes and their three 10.8 um channels
+take 205.2 um of that height.
+
+The plan sized the lane slab for 24,000 cells as 205 x 43 um. The frozen lane
+has 11,606 cells at synthesis, so at 46% it is 127.9 um wide, and the east
+strip takes the rest of the 2:1 outline: 108.0 um instead of the plan's 18 um
+(419.04 less the 9.07 um west strip, the 127.87 um lanes, a 10.8 um channel
+and the 163.30 um codebook). The assembler's 3,100 flip-flops therefore sit
+at low density there, where the plan feared 84% (design review DR-10). A
+lower top would need a thinner crossbar band and lower lane slabs: with a
+17.8 um band, 38.9 um lanes and 7.6 um channels the top would be about
+389 x 194 um, 14% smaller, at the cost of the crossbar's room and a new
+floorplan of every level. The outline was kept, since area is not among the
+limits and the east strip leaves room for the ECOs.
+
+Since RTL freeze the widths stand in the flow's floorplan settings instead of
+being derived at each run, so that an ECO's cells don't move an outline. The
+floorplan step still derives the width and reports it beside the fixed one,
+and the floorplan check holds the starting utilization to its target within
+one point.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -753,8 +791,10 @@ Partitions route on M1 to M6 and bring their supply pins out on M6. The top
 routes on M1 to M7, and a third of the M7 tracks over the whole outline (50 of
 every 150) is blocked for the chip's NoC links. The top's M7 straps run in the
 remaining tracks. The SRAMs get M5 and M6 straps joined to their M4 supply
-pins. The codebook's straps are twice as dense as the lane's (2.7 um against
-5.4 um pitch), since its sixteen SRAMs draw 80 mW.
+pins. The M5 and M6 straps of both partitions stand at a 2.7 um pitch, half
+the kit's: the codebook's sixteen SRAMs draw 80 mW, and at 5.4 um only one or
+two straps of each net crossed a lane SRAM, where the lane's drop reached
+0.99% of its 1% share.
 
 Scan
 ~~~~
@@ -781,6 +821,11 @@ leaf 90 ps late. The top's tree is built on the partitions' routed views, so
 their insertion delays count in its balance. Port buffers follow the tree,
 and setup and hold are repaired with a hold margin of 10 ps, which leaves room
 for the few picoseconds that flat timing loses against a block timed alone.
+After setup repair at global routing, a flip-flop that legalization has left
+more than 25 um from its leaf buffer moves to the nearest leaf of the same
+ungated tree, before hold repair. In the codebook, upsized bank registers
+packed between the SRAMs were moved up to 80 um, and the slew at their clock
+pins reached 62 ps at TT against the limit of 60 ps.
 
 Global routing must end without overflow, and slew and load are repaired there
 with margins before timing. During detailed routing an M5 blockage lies over

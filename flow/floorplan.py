@@ -23,7 +23,8 @@ def partition_outline(level, area, macros, library):
         blocked += (count * size["width"] + 2 * plan.MACRO_HALO) * (size["height"] + plan.MACRO_HALO)
 
     core_width = (area / settings["utilization"] + blocked) / core_height
-    width = plan.snap_up(core_width + 2 * plan.CORE_MARGIN_X, plan.PARTITION_GRID_X)
+    derived = plan.snap_up(core_width + 2 * plan.CORE_MARGIN_X, plan.PARTITION_GRID_X)
+    width = settings.get("width", derived)
     core = [plan.CORE_MARGIN_X, plan.CORE_MARGIN_Y, width - plan.CORE_MARGIN_X, height - plan.CORE_MARGIN_Y]
     free = (core[2] - core[0]) * (core[3] - core[1]) - blocked
     return {
@@ -32,6 +33,7 @@ def partition_outline(level, area, macros, library):
         "cell_area": area,
         "blocked_area": blocked,
         "utilization": area / free,
+        "derived_width": derived,
         "macros": macros,
     }
 
@@ -79,6 +81,7 @@ with open(options.tcl, "w") as handle:
 if options.level == "top":
     print(f"top: die {outline['die'][2]:.2f} x {outline['die'][3]:.2f} um, {area:.0f} um2 of its own cells")
 else:
-    print(f"{options.level}: die {outline['die'][2]:.2f} x {outline['die'][3]:.2f} um, "
+    print(f"{options.level}: die {outline['die'][2]:.2f} x {outline['die'][3]:.2f} um "
+          f"({outline['derived_width']:.2f} um wide at the starting utilization), "
           f"{area:.0f} um2 of cells with scan flip-flops, "
           f"starting utilization {100 * outline['utilization']:.1f}%")

@@ -41,10 +41,15 @@ LANE_PAIR_CENTERS = (1 / 3, 2 / 3)
 # narrowest room between the two macros of a codebook pair
 MIN_PAIR_CHANNEL = 4.0
 
+# Outlines are fixed from RTL freeze on. Each partition's width was derived
+# from its frozen netlist at the starting utilization and stands here, so that
+# an ECO's cells leave the outline as it is; the derivation is still made and
+# reported beside it.
 LEVELS = {
     "lane": {
         "top": "vqd_lane",
         "height": 43.2,
+        "width": 127.872,
         "utilization": 0.46,
         # macros that abut side by side, each group flush with the south edge
         "macro_groups": [2, 2],
@@ -52,6 +57,7 @@ LEVELS = {
     "codebook": {
         "top": "vqd_codebook",
         "height": 200.88,
+        "width": 163.296,
         "utilization": 0.44,
         # in each row, the backs of neighbouring pairs abut, and the two end
         # macros stand alone
