@@ -5,7 +5,7 @@ BUILD := build
 include scripts/checks.mk
 include scripts/signoff_checks.mk
 
-.PHONY: test model-test cases cases-check bench mutants model picture signoff
+.PHONY: test model-test cases cases-check bench mutants model picture signoff handoff
 
 # everything that CI runs
 test:
@@ -15,6 +15,10 @@ test:
 # the routed levels; it runs outside CI
 signoff:
 	bash scripts/make_signoff.sh
+
+# views for chip integration, from the routed levels, in build/handoff/LEVEL
+handoff:
+	$(MAKE) -C flow handoff-lane handoff-codebook handoff-top
 
 model-test:
 	$(PYTHON) model/test_model.py

@@ -86,6 +86,8 @@ HOLD_MARGIN := 10
 # cells stay empty in the GDS
 FILL_CELLS := $(foreach vt,$(VT),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
 GDS_ALLOW_EMPTY := fake.*
+# extra options of the LEF view's clean-up, set by a level
+ABSTRACT_OPTIONS ?=
 
 RTL_FILES := $(foreach dir,$(RTL_DIRS),$(sort $(wildcard $(ROOT)/rtl/$(dir)/*.sv)))
 SDC := $(ROOT)/constraints/$(TOP).sdc
@@ -239,7 +241,7 @@ gds: final
 abstract: gds
 	@mkdir -p $(LEVEL_DIR)/abstract
 	@$(call late_stage_run,abstract) --inputs $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.gds $(SHARED) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/abstract_lef.py \
-	  --variables TYPICAL_LIBS \
+	  --variables TYPICAL_LIBS ABSTRACT_OPTIONS \
 	  --outputs $(LEVEL_DIR)/abstract/$(TOP).lef $(foreach corner,slow fast typical,$(LEVEL_DIR)/abstract/$(TOP)_$(corner).lib) \
 	  -- grep -v set_driving_cell $(SDC) '>' $(LEVEL_DIR)/abstract/views.sdc \
 	  '&&' VIEW_CORNER=slow SDC=$(LEVEL_DIR)/abstract/views.sdc INPUT_DB=$(LEVEL_DIR)/final.odb STAGE_DIR=$(LEVEL_DIR)/abstract \
@@ -248,7 +250,26 @@ abstract: gds
 	     STAGE_DIR=$(LEVEL_DIR)/abstract $(LAYOUT) $(FLOW_DIR)/abstract.tcl \
 	  '&&' VIEW_CORNER=typical LIBS='"$(TYPICAL_LIBS)"' SDC=$(LEVEL_DIR)/abstract/views.sdc INPUT_DB=$(LEVEL_DIR)/final.odb \
 	     STAGE_DIR=$(LEVEL_DIR)/abstract $(LAYOUT) $(FLOW_DIR)/abstract.tcl \
-	  '&&' python3 $(FLOW_DIR)/abstract_lef.py $(LEVEL_DIR)/abstract/$(TOP).lef
+	  '&&' python3 $(FLOW_DIR)/abstract_lef.py $(LEVEL_DIR)/abstract/$(TOP).lef $(ABSTRACT_OPTIONS)
+
+# hand-off views of the routed level: GDS, LEF, the netlist, Liberty and
+# SPEF for each corner, and each mode's constraints with every figure resolved
+HANDOFF_DIR := $(ROOT)/build/handoff/$(LEVEL)
+CORNERS := slow fast typical
+MODES := func shift
+.PHONY: handoff
+handoff: abstract
+	@mkdir -p $(HANDOFF_DIR)
+	@$(call late_stage_run,handoff) --inputs $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.gds $(LEVEL_DIR)/final.v \
+	  $(LEVEL_DIR)/abstract $(SHARED) $(FLOW_DIR)/handoff_sdc.tcl \
+	  --outputs $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) $(HANDOFF_DIR)/$(TOP).gds \
+	  -- cp $(LEVEL_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds \
+	  '&&' cp $(LEVEL_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v \
+	  '&&' cp $(LEVEL_DIR)/abstract/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef \
+	  $(foreach corner,$(CORNERS),'&&' cp $(LEVEL_DIR)/abstract/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).lib \
+	    '&&' cp $(LEVEL_DIR)/abstract/$(corner).spef $(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
+	  $(foreach mode,$(MODES),'&&' SIGNOFF_MODE=$(mode) INPUT_DB=$(LEVEL_DIR)/final.odb SPEF=$(LEVEL_DIR)/abstract/slow.spef \
+	    OUTPUT_SDC=$(HANDOFF_DIR)/$(TOP)_$(mode).sdc $(LAYOUT) $(FLOW_DIR)/handoff_sdc.tcl)
 
 # checks of the placed design against the floorplan and scan targets
 CHECK_STAGE ?= detail

@@ -3,6 +3,8 @@ import re
 
 import klayout.db as db
 
+import plan
+
 # The view blocks each routing layer over the whole partition and 23 nm
 # beyond its south edge, pins included, so the top's router met the
 # obstruction below the die and where it entered an M5 pin from the channel.
@@ -18,6 +20,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("lef")
 parser.add_argument("--side_room", type=float, default=0.1)
 parser.add_argument("--open_layers", nargs="*", default=["M5"])
+parser.add_argument("--free_bands", metavar="LAYER",
+                    help="open the bands of this layer that the chip keeps for its NoC")
 options = parser.parse_args()
 
 with open(options.lef) as handle:
@@ -50,6 +54,15 @@ for pin in re.finditer(r"\n\s*PIN\s+(\S+)(.*?)\n\s*END\s+\1\b", text, re.S):
                 raise SystemExit(f"abstract: pin {pin.group(1)} is not on an edge")
             openings.setdefault(layer, db.Region()).insert(box)
 
+# the top's view leaves a third of M7 open over the whole outline, as the
+# floorplan blocks it, so that the chip's router sees the NoC tracks
+noc_bands = db.Region()
+if options.free_bands:
+    period = round(plan.M7_PERIOD * UNITS)
+    band = round(plan.M7_RESERVED * UNITS)
+    for left in range(0, die.right, period):
+        noc_bands.insert(db.Box(left, die.bottom, min(left + band, die.right), die.top))
+
 obstruction = re.search(r"\n(\s*)OBS\s*\n(.*?)\n\s*END\s*\n", text, re.S)
 lines = []
 for layer, rects in re.findall(r"LAYER\s+(\S+)\s*;((?:\s*RECT[^;]*;)+)", obstruction.group(2)):
@@ -59,6 +72,8 @@ for layer, rects in re.findall(r"LAYER\s+(\S+)\s*;((?:\s*RECT[^;]*;)+)", obstruc
         region.insert(db.Box(left, bottom, right, top))
     region &= db.Region(die)
     region -= openings.get(layer, db.Region())
+    if layer == options.free_bands:
+        region -= noc_bands
     lines.append(f"    LAYER {layer} ;")
     for polygon in region.merged().decompose_trapezoids_to_region(1).each():
         box = polygon.bbox()
@@ -67,4 +82,5 @@ for layer, rects in re.findall(r"LAYER\s+(\S+)\s*;((?:\s*RECT[^;]*;)+)", obstruc
 start, end = obstruction.span(2)
 with open(options.lef, "w") as handle:
     handle.write(text[:start] + "\n".join(lines) + text[end:])
-print(f"abstract: {options.lef}, pins opened on {', '.join(sorted(openings)) or 'no layer'}")
+print(f"abstract: {options.lef}, pins opened on {', '.join(sorted(openings)) or 'no layer'}"
+      + (f", {options.free_bands} bands open for the NoC" if options.free_bands else ""))

@@ -26,3 +26,6 @@ PLACE_SEED := 1
 SCAN_CHAINS := clk_fab {0 1} clk_core {2 3 4 5 6 7 8}
 
 PICTURE_RESOLUTION := 0.25
+
+# the view shows the M7 bands kept for the NoC open
+ABSTRACT_OPTIONS := --free_bands M7
