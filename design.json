@@ -53,7 +53,7 @@
       "+test=core_reset +ready=random +seed=9",
       "+test=fab_reset +cases=basic,malformed +ready=burst +seed=10",
       "+test=reset_sweep +ready=random +ready_pct=70 +seed=11",
-      "+test=hold_sweep +cases=one_context,split_context,one_context,split_context +ready=sweep +gaps=0,0,85,85 +seed=12",
+      "+test=hold_sweep +cases=one_context,split_context,one_context,split_context,delayed_words +ready=sweep +gaps=0,0,85,85 +seed=12",
       "+test=credit_stalls +cases=one_bank,basic +ready=burst +burst_high=24 +burst_low=400 +seed=13"
     ]
   },

@@ -22,6 +22,7 @@ class Case:
     expected_packet: int = 0
     expected_underrun: int = 0
     late_words: list = None
+    delayed_words: list = None
 
 
 # index sources
@@ -148,6 +149,26 @@ def add_late_words(rng, words, late):
             for k in range(late[band]):
                 extra.append(vm.DataWord(None, band, first + k, rng.getrandbits(64), k == late[band] - 1))
         result[place:place] = extra
+    return result
+
+
+def delay_words(words, delays):
+    # Each (band, number, count) moves that word behind the next count words of the other bands of
+    # its lane, which come ahead of their hold-test place instead.
+    result = list(words)
+    for band, number, count in delays:
+        lane = band // vm.SUBSTREAMS
+        place = next(i for i, w in enumerate(result) if w.band == band and w.number == number)
+        word = result.pop(place)
+        passed = 0
+        while passed < count:
+            other = result[place]
+            if other.band == band:
+                raise vm.ModelError(f"band {band} word {number} would pass a word of its own band")
+            if other.band // vm.SUBSTREAMS == lane:
+                passed += 1
+            place += 1
+        result.insert(place, word)
     return result
 
 
@@ -394,6 +415,85 @@ def case_late_words():
                 "a clean frame", stream, [f.indices for f in frames], late_words=[late, None])
 
 
+def delayed_lane_bands(rng, length):
+    # Substream 1 is steady with light noise and a rare index 0x888, whose symbols cost many bits in
+    # contexts trained on 0. The others are busy, so their words come often.
+    bands = []
+    for t in range(vm.SUBSTREAMS):
+        if t == 1:
+            band = []
+            for _ in range(vm.GROUPS * length):
+                draw = rng.random()
+                band.append(0x888 if draw < 0.02 else (rng.randrange(16) if draw < 0.2 else 0))
+            bands.append(band)
+        else:
+            bands.append([busy_index(rng) for _ in range(vm.GROUPS * length)])
+    return bands
+
+
+def short_words(frame, lane, band):
+    # words whose hold is needed: the next renormalization of the substream takes more bits than
+    # it holds without the word
+    code = vm.encode_lane(frame, lane)[band % vm.SUBSTREAMS]
+    t = band % vm.SUBSTREAMS
+    result = []
+    for number in range(1, len(code.keys) - 1):
+        n = code.keys[number][0]
+        k = (n + (t - n) % vm.SUBSTREAMS) // vm.SUBSTREAMS
+        held = vm.WORD_BITS * number - vm.WINDOW_BITS - sum(code.shifts[:k - 1])
+        if code.shifts[k - 1] > held:
+            result.append(number)
+    return result
+
+
+def flows(stream):
+    frame = vm.decode_stream(stream).frames[0]
+    entries = vm.frame_flow_entries(frame)
+    for seed, stall, burst in FLOW_STALLS:
+        flow = vm.simulate_word_flow(entries, frame.renormalizations, frame.length, seed=seed,
+                                     lane_stall=stall, stall_burst=burst)
+        if not flow.completed:
+            return False
+    return True
+
+
+def case_delayed_words():
+    # In each lane one word of substream 1 comes behind five words of the lane's other substreams,
+    # which take them into free buffer room. The word is one that the substream's next
+    # renormalization needs, so the lane must hold for it while the five arrive.
+    length = 4
+    codebook = vector_table(1116)
+    bands = [[0] * (vm.GROUPS * length) for _ in range(vm.BANDS)]
+    delays = []
+    for lane in range(vm.LANES):
+        band = vm.SUBSTREAMS * lane + 1
+        for seed in range(116 + 100 * lane, 216 + 100 * lane):
+            bands[vm.SUBSTREAMS * lane:vm.SUBSTREAMS * (lane + 1)] = delayed_lane_bands(random.Random(seed), length)
+            frame = vm.Frame(0, 8, length, bands)
+            words, _ = vm.encode_frame(frame)
+            for number in short_words(frame, lane, band):
+                try:
+                    trial = delay_words(words, delays + [(band, number, DELAY_WORDS)])
+                except vm.ModelError:
+                    continue
+                if not flows(vm.config_packet(frame) + flat(vm.data_packets(trial))):
+                    continue
+                delays.append((band, number, DELAY_WORDS))
+                break
+            if len(delays) > lane:
+                break
+        else:
+            raise vm.ModelError(f"delayed_words: lane {lane} has no word that its hold needs")
+    frame = vm.Frame(0, 8, length, bands)
+    words, _ = vm.encode_frame(frame)
+    words = delay_words(words, delays)
+    stream = flat(vm.load_packets_for(used_indices(frame), codebook))
+    stream += vm.config_packet(frame) + flat(vm.data_packets(words))
+    return Case("delayed_words", "one word of substream 1 in each lane, which its next renormalization needs, "
+                "comes behind five words of the lane's other substreams", stream, [frame.indices],
+                delayed_words=[[(b, n) for b, n, _ in delays]])
+
+
 def settle_loads(build):
     # damaged bands decode to indices that only the model knows, so loads follow the decoded set
     extra = None
@@ -538,9 +638,18 @@ def case_underrun():
                 [], 0, sum(1 << band for band in flagged))
 
 
+DELAY_WORDS = 5
+
+# indices that a lane pushes with the output held
+INDEX_FIFO_DEPTH = 4
+RETURN_QUEUE_DEPTH = 9
+ASSEMBLER_INPUT_REGISTERS = 1
+HELD_INDICES = INDEX_FIFO_DEPTH + RETURN_QUEUE_DEPTH + ASSEMBLER_INPUT_REGISTERS + vm.SUBSTREAMS
+FLOW_STALLS = ((0, 0.0, 0.0), (1, 0.3, 0.6), (2, 0.1, 0.95))
+
 CASES = [case_workload, case_basic, case_one_context, case_one_bank, case_skew, case_reload,
          case_edges, case_rows, case_late_words, case_buffers, case_malformed, case_errors_held, case_underrun,
-         case_split_context]
+         case_split_context, case_delayed_words]
 
 
 # checks and files
@@ -576,7 +685,16 @@ def check_case(case, result):
         if intended is not None and any(frame.underrun):
             raise vm.ModelError(f"{case.name}: clean frame {frame.number} underruns")
         late = case.late_words[frame.number] if case.late_words else None
-        if intended is not None and late_word_order(frame, late) != vm.required_words(frame):
+        delayed = case.delayed_words[frame.number] if case.delayed_words else []
+        order = late_word_order(frame, late)
+        required = vm.required_words(frame)
+        if delayed:
+            for word in delayed:
+                if order.index(word) <= required.index(word):
+                    raise vm.ModelError(f"{case.name}: word {word} is not delayed")
+            order = [word for word in order if word not in delayed]
+            required = [word for word in required if word not in delayed]
+        if intended is not None and order != required:
             raise vm.ModelError(f"{case.name}: frame {frame.number} words are not in hold-test order")
         if len(frame.beats) != vm.BANDS * vm.GROUPS * frame.length // 2:
             raise vm.ModelError(f"{case.name}: frame {frame.number} beat count")
@@ -594,7 +712,7 @@ def check_case(case, result):
     # word flow with 3-word buffers, with and without lane stalls
     for frame in result.frames:
         entries = vm.frame_flow_entries(frame)
-        for seed, stall, burst in ((0, 0.0, 0.0), (1, 0.3, 0.6), (2, 0.1, 0.95)):
+        for seed, stall, burst in FLOW_STALLS:
             flow = vm.simulate_word_flow(entries, frame.renormalizations, frame.length, seed=seed,
                                          lane_stall=stall, stall_burst=burst)
             if not flow.completed:
@@ -618,6 +736,56 @@ def statistics(case, result):
     }
 
 
+def required_keys(frame):
+    # lane symbol at which the hold test first requires each word, as in vm.required_words
+    count = vm.SYMBOLS_PER_POSITION * frame.length
+    keys = {}
+    for band in range(vm.BANDS):
+        t = band % vm.SUBSTREAMS
+        keys[(band, 0)] = 0
+        taken = vm.WINDOW_BITS
+        number = 1
+        for k, zeros in enumerate(frame.renormalizations[band][:count - 2], start=1):
+            taken += zeros
+            while taken > vm.WORD_BITS * number - vm.LOOKAHEAD_BITS:
+                keys[(band, number)] = vm.SUBSTREAMS * k + t + 1
+                number += 1
+    return keys
+
+
+def held_freed_words(frame):
+    # With vec_tready low from the start, every lane pushes at least HELD_INDICES indices: its
+    # index FIFO, the return-queue entries that its requests reserve, and the assembler's input
+    # register and holding registers take them. The symbol that completes the last one has then
+    # left S3, so every earlier symbol has left S1 and freed the words whose last bits it took.
+    last = HELD_INDICES - 1
+    completing = vm.SLOTS * vm.SUBSTREAMS * (last // vm.SUBSTREAMS) + (vm.SLOTS - 1) * vm.SUBSTREAMS \
+        + last % vm.SUBSTREAMS
+    freed = []
+    for band in range(vm.BANDS):
+        t = band % vm.SUBSTREAMS
+        taken = vm.WINDOW_BITS + sum(frame.renormalizations[band][:(completing - t) // vm.SUBSTREAMS])
+        freed.append(min(taken // vm.WORD_BITS, len(frame.band_words[band])))
+
+    # The bound holds only if the splitter passes, within these buffer limits, every word that the
+    # lanes need to get there. The push of the last index admits symbol completing + 4 to S0.
+    keys = required_keys(frame)
+    passed = [0] * vm.BANDS
+    position = {}
+    blocked = None
+    for place in sorted(frame.routed):
+        band = frame.routed[place][0]
+        position[(band, passed[band])] = place
+        if blocked is None and passed[band] >= freed[band] + vm.BUFFER_WORDS:
+            blocked = place
+        passed[band] += 1
+    if blocked is not None:
+        for word, key in keys.items():
+            if key <= completing + vm.SUBSTREAMS and position.get(word, blocked) >= blocked:
+                return [0] * vm.BANDS
+    return freed
+
+
 def write_case(folder, case, result):
     (folder / f"{case.name}.stream.hex").write_text("\n".join(vm.stream_hex(case.stream)) + "\n")
     lines = []
@@ -630,6 +798,8 @@ def write_case(folder, case, result):
     for frame in result.frames:
         info += [frame.start_position, len(frame.beats)]
     (folder / f"{case.name}.info.hex").write_text("\n".join(f"{value:08x}" for value in info) + "\n")
+    held = held_freed_words(result.frames[0])
+    (folder / f"{case.name}.held.hex").write_text("\n".join(f"{value:08x}" for value in held) + "\n")
 
 
 README_HEAD = """Generated test cases
@@ -639,7 +809,7 @@ Every file in this folder is generated by the reference model with
 ``{command}``, run from the repository root, and must not be edited by
 hand. The generator uses fixed seeds, so a second run gives the same files.
 
-Each case has three files.
+Each case has four files.
 
 .. list-table::
    :header-rows: 1
@@ -661,14 +831,22 @@ Each case has three files.
        stream word and its number of beats. A frame's first word is the
        first codebook-load packet accepted after the previous frame, or its
        configuration word where no load comes between.
+   * - ``NAME.held.hex``
+     - One 32-bit word for each band: the words of the first frame that its
+       substream has freed once its lane has pushed 18 indices, which its
+       index FIFO, its return-queue entries and the assembler's input and
+       holding registers take with ``vec_tready`` low from the start. They
+       are 0 for every band where the splitter could stop on a full buffer
+       before the lanes get that far.
 
 Beats of different bands may leave the design in any order, so the order in
 ``NAME.expect.hex`` holds only within one band of one frame. The data words
 of every clean frame follow the hold-test order, except the late words of
-``late_words``, which follow the last required word of their lane. Every
-frame of every case was also run through the model of the splitter and
-lanes with 3-word buffers, with and without random lane stalls, and
-finished without a deadlock.
+``late_words``, which follow the last required word of their lane, and the
+four words of ``delayed_words`` that each come behind five words of other
+substreams of their lane. Every frame of every case was also run through
+the model of the splitter and lanes with 3-word buffers, with and without
+random lane stalls, and finished without a deadlock.
 
 Data bits count the substream words, packet bits add the data headers, and
 total bits count every stream word, loads included. Each is given per

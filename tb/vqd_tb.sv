@@ -107,6 +107,7 @@ module vqd_tb;
   int frame_first_beat [FRAME_LIMIT];
   int frame_beats [FRAME_LIMIT];
   int band_first_beat [FRAME_LIMIT][BANDS];
+  int held_freed [BANDS];
   int frame_taken [FRAME_LIMIT];
   longint window_first_cycle [FRAME_LIMIT];
   longint window_last_cycle [FRAME_LIMIT];
@@ -247,10 +248,31 @@ module vqd_tb;
 
     check_expect_order(name);
     parse_stream();
+    load_held(name);
     for (frame = 0; frame < frame_count; frame++) begin
       frame_taken[frame] = 0;
       window_first_cycle[frame] = -1;
       window_last_cycle[frame] = -1;
+    end
+  endtask
+
+  // words of the first frame that each band has freed when its lane stops with the output held
+  task automatic load_held(string name);
+    int handle;
+    string path;
+    logic [31:0] words [BANDS];
+    path = {"tests/cases/", name, ".held.hex"};
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      fail({"missing case file ", path});
+    $fclose(handle);
+    foreach (words[band])
+      words[band] = 'x;
+    $readmemh(path, words);
+    foreach (words[band]) begin
+      if ($isunknown(words[band]) || words[band] > STREAM_DEPTH)
+        fail($sformatf("case %s: no freed-word count for band %0d", name, band));
+      held_freed[band] = words[band];
     end
   endtask
 
@@ -870,8 +892,10 @@ module vqd_tb;
   endtask
 
   // The splitter takes every word of the first frame up to the first one that would be a
-  // substream's fourth, since each bit buffer holds three words and the lanes' decoding only frees
-  // more. The FIFO then fills with the next eight, the input register counted among them.
+  // substream's fourth after the words that its lane has freed, since each bit buffer holds three
+  // words and the lanes' decoding only frees more. The case gives the words freed by the time each
+  // lane has pushed the indices that its index FIFO, return queue and assembler registers hold.
+  // The FIFO then fills with the next eight, the input register counted among them.
   function automatic int held_intake_bound();
     int taken [BANDS];
     int position;
@@ -883,7 +907,7 @@ module vqd_tb;
       if (position > frame_close_word[0])
         break;
       if (band >= 0) begin
-        if (taken[band] == BUFFER_WORDS)
+        if (taken[band] == held_freed[band] + BUFFER_WORDS)
           break;
         taken[band]++;
       end
@@ -906,7 +930,7 @@ module vqd_tb;
     $display("case %s: %0d words taken with vec_tready held low, at least %0d expected", case_name,
              source_position, bound);
     if (source_position < bound)
-      fail($sformatf("%0d words taken with vec_tready held low, fewer than the %0d that the buffers and FIFO hold",
+      fail($sformatf("%0d words taken with vec_tready held low, fewer than the %0d that the lanes' progress, the buffers and the FIFO give",
                      source_position, bound));
     sink_held = 1'b0;
   endtask
