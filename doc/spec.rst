@@ -803,7 +803,11 @@ Synthesis maps every flip-flop to a DFFHQN cell, and the flow swaps each for
 the SDFH cell of the same drive and threshold after the floorplan. After
 global placement the flip-flops of each clock are ordered along a Hilbert
 curve and cut into equal chains of at most 600, one for each scan port that
-the level gives that clock. A chain ends at the member nearer its
+the level gives that clock. The flip-flops behind one clock gate stay
+together on the curve, in the order of their groups' centres: a shift path
+from one gate's subtree to another's carries about 15 ps more skew than one
+within a subtree, with no logic to cover it, and at the top 358 of the 503
+endpoints that needed hold repair at global routing were such paths. A chain ends at the member nearer its
 ``scan_out`` pin and never on a synchronizer's first stage. ``scan_en`` gets a
 buffer tree. The SDFH cells have an inverting output, so each chain inverts
 at every stage. The top's ``clk_fab`` registers (614 flip-flops) take two

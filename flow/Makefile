@@ -65,7 +65,7 @@ SETUP_MARGIN := 10
 SCAN_MAX_LENGTH := 600
 SCAN_CELL := 2.16
 SCAN_MAX_FANOUT := 24
-SYNC_FIRST_STAGES := *stage1*
+SYNC_FIRST_STAGES := *sync.stage1*
 
 # clock tree
 # LVT buffers on M5 estimates; the slew aim at the slow corner keeps clock

@@ -132,10 +132,22 @@ proc hilbert {x y order} {
   return $index
 }
 
+# the clock gate or port behind a flip-flop's clock pin
+proc clock_group {inst} {
+  set source [source_of [[$inst findITerm CLK] getNet]]
+  if {[lindex $source 0] eq "inst"} {
+    return [[lindex $source 1] getName]
+  }
+  return [lindex $source 1]
+}
+
 # chains of a domain follow a Hilbert curve over the die in cells of
 # SCAN_CELL um, and are cut into equal runs, one for each chain index that
 # the domain has; a curve keeps a chain out of the long hops between the
-# strips that rows across the die would make
+# strips that rows across the die would make. Flip-flops behind one clock
+# gate stay together on the curve, in the order of their groups' centres: a
+# shift path between two gates' subtrees carried some 15 ps more skew than
+# one within a subtree, with no logic to cover it, and took hold buffers
 set cell [expr {$::env(SCAN_CELL) * $units}]
 set order 1
 set die [$block getDieArea]
@@ -147,15 +159,27 @@ puts $report "chain\tdomain\tlength\tfirst\tlast\tlast_is_first_stage"
 
 foreach {domain chains} $::env(SCAN_CHAINS) {
   set flops {}
+  set groups {}
   dict for {name clock} $domain_of {
     if {$clock ne $domain} continue
     set inst [$block findInst $name]
     set box [$inst getBBox]
     set column [expr {int(([$box xCenter] - [$die xMin]) / $cell)}]
     set row [expr {int(([$box yCenter] - [$die yMin]) / $cell)}]
-    lappend flops [list [hilbert $column $row $order] $inst]
+    set group [clock_group $inst]
+    lappend flops [list [hilbert $column $row $order] $inst $group]
+    dict lappend groups $group [list $column $row]
   }
-  set flops [lmap entry [lsort -integer -index 0 $flops] {lindex $entry 1}]
+  set group_place {}
+  dict for {group places} $groups {
+    set columns [lmap place $places {lindex $place 0}]
+    set rows [lmap place $places {lindex $place 1}]
+    set column [expr {[tcl::mathop::+ {*}$columns] / [llength $columns]}]
+    set row [expr {[tcl::mathop::+ {*}$rows] / [llength $rows]}]
+    dict set group_place $group [hilbert $column $row $order]
+  }
+  set flops [lmap entry $flops {linsert $entry 0 [dict get $group_place [lindex $entry 2]]}]
+  set flops [lmap entry [lsort -integer -index 0 [lsort -dictionary -index 3 [lsort -integer -index 1 $flops]]] {lindex $entry 2}]
   set count [llength $flops]
   set chain_count [llength $chains]
   if {$count == 0} {
@@ -173,12 +197,17 @@ foreach {domain chains} $::env(SCAN_CHAINS) {
       error "scan stitch: chain $chain of $domain is empty"
     }
 
-    # a run of the curve over input registers alone takes in the flip-flops
-    # after it up to the first one that may end a chain
-    while {[llength $flops] && [llength $members] < $::env(SCAN_MAX_LENGTH)
-           && ![llength [lsearch -all [lmap member $members { first_stage $member $domain_of }] 0]]} {
-      lappend members [lindex $flops 0]
-      set flops [lrange $flops 1 end]
+    # a run of the curve over input registers alone takes the next flip-flop
+    # that may end a chain. Gate groups of input registers alone can fill a
+    # whole chain, so that flip-flop is taken out of its place on the curve
+    if {![llength [lsearch -all [lmap member $members { first_stage $member $domain_of }] 0]]} {
+      for {set index 0} {$index < [llength $flops]} {incr index} {
+        if {![first_stage [lindex $flops $index] $domain_of]} {
+          lappend members [lindex $flops $index]
+          set flops [lreplace $flops $index $index]
+          break
+        }
+      }
     }
 
     # the chain runs toward its scan_out pin and ends at the member nearest

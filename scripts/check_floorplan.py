@@ -25,7 +25,7 @@ LEGAL_ORIENTATIONS = {"R0", "R180", "MX", "MY"}
 M7_RESERVED_SHARE = 1 / 3
 TOP_CHANNEL = 12.0
 M4_TRACK = (0.012, 0.048)
-SYNC_FIRST_STAGES = ["*stage1*"]
+SYNC_FIRST_STAGES = ["*sync.stage1*"]
 
 PIN_SIDES = {
     "lane": [("sub_", "west"), ("cfg_", "west"), ("clk_", "west"), ("rst_", "west"), ("scan_", "west"),

@@ -57,7 +57,7 @@ def pin_on_wrong_side(block):
 
 def chain_on_first_stage(block):
     last = chain_heads(block)[0][-1]
-    last.rename(f"u_sync_stage1_{last.getName()}")
+    last.rename(f"u_check_sync.stage1_{last.getName()}")
     return "scan chains"
 
 
