@@ -884,7 +884,10 @@ picoseconds and femtofarads. Sign-off reads it once for each mode, with
 ``SIGNOFF_MODE`` set to ``func`` or ``shift``. Without that variable the file
 gives the flow's setting, which times the functional periods and leaves
 ``scan_en`` free, so that the shift paths are repaired for hold along with the
-functional ones.
+functional ones. At the top the flow bounds ``scan_en`` and both resets by
+``set_max_delay`` from a zero input delay at the clock edge; without an
+arrival the bound would start nowhere, and the flow's check counted the
+scan enables and the reset synchronizers' first stages as unconstrained.
 
 .. list-table:: Modes
    :header-rows: 1

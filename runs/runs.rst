@@ -155,3 +155,75 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - 2,858
      - :doc:`signoff-first`
+   * - top
+     - global route (flow-mode fix)
+     - +88.0
+     - 0
+     - +10.7
+     - 0
+     - not run
+     - 2,891
+     - :doc:`signoff-freeze`
+   * - codebook
+     - sign-off clocks and slack only (slew aim 35 ps; clocks failed, 62.3 ps)
+     - +7.8
+     - 0
+     - +9.3
+     - 0
+     - not run
+     - 4,056
+     - :doc:`signoff-freeze`
+   * - lane
+     - whole sign-off by ``make signoff`` (``b7ed2f0``)
+     - +34.8
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 2,092
+     - :doc:`signoff-freeze`
+   * - codebook
+     - whole sign-off by ``make signoff`` (``b7ed2f0``)
+     - +12.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 4,056
+     - :doc:`signoff-freeze`
+   * - top
+     - whole sign-off by ``make signoff`` (``b7ed2f0``)
+     - +121.2
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 2,780
+     - :doc:`signoff-freeze`
+   * - lane
+     - whole sign-off by ``make signoff`` (``bdd7422``)
+     - +19.9
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 2,082
+     - :doc:`signoff-freeze`
+   * - codebook
+     - whole sign-off by ``make signoff`` (``bdd7422``)
+     - +12.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 4,056
+     - :doc:`signoff-freeze`
+   * - top
+     - whole sign-off by ``make signoff`` (``bdd7422``)
+     - +87.0
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 2,761
+     - :doc:`signoff-freeze`

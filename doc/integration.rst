@@ -1,0 +1,91 @@
+Geyserite-VQD integration notes
+===============================
+
+These notes are for the chip team that places ``vqd_top`` in the SoC. The
+ports, their timing and the outcome where requests meet are given in the
+interface manual (Geyserite-VQD interface manual); the design itself in the
+specification (Geyserite-VQD specification).
+
+Views
+-----
+
+``make handoff`` writes the views of each level from its routed database into
+``build/handoff/LEVEL/`` (``lane``, ``codebook``, ``top``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``NAME.gds``
+     - the level's layout, standard cells and partitions merged in. The
+       SRAMs are the kit's abstract macros and have no layout of their own.
+   * - ``NAME.lef``
+     - the level's abstract: pins, supply pins and routing obstructions
+   * - ``NAME.v``
+     - the routed netlist, without taps and fillers
+   * - ``NAME_slow.lib``, ``NAME_fast.lib``, ``NAME_typical.lib``
+     - timing models at SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT
+   * - ``NAME_slow.spef``, ``NAME_fast.spef``, ``NAME_typical.spef``
+     - extracted parasitics of the routed level
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - the level's constraints in each mode, written with every figure
+       resolved on the extracted tree
+
+The chip takes ``vqd_top``'s files. The partitions' files are those that the
+top was built on.
+
+Each timing model was written in a session with its corner alone loaded, from
+the constraints without ``set_driving_cell``: with several corners loaded the
+fast model took the slow corner's clock-to-output, and a driving cell on the
+clock port counted into every arc. The top's model leaves out path exceptions
+given with ``-through`` or ``-to`` (the reset and FIFO crossings bounded by
+``set_max_delay``), so it is tighter than the design there. Every figure that
+rests on the SRAMs uses their typical-only views with a 10% derate and is an
+estimate.
+
+Outline, pins and layers
+------------------------
+
+The top is 419.040 x 209.520 um. The bitstream ports (``bs_``) are on the west
+edge and the vector ports (``vec_``) on the east edge, on M4. Clocks, resets,
+scan and the error flags are on the south edge, on M5. The top routes on M1 to
+M7 and has nothing above M7.
+
+A third of the M7 tracks over the whole outline is left to the chip's NoC
+links: the bands from x = 9.6k to 9.6k + 3.2 um (k = 0, 1, ...) over the full
+height. The top places M7 blockages over them, and its LEF view leaves them
+open while it blocks the rest of M7. M7 is vertical, so the links run north to
+south across the decoder.
+
+Power
+-----
+
+The supply pins are the top's M7 straps, VDD and VSS, 0.544 um wide at a
+9.6 um pitch between the NoC bands. The static IR drop budget is 3% per rail:
+2% for the top's grid from these pins to the partitions' M6 pins and 1% inside
+each partition. The chip's grid is expected to feed every M7 strap.
+
+Clocks and resets
+-----------------
+
+``clk_core`` runs at 960 MHz (1041.6 ps) and ``clk_fab`` at 800 MHz (1250 ps).
+They are asynchronous to each other. In shift mode both run at 100 MHz with
+``scan_en`` held at 1. The interface manual's port budgets count from the
+mean clock arrival at each clock's registers inside the decoder; the timing
+models' arcs count from the clock ports, with the decoder's own clock
+insertion inside them.
+
+``rst_core_n`` and ``rst_fab_n`` are asynchronous and active low. Each is
+synchronized on assertion and on release in every domain that it reaches. A
+core reset must stay low for at least 17.3 ns and a fab reset alone for at
+least 2.5 ns (Geyserite-VQD specification, "Minimum lengths").
+
+Scan
+----
+
+The top has 59 chains. Chains 0 and 1 are ``clk_fab`` chains of the bitstream
+FIFO's write side, chains 2 to 8 the top's ``clk_core`` registers, and chains
+9 to 58 pass through the partitions (10 chains each). ``scan_en`` is 0 in
+functional mode. Every chain inverts at each stage, since the kit's scan
+flip-flops have only an inverting output.
