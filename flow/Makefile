@@ -60,15 +60,15 @@ SETUP_MARGIN := 10
 
 # scan
 # chains of at most 600 flip-flops run along a curve over 2.16 um cells; no
-# chain ends on the first stage of a synchronizer wrapper, and scan_en gets
-# a buffer tree of fanout 24 at most
+# chain ends on the first stage of a synchronizer wrapper, and the scan_en
+# port drives at most 24 pins, repair buffering the tree behind it by slew
 SCAN_MAX_LENGTH := 600
 SCAN_CELL := 2.16
 SCAN_MAX_FANOUT := 24
 SYNC_FIRST_STAGES := *sync.stage1*
 
 # clock tree
-# LVT buffers on M5 estimates; the slew aim at the slow corner keeps clock
+# LVT buffers; the slew aim at the slow corner keeps clock
 # pins under 60 ps at the typical one, and the skew limit keeps port
 # registers near the mean arrival that the port budgets count from
 CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
@@ -78,7 +78,7 @@ CTS_MAX_SKEW := 20
 # each SRAM's clock pins get a buffer of their own at the level of the leaves
 CTS_SRAM_BUFFER := BUFx8_ASAP7_75t_L
 # hold is repaired 10 ps past the uncertainty at the fast corner, which
-# leaves the 4 to 6 ps that a block's hold loses in flat timing
+# leaves room for hold that flat timing may read lower than a block alone
 HOLD_MARGIN := 10
 
 # routing

@@ -19,7 +19,8 @@ foreach clock [all_clocks] {
 }
 puts "cts: [llength $sram_pins] SRAM clock pins held off the tree"
 
-# clock wires are estimated on M5, where the tree's trunks run
+# clock wires at M5's resistance for OpenROAD's tree builder; the layout
+# tool prices clock trunks by the layers they will be routed on instead
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none

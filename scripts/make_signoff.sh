@@ -79,6 +79,10 @@ step reset_x make reset-x CHECKS_STAGE=final
 step flat_timing make flat-timing
 step ir_split make ir-split
 
+# each own check fails on bad copies of these netlists and runs
+step checks_self_test make checks-self-test CHECKS_STAGE=final
+step signoff_checks_self_test make signoff-checks-self-test
+
 failed=0
 for result in "${results[@]}"; do
   case $result in
