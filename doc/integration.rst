@@ -27,7 +27,8 @@ Views
    * - ``NAME_slow.lib``, ``NAME_fast.lib``, ``NAME_typical.lib``
      - timing models at SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT
    * - ``NAME_slow.spef``, ``NAME_fast.spef``, ``NAME_typical.spef``
-     - extracted parasitics of the routed level
+     - extracted parasitics of the routed level. The kit has one set of
+       extraction rules, so the three files hold the same extraction.
    * - ``NAME_func.sdc``, ``NAME_shift.sdc``
      - the level's constraints in each mode, written with every figure
        resolved on the extracted tree
@@ -49,8 +50,8 @@ Outline, pins and layers
 
 The top is 419.040 x 209.520 um. The bitstream ports (``bs_``) are on the west
 edge and the vector ports (``vec_``) on the east edge, on M4. Clocks, resets,
-scan and the error flags are on the south edge, on M5. The top routes on M1 to
-M7 and has nothing above M7.
+scan and the error flags are on the south edge, on M5. The top uses M1 to M7
+(signals on M2 to M7, clocks on M4 to M7) and has nothing above M7.
 
 A third of the M7 tracks over the whole outline is left to the chip's NoC
 links: the bands from x = 9.6k to 9.6k + 3.2 um (k = 0, 1, ...) over the full

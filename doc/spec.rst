@@ -714,7 +714,7 @@ holds the assembler and the ``vec_`` pins. Clocks, resets, scan and the error
 flags are on the south edge, each partition's scan pins below it. Channels
 between partitions are at most 12 um wide.
 
-.. list-table:: Outlines, fixed at RTL freeze
+.. list-table:: Outlines, fixed at RTL freeze (utilization from the floorplan check)
    :header-rows: 1
 
    * - Level
@@ -725,7 +725,7 @@ between partitions are at most 12 um wide.
    * - ``vqd_lane``
      - 127.872 x 43.200
      - (0.540, 0) to (127.332, 43.200)
-     - 45.9% (target 46%)
+     - 45.8% (target 46%)
      - four 128 x 64 SRAMs upright on the south edge in two mirrored pairs
        (R0 and MY), back to back, at a third and two thirds of the width
    * - ``vqd_codebook``
@@ -767,7 +767,7 @@ and twice as wide as high. The four lanes and their three 10.8 um channels
 take 205.2 um of that height.
 
 The plan sized the lane slab for 24,000 cells as 205 x 43 um. The frozen lane
-has 11,606 cells at synthesis, so at 46% it is 127.9 um wide, and the east
+has 11,439 cells at synthesis, so at 46% it is 127.9 um wide, and the east
 strip takes the rest of the 2:1 outline: 108.0 um instead of the plan's 18 um
 (419.04 less the 9.07 um west strip, the 127.87 um lanes, a 10.8 um channel
 and the 163.30 um codebook). The assembler's 3,100 flip-flops therefore sit
@@ -787,8 +787,9 @@ one point.
 Layers and power
 ~~~~~~~~~~~~~~~~
 
-Partitions route on M1 to M6 and bring their supply pins out on M6. The top
-routes on M1 to M7, and a third of the M7 tracks over the whole outline (50 of
+Partitions use M1 to M6: M1 and M2 carry the rails and M1 the cell pins,
+signals route on M2 to M6 and clocks on M4 to M6, and the supply pins come
+out on M6. The top uses M1 to M7 in the same way, and a third of the M7 tracks over the whole outline (50 of
 every 150) is blocked for the chip's NoC links. The top's M7 straps run in the
 remaining tracks. The SRAMs get M5 and M6 straps joined to their M4 supply
 pins. The M5 and M6 straps of both partitions stand at a 2.7 um pitch, half
@@ -807,34 +808,40 @@ the level gives that clock. The flip-flops behind one clock gate stay
 together on the curve, in the order of their groups' centres: a shift path
 from one gate's subtree to another's carries about 15 ps more skew than one
 within a subtree, with no logic to cover it, and at the top 358 of the 503
-endpoints that needed hold repair at global routing were such paths. A chain ends at the member nearer its
-``scan_out`` pin and never on a synchronizer's first stage. ``scan_en`` gets a
-buffer tree. The SDFH cells have an inverting output, so each chain inverts
+endpoints that needed hold repair at global routing were such paths. A chain
+runs toward its ``scan_out`` pin and ends at the member nearest that pin that
+is not a synchronizer's first stage. The ``scan_en`` port drives at most 24
+pins, and the buffer tree behind it is built by slew; the floorplan check
+holds every ``scan_en`` net to 64 pins (the codebook's widest has 64). The SDFH cells have an inverting output, so each chain inverts
 at every stage. The top's ``clk_fab`` registers (614 flip-flops) take two
 chains.
 
 Clock trees and routing
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each partition's tree is built from LVT buffers with the clock wires' RC taken
-from M5, a slew aim of 45 ps at SS and a skew limit of 20 ps. The SRAM clock
+Each partition's tree is built from LVT buffers, with a slew aim of 45 ps at
+SS and a skew limit of 20 ps. The tree builder prices the clock wires by the
+layers that they will be routed on (M4 to M6); the flow's request to price
+them on M5 is not taken. The SRAM clock
 pins are taken off before the tree is built, since the tree builder would put
 them on a tree of their own, and each SRAM then gets its own BUFx8 on the
 register tree's leaf level. Hanging the SRAM pins directly on a leaf made that
 leaf 90 ps late. The top's tree is built on the partitions' routed views, so
 their insertion delays count in its balance. Port buffers follow the tree,
 and setup and hold are repaired with a hold margin of 10 ps, which leaves room
-for the few picoseconds that flat timing loses against a block timed alone.
+for hold that flat timing may read lower than a block timed alone (in the
+last whole runs it read the same).
 After setup repair at global routing, a flip-flop that legalization has left
 more than 25 um from its leaf buffer moves to the nearest leaf of the same
 ungated tree, before hold repair. In the codebook, upsized bank registers
 packed between the SRAMs were moved up to 80 um, and the slew at their clock
-pins reached 62 ps at TT against the limit of 60 ps.
+pins reached 57.4 ps at TT, close to the limit of 60 ps (62.3 ps when the tree
+aimed at 35 ps).
 
 Global routing must end without overflow, and slew and load are repaired there
-with margins before timing. During detailed routing an M5 blockage lies over
-each SRAM pin column, because vias from M5 onto the narrow M4 pins broke the
-end-of-line rule against the macros' M4 obstruction. Each partition's LEF
+with margins before timing. From global routing until the nets are routed an
+M5 blockage lies over each SRAM pin column, because vias from M5 onto the
+narrow M4 pins broke the end-of-line rule against the macros' M4 obstruction. Each partition's LEF
 view is cut to the die and opened over its south M5 pins, so that the top's
 wires reach them. Timing views are written one corner to a session from the
 constraints without ``set_driving_cell``.
@@ -951,11 +958,11 @@ output drives 5 fF. The budgets are the same in both modes.
      - ``clk_core``
      -
      - 400 ps, 0
-   * - ``scan_in[0]``, ``scan_out[0]``
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
      - ``clk_fab``
      - 400 ps, 0
      - 400 ps, 0
-   * - ``scan_in[57:1]``, ``scan_out[57:1]``
+   * - ``scan_in[58:2]``, ``scan_out[58:2]``
      - ``clk_core``
      - 400 ps, 0
      - 400 ps, 0
@@ -1251,21 +1258,32 @@ SRAM macros are included.
    * - Level
      - Estimate
      - First synthesis
+     - Frozen netlist
    * - ``vqd_lane``
      - 24,000
      - 11,606 (2,592 registers, 20 clock gates)
+     - 11,439
    * - ``vqd_top`` (own cells, partitions as black boxes)
      - 9,000
      - 9,300 (4,362 registers)
+     - 9,063
    * - ``vqd_codebook``, ``RETURN_QUEUE_DEPTH`` = 7
      - 21,000
      - 14,059 (4,543 registers)
+     -
    * - ``vqd_codebook``, ``RETURN_QUEUE_DEPTH`` = 8
      - 21,000
      - 15,716 (5,083 registers)
+     -
    * - ``vqd_codebook``, ``RETURN_QUEUE_DEPTH`` = 9
      - 21,000
      - 16,861 (5,619 registers)
+     - 17,266
+
+The frozen netlist's counts are sign-off's, from the synthesized netlists of
+the whole runs of commit ``bdd7422``; the RTL changed after the first
+synthesis (the lane's reset fix among them). The netlist clustering
+study counted the cells of its own synthesis run (11,312 in the lane).
 
 ``RETURN_QUEUE_DEPTH`` is 9, the depth that brings the codebook nearest to its
 estimate. The codebook stays 20% under it and the lane 52% under its

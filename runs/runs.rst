@@ -4,7 +4,7 @@ Runs
 One row for each run that decided something, newest last. Slack is setup
 slack at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, 5% OCV, the
 SRAMs' 10% derate and the uncertainties, as the flow reports it after
-detailed placement, and as the sign-off command reports it (extracted, SS
+detailed placement (or at the stage named), and as the sign-off command reports it (extracted, SS
 for setup and FF for hold) for the whole runs. Hold before the clock tree is
 only indicative. Area is the standard-cell area in um2.
 
@@ -28,7 +28,7 @@ only indicative. Area is the standard-cell area in um2.
      - not run
      - not run
      - 1,914
-     - :doc:`placement-lane`
+     - Lane placement at 960 MHz
    * - codebook
      - detailed placement
      - -206.8
@@ -37,7 +37,7 @@ only indicative. Area is the standard-cell area in um2.
      - not run
      - not run
      - 3,825
-     - :doc:`placement-codebook`
+     - Codebook placement at 960 MHz
    * - codebook
      - detailed placement
      - +36.6
@@ -46,7 +46,7 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - not run
      - 3,828
-     - :doc:`placement-codebook`
+     - Codebook placement at 960 MHz
    * - lane
      - detailed placement
      - +74.6
@@ -55,7 +55,7 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - not run
      - 1,975
-     - :doc:`placement-lane`
+     - Lane placement at 960 MHz
    * - top
      - scan stitching (failed)
      - 
@@ -64,7 +64,7 @@ only indicative. Area is the standard-cell area in um2.
      - 
      - not run
      - 
-     - :doc:`placement-top`
+     - Top placement at 960 MHz
    * - top
      - detailed placement (chain limit raised to 620, trial)
      - +32.7
@@ -73,7 +73,7 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - not run
      - 2,578
-     - :doc:`placement-top`
+     - Top placement at 960 MHz
    * - top
      - detailed placement (Hilbert-curve stitch, trial)
      - +94.5
@@ -82,7 +82,7 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - not run
      - 2,465
-     - :doc:`placement-top`
+     - Top placement at 960 MHz
    * - lane
      - detailed placement (Hilbert-curve stitch)
      - +64.7
@@ -91,7 +91,7 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - not run
      - 1,977
-     - :doc:`placement-lane`
+     - Lane placement at 960 MHz
    * - codebook
      - detailed placement (Hilbert-curve stitch)
      - +36.8
@@ -100,7 +100,7 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - not run
      - 3,786
-     - :doc:`placement-codebook`
+     - Codebook placement at 960 MHz
    * - top
      - detailed placement (two ``clk_fab`` chains)
      - +88.7
@@ -109,7 +109,7 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - not run
      - 2,487
-     - :doc:`placement-top`
+     - Top placement at 960 MHz
    * - codebook
      - whole sign-off #1 (clock slew aim 55 ps)
      - +27.2
@@ -118,7 +118,7 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - 0
      - 3,929
-     - :doc:`signoff-first`
+     - First whole sign-off runs
    * - codebook
      - whole sign-off #2 (clock slew aim 45 ps)
      - +21.9
@@ -127,7 +127,7 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - 0
      - 3,961
-     - :doc:`signoff-first`
+     - First whole sign-off runs
    * - lane
      - whole sign-off #6
      - +29.9
@@ -136,7 +136,7 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - 0
      - 2,090
-     - :doc:`signoff-first`
+     - First whole sign-off runs
    * - codebook
      - whole sign-off #3
      - +11.8
@@ -145,7 +145,7 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - 0
      - 4,057
-     - :doc:`signoff-first`
+     - First whole sign-off runs
    * - top
      - whole sign-off #3 (routed partition views)
      - +108.0
@@ -154,7 +154,7 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - 0
      - 2,858
-     - :doc:`signoff-first`
+     - First whole sign-off runs
    * - top
      - global route (flow-mode fix)
      - +88.0
@@ -163,7 +163,7 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - not run
      - 2,891
-     - :doc:`signoff-freeze`
+     - Closing before RTL freeze, and make signoff
    * - codebook
      - sign-off clocks and slack only (slew aim 35 ps; clocks failed, 62.3 ps)
      - +7.8
@@ -172,7 +172,7 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - not run
      - 4,056
-     - :doc:`signoff-freeze`
+     - Closing before RTL freeze, and make signoff
    * - lane
      - whole sign-off by ``make signoff`` (``b7ed2f0``)
      - +34.8
@@ -181,7 +181,7 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - 0
      - 2,092
-     - :doc:`signoff-freeze`
+     - Closing before RTL freeze, and make signoff
    * - codebook
      - whole sign-off by ``make signoff`` (``b7ed2f0``)
      - +12.6
@@ -190,7 +190,7 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - 0
      - 4,056
-     - :doc:`signoff-freeze`
+     - Closing before RTL freeze, and make signoff
    * - top
      - whole sign-off by ``make signoff`` (``b7ed2f0``)
      - +121.2
@@ -199,7 +199,7 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - 0
      - 2,780
-     - :doc:`signoff-freeze`
+     - Closing before RTL freeze, and make signoff
    * - lane
      - whole sign-off by ``make signoff`` (``bdd7422``)
      - +19.9
@@ -208,7 +208,7 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - 0
      - 2,082
-     - :doc:`signoff-freeze`
+     - Closing before RTL freeze, and make signoff
    * - codebook
      - whole sign-off by ``make signoff`` (``bdd7422``)
      - +12.6
@@ -217,7 +217,7 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - 0
      - 4,056
-     - :doc:`signoff-freeze`
+     - Closing before RTL freeze, and make signoff
    * - top
      - whole sign-off by ``make signoff`` (``bdd7422``)
      - +87.0
@@ -226,4 +226,4 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - 0
      - 2,761
-     - :doc:`signoff-freeze`
+     - Closing before RTL freeze, and make signoff

@@ -1,7 +1,7 @@
 Closing before RTL freeze, and make signoff
 ===========================================
 
-The first whole runs (:doc:`signoff-first`) passed at every level with three
+The first whole runs (record "First whole sign-off runs") passed at every level with three
 thin margins, a top flow check that failed, a floorplan check that could not
 read routed levels, and some 3,400 hold buffers added at global route at the
 top. Each was taken up
@@ -130,9 +130,9 @@ Whole runs by make signoff
 --------------------------
 
 ``make signoff`` was run twice from a clean clone with an empty build folder,
-with ``SIGNOFF_FLAGS=--record``. The lock check is not applicable there,
-since the locked limits lie beside the working tree only; ``signoff lock`` in
-the working tree passes.
+with ``SIGNOFF_FLAGS=--record``. In the clone the lock check found no locked
+copy to compare with and was not applicable; ``signoff lock`` in the working
+tree printed ``LOCK PASS`` (0 of 3 locked files missing or changed).
 
 .. list-table::
    :header-rows: 1
@@ -186,8 +186,11 @@ Thin margins and open points
   the grouped chains moved the parser's registers or their leaves; the cause
   is not yet found.
 * The codebook's setup slack is +12.6 ps, on the func-mode path from a return
-  queue register to ``scan_out[6]``; its functional register paths have
-  +68.1 ps.
+  queue register to ``scan_out[6]``. The flow's own extraction at the slow
+  corner reads the same path at -11.9 ps (-14.5 ps at global route); the
+  difference was not traced. Its worst path into a register, from the
+  ``ret_ready[1]`` port, has +68.1 ps, and flat timing, where the codebook's
+  ports meet the top's paths, reads +93.7 ps inside it.
 * Hold at FF is +9.7 to +11.8 ps at every level, against the 10 ps margin
   that the flow repairs to.
 * At the top the router still adds about 1,750 hold buffers at global route,
@@ -197,3 +200,27 @@ Thin margins and open points
   "Floorplan").
 * Every figure that rests on the SRAMs uses their typical-only views with a
   10% derate and is an estimate.
+
+What the whole runs leave out
+-----------------------------
+
+The reports of the ``bdd7422`` run note what each check did not cover:
+
+* ``drc`` runs the kit's rule deck on a sample of 10 um windows: 36 of the
+  lane's 65, 72 of the codebook's 357 and 177 of the top's 882. Markers in the
+  rules that stock blocks break too (20,788, 46,679 and 100,559) are counted
+  and not judged. The SRAMs have no layout and are taken as their LEF pins.
+* ``lvs``: the kit has no LVS deck. The GDS's metal and vias are traced to
+  the cells' pins and no device is extracted; at the top the partitions are
+  traced to their pins and not checked inside.
+* ``antenna`` is not applicable: the kit has no antenna rules.
+* ``rtl``: in the lane, 44 of 8,386 compare points between the RTL and the
+  synthesized netlist rest on 64 random runs of 20,000 cycles rather than a
+  proof (``u_stage2.below3`` and others). The flow's equivalence job proves
+  the lane's stitched netlist equal to its RTL in CI.
+* ``equiv`` compares with ``scan_en`` at 0 and leaves the ``scan_out`` ports
+  out; the scan shift check covers the chains.
+* ``mutants``: in the codebook, 25 drawn mutants were set aside by rule,
+  without proof, and redrawn, each changing only a RAM's idle pins, unused
+  reads, the order of words or scan mode.
+
