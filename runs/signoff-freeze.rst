@@ -172,6 +172,13 @@ The run of ``bdd7422`` ended::
     SIGNOFF PASS vqd_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
     make signoff: 12 steps, 12 passed, 0 failed
 
+A third run, of ``1ee018b``, in which ``make signoff`` also runs the own
+checks' self-tests (the scan shift and four-state checks on 5 and 3 bad
+copies of the routed netlists, flat timing and the IR split on 4 bad copies
+each of the whole runs), passed 14 of 14 steps in 42 minutes, with the
+machine shared with other runs, and recorded the same figures:
+``runs/signoff.csv`` came out unchanged.
+
 Flat timing's worst setup lies inside the lanes
 (``u_stage2.cdf3[140]`` to the CDF SRAM's ``wdata_in[26]``) and its worst hold
 inside the codebook (a return queue's shift path). The IR split's worst sum is
