@@ -217,6 +217,10 @@ The reports of the ``bdd7422`` run note what each check did not cover:
   lane's 65, 72 of the codebook's 357 and 177 of the top's 882. Markers in the
   rules that stock blocks break too (20,788, 46,679 and 100,559) are counted
   and not judged. The SRAMs have no layout and are taken as their LEF pins.
+  Other draws of the windows, ``signoff run --only drc --seed N`` on the same
+  layouts with seeds 1 and 2 at the lane and the top and 1 to 3 at the
+  codebook, found no rule broken either; which windows the draws shared was
+  not counted.
 * ``lvs``: the kit has no LVS deck. The GDS's metal and vias are traced to
   the cells' pins and no device is extracted; at the top the partitions are
   traced to their pins and not checked inside.
