@@ -262,7 +262,9 @@ handoff: abstract
 	@mkdir -p $(HANDOFF_DIR)
 	@$(call late_stage_run,handoff) --inputs $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.gds $(LEVEL_DIR)/final.v \
 	  $(LEVEL_DIR)/abstract $(SHARED) $(FLOW_DIR)/handoff_sdc.tcl \
-	  --outputs $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) $(HANDOFF_DIR)/$(TOP).gds \
+	  --outputs $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) \
+	    $(foreach ext,gds v lef,$(HANDOFF_DIR)/$(TOP).$(ext)) \
+	    $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
 	  -- cp $(LEVEL_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds \
 	  '&&' cp $(LEVEL_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v \
 	  '&&' cp $(LEVEL_DIR)/abstract/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef \

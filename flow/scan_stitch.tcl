@@ -201,12 +201,20 @@ foreach {domain chains} $::env(SCAN_CHAINS) {
     # that may end a chain. Gate groups of input registers alone can fill a
     # whole chain, so that flip-flop is taken out of its place on the curve
     if {![llength [lsearch -all [lmap member $members { first_stage $member $domain_of }] 0]]} {
+      if {[llength $members] >= $::env(SCAN_MAX_LENGTH)} {
+        error "scan stitch: chain $chain of $domain holds $::env(SCAN_MAX_LENGTH) first stages and no flip-flop that may end it"
+      }
+      set taken 0
       for {set index 0} {$index < [llength $flops]} {incr index} {
         if {![first_stage [lindex $flops $index] $domain_of]} {
           lappend members [lindex $flops $index]
           set flops [lreplace $flops $index $index]
+          set taken 1
           break
         }
+      }
+      if {!$taken} {
+        error "scan stitch: chain $chain of $domain holds only first stages, and no flip-flop that may end it is left"
       }
     }
 
