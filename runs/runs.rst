@@ -164,11 +164,38 @@ only indicative. Area is the standard-cell area in um2.
      - not run
      - 2,891
      - Closing before RTL freeze, and make signoff
+   * - lane
+     - sign-off IR drop only (straps at 2.7 um: 0.303%, was 0.993%)
+     - +25.7 (flow, routed)
+     - 0
+     -
+     - 0
+     - not run
+     -
+     - Closing before RTL freeze, and make signoff
+   * - codebook
+     - sign-off clocks only (leaf diameter at most 30 um: 58.1 ps)
+     -
+     -
+     -
+     - 0
+     - not run
+     -
+     - Closing before RTL freeze, and make signoff
    * - codebook
      - sign-off clocks and slack only (slew aim 35 ps; clocks failed, 62.3 ps)
      - +7.8
      - 0
      - +9.3
+     - 0
+     - not run
+     - 4,056
+     - Closing before RTL freeze, and make signoff
+   * - codebook
+     - sign-off clocks and slack only (far flip-flops moved to a nearer leaf: 44.6 ps)
+     - +12.6
+     - 0
+     - +9.7
      - 0
      - not run
      - 4,056
@@ -226,4 +253,13 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - 0
      - 2,761
+     - Closing before RTL freeze, and make signoff
+   * - all
+     - whole sign-off by ``make signoff`` (``1ee018b`` and ``67e3576``, 14 of 14 steps; figures as ``bdd7422``)
+     - +19.9, +12.6, +87.0
+     - 0
+     - +11.8, +9.7, +9.8
+     - 0
+     - 0
+     - 2,082, 4,056, 2,761
      - Closing before RTL freeze, and make signoff

@@ -177,7 +177,26 @@ checks' self-tests (the scan shift and four-state checks on 5 and 3 bad
 copies of the routed netlists, flat timing and the IR split on 4 bad copies
 each of the whole runs), passed 14 of 14 steps in 42 minutes, with the
 machine shared with other runs, and recorded the same figures:
-``runs/signoff.csv`` came out unchanged.
+``runs/signoff.csv`` came out unchanged. A fourth run, of ``67e3576``, after
+the scan stitch regained its chain-length bound (every routed DEF
+byte-identical), passed 14 of 14 steps in 44 minutes, again with the same
+figures. Its summary::
+
+    flow_partitions          pass (162 s)
+    flow_top                 pass (79 s)
+    floorplan_lane           pass (9 s)
+    floorplan_codebook       pass (11 s)
+    floorplan_top            pass (38 s)
+    signoff_vqd_lane         pass (538 s)
+    signoff_vqd_codebook     pass (626 s)
+    signoff_vqd_top          pass (680 s)
+    scan_shift               pass (4 s)
+    reset_x                  pass (3 s)
+    flat_timing              pass (146 s)
+    ir_split                 pass (6 s)
+    checks_self_test         pass (16 s)
+    signoff_checks_self_test pass (172 s)
+    make signoff: 14 steps, 14 passed, 0 failed
 
 Flat timing's worst setup lies inside the lanes
 (``u_stage2.cdf3[140]`` to the CDF SRAM's ``wdata_in[26]``) and its worst hold
