@@ -23,3 +23,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x128 = 5.0
+
+# outline fixed at RTL freeze: 163.296 x 200.880 um
+[[goal]]
+figure = "die_area_um2"
+max = 32803.0

@@ -23,3 +23,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_128x64 = 3.0
+
+# outline fixed at RTL freeze: 127.872 x 43.200 um
+[[goal]]
+figure = "die_area_um2"
+max = 5524.1

@@ -50,3 +50,8 @@ top_supply_layer = "M7"
 [[goal]]
 figure = "bench_indices_per_kcycle"
 min = 1300
+
+# outline fixed at RTL freeze: 419.040 x 209.520 um, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 87797.3
