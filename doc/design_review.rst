@@ -84,7 +84,8 @@ are named by their plusargs in ``design.json``.
      - S2 and S3 exceed the 1,041.6 ps period at SS.
      - Renormalization and refill move into S0 and S1, products reduced to
        8 x 9 bits, S2 in fast cells, bypass-select flip-flops replicated.
-     - Placed timing at SS (runs record of the first placement).
+     - Setup at SS in the whole sign-off run of ``vqd_lane`` (``make
+       signoff``), and placed timing in the record of the first placement.
    * - DR-9
      - serious
      - The late rate change adds a decision ahead of the adaptation select

@@ -48,7 +48,18 @@ estimate.
 Outline, pins and layers
 ------------------------
 
-The top is 419.040 x 209.520 um. The bitstream ports (``bs_``) are on the west
+The top is 419.040 x 209.520 um in both revisions. Its height is the
+codebook's (two rows of 84 um SRAMs and a 32.9 um crossbar band) plus an
+8.64 um south channel, and its width follows from the 2:1 aspect ratio. The
+east strip, which holds the assembler, is therefore 108 um wide where about
+26 um would do, and 8% of its core is used. A derivative can be smaller: about
+340 x 209.5 um (19% less area) if the chip accepts an aspect ratio of about
+1.6:1, with the hardened partitions reused and only the top laid out again,
+or about 389 x 194 um (14% less) at 2:1, which needs a lower codebook and new
+floorplans and sign-off at every level (Geyserite-VQD specification,
+"Floorplan").
+
+The bitstream ports (``bs_``) are on the west
 edge and the vector ports (``vec_``) on the east edge, on M4. Clocks, resets,
 scan and the error flags are on the south edge, on M5. The top uses M1 to M7
 (signals on M2 to M7, clocks on M4 to M7) and has nothing above M7.

@@ -767,16 +767,50 @@ and twice as wide as high. The four lanes and their three 10.8 um channels
 take 205.2 um of that height.
 
 The plan sized the lane slab for 24,000 cells as 205 x 43 um. The frozen lane
-has 11,439 cells at synthesis, so at 46% it is 127.9 um wide, and the east
-strip takes the rest of the 2:1 outline: 108.0 um instead of the plan's 18 um
-(419.04 less the 9.07 um west strip, the 127.87 um lanes, a 10.8 um channel
-and the 163.30 um codebook). The assembler's 3,100 flip-flops therefore sit
-at low density there, where the plan feared 84% (design review DR-10). A
-lower top would need a thinner crossbar band and lower lane slabs: with a
-17.8 um band, 38.9 um lanes and 7.6 um channels the top would be about
-389 x 194 um, 14% smaller, at the cost of the crossbar's room and a new
-floorplan of every level. The outline was kept, since area is not among the
-limits and the east strip leaves room for the ECOs.
+has 11,439 cells at synthesis, so at 46% it is 127.9 um wide (see "Cell
+counts" for why the lane is half its estimate).
+
+The top's outline is set by its height and the 2:1 aspect ratio. The height is
+the codebook's 200.88 um, two rows of 84 um SRAMs and the 32.9 um crossbar
+band between them, plus the 8.64 um south channel, so the top is 209.52 um
+high and therefore 419.04 um wide. The west strip (9.07 um), the lanes
+(127.87 um), one 10.8 um channel and the codebook (163.30 um) take 311.0 um of
+that width, and the east strip takes the remaining 108.0 um, where the plan
+had 18 um. It holds the assembler's 3,100 flip-flops and the ``vec_`` pins in
+1,830 um2 of cells, 8% of its core (design review DR-10 feared 84%), in the
+routed top of commit ``67e3576``.
+
+.. list-table:: Smaller outlines for a derivative (estimates, not laid out)
+   :header-rows: 1
+
+   * - Outline
+     - Size (um)
+     - Area
+     - What it costs
+   * - Frozen
+     - 419.04 x 209.52
+     - 87,797 um2
+     -
+   * - Aspect ratio relaxed, partitions reused
+     - about 340 x 209.52
+     - about 71,200 um2 (19% less)
+     - the chip accepts an outline of about 1.6:1. The hardened partitions,
+       their views and the west side are reused as they are, and only the
+       east strip (about 15 um for the assembler at 60% and a 10.8 um channel)
+       and the top's floorplan, grid and routing are redone
+   * - 2:1 kept, lower codebook
+     - about 389 x 194
+     - about 75,600 um2 (14% less)
+     - the crossbar band shrinks from 32.9 to about 17.8 um, so the
+       crossbar and return queues (about 4,000 um2 of cells) must spread
+       into the channels between the SRAM pairs, and the lanes become
+       38.9 um slabs with 7.6 um channels. Every level gets a new floorplan
+       and a new sign-off, and the codebook's congestion, its tightest
+       setup paths and the top's south channel must be closed again
+
+Both revisions keep the frozen outline, because the partitions are hardened
+and signed off on it and the ECOs must not move it. A derivative with a
+smaller outline is a new floorplan, and the second row is the cheaper one.
 
 Since RTL freeze the widths stand in the flow's floorplan settings instead of
 being derived at each run, so that an ECO's cells don't move an outline. The
@@ -1289,3 +1323,83 @@ study counted the cells of its own synthesis run (11,312 in the lane).
 estimate. The codebook stays 20% under it and the lane 52% under its
 estimate, and no logic was added to close either gap. The lane's slab is sized
 from its measured cells at the starting utilization, not from the estimate.
+
+Placed cells
+~~~~~~~~~~~~
+
+The routed levels hold more cells than their netlists, because the layout adds
+repair buffers, hold buffers and the clock trees. The table counts the placed
+standard cells of each routed level by origin, from the routed DEFs of the
+whole sign-off run of commit ``67e3576``, with ``scripts/cell_counts.py``. A
+cell's origin is the name that the tree builder or the repair gives it.
+Taps, fill and decaps are given apart and are not counted as placed cells,
+and the SRAMs and partitions are macros.
+
+.. list-table:: Placed standard cells of the routed levels
+   :header-rows: 1
+
+   * - Level
+     - Placed
+     - From synthesis
+     - Repair buffers
+     - Hold buffers
+     - Clock tree
+     - Resized or remapped
+     - Taps
+     - Fill
+   * - ``vqd_lane`` (each of four)
+     - 13,130
+     - 11,598
+     - 759
+     - 540
+     - 189
+     - 44
+     - 1,055
+     - 66,589
+   * - ``vqd_codebook``
+     - 23,688
+     - 16,816
+     - 6,047
+     - 446
+     - 166
+     - 213
+     - 8,192
+     - 63,469
+   * - ``vqd_top`` (own cells)
+     - 16,297
+     - 9,032
+     - 4,632
+     - 2,220
+     - 385
+     - 28
+     - 6,323
+     - 888,667
+   * - Whole design, four lanes
+     - 92,505
+     - 72,240
+     - 13,715
+     - 4,826
+     - 1,307
+     - 417
+     - 18,735
+     - 1,218,492
+
+There are no decap cells. The plan's 126,000 placed cells were four lanes of
+24,000, a codebook of 21,000 and a top of 9,000. The corrected planned size is
+the measured one, about 92,500 placed cells, of which each lane is 13,100. The
+codebook's repair buffers (6,047, of which 1,693 are on long nets) come from
+its 200 um height, across which the crossbar and the return queues reach the
+SRAM rows.
+
+The lane is half its estimate because its logic is smaller, not because
+anything was left out. The plan took 3,100 um2 of lane cells at 0.13 um2 a
+cell. The routed lane has 2,082 um2 in 13,130 cells (0.159 um2 a cell). Its
+2,592 flip-flops take 953 um2, and its combinational logic 1,130 um2 in
+10,538 cells, about half of the 2,150 um2 that the plan's total leaves once
+those flip-flops are counted. Synthesis maps the adaptation, bypass and
+compare datapath of the fifteen frequencies into 4,379 complex cells
+(full adders and AND-OR and OR-AND cells of three or more inputs), each of
+which replaces several of the simple cells that the estimate assumed. The S2
+cone, planned at about 3,000 cells in SLVT, met its timing with 5.8% SLVT
+cells in the whole lane. No logic was added to reach the planned size and no
+function was cut.
