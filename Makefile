@@ -5,7 +5,7 @@ BUILD := build
 include scripts/checks.mk
 include scripts/signoff_checks.mk
 
-.PHONY: test model-test cases cases-check bench mutants model picture signoff handoff
+.PHONY: test model-test cases cases-check bench mutants model picture signoff handoff eco-sources
 
 # everything that CI runs
 test:
@@ -50,3 +50,16 @@ model:
 picture:
 	$(MAKE) -C flow picture_routed-top
 	convert $(BUILD)/flow/top/top_routed.png -resize 900x doc/images/vqd_top_routed.png
+
+# revision B sources: the frozen RTL, models and testbench with the ECO
+# patches applied in order, where a reject or a fuzzy hunk fails
+ECO_SOURCES := $(BUILD)/eco/src
+ECO_PATCHES := eco/lane_rate.patch eco/codebook_arbiter.patch $(wildcard eco/bench.patch)
+
+eco-sources:
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl models tb $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --batch --forward --fuzz=0 -d $(ECO_SOURCES) -i $(CURDIR)/$$patch || exit 1; \
+	done
