@@ -1,0 +1,16 @@
+include = ["signoff/vqd_lane.limits.toml", "signoff/vqd_lane.timing.toml"]
+design = "designs/vqd_lane_eco.json"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# codebook SRAMs, simulated where the lane is tested inside the top
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
