@@ -1,9 +1,9 @@
 diff --git a/tb/vqd_codebook_tb.sv b/tb/vqd_codebook_tb.sv
 new file mode 100644
-index 0000000..42a9a34
+index 0000000..a4050fa
 --- /dev/null
 +++ b/tb/vqd_codebook_tb.sv
-@@ -0,0 +1,394 @@
+@@ -0,0 +1,396 @@
 +module vqd_codebook_tb;
 +
 +  timeunit 1ns;
@@ -303,20 +303,22 @@ index 0000000..42a9a34
 +    ret_ready <= traffic ? ready_next : 4'b0;
 +  end
 +
++  // The initial block drives the ports and the run state between clock edges, so that no
++  // simulator's order of events at an edge can change what the design takes.
 +  task automatic load_codebook();
 +    for (int slot = 0; slot < LOADED; slot++) begin
 +      logic [127:0] vector;
 +      vector = vector_of(loaded_index(slot), load_pass);
 +      for (int half = 0; half < 2; half++) begin
-+        @(posedge clk_core);
-+        cbw_valid <= 1'b1;
-+        cbw_index <= loaded_index(slot);
-+        cbw_half <= half[0];
-+        cbw_data <= vector[64 * half +: 64];
++        @(negedge clk_core);
++        cbw_valid = 1'b1;
++        cbw_index = loaded_index(slot);
++        cbw_half = half[0];
++        cbw_data = vector[64 * half +: 64];
 +      end
 +    end
-+    @(posedge clk_core);
-+    cbw_valid <= 1'b0;
++    @(negedge clk_core);
++    cbw_valid = 1'b0;
 +  endtask
 +
 +  task automatic run_traffic();
@@ -326,14 +328,14 @@ index 0000000..42a9a34
 +      returned[lane] = 0;
 +      decode_wait[lane] = 0;
 +    end
-+    @(posedge clk_core);
++    @(negedge clk_core);
 +    traffic = 1'b1;
 +    last_progress = cycle;
 +    for (int lane = 0; lane < LANES; lane++)
 +      wait (returned[lane] == requests);
-+    @(posedge clk_core);
++    @(negedge clk_core);
 +    traffic = 1'b0;
-+    repeat (4) @(posedge clk_core);
++    repeat (4) @(negedge clk_core);
 +    if (cbw_idle !== 1'b1)
 +      fail("cbw_idle low after every vector has returned");
 +  endtask
@@ -369,19 +371,19 @@ index 0000000..42a9a34
 +
 +    // synchronous reset, then a load while idle
 +    rst_core_n = 1'b0;
-+    repeat (8) @(posedge clk_core);
-+    rst_core_n <= 1'b1;
-+    repeat (4) @(posedge clk_core);
-+    if (cbw_idle !== 1'b1 || req_ready === 4'bx)
++    repeat (8) @(negedge clk_core);
++    rst_core_n = 1'b1;
++    repeat (4) @(negedge clk_core);
++    if (cbw_idle !== 1'b1 || $isunknown(req_ready))
 +      fail($sformatf("after reset: cbw_idle %b req_ready %b", cbw_idle, req_ready));
 +    load_codebook();
-+    repeat (2) @(posedge clk_core);
++    repeat (2) @(negedge clk_core);
 +    run_traffic();
 +
 +    // a second load changes every vector, which later reads must return
 +    load_pass = 1;
 +    load_codebook();
-+    repeat (2) @(posedge clk_core);
++    repeat (2) @(negedge clk_core);
 +    run_traffic();
 +
 +    $display("test %s: %0d requests a lane in two passes, %0d cycles", test_name, 2 * requests, cycle);
