@@ -5,9 +5,14 @@ export THREADS TIME_LIMIT
 
 CHECK = ./check.sh $(WORK)
 
-.PHONY: all codebook lane alternatives
+# revision b sizes: every lane on one bank, and bands of 68 symbols on
+# three contexts
+CODEBOOK_B = REVISION=2 LANES=4 BANKS=1 QUIET_LOADS=1 DRAIN_CHECK=0
+LANE_B = REVISION=2 CONTEXTS=3 SYMBOLS=17
 
-all: codebook lane
+.PHONY: all codebook lane codebook_b lane_b alternatives
+
+all: codebook lane codebook_b lane_b
 
 codebook:
 	$(CHECK) codebook codebook.m pass
@@ -26,6 +31,25 @@ lane:
 	$(CHECK) lane_write_not_held lane.m 'other than the updates up to' FAULT=3
 	$(CHECK) lane_one_word_buffer lane.m 'deadlock' DEPTH=1
 	$(CHECK) lane_band_order lane.m 'deadlock' ORDER=2
+
+codebook_b:
+	$(CHECK) codebook_b codebook.m pass $(CODEBOOK_B)
+	$(CHECK) codebook_b_drains codebook.m pass REVISION=2 LANES=3 BANKS=1 QUIET_LOADS=1
+	$(CHECK) codebook_b_fixed_priority codebook.m 'invariant "other lanes wait within the bound" failed' REVISION=1 LANES=4 BANKS=1 QUIET_LOADS=1 DRAIN_CHECK=0 WAIT_BOUND=3
+	$(CHECK) codebook_b_ties_to_higher_lane codebook.m 'grant to a request other than the oldest' $(CODEBOOK_B) FAULT=5
+	$(CHECK) codebook_b_one_bit_wait_count codebook.m 'grant to a request other than the oldest' $(CODEBOOK_B) FAULT=6
+	$(CHECK) codebook_b_one_bit_wait_count_bound codebook.m 'invariant "every request granted within three cycles of its wait start" failed' $(CODEBOOK_B) FAULT=6 ORDER_CHECK=0
+	$(CHECK) codebook_b_wait_from_offer codebook.m 'grant to a request other than the oldest' $(CODEBOOK_B) FAULT=7
+	$(CHECK) codebook_b_read_meets_write codebook.m 'invariant "every request granted within three cycles of its wait start" failed' $(CODEBOOK_B) QUIET_LOADS=0
+
+lane_b:
+	$(CHECK) lane_b lane.m pass $(LANE_B)
+	$(CHECK) lane_b_no_s1_count_bypass lane.m 'rate class other than that of the uses up to n' $(LANE_B) FAULT=6 COUNT_CHECK=0
+	$(CHECK) lane_b_no_s2_count_bypass lane.m 'rate class other than that of the uses up to n' $(LANE_B) FAULT=7 COUNT_CHECK=0
+	$(CHECK) lane_b_previous_use_missed lane.m 'rate class other than that of the uses up to n' $(LANE_B) FAULT=8 COUNT_CHECK=0
+	$(CHECK) lane_b_own_use_missed lane.m 'rate class other than that of the uses up to n' $(LANE_B) FAULT=9
+	$(CHECK) lane_b_count_select_not_held lane.m 'read of undefined value in count_s3|other than' $(LANE_B) FAULT=10
+	$(CHECK) lane_b_count_check lane.m 'use count other than the uses up to n' $(LANE_B) FAULT=8
 
 # design choices that the specification leaves open, each expected to pass
 alternatives:

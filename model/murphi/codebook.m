@@ -12,22 +12,39 @@ const
   LATENCY: 3;
   VALUES: 2;
 
+  -- 1 fixed lane priority; 2 oldest-first arbitration
+  REVISION: 1;
+
   -- bound on the request register wait of every lane but lane 0, which is
-  -- always held to 1
+  -- always held to 1, under fixed priority
   WAIT_BOUND: 2;
+
+  -- lanes present no index from a vector's first beat until its second beat
+  -- has been taken, as the parser's load rule ensures
+  QUIET_LOADS: 0;
+
+  -- 0 leaves out the drain check, whose single-threaded pass takes four
+  -- lanes past the time limit
+  DRAIN_CHECK: 1;
+
+  -- 0 leaves out the grant order check, so that a fault shows in the bound
+  ORDER_CHECK: 1;
 
   -- 0 none; 1 acceptance ignores credits; 2 bank 1 is two cycles slower;
   -- 3 a write does not stop the read of its bank; 4 a losing request is
-  -- dropped instead of retried
+  -- dropped instead of retried; oldest first only: 5 ties go to the higher
+  -- lane; 6 one-bit wait counts; 7 the wait count runs from the lane's offer
   FAULT: 0;
 
   INDICES: BANKS * ROWS;
   MAX_LATENCY: LATENCY + 2;
   OUTSTANDING: DEPTH + 2;
-  WAIT_LIMIT: WAIT_BOUND + 1;
+  OLDEST_BOUND: 3;
+  WAIT_LIMIT: (WAIT_BOUND > OLDEST_BOUND ? WAIT_BOUND : OLDEST_BOUND) + 1;
+  COUNT_MAX: FAULT = 6 ? 1 : 3;
   ITEMS: LANES + BANKS * MAX_LATENCY + DEPTH;
-  OFFER_CHOICES: (INDICES + 1) * (INDICES + 1) * (LANES > 2 ? INDICES + 1 : 1);
-  READY_CHOICES: 4 * (LANES > 2 ? 2 : 1);
+  OFFER_CHOICES: (INDICES + 1) * (INDICES + 1) * (LANES > 2 ? INDICES + 1 : 1) * (LANES > 3 ? INDICES + 1 : 1);
+  READY_CHOICES: 4 * (LANES > 2 ? 2 : 1) * (LANES > 3 ? 2 : 1);
   LOAD_CHOICES: 1 + INDICES * VALUES;
 
 type
@@ -41,6 +58,7 @@ type
   count_t: 0..DEPTH;
   items_t: 0..ITEMS;
   wait_t: 0..WAIT_LIMIT;
+  wait_count_t: 0..COUNT_MAX;
 
   request_t: record
     valid: boolean;
@@ -96,6 +114,9 @@ var
   cbw: write_t;
   hold: write_t;
   sram: array [index_t] of value_t;
+  wait_count: array [lane_t] of wait_count_t;
+
+  -- cycles that each request has waited, for the checks
   wait: array [lane_t] of wait_t;
 
 function bank_of(index: index_t): bank_t;
@@ -139,6 +160,32 @@ end;
 function writing(): boolean;
 begin
   return cbw.valid & cbw.half = 1;
+end;
+
+-- the older-than order that the four bank grants share, from the wait counts
+function precedes(lane: lane_t; other: lane_t): boolean;
+begin
+  if wait_count[lane] != wait_count[other] then
+    return wait_count[lane] > wait_count[other];
+  end;
+  if FAULT = 5 then
+    return lane > other;
+  end;
+  return lane < other;
+end;
+
+-- under fixed priority the lowest requesting lane is taken first
+function first_in_bank(lane: lane_t): boolean;
+begin
+  if REVISION = 1 then
+    return true;
+  end;
+  for other: lane_t do
+    if other != lane & request[other].valid & bank_of(request[other].index) = bank_of(request[lane].index) & precedes(other, lane) then
+      return false;
+    end;
+  end;
+  return true;
 end;
 
 procedure clear_request(var r: request_t);
@@ -280,7 +327,7 @@ begin
     ready[lane] := req_ready(lane);
   end;
 
-  -- bank arbitration, lane 0 highest
+  -- bank arbitration
   for lane: lane_t do
     granted[lane] := false;
   end;
@@ -289,10 +336,24 @@ begin
     undefine winner[bank];
     blocked := writing() & bank_of(cbw.index) = bank & FAULT != 3;
     for lane: lane_t do
-      if !blocked & !grant[bank] & request[lane].valid & bank_of(request[lane].index) = bank then
+      if !blocked & !grant[bank] & request[lane].valid & bank_of(request[lane].index) = bank & first_in_bank(lane) then
         grant[bank] := true;
         winner[bank] := lane;
         granted[lane] := true;
+      end;
+    end;
+  end;
+
+  -- grant order against the true waits
+  if REVISION = 2 & ORDER_CHECK = 1 then
+    for bank: bank_t do
+      if grant[bank] then
+        for other: lane_t do
+          if other != winner[bank] & request[other].valid & bank_of(request[other].index) = bank then
+            assert wait[winner[bank]] > wait[other] | (wait[winner[bank]] = wait[other] & winner[bank] < other)
+              "grant to a request other than the oldest";
+          end;
+        end;
       end;
     end;
   end;
@@ -344,6 +405,15 @@ begin
       end;
     else
       wait[lane] := 0;
+    end;
+    if REVISION = 2 then
+      if (request[lane].valid & !granted[lane]) | (FAULT = 7 & offer[lane].valid) then
+        if wait_count[lane] < COUNT_MAX then
+          wait_count[lane] := wait_count[lane] + 1;
+        end;
+      else
+        wait_count[lane] := 0;
+      end;
     end;
     if granted[lane] then
       clear_request(request[lane]);
@@ -424,9 +494,12 @@ begin
   if load_choice > 1 & load.valid then
     return false;
   end;
+  if QUIET_LOADS = 1 & load.valid & offer_choice > 0 then
+    return false;
+  end;
   choice := offer_choice;
   bits := ready_choice;
-  for lane := 0 to 2 do
+  for lane := 0 to 3 do
     if lane >= LANES & (choice > 0 | bits > 0) then
       return false;
     end;
@@ -457,12 +530,13 @@ end;
 
 startstate "reset"
 begin
-  assert LANES = 2 | LANES = 3 "choice encoding covers two or three lanes";
+  assert LANES >= 2 & LANES <= 4 "choice encoding covers two to four lanes";
   for lane: lane_t do
     clear_request(offer[lane]);
     clear_request(request[lane]);
     credit[lane] := DEPTH;
     wait[lane] := 0;
+    wait_count[lane] := 0;
     expected[lane].count := 0;
     undefine expected[lane].data;
     ret_queue[lane].count := 0;
@@ -501,14 +575,17 @@ invariant "sram matches the codebook outside a write"
   writing() | forall index: index_t do sram[index] = book[index] end;
 
 invariant "lane 0 waits at most one cycle"
-  wait[0] <= 1;
+  REVISION = 2 | wait[0] <= 1;
 
 invariant "other lanes wait within the bound"
-  forall lane: lane_t do lane = 0 | wait[lane] <= WAIT_BOUND end;
+  REVISION = 2 | forall lane: lane_t do lane = 0 | wait[lane] <= WAIT_BOUND end;
+
+invariant "every request granted within three cycles of its wait start"
+  REVISION = 1 | forall lane: lane_t do wait[lane] <= OLDEST_BOUND end;
 
 -- deadlock: from every state every request can still be returned
 liveness "drains"
-  forall lane: lane_t do
+  DRAIN_CHECK = 0 | forall lane: lane_t do
     expected[lane].count = 0 & !offer[lane].valid
   end;
 
@@ -518,10 +595,15 @@ cover "bank conflict"
     bank_of(request[lane].index) = bank_of(request[other].index)
   end end;
 
+-- with quiet loads no request can meet a write, which the invariant below
+-- checks in place of the cover
 cover "write stalls a read"
-  writing() & exists lane: lane_t do
+  QUIET_LOADS = 1 | (writing() & exists lane: lane_t do
     request[lane].valid & bank_of(request[lane].index) = bank_of(cbw.index)
-  end;
+  end);
+
+invariant "no request meets a write"
+  QUIET_LOADS = 0 | !writing() | forall lane: lane_t do !request[lane].valid end;
 
 cover "credit stalls a lane"
   exists lane: lane_t do
@@ -532,7 +614,7 @@ cover "return queue full"
   exists lane: lane_t do ret_queue[lane].count = DEPTH end;
 
 cover "two requests of a lane in different banks"
-  exists lane: lane_t do exists bank: bank_t do exists stage: stage_t do
+  BANKS = 1 | exists lane: lane_t do exists bank: bank_t do exists stage: stage_t do
     pipeline[bank][stage].valid & pipeline[bank][stage].lane = lane &
     pipeline[bank][stage].age = 1 &
     exists other: bank_t do exists s: stage_t do
@@ -542,4 +624,12 @@ cover "two requests of a lane in different banks"
   end end end;
 
 cover "lower lane waits the full bound"
-  exists lane: lane_t do lane > 0 & wait[lane] = WAIT_BOUND end;
+  REVISION = 2 | exists lane: lane_t do lane > 0 & wait[lane] = WAIT_BOUND end;
+
+cover "a request waits one cycle for each other lane"
+  REVISION = 1 | exists lane: lane_t do wait[lane] = LANES - 1 end;
+
+cover "every lane waits on one bank"
+  REVISION = 1 | forall lane: lane_t do
+    request[lane].valid & bank_of(request[lane].index) = 0
+  end;

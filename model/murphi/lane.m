@@ -30,9 +30,21 @@ const
   -- a band before the next band's words
   ORDER: 0;
 
+  -- 1 rate set per frame; 2 rate class stepped on each context's use count
+  REVISION: 1;
+
+  -- use count steps, the upper one also the saturation
+  COUNT_STEP: 8;
+  COUNT_SATURATION: 64;
+
+  -- 0 checks the rate class alone, so that a count fault shows in the shift
+  COUNT_CHECK: 1;
+
   -- 0 none; 1 no S2 bypass; 2 bypass selects not held with the stages;
   -- 3 sram write enable and update register not held; 4 no S1 bypass;
-  -- 5 no S3 bypass
+  -- 5 no S3 bypass; use count only: 6 no S1 bypass; 7 no S2 bypass; 8 class
+  -- without the use of symbol n-1; 9 class without the symbol's own use;
+  -- 10 count select of symbol n-1 not held with the stages
   FAULT: 0;
 
   SUBSTREAMS: 4;
@@ -56,6 +68,8 @@ type
   bits_t: 0..MAX_BITS;
   shift_t: 0..SHIFT;
   words_t: 0..MAX_WORDS;
+  count_t: 0..COUNT_SATURATION;
+  class_t: 0..2;
   position_t: 0..STREAM;
 
   word_t: record
@@ -90,6 +104,16 @@ var
   update: version_t;
   sram: array [context_t] of version_t;
   retired: array [context_t] of version_t;
+
+  -- pipeline part, use counts of revision B
+  adjacent: boolean;
+  read_count: count_t;
+  count_s2: count_t;
+  count_s3: count_t;
+  rate_s3: class_t;
+  update_count: count_t;
+  sram_count: array [context_t] of count_t;
+  used: array [context_t] of count_t;
 
 -- stage s holds symbol advanced - 1 - s while that lies in the band
 function symbol_in(l: lane_t; s: stage_t): 0..DRAINED;
@@ -243,6 +267,24 @@ begin
   end;
 end;
 
+function count_after(count: count_t): count_t;
+begin
+  if count = COUNT_SATURATION then
+    return count;
+  end;
+  return count + 1;
+end;
+
+function rate_class(count: count_t): class_t;
+begin
+  if count < COUNT_STEP then
+    return 0;
+  elsif count < COUNT_SATURATION then
+    return 1;
+  end;
+  return 2;
+end;
+
 procedure reset_lanes();
 begin
   for l: lane_t do
@@ -265,6 +307,22 @@ begin
     sram[x] := 0;
     retired[x] := 0;
   end;
+
+  adjacent := false;
+  undefine read_count;
+  undefine count_s2;
+  undefine count_s3;
+  undefine rate_s3;
+  undefine update_count;
+  for x: context_t do
+    sram_count[x] := 0;
+    used[x] := 0;
+  end;
+  if REVISION = 1 then
+    undefine adjacent;
+    undefine sram_count;
+    undefine used;
+  end;
 end;
 
 procedure clear_pipeline_part();
@@ -277,6 +335,14 @@ begin
   undefine update;
   undefine sram;
   undefine retired;
+  undefine adjacent;
+  undefine read_count;
+  undefine count_s2;
+  undefine count_s3;
+  undefine rate_s3;
+  undefine update_count;
+  undefine sram_count;
+  undefine used;
 end;
 
 -- bypass selects for the next cycle, from the contexts of this one
@@ -285,6 +351,9 @@ begin
   select[1] := stage_valid(0, 0) & stage_valid(0, 3) & context[0] = context[3];
   select[2] := stage_valid(0, 1) & stage_valid(0, 3) & context[1] = context[3];
   select[3] := stage_valid(0, 2) & stage_valid(0, 3) & context[2] = context[3];
+  if REVISION = 2 then
+    adjacent := stage_valid(0, 1) & stage_valid(0, 2) & context[1] = context[2];
+  end;
 end;
 
 procedure pipeline_cycle(hold_next: boolean; entering: context_t);
@@ -294,23 +363,45 @@ var
   base: version_t;
   written: version_t;
   x: context_t;
+  count_s1: count_t;
+  count: count_t;
+  count_base: count_t;
+  uses: count_t;
+  class: class_t;
 begin
   undefine cdf_s1;
   undefine cdf;
   undefine base;
   undefine written;
+  undefine count_s1;
+  undefine count;
+  undefine count_base;
+  undefine uses;
+  undefine class;
 
   if !lane[0].hold then
 
     -- s1: first bypass, update of n-3 written as n was read
     if stage_valid(0, 1) then
       cdf_s1 := (select[1] & FAULT != 4) ? update : read_data;
+      if REVISION = 2 then
+        count_s1 := (select[1] & FAULT != 6) ? update_count : read_count;
+      end;
     end;
 
     -- s2: second bypass, update of n-2; the compares see up to n-2
     if stage_valid(0, 2) then
       cdf := (select[2] & FAULT != 1) ? update : cdf_s2;
       assert cdf = retired[context[2]] "compare sees a CDF other than the updates up to n-2";
+
+      -- use count and rate class, from symbol n-1's count when it shares
+      -- the context, since the bypassed count lacks that use
+      if REVISION = 2 then
+        count := (select[2] & FAULT != 7) ? update_count : count_s2;
+        count_base := (adjacent & FAULT != 8) ? count_s3 : count;
+        uses := count_after(count_base);
+        class := rate_class(FAULT = 9 ? count_base : uses);
+      end;
     end;
 
     -- s3: third bypass, update of n-1 is the adaptation base
@@ -318,6 +409,10 @@ begin
       base := (select[3] & FAULT != 5) ? update : cdf_s3;
       assert base = retired[context[3]] "adaptation base other than the updates up to n-1";
       written := (base + 1) % VERSIONS;
+      if REVISION = 2 then
+        assert rate_s3 = rate_class(count_after(used[context[3]])) "rate class other than that of the uses up to n";
+        assert COUNT_CHECK = 0 | count_s3 = count_after(used[context[3]]) "use count other than the uses up to n";
+      end;
     end;
 
     compare_ahead();
@@ -347,6 +442,34 @@ begin
       undefine cdf_s3;
     end;
 
+    -- use counts move with the cdf words
+    if REVISION = 2 then
+      if stage_valid(0, 0) then
+        read_count := sram_count[context[0]];
+      else
+        undefine read_count;
+      end;
+      if stage_valid(0, 3) then
+        sram_count[context[3]] := count_s3;
+        used[context[3]] := count_after(used[context[3]]);
+        update_count := count_s3;
+      else
+        undefine update_count;
+      end;
+      if stage_valid(0, 1) then
+        count_s2 := count_s1;
+      else
+        undefine count_s2;
+      end;
+      if stage_valid(0, 2) then
+        count_s3 := uses;
+        rate_s3 := class;
+      else
+        undefine count_s3;
+        undefine rate_s3;
+      end;
+    end;
+
     for s := STAGES - 1 to 1 by -1 do
       if stage_valid(0, s - 1) then
         context[s] := context[s - 1];
@@ -365,6 +488,9 @@ begin
 
     if FAULT = 2 then
       compare_ahead();
+    end;
+    if FAULT = 10 then
+      adjacent := stage_valid(0, 1) & stage_valid(0, 2) & context[1] = context[2];
     end;
     if FAULT = 3 & stage_valid(0, 3) then
       base := select[3] ? update : cdf_s3;
@@ -466,6 +592,9 @@ begin
   else
     for x: context_t do
       assert sram[x] = retired[x] "update lost at the end of the band";
+      if REVISION = 2 then
+        assert COUNT_CHECK = 0 | sram_count[x] = used[x] "use count lost at the end of the band";
+      end;
     end;
   end;
   reset_lanes();
@@ -484,7 +613,7 @@ begin
   end;
 end;
 
-startstate "pipeline"
+procedure start_pipeline();
 begin
   words_part := false;
   undefine profile;
@@ -500,6 +629,11 @@ begin
   end;
 end;
 
+startstate "pipeline"
+begin
+  start_pipeline();
+end;
+
 -- Each substream takes the same shift at every symbol, either none or the
 -- largest.  Shifts in between, and shifts that change within a band, are
 -- left out to keep the run under five minutes.
@@ -508,6 +642,13 @@ ruleset lane_profile: 0..LANE_PROFILES - 1; other_profile: 0..OTHER_PROFILES - 1
   var
     digits: 0..LANE_PROFILES;
   begin
+    -- revision B leaves the bit buffers as they are, so its run takes the
+    -- pipeline start alone
+    if REVISION = 2 then
+      start_pipeline();
+      return;
+    end;
+
     words_part := true;
     digits := lane_profile;
     for t: substream_t do
@@ -543,12 +684,19 @@ cover "all three bypasses at once"
 cover "held with a bypass pending"
   !words_part & lane[0].hold & (select[1] | select[2] | select[3]);
 
+cover "rate class from the count of symbol n-1"
+  REVISION = 1 | (!words_part & !lane[0].hold & adjacent);
+cover "rate class from the s1 bypass"
+  REVISION = 1 | (!words_part & !lane[0].hold & select[1] & rate_class(update_count) = 1);
+cover "saturated rate class"
+  REVISION = 1 | (!words_part & stage_valid(0, 3) & rate_s3 = 2);
+
 cover "lane held for bits"
-  words_part & exists l: lane_t do bits_short(l) end;
+  REVISION = 2 | words_part & exists l: lane_t do bits_short(l) end;
 cover "splitter blocked on a full buffer"
-  words_part & position < stream_length &
+  REVISION = 2 | words_part & position < stream_length &
   !sub_ready(stream[position].lane, stream[position].substream);
 cover "full buffer while another lane waits for bits"
-  words_part & position < stream_length &
+  REVISION = 2 | words_part & position < stream_length &
   !sub_ready(stream[position].lane, stream[position].substream) &
   exists l: lane_t do l != stream[position].lane & bits_short(l) end;
