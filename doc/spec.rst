@@ -882,6 +882,190 @@ Writing the models settled these points:
   overrun and deadlock, because that substream's next symbol comes three
   symbols later. The RTL applies the hold rule exactly.
 
+Revision B
+~~~~~~~~~~
+
+Both models take a revision switch, and the revision A runs above are
+unchanged by it.
+
+In the lane model each CDF word carries its context's use count beside the
+version. The count takes the S1 bypass (symbol ``n - 3``'s write at the read
+edge) and the S2 bypass (symbol ``n - 2``'s registered update) with the
+frequencies. In S2 symbol ``n``'s own use is added to symbol ``n - 1``'s
+count, taken from the count register at the S2 to S3 boundary, when the two
+symbols share the context, and to the bypassed count otherwise. A fourth
+context compare, of S1 against S2, is made a cycle ahead for that choice and
+held with the stages. The sum loads the count register and its class the
+rate register. S3 writes the count with the CDF, and the update register
+passes it on to the later bypasses. A shadow count of every context's uses is
+kept beside the pipeline. In every cycle in which symbol ``n`` is in S3 and
+the lane is not held, the rate register must hold the class of the uses up to
+and including ``n`` and the count register that number. At the end of the
+band every SRAM count must equal its shadow count. The holds are free, as in
+revision A.
+
+The counts use the design's steps at 8 and 64 uses and saturate at 64, so no
+scaling argument is needed. A band has 17 symbols per substream (68 in lane
+order) on three contexts, so that one context can pass both steps and stay
+saturated. Three contexts are enough because every combination of the four
+compares made in one cycle (S0, S1 and S2 against S3, and S1 against S2) can
+occur with three. The bit buffers do not change in revision B, and the word
+part is not run again.
+
+In the codebook model the arbiter keeps a 2-bit wait count for each lane,
+which counts the cycles that the lane's request has waited and is cleared
+when no request waits. The lanes are ordered by count and then by lane
+number, once for all banks, and each bank grants the first of the lanes that
+target it. The request register takes a request only with a return-queue
+entry reserved, so a request's wait starts in the first cycle in which its
+register is valid. The model also keeps every request's true wait. At each
+grant no other request for that bank may have begun to wait earlier, or in
+the same cycle from a lower lane, and no request may ever wait more than three
+cycles.
+
+Four lanes share one bank, which is the worst case of the bound. With two
+banks even three lanes ran past five minutes, so the model has one bank. The
+drain check of deadlock runs on one thread and takes the four-lane model past
+five minutes. It therefore runs with three lanes, and the four-lane run keeps
+the verifier's check for a state without a successor together with the
+three-cycle bound, which empties every request register. The lanes present no
+index from a vector's first beat until its second beat has been taken, which
+the parser's load rule gives, and the model checks that no request then meets
+a write.
+
+.. list-table:: Revision B runs
+   :header-rows: 1
+
+   * - Run
+     - Size
+     - Result
+     - States
+     - Time
+   * - ``codebook_b``
+     - four lanes on one bank, return queues of two, no drain check
+     - pass
+     - 322,198
+     - 99 s
+   * - ``codebook_b_drains``
+     - three lanes on one bank, with the drain check
+     - pass
+     - 16,886
+     - 6 s
+   * - ``lane_b``
+     - three contexts, 17 symbols per substream
+     - pass
+     - 3,792,741
+     - 29 s
+
+Figures are from one ``make model`` run of the models at commit ``83fbee3``
+on four threads, with other work on the machine. Every variant below failed
+within 4 s.
+
+The models found the following:
+
+* With four lanes on one bank no request waits more than three cycles, and
+  three is reached: when the four lanes' requests begin to wait in one cycle,
+  lane 3 is granted in the third cycle after. Lane 0, which waited at most
+  one cycle under fixed priority, can now wait three.
+* The bound holds only while no request meets a write. A request taken at the
+  edge that takes a vector's second beat waits a cycle for the write. When
+  all four lanes present an index of the written bank in the cycle of that
+  beat, lane 3 waits four cycles (``codebook_b_read_meets_write``). At the
+  top the parser's load rule prevents this, but the codebook partition alone
+  does not.
+* Under fixed priority, lanes 0 and 1, each sending its next index as soon as
+  ``req_ready`` returns, hold lane 2 off for four cycles. Oldest-first grants
+  lane 2 in the second cycle of its wait.
+* A 1-bit wait count can't tell a request that has waited two cycles from one
+  that has waited one. It grants out of age order and, with lane 0 sending
+  again, leaves lane 3 waiting four cycles. Two bits are exactly enough,
+  because no request waits more than three cycles.
+* In the lane every symbol's rate class equals the class of its uses, for
+  every pattern of holds and contexts. Each count fault first shows as a
+  wrong shift at the eighth use of a context.
+
+.. list-table:: Revision B variants that must fail
+   :header-rows: 1
+
+   * - Variant
+     - Verifier report
+     - Scenario
+   * - ``codebook_b_fixed_priority``: fixed lane priority
+     - wait bound
+     - Lanes 0 and 2 send in one cycle, lane 1 in the next, then lanes 0
+       and 1 again as soon as they can. Lane 2's request waits four cycles.
+   * - ``codebook_b_ties_to_higher_lane``
+     - grant out of age order
+     - Lanes 0 and 1 send in one cycle, and lane 1 is granted first.
+   * - ``codebook_b_one_bit_wait_count``
+     - grant out of age order
+     - Lanes 0, 1 and 3 send in one cycle and lane 2 in the next. In the
+       third cycle of lane 3's wait lanes 2 and 3 both count 1, and lane 2 is
+       granted ahead of the older lane 3.
+   * - ``codebook_b_one_bit_wait_count_bound``: as above, without the order
+       check
+     - wait bound
+     - As above, with lane 0 sending again as soon as it can. Lane 0's new
+       request ties with lane 3 and wins, and lane 3 waits four cycles.
+   * - ``codebook_b_wait_from_offer``: the wait count runs while the lane
+       presents an index that its register has not taken
+     - grant out of age order
+     - Lane 0 sends, then sends again in the cycle of its grant, while lanes
+       1 and 2 send. Lane 0's second request counts the cycle that it waited
+       for its register and is granted ahead of lane 2.
+   * - ``codebook_b_read_meets_write``: lanes may send during a load
+     - wait bound
+     - The parser sends two beats for an index of bank 0 back to back, and
+       all four lanes send indices of bank 0 with the second beat. The write
+       takes the bank in the next cycle, and lane 3 waits four cycles.
+   * - ``lane_b_no_s1_count_bypass``
+     - rate class
+     - Seven symbols on context A, two on B, then one on A. That symbol's
+       read misses symbol 6's write, so its eighth use is classed as the
+       seventh.
+   * - ``lane_b_no_s2_count_bypass``
+     - rate class
+     - Seven symbols on A, one on B, then one on A, which misses symbol 6's
+       registered update at its eighth use.
+   * - ``lane_b_previous_use_missed``: class from the bypassed count alone
+     - rate class
+     - Eight symbols on A. The eighth misses the use of the seventh.
+   * - ``lane_b_own_use_missed``: class from the uses before the symbol
+     - rate class
+     - Eight symbols on A. The eighth is classed on seven uses.
+   * - ``lane_b_count_select_not_held``: the S1 against S2 compare is loaded
+       during a hold
+     - read of an empty count register
+     - Three symbols on A and a one-cycle hold as symbol 0 reaches S2. The
+       compare, loaded again in the held cycle, makes symbol 0 add its use
+       to the count of an empty S3.
+   * - ``lane_b_count_check``: as ``lane_b_previous_use_missed``, with the
+       count check
+     - use count
+     - Two symbols on A. The second is given a count of one.
+
+The rate-class variants of the lane run with the count check removed, so that
+each fault is seen as a wrong shift rather than as a wrong count one or more
+uses earlier.
+
+Writing the revision B models settled these points:
+
+* Symbol ``n - 1``'s count comes from the count register at the S2 to S3
+  boundary and is chosen by a compare of S1 against S2 made a cycle ahead.
+  That select must hold with the stages like the three bypass selects. The
+  count needs no bypass in S3, since the choice in S2 already counts symbol
+  ``n - 1``.
+* A variant that ignores the credit in the wait start is the design itself,
+  since every valid request already holds its queue entry. A wait counted
+  from the lane's offer instead breaks the order.
+
+The revision B models leave out, beyond what revision A leaves out, a second
+bank under oldest-first arbitration and so the order that the banks share,
+the drain check with four lanes, the adapted CDF values (the class is
+checked, not the shift's effect), the frame-start sweep that clears the counts
+(they are cleared at once), the copies of the rate register for each SRAM
+group, and more than three contexts.
+
 Timing constraints
 ------------------
 
