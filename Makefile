@@ -25,13 +25,15 @@ model-test:
 
 cases:
 	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_cases.py --revision b
 
-# the committed cases must equal a fresh generation
+# the committed cases of both revisions must equal a fresh generation
 cases-check:
 	rm -rf $(BUILD)/cases-check
 	mkdir -p $(BUILD)/cases-check
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases-check
-	diff -r -x README.rst tests/cases $(BUILD)/cases-check
+	$(PYTHON) model/gen_cases.py --revision b --out $(BUILD)/cases-check/revision_b
+	diff -r tests/cases $(BUILD)/cases-check
 
 bench:
 	for level in $(LEVELS); do \

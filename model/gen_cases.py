@@ -23,6 +23,7 @@ class Case:
     expected_underrun: int = 0
     late_words: list = None
     delayed_words: list = None
+    run: str = None
 
 
 # index sources
@@ -75,9 +76,9 @@ def flat(packets):
     return [word for packet in packets for word in packet]
 
 
-def frame_packets(frame):
-    words, _ = vm.encode_frame(frame)
-    return [vm.config_packet(frame)] + vm.data_packets(words)
+def frame_packets(frame, revision="a"):
+    words, _ = vm.encode_frame(frame, revision)
+    return [vm.config_packet(frame, revision)] + vm.data_packets(words)
 
 
 def truncate_band(words, band, dropped):
@@ -174,29 +175,30 @@ def delay_words(words, delays):
 
 # cases
 
-def case_workload():
+def case_workload(revision="a"):
     rng = random.Random(101)
     codebook = vector_table(1101)
     frames = [vm.Frame(rate, 16, 6, [drifting_band(rng, 6) for _ in range(vm.BANDS)]) for rate in (0, 1)]
     stream = vm.load_packet(0, codebook)
     for frame in frames:
-        stream += flat(frame_packets(frame))
+        stream += flat(frame_packets(frame, revision))
     return Case("workload", "full codebook load, then two frames of W = 16 and L = 6 for the sustained rate",
                 stream, [f.indices for f in frames])
 
 
-def case_basic():
+def case_basic(revision="a"):
     rng = random.Random(102)
     codebook = vector_table(1102)
     palette = [4093, 4094, 4095, 0, 1, 2] + rng.sample(range(3, 4093), 26)
     frame = vm.Frame(1, 5, 3, [palette_band(rng, 3, palette) for _ in range(vm.BANDS)])
     stream = flat(vm.load_packets_for(used_indices(frame), codebook))
-    stream += flat(frame_packets(frame))
-    return Case("basic", "one frame of W = 5 and L = 3 at rate 1, with a load that wraps from index 4095 to 0",
+    stream += flat(frame_packets(frame, revision))
+    rate = " at rate 1" if revision == "a" else ""
+    return Case("basic", f"one frame of W = 5 and L = 3{rate}, with a load that wraps from index 4095 to 0",
                 stream, [frame.indices])
 
 
-def case_one_context():
+def case_one_context(revision="a"):
     rng = random.Random(103)
     codebook = vector_table(1103)
     bands = []
@@ -212,17 +214,17 @@ def case_one_context():
         if any(c != contexts[0] for c in contexts):
             raise vm.ModelError("one_context: substreams do not share contexts")
     stream = flat(vm.load_packets_for(used_indices(frame), codebook))
-    stream += flat(frame_packets(frame))
+    stream += flat(frame_packets(frame, revision))
 
     # a decoder that sees one update more or two fewer must fail on this case
     for lag in (0, 3):
-        if vm.decode_stream(stream, lag).frames[0].indices == frame.indices:
+        if vm.decode_stream(stream, lag, revision).frames[0].indices == frame.indices:
             raise vm.ModelError(f"one_context: decodes correctly with {lag} hidden updates")
     return Case("one_context", "the four substreams of each lane use the same context at every symbol",
                 stream, [frame.indices])
 
 
-def case_split_context():
+def case_split_context(revision="a"):
     # leading symbols 0 to 7 against 8 to 15 keep substream 1's contexts apart wherever a
     # neighbour exists, so that symbol n often shares its context with n - 3 and not with n - 2
     rng = random.Random(115)
@@ -243,23 +245,23 @@ def case_split_context():
         if 5 * reaching < len(order):
             raise vm.ModelError(f"split_context: only {reaching} symbols of lane {lane} need the update of n - 3 alone")
     stream = flat(vm.load_packets_for(used_indices(frame), codebook))
-    stream += flat(frame_packets(frame))
+    stream += flat(frame_packets(frame, revision))
 
     for lag in (0, 3):
-        if vm.decode_stream(stream, lag).frames[0].indices == frame.indices:
+        if vm.decode_stream(stream, lag, revision).frames[0].indices == frame.indices:
             raise vm.ModelError(f"split_context: decodes correctly with {lag} hidden updates")
     return Case("split_context", "substreams 0, 2 and 3 of each lane share their contexts and substream 1 uses "
                 "others, so that symbol n often needs the update of n - 3 and not that of n - 2",
                 stream, [frame.indices])
 
 
-def case_one_bank():
+def case_one_bank(revision="a"):
     rng = random.Random(104)
     codebook = vector_table(1104)
     palette = [index << 2 for index in rng.sample(range(1024), 96)]
     frame = vm.Frame(2, 7, 5, [palette_band(rng, 5, palette) for _ in range(vm.BANDS)])
     stream = flat(vm.load_packets_for(used_indices(frame), codebook))
-    stream += flat(frame_packets(frame))
+    stream += flat(frame_packets(frame, revision))
     return Case("one_bank", "every index in bank 0 (index[1:0] = 0)", stream, [frame.indices])
 
 
@@ -275,7 +277,7 @@ def skewed_bands(rng, steady_substreams, certainty):
     return bands
 
 
-def case_skew():
+def case_skew(revision="a"):
     rng = random.Random(105)
     codebook = vector_table(1105)
 
@@ -287,12 +289,12 @@ def case_skew():
               vm.Frame(1, 8, 12, skewed_bands(rng, (1, 3), 0.99))]
     stream = flat(vm.load_packets_for(used_indices(frames[0]) | used_indices(frames[1]), codebook))
     for frame in frames:
-        stream += flat(frame_packets(frame))
+        stream += flat(frame_packets(frame, revision))
     return Case("skew", "substreams 0 and 2 nearly certain and 1 and 3 near 4 bits per symbol, then the other "
                 "way round with the steady substreams at about 0.4 bit per symbol", stream, [f.indices for f in frames])
 
 
-def case_reload():
+def case_reload(revision="a"):
     rng = random.Random(106)
     first_values = vector_table(1106)
     second_values = vector_table(2106)
@@ -302,14 +304,15 @@ def case_reload():
     if not used_indices(frames[0]) & used_indices(frames[1]):
         raise vm.ModelError("reload: frames share no index")
     stream = flat(vm.load_packets_for(used_indices(frames[0]), first_values))
-    stream += flat(frame_packets(frames[0]))
+    stream += flat(frame_packets(frames[0], revision))
     stream += flat(vm.load_packets_for(used_indices(frames[1]), second_values))
-    stream += flat(frame_packets(frames[1]))
-    return Case("reload", "two frames with a codebook reload and a change from rate 0 to rate 2 between them",
+    stream += flat(frame_packets(frames[1], revision))
+    rate = " and a change from rate 0 to rate 2" if revision == "a" else ""
+    return Case("reload", f"two frames with a codebook reload{rate} between them",
                 stream, [f.indices for f in frames])
 
 
-def case_edges():
+def case_edges(revision="a"):
     rng = random.Random(107)
     codebook = vector_table(1107)
     palette = rng.sample(range(vm.CODEBOOK_SIZE), 64)
@@ -318,12 +321,12 @@ def case_edges():
     stream = []
     for frame in frames:
         stream += flat(vm.load_packets_for(used_indices(frame), codebook))
-        stream += flat(frame_packets(frame))
+        stream += flat(frame_packets(frame, revision))
     return Case("edges", "W = 1 (no left neighbour anywhere) and W = 4095, the widest row",
                 stream, [f.indices for f in frames])
 
 
-def case_rows():
+def case_rows(revision="a"):
     # W - 1 = 2^b for b = 4 to 11, and W = 100. Every frame has a band that starts at column 0, where
     # a row-end compare that loses a bit of W - 1 ends the row, and in the first four a band crosses
     # the row end.
@@ -338,7 +341,7 @@ def case_rows():
             raise vm.ModelError(f"rows: W = {frame.width} has no band at column 0")
     stream = flat(vm.load_packets_for(set(palette), codebook))
     for frame in frames:
-        stream += flat(frame_packets(frame))
+        stream += flat(frame_packets(frame, revision))
     return Case("rows", "W - 1 = 64 with a band that crosses the row end, W = 100, and W = 17 to 2049 with W - 1 "
                 "a power of two", stream, [f.indices for f in frames])
 
@@ -360,7 +363,7 @@ def buffered_bands(rng, palette, bursts):
     return bands
 
 
-def case_buffers():
+def case_buffers(revision="a"):
     # Each band of lanes 0 and 1 needs its third word in the second position and its fourth in the
     # last, while lanes 2 and 3 need their second to fourth words in the third. With the output
     # held from the start the lanes stop within the steady first position, having freed no word,
@@ -373,7 +376,7 @@ def case_buffers():
         rng = random.Random(113)
         palette = rng.sample(range(vm.CODEBOOK_SIZE), 64)
         frame = vm.Frame(0, 12, 4, buffered_bands(rng, palette, bursts))
-        words, _ = vm.encode_frame(frame)
+        words, _ = vm.encode_frame(frame, revision)
         position = {(w.band, w.number): w.key[0] // lane_symbols for w in words}
         settled = True
         for band in range(8):
@@ -392,12 +395,12 @@ def case_buffers():
     if any(first_fourth - order.index((band, 2)) < 8 for band in range(8)):
         raise vm.ModelError("buffers: a third word of lanes 0 and 1 is too close to the first fourth word")
     stream = flat(vm.load_packets_for(used_indices(frame), codebook))
-    stream += flat(frame_packets(frame))
+    stream += flat(frame_packets(frame, revision))
     return Case("buffers", "bands of lanes 0 and 1 need a third word early and a fourth late, so that a held "
                 "output leaves three words in their buffers", stream, [frame.indices])
 
 
-def case_late_words():
+def case_late_words(revision="a"):
     rng = random.Random(112)
     codebook = vector_table(1112)
     palette = rng.sample(range(vm.CODEBOOK_SIZE), 64)
@@ -406,11 +409,11 @@ def case_late_words():
 
     # six late words a band in lane 0, more than a buffer holds, and one to six in the others
     late = [6] * vm.SUBSTREAMS + [(1, 2, 4, 6)[(band + band // 4) % 4] for band in range(vm.SUBSTREAMS, vm.BANDS)]
-    words, _ = vm.encode_frame(frames[0])
+    words, _ = vm.encode_frame(frames[0], revision)
     words = add_late_words(rng, words, late)
     stream = flat(vm.load_packets_for(used_indices(frames[0]) | used_indices(frames[1]), codebook))
-    stream += vm.config_packet(frames[0]) + flat(vm.data_packets(words))
-    stream += flat(frame_packets(frames[1]))
+    stream += vm.config_packet(frames[0], revision) + flat(vm.data_packets(words))
+    stream += flat(frame_packets(frames[1], revision))
     return Case("late_words", "words for every band after its symbol count and before its band-last word, then "
                 "a clean frame", stream, [f.indices for f in frames], late_words=[late, None])
 
@@ -431,10 +434,10 @@ def delayed_lane_bands(rng, length):
     return bands
 
 
-def short_words(frame, lane, band):
+def short_words(frame, lane, band, revision):
     # words whose hold is needed: the next renormalization of the substream takes more bits than
     # it holds without the word
-    code = vm.encode_lane(frame, lane)[band % vm.SUBSTREAMS]
+    code = vm.encode_lane(frame, lane, revision)[band % vm.SUBSTREAMS]
     t = band % vm.SUBSTREAMS
     result = []
     for number in range(1, len(code.keys) - 1):
@@ -446,8 +449,8 @@ def short_words(frame, lane, band):
     return result
 
 
-def flows(stream):
-    frame = vm.decode_stream(stream).frames[0]
+def flows(stream, revision):
+    frame = vm.decode_stream(stream, revision=revision).frames[0]
     entries = vm.frame_flow_entries(frame)
     for seed, stall, burst in FLOW_STALLS:
         flow = vm.simulate_word_flow(entries, frame.renormalizations, frame.length, seed=seed,
@@ -457,7 +460,7 @@ def flows(stream):
     return True
 
 
-def case_delayed_words():
+def case_delayed_words(revision="a"):
     # In each lane one word of substream 1 comes behind five words of the lane's other substreams,
     # which take them into free buffer room. The word is one that the substream's next
     # renormalization needs, so the lane must hold for it while the five arrive.
@@ -467,16 +470,18 @@ def case_delayed_words():
     delays = []
     for lane in range(vm.LANES):
         band = vm.SUBSTREAMS * lane + 1
-        for seed in range(116 + 100 * lane, 216 + 100 * lane):
+        # revision B searches a longer range of its own, since A's hundred seeds give lane 2 no such word there
+        first_seed = 116 + 100 * lane if revision == "a" else 1116 + 1000 * lane
+        for seed in range(first_seed, first_seed + (100 if revision == "a" else 1000)):
             bands[vm.SUBSTREAMS * lane:vm.SUBSTREAMS * (lane + 1)] = delayed_lane_bands(random.Random(seed), length)
             frame = vm.Frame(0, 8, length, bands)
-            words, _ = vm.encode_frame(frame)
-            for number in short_words(frame, lane, band):
+            words, _ = vm.encode_frame(frame, revision)
+            for number in short_words(frame, lane, band, revision):
                 try:
                     trial = delay_words(words, delays + [(band, number, DELAY_WORDS)])
                 except vm.ModelError:
                     continue
-                if not flows(vm.config_packet(frame) + flat(vm.data_packets(trial))):
+                if not flows(vm.config_packet(frame, revision) + flat(vm.data_packets(trial)), revision):
                     continue
                 delays.append((band, number, DELAY_WORDS))
                 break
@@ -485,21 +490,21 @@ def case_delayed_words():
         else:
             raise vm.ModelError(f"delayed_words: lane {lane} has no word that its hold needs")
     frame = vm.Frame(0, 8, length, bands)
-    words, _ = vm.encode_frame(frame)
+    words, _ = vm.encode_frame(frame, revision)
     words = delay_words(words, delays)
     stream = flat(vm.load_packets_for(used_indices(frame), codebook))
-    stream += vm.config_packet(frame) + flat(vm.data_packets(words))
+    stream += vm.config_packet(frame, revision) + flat(vm.data_packets(words))
     return Case("delayed_words", "one word of substream 1 in each lane, which its next renormalization needs, "
                 "comes behind five words of the lane's other substreams", stream, [frame.indices],
                 delayed_words=[[(b, n) for b, n, _ in delays]])
 
 
-def settle_loads(build):
+def settle_loads(build, revision):
     # damaged bands decode to indices that only the model knows, so loads follow the decoded set
     extra = None
     for _ in range(3):
         stream = build(extra)
-        result = vm.decode_stream(stream)
+        result = vm.decode_stream(stream, revision=revision)
         needed = [{i for band in frame.indices for i in band} for frame in result.frames]
         if all(frame.unknown_vectors == 0 for frame in result.frames):
             return stream
@@ -507,17 +512,17 @@ def settle_loads(build):
     raise vm.ModelError("loads do not settle")
 
 
-def damaged_band(frame, words, band, least=1):
+def damaged_band(frame, words, band, revision, least=1):
     # cut words from the end of the band until the decoder reads past its last word
     for dropped in range(least, least + 3):
         cut = truncate_band(words, band, dropped)
-        trial = vm.config_packet(frame) + flat(vm.data_packets(cut))
-        if vm.decode_stream(trial).frames[0].underrun[band]:
+        trial = vm.config_packet(frame, revision) + flat(vm.data_packets(cut))
+        if vm.decode_stream(trial, revision=revision).frames[0].underrun[band]:
             return cut
     raise vm.ModelError(f"band {band} does not underrun")
 
 
-def case_malformed():
+def case_malformed(revision="a"):
     rng = random.Random(108)
     first_values = vector_table(1108)
     second_values = vector_table(2108)
@@ -533,8 +538,8 @@ def case_malformed():
         raise vm.ModelError("malformed: frame 1 misses a vector of the cut load")
 
     # frame 0 with an underrun, a cut packet and a packet without tlast
-    words, _ = vm.encode_frame(frames[0])
-    words = damaged_band(frames[0], words, 5)
+    words, _ = vm.encode_frame(frames[0], revision)
+    words = damaged_band(frames[0], words, 5, revision)
     packets = vm.data_packets(words)
     packets = cut_packet(packets, 3, 5)
     packets[6] = packets[6][:-1] + [(0, packets[6][-1][1])]
@@ -558,12 +563,14 @@ def case_malformed():
         if extra:
             first_set |= extra[0]
         stream = flat(vm.load_packets_for(first_set, first_values))
-        stream += flat([vm.config_packet(frames[0])] + packets)
+        stream += flat([vm.config_packet(frames[0], revision)] + packets)
 
         # between the frames
         stream += [(0, vm.data_header([(0, 0), (1, 0), (2, 1)]))] + decoy_words(rng, 2) + [(1, 0)]
         stream += [(0, vm.data_header([(3, 0), (4, 0), (5, 0), (6, 1)])), (1, vm.config_word(1, 4, 2))]
-        stream += [(1, vm.config_word(3, 5, 2)), (1, vm.config_word(0, 0, 2))]
+        # rate code 3 is legal in revision B, so there the first word is dropped for L = 0
+        illegal = vm.config_word(3, 5, 2) if revision == "a" else vm.config_word(3, 5, 0)
+        stream += [(1, illegal), (1, vm.config_word(0, 0, 2))]
         cut_load = [(0, vm.load_header(partial, 4))]
         for index in range(partial, partial + 3):
             cut_load += [(0, decoy_values[index] & vm.MASK64), (0, decoy_values[index] >> 64)]
@@ -571,7 +578,7 @@ def case_malformed():
         stream += [(1, vm.load_header(partial + 2, 1))]
         second_set = used_indices(frames[1]) - {partial, partial + 1, partial + 2}
         stream += flat(vm.load_packets_for(second_set, second_values))
-        stream += flat(frame_packets(frames[1]))
+        stream += flat(frame_packets(frames[1], revision))
         return stream
 
     events = ["illegal type 0", "illegal type 15", "configuration inside an open frame",
@@ -581,16 +588,16 @@ def case_malformed():
               "data packet outside a frame", "illegal configuration field", "illegal configuration field",
               "codebook load cut short by tlast", "codebook load cut short by tlast"]
     return Case("malformed", "misplaced, illegal and cut-short packets and an underrun, then a clean frame",
-                settle_loads(build), [None, frames[1].indices], events, 0, 0)
+                settle_loads(build, revision), [None, frames[1].indices], events, 0, 0)
 
 
-def case_errors_held():
+def case_errors_held(revision="a"):
     rng = random.Random(109)
     values = vector_table(1109)
     palette = rng.sample(range(vm.CODEBOOK_SIZE), 64)
     frame = vm.Frame(2, 7, 3, [palette_band(rng, 3, palette) for _ in range(vm.BANDS)])
-    words, _ = vm.encode_frame(frame)
-    words = damaged_band(frame, words, 9)
+    words, _ = vm.encode_frame(frame, revision)
+    words = damaged_band(frame, words, 9, revision)
     packets = vm.data_packets(words)
     packets = cut_packet(packets, 2, 8)
     packets = packets[:4] + [[(1, vm.config_word(1, 8, 3))]] + packets[4:]
@@ -598,16 +605,16 @@ def case_errors_held():
     def build(extra):
         loaded = used_indices(frame) | (extra[0] if extra else set())
         stream = flat(vm.load_packets_for(loaded, values))
-        stream += flat([vm.config_packet(frame)] + packets)
+        stream += flat([vm.config_packet(frame, revision)] + packets)
         stream += [(1, (15 << 60) | 1)]
         return stream
 
     events = ["data packet cut short by tlast", "configuration inside an open frame", "illegal type 15"]
     return Case("errors_held", "errors inside and after the last frame, so the flags stay set at the end",
-                settle_loads(build), [None], events, 1, None)
+                settle_loads(build, revision), [None], events, 1, None)
 
 
-def case_underrun():
+def case_underrun(revision="a"):
     rng = random.Random(110)
     values = vector_table(1110)
     palette = rng.sample(range(vm.CODEBOOK_SIZE), 64)
@@ -619,10 +626,10 @@ def case_underrun():
     # lane 0 loses three words or more a band, so that its substreams decode long on zeros
     packets = []
     for frame, (_, _, _, other) in zip(frames, shapes):
-        words, _ = vm.encode_frame(frame)
+        words, _ = vm.encode_frame(frame, revision)
         for band in (0, 1, 2, 3, other):
-            words = damaged_band(frame, words, band, 3 if band < 4 else 1)
-        packets.append(vm.config_packet(frame) + flat(vm.data_packets(words)))
+            words = damaged_band(frame, words, band, revision, 3 if band < 4 else 1)
+        packets.append(vm.config_packet(frame, revision) + flat(vm.data_packets(words)))
 
     def build(extra):
         loaded = set().union(*(used_indices(frame) for frame in frames))
@@ -634,8 +641,251 @@ def case_underrun():
         return stream
 
     return Case("underrun", "three frames in which bands 0 to 3 and one other band lose their last words, so "
-                "that their substreams read past their band-last words", settle_loads(build), [None] * len(frames),
+                "that their substreams read past their band-last words", settle_loads(build, revision), [None] * len(frames),
                 [], 0, sum(1 << band for band in flagged))
+
+
+# revision B cases
+
+BACKGROUND_CLASS = 7
+
+
+class ClassPlan:
+    # With W = 1 no position has a left neighbour, so group g of a substream uses contexts c, 64 + c and
+    # 96 + c, where the class c (0 to 7) is half the leading symbol of group g - 1. A step gives the
+    # classes of the four substreams in one group from 1 to 39.
+    def __init__(self):
+        self.steps = []
+        self.uses = [0] * 8
+
+    def step(self, classes):
+        self.steps.append(tuple(classes))
+        for value in classes:
+            self.uses[value] += 1
+
+    def fill(self, value, target):
+        while self.uses[value] < target:
+            need = target - self.uses[value]
+            self.step([value if t < need else BACKGROUND_CLASS for t in range(vm.SUBSTREAMS)])
+
+    def share(self, value, first, distance):
+        classes = [BACKGROUND_CLASS] * vm.SUBSTREAMS
+        classes[first] = value
+        classes[first + distance] = value
+        self.step(classes)
+
+    def bands(self, rng, length, low_symbols, front=False):
+        room = length * (vm.GROUPS - 1)
+        if len(self.steps) > room:
+            raise vm.ModelError(f"plan of {len(self.steps)} steps exceeds {room} groups")
+        padding = [(BACKGROUND_CLASS,) * vm.SUBSTREAMS] * (room - len(self.steps))
+        steps = padding + self.steps if front else self.steps + padding
+        bands = []
+        for t in range(vm.SUBSTREAMS):
+            indices = []
+            for position in range(length):
+                for group in range(vm.GROUPS):
+                    if group + 1 < vm.GROUPS:
+                        lead = 2 * steps[position * (vm.GROUPS - 1) + group][t] + rng.randrange(2)
+                    else:
+                        lead = rng.randrange(16)
+                    indices.append((lead << 8) | rng.choice(low_symbols))
+            bands.append(indices)
+        return bands
+
+
+def use_events(frame, lane):
+    # (symbol, context, uses of the context so far, distance back to its previous use) in lane order
+    contexts = [vm.band_symbols(frame, vm.SUBSTREAMS * lane + t)[1] for t in range(vm.SUBSTREAMS)]
+    uses = [0] * vm.CONTEXTS
+    last = [None] * vm.CONTEXTS
+    events = []
+    for n in range(vm.SUBSTREAMS * len(contexts[0])):
+        context = contexts[n % vm.SUBSTREAMS][n // vm.SUBSTREAMS]
+        uses[context] += 1
+        events.append((n, context, uses[context], None if last[context] is None else n - last[context]))
+        last[context] = n
+    return events
+
+
+def crossings(events, distance_test, since=0):
+    # the thresholds whose crossing use has its previous use at a distance that passes the test
+    return {uses for n, _, uses, distance in events
+            if uses in (8, vm.USE_LIMIT) and n >= since and distance is not None and distance_test(distance)}
+
+
+def pairings(rng):
+    # substream pairs at each distance, in a random order: (0, 1), (1, 2), (2, 3), (0, 2), (1, 3), (0, 3)
+    pairs = [(0, 1), (1, 1), (2, 1), (0, 2), (1, 2), (0, 3)]
+    rng.shuffle(pairs)
+    return pairs
+
+
+def must_differ(name, stream, intended, revision, **variant):
+    frames = vm.decode_stream(stream, revision=revision, **variant).frames
+    if [frame.indices for frame in frames] == intended:
+        raise vm.ModelError(f"{name}: decodes correctly with {variant}")
+
+
+def case_rate_steps(revision="b"):
+    # The four substreams take four different classes in each group, the least used first, until every
+    # class has passed 64 uses. Each crossing of classes 1 to 6 then reads its count from the CDF SRAM,
+    # nine symbols or more after the previous use. The background class fills the rest of the frame and
+    # passes 128 uses in every lane.
+    rng = random.Random(201)
+    codebook = vector_table(1201)
+    low_symbols = rng.sample(range(256), 12)
+    length = 4
+    bands = []
+    for _ in range(vm.LANES):
+        plan = ClassPlan()
+        while min(plan.uses[1:BACKGROUND_CLASS]) <= vm.USE_LIMIT:
+            order = sorted(range(1, BACKGROUND_CLASS), key=lambda value: (plan.uses[value], rng.random()))
+            chosen = order[:vm.SUBSTREAMS]
+            rng.shuffle(chosen)
+            plan.step(chosen)
+        bands += plan.bands(rng, length, low_symbols)
+    frame = vm.Frame(0, 1, length, bands)
+    for lane in range(vm.LANES):
+        events = use_events(frame, lane)
+        if crossings(events, lambda distance: distance >= 9) < {8, vm.USE_LIMIT}:
+            raise vm.ModelError(f"rate_steps: lane {lane} lacks a crossing through the SRAM")
+        if max(uses for _, _, uses, _ in events) <= 2 * vm.USE_LIMIT:
+            raise vm.ModelError(f"rate_steps: lane {lane} has no context past 128 uses")
+    stream = flat(vm.load_packets_for(used_indices(frame), codebook))
+    stream += flat(frame_packets(frame, revision))
+    must_differ("rate_steps", stream, [frame.indices], "a")
+    return Case("rate_steps", "contexts cross 8 and 64 uses with the previous use nine symbols back or more, and "
+                "one context of each lane passes 128 uses", stream, [frame.indices],
+                run="``+cases=revision_b/rate_steps``, any input gaps and ``vec_tready`` pattern")
+
+
+def bypass_plan(rng):
+    # six classes, each used by one pair of substreams in one group at its 7th and 8th uses and again at its
+    # 63rd and 64th, with a 65th use after
+    plan = ClassPlan()
+    pairs = pairings(rng)
+    for value, (first, distance) in enumerate(pairs, start=1):
+        plan.fill(value, 6)
+        plan.share(value, first, distance)
+    for value, (first, distance) in enumerate(pairs, start=1):
+        plan.fill(value, vm.USE_LIMIT - 2)
+        plan.share(value, first, distance)
+        plan.fill(value, vm.USE_LIMIT + 1)
+    return plan
+
+
+def case_rate_bypass(revision="b"):
+    rng = random.Random(202)
+    codebook = vector_table(1202)
+    low_symbols = rng.sample(range(256), 12)
+    length = 4
+    bands = []
+    for _ in range(vm.LANES):
+        bands += bypass_plan(rng).bands(rng, length, low_symbols)
+    frame = vm.Frame(0, 1, length, bands)
+    for lane in range(vm.LANES):
+        events = use_events(frame, lane)
+        for distance in (1, 2, 3):
+            if crossings(events, lambda d: d == distance) < {8, vm.USE_LIMIT}:
+                raise vm.ModelError(f"rate_bypass: lane {lane} lacks a crossing at distance {distance}")
+    stream = flat(vm.load_packets_for(used_indices(frame), codebook))
+    stream += flat(frame_packets(frame, revision))
+    for missing in (1, 2, 3):
+        must_differ("rate_bypass", stream, [frame.indices], revision,
+                    count_bypass=tuple(d for d in vm.COUNT_BYPASS if d != missing))
+    must_differ("rate_bypass", stream, [frame.indices], "a")
+    return Case("rate_bypass", "in every lane, contexts reach their 8th and 64th uses one, two and three symbols "
+                "after their 7th and 63rd, in all six pairs of substreams", stream, [frame.indices],
+                run="two runs: ``+cases=revision_b/rate_bypass`` with no input gaps and ``vec_tready`` high, "
+                "then ``+cases=revision_b/rate_bypass +gaps=85 +ready=sweep``, which holds the lane between the "
+                "two uses")
+
+
+def case_rate_frames(revision="b"):
+    # Frame 0 ends with six groups in which contexts reach their 64th and then their 8th use at each
+    # distance, the last at the lane's last symbol. Frame 1 takes the same classes from zero to their
+    # 8th use, which a count kept from frame 0 would adapt at shift 5 or 6 from the first use.
+    rng = random.Random(203)
+    codebook = vector_table(1203)
+    low_symbols = rng.sample(range(256), 12)
+    frames = []
+    for length in (2, 1):
+        bands = []
+        for _ in range(vm.LANES):
+            pairs = sorted(pairings(rng), key=lambda pair: pair[1])
+            each = [pairs[0], pairs[3], pairs[5]]
+            plan = ClassPlan()
+            if length == 2:
+                for value in (1, 2, 3):
+                    plan.fill(value, vm.USE_LIMIT - 2)
+                for value in (4, 5, 6):
+                    plan.fill(value, 6)
+                for value, (first, distance) in enumerate(each + each, start=1):
+                    plan.share(value, first, distance)
+            else:
+                for value, (first, distance) in enumerate(each + each, start=1):
+                    plan.fill(value, 6)
+                    plan.share(value, first, distance)
+            bands += plan.bands(rng, length, low_symbols, front=length == 2)
+        frames.append(vm.Frame(0, 1, length, bands))
+
+    last_groups = 6 * vm.SLOTS * vm.SUBSTREAMS
+    for lane in range(vm.LANES):
+        events = use_events(frames[0], lane)
+        for distance in (1, 2, 3):
+            if crossings(events, lambda d: d == distance, len(events) - last_groups) < {8, vm.USE_LIMIT}:
+                raise vm.ModelError(f"rate_frames: lane {lane} lacks a crossing at distance {distance} at the end")
+        if events[-1][2:] != (8, 3):
+            raise vm.ModelError(f"rate_frames: the last symbol of lane {lane} is no crossing")
+        events = use_events(frames[1], lane)
+        for distance in (1, 2, 3):
+            if 8 not in crossings(events, lambda d: d == distance):
+                raise vm.ModelError(f"rate_frames: frame 1 of lane {lane} lacks a crossing at distance {distance}")
+    stream = flat(vm.load_packets_for(used_indices(frames[0]) | used_indices(frames[1]), codebook))
+    for frame in frames:
+        stream += flat(frame_packets(frame, revision))
+    intended = [frame.indices for frame in frames]
+    must_differ("rate_frames", stream, intended, revision, clear_uses=False)
+    must_differ("rate_frames", stream, intended, "a")
+    return Case("rate_frames", "contexts cross 64 and 8 uses at each distance in the last six groups of a frame, "
+                "the last at each lane's last symbol, and the next frame counts the same contexts from zero",
+                stream, intended,
+                run="two runs: ``+cases=revision_b/rate_frames`` with no input gaps and ``vec_tready`` high, "
+                "so that the next configuration reaches each lane before its frame ends and waits in its pending "
+                "register, then the same with ``+ready=burst``")
+
+
+def case_rate_field(revision="b"):
+    # The encoder ignores the rate, and the configuration words carry codes 1, 2 and 3. One index of each
+    # frame's palette takes more than half of every band, so that its contexts pass 64 uses.
+    rng = random.Random(204)
+    codebook = vector_table(1204)
+    frames = []
+    for rate in (1, 2, 3):
+        palette = rng.sample(range(vm.CODEBOOK_SIZE), 24)
+        bands = [[palette[0] if rng.random() < 0.6 else rng.choice(palette) for _ in range(vm.GROUPS * 2)]
+                 for _ in range(vm.BANDS)]
+        frames.append(vm.Frame(rate, 16, 2, bands))
+    stream = flat(vm.load_packets_for(set().union(*(used_indices(frame) for frame in frames)), codebook))
+    for frame in frames:
+        words, _ = vm.encode_frame(frame, revision)
+        stream += [(1, vm.config_word(frame.rate, frame.width, frame.length))] + flat(vm.data_packets(words))
+    for frame in frames:
+        for lane in range(vm.LANES):
+            if crossings(use_events(frame, lane), lambda d: True) < {8, vm.USE_LIMIT}:
+                raise vm.ModelError(f"rate_field: lane {lane} of frame {frame.rate - 1} misses a step")
+
+    # a decoder that takes the shift from the field must fail on every frame
+    parsed, _, _ = vm.parse_stream(stream, revision)
+    for frame, intended in zip(parsed, frames):
+        vm.decode_frame(frame, revision="a")
+        if frame.indices == intended.indices:
+            raise vm.ModelError(f"rate_field: frame {frame.number} decodes correctly at shift {4 + frame.rate}")
+    return Case("rate_field", "three frames with rate codes 1, 2 and 3 in their configuration words, which "
+                "revision B ignores", stream, [frame.indices for frame in frames],
+                run="``+cases=revision_b/rate_field``, any pattern. Every frame decodes and ``err_packet`` "
+                "stays low.")
 
 
 DELAY_WORDS = 5
@@ -650,6 +900,7 @@ FLOW_STALLS = ((0, 0.0, 0.0), (1, 0.3, 0.6), (2, 0.1, 0.95))
 CASES = [case_workload, case_basic, case_one_context, case_one_bank, case_skew, case_reload,
          case_edges, case_rows, case_late_words, case_buffers, case_malformed, case_errors_held, case_underrun,
          case_split_context, case_delayed_words]
+REVISION_B_CASES = [case_rate_steps, case_rate_bypass, case_rate_frames, case_rate_field]
 
 
 # checks and files
@@ -866,6 +1117,78 @@ decoded index.
      - Final flags
 """
 
+REVISION_B_HEAD = """Generated test cases, revision B
+================================
+
+Every file in this folder is generated by the reference model with
+``{command}``, run from the repository root, and must not be edited by
+hand. The generator uses fixed seeds, so a second run gives the same files.
+The files have the formats of the revision-A cases (Generated test cases).
+
+The cases are decoded under the rules of revision B. Each context's
+adaptation shift steps on its use count, which is cleared at every frame
+start, and the configuration word's rate field is reserved: the encoder
+writes it as zero and the decoder ignores it. Every case of revision A is
+generated again under these rules with its own name and seeds, and its
+configuration words carry a zero rate field. Two of them differ in more than
+their coding. In ``malformed`` the configuration word with rate code 3, which
+revision B accepts, has ``L`` = 0 instead, so that it is still dropped.
+``delayed_words`` searches its own range of seeds for the word that each
+lane's hold must wait for.
+
+Four cases are new. Each of them fails, as the generator checks, when it is
+decoded with the rules of revision A, and the first three use ``W`` = 1, so
+that the context of every symbol follows from its slot and the leading
+symbol of the group before it. That lets the generator place each use of a
+context at a chosen symbol of the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Exercises
+     - Bench run
+"""
+
+REVISION_B_RUNS = """
+The generator also checks that ``rate_bypass`` fails when the count is
+carried over one of the three distances and not over the others, and that
+``rate_frames`` fails when the counts are kept from one frame to the next.
+
+The bench reads ``tests/cases/NAME``, so the cases of this folder are named
+with it (``+cases=revision_b/workload``). Symbols that share a context one,
+two or three apart in lane order stay that far apart in every hold, since a
+hold stops the whole lane. In the cycles in which the lane advances, each
+distance meets its own bypass point: the count of symbol ``n - 3`` at the
+SRAM read of symbol ``n``, that of ``n - 2`` in the same cycle, and that of
+``n - 1`` in the next. With 85% input gaps and ``+ready=sweep`` the holds
+fall at every combination of slot and substream, so also between two uses
+of a context. The revision-A runs apply unchanged to the cases of the same
+names here.
+"""
+
+REVISION_B_TABLE = """
+All cases
+---------
+
+Data bits count the substream words, packet bits add the data headers, and
+total bits count every stream word, loads included. Each is given per
+decoded index.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Purpose
+     - Words
+     - Beats
+     - Frames
+     - Data bits
+     - Packet bits
+     - Total bits
+     - Final flags
+"""
+
 EVENTS_HEAD = """
 Flagged packets
 ---------------
@@ -884,8 +1207,16 @@ where ``bs_tlast`` cuts it short.
 """
 
 
-def write_readme(folder, rows):
-    text = README_HEAD.format(command=GENERATOR_COMMAND)
+def write_readme(folder, rows, revision="a"):
+    if revision == "a":
+        text = README_HEAD.format(command=GENERATOR_COMMAND)
+    else:
+        text = REVISION_B_HEAD.format(command=GENERATOR_COMMAND + " --revision b")
+        for case, _, _ in rows:
+            if case.run:
+                text += (f"   * - ``{case.name}``\n     - {case.purpose[0].upper() + case.purpose[1:]}\n"
+                         f"     - {case.run}\n")
+        text += REVISION_B_RUNS + REVISION_B_TABLE
     for case, stats, _ in rows:
         flags = f"packet {stats['err_packet']}, underrun {stats['err_underrun']:04x}"
         text += (f"   * - ``{case.name}``\n     - {case.purpose[0].upper() + case.purpose[1:]}\n"
@@ -899,28 +1230,34 @@ def write_readme(folder, rows):
     (folder / "README.rst").write_text(text)
 
 
-def generate(folder, names=None):
+def generate(folder, names=None, revision="a"):
     folder.mkdir(parents=True, exist_ok=True)
     rows = []
-    for make in CASES:
-        case = make()
+    for make in CASES if revision == "a" else CASES + REVISION_B_CASES:
+        case = make(revision)
         if names and case.name not in names:
             continue
-        result = vm.decode_stream(case.stream)
+        result = vm.decode_stream(case.stream, revision=revision)
         check_case(case, result)
         write_case(folder, case, result)
         rows.append((case, statistics(case, result), result))
     if not names:
-        write_readme(folder, rows)
+        write_readme(folder, rows, revision)
     return rows
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", type=Path, default=REPOSITORY / "tests" / "cases")
+    parser.add_argument("--revision", choices=("a", "b"), default="a")
+    parser.add_argument("--out", type=Path)
     parser.add_argument("cases", nargs="*")
     arguments = parser.parse_args()
-    rows = generate(arguments.out, arguments.cases)
+    out = arguments.out
+    if out is None:
+        out = REPOSITORY / "tests" / "cases"
+        if arguments.revision == "b":
+            out = out / "revision_b"
+    rows = generate(out, arguments.cases, arguments.revision)
     print(f"{'case':12} {'words':>6} {'beats':>6} {'frames':>6} {'data':>7} {'packets':>7} {'total':>7}  flags")
     for case, stats, _ in rows:
         print(f"{case.name:12} {stats['words']:6} {stats['beats']:6} {stats['frames']:6} "

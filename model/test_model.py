@@ -414,38 +414,40 @@ def test_no_underrun_means_correct_decode():
 # generated cases
 
 def test_generated_cases_are_current():
-    assert (CASES / "README.rst").exists(), "tests/cases is missing"
-    with tempfile.TemporaryDirectory() as folder:
-        gen_cases.generate(Path(folder))
-        produced = sorted(p.name for p in Path(folder).iterdir())
-        present = sorted(p.name for p in CASES.iterdir())
-        assert produced == present
-        for name in produced:
-            assert (Path(folder) / name).read_text() == (CASES / name).read_text(), name
+    for revision, folder in (("a", CASES), ("b", CASES / "revision_b")):
+        assert (folder / "README.rst").exists(), f"{folder} is missing"
+        with tempfile.TemporaryDirectory() as scratch:
+            gen_cases.generate(Path(scratch), revision=revision)
+            produced = sorted(p.name for p in Path(scratch).iterdir())
+            present = sorted(p.name for p in folder.iterdir() if p.is_file())
+            assert produced == present, revision
+            for name in produced:
+                assert (Path(scratch) / name).read_text() == (folder / name).read_text(), name
 
 
 def test_case_files_decode_to_expectations():
-    names = sorted(p.name[:-len(".stream.hex")] for p in CASES.glob("*.stream.hex"))
-    assert len(names) >= 10
-    for name in names:
-        stream = []
-        for line in (CASES / f"{name}.stream.hex").read_text().split():
-            assert len(line) == 17 and line[0] in "01"
-            stream.append((int(line[0]), int(line[1:], 16)))
-        result = vm.decode_stream(stream)
-        expect = (CASES / f"{name}.expect.hex").read_text().split()
-        info = [int(value, 16) for value in (CASES / f"{name}.info.hex").read_text().split()]
-        assert all(len(line) == 68 for line in expect)
-        assert info[0] == len(stream) and info[1] == len(expect) and info[2] == len(result.frames)
-        assert info[3] == result.err_underrun and info[4] == result.err_packet and info[5] == 0
-        assert len(info) == 6 + 2 * len(result.frames)
-        lines = [f"{f.number:02x}{b:01x}{last:01x}{d:064x}" for f in result.frames for b, last, d in f.beats]
-        assert lines == expect, name
-        for frame in result.frames:
-            assert info[6 + 2 * frame.number] == frame.start_position
-            assert info[7 + 2 * frame.number] == len(frame.beats)
-            start = stream[frame.start_position][1] >> 60
-            assert start in (vm.TYPE_CONFIG, vm.TYPE_LOAD)
+    for revision, folder in (("a", CASES), ("b", CASES / "revision_b")):
+        names = sorted(p.name[:-len(".stream.hex")] for p in folder.glob("*.stream.hex"))
+        assert len(names) >= 10
+        for name in names:
+            stream = []
+            for line in (folder / f"{name}.stream.hex").read_text().split():
+                assert len(line) == 17 and line[0] in "01"
+                stream.append((int(line[0]), int(line[1:], 16)))
+            result = vm.decode_stream(stream, revision=revision)
+            expect = (folder / f"{name}.expect.hex").read_text().split()
+            info = [int(value, 16) for value in (folder / f"{name}.info.hex").read_text().split()]
+            assert all(len(line) == 68 for line in expect)
+            assert info[0] == len(stream) and info[1] == len(expect) and info[2] == len(result.frames)
+            assert info[3] == result.err_underrun and info[4] == result.err_packet and info[5] == 0
+            assert len(info) == 6 + 2 * len(result.frames)
+            lines = [f"{f.number:02x}{b:01x}{last:01x}{d:064x}" for f in result.frames for b, last, d in f.beats]
+            assert lines == expect, name
+            for frame in result.frames:
+                assert info[6 + 2 * frame.number] == frame.start_position
+                assert info[7 + 2 * frame.number] == len(frame.beats)
+                start = stream[frame.start_position][1] >> 60
+                assert start in (vm.TYPE_CONFIG, vm.TYPE_LOAD)
 
 
 def main():

@@ -16,6 +16,8 @@ LOOKAHEAD_BITS = 13
 BUFFER_WORDS = 3
 MAX_DATA_WORDS = 12
 CODEBOOK_SIZE = 4096
+USE_LIMIT = 64
+COUNT_BYPASS = (1, 2, 3)
 
 TYPE_CONFIG = 13
 TYPE_LOAD = 14
@@ -75,6 +77,14 @@ def scaled_bounds(range_value, cdf):
     return bounds
 
 
+def adaptation_shift(uses):
+    if uses < 8:
+        return 4
+    if uses < USE_LIMIT:
+        return 5
+    return 6
+
+
 def adapted(cdf, symbol, shift):
     result = [0]
     for k in range(1, 16):
@@ -125,7 +135,7 @@ def top_words(value, bits, count):
     return [(aligned >> (WORD_BITS * (count - 1 - j))) & MASK64 for j in range(count)]
 
 
-def encode_lane(frame, lane):
+def encode_lane(frame, lane, revision="a"):
     shift = 4 + frame.rate
     count = frame.symbol_count()
     prepared = [band_symbols(frame, SUBSTREAMS * lane + t) for t in range(SUBSTREAMS)]
@@ -133,6 +143,7 @@ def encode_lane(frame, lane):
     ranges = [INITIAL_RANGE] * SUBSTREAMS
     shifts = [[] for _ in range(SUBSTREAMS)]
     table = [uniform_cdf() for _ in range(CONTEXTS)]
+    uses = [0] * CONTEXTS
     last_context = None
     last_before = None
 
@@ -153,6 +164,10 @@ def encode_lane(frame, lane):
         shifts[t].append(zeros)
         last_before = table[context]
         last_context = context
+        # revision B: the use of symbol n-1 counts for symbol n, unlike its update
+        if revision == "b":
+            uses[context] = min(uses[context] + 1, USE_LIMIT)
+            shift = adaptation_shift(uses[context])
         table[context] = adapted(table[context], symbol, shift)
 
     # hold test walk
@@ -181,13 +196,15 @@ def encode_lane(frame, lane):
     return codes
 
 
-def encode_frame(frame):
-    if frame.rate not in (0, 1, 2) or not 1 <= frame.width <= 4095 or not 1 <= frame.length <= 65535:
+def encode_frame(frame, revision="a"):
+    if revision == "a" and frame.rate not in (0, 1, 2):
+        raise ModelError("illegal frame configuration")
+    if not 1 <= frame.width <= 4095 or not 1 <= frame.length <= 65535:
         raise ModelError("illegal frame configuration")
     words = []
     codes = []
     for lane in range(LANES):
-        for code in encode_lane(frame, lane):
+        for code in encode_lane(frame, lane, revision):
             codes.append(code)
             for number, (key, value) in enumerate(zip(code.keys, code.words)):
                 words.append(DataWord(key, code.band, number, value, number == len(code.words) - 1))
@@ -221,8 +238,10 @@ def config_word(rate, width, length):
     return (TYPE_CONFIG << 60) | ((rate & 3) << 58) | ((width & 0xFFF) << 46) | ((length & 0xFFFF) << 30)
 
 
-def config_packet(frame):
-    return [(1, config_word(frame.rate, frame.width, frame.length))]
+def config_packet(frame, revision="a"):
+    # revision B reserves the rate field and writes it as zero
+    rate = frame.rate if revision == "a" else 0
+    return [(1, config_word(rate, frame.width, frame.length))]
 
 
 def load_header(first, count):
@@ -253,11 +272,11 @@ def load_packets_for(indices, codebook):
     return [load_packet(run[0], [codebook[i] for i in run]) for run in runs]
 
 
-def encode_stream(frames, codebook=None):
+def encode_stream(frames, codebook=None, revision="a"):
     stream = load_packet(0, codebook) if codebook is not None else []
     for frame in frames:
-        stream += config_packet(frame)
-        words, _ = encode_frame(frame)
+        stream += config_packet(frame, revision)
+        words, _ = encode_frame(frame, revision)
         for packet in data_packets(words):
             stream += packet
     return stream
@@ -345,12 +364,17 @@ def decoder_update(cdf, symbol, shift):
     return out
 
 
-def decode_lane(rate, width, length, lane, band_words, lag=1):
-    """lag is how many of the latest updates the compares do not see; the hardware's is 1."""
+def decode_lane(rate, width, length, lane, band_words, lag=1, revision="a", count_bypass=COUNT_BYPASS, uses=None):
+    """lag is how many of the latest updates the compares do not see; the hardware's is 1.
+    count_bypass lists the distances in lane order over which a use count is carried; the hardware's are 1 to 3.
+    uses is the lane's count table, cleared here unless given."""
     shift = 4 + rate
     count = SYMBOLS_PER_POSITION * length
     table = [[2048 * k for k in range(16)] for _ in range(CONTEXTS)]
     recent = []
+    if uses is None:
+        uses = [0] * CONTEXTS
+    carried = []
     sources = [BitSource(band_words[t]) for t in range(SUBSTREAMS)]
     ranges = [INITIAL_RANGE] * SUBSTREAMS
     windows = [source.take(WINDOW_BITS) for source in sources]
@@ -397,6 +421,21 @@ def decode_lane(rate, width, length, lane, band_words, lag=1):
         symbol, low_bound, high_bound = decoder_symbol(ranges[t], windows[t], visible)
         windows[t] -= low_bound
         ranges[t] = high_bound - low_bound
+
+        # revision B: count the use, taking the newest carried count of the context
+        if revision == "b":
+            base = uses[context]
+            for distance, (carried_context, carried_uses) in enumerate(reversed(carried), start=1):
+                if carried_context == context and distance in count_bypass:
+                    base = carried_uses
+                    break
+            counted = min(base + 1, USE_LIMIT)
+            shift = adaptation_shift(counted)
+            carried.append((context, counted))
+            if len(carried) > len(COUNT_BYPASS):
+                written_context, written_uses = carried.pop(0)
+                uses[written_context] = written_uses
+
         recent.append((context, decoder_update(newest, symbol, shift)))
         if len(recent) > lag:
             done_context, done_cdf = recent.pop(0)
@@ -410,6 +449,8 @@ def decode_lane(rate, width, length, lane, band_words, lag=1):
         if slot == 2:
             indices[t].append(partial[t])
 
+    for written_context, written_uses in carried:
+        uses[written_context] = written_uses
     underrun = [source.underrun for source in sources]
     bits_read = [source.position for source in sources]
     return indices, renormalizations, underrun, bits_read
@@ -424,7 +465,7 @@ def packet_payload_length(header):
     return 0
 
 
-def parse_stream(stream):
+def parse_stream(stream, revision="a"):
     frames = []
     events = []
     codebook = [None] * CODEBOOK_SIZE
@@ -468,7 +509,7 @@ def parse_stream(stream):
             rate = (header >> 58) & 3
             width = (header >> 46) & 0xFFF
             length = (header >> 30) & 0xFFFF
-            if rate > 2 or width == 0 or length == 0:
+            if (revision == "a" and rate > 2) or width == 0 or length == 0:
                 flag(start, "illegal configuration field")
                 continue
             err_packet = 0
@@ -519,14 +560,15 @@ def parse_stream(stream):
     return frames, events, err_packet
 
 
-def decode_frame(frame, lag=1):
+def decode_frame(frame, lag=1, revision="a", count_bypass=COUNT_BYPASS, lane_uses=None):
     frame.indices = [None] * BANDS
     frame.renormalizations = [None] * BANDS
     frame.bits_read = [None] * BANDS
     for lane in range(LANES):
         bands = range(SUBSTREAMS * lane, SUBSTREAMS * lane + SUBSTREAMS)
         indices, renormalizations, underrun, bits_read = decode_lane(
-            frame.rate, frame.width, frame.length, lane, [frame.band_words[b] for b in bands], lag)
+            frame.rate, frame.width, frame.length, lane, [frame.band_words[b] for b in bands], lag, revision,
+            count_bypass, lane_uses[lane] if lane_uses else None)
         for t, band in enumerate(bands):
             frame.indices[band] = indices[t]
             frame.renormalizations[band] = renormalizations[t]
@@ -548,10 +590,12 @@ def decode_frame(frame, lag=1):
             frame.beats.append((band, int(j + 2 == len(vectors)), vectors[j] | (vectors[j + 1] << 128)))
 
 
-def decode_stream(stream, lag=1):
-    frames, events, err_packet = parse_stream(stream)
+def decode_stream(stream, lag=1, revision="a", count_bypass=COUNT_BYPASS, clear_uses=True):
+    """clear_uses=False keeps each lane's use counts from one frame to the next, which the hardware never does."""
+    frames, events, err_packet = parse_stream(stream, revision)
+    lane_uses = None if clear_uses else [[0] * CONTEXTS for _ in range(LANES)]
     for frame in frames:
-        decode_frame(frame, lag)
+        decode_frame(frame, lag, revision, count_bypass, lane_uses)
     err_underrun = 0
     if frames:
         for band, flagged in enumerate(frames[-1].underrun):
