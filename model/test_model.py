@@ -411,6 +411,155 @@ def test_no_underrun_means_correct_decode():
     assert (True, False) in outcomes
 
 
+# revision B
+
+def stepped_shift(uses):
+    # by hand: uses 1 to 7 at shift 4, 8 to 63 at 5, 64 and later at 6
+    return 4 if uses <= 7 else 5 if uses <= 63 else 6
+
+
+def class_frame(rng, length, leads, rate=0):
+    # W = 1, so every group after the first of a position uses context leads[t] >> 1 in slot 0 of substream t
+    bands = []
+    for band in range(vm.BANDS):
+        lead = leads[band % vm.SUBSTREAMS]
+        bands.append([(lead << 8) | rng.randrange(256) for _ in range(vm.GROUPS * length)])
+    return vm.Frame(rate, 1, length, bands)
+
+
+def slot0_symbol(use, uses_per_group=1):
+    # symbol number within its substream of the given use of a context that the substream takes in every group
+    group = (use - 1) // uses_per_group
+    position, group = divmod(group, vm.GROUPS - 1)
+    return vm.SLOTS * (vm.GROUPS * position + group + 1)
+
+
+def decoded_b(stream, **variant):
+    return vm.decode_stream(stream, revision="b", **variant)
+
+
+def b_stream(frames):
+    stream = []
+    for frame in frames:
+        stream += vm.config_packet(frame, "b") + gen_cases.flat(vm.data_packets(vm.encode_frame(frame, "b")[0]))
+    return stream
+
+
+def test_shift_steps_by_hand():
+    assert [vm.adaptation_shift(u) for u in (1, 7, 8, 63, 64)] == [4, 4, 5, 5, 6]
+    # substream 0 alone uses context 1, twelve symbols apart, 156 times in the frame
+    rng = random.Random(40)
+    frame = class_frame(rng, 4, (2, 14, 14, 14))
+    decoded = decoded_b(b_stream([frame])).frames[0]
+    assert decoded.indices == frame.indices
+    shifts = decoded.adaptation_shifts[0]
+    for use in range(1, 4 * (vm.GROUPS - 1) + 1):
+        k = slot0_symbol(use)
+        assert shifts[k] == stepped_shift(use), f"use {use}"
+        assert shifts[k + 1] == stepped_shift(use), f"slot 1, use {use}"
+    assert [shifts[slot0_symbol(use)] for use in (7, 8, 63, 64, 65, 129, 156)] == [4, 5, 5, 6, 6, 6, 6]
+    # substreams 1 to 3 share context 7 in every group, and substream 2 takes its 8th use in group 3
+    assert [decoded.adaptation_shifts[t][vm.SLOTS * 3] for t in (1, 2, 3)] == [4, 5, 5]
+
+
+def test_count_carried_at_each_distance():
+    rng = random.Random(41)
+    for distance in (1, 2, 3):
+        for first in range(vm.SUBSTREAMS - distance):
+            leads = [14] * vm.SUBSTREAMS
+            leads[first] = leads[first + distance] = 2
+            frame = class_frame(rng, 1, leads)
+            stream = b_stream([frame])
+            decoded = decoded_b(stream).frames[0]
+            assert decoded.indices == frame.indices
+            carried = tuple(d for d in vm.COUNT_BYPASS if d != distance)
+            assert decoded_b(stream, count_bypass=carried).frames[0].indices != frame.indices
+            # in every group the earlier substream takes the odd use and the later one the even use
+            for group in range(1, vm.GROUPS):
+                k = vm.SLOTS * group
+                assert decoded.adaptation_shifts[first][k] == stepped_shift(2 * group - 1)
+                assert decoded.adaptation_shifts[first + distance][k] == stepped_shift(2 * group), \
+                    f"distance {distance}, substreams {first} and {first + distance}, group {group}"
+            later = decoded.adaptation_shifts[first + distance]
+            assert [later[vm.SLOTS * group] for group in (4, 32, 33)] == [5, 6, 6]
+            assert [decoded.adaptation_shifts[first][vm.SLOTS * group] for group in (4, 32)] == [4, 5]
+
+
+def test_count_carried_when_all_share():
+    # all four substreams on context 1: the 8th use, by substream 3 in group 2, follows uses at n-1, n-2 and n-3
+    rng = random.Random(42)
+    frame = class_frame(rng, 1, (2, 3, 2, 3))
+    decoded = decoded_b(b_stream([frame])).frames[0]
+    assert decoded.indices == frame.indices
+    k = vm.SLOTS * 2
+    assert [decoded.adaptation_shifts[t][k] for t in range(4)] == [4, 4, 4, 5]
+    k = vm.SLOTS * 16
+    assert [decoded.adaptation_shifts[t][k] for t in range(4)] == [5, 5, 5, 6]
+
+
+def test_counts_cleared_each_frame():
+    rng = random.Random(43)
+    frames = [class_frame(rng, 1, (2, 14, 14, 14)), class_frame(rng, 2, (2, 14, 14, 14))]
+    stream = b_stream(frames)
+    result = decoded_b(stream)
+    for frame, decoded in zip(frames, result.frames):
+        assert decoded.indices == frame.indices
+        shifts = decoded.adaptation_shifts[0]
+        assert [shifts[slot0_symbol(use)] for use in (1, 7, 8, 39)] == [4, 4, 5, 5]
+    # counts kept from the first frame would start the second at shift 5
+    kept = decoded_b(stream, clear_uses=False)
+    assert kept.frames[1].adaptation_shifts[0][slot0_symbol(1)] == 5
+    assert kept.frames[1].indices != frames[1].indices
+
+
+def test_rate_field_ignored():
+    rng = random.Random(44)
+    frame = random_frame(rng, rate=0, length=2, source="palette")
+    words = vm.encode_frame(frame, "b")[0]
+    assert (vm.config_packet(vm.Frame(2, 4, 4, []), "b")[0][1] >> 58) & 3 == 0
+    results = []
+    for rate in range(4):
+        stream = [(1, vm.config_word(rate, frame.width, frame.length))] + gen_cases.flat(vm.data_packets(words))
+        result = decoded_b(stream)
+        assert len(result.frames) == 1 and result.err_packet == 0 and not result.events, f"rate {rate}"
+        assert result.frames[0].indices == frame.indices
+        results.append(result.frames[0].adaptation_shifts)
+    assert all(shifts == results[0] for shifts in results)
+    # code 3 is legal, W = 0 and L = 0 are still dropped
+    for word in (vm.config_word(3, 0, 4), vm.config_word(3, 4, 0)):
+        result = decoded_b([(1, word)] + b_stream([frame]))
+        assert len(result.frames) == 1 and result.err_packet == 0 and len(result.events) == 1
+
+
+def test_round_trip_revision_b():
+    rng = random.Random(45)
+    crossing = 0
+    for trial in range(16):
+        frame = random_frame(rng)
+        stream = b_stream([frame])
+        result = decoded_b(stream)
+        assert result.frames[0].indices == frame.indices, f"trial {trial}"
+        assert vm.stream_word_order(result.frames[0]) == vm.required_words(result.frames[0])
+        if any(5 in shifts for shifts in result.frames[0].adaptation_shifts):
+            crossing += 1
+            assert vm.decode_stream(stream).frames[0].indices != frame.indices
+    assert crossing >= 8
+
+
+def test_visibility_unchanged_in_revision_b():
+    rng = random.Random(46)
+    palette = rng.sample(range(vm.CODEBOOK_SIZE), 16)
+    sequence = [rng.choice(palette) for _ in range(vm.GROUPS * 4)]
+    frame = vm.Frame(0, 4, 4, [list(sequence) for _ in range(vm.BANDS)])
+    stream = b_stream([frame])
+    assert decoded_b(stream).frames[0].indices == frame.indices
+    assert decoded_b(stream, lag=0).frames[0].indices != frame.indices
+    assert decoded_b(stream, lag=3).frames[0].indices != frame.indices
+    # here n - 2 and n - 3 share a context only where n - 1 does, so the count comes from n - 1
+    assert decoded_b(stream, count_bypass=(2, 3)).frames[0].indices != frame.indices
+    assert decoded_b(stream, count_bypass=(1,)).frames[0].indices == frame.indices
+
+
 # generated cases
 
 def test_generated_cases_are_current():

@@ -299,6 +299,7 @@ class FrameResult:
     closed: bool = False
     indices: list = field(default_factory=list)
     renormalizations: list = field(default_factory=list)
+    adaptation_shifts: list = field(default_factory=list)
     bits_read: list = field(default_factory=list)
     underrun: list = field(default_factory=lambda: [False] * BANDS)
     data_headers: int = 0
@@ -384,6 +385,7 @@ def decode_lane(rate, width, length, lane, band_words, lag=1, revision="a", coun
     partial = [0] * SUBSTREAMS
     indices = [[] for _ in range(SUBSTREAMS)]
     renormalizations = [[] for _ in range(SUBSTREAMS)]
+    adaptation_shifts = [[] for _ in range(SUBSTREAMS)]
 
     for n in range(SUBSTREAMS * count):
         t = n % SUBSTREAMS
@@ -436,6 +438,7 @@ def decode_lane(rate, width, length, lane, band_words, lag=1, revision="a", coun
                 written_context, written_uses = carried.pop(0)
                 uses[written_context] = written_uses
 
+        adaptation_shifts[t].append(shift)
         recent.append((context, decoder_update(newest, symbol, shift)))
         if len(recent) > lag:
             done_context, done_cdf = recent.pop(0)
@@ -453,7 +456,7 @@ def decode_lane(rate, width, length, lane, band_words, lag=1, revision="a", coun
         uses[written_context] = written_uses
     underrun = [source.underrun for source in sources]
     bits_read = [source.position for source in sources]
-    return indices, renormalizations, underrun, bits_read
+    return indices, renormalizations, adaptation_shifts, underrun, bits_read
 
 
 def packet_payload_length(header):
@@ -563,15 +566,17 @@ def parse_stream(stream, revision="a"):
 def decode_frame(frame, lag=1, revision="a", count_bypass=COUNT_BYPASS, lane_uses=None):
     frame.indices = [None] * BANDS
     frame.renormalizations = [None] * BANDS
+    frame.adaptation_shifts = [None] * BANDS
     frame.bits_read = [None] * BANDS
     for lane in range(LANES):
         bands = range(SUBSTREAMS * lane, SUBSTREAMS * lane + SUBSTREAMS)
-        indices, renormalizations, underrun, bits_read = decode_lane(
+        indices, renormalizations, adaptation_shifts, underrun, bits_read = decode_lane(
             frame.rate, frame.width, frame.length, lane, [frame.band_words[b] for b in bands], lag, revision,
             count_bypass, lane_uses[lane] if lane_uses else None)
         for t, band in enumerate(bands):
             frame.indices[band] = indices[t]
             frame.renormalizations[band] = renormalizations[t]
+            frame.adaptation_shifts[band] = adaptation_shifts[t]
             frame.underrun[band] = underrun[t]
             frame.bits_read[band] = bits_read[t]
 
