@@ -25,6 +25,23 @@ two late changes, the lanes' count-based adaptation rate and the codebook's
 oldest-first arbitration, come as ECOs on the frozen routed databases, with
 their RTL as patches applied to a copy.
 
+Revisions
+---------
+
+Both revisions of the design are delivered. Revision A is the frozen design,
+as signed off. Revision B is revision A with both late changes: each lane
+adapts a CDF with a shift that steps on the context's use count instead of
+the configured rate, and each codebook bank grants the request that has
+waited longest instead of the lowest lane. Revision B keeps the floorplan,
+pins, macros, power grid and clock tree of revision A. Its RTL is a set of
+patches that the build applies to a copy of revision A's sources, so the
+frozen sources still build revision A.
+
+Where the revisions differ, this document gives the rule of each under its
+own label (revision A, revision B). Everything else holds for both. The
+reference model takes the revision as an argument, and the generated cases
+of revision B stand in a folder of their own.
+
 Data flow
 ---------
 
@@ -136,8 +153,9 @@ A configuration packet is one word and starts a frame.
      - Field
      - Legal values
    * - 59:58
-     - adaptation rate code ``rate``; the shift is ``4 + rate``
-     - 0, 1, 2
+     - revision A: adaptation rate code ``rate``, the shift is ``4 + rate``.
+       Revision B: reserved
+     - revision A: 0, 1, 2. Revision B: written as zero, any value accepted
    * - 57:46
      - row width ``W`` in positions
      - 1 to 4095
@@ -148,8 +166,11 @@ A configuration packet is one word and starts a frame.
      - zero
      -
 
-A configuration word with an illegal field (rate code 3, ``W`` = 0 or ``L``
-= 0) is dropped and flagged (``err_packet``). Bits 29:0 of the configuration
+In revision A a configuration word with an illegal field (rate code 3,
+``W`` = 0 or ``L`` = 0) is dropped and flagged (``err_packet``). In revision B
+the encoder writes the rate field as zero and the decoder ignores its value,
+so a configuration word is dropped and flagged only for ``W`` = 0 or ``L`` =
+0. Bits 29:0 of the configuration
 word and bits 35:0 of the codebook-load header are written as zero and
 ignored. The full-size frame uses ``W`` = 960 and ``L`` = 32,400.
 
@@ -263,9 +284,8 @@ of the substream.
 CDF adaptation
 --------------
 
-Each lane has a frame rate shift ``r = 4 + rate`` (4, 5 or 6). After symbol
-``s`` is decoded with context ``x``, the CDF of ``x`` is updated, for ``k`` =
-1 to 15::
+After symbol ``s`` is decoded with context ``x``, the CDF of ``x`` is
+updated with the adaptation shift ``r``, for ``k`` = 1 to 15::
 
     if k <= s:  c[k] = c[k] - (c[k] >> r)
     else:       c[k] = c[k] + ((32768 - c[k]) >> r)
@@ -273,6 +293,46 @@ Each lane has a frame rate shift ``r = 4 + rate`` (4, 5 or 6). After symbol
 The update keeps the CDF ordered and within 0 to 32767. At the start of each
 frame every lane writes the uniform CDF ``c[k] = 2048 k`` into its 128
 contexts.
+
+Revision A. Each lane has a frame rate shift ``r = 4 + rate`` (4, 5 or 6),
+taken from the frame's configuration word, and every symbol of the frame is
+adapted with it.
+
+Revision B. The shift of each update steps on the use count of its context,
+and the rate field of the configuration word plays no part.
+
+Use count in revision B
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the 128 contexts of a lane has a use
+count ``U`` from 0 to 64. The frame-start write of the uniform CDF also
+clears every ``U`` to 0, in the same 128 cycles. When symbol ``n`` is decoded
+in context ``x``, its own use is counted first::
+
+    u = min(U[x] + 1, 64)
+
+``U[x]`` is the count left by the symbols before ``n`` in lane order, so it
+includes the use by symbol ``n - 1`` when that symbol has the same context.
+After symbol ``n``, ``U[x] = u``. Every decoded symbol counts once, whatever
+its value, including the symbols that a substream decodes on zeros after an
+underrun. The adaptation of symbol ``n`` uses the shift below.
+
+.. list-table:: Adaptation shift in revision B
+   :header-rows: 1
+
+   * - ``u``
+     - Shift ``r``
+   * - 1 to 7
+     - 4
+   * - 8 to 63
+     - 5
+   * - 64
+     - 6
+
+The first seven uses of a context in a frame therefore adapt with shift 4,
+the 8th to the 63rd with shift 5, and the 64th and every later use with
+shift 6. The count stops at 64 and never wraps. The update formula above is
+the same in both revisions.
 
 CDF visibility
 ~~~~~~~~~~~~~~
@@ -286,6 +346,13 @@ with every update up to ``n - 1``, so no update is lost. Only a context that
 symbols ``n - 1`` and ``n`` share is affected: symbol ``n`` then sees the CDF
 as it was before symbol ``n - 1``'s update. The reference encoder applies
 exactly this rule.
+
+The use count of revision B has no such lag. The count that symbol ``n``
+sees includes the use by symbol ``n - 1``, because a use is known once the
+context is, a stage before the update is made. Symbol ``n`` is therefore
+compared against the CDF with the updates up to ``n - 2`` and adapted with
+the shift that follows from every use up to and including its own. The
+reference encoder applies both rules.
 
 Hold rule
 ---------
@@ -384,7 +451,57 @@ four, four and three frequencies (``c[1:4]``, ``c[5:8]``, ``c[9:12]``,
 ``c[13:15]``), 15 bits each from bit 0. The spare bits of every SRAM (4 in SRAMs 0 to 2, 19 in SRAM 3) are
 written as zero. Nine of SRAM 3's spare bits are reserved for the late change
 of the adaptation rate. The adaptation shift comes from a per-symbol rate register at the
-S2 to S3 boundary, loaded from the frame's rate.
+S2 to S3 boundary. Revision A loads it from the frame's rate.
+
+Use count in the lane pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision B the use count of a context is stored with its CDF, in seven of
+the nine reserved bits of SRAM 3.
+
+.. list-table:: SRAM 3 word in revision B
+   :header-rows: 1
+
+   * - Bits
+     - Contents
+   * - 44:0
+     - ``c[13]`` to ``c[15]``, 15 bits each from bit 0
+   * - 51:45
+     - use count ``U`` (0 to 64)
+   * - 63:52
+     - zero
+
+The frame-start write of the uniform CDF writes ``U = 0`` in the same word, so
+the clear takes no cycle of its own. The count travels with the CDF word and
+passes three bypass points, so that the count of symbol ``n`` includes the
+use by ``n - 1``:
+
+.. list-table:: Bypass points of the use count
+   :header-rows: 1
+
+   * - Stage of symbol ``n``
+     - Count taken when the context matches
+   * - S1
+     - The first bypass replaces the SRAM word, count bits included, with the
+       update of symbol ``n - 3`` (written at the edge at which ``n`` is read)
+       or the newer update of ``n - 2`` (made in S3 in the same cycle). Without
+       a match the SRAM's count holds every use up to ``n - 4``.
+   * - S2
+     - Symbol ``n - 1`` is in S3, and its count ``u`` replaces the count from
+       S1. S2 forms ``u = min(U + 1, 64)`` for symbol ``n`` and its shift, which
+       are loaded into the rate register and a count register at the S2 to S3
+       boundary.
+   * - S3
+     - The update of symbol ``n`` writes its ``u`` into SRAM 3 with the adapted
+       CDF, and passes it on to the S1 bypass of symbols ``n + 2`` and ``n +
+       3`` and to the S2 bypass of ``n + 1``.
+
+The S1 selects are those of the CDF bypass, and the S2 select compares the
+contexts of ``n`` and ``n - 1`` a cycle ahead, as the S3 select of the CDF
+does. The S3 bypass of the CDF, which makes the update of ``n - 1`` the base
+of the adaptation of ``n``, needs no count of its own, since ``u`` is formed
+a stage earlier. Holds stop the count registers with the stages. The lanes
+ignore ``cfg_rate``.
 
 Lane frame control
 ~~~~~~~~~~~~~~~~~~
@@ -420,8 +537,10 @@ bank ``index[11:10]`` selects the SRAM and ``index[9:2]`` the row, so one
 SRAM of a bank is enabled per read.
 
 Each lane has a request register at the codebook's edge. Every cycle each
-bank grants one of the lanes whose request targets it, by fixed priority
-with lane 0 highest, and the losers retry in the next cycle. The four bank
+bank grants one of the lanes whose request targets it, and the losers retry
+in the next cycle. In revision A the grant goes by fixed priority with lane
+0 highest. In revision B it goes to the oldest request (see "Bank
+arbitration in revision B"). The four bank
 arbiters are one module (``vqd_bank_arbiter``). A lane's request is accepted
 only while its return queue has a free entry, which is reserved at
 acceptance. Bank latency is fixed, so returns reach each lane's queue in
@@ -429,11 +548,12 @@ issue order. The queue depth is ``RETURN_QUEUE_DEPTH``, set to 9 at the first sy
 (see "Cell counts").
 
 A request taken at edge ``t`` gives ``ret_valid`` in the cycle after edge
-``t + 4``. The request register frees at its grant, and ``req_ready`` is
+``t + 4`` when it is granted in its first cycle, and each cycle that it
+waits for its bank adds one. The request register frees at its grant, and ``req_ready`` is
 registered, so a lane can place a request at most every second cycle, which
 covers its rate of one index in three cycles.
 
-Fixed priority does not bound the wait of lanes 2 and 3: two or three higher
+In revision A, fixed priority does not bound the wait of lanes 2 and 3: two or three higher
 lanes that keep one bank busy hold it in every cycle. One bank serves at most
 one index per cycle, so a frame whose indices all fall in one bank decodes at
 that rate whatever the arbitration. The waits end when the higher lanes run
@@ -453,6 +573,79 @@ second beat and the data of the latest half-0 beat. A request for that bank
 is not granted in that cycle and retries in the next. A request taken at the
 edge that takes the second beat, or later, reads the new vector. ``cbw_idle``
 is high from the first edge of a core reset.
+
+Bank arbitration in revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request waits from the first cycle in which its lane's request register is
+valid and its return queue has a free entry, and only a waiting request can
+be granted. Since the entry is reserved when the request is taken, a request
+waits from its first cycle in the register, which is the cycle after the
+edge that takes it. A waiting request stays eligible until its grant,
+because the register holds it and its reserved entry can't be lost, as the
+queue only drains.
+
+Each bank grants, among the waiting requests that target it, the one that
+began to wait earliest. Among requests that began to wait in the same cycle,
+the lowest lane number wins.
+
+The arbiter keeps a 2-bit wait count for each lane, which is 0 in the first
+cycle of a request's wait and grows by one in each later cycle until the
+grant. Six older-than bits, one for each pair of lanes, are formed from the
+four counts: lane ``a`` goes before lane ``b`` when its count is higher, or
+when the counts are equal and ``a < b``. Of two waiting requests, the one
+that began to wait earlier has the higher count in every cycle, so these
+bits give exactly the order above. They are formed once, beside the counts,
+and shared by the four bank grants. The arbitration moves grants in time
+only. Each request still reads the vector of its index, and each lane's
+returns keep their issue order.
+
+A request that begins to wait in cycle ``t`` is granted in cycle ``t + 3`` at
+the latest. Take request ``R`` of lane ``l`` for bank ``k``, waiting from
+cycle ``t``:
+
+1. The requests that bank ``k`` can grant before ``R`` are those that are
+   waiting in cycle ``t``, target ``k`` and are older than ``R``. There are at
+   most three, one in the request register of each other lane. Call them the
+   set ``P``.
+2. Every other request is younger than ``R`` and never granted at bank ``k``
+   while ``R`` waits. A request of cycle ``t`` with a higher lane number is
+   younger by the tie rule. A request that begins to wait after ``t`` is
+   younger by its age. This includes the next request of a lane in ``P``
+   that is granted in cycle ``g``: its register frees at the grant and
+   ``req_ready`` is registered, so the next request is taken at the end of
+   cycle ``g + 1`` at the earliest and waits from ``g + 2``.
+3. While ``R`` waits, bank ``k`` grants a request in every cycle. A bank
+   withholds its grant only in the cycle of a codebook write, and no write
+   meets a waiting request (see below). The grant goes to the oldest waiting
+   request for ``k``, which is ``R`` or a member of ``P``, and a granted
+   member of ``P`` never waits again.
+4. Each cycle from ``t`` on therefore grants either ``R`` or a member of
+   ``P`` not granted before, so ``R`` is granted by cycle ``t + |P| <= t +
+   3``.
+
+The bound is reached when all four lanes begin to wait for one bank in the
+same cycle: lane 3 is granted three cycles later. It holds when all four
+lanes target one bank in every cycle, since the proof puts no condition on
+the other requests. A wait count therefore never passes 3, and two bits hold
+it. The counts and the age order agree in every cycle by induction: while
+every count has stayed within 0 to 3 the older-than bits give the age order,
+and the bound then keeps the next counts within 0 to 3.
+
+Codebook writes withhold a bank's grant for one cycle, but they come only
+while the codebook is idle. The parser starts a load only when no lane has
+an index waiting or a frame in progress, and no lane can start one before
+the next configuration, which follows the load in the stream, so no request
+is held while a write is made. A write that met a waiting request would
+delay it by a cycle and could carry its count past 3, so the bound relies on
+this rule.
+
+Credit stalls are not part of the wait. A lane whose return queue has no
+free entry gets no ``req_ready``, and its next index stays in its index FIFO
+(``idx_valid`` high) without waiting in the sense above. The stall ends when
+the assembler takes a vector from the queue, so its length is set by
+``ret_ready`` and finally by ``vec_tready``. Once taken, a request is
+granted within its bound whatever the other lanes' credits.
 
 Assembler
 ---------
