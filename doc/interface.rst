@@ -8,6 +8,11 @@ codebook partitions are joined by the interfaces below. The bitstream's
 packets, which carry the configuration, are given in the specification
 (Geyserite-VQD specification, "Bitstream format").
 
+Both revisions of the design (Geyserite-VQD specification, "Revisions") have
+the same ports. They differ at the ports in the meaning of the configuration
+word's rate field and in the waits of the codebook, and the sections below
+give both where they differ.
+
 Ports
 -----
 
@@ -131,7 +136,7 @@ every flag. Codebook contents that were never loaded are undefined.
    * - ``cfg_rate``, ``cfg_width``, ``cfg_length``
      - in
      - 2, 12, 16
-     - rate code, row width ``W``, band length ``L``
+     - rate code (ignored in revision B), row width ``W``, band length ``L``
    * - ``cfg_column``
      - in
      - 48
@@ -252,10 +257,76 @@ Configuration
 -------------
 
 The decoder has no register that software writes. Its configuration comes in
-the bitstream: configuration packets carry the adaptation rate, the row width
-and the band length of a frame, and codebook-load packets write vectors.
-Their formats are given in the specification (Geyserite-VQD specification,
-"Bitstream format").
+the bitstream: configuration packets carry the row width and the band length
+of a frame, and codebook-load packets write vectors. Their formats are given
+in the specification (Geyserite-VQD specification, "Bitstream format").
+
+.. list-table:: Rate field of the configuration word (bits 59:58)
+   :header-rows: 1
+
+   * - Revision
+     - Meaning
+     - Values
+   * - A
+     - adaptation rate code: every update of the frame uses the shift ``4 +
+       rate``
+     - 0, 1 and 2. Code 3 drops the configuration word and sets
+       ``err_packet``.
+   * - B
+     - reserved: each update's shift steps on its context's use count
+       (Geyserite-VQD specification, "Use count in revision B")
+     - written as zero by the encoder. Every value is accepted and ignored, so
+       only ``W`` = 0 or ``L`` = 0 drops a configuration word.
+
+Codebook waits and latency
+--------------------------
+
+A lane's index reaches the codebook's request register and waits there for
+its bank. In revision A each bank grants the lowest waiting lane, and the
+wait of lanes 2 and 3 has no bound. In revision B
+each bank grants the request that began to wait earliest, the lowest lane
+among those of one cycle, and no request waits more than 3 cycles, even with
+all four lanes on one bank in every cycle (Geyserite-VQD specification, "Bank
+arbitration in revision B"). A lane whose return queue is full gets no
+``idx_ready`` until the assembler takes a vector from that queue, and this
+stall comes before the wait.
+
+The latency from an index to its vector follows from the specification's
+figures. The index is taken in cycle ``e`` (``idx_valid`` and ``idx_ready``
+high). The table gives the cycles of each step when ``vec_tready`` stays
+high, no earlier vector of the lane waits in its return queue or in the
+assembler's input register, and the vector completes a pair of its band.
+
+.. list-table:: Latency from ``idx_`` to ``vec_``
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - request register, valid from cycle ``e + 1``
+     - 1
+   * - wait for the bank
+     - revision A: no bound for lanes 2 and 3. Revision B: 0 to 3
+   * - bank read and return queue, from the grant to ``ret_valid``
+     - 4
+   * - assembler input register, beat grant and output slice, from the
+       ``ret_`` transfer to ``vec_tvalid``
+     - 2, and up to 3 more while the pairs of the other three lanes go first
+       in the round robin
+   * - total, from cycle ``e`` to the first cycle of ``vec_tvalid``
+     - revision B: 7 to 13
+
+The first vector of a pair waits in its band's holding register and leaves
+with the second, which is the band's next index. A vector behind others of
+its lane leaves after them, at the rate at which the NPU takes beats.
+
+For the NPU's tile buffer, revision B bounds the delay that bank conflicts
+add to any one vector at 3 cycles. In those cycles the port carries at most
+three beats, so a tile buffer that waits for a delayed vector holds at most
+three beats (six vectors) more than in a run without conflicts. When all four
+lanes keep one bank busy, revision B gives the bank's grants to the four
+lanes in turn, so the four lanes' bands advance at the same rate. Revision A
+gives no such figure: lanes 0 and 1 can take one bank in every cycle, and
+lanes 2 and 3 then wait until those lanes run out of words or indices.
 
 Where requests meet
 -------------------
@@ -270,9 +341,12 @@ Where requests meet
        ``n - 2``, and its own update is applied on top of ``n - 1``'s. The
        result does not depend on holds or timing.
    * - Two or more lanes on one bank in one cycle
-     - The lowest-numbered lane is granted and the others retry in the next
-       cycle. Each lane's returns stay in its issue order. Fixed priority
-       does not bound the wait of lanes 2 and 3.
+     - Revision A: the lowest-numbered lane is granted and the others retry in
+       the next cycle. Fixed priority does not bound the wait of lanes 2 and
+       3. Revision B: the request that began to wait earliest is granted, the
+       lowest lane among requests that began in the same cycle, and no
+       request waits more than 3 cycles. In both, each lane's returns stay in
+       its issue order and every request reads the vector of its index.
    * - A codebook write against reads
      - Writes come only while the codebook is idle, so they meet no read in
        a legal stream. The write takes its bank in the cycle after its second
