@@ -568,9 +568,7 @@ def case_malformed(revision="a"):
         # between the frames
         stream += [(0, vm.data_header([(0, 0), (1, 0), (2, 1)]))] + decoy_words(rng, 2) + [(1, 0)]
         stream += [(0, vm.data_header([(3, 0), (4, 0), (5, 0), (6, 1)])), (1, vm.config_word(1, 4, 2))]
-        # rate code 3 is legal in revision B, so there the first word is dropped for L = 0
-        illegal = vm.config_word(3, 5, 2) if revision == "a" else vm.config_word(3, 5, 0)
-        stream += [(1, illegal), (1, vm.config_word(0, 0, 2))]
+        stream += [(1, vm.config_word(3, 5, 2)), (1, vm.config_word(0, 0, 2))]
         cut_load = [(0, vm.load_header(partial, 4))]
         for index in range(partial, partial + 3):
             cut_load += [(0, decoy_values[index] & vm.MASK64), (0, decoy_values[index] >> 64)]
@@ -721,6 +719,28 @@ def pairings(rng):
     return pairs
 
 
+# The lane counterexamples of the protocol model, each an 8th use of a context by substream 3, told
+# apart by which of the three symbols before it in lane order share its context.
+MODEL_PATTERNS = {
+    frozenset({3}): "no S1 count bypass",
+    frozenset({2}): "no S2 count bypass",
+    frozenset({1}): "previous use missed",
+    frozenset({1, 2, 3}): "own use missed",
+}
+
+
+def model_patterns(frame, lane):
+    contexts = [vm.band_symbols(frame, vm.SUBSTREAMS * lane + t)[1] for t in range(vm.SUBSTREAMS)]
+    order = [contexts[n % vm.SUBSTREAMS][n // vm.SUBSTREAMS] for n in range(vm.SUBSTREAMS * len(contexts[0]))]
+    found = set()
+    for n, _, uses, _ in use_events(frame, lane):
+        if uses == 8 and n % vm.SUBSTREAMS == 3:
+            sharing = frozenset(d for d in (1, 2, 3) if order[n - d] == order[n])
+            if sharing in MODEL_PATTERNS:
+                found.add(MODEL_PATTERNS[sharing])
+    return found
+
+
 def must_differ(name, stream, intended, revision, **variant):
     frames = vm.decode_stream(stream, revision=revision, **variant).frames
     if [frame.indices for frame in frames] == intended:
@@ -757,7 +777,7 @@ def case_rate_steps(revision="b"):
     must_differ("rate_steps", stream, [frame.indices], "a")
     return Case("rate_steps", "contexts cross 8 and 64 uses with the previous use nine symbols back or more, and "
                 "one context of each lane passes 128 uses", stream, [frame.indices],
-                run="``+cases=revision_b/rate_steps``, any input gaps and ``vec_tready`` pattern")
+                run="``+cases=rate_steps``, any input gaps and ``vec_tready`` pattern (run ``one_context``)")
 
 
 def bypass_plan(rng):
@@ -789,6 +809,9 @@ def case_rate_bypass(revision="b"):
         for distance in (1, 2, 3):
             if crossings(events, lambda d: d == distance) < {8, vm.USE_LIMIT}:
                 raise vm.ModelError(f"rate_bypass: lane {lane} lacks a crossing at distance {distance}")
+        missing = set(MODEL_PATTERNS.values()) - model_patterns(frame, lane)
+        if missing:
+            raise vm.ModelError(f"rate_bypass: lane {lane} lacks the model's patterns {sorted(missing)}")
     stream = flat(vm.load_packets_for(used_indices(frame), codebook))
     stream += flat(frame_packets(frame, revision))
     for missing in (1, 2, 3):
@@ -797,9 +820,8 @@ def case_rate_bypass(revision="b"):
     must_differ("rate_bypass", stream, [frame.indices], "a")
     return Case("rate_bypass", "in every lane, contexts reach their 8th and 64th uses one, two and three symbols "
                 "after their 7th and 63rd, in all six pairs of substreams", stream, [frame.indices],
-                run="two runs: ``+cases=revision_b/rate_bypass`` with no input gaps and ``vec_tready`` high, "
-                "then ``+cases=revision_b/rate_bypass +gaps=85 +ready=sweep``, which holds the lane between the "
-                "two uses")
+                run="two runs: ``skew``, with no input gaps and ``vec_tready`` high, then ``hold_sweep``, with "
+                "85% input gaps and ``+ready=sweep``, which holds the lane between the two uses")
 
 
 def case_rate_frames(revision="b"):
@@ -851,41 +873,47 @@ def case_rate_frames(revision="b"):
     return Case("rate_frames", "contexts cross 64 and 8 uses at each distance in the last six groups of a frame, "
                 "the last at each lane's last symbol, and the next frame counts the same contexts from zero",
                 stream, intended,
-                run="two runs: ``+cases=revision_b/rate_frames`` with no input gaps and ``vec_tready`` high, "
-                "so that the next configuration reaches each lane before its frame ends and waits in its pending "
-                "register, then the same with ``+ready=burst``")
+                run="two runs: ``skew``, with no input gaps and ``vec_tready`` high, so that the next "
+                "configuration reaches each lane before its frame ends and waits in its pending register, then "
+                "``credit_stalls``, with ``+ready=burst``")
 
 
 def case_rate_field(revision="b"):
-    # The encoder ignores the rate, and the configuration words carry codes 1, 2 and 3. One index of each
-    # frame's palette takes more than half of every band, so that its contexts pass 64 uses.
+    # The encoder ignores the rate, and the two frames' configuration words carry codes 1 and 2. A word
+    # with code 3 and the second frame's W and L comes between them and is dropped as in revision A. One
+    # index of each frame's palette takes more than half of every band, so that its contexts pass 64 uses.
     rng = random.Random(204)
     codebook = vector_table(1204)
     frames = []
-    for rate in (1, 2, 3):
+    for rate in (1, 2):
         palette = rng.sample(range(vm.CODEBOOK_SIZE), 24)
         bands = [[palette[0] if rng.random() < 0.6 else rng.choice(palette) for _ in range(vm.GROUPS * 2)]
                  for _ in range(vm.BANDS)]
         frames.append(vm.Frame(rate, 16, 2, bands))
     stream = flat(vm.load_packets_for(set().union(*(used_indices(frame) for frame in frames)), codebook))
-    for frame in frames:
+    for number, frame in enumerate(frames):
+        if number:
+            stream += [(1, vm.config_word(3, frame.width, frame.length))]
         words, _ = vm.encode_frame(frame, revision)
         stream += [(1, vm.config_word(frame.rate, frame.width, frame.length))] + flat(vm.data_packets(words))
-    for frame in frames:
+    for number, frame in enumerate(frames):
         for lane in range(vm.LANES):
             if crossings(use_events(frame, lane), lambda d: True) < {8, vm.USE_LIMIT}:
-                raise vm.ModelError(f"rate_field: lane {lane} of frame {frame.rate - 1} misses a step")
+                raise vm.ModelError(f"rate_field: lane {lane} of frame {number} misses a step")
 
     # a decoder that takes the shift from the field must fail on every frame
-    parsed, _, _ = vm.parse_stream(stream, revision)
+    parsed, _, _ = vm.parse_stream(stream)
+    if len(parsed) != len(frames):
+        raise vm.ModelError(f"rate_field: {len(parsed)} frames parsed, {len(frames)} sent")
     for frame, intended in zip(parsed, frames):
         vm.decode_frame(frame, revision="a")
         if frame.indices == intended.indices:
             raise vm.ModelError(f"rate_field: frame {frame.number} decodes correctly at shift {4 + frame.rate}")
-    return Case("rate_field", "three frames with rate codes 1, 2 and 3 in their configuration words, which "
-                "revision B ignores", stream, [frame.indices for frame in frames],
-                run="``+cases=revision_b/rate_field``, any pattern. Every frame decodes and ``err_packet`` "
-                "stays low.")
+    return Case("rate_field", "two frames with rate codes 1 and 2 in their configuration words, which revision B "
+                "ignores, and between them a configuration word with rate code 3, which is dropped",
+                stream, [frame.indices for frame in frames], ["illegal configuration field"],
+                run="``+cases=rate_field``, any pattern (run ``reload``). Both frames decode, and "
+                "``err_packet``, which the dropped word raises, is low again at the end.")
 
 
 DELAY_WORDS = 5
@@ -1127,14 +1155,14 @@ The files have the formats of the revision-A cases (Generated test cases).
 
 The cases are decoded under the rules of revision B. Each context's
 adaptation shift steps on its use count, which is cleared at every frame
-start, and the configuration word's rate field is reserved: the encoder
-writes it as zero and the decoder ignores it. Every case of revision A is
+start, and the configuration word's rate field is reserved. The encoder
+writes it as zero, and the decoder ignores codes 0, 1 and 2. Every case of revision A is
 generated again under these rules with its own name and seeds, and its
-configuration words carry a zero rate field. Two of them differ in more than
-their coding. In ``malformed`` the configuration word with rate code 3, which
-revision B accepts, has ``L`` = 0 instead, so that it is still dropped.
-``delayed_words`` searches its own range of seeds for the word that each
-lane's hold must wait for.
+configuration words carry a zero rate field. Rate code 3 stays illegal, so
+the configuration word with that code in ``malformed`` is dropped and flagged
+as in revision A. ``delayed_words`` differs in more than its coding: it
+searches its own range of seeds for the word that each lane's hold must wait
+for.
 
 Four cases are new. Each of them fails, as the generator checks, when it is
 decoded with the rules of revision A, and the first three use ``W`` = 1, so
@@ -1155,16 +1183,28 @@ The generator also checks that ``rate_bypass`` fails when the count is
 carried over one of the three distances and not over the others, and that
 ``rate_frames`` fails when the counts are kept from one frame to the next.
 
-The bench reads ``tests/cases/NAME``, so the cases of this folder are named
-with it (``+cases=revision_b/workload``). Symbols that share a context one,
-two or three apart in lane order stay that far apart in every hold, since a
+The revision-B bench reads its cases from ``tests/cases/revision_b`` and
+takes their plain names (``+cases=workload``). The runs named above are those
+of the revision-B sign-off configuration of the top. Symbols that share a
+context one, two or three apart in lane order stay that far apart in every
+hold, since a
 hold stops the whole lane. In the cycles in which the lane advances, each
 distance meets its own bypass point: the count of symbol ``n - 3`` at the
 SRAM read of symbol ``n``, that of ``n - 2`` in the same cycle, and that of
 ``n - 1`` in the next. With 85% input gaps and ``+ready=sweep`` the holds
 fall at every combination of slot and substream, so also between two uses
-of a context. The revision-A runs apply unchanged to the cases of the same
-names here.
+of a context. Symbols of different rounds, such as substream 3's symbol and
+the next symbol of substream 0, never share a context, because they are in
+different slots and the slot is part of the context.
+
+In every lane ``rate_bypass`` also holds the lane patterns of the protocol
+model's revision-B counterexamples, which the generator checks: an 8th use by
+substream 3 whose context is shared among the three symbols before it by
+``n - 3`` alone, by ``n - 2`` alone, by ``n - 1`` alone, and by all three.
+The fifth pattern, the ``n - 2`` case with a one-cycle hold while symbol
+``n - 1`` is in S2, is met in ``hold_sweep`` only where the random holds
+place it, which the bench can't observe at the ports. The revision-A runs
+apply unchanged to the cases of the same names here.
 """
 
 REVISION_B_TABLE = """

@@ -518,17 +518,28 @@ def test_rate_field_ignored():
     words = vm.encode_frame(frame, "b")[0]
     assert (vm.config_packet(vm.Frame(2, 4, 4, []), "b")[0][1] >> 58) & 3 == 0
     results = []
-    for rate in range(4):
+    for rate in range(3):
         stream = [(1, vm.config_word(rate, frame.width, frame.length))] + gen_cases.flat(vm.data_packets(words))
         result = decoded_b(stream)
         assert len(result.frames) == 1 and result.err_packet == 0 and not result.events, f"rate {rate}"
         assert result.frames[0].indices == frame.indices
         results.append(result.frames[0].adaptation_shifts)
     assert all(shifts == results[0] for shifts in results)
-    # code 3 is legal, W = 0 and L = 0 are still dropped
-    for word in (vm.config_word(3, 0, 4), vm.config_word(3, 4, 0)):
-        result = decoded_b([(1, word)] + b_stream([frame]))
-        assert len(result.frames) == 1 and result.err_packet == 0 and len(result.events) == 1
+
+
+def test_rate_code_3_dropped_in_both_revisions():
+    rng = random.Random(47)
+    frame = random_frame(rng, rate=0, length=2, source="palette")
+    for revision in ("a", "b"):
+        words = vm.encode_frame(frame, revision)[0]
+        stream = [(1, vm.config_word(3, frame.width, frame.length))] + vm.config_packet(frame, revision)
+        stream += gen_cases.flat(vm.data_packets(words))
+        result = vm.decode_stream(stream, revision=revision)
+        assert len(result.frames) == 1 and result.frames[0].indices == frame.indices, revision
+        assert [text for _, text in result.events] == ["illegal configuration field"], revision
+        assert result.err_packet == 0, revision
+        result = vm.decode_stream(stream + [(1, vm.config_word(3, frame.width, frame.length))], revision=revision)
+        assert len(result.frames) == 1 and result.err_packet == 1, revision
 
 
 def test_round_trip_revision_b():

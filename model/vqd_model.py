@@ -197,7 +197,7 @@ def encode_lane(frame, lane, revision="a"):
 
 
 def encode_frame(frame, revision="a"):
-    if revision == "a" and frame.rate not in (0, 1, 2):
+    if frame.rate not in (0, 1, 2):
         raise ModelError("illegal frame configuration")
     if not 1 <= frame.width <= 4095 or not 1 <= frame.length <= 65535:
         raise ModelError("illegal frame configuration")
@@ -468,7 +468,7 @@ def packet_payload_length(header):
     return 0
 
 
-def parse_stream(stream, revision="a"):
+def parse_stream(stream):
     frames = []
     events = []
     codebook = [None] * CODEBOOK_SIZE
@@ -512,7 +512,7 @@ def parse_stream(stream, revision="a"):
             rate = (header >> 58) & 3
             width = (header >> 46) & 0xFFF
             length = (header >> 30) & 0xFFFF
-            if (revision == "a" and rate > 2) or width == 0 or length == 0:
+            if rate > 2 or width == 0 or length == 0:
                 flag(start, "illegal configuration field")
                 continue
             err_packet = 0
@@ -597,7 +597,7 @@ def decode_frame(frame, lag=1, revision="a", count_bypass=COUNT_BYPASS, lane_use
 
 def decode_stream(stream, lag=1, revision="a", count_bypass=COUNT_BYPASS, clear_uses=True):
     """clear_uses=False keeps each lane's use counts from one frame to the next, which the hardware never does."""
-    frames, events, err_packet = parse_stream(stream, revision)
+    frames, events, err_packet = parse_stream(stream)
     lane_uses = None if clear_uses else [[0] * CONTEXTS for _ in range(LANES)]
     for frame in frames:
         decode_frame(frame, lag, revision, count_bypass, lane_uses)
