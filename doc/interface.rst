@@ -275,8 +275,9 @@ in the specification (Geyserite-VQD specification, "Bitstream format").
    * - B
      - reserved: each update's shift steps on its context's use count
        (Geyserite-VQD specification, "Use count in revision B")
-     - written as zero by the encoder. Every value is accepted and ignored, so
-       only ``W`` = 0 or ``L`` = 0 drops a configuration word.
+     - written as zero by the encoder. Codes 1 and 2 are accepted and have no
+       effect. Code 3 drops the configuration word and sets ``err_packet``,
+       as in revision A.
 
 Codebook waits and latency
 --------------------------
@@ -287,7 +288,10 @@ wait of lanes 2 and 3 has no bound. In revision B
 each bank grants the request that began to wait earliest, the lowest lane
 among those of one cycle, and no request waits more than 3 cycles, even with
 all four lanes on one bank in every cycle (Geyserite-VQD specification, "Bank
-arbitration in revision B"). A lane whose return queue is full gets no
+arbitration in revision B"). The bound assumes the load rule of the ``cbw_``
+port: beats only while ``cbw_idle`` is high, after two consecutive idle
+cycles of the registered status. A request that meets the write of a beat
+sent against that rule can wait four cycles. A lane whose return queue is full gets no
 ``idx_ready`` until the assembler takes a vector from that queue, and this
 stall comes before the wait.
 
@@ -307,13 +311,13 @@ assembler's input register, and the vector completes a pair of its band.
    * - wait for the bank
      - revision A: no bound for lanes 2 and 3. Revision B: 0 to 3
    * - bank read and return queue, from the grant to ``ret_valid``
-     - 4
+     - 3
    * - assembler input register, beat grant and output slice, from the
        ``ret_`` transfer to ``vec_tvalid``
      - 2, and up to 3 more while the pairs of the other three lanes go first
        in the round robin
    * - total, from cycle ``e`` to the first cycle of ``vec_tvalid``
-     - revision B: 7 to 13
+     - revision B: 6 to 12
 
 The first vector of a pair waits in its band's holding register and leaves
 with the second, which is the band's next index. A vector behind others of
@@ -349,7 +353,8 @@ Where requests meet
        its issue order and every request reads the vector of its index.
    * - A codebook write against reads
      - Writes come only while the codebook is idle, so they meet no read in
-       a legal stream. The write takes its bank in the cycle after its second
+       a legal stream. A read that meets one anyway is delayed a cycle, and in
+       revision B it can then wait four cycles. The write takes its bank in the cycle after its second
        beat, and a request for that bank in that cycle waits one cycle. A
        request taken at the edge of the second beat, or later, reads the new
        vector.

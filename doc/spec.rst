@@ -155,7 +155,7 @@ A configuration packet is one word and starts a frame.
    * - 59:58
      - revision A: adaptation rate code ``rate``, the shift is ``4 + rate``.
        Revision B: reserved
-     - revision A: 0, 1, 2. Revision B: written as zero, any value accepted
+     - 0, 1, 2. Revision B: written as zero, and 1 and 2 are accepted
    * - 57:46
      - row width ``W`` in positions
      - 1 to 4095
@@ -166,11 +166,10 @@ A configuration packet is one word and starts a frame.
      - zero
      -
 
-In revision A a configuration word with an illegal field (rate code 3,
-``W`` = 0 or ``L`` = 0) is dropped and flagged (``err_packet``). In revision B
-the encoder writes the rate field as zero and the decoder ignores its value,
-so a configuration word is dropped and flagged only for ``W`` = 0 or ``L`` =
-0. Bits 29:0 of the configuration
+A configuration word with an illegal field (rate code 3, ``W`` = 0 or ``L``
+= 0) is dropped and flagged (``err_packet``) in both revisions. In revision B
+the encoder writes the rate field as zero, and codes 0, 1 and 2 have no effect
+on decoding. Bits 29:0 of the configuration
 word and bits 35:0 of the codebook-load header are written as zero and
 ignored. The full-size frame uses ``W`` = 960 and ``L`` = 32,400.
 
@@ -299,7 +298,7 @@ taken from the frame's configuration word, and every symbol of the frame is
 adapted with it.
 
 Revision B. The shift of each update steps on the use count of its context,
-and the rate field of the configuration word plays no part.
+and a legal rate code of the configuration word plays no part.
 
 Use count in revision B
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -548,8 +547,8 @@ issue order. The queue depth is ``RETURN_QUEUE_DEPTH``, set to 9 at the first sy
 (see "Cell counts").
 
 A request taken at edge ``t`` gives ``ret_valid`` in the cycle after edge
-``t + 4`` when it is granted in its first cycle, and each cycle that it
-waits for its bank adds one. The request register frees at its grant, and ``req_ready`` is
+``t + 3`` when it is granted in its first cycle, three cycles after its
+grant, and each cycle that it waits for its bank adds one. The request register frees at its grant, and ``req_ready`` is
 registered, so a lane can place a request at most every second cycle, which
 covers its rate of one index in three cycles.
 
@@ -616,8 +615,8 @@ cycle ``t``:
    ``req_ready`` is registered, so the next request is taken at the end of
    cycle ``g + 1`` at the earliest and waits from ``g + 2``.
 3. While ``R`` waits, bank ``k`` grants a request in every cycle. A bank
-   withholds its grant only in the cycle of a codebook write, and no write
-   meets a waiting request (see below). The grant goes to the oldest waiting
+   withholds its grant only in the cycle of a codebook write, and under the
+   load rule below no write meets a waiting request. The grant goes to the oldest waiting
    request for ``k``, which is ``R`` or a member of ``P``, and a granted
    member of ``P`` never waits again.
 4. Each cycle from ``t`` on therefore grants either ``R`` or a member of
@@ -632,13 +631,17 @@ it. The counts and the age order agree in every cycle by induction: while
 every count has stayed within 0 to 3 the older-than bits give the age order,
 and the bound then keeps the next counts within 0 to 3.
 
-Codebook writes withhold a bank's grant for one cycle, but they come only
-while the codebook is idle. The parser starts a load only when no lane has
-an index waiting or a frame in progress, and no lane can start one before
-the next configuration, which follows the load in the stream, so no request
-is held while a write is made. A write that met a waiting request would
-delay it by a cycle and could carry its count past 3, so the bound relies on
-this rule.
+The bound assumes the load rule of the ``cbw_`` port: beats come only while
+``cbw_idle`` is high, and a load starts only after the parser's registered
+status has shown the codebook and every lane idle for two consecutive cycles
+(see "Codebook"). The parser starts a load only when no lane has an index
+waiting or a frame in progress, and no lane can start one before the next
+configuration, which follows the load in the stream, so no request is held
+while a write is made. A write withholds its bank's grant for one cycle, so
+one that met a waiting request would delay it by a cycle and could carry its
+count past 3. At the codebook's own ports, a request that arrives in the
+cycle of a load's second beat, against the load rule, makes lane 3 wait four
+cycles when all four lanes present an index of the written bank.
 
 Credit stalls are not part of the wait. A lane whose return queue has no
 free entry gets no ``req_ready``, and its next index stays in its index FIFO
@@ -1274,6 +1277,7 @@ The models found the following:
 The rate-class variants of the lane run with the count check removed, so that
 each fault is seen as a wrong shift rather than as a wrong count one or more
 uses earlier.
+
 
 Writing the revision B models settled these points:
 
