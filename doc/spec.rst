@@ -1202,7 +1202,9 @@ The models found the following:
   all four lanes present an index of the written bank in the cycle of that
   beat, lane 3 waits four cycles (``codebook_b_read_meets_write``). At the
   top the parser's load rule prevents this, but the codebook partition alone
-  does not.
+  does not. The counterexample lies outside the interface's rules, and no
+  test reproduces it: the codebook bench keeps to the load rule and fails a
+  beat that breaks it.
 * Under fixed priority, lanes 0 and 1, each sending its next index as soon as
   ``req_ready`` returns, hold lane 2 off for four cycles. Oldest-first grants
   lane 2 in the second cycle of its wait.
@@ -1278,6 +1280,22 @@ The rate-class variants of the lane run with the count check removed, so that
 each fault is seen as a wrong shift rather than as a wrong count one or more
 uses earlier.
 
+Each counterexample is a test, except ``codebook_b_read_meets_write``. The
+codebook's bench (``vqd_codebook_tb``) starts every run with a directed
+sequence for each codebook variant and for the bound: ``bound``,
+``fixed_priority``, ``ties``, ``one_bit_count`` (both of its variants) and
+``wait_from_offer``. Each checks the exact grant order through the cycles of
+``ret_valid``, and each failed on revision A's arbiter or on a copy of
+revision B's with the variant's fault, as its variant predicts. The lane
+variants are 8th uses of a context by substream 3 that share it with symbol
+``n - 3`` alone (``lane_b_no_s1_count_bypass``), ``n - 2`` alone
+(``lane_b_no_s2_count_bypass`` and, with a hold, ``lane_b_count_select_not_held``),
+``n - 1`` alone (``lane_b_previous_use_missed``) or all three
+(``lane_b_own_use_missed``). The case generator checks that every lane of
+the revision-B case ``rate_bypass`` holds all four, and the top's bench runs
+it without holds (``skew``) and with them (``hold_sweep``). The hold of
+``lane_b_count_select_not_held`` falls there only where the random holds
+place it, which the bench can't observe.
 
 Writing the revision B models settled these points:
 

@@ -1,9 +1,7 @@
-diff --git a/tb/vqd_codebook_tb.sv b/tb/vqd_codebook_tb.sv
-new file mode 100644
-index 0000000..a4050fa
---- /dev/null
-+++ b/tb/vqd_codebook_tb.sv
-@@ -0,0 +1,396 @@
+diff -ruN a/tb/vqd_codebook_tb.sv b/tb/vqd_codebook_tb.sv
+--- a/tb/vqd_codebook_tb.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/tb/vqd_codebook_tb.sv	2026-12-23 09:43:04.809386012 +0000
+@@ -0,0 +1,515 @@
 +module vqd_codebook_tb;
 +
 +  timeunit 1ns;
@@ -214,6 +212,8 @@ index 0000000..a4050fa
 +  endfunction
 +
 +  // driver and checker
++  bit directed = 1'b0;
++  bit idle_before = 1'b0;
 +  longint cycle = 0;
 +  longint last_progress = 0;
 +  bit traffic = 1'b0;
@@ -300,7 +300,15 @@ index 0000000..a4050fa
 +    end else begin
 +      ready_next = 4'b1111;
 +    end
-+    ret_ready <= traffic ? ready_next : 4'b0;
++    ret_ready <= traffic ? ready_next : {LANES{directed}};
++
++    // load rule
++    // beats come only while cbw_idle has been high for two cycles and no lane presents an index, so
++    // no request meets a write and the wait bound applies
++    if (cbw_valid && (cbw_idle !== 1'b1 || !idle_before || req_valid != '0))
++      fail($sformatf("codebook beat against the load rule: cbw_idle %b, before %b, req_valid %b", cbw_idle,
++                     idle_before, req_valid));
++    idle_before = cbw_idle === 1'b1;
 +  end
 +
 +  // The initial block drives the ports and the run state between clock edges, so that no
@@ -319,6 +327,114 @@ index 0000000..a4050fa
 +    end
 +    @(negedge clk_core);
 +    cbw_valid = 1'b0;
++  endtask
++
++  // directed grant orders
++  // Every request targets bank 0. Each lane offers from its first cycle and keeps offering until its
++  // requests are all taken, and ret_ready stays high, so each vector returns three cycles after its
++  // grant. grants names the lane granted in each cycle from the first offer, '.' for none.
++  localparam int DIRECTED_CYCLES = 16;
++  localparam int RETURN_CYCLES = 3;
++
++  int directed_failures = 0;
++
++  function automatic logic [11:0] bank_zero_index(int number);
++    logic [11:0] index;
++    int found;
++    found = 0;
++    for (int slot = 0; slot < LOADED; slot++) begin
++      index = loaded_index(slot);
++      if (index[1:0] == 2'd0) begin
++        if (found == number)
++          return index;
++        found++;
++      end
++    end
++    fail("too few loaded indices in bank 0");
++    return '0;
++  endfunction
++
++  task automatic directed_order(string name, int first [LANES], int count [LANES], string grants);
++    logic [11:0] sent [LANES][$];
++    logic [11:0] index;
++    int taken [LANES];
++    string expected;
++    string seen;
++    string mark;
++    bit offer;
++    bit wrong_data;
++
++    expected = {DIRECTED_CYCLES{"."}};
++    for (int grant = 0; grant < grants.len(); grant++)
++      if (grants[grant] != ".")
++        expected[grant + RETURN_CYCLES] = grants[grant];
++    seen = "";
++    wrong_data = 1'b0;
++    for (int lane = 0; lane < LANES; lane++)
++      taken[lane] = 0;
++
++    @(negedge clk_core);
++    directed = 1'b1;
++    @(negedge clk_core);
++    for (int step = 0; step < DIRECTED_CYCLES; step++) begin
++      mark = ".";
++      for (int lane = 0; lane < LANES; lane++) begin
++        if (ret_valid[lane] && ret_ready[lane]) begin
++          index = sent[lane].size() > 0 ? sent[lane].pop_front() : 12'd0;
++          if (ret_data[128 * lane +: 128] !== vector_of(index, load_pass))
++            wrong_data = 1'b1;
++          mark = mark == "." ? $sformatf("%0d", lane) : "*";
++        end
++
++        offer = step >= first[lane] && taken[lane] < count[lane];
++        req_valid[lane] <= offer;
++        if (offer) begin
++          index = bank_zero_index(8 * lane + taken[lane]);
++          req_index[12 * lane +: 12] <= index;
++          req_tag[3 * lane +: 3] <= 3'(taken[lane]);
++          if (req_ready[lane]) begin
++            sent[lane].push_back(index);
++            taken[lane]++;
++          end
++        end
++      end
++      seen = {seen, mark};
++      @(negedge clk_core);
++    end
++    req_valid <= '0;
++    directed = 1'b0;
++
++    for (int lane = 0; lane < LANES; lane++)
++      if (taken[lane] != count[lane] || sent[lane].size() != 0)
++        wrong_data = 1'b1;
++    if (seen != expected || wrong_data) begin
++      directed_failures++;
++      $display("directed %s: returns %s, expected %s, data %s: FAIL", name, seen, expected,
++               wrong_data ? "wrong" : "right");
++    end else begin
++      $display("directed %s: returns %s: pass", name, seen);
++    end
++    repeat (4) @(negedge clk_core);
++  endtask
++
++  task automatic run_directed();
++    // bound reached, lanes 0 and 1 sending again at once
++    directed_order("bound", '{0, 0, 0, 0}, '{3, 3, 1, 1}, ".01230101");
++
++    // fixed priority would hold lane 2 off behind lanes 0 and 1
++    directed_order("fixed_priority", '{0, 1, 0, 0}, '{3, 3, 1, 0}, ".0210101");
++
++    // ties go to the lower lane
++    directed_order("ties", '{0, 0, 0, 0}, '{1, 1, 0, 0}, ".01");
++
++    // a 1-bit count would grant lane 2 ahead of the older lane 3
++    directed_order("one_bit_count", '{0, 0, 1, 0}, '{2, 1, 1, 1}, ".01320");
++
++    // lane 0's second index waits from its acceptance, not from its offer
++    directed_order("wait_from_offer", '{0, 1, 1, 0}, '{2, 1, 1, 0}, ".0120");
++
++    if (directed_failures > 0)
++      fail($sformatf("%0d directed grant orders wrong", directed_failures));
 +  endtask
 +
 +  task automatic run_traffic();
@@ -378,6 +494,7 @@ index 0000000..a4050fa
 +      fail($sformatf("after reset: cbw_idle %b req_ready %b", cbw_idle, req_ready));
 +    load_codebook();
 +    repeat (2) @(negedge clk_core);
++    run_directed();
 +    run_traffic();
 +
 +    // a second load changes every vector, which later reads must return
@@ -400,11 +517,10 @@ index 0000000..a4050fa
 +  end
 +
 +endmodule
-diff --git a/tb/vqd_tb.sv b/tb/vqd_tb.sv
-index 48f4491..d3cf1cd 100644
---- a/tb/vqd_tb.sv
-+++ b/tb/vqd_tb.sv
-@@ -13,6 +13,7 @@ module vqd_tb;
+diff -ruN a/tb/vqd_tb.sv b/tb/vqd_tb.sv
+--- a/tb/vqd_tb.sv	2026-12-23 09:43:04.800022377 +0000
++++ b/tb/vqd_tb.sv	2026-12-23 09:43:05.038435454 +0000
+@@ -13,6 +13,7 @@
    localparam int BUFFER_WORDS = 3;
    localparam int FIFO_WORDS = 8;
    localparam int HELD_QUIET_CYCLES = 1000;
@@ -412,7 +528,7 @@ index 48f4491..d3cf1cd 100644
  
    // a frame counts as open once this many words have followed its configuration,
    // because by then the configuration has left the 8-word FIFO and the parser
-@@ -197,7 +198,7 @@ module vqd_tb;
+@@ -197,7 +198,7 @@
      int beat_total;
      int frame;
  
@@ -421,7 +537,7 @@ index 48f4491..d3cf1cd 100644
      handle = $fopen(path, "r");
      if (handle == 0)
        fail({"missing case file ", path});
-@@ -214,7 +215,7 @@ module vqd_tb;
+@@ -214,7 +215,7 @@
      if (frame_count < 1 || frame_count > FRAME_LIMIT)
        fail($sformatf("case %s: %0d frames out of range", name, frame_count));
  
@@ -430,7 +546,7 @@ index 48f4491..d3cf1cd 100644
      handle = $fopen(path, "r");
      if (handle == 0)
        fail({"missing case file ", path});
-@@ -222,7 +223,7 @@ module vqd_tb;
+@@ -222,7 +223,7 @@
      $readmemh(path, stream_words, 0, stream_count - 1);
  
      if (expect_count > 0) begin
@@ -439,7 +555,7 @@ index 48f4491..d3cf1cd 100644
        handle = $fopen(path, "r");
        if (handle == 0)
          fail({"missing case file ", path});
-@@ -261,7 +262,7 @@ module vqd_tb;
+@@ -261,7 +262,7 @@
      int handle;
      string path;
      logic [31:0] words [BANDS];
