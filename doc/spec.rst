@@ -616,9 +616,9 @@ cycle ``t``:
    cycle ``g + 1`` at the earliest and waits from ``g + 2``.
 3. While ``R`` waits, bank ``k`` grants a request in every cycle. A bank
    withholds its grant only in the cycle of a codebook write, and under the
-   load rule below no write meets a waiting request. The grant goes to the oldest waiting
-   request for ``k``, which is ``R`` or a member of ``P``, and a granted
-   member of ``P`` never waits again.
+   load rule below no write meets a waiting request. The grant goes to the
+   oldest waiting request for ``k``, which is ``R`` or a member of ``P``, and
+   a granted member of ``P`` never waits again.
 4. Each cycle from ``t`` on therefore grants either ``R`` or a member of
    ``P`` not granted before, so ``R`` is granted by cycle ``t + |P| <= t +
    3``.
