@@ -10,6 +10,7 @@ BUILD := $(ROOT)/build/flow
 LEVEL_DIR := $(BUILD)/$(LEVEL)
 STAGE := python3 $(FLOW_DIR)/stage.py
 OPENROAD_PYTHON := openroad -python -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # kit
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
@@ -213,16 +214,25 @@ route: grt
 	@$(call late_stage_run,route) --inputs $(LEVEL_DIR)/grt.odb $(LATE_SHARED) $(FLOW_DIR)/route.tcl \
 	  --outputs $(LEVEL_DIR)/route.odb $(LEVEL_DIR)/route.def -- $(call layout_run,grt,route)
 
-# database, DEF and netlist of the routed level, then extracted timing at
-# each corner, one corner a session
+# database, DEF and netlist of the routed level, then its wires extracted
+# with the kit's rules and timed in each mode at each corner, one a session.
+# Extraction and timing run in OpenROAD: the router's own extraction read the
+# capacitance of a net 13% lower to 53% higher than the kit's extractor, and
+# its timer counted an output's budget from the early clock arrival at the
+# reference register, with reconvergence credit, where OpenSTA counts it from
+# the late arrival
+FINAL_SPEF := $(LEVEL_DIR)/final/parasitics.spef
+final_timing = SIGNOFF_MODE=$(1) INPUT_DEF=$(LEVEL_DIR)/final.def SPEF=$(FINAL_SPEF) \
+  STAGE_DIR=$(LEVEL_DIR)/final/$(1)/$(2) $(OPENROAD) $(FLOW_DIR)/final_timing.tcl
 final: route
 	@mkdir -p $(LEVEL_DIR)/final
 	@$(call late_stage_run,final) --inputs $(LEVEL_DIR)/route.odb $(LATE_SHARED) $(FLOW_DIR)/final.tcl \
-	  $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/final_timing.tcl \
-	  --outputs $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.def $(LEVEL_DIR)/final.v \
+	  $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/final_timing.tcl \
+	  --outputs $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.def $(LEVEL_DIR)/final.v $(FINAL_SPEF) \
 	  -- $(call layout_run,route,final) \
-	  '&&' INPUT_DB=$(LEVEL_DIR)/final.odb STAGE_DIR=$(LEVEL_DIR)/final/slow $(LAYOUT) $(FLOW_DIR)/final_timing.tcl \
-	  '&&' LIBS='"$(FAST_LIBS)"' INPUT_DB=$(LEVEL_DIR)/final.odb STAGE_DIR=$(LEVEL_DIR)/final/fast $(LAYOUT) $(FLOW_DIR)/final_timing.tcl
+	  '&&' INPUT_DEF=$(LEVEL_DIR)/final.def SPEF=$(FINAL_SPEF) $(OPENROAD) $(FLOW_DIR)/extract.tcl \
+	  $(foreach mode,$(MODES),'&&' $(call final_timing,$(mode),slow) \
+	    '&&' LIBS='"$(FAST_LIBS)"' $(call final_timing,$(mode),fast))
 
 # the routed DEF and the cells' layouts merged into one GDS
 gds: final

@@ -2,8 +2,6 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/corners.tcl
 set_propagated_clock [all_clocks]
 
-# the database and DEF are written ahead of extraction, which drops the
-# router's patches
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)
 write_verilog -remove_cells {TAPCELL* FILLER*} [file rootname $::env(OUTPUT_DB)].v

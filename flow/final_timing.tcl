@@ -1,17 +1,31 @@
-# one corner of the routed level, on extracted wires, in the flow's mode
-set ::clock_tree_built 1
+# one corner and mode of the routed level, on the extracted wires
 file mkdir $::env(STAGE_DIR)
-source $::env(FLOW_DIR)/load.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(STAGE_DIR)/parasitics.spef
-read_spef $::env(STAGE_DIR)/parasitics.spef
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_lef $::env(TECH_LEF)
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(INPUT_DEF)
 
-# port budgets count from the extracted tree
+# the wires are read ahead of the constraints, so that the port budgets
+# count from the extracted tree, and again after them, since a load set
+# after the wires is not timed until they are read again
+set ::clock_tree_built 1
+read_spef $::env(SPEF)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+read_spef $::env(SPEF)
+
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
   > $::env(STAGE_DIR)/setup_paths.txt
-report_checks -path_delay min -group_path_count 20 -digits 1 > $::env(STAGE_DIR)/hold_paths.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 \
+  > $::env(STAGE_DIR)/hold_paths.txt
+report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 -format end -digits 1 \
+  > $::env(STAGE_DIR)/setup_endpoints.txt
+report_checks -path_delay min -group_path_count 100 -endpoint_path_count 1 -format end -digits 1 \
+  > $::env(STAGE_DIR)/hold_endpoints.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(STAGE_DIR)/limits.txt
 report_clock_skew -digits 1 > $::env(STAGE_DIR)/clock_skew.txt
 
