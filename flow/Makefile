@@ -58,6 +58,9 @@ SYNTH_DONT_USE := $(DONT_USE) SDF*
 # placement
 # setup repair aims 10 ps past the period, for the clock tree to come
 SETUP_MARGIN := 10
+# each cell that a level's late change rewires keeps one free site a side
+ECO_ROOM_LEVELS ?= 2
+ECO_ROOM_PADDING ?= 1
 
 # scan
 # chains of at most 600 flip-flops run along a curve over 2.16 um cells; no
@@ -95,6 +98,7 @@ SDC := $(ROOT)/constraints/$(TOP).sdc
 
 export LEVEL TOP FLOW_DIR PLATFORM_DIR TECH_LEF SDC THREADS PDN_STRAP_PITCH PLACE_DENSITY PLACE_SEED PARTITIONS
 export SCAN_CHAINS SYNC_FIRST_STAGES SCAN_CELL SCAN_MAX_LENGTH SCAN_MAX_FANOUT MAX_ROUTING_LAYER SETUP_MARGIN
+export ECO_ROOM_FANIN ECO_ROOM_FANOUT ECO_ROOM_LEVELS ECO_ROOM_PADDING
 export LIBS := $(STD_LIBS) $(MACRO_LIBS)
 export LEFS := $(STD_LEFS) $(MACRO_LEFS)
 
@@ -116,7 +120,7 @@ layout_run = INPUT_DB=$(if $(1),$(LEVEL_DIR)/$(1).odb) OUTPUT_DB=$(LEVEL_DIR)/$(
 # make's command line redoes the stages too
 SETTINGS := LEVEL TOP PLATFORM_DIR THREADS PDN_STRAP_PITCH PLACE_DENSITY PLACE_SEED PARTITIONS \
   SCAN_CHAINS SYNC_FIRST_STAGES SCAN_CELL SCAN_MAX_LENGTH SCAN_MAX_FANOUT MAX_ROUTING_LAYER SETUP_MARGIN \
-  DONT_USE LIBS LEFS
+  DONT_USE LIBS LEFS ECO_ROOM_FANIN ECO_ROOM_FANOUT ECO_ROOM_LEVELS ECO_ROOM_PADDING
 stage_base = $(STAGE) --name $(LEVEL)-$(1) --stamp $(LEVEL_DIR)/$(1).stamp --log $(LEVEL_DIR)/logs/$(1).log
 stage_run = $(stage_base) --variables $(SETTINGS)
 LATE_SETTINGS := FAST_LIBS CTS_SRAM_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SLEW CTS_MAX_SKEW HOLD_MARGIN FILL_CELLS
@@ -177,7 +181,7 @@ scan_swap: taps
 
 place: scan_swap
 	@mkdir -p $(LEVEL_DIR)/place
-	@$(call stage_run,place) --inputs $(LEVEL_DIR)/scan_swap.odb $(SHARED) $(FLOW_DIR)/place.tcl \
+	@$(call stage_run,place) --inputs $(LEVEL_DIR)/scan_swap.odb $(SHARED) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/eco_room.tcl \
 	  --outputs $(LEVEL_DIR)/place.odb -- $(call layout_run,scan_swap,place)
 
 scan_stitch: place
@@ -187,7 +191,7 @@ scan_stitch: place
 
 detail: scan_stitch
 	@mkdir -p $(LEVEL_DIR)/detail/func
-	@$(call stage_run,detail) --inputs $(LEVEL_DIR)/scan_stitch.odb $(SHARED) $(FLOW_DIR)/detail.tcl \
+	@$(call stage_run,detail) --inputs $(LEVEL_DIR)/scan_stitch.odb $(SHARED) $(FLOW_DIR)/detail.tcl $(FLOW_DIR)/eco_room.tcl \
 	  $(FLOW_DIR)/report.tcl $(FLOW_DIR)/timing.tcl \
 	  --outputs $(LEVEL_DIR)/detail.odb $(LEVEL_DIR)/detail/func/summary.txt \
 	  -- $(call layout_run,scan_stitch,detail) \

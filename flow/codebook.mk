@@ -19,6 +19,13 @@ MAX_ROUTING_LAYER := M6
 PLACE_DENSITY := 0.60
 PLACE_SEED := 1
 
+# room for the late change to oldest-first arbitration: the request registers
+# that feed the arbiter, the bank write flags that block it, and the two
+# levels of gates after each, which hold the arbiter
+ECO_ROOM_FANIN :=
+ECO_ROOM_FANOUT := g_lane*.u_request.held_valid* g_lane*.u_request.held_index?0?$* \
+  g_lane*.u_request.held_index?1?$* g_lane*.u_request.credits* g_lane*.u_request.in_ready* bank_write*
+
 # scan
 SCAN_CHAINS := clk_core {0 1 2 3 4 5 6 7 8 9}
 

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 set_dont_use $::env(DONT_USE)
+source $::env(FLOW_DIR)/eco_room.tcl
 
 detailed_placement
 

@@ -22,6 +22,13 @@ MAX_ROUTING_LAYER := M6
 PLACE_DENSITY := 0.62
 PLACE_SEED := 1
 
+# room for the late change, which steps the adaptation rate on a use count
+# carried through the bypasses: the S2 to S3 rate and bypass-select registers,
+# the S3 update registers behind the CDF write data, and two levels of gates
+# ahead of each
+ECO_ROOM_FANIN := u_stage2.rate3* u_stage2.base_from_update3* u_stage3.update*
+ECO_ROOM_FANOUT :=
+
 # scan
 SCAN_CHAINS := clk_core {0 1 2 3 4 5 6 7 8 9}
 

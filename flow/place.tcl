@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 set_dont_use $::env(DONT_USE)
+source $::env(FLOW_DIR)/eco_room.tcl
 
 # timing-driven spreading buffers and sizes on the way; the density leaves
 # room for the clock tree and the late ECOs near each stage

@@ -20,6 +20,10 @@ MAX_ROUTING_LAYER := M7
 PLACE_DENSITY := 0.60
 PLACE_SEED := 1
 
+# no late change reaches the top
+ECO_ROOM_FANIN :=
+ECO_ROOM_FANOUT :=
+
 # scan
 # chains 0 and 1 are the FIFO's write side and 2 to 8 the top's clk_core
 # registers; 9 to 58 pass through to the partitions
