@@ -254,15 +254,15 @@ gds: final
 .PHONY: abstract
 abstract: gds
 	@mkdir -p $(LEVEL_DIR)/abstract
-	@$(call late_stage_run,abstract) --inputs $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.gds $(SHARED) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/abstract_lef.py \
+	@$(call late_stage_run,abstract) --inputs $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.gds $(FINAL_SPEF) $(SHARED) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/abstract_lef.py \
 	  --variables TYPICAL_LIBS ABSTRACT_OPTIONS \
 	  --outputs $(LEVEL_DIR)/abstract/$(TOP).lef $(foreach corner,slow fast typical,$(LEVEL_DIR)/abstract/$(TOP)_$(corner).lib) \
 	  -- grep -v set_driving_cell $(SDC) '>' $(LEVEL_DIR)/abstract/views.sdc \
-	  '&&' VIEW_CORNER=slow SDC=$(LEVEL_DIR)/abstract/views.sdc INPUT_DB=$(LEVEL_DIR)/final.odb STAGE_DIR=$(LEVEL_DIR)/abstract \
+	  '&&' VIEW_CORNER=slow SDC=$(LEVEL_DIR)/abstract/views.sdc SPEF=$(FINAL_SPEF) INPUT_DB=$(LEVEL_DIR)/final.odb STAGE_DIR=$(LEVEL_DIR)/abstract \
 	     $(LAYOUT) $(FLOW_DIR)/abstract.tcl \
-	  '&&' VIEW_CORNER=fast LIBS='"$(FAST_LIBS)"' SDC=$(LEVEL_DIR)/abstract/views.sdc INPUT_DB=$(LEVEL_DIR)/final.odb \
+	  '&&' VIEW_CORNER=fast LIBS='"$(FAST_LIBS)"' SDC=$(LEVEL_DIR)/abstract/views.sdc SPEF=$(FINAL_SPEF) INPUT_DB=$(LEVEL_DIR)/final.odb \
 	     STAGE_DIR=$(LEVEL_DIR)/abstract $(LAYOUT) $(FLOW_DIR)/abstract.tcl \
-	  '&&' VIEW_CORNER=typical LIBS='"$(TYPICAL_LIBS)"' SDC=$(LEVEL_DIR)/abstract/views.sdc INPUT_DB=$(LEVEL_DIR)/final.odb \
+	  '&&' VIEW_CORNER=typical LIBS='"$(TYPICAL_LIBS)"' SDC=$(LEVEL_DIR)/abstract/views.sdc SPEF=$(FINAL_SPEF) INPUT_DB=$(LEVEL_DIR)/final.odb \
 	     STAGE_DIR=$(LEVEL_DIR)/abstract $(LAYOUT) $(FLOW_DIR)/abstract.tcl \
 	  '&&' python3 $(FLOW_DIR)/abstract_lef.py $(LEVEL_DIR)/abstract/$(TOP).lef $(ABSTRACT_OPTIONS)
 
@@ -283,8 +283,8 @@ handoff: abstract
 	  '&&' cp $(LEVEL_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v \
 	  '&&' cp $(LEVEL_DIR)/abstract/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef \
 	  $(foreach corner,$(CORNERS),'&&' cp $(LEVEL_DIR)/abstract/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).lib \
-	    '&&' cp $(LEVEL_DIR)/abstract/$(corner).spef $(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
-	  $(foreach mode,$(MODES),'&&' SIGNOFF_MODE=$(mode) INPUT_DB=$(LEVEL_DIR)/final.odb SPEF=$(LEVEL_DIR)/abstract/slow.spef \
+	    '&&' cp $(FINAL_SPEF) $(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
+	  $(foreach mode,$(MODES),'&&' SIGNOFF_MODE=$(mode) INPUT_DB=$(LEVEL_DIR)/final.odb SPEF=$(FINAL_SPEF) \
 	    OUTPUT_SDC=$(HANDOFF_DIR)/$(TOP)_$(mode).sdc $(LAYOUT) $(FLOW_DIR)/handoff_sdc.tcl)
 
 # checks of the placed design against the floorplan and scan targets

@@ -1,10 +1,8 @@
-# one corner's view of the routed partition; LIBS holds that corner alone
+# one corner's view of the routed partition, on the level's final
+# extraction; LIBS holds that corner alone
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef $::env(STAGE_DIR)/$::env(VIEW_CORNER).spef
-write_spef $spef
-read_spef $spef
+read_spef $::env(SPEF)
 
 # port timing counts from the extracted tree
 read_sdc $::env(SDC)
