@@ -21,7 +21,8 @@ set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # scan enable
-# held at 0 in func and at 1 in shift, the two settings that the chains are tested in
+# held at 0 in func and at 1 in shift, the two settings that the chains are
+# tested in, so no path from scan_en is timed in either mode
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
@@ -55,3 +56,14 @@ set_input_delay {*}$core -max 500 [all_inputs -no_clocks]
 set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$core -max 800 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
+
+# scan ports in func mode
+# scan_en holds every scan flip-flop on its functional input, so nothing from
+# scan_in is captured, and scan_out feeds only the next chain segment's scan
+# input, at the top or in the chip's chain, which func mode leaves unselected
+# too. Setup on these ports is cut in func mode and timed in shift mode against
+# the same budgets; hold stays, since the same paths shift
+if {$mode eq "func"} {
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
+}

@@ -27,7 +27,8 @@ set_clock_uncertainty -setup $fab_setup_uncertainty [get_clocks clk_fab]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_fab}]
 
 # scan enable
-# held at 0 in func and at 1 in shift, the two settings that the chains are tested in
+# held at 0 in func and at 1 in shift, the two settings that the chains are
+# tested in, so no path from scan_en is timed in either mode
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
@@ -85,6 +86,17 @@ set_input_delay {*}$core -max 400 [get_ports $core_scan_inputs]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]
 set_output_delay {*}$core -max 400 [get_ports $core_scan_outputs]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
+
+# scan ports in func mode
+# the chains join the chip's chain in shift mode only. In func mode scan_en
+# holds every scan flip-flop on its functional input, so nothing from scan_in
+# is captured, and scan_out feeds only the chip chain's next scan input, which
+# is unselected too. Setup on these ports is cut in func mode and timed in
+# shift mode against the same budgets; hold stays, since the same paths shift
+if {$mode eq "func"} {
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
+}
 
 # scan enable in the flow
 # scan_en settles between shift and capture while the clocks run slow, so the

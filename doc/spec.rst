@@ -929,7 +929,8 @@ Port budgets
 Every port delay is given against the mean clock arrival at the registers of
 its clock, as sign-off measures it once the clock tree is built. Every input,
 the clock ports included, is driven by a ``BUFx2_ASAP7_75t_R``, and every
-output drives 5 fF. The budgets are the same in both modes.
+output drives 5 fF. The budgets are the same in both modes, except that the
+scan ports are held to theirs for setup in the ``shift`` mode only.
 
 .. list-table:: ``vqd_top`` ports
    :header-rows: 1
@@ -993,7 +994,23 @@ wire and the far side's input logic (800 ps). Its input delay is the part that
 lies before its pin, the far side's register and the wire (500 ps). The minimum
 delays are 0, so each partition keeps its own hold margin at its ports. These
 budgets apply to every port of ``vqd_lane`` and ``vqd_codebook``, the
-registered ``rst_core_n``, ``scan_en`` and the scan ports included.
+registered ``rst_core_n`` and the scan ports included.
+
+The scan ports (``scan_in`` and ``scan_out``) carry data only in the
+``shift`` mode, at every level. In the ``func`` mode ``scan_en`` is held at 0,
+so every scan flip-flop takes its functional input. Nothing that enters at a
+``scan_in`` port is captured, and a ``scan_out`` port feeds only the scan
+input of the next chain segment (a partition's chain leaves through a top
+``scan_out`` port, and the top's join the chip's chain), which is not selected
+either. Their setup is therefore cut in the ``func`` mode, by a false path
+from the ``scan_in`` ports and one to the ``scan_out`` ports, and timed in the
+``shift`` mode against the budgets above. Their hold is checked in both modes,
+since the same paths shift. ``scan_en`` is a constant in both modes and has
+no timed path; only the flow's setting times it. Chip integration joins the
+top's scan ports to the chip's scan chain alone, shifted at 100 MHz with
+``scan_en`` at 1, so the top's ``func`` hand-off constraints carry the cut and
+its ``shift`` constraints the 400 ps budgets. Before the cut, the codebook's
+worst ``func`` setup path ran to ``scan_out[6]``.
 
 At the first synthesis, timed at the slow corner without wires or repair, a
 register reached an output pin in 78 ps in the lane and 92 ps in the codebook.
@@ -1033,7 +1050,8 @@ cut. No clock group or full false path is used, so no crossing loses its bound.
        within one cycle.
 
 The lane and codebook partitions have no crossing. Inside each clock there is
-no multicycle or false path.
+no multicycle path, and the only false paths are the ``func`` mode's setup
+cuts at the scan ports (see "Port budgets").
 
 Netlist clustering
 ------------------
