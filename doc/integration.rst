@@ -89,4 +89,7 @@ The top has 59 chains. Chains 0 and 1 are ``clk_fab`` chains of the bitstream
 FIFO's write side, chains 2 to 8 the top's ``clk_core`` registers, and chains
 9 to 58 pass through the partitions (10 chains each). ``scan_en`` is 0 in
 functional mode. Every chain inverts at each stage, since the kit's scan
-flip-flops have only an inverting output.
+flip-flops have only an inverting output. The ``scan_in`` and ``scan_out``
+ports join the chip's scan chain and nothing else: their setup is timed in
+shift mode only, and ``vqd_top_func.sdc`` cuts it (Geyserite-VQD
+specification, "Port budgets").
