@@ -263,3 +263,30 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - 2,082, 4,056, 2,761
      - Closing before RTL freeze, and make signoff
+   * - lane
+     - routed, ``signoff run --only slack``
+     - +26.9
+     - 0
+     - +11.8
+     - 0
+     - not run
+     - 2,102
+     - Final timing against sign-off, scan ports and room for the late changes
+   * - codebook
+     - routed, ``signoff run --only slack``
+     - +35.8
+     - 0
+     - +9.9
+     - 0
+     - not run
+     - 4,051
+     - Final timing against sign-off, scan ports and room for the late changes
+   * - top
+     - routed, ``signoff run --only slack``
+     - +40.6
+     - 0
+     - +12.3
+     - 0
+     - not run
+     - 2,794
+     - Final timing against sign-off, scan ports and room for the late changes
