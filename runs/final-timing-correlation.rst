@@ -265,7 +265,11 @@ What was not checked
   A it had +213.3 ps, behind a scan port path at +108.0 ps. The top's
   synthesis and placement follow the partitions' views, which changed with
   the room and the extraction, and its netlist came out different (16,809
-  cells at global routing in place of 16,297). The cause was not traced.
+  cells at global routing in place of 16,297). Synthesis of the top from
+  revision A's partition views gave revision A's netlist again, byte for
+  byte, and from this branch's views this branch's, so the top moves with
+  any change of the views; the views' clock insertion moved by -6 to +12 ps.
+  Why the parser's adder path came out slower was not traced.
 * Only ``slack``, ``sdc``, ``constrained`` and ``exceptions`` were run; no
   whole run was made, so nothing here is signed off. The TT corner was not
   compared.
