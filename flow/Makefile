@@ -10,6 +10,7 @@ BUILD := $(ROOT)/build/flow
 LEVEL_DIR := $(BUILD)/$(LEVEL)
 STAGE := python3 $(FLOW_DIR)/stage.py
 OPENROAD_PYTHON := openroad -python -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # kit
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
@@ -57,6 +58,9 @@ SYNTH_DONT_USE := $(DONT_USE) SDF*
 # placement
 # setup repair aims 10 ps past the period, for the clock tree to come
 SETUP_MARGIN := 10
+# each cell that a level's late change rewires keeps one free site a side
+ECO_ROOM_LEVELS ?= 2
+ECO_ROOM_PADDING ?= 1
 
 # scan
 # chains of at most 600 flip-flops run along a curve over 2.16 um cells; no
@@ -94,6 +98,7 @@ SDC := $(ROOT)/constraints/$(TOP).sdc
 
 export LEVEL TOP FLOW_DIR PLATFORM_DIR TECH_LEF SDC THREADS PDN_STRAP_PITCH PLACE_DENSITY PLACE_SEED PARTITIONS
 export SCAN_CHAINS SYNC_FIRST_STAGES SCAN_CELL SCAN_MAX_LENGTH SCAN_MAX_FANOUT MAX_ROUTING_LAYER SETUP_MARGIN
+export ECO_ROOM_FANIN ECO_ROOM_FANOUT ECO_ROOM_LEVELS ECO_ROOM_PADDING
 export LIBS := $(STD_LIBS) $(MACRO_LIBS)
 export LEFS := $(STD_LEFS) $(MACRO_LEFS)
 
@@ -115,7 +120,7 @@ layout_run = INPUT_DB=$(if $(1),$(LEVEL_DIR)/$(1).odb) OUTPUT_DB=$(LEVEL_DIR)/$(
 # make's command line redoes the stages too
 SETTINGS := LEVEL TOP PLATFORM_DIR THREADS PDN_STRAP_PITCH PLACE_DENSITY PLACE_SEED PARTITIONS \
   SCAN_CHAINS SYNC_FIRST_STAGES SCAN_CELL SCAN_MAX_LENGTH SCAN_MAX_FANOUT MAX_ROUTING_LAYER SETUP_MARGIN \
-  DONT_USE LIBS LEFS
+  DONT_USE LIBS LEFS ECO_ROOM_FANIN ECO_ROOM_FANOUT ECO_ROOM_LEVELS ECO_ROOM_PADDING
 stage_base = $(STAGE) --name $(LEVEL)-$(1) --stamp $(LEVEL_DIR)/$(1).stamp --log $(LEVEL_DIR)/logs/$(1).log
 stage_run = $(stage_base) --variables $(SETTINGS)
 LATE_SETTINGS := FAST_LIBS CTS_SRAM_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SLEW CTS_MAX_SKEW HOLD_MARGIN FILL_CELLS
@@ -176,7 +181,7 @@ scan_swap: taps
 
 place: scan_swap
 	@mkdir -p $(LEVEL_DIR)/place
-	@$(call stage_run,place) --inputs $(LEVEL_DIR)/scan_swap.odb $(SHARED) $(FLOW_DIR)/place.tcl \
+	@$(call stage_run,place) --inputs $(LEVEL_DIR)/scan_swap.odb $(SHARED) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/eco_room.tcl \
 	  --outputs $(LEVEL_DIR)/place.odb -- $(call layout_run,scan_swap,place)
 
 scan_stitch: place
@@ -186,7 +191,7 @@ scan_stitch: place
 
 detail: scan_stitch
 	@mkdir -p $(LEVEL_DIR)/detail/func
-	@$(call stage_run,detail) --inputs $(LEVEL_DIR)/scan_stitch.odb $(SHARED) $(FLOW_DIR)/detail.tcl \
+	@$(call stage_run,detail) --inputs $(LEVEL_DIR)/scan_stitch.odb $(SHARED) $(FLOW_DIR)/detail.tcl $(FLOW_DIR)/eco_room.tcl \
 	  $(FLOW_DIR)/report.tcl $(FLOW_DIR)/timing.tcl \
 	  --outputs $(LEVEL_DIR)/detail.odb $(LEVEL_DIR)/detail/func/summary.txt \
 	  -- $(call layout_run,scan_stitch,detail) \
@@ -213,16 +218,25 @@ route: grt
 	@$(call late_stage_run,route) --inputs $(LEVEL_DIR)/grt.odb $(LATE_SHARED) $(FLOW_DIR)/route.tcl \
 	  --outputs $(LEVEL_DIR)/route.odb $(LEVEL_DIR)/route.def -- $(call layout_run,grt,route)
 
-# database, DEF and netlist of the routed level, then extracted timing at
-# each corner, one corner a session
+# database, DEF and netlist of the routed level, then its wires extracted
+# with the kit's rules and timed in each mode at each corner, one a session.
+# Extraction and timing run in OpenROAD: the router's own extraction read the
+# capacitance of a net 13% lower to 53% higher than the kit's extractor, and
+# its timer counted an output's budget from the early clock arrival at the
+# reference register, with reconvergence credit, where OpenSTA counts it from
+# the late arrival
+FINAL_SPEF := $(LEVEL_DIR)/final/parasitics.spef
+final_timing = SIGNOFF_MODE=$(1) INPUT_DEF=$(LEVEL_DIR)/final.def SPEF=$(FINAL_SPEF) \
+  STAGE_DIR=$(LEVEL_DIR)/final/$(1)/$(2) $(OPENROAD) $(FLOW_DIR)/final_timing.tcl
 final: route
 	@mkdir -p $(LEVEL_DIR)/final
 	@$(call late_stage_run,final) --inputs $(LEVEL_DIR)/route.odb $(LATE_SHARED) $(FLOW_DIR)/final.tcl \
-	  $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/final_timing.tcl \
-	  --outputs $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.def $(LEVEL_DIR)/final.v \
+	  $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/final_timing.tcl \
+	  --outputs $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.def $(LEVEL_DIR)/final.v $(FINAL_SPEF) \
 	  -- $(call layout_run,route,final) \
-	  '&&' INPUT_DB=$(LEVEL_DIR)/final.odb STAGE_DIR=$(LEVEL_DIR)/final/slow $(LAYOUT) $(FLOW_DIR)/final_timing.tcl \
-	  '&&' LIBS='"$(FAST_LIBS)"' INPUT_DB=$(LEVEL_DIR)/final.odb STAGE_DIR=$(LEVEL_DIR)/final/fast $(LAYOUT) $(FLOW_DIR)/final_timing.tcl
+	  '&&' INPUT_DEF=$(LEVEL_DIR)/final.def SPEF=$(FINAL_SPEF) $(OPENROAD) $(FLOW_DIR)/extract.tcl \
+	  $(foreach mode,$(MODES),'&&' $(call final_timing,$(mode),slow) \
+	    '&&' LIBS='"$(FAST_LIBS)"' $(call final_timing,$(mode),fast))
 
 # the routed DEF and the cells' layouts merged into one GDS
 gds: final
@@ -240,15 +254,15 @@ gds: final
 .PHONY: abstract
 abstract: gds
 	@mkdir -p $(LEVEL_DIR)/abstract
-	@$(call late_stage_run,abstract) --inputs $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.gds $(SHARED) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/abstract_lef.py \
+	@$(call late_stage_run,abstract) --inputs $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.gds $(FINAL_SPEF) $(SHARED) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/abstract_lef.py \
 	  --variables TYPICAL_LIBS ABSTRACT_OPTIONS \
 	  --outputs $(LEVEL_DIR)/abstract/$(TOP).lef $(foreach corner,slow fast typical,$(LEVEL_DIR)/abstract/$(TOP)_$(corner).lib) \
 	  -- grep -v set_driving_cell $(SDC) '>' $(LEVEL_DIR)/abstract/views.sdc \
-	  '&&' VIEW_CORNER=slow SDC=$(LEVEL_DIR)/abstract/views.sdc INPUT_DB=$(LEVEL_DIR)/final.odb STAGE_DIR=$(LEVEL_DIR)/abstract \
+	  '&&' VIEW_CORNER=slow SDC=$(LEVEL_DIR)/abstract/views.sdc SPEF=$(FINAL_SPEF) INPUT_DB=$(LEVEL_DIR)/final.odb STAGE_DIR=$(LEVEL_DIR)/abstract \
 	     $(LAYOUT) $(FLOW_DIR)/abstract.tcl \
-	  '&&' VIEW_CORNER=fast LIBS='"$(FAST_LIBS)"' SDC=$(LEVEL_DIR)/abstract/views.sdc INPUT_DB=$(LEVEL_DIR)/final.odb \
+	  '&&' VIEW_CORNER=fast LIBS='"$(FAST_LIBS)"' SDC=$(LEVEL_DIR)/abstract/views.sdc SPEF=$(FINAL_SPEF) INPUT_DB=$(LEVEL_DIR)/final.odb \
 	     STAGE_DIR=$(LEVEL_DIR)/abstract $(LAYOUT) $(FLOW_DIR)/abstract.tcl \
-	  '&&' VIEW_CORNER=typical LIBS='"$(TYPICAL_LIBS)"' SDC=$(LEVEL_DIR)/abstract/views.sdc INPUT_DB=$(LEVEL_DIR)/final.odb \
+	  '&&' VIEW_CORNER=typical LIBS='"$(TYPICAL_LIBS)"' SDC=$(LEVEL_DIR)/abstract/views.sdc SPEF=$(FINAL_SPEF) INPUT_DB=$(LEVEL_DIR)/final.odb \
 	     STAGE_DIR=$(LEVEL_DIR)/abstract $(LAYOUT) $(FLOW_DIR)/abstract.tcl \
 	  '&&' python3 $(FLOW_DIR)/abstract_lef.py $(LEVEL_DIR)/abstract/$(TOP).lef $(ABSTRACT_OPTIONS)
 
@@ -269,8 +283,8 @@ handoff: abstract
 	  '&&' cp $(LEVEL_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v \
 	  '&&' cp $(LEVEL_DIR)/abstract/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef \
 	  $(foreach corner,$(CORNERS),'&&' cp $(LEVEL_DIR)/abstract/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).lib \
-	    '&&' cp $(LEVEL_DIR)/abstract/$(corner).spef $(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
-	  $(foreach mode,$(MODES),'&&' SIGNOFF_MODE=$(mode) INPUT_DB=$(LEVEL_DIR)/final.odb SPEF=$(LEVEL_DIR)/abstract/slow.spef \
+	    '&&' cp $(FINAL_SPEF) $(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
+	  $(foreach mode,$(MODES),'&&' SIGNOFF_MODE=$(mode) INPUT_DB=$(LEVEL_DIR)/final.odb SPEF=$(FINAL_SPEF) \
 	    OUTPUT_SDC=$(HANDOFF_DIR)/$(TOP)_$(mode).sdc $(LAYOUT) $(FLOW_DIR)/handoff_sdc.tcl)
 
 # checks of the placed design against the floorplan and scan targets
