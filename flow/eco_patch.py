@@ -598,7 +598,14 @@ def compare(edited, revised, edited_values, revised_values, chain_limit):
 # planning
 
 class Plan:
-    def __init__(self, old, new, places, prefix, chain_limit):
+    def __init__(self, old, new, places, prefix, chain_limit, rewire=True):
+        self.rewire = rewire
+        self.locked = set()
+        self.repurposed = {}
+        self.rewired_nets = set()
+        self.carried = {}
+        self.reconnections = []
+        self.sink_pins = set()
         self.old = old
         self.new = new
         self.places = places
@@ -709,8 +716,10 @@ class Plan:
         source = self.new.driver.get(net)
         return source is not None and (source[0] == "port" or self.new.kind(source[0]) != "logic")
 
-    def realize(self, net, near):
+    def realize(self, net, near, hint=None):
         """A net of the routed design, existing or added, that carries the revised design's net."""
+        if hint is not None and self.carried.get(hint) == (net, False):
+            return hint
         if net in self.memo:
             return self.memo[net]
         if net in ("const0", "const1"):
@@ -722,7 +731,7 @@ class Plan:
         if source[0] == "port":
             result = self.nearest_copy(source[1], near)
         elif source[0] == "alias":
-            result = self.realize(source[1], near)
+            result = self.realize(source[1], near, hint)
         else:
             kind = self.new.kind(source[0])
             if kind == "flop":
@@ -735,17 +744,141 @@ class Plan:
             elif kind in ("tie0", "tie1"):
                 result = self.tie(kind == "tie1", near)
             elif self.reusable(value):
-                result = self.choose(self.by_signature[value.tobytes()], near)
+                candidates = self.by_signature[value.tobytes()]
+                result = hint if hint in candidates else self.choose(candidates, near)
             else:
-                instance = self.new.instances[source[0]]
-                cell = self.new.library[instance.cell]
-                inputs_ready = all(self.available(instance.pins[pin]) for pin in cell.inputs if instance.pins.get(pin))
-                if self.reusable(~value) and not inputs_ready:
-                    result = self.add_net()
-                    self.add_cell("INVx1_ASAP7_75t_R", {"A": self.choose(self.by_signature[(~value).tobytes()], near), "Y": result})
-                else:
-                    result = self.copy_output(source[0], source[1], near)
+                result = self.repurpose(net, hint, near) if self.rewire and hint else None
+                if result is None:
+                    instance = self.new.instances[source[0]]
+                    cell = self.new.library[instance.cell]
+                    inputs_ready = all(self.available(instance.pins[pin]) for pin in cell.inputs if instance.pins.get(pin))
+                    if self.reusable(~value) and not inputs_ready:
+                        complement = self.choose(self.by_signature[(~value).tobytes()], near)
+                        self.locked.add(complement)
+                        result = self.add_net()
+                        self.add_cell("INVx1_ASAP7_75t_R", {"A": complement, "Y": result})
+                    else:
+                        result = self.copy_output(source[0], source[1], near)
+        if result not in self.rewired_nets and result not in self.nets:
+            self.locked.add(result)
         self.memo[net] = result
+        return result
+
+    def private(self, net, passed, depth=0):
+        """Whether every reader of the net, through buffer trees, is changed logic; the buffers of such trees
+        join the passed cells, since their function changes with the net."""
+        loads = self.old.loads.get(net, [])
+        if net in self.locked or not loads:
+            return False
+        for name, pin in loads:
+            if (name, pin) in self.sink_pins or name in self.repurposed or name in passed:
+                continue
+            if name not in self.old.instances or depth > 8:
+                return False
+            cell = self.old.library[self.old.instances[name].cell]
+            if not (identity(cell) or negation(cell)):
+                return False
+            passed.append(name)
+            if not self.private(self.old.instances[name].pins[cell.outputs[0]], passed, depth + 1):
+                return False
+        return True
+
+    def repurpose(self, net, hint, near):
+        """Rewires the routed design's gate at the same place in the cone when it computes the revised gate's
+        function, directly or with every input complemented, and feeds nothing but the changed logic; the cone
+        then keeps its cells and only their inputs move."""
+        source = self.new.driver[net]
+        new_instance = self.new.instances[source[0]]
+        new_cell = self.new.library[new_instance.cell]
+        if len(new_cell.outputs) != 1:
+            return None
+        origin = hint
+        passed = []
+        inverted = False
+        while True:
+            if not self.private(hint, passed):
+                return None
+            old_source = self.old.driver.get(hint)
+            if not old_source or old_source[0] not in self.old.instances or old_source[0] in self.repurposed:
+                return None
+            old_instance = self.old.instances[old_source[0]]
+            old_cell = self.old.library[old_instance.cell]
+            if old_cell.kind != "logic" or len(old_cell.outputs) != 1:
+                return None
+            if (identity(old_cell) or negation(old_cell)) and not (identity(new_cell) or negation(new_cell)):
+                passed.append(old_source[0])
+                inverted ^= negation(old_cell)
+                hint = old_instance.pins[old_cell.inputs[0]]
+                continue
+            break
+        pins = sorted(new_cell.inputs)
+        if sorted(old_cell.inputs) != pins:
+            return None
+        old_table = truth_table(old_cell, pins, False)
+        if inverted:
+            old_table = ~old_table
+        if numpy.array_equal(old_table, truth_table(new_cell, pins, False)):
+            complemented = False
+        elif numpy.array_equal(old_table, truth_table(new_cell, pins, True)):
+            complemented = True
+        else:
+            return None
+        # what each net of the rewired buffer tree carries, from the gate's output outwards
+        polarity = {old_instance.pins[old_source[1]]: inverted}
+        settled = False
+        while not settled:
+            settled = True
+            for name in passed:
+                cell = self.old.library[self.old.instances[name].cell]
+                upstream = self.old.instances[name].pins[cell.inputs[0]]
+                downstream = self.old.instances[name].pins[cell.outputs[0]]
+                if upstream in polarity and downstream not in polarity:
+                    polarity[downstream] = polarity[upstream] ^ negation(cell)
+                    settled = False
+        for rewired, flipped in polarity.items():
+            self.carried[rewired] = (net, flipped)
+        for name in passed + [old_source[0]]:
+            self.repurposed[name] = net
+            output = self.old.instances[name].pins[self.old.library[self.old.instances[name].cell].outputs[0]]
+            self.rewired_nets.add(output)
+            candidates = self.by_signature.get(self.old_values[output].tobytes())
+            if candidates and output in candidates:
+                candidates.remove(output)
+                if not candidates:
+                    del self.by_signature[self.old_values[output].tobytes()]
+        self.memo[net] = origin
+        for pin in pins:
+            new_input = new_instance.pins.get(pin)
+            old_input = old_instance.pins.get(pin)
+            if new_input is None:
+                continue
+            if complemented:
+                result = self.realize_complement(new_input, near, old_input)
+            else:
+                result = self.realize(new_input, near, old_input)
+            if result != old_input:
+                self.reconnections.append((old_source[0], pin, result))
+        return origin
+
+    def realize_complement(self, net, near, hint=None):
+        if hint is not None and self.carried.get(hint) == (net, True):
+            return hint
+        key = ("complement", net)
+        if key in self.memo:
+            return self.memo[key]
+        value = self.new_values[net]
+        source = self.new.driver.get(net)
+        if self.reusable(~value):
+            candidates = self.by_signature[(~value).tobytes()]
+            result = hint if hint in candidates else self.choose(candidates, near)
+            self.locked.add(result)
+        elif source and source[0] in self.new.instances and negation(self.new.library[self.new.instances[source[0]].cell]):
+            instance = self.new.instances[source[0]]
+            result = self.realize(instance.pins[self.new.library[instance.cell].inputs[0]], near, hint)
+        else:
+            result = self.add_net()
+            self.add_cell("INVx1_ASAP7_75t_R", {"A": self.realize(net, near), "Y": result})
+        self.memo[key] = result
         return result
 
     def copy_output(self, name, pin, near):
@@ -813,8 +946,12 @@ class Plan:
                 self.sinks.append(("port", port, None, port))
 
         self.reconnections = []
+        self.sink_pins = {(name, pin) if kind != "port" else ("port", name) for kind, name, pin, _ in self.sinks}
         for kind, name, pin, new_net in self.sinks:
-            net = self.realize(new_net, self.places.get(name))
+            old_net = name if kind == "port" else self.old.instances[name].pins.get(pin)
+            net = self.realize(new_net, self.places.get(name), old_net)
+            if net == old_net:
+                continue
             if kind == "port":
                 driver = self.old.driver[name]
                 self.reconnections.append((driver[0], driver[1], None))
@@ -883,6 +1020,16 @@ class Plan:
             if port:
                 lengths[port] -= 1
             self.unstitch(name, following, ends)
+        outputs = {self.old.instances[name].pins["QN"]: name for name in self.removed_registers}
+        settled = False
+        while not settled:
+            settled = True
+            for position, (name, pin, net) in enumerate(self.chain_edits):
+                if net in outputs:
+                    register = outputs[net]
+                    inputs = [edit[2] for edit in self.chain_edits if edit[:2] == (register, "SI")]
+                    self.chain_edits[position] = (name, pin, inputs[-1] if inputs else self.old.instances[register].pins["SI"])
+                    settled = False
         roots = {name: clock_root(self.old, name) for name in self.old.of_kind("flop") if name not in removed}
         self.place_new_cells()
         scan_input = {name: self.old.instances[name].pins["SI"] for name in roots}
@@ -958,6 +1105,30 @@ class Plan:
         old_nets = set(self.old.driver) | set(self.old.loads)
         self.removed_nets = sorted(net for net in old_nets if net not in patched.driver and not patched.loads.get(net)
                                    and net not in self.old.ports and not net.startswith("const"))
+
+
+def identity(cell):
+    if cell.kind != "logic" or len(cell.inputs) != 1 or len(cell.outputs) != 1:
+        return False
+    return cell.functions[cell.outputs[0]].replace(" ", "").strip("()") == cell.inputs[0]
+
+
+def negation(cell):
+    if cell.kind != "logic" or len(cell.inputs) != 1 or len(cell.outputs) != 1:
+        return False
+    return cell.functions[cell.outputs[0]].replace(" ", "").strip("()") == "!" + cell.inputs[0]
+
+
+def truth_table(cell, pins, complemented):
+    """The cell's output over every assignment of its pins, in the given order."""
+    positions = numpy.arange(1 << len(pins), dtype=numpy.uint64)
+    values = {pin: ((positions >> numpy.uint64(index)) & numpy.uint64(1)).astype(bool) for index, pin in enumerate(pins)}
+    if complemented:
+        values = {pin: ~value for pin, value in values.items()}
+    output = cell.outputs[0]
+    if output not in cell.compiled:
+        cell.compiled[output] = compile_function(cell.functions[output])
+    return numpy.asarray(cell.compiled[output](values), dtype=bool)
 
 
 def live_cells(netlist):
