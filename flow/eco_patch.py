@@ -2,7 +2,6 @@ import argparse
 import collections
 import gzip
 import hashlib
-import math
 import os
 import re
 import sys
@@ -35,7 +34,6 @@ class Cell:
         self.name = name
         self.directions = {}
         self.functions = {}
-        self.buses = set()
         self.sequential = False
         self.clock_gate = False
         self.compiled = {}
@@ -91,8 +89,6 @@ def read_liberty(paths):
                         elif inner[0] in ("pin", "bus") and len(stack) >= 2 and stack[-2][0] == "cell":
                             if key == "direction":
                                 cell.directions[inner[1]] = value.strip()
-                                if inner[0] == "bus":
-                                    cell.buses.add(inner[1])
                             elif key == "function":
                                 cell.functions[inner[1]] = value.strip()
                 for character in line:
@@ -355,9 +351,7 @@ def read_places(def_path):
                 scale = int(line.split()[3])
             elif line.startswith("COMPONENTS"):
                 section = "components"
-            elif line.startswith("PINS"):
-                section = "pins"
-            elif line.startswith("END COMPONENTS") or line.startswith("END PINS"):
+            elif line.startswith("END COMPONENTS"):
                 section = None
             elif section == "components" and line.lstrip().startswith("-"):
                 match = re.search(r"-\s+(\S+)\s+\S+.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
@@ -457,35 +451,27 @@ def rare(signature):
 # structure
 
 def through_buffers(netlist, net, limit=64):
-    """The source of a net behind buffers and inverters: (instance or port, pin, inversions)."""
-    inversions = 0
+    """The source of a net behind buffers and inverters: an instance and its pin, or "port" and the port."""
     for _ in range(limit):
         source = netlist.driver.get(net)
         if source is None:
-            return None, None, inversions
+            return None, None
         if source[0] == "port":
-            return "port", source[1], inversions
+            return "port", source[1]
         if source[0] == "alias":
             net = source[1]
             continue
-        instance = netlist.instances[source[0]]
-        cell = netlist.library[instance.cell]
-        if cell.kind == "logic" and len(cell.inputs) == 1 and len(cell.outputs) == 1:
-            function = cell.functions[cell.outputs[0]].replace(" ", "")
-            if function in (cell.inputs[0], f"({cell.inputs[0]})"):
-                net = instance.pins.get(cell.inputs[0])
-                continue
-            if function in (f"!{cell.inputs[0]}", f"(!{cell.inputs[0]})"):
-                inversions += 1
-                net = instance.pins.get(cell.inputs[0])
-                continue
-        return source[0], source[1], inversions
-    return None, None, inversions
+        cell = netlist.library[netlist.instances[source[0]].cell]
+        if identity(cell) or negation(cell):
+            net = netlist.instances[source[0]].pins.get(cell.inputs[0])
+            continue
+        return source[0], source[1]
+    return None, None
 
 
 def clock_root(netlist, instance_name):
     net = netlist.instances[instance_name].pins.get("CLK")
-    source, pin, _ = through_buffers(netlist, net)
+    source, pin = through_buffers(netlist, net)
     return source if source != "port" else "port:" + pin
 
 
@@ -497,7 +483,7 @@ def scan_chains(netlist):
     """Flip-flops of each chain in shift order, by scan_in port, and the flip-flops that feed each scan_out port."""
     following = collections.defaultdict(list)
     for name in netlist.of_kind("flop"):
-        source, pin, _ = through_buffers(netlist, netlist.instances[name].pins.get("SI"))
+        source, pin = through_buffers(netlist, netlist.instances[name].pins.get("SI"))
         following[pin if source == "port" else source].append(name)
     chains = {}
     for port in sorted((p for p in netlist.ports if p.startswith("scan_in")), key=natural_key):
@@ -509,7 +495,7 @@ def scan_chains(netlist):
         chains[port] = members
     ends = {}
     for port in sorted((p for p in netlist.ports if p.startswith("scan_out")), key=natural_key):
-        source, _, _ = through_buffers(netlist, port)
+        source, _ = through_buffers(netlist, port)
         ends[port] = source
     return chains, ends, following
 
@@ -819,7 +805,7 @@ class Plan:
             old_table = ~old_table
         if numpy.array_equal(old_table, truth_table(new_cell, pins, False)):
             complemented = False
-        elif numpy.array_equal(old_table, truth_table(new_cell, pins, True)):
+        elif numpy.array_equal(old_table, truth_table(new_cell, pins, True)) and self.dual_pays(new_instance, pins):
             complemented = True
         else:
             return None
@@ -859,6 +845,20 @@ class Plan:
             if result != old_input:
                 self.reconnections.append((old_source[0], pin, result))
         return origin
+
+    def dual_pays(self, instance, pins):
+        """Rewiring with complemented inputs costs an inverter for each complement that is not at hand; a copy
+        costs the cell and each input that is not at hand."""
+        nets = [instance.pins[pin] for pin in pins if instance.pins.get(pin)]
+        inverters = sum(not self.complement_free(net) for net in nets)
+        return inverters <= 1 + sum(not self.available(net) for net in nets)
+
+    def complement_free(self, net):
+        """Whether the complement of a revised net needs no added inverter."""
+        if ("complement", net) in self.memo or self.reusable(~self.new_values[net]):
+            return True
+        source = self.new.driver.get(net)
+        return bool(source and source[0] in self.new.instances and negation(self.new.library[self.new.instances[source[0]].cell]))
 
     def realize_complement(self, net, near, hint=None):
         if hint is not None and self.carried.get(hint) == (net, True):
