@@ -4,7 +4,9 @@ import gzip
 import hashlib
 import os
 import re
+import subprocess
 import sys
+import tempfile
 
 import numpy
 
@@ -509,10 +511,11 @@ def natural_key(name):
 def compare(edited, revised, edited_values, revised_values, chain_limit):
     """Faults of the edited netlist against the revised one, at every point where next state or an output is decided."""
     faults = []
-    rare_points = 0
+    undecided = []
+    constants = 0
 
-    def differ(what, edited_net, revised_net):
-        nonlocal rare_points
+    def differ(what, point, edited_net, revised_net):
+        nonlocal constants
         edited_value = edited_values.get(edited_net, ZEROS) if edited_net else None
         revised_value = revised_values.get(revised_net, ZEROS) if revised_net else None
         if edited_value is None or revised_value is None:
@@ -520,7 +523,13 @@ def compare(edited, revised, edited_values, revised_values, chain_limit):
         elif not numpy.array_equal(edited_value, revised_value):
             faults.append(f"{what}: differs")
         elif rare(revised_value):
-            rare_points += 1
+            # random vectors cannot tell a rare event from a constant, so such a point passes only where
+            # both sides are tied to the same value
+            value = tied(edited, edited_net)
+            if value is None or value != tied(revised, revised_net):
+                undecided.append(point)
+            else:
+                constants += 1
 
     edited_registers = registers(edited)
     revised_registers = registers(revised)
@@ -534,7 +543,7 @@ def compare(edited, revised, edited_values, revised_values, chain_limit):
         edited_name, revised_name = edited_registers[base], revised_registers[base]
         if edited_name != revised_name:
             faults.append(f"register {base}: named {edited_name}, revised {revised_name}")
-        differ(f"register {base} D", edited.instances[edited_name].pins.get("D"), revised.instances[revised_name].pins.get("D"))
+        differ(f"register {base} D", "register:" + base, edited.instances[edited_name].pins.get("D"), revised.instances[revised_name].pins.get("D"))
         if clock_root(edited, edited_name) != clock_root(revised, revised_name):
             faults.append(f"register {base}: clocked by {clock_root(edited, edited_name)}, revised {clock_root(revised, revised_name)}")
         scan_enable = edited.instances[edited_name].pins.get("SE")
@@ -546,7 +555,7 @@ def compare(edited, revised, edited_values, revised_values, chain_limit):
     for name in sorted(edited_gates ^ revised_gates):
         faults.append(f"clock gate {name}: only in the {'edited' if name in edited_gates else 'revised'} design")
     for name in sorted(edited_gates & revised_gates):
-        differ(f"clock gate {name} ENA", edited.instances[name].pins.get("ENA"), revised.instances[name].pins.get("ENA"))
+        differ(f"clock gate {name} ENA", "clock_gate:" + name, edited.instances[name].pins.get("ENA"), revised.instances[name].pins.get("ENA"))
         if clock_root(edited, name) != clock_root(revised, name):
             faults.append(f"clock gate {name}: clocked by {clock_root(edited, name)}")
 
@@ -557,11 +566,11 @@ def compare(edited, revised, edited_values, revised_values, chain_limit):
         cell = revised.library[revised.instances[name].cell]
         for pin, net in sorted(revised.instances[name].pins.items()):
             if cell.directions.get(pin.split("[")[0]) == "input":
-                differ(f"macro {name}/{pin}", edited.instances[name].pins.get(pin), net)
+                differ(f"macro {name}/{pin}", f"macro:{name}/{pin}", edited.instances[name].pins.get(pin), net)
 
     for port, direction in sorted(revised.ports.items()):
         if direction == "output" and not port.startswith(SCAN_PORTS):
-            differ(f"output {port}", port if port in edited.ports else None, port)
+            differ(f"output {port}", "port:" + port, port if port in edited.ports else None, port)
 
     for net, loads in edited.loads.items():
         if loads and net not in edited.driver and not net.startswith("const"):
@@ -578,13 +587,139 @@ def compare(edited, revised, edited_values, revised_values, chain_limit):
             faults.append(f"scan: chain {port} holds {len(members)} flip-flops, over {chain_limit}")
         if not members or ends.get(out_port) != members[-1]:
             faults.append(f"scan: chain {port} does not end at {out_port}")
-    return faults, rare_points
+    return faults, undecided, constants
+
+
+def compare_points(netlist):
+    """Where next state or an output is decided, by name: register D, clock gate enables, macro inputs, outputs."""
+    points = {}
+    for base, name in registers(netlist).items():
+        points["register:" + base] = netlist.instances[name].pins.get("D")
+    for name in netlist.of_kind("clock_gate"):
+        points[f"clock_gate:{name}"] = netlist.instances[name].pins.get("ENA")
+    for name in netlist.of_kind("macro"):
+        cell = netlist.library[netlist.instances[name].cell]
+        for pin, net in netlist.instances[name].pins.items():
+            if cell.directions.get(pin.split("[")[0]) == "input":
+                points[f"macro:{name}/{pin}"] = net
+    for port, direction in netlist.ports.items():
+        if direction == "output" and not port.startswith(SCAN_PORTS):
+            points["port:" + port] = port
+    return points
+
+
+def write_blif(netlist, points, inputs, path):
+    """The combinational logic between cut points, for an outside equivalence proof."""
+    anchors = {}
+    for name, direction in netlist.ports.items():
+        if direction == "input":
+            anchors[name] = "port:" + name
+    for name, instance in netlist.instances.items():
+        cell = netlist.library[instance.cell]
+        for pin, net in instance.pins.items():
+            if net is None or cell.directions.get(pin.split("[")[0]) != "output":
+                continue
+            if cell.kind == "flop":
+                anchors[net] = "register:" + register_name(name)
+            elif cell.kind == "clock_gate":
+                anchors[net] = "clock_gate:" + name
+            elif cell.kind == "macro":
+                anchors[net] = f"macro:{name}/{pin}"
+    symbol = {name: f"i{index}" for index, name in enumerate(inputs)}
+    lines = [".model cut", ".inputs " + " ".join(symbol[name] for name in inputs),
+             ".outputs " + " ".join(f"o{index}" for index in range(len(points)))]
+    done = set()
+
+    def node(net):
+        return "n_" + re.sub(r"[^A-Za-z0-9_]", "_", net) + f"_{abs(hash(net)) % 1000000}"
+
+    stack = [net for net in points.values() if net]
+    while stack:
+        net = stack.pop()
+        if net in done:
+            continue
+        done.add(net)
+        if net in anchors:
+            lines.append(f".names {symbol[anchors[net]]} {node(net)}\n1 1")
+            continue
+        if net in ("const0", "const1"):
+            lines.append(f".names {node(net)}" + ("\n1" if net == "const1" else ""))
+            continue
+        source = netlist.driver.get(net)
+        if source is None:
+            lines.append(f".names {node(net)}")
+            continue
+        if source[0] == "alias":
+            lines.append(f".names {node(source[1])} {node(net)}\n1 1")
+            stack.append(source[1])
+            continue
+        instance = netlist.instances[source[0]]
+        cell = netlist.library[instance.cell]
+        if cell.kind in ("tie0", "tie1"):
+            lines.append(f".names {node(net)}" + ("\n1" if cell.kind == "tie1" else ""))
+            continue
+        pins = [pin for pin in cell.inputs if instance.pins.get(pin) is not None]
+        table = truth_table(cell, pins, False, source[1])
+        rows = ["".join("1" if (index >> bit) & 1 else "0" for bit in range(len(pins))) + " 1"
+                for index in range(len(table)) if table[index]]
+        lines.append(f".names {' '.join(node(instance.pins[pin]) for pin in pins)} {node(net)}" +
+                     "".join("\n" + row for row in rows))
+        stack.extend(instance.pins[pin] for pin in pins)
+    for index, net in enumerate(points.values()):
+        lines.append(f".names {node(net)} o{index}\n1 1" if net else f".names o{index}")
+    lines.append(".end")
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+
+def prove(edited, revised, names):
+    """Combinational equivalence of both netlists at the named points, between the shared cut points, by an
+    outside prover. Returns the prover's verdict line, or raises on anything but a proof."""
+    edited_points = compare_points(edited)
+    revised_points = compare_points(revised)
+    names = sorted(names)
+    inputs = sorted({"port:" + name for netlist in (edited, revised) for name, direction in netlist.ports.items() if direction == "input"}
+                    | {"register:" + base for netlist in (edited, revised) for base in registers(netlist)}
+                    | {"clock_gate:" + name for netlist in (edited, revised) for name in netlist.of_kind("clock_gate")}
+                    | {f"macro:{name}/{pin}" for netlist in (edited, revised) for name in netlist.of_kind("macro")
+                       for pin in netlist.instances[name].pins
+                       if netlist.library[netlist.instances[name].cell].directions.get(pin.split("[")[0]) == "output"})
+    with tempfile.TemporaryDirectory() as folder:
+        write_blif(edited, {name: edited_points[name] for name in names}, inputs, os.path.join(folder, "edited.blif"))
+        write_blif(revised, {name: revised_points[name] for name in names}, inputs, os.path.join(folder, "revised.blif"))
+        run = subprocess.run(["yosys-abc", "-c", "cec edited.blif revised.blif"], cwd=folder,
+                             capture_output=True, text=True, timeout=600)
+    verdict = [line for line in run.stdout.splitlines() if "equivalent" in line.lower()]
+    if run.returncode != 0 or len(verdict) != 1 or "Networks are equivalent" not in verdict[0]:
+        failing = [names[int(match)] for match in re.findall(r"[Oo]utput\s+o?(\d+)", run.stdout) if int(match) < len(names)]
+        raise ProofFailure(f"{' '.join(verdict) or run.stdout[-400:]} {failing[:5]}")
+    return len(names), verdict[0].strip()
+
+
+class ProofFailure(Exception):
+    pass
+
+
+def tied(netlist, net):
+    """The constant a net carries through buffers from a tie cell, or None."""
+    if net in ("const0", "const1"):
+        return int(net[-1])
+    source, _ = through_buffers(netlist, net)
+    if source in netlist.instances and netlist.kind(source) in ("tie0", "tie1"):
+        inverted = 0
+        while netlist.driver.get(net, ("",))[0] != source:
+            cell = netlist.library[netlist.instances[netlist.driver[net][0]].cell]
+            inverted ^= negation(cell)
+            net = netlist.instances[netlist.driver[net][0]].pins[cell.inputs[0]]
+        return (netlist.kind(source) == "tie1") ^ inverted
+    return None
 
 
 # planning
 
 class Plan:
-    def __init__(self, old, new, places, prefix, chain_limit, rewire=True):
+    def __init__(self, old, new, places, prefix, chain_limit, forced=frozenset(), rewire=True):
+        self.forced = forced
         self.rewire = rewire
         self.locked = set()
         self.repurposed = {}
@@ -915,7 +1050,7 @@ class Plan:
                 self.renamed.append((old_name, new_name))
             old_d = self.old.instances[old_name].pins.get("D")
             new_d = self.new.instances[new_name].pins.get("D")
-            if not numpy.array_equal(self.old_values[old_d], self.new_values[new_d]):
+            if not numpy.array_equal(self.old_values[old_d], self.new_values[new_d]) or "register:" + base in self.forced:
                 self.sinks.append(("register", old_name, "D", new_d))
             new_clock = clock_root(self.new, new_name)
             if clock_root(self.old, old_name) != new_clock:
@@ -925,7 +1060,7 @@ class Plan:
                 raise SystemExit(f"eco: clock gate {name} is new, and new clock gates are not handled")
             old_enable = self.old.instances[name].pins.get("ENA")
             new_enable = self.new.instances[name].pins.get("ENA")
-            if not numpy.array_equal(self.old_values[old_enable], self.new_values[new_enable]):
+            if not numpy.array_equal(self.old_values[old_enable], self.new_values[new_enable]) or f"clock_gate:{name}" in self.forced:
                 self.sinks.append(("clock_gate", name, "ENA", new_enable))
         for name in sorted(self.new.of_kind("macro")):
             if name not in self.old.instances:
@@ -935,14 +1070,15 @@ class Plan:
                 if cell.directions.get(pin.split("[")[0]) != "input" or new_net is None:
                     continue
                 old_net = self.old.instances[name].pins.get(pin)
-                if old_net is None or not numpy.array_equal(self.old_values[old_net], self.new_values[new_net]):
+                if old_net is None or not numpy.array_equal(self.old_values[old_net], self.new_values[new_net]) \
+                        or f"macro:{name}/{pin}" in self.forced:
                     self.sinks.append(("macro", name, pin, new_net))
         for port, direction in sorted(self.new.ports.items(), key=lambda item: natural_key(item[0])):
             if direction != "output" or port.startswith(SCAN_PORTS):
                 continue
             if port not in self.old.ports:
                 raise SystemExit(f"eco: output {port} is not in the routed design")
-            if not numpy.array_equal(self.old_values[port], self.new_values[port]):
+            if not numpy.array_equal(self.old_values[port], self.new_values[port]) or "port:" + port in self.forced:
                 self.sinks.append(("port", port, None, port))
 
         self.reconnections = []
@@ -1119,13 +1255,13 @@ def negation(cell):
     return cell.functions[cell.outputs[0]].replace(" ", "").strip("()") == "!" + cell.inputs[0]
 
 
-def truth_table(cell, pins, complemented):
+def truth_table(cell, pins, complemented, output=None):
     """The cell's output over every assignment of its pins, in the given order."""
     positions = numpy.arange(1 << len(pins), dtype=numpy.uint64)
     values = {pin: ((positions >> numpy.uint64(index)) & numpy.uint64(1)).astype(bool) for index, pin in enumerate(pins)}
     if complemented:
         values = {pin: ~value for pin, value in values.items()}
-    output = cell.outputs[0]
+    output = output or cell.outputs[0]
     if output not in cell.compiled:
         cell.compiled[output] = compile_function(cell.functions[output])
     return numpy.asarray(cell.compiled[output](values), dtype=bool)
@@ -1259,7 +1395,7 @@ def touched_nets(plan):
     return sorted(touched, key=natural_key)
 
 
-def write_report(plan, faults, rare_points, path, touched):
+def write_report(plan, faults, constants, proof, path, touched):
     added = collections.Counter(cell for cell, _ in plan.cells.values())
     added.update(flop["master"] for flop in plan.new_flops.values())
     removed = collections.Counter(plan.old.instances[name].cell for name in list(plan.swept) + plan.removed_registers)
@@ -1296,7 +1432,8 @@ def write_report(plan, faults, rare_points, path, touched):
     lines.append(f"nets reconnected: {len([net for net in touched if net not in set(plan.nets)])}")
     lines.append("")
     lines.append(f"check of the edited model against the revised netlist: {'pass' if not faults else 'FAIL'}")
-    lines.append(f"  points compared with rare signatures: {rare_points}")
+    lines.append(f"  points tied to a constant on both sides: {constants}")
+    lines.append(f"  proof of the points too rare for the vectors: {proof or 'none needed'}")
     for fault in faults:
         lines.append(f"  {fault}")
     text = "\n".join(lines) + "\n"
@@ -1342,11 +1479,19 @@ def main():
     if arguments.command == "check":
         edited = load(arguments.edited, library)
         revised = load(arguments.revised, library)
-        faults, rare_points = compare(edited, revised, simulate(edited), simulate(revised), arguments.chain_limit)
+        faults, undecided, constants = compare(edited, revised, simulate(edited), simulate(revised), arguments.chain_limit)
         print(f"eco check: {len(registers(revised))} registers, {len(revised.of_kind('clock_gate'))} clock gates, "
-              f"{len(revised.of_kind('macro'))} macros, {VECTORS} vectors, {rare_points} points with rare signatures")
+              f"{len(revised.of_kind('macro'))} macros, {VECTORS} vectors, {constants} points tied to a constant, "
+              f"{len(undecided)} points too rare for the vectors")
         for fault in faults[:50]:
             print(f"eco check: {fault}")
+        if not faults and undecided:
+            try:
+                points, verdict = prove(edited, revised, undecided)
+                print(f"eco check: proof of the {points} points too rare for the vectors: {verdict}")
+            except (ProofFailure, OSError, subprocess.SubprocessError) as failure:
+                faults.append(f"proof: {failure}")
+                print(f"eco check: proof: {failure}")
         if faults:
             print(f"eco check: FAIL, {len(faults)} faults")
             sys.exit(1)
@@ -1355,12 +1500,27 @@ def main():
 
     old = load(arguments.routed, library)
     new = load(arguments.revised, library)
-    plan = Plan(old, new, read_places(arguments.def_path), NEW_PREFIX, arguments.chain_limit)
-    plan.build()
-    faults, rare_points = compare(plan.patched, new, simulate(plan.patched), plan.new_values, arguments.chain_limit)
+    forced = set()
+    while True:
+        plan = Plan(old, new, read_places(arguments.def_path), NEW_PREFIX, arguments.chain_limit, forced)
+        plan.build()
+        faults, undecided, constants = compare(plan.patched, new, simulate(plan.patched), plan.new_values, arguments.chain_limit)
+        proof = None
+        if not faults and undecided:
+            try:
+                proof = f"{len(undecided)} points, " + prove(plan.patched, new, undecided)[1]
+            except ProofFailure as failure:
+                failing = set(re.findall(r"'([a-z_]+:[^']+)'", str(failure))) - forced
+                if not failing:
+                    faults.append(f"proof: {failure}")
+                else:
+                    # a point whose change only rare vectors show is rebuilt like any other changed point
+                    forced |= failing
+                    continue
+        break
     touched = touched_nets(plan)
     os.makedirs(arguments.out, exist_ok=True)
-    report = write_report(plan, faults, rare_points, None if arguments.dry_run else os.path.join(arguments.out, "report.txt"), touched)
+    report = write_report(plan, faults, constants, proof, None if arguments.dry_run else os.path.join(arguments.out, "report.txt"), touched)
     print(report, end="")
     if faults:
         sys.exit(1)
