@@ -21,6 +21,8 @@ ONES = numpy.full(WORDS, numpy.uint64(0xFFFFFFFFFFFFFFFF), dtype=numpy.uint64)
 ZEROS = numpy.zeros(WORDS, dtype=numpy.uint64)
 SCAN_PORTS = ("scan_out",)
 NEW_PREFIX = "eco_"
+# how far, in um, a dead gate may stand from the logic it is rewired into
+SPARE_REACH = 40.0
 
 
 def open_text(path):
@@ -722,6 +724,10 @@ class Plan:
         self.forced = forced
         self.rewire = rewire
         self.locked = set()
+        self.pinned = set()
+        self.free = set()
+        self.spares = {}
+        self.taken = []
         self.repurposed = {}
         self.rewired_nets = set()
         self.carried = {}
@@ -805,6 +811,38 @@ class Plan:
             return self.choose(self.by_signature[value.tobytes()], near)
         return net
 
+    def lock(self, net):
+        """Keeps a reused net's value: the dead gates behind it come back to life and may not be rewired."""
+        self.locked.add(net)
+        frontier = [net]
+        while frontier:
+            source = self.old.driver.get(frontier.pop())
+            if not source or source[0] not in self.free or source[0] in self.pinned:
+                continue
+            self.pinned.add(source[0])
+            instance = self.old.instances[source[0]]
+            frontier.extend(instance.pins[pin] for pin in self.old.library[instance.cell].inputs if instance.pins.get(pin))
+
+    def unsign(self, name):
+        """Signatures downstream of a rewired gate no longer hold."""
+        frontier = [self.old.instances[name].pins[pin] for pin in self.old.library[self.old.instances[name].cell].outputs]
+        seen = set()
+        while frontier:
+            net = frontier.pop()
+            if net in seen or net is None:
+                continue
+            seen.add(net)
+            value = self.old_values.get(net)
+            candidates = self.by_signature.get(value.tobytes()) if value is not None else None
+            if candidates and net in candidates:
+                candidates.remove(net)
+                if not candidates:
+                    del self.by_signature[value.tobytes()]
+            for reader, _ in self.old.loads.get(net, []):
+                if reader in self.old.instances and self.old.kind(reader) == "logic":
+                    instance = self.old.instances[reader]
+                    frontier.extend(instance.pins[pin] for pin in self.old.library[instance.cell].outputs if instance.pins.get(pin))
+
     def add_net(self):
         net = self.fresh("net")
         self.nets.append(net)
@@ -875,13 +913,12 @@ class Plan:
                     inputs_ready = all(self.available(instance.pins[pin]) for pin in cell.inputs if instance.pins.get(pin))
                     if self.reusable(~value) and not inputs_ready:
                         complement = self.choose(self.by_signature[(~value).tobytes()], near)
-                        self.locked.add(complement)
-                        result = self.add_net()
-                        self.add_cell("INVx1_ASAP7_75t_R", {"A": complement, "Y": result})
+                        self.lock(complement)
+                        result = self.inverter(complement, near)
                     else:
                         result = self.copy_output(source[0], source[1], near)
         if result not in self.rewired_nets and result not in self.nets:
-            self.locked.add(result)
+            self.lock(result)
         self.memo[net] = result
         return result
 
@@ -897,12 +934,18 @@ class Plan:
             if name not in self.old.instances or depth > 8:
                 return False
             cell = self.old.library[self.old.instances[name].cell]
-            if not (identity(cell) or negation(cell)):
-                return False
-            passed.append(name)
-            if not self.private(self.old.instances[name].pins[cell.outputs[0]], passed, depth + 1):
+            if identity(cell) or negation(cell):
+                trial = list(passed) + [name]
+                if self.private(self.old.instances[name].pins[cell.outputs[0]], trial, depth + 1):
+                    passed[:] = trial
+                    continue
+            if not self.dead(name):
                 return False
         return True
+
+    def dead(self, name):
+        """Whether a gate of the routed design feeds only changed inputs and no reused net."""
+        return name in self.free and name not in self.pinned and name not in self.repurposed
 
     def repurpose(self, net, hint, near):
         """Rewires the routed design's gate at the same place in the cone when it computes the revised gate's
@@ -920,7 +963,8 @@ class Plan:
             if not self.private(hint, passed):
                 return None
             old_source = self.old.driver.get(hint)
-            if not old_source or old_source[0] not in self.old.instances or old_source[0] in self.repurposed:
+            if not old_source or old_source[0] not in self.old.instances or old_source[0] in self.repurposed \
+                    or old_source[0] in self.pinned:
                 return None
             old_instance = self.old.instances[old_source[0]]
             old_cell = self.old.library[old_instance.cell]
@@ -960,13 +1004,8 @@ class Plan:
             self.carried[rewired] = (net, flipped)
         for name in passed + [old_source[0]]:
             self.repurposed[name] = net
-            output = self.old.instances[name].pins[self.old.library[self.old.instances[name].cell].outputs[0]]
-            self.rewired_nets.add(output)
-            candidates = self.by_signature.get(self.old_values[output].tobytes())
-            if candidates and output in candidates:
-                candidates.remove(output)
-                if not candidates:
-                    del self.by_signature[self.old_values[output].tobytes()]
+            self.rewired_nets.add(self.old.instances[name].pins[self.old.library[self.old.instances[name].cell].outputs[0]])
+            self.unsign(name)
         self.memo[net] = origin
         for pin in pins:
             new_input = new_instance.pins.get(pin)
@@ -1006,19 +1045,69 @@ class Plan:
         if self.reusable(~value):
             candidates = self.by_signature[(~value).tobytes()]
             result = hint if hint in candidates else self.choose(candidates, near)
-            self.locked.add(result)
+            self.lock(result)
         elif source and source[0] in self.new.instances and negation(self.new.library[self.new.instances[source[0]].cell]):
             instance = self.new.instances[source[0]]
             result = self.realize(instance.pins[self.new.library[instance.cell].inputs[0]], near, hint)
         else:
-            result = self.add_net()
-            self.add_cell("INVx1_ASAP7_75t_R", {"A": self.realize(net, near), "Y": result})
+            result = self.inverter(self.realize(net, near), near)
         self.memo[key] = result
+        return result
+
+    def spare(self, cell, near):
+        """The nearest dead gate of the routed design that computes the cell's function with the same pins."""
+        if len(cell.outputs) != 1:
+            return None
+        key = (tuple(sorted(cell.inputs)), truth_table(cell, sorted(cell.inputs), False).tobytes())
+        gates = [name for name in self.spares.get(key, []) if self.dead(name)
+                 and distance(self.places.get(name), near) <= SPARE_REACH]
+        if not gates:
+            return None
+        return min(gates, key=lambda name: (distance(self.places.get(name), near), natural_key(name)))
+
+    def take_spare(self, name, net):
+        self.taken.append(name)
+        self.repurposed[name] = net
+        self.unsign(name)
+        instance = self.old.instances[name]
+        output = instance.pins[self.old.library[instance.cell].outputs[0]]
+        self.rewired_nets.add(output)
+        self.carried[output] = (net, False)
+        return output
+
+    def inverter(self, net, near):
+        gate = self.spare(self.old.library["INVx1_ASAP7_75t_R"], near)
+        if gate is None:
+            result = self.add_net()
+            self.add_cell("INVx1_ASAP7_75t_R", {"A": net, "Y": result})
+            return result
+        instance = self.old.instances[gate]
+        pin = self.old.library[instance.cell].inputs[0]
+        result = self.take_spare(gate, ("inverse", net))
+        if instance.pins[pin] != net:
+            self.reconnections.append((gate, pin, net))
         return result
 
     def copy_output(self, name, pin, near):
         instance = self.new.instances[name]
         cell = self.new.library[instance.cell]
+        gate = None
+        if name not in self.copied and all(instance.pins.get(input_pin) for input_pin in cell.inputs):
+            gate = self.spare(cell, near)
+        if gate is not None:
+            # a dead gate of the same function is rewired instead of copied
+            self.copied[name] = gate
+            result = self.take_spare(gate, instance.pins[pin])
+            self.memo[instance.pins[pin]] = result
+            old_instance = self.old.instances[gate]
+            for input_pin in cell.inputs:
+                old_input = old_instance.pins.get(input_pin)
+                realized = self.realize(instance.pins[input_pin], near, old_input)
+                if realized != old_input:
+                    self.reconnections.append((gate, input_pin, realized))
+            return result
+        if name in self.copied and self.copied[name] in self.old.instances:
+            return self.memo[instance.pins[pin]]
         if name not in self.copied:
             copy = self.add_cell(instance.cell, {})
             self.copied[name] = copy
@@ -1083,6 +1172,7 @@ class Plan:
 
         self.reconnections = []
         self.sink_pins = {(name, pin) if kind != "port" else ("port", name) for kind, name, pin, _ in self.sinks}
+        self.find_dead_gates()
         for kind, name, pin, new_net in self.sinks:
             old_net = name if kind == "port" else self.old.instances[name].pins.get(pin)
             net = self.realize(new_net, self.places.get(name), old_net)
@@ -1110,6 +1200,25 @@ class Plan:
         self.patched = self.apply()
         self.sweep()
         self.patched = self.apply()
+
+    def find_dead_gates(self):
+        """Gates of the routed design that feed nothing once the changed inputs let go of their nets; the plan
+        may rewire them like its own copies."""
+        cut = Netlist()
+        cut.ports = {port: direction for port, direction in self.old.ports.items() if ("port", port) not in self.sink_pins}
+        cut.aliases = self.old.aliases
+        for name, instance in self.old.instances.items():
+            cut.instances[name] = Instance(name, instance.cell)
+            cut.instances[name].pins = {pin: net for pin, net in instance.pins.items() if (name, pin) not in self.sink_pins}
+        cut.index(self.old.library)
+        live = live_cells(cut)
+        self.free = {name for name in self.old.instances if name not in live and self.old.kind(name) == "logic"}
+        self.spares = collections.defaultdict(list)
+        for name in sorted(self.free, key=natural_key):
+            cell = self.old.library[self.old.instances[name].cell]
+            if len(cell.outputs) == 1 and all(self.old.instances[name].pins.get(pin) for pin in cell.inputs + cell.outputs):
+                pins = tuple(sorted(cell.inputs))
+                self.spares[(pins, truth_table(cell, list(pins), False).tobytes())].append(name)
 
     def apply(self):
         """The routed netlist with the edits so far, as a model for liveness and the check."""
@@ -1427,6 +1536,7 @@ def write_report(plan, faults, constants, proof, path, touched):
     lines.append(f"cells removed: {sum(removed.values())}")
     for cell, count in sorted(removed.items()):
         lines.append(f"  {cell}\t{count}")
+    lines.append(f"cells of the routed design rewired: {len(plan.repurposed)}, {len(plan.taken)} of them dead gates taken for revised gates")
     lines.append(f"nets added: {len(plan.nets)}")
     lines.append(f"nets removed: {len(plan.removed_nets)}")
     lines.append(f"nets reconnected: {len([net for net in touched if net not in set(plan.nets)])}")
