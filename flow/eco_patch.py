@@ -2,6 +2,7 @@ import argparse
 import collections
 import gzip
 import hashlib
+import itertools
 import os
 import re
 import subprocess
@@ -1055,15 +1056,22 @@ class Plan:
         return result
 
     def spare(self, cell, near):
-        """The nearest dead gate of the routed design that computes the cell's function with the same pins."""
-        if len(cell.outputs) != 1:
-            return None
-        key = (tuple(sorted(cell.inputs)), truth_table(cell, sorted(cell.inputs), False).tobytes())
-        gates = [name for name in self.spares.get(key, []) if self.dead(name)
-                 and distance(self.places.get(name), near) <= SPARE_REACH]
-        if not gates:
-            return None
-        return min(gates, key=lambda name: (distance(self.places.get(name), near), natural_key(name)))
+        """The nearest dead gate of the routed design that computes the cell's function, and which of the cell's
+        pins each of its inputs takes; a wider gate serves with some inputs on the same net."""
+        if len(cell.outputs) != 1 or near is None:
+            return None, None
+        choices = []
+        for master, gates in self.spares.items():
+            gates = [name for name in gates if self.dead(name) and name in self.places
+                     and distance(self.places[name], near) <= SPARE_REACH]
+            if gates:
+                mapping = pin_mapping(self.old.library[master], cell)
+                if mapping is not None:
+                    choices.extend((distance(self.places[name], near), natural_key(name), name, mapping) for name in gates)
+        if not choices:
+            return None, None
+        _, _, name, mapping = min(choices)
+        return name, mapping
 
     def take_spare(self, name, net):
         self.taken.append(name)
@@ -1076,16 +1084,15 @@ class Plan:
         return output
 
     def inverter(self, net, near):
-        gate = self.spare(self.old.library["INVx1_ASAP7_75t_R"], near)
+        gate, mapping = self.spare(self.old.library["INVx1_ASAP7_75t_R"], near)
         if gate is None:
             result = self.add_net()
             self.add_cell("INVx1_ASAP7_75t_R", {"A": net, "Y": result})
             return result
-        instance = self.old.instances[gate]
-        pin = self.old.library[instance.cell].inputs[0]
         result = self.take_spare(gate, ("inverse", net))
-        if instance.pins[pin] != net:
-            self.reconnections.append((gate, pin, net))
+        for pin in mapping:
+            if self.old.instances[gate].pins[pin] != net:
+                self.reconnections.append((gate, pin, net))
         return result
 
     def copy_output(self, name, pin, near):
@@ -1093,18 +1100,18 @@ class Plan:
         cell = self.new.library[instance.cell]
         gate = None
         if name not in self.copied and all(instance.pins.get(input_pin) for input_pin in cell.inputs):
-            gate = self.spare(cell, near)
+            gate, mapping = self.spare(cell, near)
         if gate is not None:
             # a dead gate of the same function is rewired instead of copied
             self.copied[name] = gate
             result = self.take_spare(gate, instance.pins[pin])
             self.memo[instance.pins[pin]] = result
             old_instance = self.old.instances[gate]
-            for input_pin in cell.inputs:
-                old_input = old_instance.pins.get(input_pin)
+            for spare_pin, input_pin in mapping.items():
+                old_input = old_instance.pins.get(spare_pin)
                 realized = self.realize(instance.pins[input_pin], near, old_input)
                 if realized != old_input:
-                    self.reconnections.append((gate, input_pin, realized))
+                    self.reconnections.append((gate, spare_pin, realized))
             return result
         if name in self.copied and self.copied[name] in self.old.instances:
             return self.memo[instance.pins[pin]]
@@ -1175,7 +1182,9 @@ class Plan:
         self.find_dead_gates()
         for kind, name, pin, new_net in self.sinks:
             old_net = name if kind == "port" else self.old.instances[name].pins.get(pin)
-            net = self.realize(new_net, self.places.get(name), old_net)
+            # a macro's place is its corner, far from the pin: its old driver stands nearer
+            near = (self.place_of(old_net) if kind == "macro" else None) or self.places.get(name)
+            net = self.realize(new_net, near, old_net)
             if net == old_net:
                 continue
             if kind == "port":
@@ -1217,8 +1226,7 @@ class Plan:
         for name in sorted(self.free, key=natural_key):
             cell = self.old.library[self.old.instances[name].cell]
             if len(cell.outputs) == 1 and all(self.old.instances[name].pins.get(pin) for pin in cell.inputs + cell.outputs):
-                pins = tuple(sorted(cell.inputs))
-                self.spares[(pins, truth_table(cell, list(pins), False).tobytes())].append(name)
+                self.spares[cell.name].append(name)
 
     def apply(self):
         """The routed netlist with the edits so far, as a model for liveness and the check."""
@@ -1374,6 +1382,36 @@ def truth_table(cell, pins, complemented, output=None):
     if output not in cell.compiled:
         cell.compiled[output] = compile_function(cell.functions[output])
     return numpy.asarray(cell.compiled[output](values), dtype=bool)
+
+
+MAPPINGS = {}
+
+
+def pin_mapping(spare, cell):
+    """Which of the cell's inputs each input of the spare cell takes so that both compute the same function:
+    the same pins where the functions agree, or else the first assignment, with every input of the cell used,
+    that agrees; None where no assignment does or there are too many to try."""
+    key = (spare.name, cell.name)
+    if key in MAPPINGS:
+        return MAPPINGS[key]
+    pins = sorted(cell.inputs)
+    spare_pins = sorted(spare.inputs)
+    table = truth_table(cell, pins, False)
+    MAPPINGS[key] = None
+    if spare_pins == pins and numpy.array_equal(truth_table(spare, pins, False), table):
+        MAPPINGS[key] = {pin: pin for pin in pins}
+    elif len(pins) < len(spare_pins) <= len(pins) + 3 and len(pins) ** len(spare_pins) <= 8192:
+        positions = numpy.arange(1 << len(pins), dtype=numpy.uint64)
+        columns = [((positions >> numpy.uint64(index)) & numpy.uint64(1)).astype(bool) for index in range(len(pins))]
+        if spare.outputs[0] not in spare.compiled:
+            spare.compiled[spare.outputs[0]] = compile_function(spare.functions[spare.outputs[0]])
+        function = spare.compiled[spare.outputs[0]]
+        for choice in itertools.product(range(len(pins)), repeat=len(spare_pins)):
+            if len(set(choice)) == len(pins) and numpy.array_equal(
+                    numpy.asarray(function({pin: columns[index] for pin, index in zip(spare_pins, choice)}), dtype=bool), table):
+                MAPPINGS[key] = {pin: pins[index] for pin, index in zip(spare_pins, choice)}
+                break
+    return MAPPINGS[key]
 
 
 def live_cells(netlist):
