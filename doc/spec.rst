@@ -810,7 +810,12 @@ from one gate's subtree to another's carries about 15 ps more skew than one
 within a subtree, with no logic to cover it, and at the top 358 of the 503
 endpoints that needed hold repair at global routing were such paths. A chain
 runs toward its ``scan_out`` pin and ends at the member nearest that pin that
-is not a synchronizer's first stage. The ``scan_en`` port drives at most 24
+is not a synchronizer's first stage. At the top each chain begins and ends on
+registers that the functional ports already reach (``vec_*``, ``err_*`` and
+``bs_t*``), the nearest to its scan pins: a chain's ends are port registers,
+and with the gate-grouped order chain 2 began on ``u_parser.entries[11]``,
+behind the parser's counter gate, which the tree clocks 45 ps after the mean
+arrival at SS. The ``scan_en`` port drives at most 24
 pins, and the buffer tree behind it is built by slew; the floorplan check
 holds every ``scan_en`` net to 64 pins (the codebook's widest has 64). The SDFH cells have an inverting output, so each chain inverts
 at every stage. The top's ``clk_fab`` registers (614 flip-flops) take two

@@ -66,6 +66,8 @@ SCAN_MAX_LENGTH := 600
 SCAN_CELL := 2.16
 SCAN_MAX_FANOUT := 24
 SYNC_FIRST_STAGES := *sync.stage1*
+# a level may name ports whose registers begin and end each chain
+SCAN_END_PORTS ?=
 
 # clock tree
 # LVT buffers; the slew aim at the slow corner keeps clock
@@ -93,7 +95,7 @@ RTL_FILES := $(foreach dir,$(RTL_DIRS),$(sort $(wildcard $(ROOT)/rtl/$(dir)/*.sv
 SDC := $(ROOT)/constraints/$(TOP).sdc
 
 export LEVEL TOP FLOW_DIR PLATFORM_DIR TECH_LEF SDC THREADS PDN_STRAP_PITCH PLACE_DENSITY PLACE_SEED PARTITIONS
-export SCAN_CHAINS SYNC_FIRST_STAGES SCAN_CELL SCAN_MAX_LENGTH SCAN_MAX_FANOUT MAX_ROUTING_LAYER SETUP_MARGIN
+export SCAN_CHAINS SCAN_END_PORTS SYNC_FIRST_STAGES SCAN_CELL SCAN_MAX_LENGTH SCAN_MAX_FANOUT MAX_ROUTING_LAYER SETUP_MARGIN
 export LIBS := $(STD_LIBS) $(MACRO_LIBS)
 export LEFS := $(STD_LEFS) $(MACRO_LEFS)
 
@@ -114,7 +116,7 @@ layout_run = INPUT_DB=$(if $(1),$(LEVEL_DIR)/$(1).odb) OUTPUT_DB=$(LEVEL_DIR)/$(
 # every exported setting counts into each stage's inputs, so an override on
 # make's command line redoes the stages too
 SETTINGS := LEVEL TOP PLATFORM_DIR THREADS PDN_STRAP_PITCH PLACE_DENSITY PLACE_SEED PARTITIONS \
-  SCAN_CHAINS SYNC_FIRST_STAGES SCAN_CELL SCAN_MAX_LENGTH SCAN_MAX_FANOUT MAX_ROUTING_LAYER SETUP_MARGIN \
+  SCAN_CHAINS SCAN_END_PORTS SYNC_FIRST_STAGES SCAN_CELL SCAN_MAX_LENGTH SCAN_MAX_FANOUT MAX_ROUTING_LAYER SETUP_MARGIN \
   DONT_USE LIBS LEFS
 stage_base = $(STAGE) --name $(LEVEL)-$(1) --stamp $(LEVEL_DIR)/$(1).stamp --log $(LEVEL_DIR)/logs/$(1).log
 stage_run = $(stage_base) --variables $(SETTINGS)

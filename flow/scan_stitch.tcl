@@ -141,6 +141,37 @@ proc clock_group {inst} {
   return [lindex $source 1]
 }
 
+# registers on the paths of the ports that SCAN_END_PORTS names. Each chain
+# begins and ends on one of these where its domain has them: the chain ends
+# are port registers too, and one taken from elsewhere on the curve could hang
+# on a gated subtree that the tree clocks 45 ps after the mean arrival that
+# the port budgets count from
+set port_registers {}
+if {[llength $::env(SCAN_END_PORTS)]} {
+  foreach port [get_ports $::env(SCAN_END_PORTS)] {
+    if {[get_property $port direction] eq "input"} {
+      set pins [get_fanout -from $port -endpoints_only]
+    } else {
+      set pins [get_fanin -to $port -startpoints_only]
+    }
+    foreach pin $pins {
+      if {[get_property $pin is_port]} continue
+      dict set port_registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+    }
+  }
+}
+
+proc nearest {candidates box domain_of may_end} {
+  set best ""
+  foreach inst $candidates {
+    if {$may_end && [first_stage $inst $domain_of]} continue
+    if {$best eq "" || [distance $inst $box] < [distance $best $box]} {
+      set best $inst
+    }
+  }
+  return $best
+}
+
 # chains of a domain follow a Hilbert curve over the die in cells of
 # SCAN_CELL um, and are cut into equal runs, one for each chain index that
 # the domain has; a curve keeps a chain out of the long hops between the
@@ -185,8 +216,37 @@ foreach {domain chains} $::env(SCAN_CHAINS) {
   if {$count == 0} {
     error "scan stitch: no scan flip-flops on $domain"
   }
-  set length [expr {($count + $chain_count - 1) / $chain_count}]
-  if {$length > $::env(SCAN_MAX_LENGTH)} {
+
+  # each chain's tail is the port register nearest its scan_out pin that may
+  # end a chain, and its head the one nearest its scan_in pin; both leave
+  # their place on the curve
+  set candidates [lmap inst $flops {
+    if {![dict exists $port_registers [$inst getName]]} continue
+    set inst
+  }]
+  set heads {}
+  set tails {}
+  foreach chain $chains {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+      error "scan stitch: no port scan_in or scan_out \[$chain\]"
+    }
+    set tail [nearest $candidates [$scan_out getBBox] $domain_of 1]
+    if {$tail eq ""} continue
+    set candidates [lsearch -all -inline -not -exact $candidates $tail]
+    set head [nearest $candidates [$scan_in getBBox] $domain_of 0]
+    if {$head eq ""} continue
+    set candidates [lsearch -all -inline -not -exact $candidates $head]
+    dict set tails $chain $tail
+    dict set heads $chain $head
+  }
+  foreach inst [concat [dict values $heads] [dict values $tails]] {
+    set flops [lsearch -all -inline -not -exact $flops $inst]
+  }
+
+  set length [expr {([llength $flops] + $chain_count - 1) / $chain_count}]
+  if {$length + 2 * ([dict size $tails] > 0) > $::env(SCAN_MAX_LENGTH)} {
     error "scan stitch: $count flip-flops on $domain need chains of $length, over $::env(SCAN_MAX_LENGTH)"
   }
 
@@ -196,53 +256,61 @@ foreach {domain chains} $::env(SCAN_CHAINS) {
     if {![llength $members]} {
       error "scan stitch: chain $chain of $domain is empty"
     }
-
-    # a run of the curve over input registers alone takes the next flip-flop
-    # that may end a chain. Gate groups of input registers alone can fill a
-    # whole chain, so that flip-flop is taken out of its place on the curve
-    if {![llength [lsearch -all [lmap member $members { first_stage $member $domain_of }] 0]]} {
-      if {[llength $members] >= $::env(SCAN_MAX_LENGTH)} {
-        error "scan stitch: chain $chain of $domain holds $::env(SCAN_MAX_LENGTH) first stages and no flip-flop that may end it"
-      }
-      set taken 0
-      for {set index 0} {$index < [llength $flops]} {incr index} {
-        if {![first_stage [lindex $flops $index] $domain_of]} {
-          lappend members [lindex $flops $index]
-          set flops [lreplace $flops $index $index]
-          set taken 1
-          break
-        }
-      }
-      if {!$taken} {
-        error "scan stitch: chain $chain of $domain holds only first stages, and no flip-flop that may end it is left"
-      }
-    }
-
-    # the chain runs toward its scan_out pin and ends at the member nearest
-    # it, which shortens the one path of the chain that is timed at speed; the
-    # chain leaves the curve once for that, on a shift path timed at 10 ns.
-    # It never ends on a synchronizer's first stage
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
-      error "scan stitch: no port scan_in or scan_out \[$chain\]"
-    }
-    set pin [$scan_out getBBox]
-    if {[distance [lindex $members 0] $pin] < [distance [lindex $members end] $pin]} {
-      set members [lreverse $members]
-    }
-    set last -1
-    for {set index 0} {$index < [llength $members]} {incr index} {
-      set member [lindex $members $index]
-      if {[first_stage $member $domain_of]} continue
-      if {$last < 0 || [distance $member $pin] < [distance [lindex $members $last] $pin]} {
-        set last $index
+
+    # the run between a chain's own head and tail starts at the end nearer
+    # the head
+    if {[dict exists $tails $chain]} {
+      set head [dict get $heads $chain]
+      set box [$head getBBox]
+      if {[distance [lindex $members end] $box] < [distance [lindex $members 0] $box]} {
+        set members [lreverse $members]
       }
+      set members [concat [list $head] $members [list [dict get $tails $chain]]]
+    } else {
+      # a run of the curve over input registers alone takes the next flip-flop
+      # that may end a chain. Gate groups of input registers alone can fill a
+      # whole chain, so that flip-flop is taken out of its place on the curve
+      if {![llength [lsearch -all [lmap member $members { first_stage $member $domain_of }] 0]]} {
+        if {[llength $members] >= $::env(SCAN_MAX_LENGTH)} {
+          error "scan stitch: chain $chain of $domain holds $::env(SCAN_MAX_LENGTH) first stages and no flip-flop that may end it"
+        }
+        set taken 0
+        for {set index 0} {$index < [llength $flops]} {incr index} {
+          if {![first_stage [lindex $flops $index] $domain_of]} {
+            lappend members [lindex $flops $index]
+            set flops [lreplace $flops $index $index]
+            set taken 1
+            break
+          }
+        }
+        if {!$taken} {
+          error "scan stitch: chain $chain of $domain holds only first stages, and no flip-flop that may end it is left"
+        }
+      }
+
+      # the chain runs toward its scan_out pin and ends at the member nearest
+      # it, which shortens the one path of the chain that is timed at speed; the
+      # chain leaves the curve once for that, on a shift path timed at 10 ns.
+      # It never ends on a synchronizer's first stage
+      set pin [$scan_out getBBox]
+      if {[distance [lindex $members 0] $pin] < [distance [lindex $members end] $pin]} {
+        set members [lreverse $members]
+      }
+      set last -1
+      for {set index 0} {$index < [llength $members]} {incr index} {
+        set member [lindex $members $index]
+        if {[first_stage $member $domain_of]} continue
+        if {$last < 0 || [distance $member $pin] < [distance [lindex $members $last] $pin]} {
+          set last $index
+        }
+      }
+      if {$last < 0} {
+        error "scan stitch: chain $chain holds only synchronizer first stages"
+      }
+      set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
     }
-    if {$last < 0} {
-      error "scan stitch: chain $chain holds only synchronizer first stages"
-    }
-    set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
 
     set previous [$scan_in getNet]
     foreach inst $members {

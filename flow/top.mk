@@ -24,6 +24,9 @@ PLACE_SEED := 1
 # chains 0 and 1 are the FIFO's write side and 2 to 8 the top's clk_core
 # registers; 9 to 58 pass through to the partitions
 SCAN_CHAINS := clk_fab {0 1} clk_core {2 3 4 5 6 7 8}
+# each chain begins and ends on a register of the functional ports' paths,
+# whose clock arrival the port budgets already count on
+SCAN_END_PORTS := vec_* err_* bs_t*
 
 PICTURE_RESOLUTION := 0.25
 
