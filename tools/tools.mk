@@ -3,6 +3,10 @@ THREADS ?= 8
 
 SYNTHESIS = gatesyn $(ROOT)/tools/synth.tcl
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+
+# the repairs after the clock tree source this for their estimates
+REPAIR_HOOK = $(ROOT)/tools/repair.tcl
+export REPAIR_HOOK
 EFFORT ?= high
 SDC_DIR := /opt/signoff
 export EFFORT SDC_DIR
