@@ -835,7 +835,9 @@ leaf 90 ps late. The top's tree is built on the partitions' routed views, so
 their insertion delays count in its balance. Port buffers follow the tree,
 and setup and hold are repaired with a hold margin of 10 ps, which leaves room
 for hold that flat timing may read lower than a block timed alone (in the
-last whole runs it read the same).
+last whole runs it read the same). The repairs after the tree estimate wires from the kit's extraction
+rules. On the platform's layer values alone, hold from the codebook into the
+assembler read about 15 ps short at global routing.
 After setup repair at global routing, a flip-flop that legalization has left
 more than 25 um from its leaf buffer moves to the nearest leaf of the same
 ungated tree, before hold repair. In the codebook, upsized bank registers

@@ -74,6 +74,10 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# the repairs estimate from the extraction rules, as at global routing; the
+# tree was built on the estimates before
+source $::env(REPAIR_HOOK)
 estimate_parasitics -placement
 
 # the tree stays as built: the last steps of setup repair would skew it,

@@ -4,6 +4,12 @@ source $::env(FLOW_DIR)/clock_leaves.tcl
 set_propagated_clock [all_clocks]
 set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25
 
+# estimates follow the kit's extraction rules. By the platform's layer values
+# alone the global routes put the top's registers 22 ps later at FF than
+# extraction does and the codebook's clock pin 9 ps later, so that hold from a
+# partition into the top read some 15 ps short and took buffers it did not need
+source $::env(REPAIR_HOOK)
+
 source $::env(FLOW_DIR)/sram_access.tcl
 
 # a route with overflow stops here, ahead of detailed routing
