@@ -7,6 +7,13 @@ LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 # the repairs after the clock tree source this for their estimates
 REPAIR_HOOK = $(ROOT)/tools/repair.tcl
 export REPAIR_HOOK
+
+# hold repair stops at the margin. Without -hold_missed_only laypnr also pads
+# the ends that meet the margin narrowly, for coupling and variation
+# (RSZ-9495), which sign-off does not time; at the top that padding was 1,449
+# of the 1,453 hold buffers at global routing
+HOLD_REPAIR_OPTIONS = -hold_missed_only
+export HOLD_REPAIR_OPTIONS
 EFFORT ?= high
 SDC_DIR := /opt/signoff
 export EFFORT SDC_DIR
