@@ -827,17 +827,18 @@ Clock trees and routing
 Each partition's tree is built from LVT buffers, with a slew aim of 45 ps at
 SS and a skew limit of 20 ps. The tree builder prices the clock wires by the
 layers that they will be routed on (M4 to M6); the flow's request to price
-them on M5 is not taken. The SRAM clock
-pins are taken off before the tree is built, since the tree builder would put
-them on a tree of their own, and each SRAM then gets its own BUFx8 on the
-register tree's leaf level. Hanging the SRAM pins directly on a leaf made that
-leaf 90 ps late. The top's tree is built on the partitions' routed views, so
-their insertion delays count in its balance. Port buffers follow the tree,
-and setup and hold are repaired with a hold margin of 10 ps, which leaves room
-for hold that flat timing may read lower than a block timed alone (in the
-last whole runs it read the same). The repairs after the tree estimate wires from the kit's extraction
-rules. On the platform's layer values alone, hold from the codebook into the
-assembler read about 15 ps short at global routing.
+them on M5 is not taken. The SRAM clock pins are taken off before the tree is
+built, since the tree builder would put them on a tree of their own, and each
+SRAM then gets its own BUFx8 on the register tree's leaf level. Hanging the
+SRAM pins directly on a leaf made that leaf 90 ps late. The top's tree is
+built on the partitions' routed views, so their insertion delays count in its
+balance. Port buffers follow the tree, and setup and hold are repaired with a
+hold margin of 10 ps, which leaves room for hold that flat timing may read
+lower than a block timed alone (in the last whole runs it read the same). Hold
+is repaired to the margin and no further. The repairs after the tree estimate
+wires from the kit's extraction rules. On the platform's layer values alone,
+hold from the codebook into the assembler read about 15 ps short at global
+routing.
 After setup repair at global routing, a flip-flop that legalization has left
 more than 25 um from its leaf buffer moves to the nearest leaf of the same
 ungated tree, before hold repair. In the codebook, upsized bank registers

@@ -83,7 +83,8 @@ estimate_parasitics -placement
 # the tree stays as built: the last steps of setup repair would skew it,
 # and port budgets count from the mean arrival
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# hold to the margin alone, as at global routing
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -24,7 +24,11 @@ repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 60
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 detailed_placement
 rehang_far_flops 25
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# hold is repaired to the margin and no further: the margin is the project's
+# room for what else may move, and on the 200 um buses from the codebook into
+# the assembler the padding of ends that met it took some 1,400 buffers
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
