@@ -263,3 +263,48 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - 2,082, 4,056, 2,761
      - Closing before RTL freeze, and make signoff
+   * - top
+     - sign-off slack and clocks only (chain ends on port registers: port-register skew 7.8 ps)
+     - +64.9
+     - 0
+     - +8.9
+     - 0
+     - not run
+     - 2,797
+     - Port-register skew and hold padding at the top
+   * - top
+     - sign-off slack and clocks only (repair estimates from the extraction rules)
+     - +53.6
+     - 0
+     - +7.9
+     - 0
+     - not run
+     - 2,728
+     - Port-register skew and hold padding at the top
+   * - lane
+     - whole sign-off (hold repaired to the margin alone)
+     - +24.5
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 2,048
+     - Port-register skew and hold padding at the top
+   * - codebook
+     - whole sign-off (hold repaired to the margin alone)
+     - +17.0
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 4,027
+     - Port-register skew and hold padding at the top
+   * - top
+     - whole sign-off (hold repaired to the margin alone; fails only ``record``, cell area and setup having moved from the recorded figures)
+     - +8.6
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 2,565
+     - Port-register skew and hold padding at the top
