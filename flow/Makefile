@@ -70,6 +70,8 @@ SCAN_MAX_LENGTH := 600
 SCAN_CELL := 2.16
 SCAN_MAX_FANOUT := 24
 SYNC_FIRST_STAGES := *sync.stage1*
+# a level may name ports whose registers begin and end each chain
+SCAN_END_PORTS ?=
 
 # clock tree
 # LVT buffers; the slew aim at the slow corner keeps clock
@@ -97,7 +99,7 @@ RTL_FILES := $(foreach dir,$(RTL_DIRS),$(sort $(wildcard $(ROOT)/rtl/$(dir)/*.sv
 SDC := $(ROOT)/constraints/$(TOP).sdc
 
 export LEVEL TOP FLOW_DIR PLATFORM_DIR TECH_LEF SDC THREADS PDN_STRAP_PITCH PLACE_DENSITY PLACE_SEED PARTITIONS
-export SCAN_CHAINS SYNC_FIRST_STAGES SCAN_CELL SCAN_MAX_LENGTH SCAN_MAX_FANOUT MAX_ROUTING_LAYER SETUP_MARGIN
+export SCAN_CHAINS SCAN_END_PORTS SYNC_FIRST_STAGES SCAN_CELL SCAN_MAX_LENGTH SCAN_MAX_FANOUT MAX_ROUTING_LAYER SETUP_MARGIN
 export ECO_ROOM_FANIN ECO_ROOM_FANOUT ECO_ROOM_LEVELS ECO_ROOM_PADDING
 export LIBS := $(STD_LIBS) $(MACRO_LIBS)
 export LEFS := $(STD_LEFS) $(MACRO_LEFS)
@@ -119,11 +121,11 @@ layout_run = INPUT_DB=$(if $(1),$(LEVEL_DIR)/$(1).odb) OUTPUT_DB=$(LEVEL_DIR)/$(
 # every exported setting counts into each stage's inputs, so an override on
 # make's command line redoes the stages too
 SETTINGS := LEVEL TOP PLATFORM_DIR THREADS PDN_STRAP_PITCH PLACE_DENSITY PLACE_SEED PARTITIONS \
-  SCAN_CHAINS SYNC_FIRST_STAGES SCAN_CELL SCAN_MAX_LENGTH SCAN_MAX_FANOUT MAX_ROUTING_LAYER SETUP_MARGIN \
+  SCAN_CHAINS SCAN_END_PORTS SYNC_FIRST_STAGES SCAN_CELL SCAN_MAX_LENGTH SCAN_MAX_FANOUT MAX_ROUTING_LAYER SETUP_MARGIN \
   DONT_USE LIBS LEFS ECO_ROOM_FANIN ECO_ROOM_FANOUT ECO_ROOM_LEVELS ECO_ROOM_PADDING
 stage_base = $(STAGE) --name $(LEVEL)-$(1) --stamp $(LEVEL_DIR)/$(1).stamp --log $(LEVEL_DIR)/logs/$(1).log
 stage_run = $(stage_base) --variables $(SETTINGS)
-LATE_SETTINGS := FAST_LIBS CTS_SRAM_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SLEW CTS_MAX_SKEW HOLD_MARGIN FILL_CELLS
+LATE_SETTINGS := FAST_LIBS CTS_SRAM_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SLEW CTS_MAX_SKEW HOLD_MARGIN HOLD_REPAIR_OPTIONS FILL_CELLS
 late_stage_run = $(stage_run) --variables $(LATE_SETTINGS)
 
 .PHONY: synth floorplan macros pins pdn taps scan_swap place scan_stitch detail
@@ -199,7 +201,7 @@ detail: scan_stitch
 	     $(LAYOUT) $(FLOW_DIR)/timing.tcl
 
 # clock tree, then setup and hold repair against the built tree
-LATE_SHARED := $(SHARED) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/report_corners.tcl $(FLOW_DIR)/clock_leaves.tcl
+LATE_SHARED := $(SHARED) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/report_corners.tcl $(FLOW_DIR)/clock_leaves.tcl $(REPAIR_HOOK)
 .PHONY: cts grt route final gds
 cts: detail
 	@mkdir -p $(LEVEL_DIR)/cts

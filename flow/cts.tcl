@@ -74,12 +74,17 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# the repairs estimate from the extraction rules, as at global routing; the
+# tree was built on the estimates before
+source $::env(REPAIR_HOOK)
 estimate_parasitics -placement
 
 # the tree stays as built: the last steps of setup repair would skew it,
 # and port budgets count from the mean arrival
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# hold to the margin alone, as at global routing
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
 detailed_placement
 optimize_mirroring
 check_placement -verbose
