@@ -70,8 +70,6 @@ SCAN_MAX_LENGTH := 600
 SCAN_CELL := 2.16
 SCAN_MAX_FANOUT := 24
 SYNC_FIRST_STAGES := *sync.stage1*
-# a level may name ports whose registers begin and end each chain
-SCAN_END_PORTS ?=
 
 # clock tree
 # LVT buffers; the slew aim at the slow corner keeps clock

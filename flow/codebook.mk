@@ -27,6 +27,7 @@ ECO_ROOM_FANOUT := g_lane*.u_request.held_valid* g_lane*.u_request.held_index?0?
   g_lane*.u_request.held_index?1?$* g_lane*.u_request.credits* g_lane*.u_request.in_ready* bank_write*
 
 # scan
+SCAN_END_PORTS :=
 SCAN_CHAINS := clk_core {0 1 2 3 4 5 6 7 8 9}
 
 PICTURE_RESOLUTION := 0.15

@@ -30,6 +30,7 @@ ECO_ROOM_FANIN := u_stage2.rate3* u_stage2.base_from_update3* u_stage3.update*
 ECO_ROOM_FANOUT :=
 
 # scan
+SCAN_END_PORTS :=
 SCAN_CHAINS := clk_core {0 1 2 3 4 5 6 7 8 9}
 
 PICTURE_RESOLUTION := 0.08
