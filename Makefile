@@ -4,6 +4,7 @@ BUILD := build
 
 include scripts/checks.mk
 include scripts/signoff_checks.mk
+include scripts/mutant_proofs.mk
 
 .PHONY: test model-test cases cases-check bench mutants model picture signoff handoff
 
