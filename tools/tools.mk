@@ -49,3 +49,10 @@ define EQUIVALENCE_RUN
 	  grep -h "Verdict" $(EQUIVALENCE_DIR)/run.log | sed 's/^.*Verdict/Verdict/'; exit $$status
 endef
 comma := ,
+
+# ECO repair: options of the layout tool beyond OpenROAD's. Repair moves no
+# cell and places nothing again, so that only new and resized cells move,
+# and hold buffers go only where an end misses the margin
+ECO_REPAIR_OPTIONS ?= -skip_cell_moves -skip_placing_again
+ECO_HOLD_OPTIONS ?= -hold_missed_only
+export ECO_REPAIR_OPTIONS ECO_HOLD_OPTIONS
