@@ -254,7 +254,7 @@ abstract: gds
 
 # hand-off views of the routed level: GDS, LEF, the netlist, Liberty and
 # SPEF for each corner, and each mode's constraints with every figure resolved
-HANDOFF_DIR := $(ROOT)/build/handoff/$(LEVEL)
+HANDOFF_DIR := $(ROOT)/build/handoff/revision_a/$(LEVEL)
 CORNERS := slow fast typical
 MODES := func shift
 .PHONY: handoff
@@ -323,6 +323,8 @@ EQUIVALENCE_NETLIST ?= $(LEVEL_DIR)/$(EQUIVALENCE_STAGE)/netlist.v
 .PHONY: equivalence
 equivalence: $(EQUIVALENCE_STAGE)
 	@$(call EQUIVALENCE_RUN,$(EQUIVALENCE_NETLIST))
+
+include $(FLOW_DIR)/eco.mk
 
 # level shorthands, such as ci-lane or detail-codebook
 %-lane:

@@ -1,0 +1,133 @@
+# Revision B: each partition's ECO on its routed revision A, and the top on
+# the ECO partitions' views. Revision A's stages stay as they are; these
+# write build/flow/LEVEL_eco/ and build/handoff/revision_b/LEVEL/.
+ECO_SOURCES ?= $(ROOT)/build/eco/src
+ECO_DIR := $(BUILD)/$(LEVEL)_eco
+ECO_RTL_FILES := $(foreach dir,$(RTL_DIRS),$(sort $(wildcard $(ECO_SOURCES)/rtl/$(dir)/*.sv)))
+ECO_NETLIST := $(ECO_DIR)/synth/netlist.v
+
+# the logic edit, Tcl files sourced in the order given; the top's RTL does
+# not change. ECO_EDIT_lane and ECO_EDIT_codebook can name other files
+ECO_EDIT_DIR := $(ECO_DIR)/edit
+ECO_EDIT_top ?=
+ECO_EDIT_$(LEVEL) ?= $(ECO_EDIT_DIR)/edits.tcl
+ECO_EDIT := $(ECO_EDIT_$(LEVEL))
+
+# at most 150 cells added and 400 moved in each partition; legalization frees
+# neighbours of the new cells only up to the second bound
+ECO_MAX_ADDED := 150
+ECO_MAX_MOVED := 400
+ECO_REPAIR_ROUNDS := 3
+export ECO_MAX_MOVED ECO_REPAIR_ROUNDS
+
+# views of the revision B partitions, where the level has any
+eco_partition_views := $(foreach macro,$(partition_macros),$(BUILD)/$(PARTITION_LEVEL.$(macro))_eco/abstract/$(macro))
+eco_partition_gds := $(foreach macro,$(partition_macros),$(BUILD)/$(PARTITION_LEVEL.$(macro))_eco/final.gds)
+ECO_LIBS := $(STD_LIBS) $(foreach macro,$(kit_macros),$(LIB_DIR)/$(macro).lib) $(addsuffix _slow.lib,$(eco_partition_views))
+ECO_FAST_LIBS := $(FAST_STD_LIBS) $(foreach macro,$(kit_macros),$(LIB_DIR)/$(macro).lib) $(addsuffix _fast.lib,$(eco_partition_views))
+ECO_TYPICAL_LIBS := $(TYPICAL_STD_LIBS) $(foreach macro,$(kit_macros),$(LIB_DIR)/$(macro).lib) $(addsuffix _typical.lib,$(eco_partition_views))
+ECO_MACRO_LEFS := $(foreach macro,$(kit_macros),$(LEF_DIR)/$(macro).lef) $(addsuffix .lef,$(eco_partition_views))
+eco_views = LIBS='"$(ECO_LIBS)"' FAST_LIBS='"$(ECO_FAST_LIBS)"' LEFS='"$(STD_LEFS) $(ECO_MACRO_LEFS)"'
+
+eco_stage = $(STAGE) --name $(LEVEL)-eco_$(1) --stamp $(ECO_DIR)/$(1).stamp --log $(ECO_DIR)/logs/$(1).log \
+  --variables $(SETTINGS) $(LATE_SETTINGS) ECO_MAX_MOVED ECO_REPAIR_ROUNDS ECO_REPAIR_OPTIONS ECO_HOLD_OPTIONS
+eco_layout_run = $(eco_views) INPUT_DB=$(1) OUTPUT_DB=$(ECO_DIR)/$(2).odb OUTPUT_DEF=$(ECO_DIR)/$(2).def \
+  STAGE_DIR=$(ECO_DIR)/$(2) NETLIST=$(ECO_NETLIST) $(LAYOUT) $(FLOW_DIR)/$(2).tcl
+
+.PHONY: eco_partitions eco_synth eco_edit eco eco_final eco_gds eco_abstract eco_handoff
+
+# a level with partitions takes their revision B views
+eco_partitions:
+	@$(foreach macro,$(partition_macros),$(MAKE) --no-print-directory LEVEL=$(PARTITION_LEVEL.$(macro)) eco_abstract &&) true
+
+# the patched RTL through the same synthesis script and settings as
+# revision A
+eco_synth:
+	@test -n "$(ECO_RTL_FILES)" || { echo "$(LEVEL)-eco_synth: no RTL in $(ECO_SOURCES)/rtl (make eco-sources)"; exit 1; }
+	@mkdir -p $(ECO_DIR)
+	@OUT_DIR=$(ECO_DIR)/synth SDC_DIR=$(SDC_DIR) RTL_FILES='"$(ECO_RTL_FILES)"' $(STAGE) --name $(LEVEL)-eco_synth \
+	  --stamp $(ECO_DIR)/synth.stamp --log $(ECO_DIR)/logs/synth.log \
+	  --inputs $(ECO_RTL_FILES) $(SDC) $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk $(FLOW_DIR)/$(LEVEL).mk $(MACRO_LIBS) \
+	  --variables STD_LIBS MACRO_LIBS SYNTH_DONT_USE BLACKBOXES LEAK_PRICE EFFORT THREADS \
+	  --outputs $(ECO_NETLIST) \
+	  -- $(SYNTHESIS)
+
+# the logic edit: the changed registers' fan-in cones of the revised
+# netlist brought into the routed netlist, and what is left dead swept
+eco_edit: eco_synth final
+	@mkdir -p $(ECO_EDIT_DIR)
+	@$(call eco_stage,edit) --inputs $(LEVEL_DIR)/final.v $(LEVEL_DIR)/final.def $(ECO_NETLIST) $(FLOW_DIR)/eco_patch.py \
+	  --outputs $(ECO_EDIT_DIR)/edits.tcl \
+	  -- python3 $(FLOW_DIR)/eco_patch.py plan --routed $(LEVEL_DIR)/final.v --def $(LEVEL_DIR)/final.def \
+	     --revised $(ECO_NETLIST) --out $(ECO_EDIT_DIR)
+
+# the edit placed with every other cell held, new flip-flops on their clock
+# gate's leaves and on the chains, setup and hold repaired, the changed nets
+# routed again and the rows filled; floorplan, pins, macros, grid and clock
+# tree stay as revision A built them
+ECO_INPUTS := $(if $(ECO_EDIT),$(if $(filter $(ECO_EDIT_DIR)/%,$(ECO_EDIT)),eco_edit,final),$(if $(partition_macros),eco_partitions final,final))
+eco: $(ECO_INPUTS)
+	@mkdir -p $(ECO_DIR)/eco
+	@$(call eco_stage,eco) --inputs $(LEVEL_DIR)/final.odb $(ECO_EDIT) $(LEVEL_DIR)/scan_stitch/chains.txt $(LATE_SHARED) \
+	  $(LEVEL_DIR)/final/slow/summary.txt $(LEVEL_DIR)/final/fast/summary.txt \
+	  $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/sram_access.tcl $(ECO_LIBS) $(ECO_FAST_LIBS) \
+		  --outputs $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.def $(ECO_DIR)/eco/summary.txt $(ECO_DIR)/eco/chains.txt \
+	  -- ECO_EDIT='"$(ECO_EDIT)"' CHAIN_REPORT=$(LEVEL_DIR)/scan_stitch/chains.txt \
+	     REFERENCE_SLOW=$(LEVEL_DIR)/final/slow/summary.txt REFERENCE_FAST=$(LEVEL_DIR)/final/fast/summary.txt \
+	     $(call eco_layout_run,$(LEVEL_DIR)/final.odb,eco)
+
+# database, DEF and netlist of revision B, and extracted timing at each
+# corner, one corner a session
+eco_final: eco
+	@mkdir -p $(ECO_DIR)/final
+	@$(call eco_stage,final) --inputs $(ECO_DIR)/eco.odb $(LATE_SHARED) $(FLOW_DIR)/final.tcl \
+	  $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/final_timing.tcl $(ECO_LIBS) $(ECO_FAST_LIBS) \
+	  --outputs $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v \
+	  -- $(call eco_layout_run,$(ECO_DIR)/eco.odb,final) \
+	  '&&' $(eco_views) INPUT_DB=$(ECO_DIR)/final.odb STAGE_DIR=$(ECO_DIR)/final/slow $(LAYOUT) $(FLOW_DIR)/final_timing.tcl \
+	  '&&' $(eco_views) LIBS='"$(ECO_FAST_LIBS)"' INPUT_DB=$(ECO_DIR)/final.odb STAGE_DIR=$(ECO_DIR)/final/fast \
+	     $(LAYOUT) $(FLOW_DIR)/final_timing.tcl
+
+# the top's GDS merges the revision B partitions
+eco_gds: eco_final
+	@$(call eco_stage,gds) --inputs $(ECO_DIR)/final.def $(FLOW_DIR)/gds.py $(STD_GDS) $(eco_partition_gds) $(ECO_MACRO_LEFS) \
+	  --variables GDS_ALLOW_EMPTY \
+	  --outputs $(ECO_DIR)/final.gds \
+	  -- klayout -zz -r $(FLOW_DIR)/gds.py -rd design_def=$(ECO_DIR)/final.def -rd top=$(TOP) \
+	     -rd lefs='"$(TECH_LEF) $(STD_LEFS) $(ECO_MACRO_LEFS)"' -rd gds='"$(STD_GDS) $(eco_partition_gds)"' \
+	     -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$(ECO_DIR)/final.gds
+
+# views of revision B, one corner a session, from constraints without the
+# clock port's driving cell, as for revision A
+eco_abstract: eco_gds
+	@mkdir -p $(ECO_DIR)/abstract
+	@$(call eco_stage,abstract) --inputs $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(SHARED) $(FLOW_DIR)/abstract.tcl \
+	  $(FLOW_DIR)/abstract_lef.py $(ECO_LIBS) $(ECO_FAST_LIBS) $(ECO_TYPICAL_LIBS) \
+	  --variables ABSTRACT_OPTIONS \
+	  --outputs $(ECO_DIR)/abstract/$(TOP).lef $(foreach corner,slow fast typical,$(ECO_DIR)/abstract/$(TOP)_$(corner).lib) \
+	  -- grep -v set_driving_cell $(SDC) '>' $(ECO_DIR)/abstract/views.sdc \
+	  '&&' $(eco_views) VIEW_CORNER=slow SDC=$(ECO_DIR)/abstract/views.sdc INPUT_DB=$(ECO_DIR)/final.odb \
+	     STAGE_DIR=$(ECO_DIR)/abstract $(LAYOUT) $(FLOW_DIR)/abstract.tcl \
+	  '&&' $(eco_views) VIEW_CORNER=fast LIBS='"$(ECO_FAST_LIBS)"' SDC=$(ECO_DIR)/abstract/views.sdc \
+	     INPUT_DB=$(ECO_DIR)/final.odb STAGE_DIR=$(ECO_DIR)/abstract $(LAYOUT) $(FLOW_DIR)/abstract.tcl \
+	  '&&' $(eco_views) VIEW_CORNER=typical LIBS='"$(ECO_TYPICAL_LIBS)"' SDC=$(ECO_DIR)/abstract/views.sdc \
+	     INPUT_DB=$(ECO_DIR)/final.odb STAGE_DIR=$(ECO_DIR)/abstract $(LAYOUT) $(FLOW_DIR)/abstract.tcl \
+	  '&&' python3 $(FLOW_DIR)/abstract_lef.py $(ECO_DIR)/abstract/$(TOP).lef $(ABSTRACT_OPTIONS)
+
+# hand-off views of revision B
+ECO_HANDOFF_DIR := $(ROOT)/build/handoff/revision_b/$(LEVEL)
+.PHONY: eco_handoff
+eco_handoff: eco_abstract
+	@mkdir -p $(ECO_HANDOFF_DIR)
+	@$(call eco_stage,handoff) --inputs $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(ECO_DIR)/final.v \
+	  $(ECO_DIR)/abstract $(SHARED) $(FLOW_DIR)/handoff_sdc.tcl \
+	  --outputs $(foreach mode,$(MODES),$(ECO_HANDOFF_DIR)/$(TOP)_$(mode).sdc) \
+	    $(foreach ext,gds v lef,$(ECO_HANDOFF_DIR)/$(TOP).$(ext)) \
+	    $(foreach corner,$(CORNERS),$(ECO_HANDOFF_DIR)/$(TOP)_$(corner).lib $(ECO_HANDOFF_DIR)/$(TOP)_$(corner).spef) \
+	  -- cp $(ECO_DIR)/final.gds $(ECO_HANDOFF_DIR)/$(TOP).gds \
+	  '&&' cp $(ECO_DIR)/final.v $(ECO_HANDOFF_DIR)/$(TOP).v \
+	  '&&' cp $(ECO_DIR)/abstract/$(TOP).lef $(ECO_HANDOFF_DIR)/$(TOP).lef \
+	  $(foreach corner,$(CORNERS),'&&' cp $(ECO_DIR)/abstract/$(TOP)_$(corner).lib $(ECO_HANDOFF_DIR)/$(TOP)_$(corner).lib \
+	    '&&' cp $(ECO_DIR)/abstract/$(corner).spef $(ECO_HANDOFF_DIR)/$(TOP)_$(corner).spef) \
+	  $(foreach mode,$(MODES),'&&' $(eco_views) SIGNOFF_MODE=$(mode) INPUT_DB=$(ECO_DIR)/final.odb \
+	    SPEF=$(ECO_DIR)/abstract/slow.spef OUTPUT_SDC=$(ECO_HANDOFF_DIR)/$(TOP)_$(mode).sdc $(LAYOUT) $(FLOW_DIR)/handoff_sdc.tcl)
