@@ -131,3 +131,19 @@ eco_handoff: eco_abstract
 	    '&&' cp $(ECO_DIR)/abstract/$(corner).spef $(ECO_HANDOFF_DIR)/$(TOP)_$(corner).spef) \
 	  $(foreach mode,$(MODES),'&&' $(eco_views) SIGNOFF_MODE=$(mode) INPUT_DB=$(ECO_DIR)/final.odb \
 	    SPEF=$(ECO_DIR)/abstract/slow.spef OUTPUT_SDC=$(ECO_HANDOFF_DIR)/$(TOP)_$(mode).sdc $(LAYOUT) $(FLOW_DIR)/handoff_sdc.tcl)
+
+# floorplan and scan targets on revision B's routed level
+.PHONY: eco_check
+eco_check: eco_final
+	@MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) $(OPENROAD_PYTHON) $(ROOT)/scripts/check_floorplan.py --level $(LEVEL) \
+	  --floorplan $(LEVEL_DIR)/pins.def --placed $(ECO_DIR)/final.def \
+	  --json $(ECO_DIR)/final/floorplan_check.json 2>&1 | grep -v '^\[INFO' ; exit $${PIPESTATUS[0]}
+
+# equivalence of revision B's routed netlist with the patched RTL, by the
+# same job as revision A's
+.PHONY: eco_equivalence
+eco_equivalence: private LEVEL_DIR := $(ECO_DIR)
+eco_equivalence: private SYNTH_DIR := $(ECO_DIR)/synth
+eco_equivalence: private RTL_FILES := $(ECO_RTL_FILES)
+eco_equivalence: eco_final
+	@$(call EQUIVALENCE_RUN,$(ECO_DIR)/final.v)
