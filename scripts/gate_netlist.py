@@ -319,8 +319,13 @@ def directions_for(partitions):
 
 
 # the routed level's netlist leaves out taps and fillers
-def stage_netlist(build, level, stage):
-    folder = Path(build) / "flow" / level
+# revision B's levels are the ECOs of revision A's, each in a folder of its own
+def level_folder(build, level, revision="a"):
+    return Path(build) / "flow" / (f"{level}_eco" if revision == "b" else level)
+
+
+def stage_netlist(build, level, stage, revision="a"):
+    folder = level_folder(build, level, revision)
     path = folder / "final.v" if stage == "final" else folder / stage / "netlist.v"
     if not path.exists():
         raise NetlistError(f"{path} is missing; run the flow's {stage} stage for {level}")
@@ -390,6 +395,7 @@ def check_options(work):
     parser.add_argument("--stage", default="detail")
     parser.add_argument("--work", default=work)
     parser.add_argument("--levels", nargs="+", default=["lane", "codebook", "top"])
+    parser.add_argument("--revision", choices=["a", "b"], default="a")
     parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=PATH",
                         help="a netlist to use in place of the stage's")
     add_simulator_arguments(parser)
@@ -398,7 +404,7 @@ def check_options(work):
 
 # the top needs the partitions' netlists as well as its own
 def level_netlists(options):
-    paths = {name: stage_netlist(options.build, name, options.stage) for name in LEVELS
+    paths = {name: stage_netlist(options.build, name, options.stage, options.revision) for name in LEVELS
              if name in options.levels or (name != "top" and "top" in options.levels)}
     for entry in options.netlist:
         name, _, path = entry.partition("=")

@@ -366,7 +366,9 @@ def simulate(level, netlists, work, options):
 
 def check_level(name, levels, netlists, options):
     level = levels[name]
-    report = Path(options.build) / "flow" / name / "scan_stitch" / "chains.txt"
+    # the ECO writes the chains that it changed into a report of its own
+    stage = "eco" if options.revision == "b" else "scan_stitch"
+    report = gates.level_folder(options.build, name, options.revision) / stage / "chains.txt"
     compared = level.compare_report(report)
     failures = list(level.problems)
     print(f"== {name}: {netlists[0]}")

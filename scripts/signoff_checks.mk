@@ -4,15 +4,20 @@ PYTHON ?= python3
 SIGNOFF_RUNS ?= $(SIGNOFF_CHECKS_ROOT)/build/signoff
 FLAT_BUILD ?= $(SIGNOFF_CHECKS_ROOT)/build/flat
 
+# REVISION=b takes revision B's runs, each level's under its _eco name
+REVISION ?= a
+REVISION_RUNS = $(if $(filter b,$(REVISION)),$(foreach level,vqd_top vqd_lane vqd_codebook,--run $(level)=$(SIGNOFF_RUNS)/$(level)_eco))
+REVISION_WORK = $(FLAT_BUILD)$(if $(filter b,$(REVISION)),/revision_b)
+
 .PHONY: flat-timing ir-split flat-timing-self-test ir-split-self-test signoff-checks-self-test
 
 # setup at SS and hold at FF over the whole hierarchy, from each level's routed run
 flat-timing:
-	$(PYTHON) $(SIGNOFF_CHECKS_ROOT)/scripts/flat_timing.py --signoff $(SIGNOFF_RUNS) --work $(FLAT_BUILD)/timing
+	$(PYTHON) $(SIGNOFF_CHECKS_ROOT)/scripts/flat_timing.py --signoff $(SIGNOFF_RUNS) $(REVISION_RUNS) --work $(REVISION_WORK)/timing
 
 # static IR drop of the top's grid and of each partition against their shares of the rail
 ir-split:
-	$(PYTHON) $(SIGNOFF_CHECKS_ROOT)/scripts/ir_split.py --signoff $(SIGNOFF_RUNS) --output $(FLAT_BUILD)/ir/split.tsv
+	$(PYTHON) $(SIGNOFF_CHECKS_ROOT)/scripts/ir_split.py --signoff $(SIGNOFF_RUNS) $(REVISION_RUNS) --output $(REVISION_WORK)/ir/split.tsv
 
 # each on bad copies of the runs, where it must fail
 flat-timing-self-test:
