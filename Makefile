@@ -16,9 +16,10 @@ test:
 signoff:
 	bash scripts/make_signoff.sh
 
-# views for chip integration, from the routed levels, in build/handoff/LEVEL
-handoff:
-	$(MAKE) -C flow handoff-lane handoff-codebook handoff-top
+# views for chip integration of both revisions, from the routed levels, in
+# build/handoff/revision_a/LEVEL and build/handoff/revision_b/LEVEL
+handoff: eco-sources
+	$(MAKE) -C flow handoff-lane handoff-codebook handoff-top eco_handoff-lane eco_handoff-codebook eco_handoff-top
 
 model-test:
 	$(PYTHON) model/test_model.py

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Every level from its RTL to GDS, the sign-off command's whole run at each
+# Every level of both revisions from its RTL to GDS, revision B by the ECOs
+# on revision A's routed levels, the sign-off command's whole run at each
 # level, and the project's own checks on the routed levels. Each step runs
 # even when one before it failed, as far as its inputs exist; the summary
 # names every step that failed and the exit status is 1 if any did.
@@ -49,39 +50,55 @@ signoff_level() {
   [ "$status" -eq 0 ] && [ "$verdict" = "SIGNOFF PASS" ]
 }
 
-# flow: the partitions to their views, then the top on those views
+# flow: the partitions to their views, then the top on those views;
+# revision B's partitions by their ECOs, then its top on their views
 step flow_partitions make -C flow THREADS="$THREADS" abstract-lane abstract-codebook
 step flow_top make -C flow THREADS="$THREADS" gds-top
+step eco_sources make eco-sources
+step flow_eco_partitions make -C flow THREADS="$THREADS" eco_abstract-lane eco_abstract-codebook
+step flow_eco_top make -C flow THREADS="$THREADS" eco_gds-top
 
 # floorplan and scan targets on the routed levels
 for level in lane codebook top; do
   step "floorplan_$level" make -C flow THREADS="$THREADS" "check-$level" CHECK_STAGE=final
+  step "floorplan_${level}_eco" make -C flow THREADS="$THREADS" "eco_check-$level"
 done
 
-# whole sign-off runs: the partitions side by side, then the top, which
-# reads their views and layouts
-for level in vqd_lane vqd_codebook; do
-  ( step "signoff_$level" signoff_level "$level" ) > "$LOGS/step_$level.out" &
-done
-wait
-for level in vqd_lane vqd_codebook; do
-  cat "$LOGS/step_$level.out"
-  while read -r name result; do
-    names+=("$name")
-    results+=("$result")
-  done < <(grep -E '^signoff_' "$LOGS/step_$level.out" | sed -E 's/^(\S+)\s+(.*)$/\1 \2/')
-done
-step signoff_vqd_top signoff_level vqd_top
+# whole sign-off runs of a revision: the partitions side by side, then the
+# top, which reads their views and layouts
+signoff_revision() {
+  local suffix=$1
+  local level
+  for level in vqd_lane vqd_codebook; do
+    ( step "signoff_$level$suffix" signoff_level "$level$suffix" ) > "$LOGS/step_$level$suffix.out" &
+  done
+  wait
+  for level in vqd_lane vqd_codebook; do
+    cat "$LOGS/step_$level$suffix.out"
+    while read -r name result; do
+      names+=("$name")
+      results+=("$result")
+    done < <(grep -E '^signoff_' "$LOGS/step_$level$suffix.out" | sed -E 's/^(\S+)\s+(.*)$/\1 \2/')
+  done
+  step "signoff_vqd_top$suffix" signoff_level "vqd_top$suffix"
+}
+signoff_revision ""
+signoff_revision _eco
 
-# own checks on the routed netlists and the sign-off runs
-step scan_shift make scan-shift CHECKS_STAGE=final
-step reset_x make reset-x CHECKS_STAGE=final
-step flat_timing make flat-timing
-step ir_split make ir-split
+# own checks on the routed netlists and the sign-off runs of each revision
+for revision in a b; do
+  step "scan_shift_$revision" make scan-shift CHECKS_STAGE=final REVISION=$revision
+  step "reset_x_$revision" make reset-x CHECKS_STAGE=final REVISION=$revision
+  step "flat_timing_$revision" make flat-timing REVISION=$revision
+  step "ir_split_$revision" make ir-split REVISION=$revision
+done
 
 # each own check fails on bad copies of these netlists and runs
 step checks_self_test make checks-self-test CHECKS_STAGE=final
 step signoff_checks_self_test make signoff-checks-self-test
+
+# hand-off views of both revisions
+step handoff make handoff THREADS="$THREADS"
 
 failed=0
 for result in "${results[@]}"; do

@@ -59,13 +59,19 @@ levels="vqd_lane vqd_codebook vqd_top"
 step model_tests make model-test
 step cases_current make cases-check
 
-# function at every level, the three levels side by side
+# revision B's sources, the frozen RTL and testbench with the ECO patches
+step eco_sources make eco-sources
+
+# function at every level, the three levels side by side, and revision B's
+# at the top beside them
 for level in $levels; do
   rm -f "$log_dir/bench_$level.status"
   background_step "bench_$level" signoff_step "build/signoff-ci/bench/$level" "signoff/$level.toml" --only lock,design,bench,coverage,mutants
 done
+rm -f "$log_dir/bench_vqd_top_eco.status"
+background_step bench_vqd_top_eco signoff_step build/signoff-ci/bench/vqd_top_eco signoff/vqd_top_eco.toml --only lock,design,bench
 wait
-for level in $levels; do
+for level in $levels vqd_top_eco; do
   collect "bench_$level"
 done
 
