@@ -6,12 +6,22 @@ ECO_DIR := $(BUILD)/$(LEVEL)_eco
 ECO_RTL_FILES := $(foreach dir,$(RTL_DIRS),$(sort $(wildcard $(ECO_SOURCES)/rtl/$(dir)/*.sv)))
 ECO_NETLIST := $(ECO_DIR)/synth/netlist.v
 
-# the logic edit, Tcl files sourced in the order given; the top's RTL does
-# not change. ECO_EDIT_lane and ECO_EDIT_codebook can name other files
+# The logic edit of a partition is a stage of its own, whose database the
+# ECO starts from. ECO_EDIT_lane or ECO_EDIT_codebook can name Tcl edits to
+# source on revision A's database in its place; the top's RTL does not
+# change, so it has no edit.
 ECO_EDIT_DIR := $(ECO_DIR)/edit
-ECO_EDIT_top ?=
-ECO_EDIT_$(LEVEL) ?= $(ECO_EDIT_DIR)/edits.tcl
 ECO_EDIT := $(ECO_EDIT_$(LEVEL))
+ifneq ($(ECO_EDIT),)
+ECO_START := final
+ECO_INPUT_DB := $(LEVEL_DIR)/final.odb
+else ifneq ($(partition_macros),)
+ECO_START := eco_partitions final
+ECO_INPUT_DB := $(LEVEL_DIR)/final.odb
+else
+ECO_START := eco_edit
+ECO_INPUT_DB := $(ECO_EDIT_DIR)/eco.odb
+endif
 
 # at most 150 cells added and 400 moved in each partition; legalization frees
 # neighbours of the new cells only up to the second bound
@@ -53,28 +63,36 @@ eco_synth:
 	  -- $(SYNTHESIS)
 
 # the logic edit: the changed registers' fan-in cones of the revised
-# netlist brought into the routed netlist, and what is left dead swept
+# netlist brought into the routed netlist, what is left dead swept, the
+# edit made on revision A's database and the edited netlist checked against
+# the revised one
 eco_edit: eco_synth final
 	@mkdir -p $(ECO_EDIT_DIR)
-	@$(call eco_stage,edit) --inputs $(LEVEL_DIR)/final.v $(LEVEL_DIR)/final.def $(ECO_NETLIST) $(FLOW_DIR)/eco_patch.py \
-	  --outputs $(ECO_EDIT_DIR)/edits.tcl \
+	@$(call eco_stage,edit) --inputs $(LEVEL_DIR)/final.v $(LEVEL_DIR)/final.def $(LEVEL_DIR)/final.odb $(ECO_NETLIST) \
+	  $(FLOW_DIR)/eco_patch.py $(FLOW_DIR)/eco_edit.tcl \
+	  --outputs $(ECO_EDIT_DIR)/edits.tcl $(ECO_EDIT_DIR)/eco.odb $(ECO_EDIT_DIR)/eco.v \
 	  -- python3 $(FLOW_DIR)/eco_patch.py plan --routed $(LEVEL_DIR)/final.v --def $(LEVEL_DIR)/final.def \
-	     --revised $(ECO_NETLIST) --out $(ECO_EDIT_DIR)
+	     --revised $(ECO_NETLIST) --out $(ECO_EDIT_DIR) \
+	  '&&' INPUT_DB=$(LEVEL_DIR)/final.odb ECO_EDITS=$(ECO_EDIT_DIR)/edits.tcl OUTPUT_DB=$(ECO_EDIT_DIR)/eco.odb \
+	     OUTPUT_DEF=$(ECO_EDIT_DIR)/eco.def OUTPUT_VERILOG=$(ECO_EDIT_DIR)/eco.v $(LAYOUT) $(FLOW_DIR)/eco_edit.tcl \
+	  '&&' python3 $(FLOW_DIR)/eco_patch.py check --edited $(ECO_EDIT_DIR)/eco.v --revised $(ECO_NETLIST)
 
 # the edit placed with every other cell held, new flip-flops on their clock
 # gate's leaves and on the chains, setup and hold repaired, the changed nets
 # routed again and the rows filled; floorplan, pins, macros, grid and clock
-# tree stay as revision A built them
-ECO_INPUTS := $(if $(ECO_EDIT),$(if $(filter $(ECO_EDIT_DIR)/%,$(ECO_EDIT)),eco_edit,final),$(if $(partition_macros),eco_partitions final,final))
-eco: $(ECO_INPUTS)
+# tree stay as revision A built them. A first session records revision A's
+# level, which the ECO session compares with
+eco: $(ECO_START)
 	@mkdir -p $(ECO_DIR)/eco
-	@$(call eco_stage,eco) --inputs $(LEVEL_DIR)/final.odb $(ECO_EDIT) $(LEVEL_DIR)/scan_stitch/chains.txt $(LATE_SHARED) \
-	  $(LEVEL_DIR)/final/slow/summary.txt $(LEVEL_DIR)/final/fast/summary.txt \
-	  $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/sram_access.tcl $(ECO_LIBS) $(ECO_FAST_LIBS) \
-		  --outputs $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.def $(ECO_DIR)/eco/summary.txt $(ECO_DIR)/eco/chains.txt \
-	  -- ECO_EDIT='"$(ECO_EDIT)"' CHAIN_REPORT=$(LEVEL_DIR)/scan_stitch/chains.txt \
+	@$(call eco_stage,eco) --inputs $(LEVEL_DIR)/final.odb $(ECO_INPUT_DB) $(ECO_EDIT) $(LEVEL_DIR)/scan_stitch/chains.txt \
+	  $(LEVEL_DIR)/final/slow/summary.txt $(LEVEL_DIR)/final/fast/summary.txt $(LATE_SHARED) \
+	  $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_start.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/sram_access.tcl $(ECO_LIBS) $(ECO_FAST_LIBS) \
+	  --outputs $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.def $(ECO_DIR)/eco/summary.txt $(ECO_DIR)/eco/chains.txt \
+	  -- START_DB=$(LEVEL_DIR)/final.odb CHAIN_REPORT=$(LEVEL_DIR)/scan_stitch/chains.txt STAGE_DIR=$(ECO_DIR)/eco \
+	     $(LAYOUT) $(FLOW_DIR)/eco_start.tcl \
+	  '&&' ECO_EDIT='"$(ECO_EDIT)"' START_DB=$(LEVEL_DIR)/final.odb CHAIN_REPORT=$(LEVEL_DIR)/scan_stitch/chains.txt \
 	     REFERENCE_SLOW=$(LEVEL_DIR)/final/slow/summary.txt REFERENCE_FAST=$(LEVEL_DIR)/final/fast/summary.txt \
-	     $(call eco_layout_run,$(LEVEL_DIR)/final.odb,eco)
+	     $(call eco_layout_run,$(ECO_INPUT_DB),eco)
 
 # database, DEF and netlist of revision B, and extracted timing at each
 # corner, one corner a session

@@ -8,53 +8,36 @@ set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
 file mkdir $::env(STAGE_DIR)
 
-# the routed level before the edit
-set start_cells {}
-set start_fill {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master in $::env(FILL_CELLS)} {
-    lappend start_fill [list [$inst getName] $master [$inst getOrient] {*}[$inst getLocation]]
-  } else {
-    dict set start_cells [$inst getName] [list $master {*}[$inst getLocation]]
-  }
-}
-set start_nets {}
-set start_unrouted {}
-foreach net [$block getNets] {
-  dict set start_nets [$net getName] [net_pins $net]
-  if {[$net getWire] eq "NULL"} {
-    dict set start_unrouted [$net getName] 1
-  }
-}
-set chain_domains {}
-dict for {index row} [read_chain_report $::env(CHAIN_REPORT)] {
-  dict set chain_domains $index [lindex $row 1]
-}
-check_chain_report [trace_chains] $::env(CHAIN_REPORT)
+# revision A's routed level as the start session recorded it
+source $::env(STAGE_DIR)/start.tcl
 
 # Repair aims at revision A's worst slack where that is below the margin, as
 # its final timing gave it, so that repair mends what the change cost and
 # leaves the rest of the level alone
 set setup_aim [expr {min(0.0, [summary_figure $::env(REFERENCE_SLOW) setup_wns_ps])}]
 set hold_aim [expr {min($::env(HOLD_MARGIN), [summary_figure $::env(REFERENCE_FAST) hold_wns_ps])}]
-extract_wires
-set start_setup [worst_slack -max]
-set start_hold [worst_slack -min]
-puts "eco: start setup WNS [format %.1f $start_setup] ps, hold WNS [format %.1f $start_hold] ps, aims $setup_aim and $hold_aim ps"
+puts "eco: repair aims at setup [format %.1f $setup_aim] ps and hold [format %.1f $hold_aim] ps"
 
-# with no edit and timing at its aims the level stays as it is
-if {![llength $::env(ECO_EDIT)] && $start_setup >= $setup_aim && $start_hold >= $hold_aim} {
-  puts "eco: no edit, and timing meets its aims; the database is kept"
-  set rerouted {}
-  write_changes $::env(STAGE_DIR)
-  file copy -force $::env(CHAIN_REPORT) $::env(STAGE_DIR)/chains.txt
-  write_db $::env(OUTPUT_DB)
-  write_def $::env(OUTPUT_DEF)
-  exit
+# with no edit, and timing at its aims on the new views, the level stays as
+# it is
+if {$::env(INPUT_DB) eq $::env(START_DB) && ![llength $::env(ECO_EDIT)]} {
+  extract_wires
+  set start_setup [worst_slack -max]
+  set start_hold [worst_slack -min]
+  puts "eco: no edit; setup WNS [format %.1f $start_setup] ps, hold WNS [format %.1f $start_hold] ps, aims $setup_aim and $hold_aim ps"
+  if {$start_setup >= $setup_aim && $start_hold >= $hold_aim} {
+    puts "eco: timing meets its aims, and the database is kept"
+    set rerouted {}
+    write_changes $::env(STAGE_DIR)
+    file copy -force $::env(CHAIN_REPORT) $::env(STAGE_DIR)/chains.txt
+    write_db $::env(OUTPUT_DB)
+    write_def $::env(OUTPUT_DEF)
+    exit
+  }
 }
 
-# logic edit
+# Tcl edits of the logic, where the edit is not made in a session of its
+# own
 source $::env(FLOW_DIR)/sram_access.tcl
 remove_fillers
 global_route -start_incremental
@@ -102,6 +85,7 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
   repair_design
   repair_timing -setup -setup_margin $setup_aim -skip_last_gasp {*}$::env(ECO_REPAIR_OPTIONS)
   repair_timing -hold -hold_margin $hold_aim {*}$::env(ECO_REPAIR_OPTIONS) {*}$::env(ECO_HOLD_OPTIONS)
+  undo_repair_moves
   place_changes
   route_changes
 }

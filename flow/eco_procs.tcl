@@ -408,39 +408,52 @@ proc write_chain_report {chains from to} {
   close $handle
 }
 
-# The cells that the edit or repair added or resized are placed with every
-# other cell LOCKED, and PLACED again after, so that only they move. Where
-# they find no room, the cells near them are freed in widening rings, up to
+# The cells that the edit or repair added are placed with every other cell
+# LOCKED, and PLACED again after, so that only they move. Resized cells stay
+# where they are unless that leaves no legal placement; then they are freed,
+# and after them the cells near the new ones in widening rings, up to
 # ECO_MAX_MOVED freed cells in all.
 proc place_changes {} {
   global start_cells
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  set movable {}
+  set added {}
+  set resized {}
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     set name [$inst getName]
-    if {![dict exists $start_cells $name] || [lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
-      lappend movable $inst
-    } else {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    if {![dict exists $start_cells $name]} {
+      lappend added $inst
+      continue
     }
+    if {[lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
+      lappend resized $inst
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  if {![llength $movable]} {
+  if {![llength $added] && ![llength $resized]} {
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
     return
   }
   set freed 0
-  foreach radius {0 2 4 8} {
-    if {$radius} {
+  foreach radius {none 0 2 4 8} {
+    if {$radius ne "none"} {
+      foreach inst $resized {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+          $inst setPlacementStatus PLACED
+          incr freed
+        }
+      }
+    }
+    if {$radius ne "none" && $radius > 0} {
       set reach [expr {$radius * $units}]
       foreach inst $locked {
         if {[$inst getPlacementStatus] ne "LOCKED"} continue
-        foreach cell $movable {
+        foreach cell $added {
           if {[distance $inst $cell] <= $reach} {
             $inst setPlacementStatus PLACED
             incr freed
@@ -449,19 +462,21 @@ proc place_changes {} {
         }
         if {$freed >= $::env(ECO_MAX_MOVED)} break
       }
-      puts "eco: legalization frees the cells within $radius um of the new ones, $freed in all"
     }
-    set failed [catch {detailed_placement -report_file_name $::env(STAGE_DIR)/unplaced.txt} message]
+    set failed [catch {
+      detailed_placement -report_file_name $::env(STAGE_DIR)/unplaced.txt
+      check_placement -verbose
+    } message]
     if {!$failed} break
-    puts "eco: legalization with $freed cells freed: $message"
+    puts "eco: legalization with $freed cells freed ($radius): $message"
   }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   if {$failed} {
-    error "eco: no legal place for the new cells with $freed neighbours freed"
+    error "eco: no legal place for the new cells with $freed cells freed"
   }
-  check_placement -verbose
+  puts "eco: legalization freed $freed cells"
 }
 
 proc detailed_route_changes {} {
@@ -524,11 +539,20 @@ proc route_changes {} {
       dict set nets $name $net
     }
   }
+  # An edit made in a session of its own is not known to the global router,
+  # so one pin of each net is taken off and put back, which marks the net
+  # for the incremental route
   set count 0
   dict for {name net} $nets {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] isDoNotTouch]} continue
+      $iterm disconnect
+      $iterm connect $net
+      break
     }
     dict set rerouted $name 1
     incr count
@@ -544,6 +568,26 @@ proc route_changes {} {
   foreach net [$block getNets] {
     dict set routed_nets [$net getName] [net_pins $net]
   }
+}
+
+# Sizing keeps a cell's origin, so a mirrored or rotated cell that repair
+# resizes, or resizes and takes back, shifts by the change of width. Every
+# cell that repair shifted goes back to where the last route left it, and
+# legalization moves it only if it must.
+proc undo_repair_moves {} {
+  global routed_cells
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $routed_cells $name]} continue
+    set place [lrange [dict get $routed_cells $name] 1 2]
+    if {[$inst getLocation] ne $place} {
+      $inst setLocation {*}$place
+      incr count
+    }
+  }
+  puts "eco: $count cells that repair shifted are back in their places"
 }
 
 # buffers and gates of every clock tree keep their cells through repair
