@@ -56,10 +56,8 @@ except = [
   "rebuffer5041", "rebuffer5568", "rebuffer6014", "rebuffer6029", "rebuffer6342", "rebuffer8248",
   "rebuffer842", "rebuffer848", "rebuffer851", "rebuffer853", "rebuffer856", "rebuffer863",
   "remap6380", "remap6381", "remap6392", "remap6398", "remap6404", "remap6427",
-  # resized by the ECO's setup repair, and legalized beside their old place
-  "_29981_", "_30286_", "rebuffer866",
 ]
-reason = "the ECO adds the wait counts' flip-flops on an existing clock leaf, removes the fixed-priority grant logic, and setup repair resized and moved three cells"
+reason = "the ECO adds the wait counts' flip-flops on an existing clock leaf and removes the fixed-priority grant logic and its buffers"
 
 [[goal]]
 figure = "cells_added"
