@@ -9,8 +9,13 @@ specification (Geyserite-VQD specification).
 Views
 -----
 
-``make handoff`` writes the views of each level from its routed database into
-``build/handoff/LEVEL/`` (``lane``, ``codebook``, ``top``):
+``make handoff`` writes the views of each level of both revisions from its
+routed database into ``build/handoff/revision_a/LEVEL/`` and
+``build/handoff/revision_b/LEVEL/`` (``lane``, ``codebook``, ``top``).
+Revision A is the design as first signed off, and revision B is revision A
+with both late changes, made as ECOs on revision A's routed partitions. The
+top of revision B is revision A's routed top on the revision B partitions'
+views. Each revision's folders hold:
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +38,11 @@ Views
      - the level's constraints in each mode, written with every figure
        resolved on the extracted tree
 
-The chip takes ``vqd_top``'s files. The partitions' files are those that the
-top was built on.
+The chip takes ``vqd_top``'s files of the revision it builds. The
+partitions' files are those that the top of the same revision was built on.
+The two revisions have the same outline, pins, LEF views, power grid and
+clock ports, so either top drops into the same place in the chip. Their
+GDS, netlists, timing models and parasitics differ.
 
 Each timing model was written in a session with its corner alone loaded, from
 the constraints without ``set_driving_cell``: with several corners loaded the
