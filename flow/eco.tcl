@@ -4,22 +4,17 @@ source $::env(FLOW_DIR)/eco_procs.tcl
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set db [ord::get_db]
-set units [$block getDbUnitsPerMicron]
-file mkdir $::env(STAGE_DIR)
 
-# revision A's routed level as the start session recorded it
+# revision A's routed level, as the start session recorded it
 source $::env(STAGE_DIR)/start.tcl
 
-# Repair aims at revision A's worst slack where that is below the margin, as
-# its final timing gave it, so that repair mends what the change cost and
-# leaves the rest of the level alone
+# Repair aims at revision A's worst slack where that is below the margin, so
+# that it mends what the change cost and leaves the rest of the level alone
 set setup_aim [expr {min(0.0, [summary_figure $::env(REFERENCE_SLOW) setup_wns_ps])}]
 set hold_aim [expr {min($::env(HOLD_MARGIN), [summary_figure $::env(REFERENCE_FAST) hold_wns_ps])}]
 puts "eco: repair aims at setup [format %.1f $setup_aim] ps and hold [format %.1f $hold_aim] ps"
 
-# with no edit, and timing at its aims on the new views, the level stays as
-# it is
+# with no edit, and timing at its aims, the level stays as it is
 if {$::env(INPUT_DB) eq $::env(START_DB) && ![llength $::env(ECO_EDIT)]} {
   extract_wires
   set start_setup [worst_slack -max]
@@ -36,8 +31,7 @@ if {$::env(INPUT_DB) eq $::env(START_DB) && ![llength $::env(ECO_EDIT)]} {
   }
 }
 
-# Tcl edits of the logic, where the edit is not made in a session of its
-# own
+# edit
 source $::env(FLOW_DIR)/sram_access.tcl
 remove_fillers
 global_route -start_incremental
@@ -47,10 +41,7 @@ foreach script $::env(ECO_EDIT) {
 set added [added_cells]
 puts "eco: the edit adds [llength $added] cells and removes [llength [removed_cells]]"
 
-# New flip-flops take their scan twins and a place near the logic they
-# serve. Each hangs on a leaf of its clock gate's tree, the nearest one
-# unless the edit chose a leaf, and joins the nearest chain unless the edit
-# stitched it
+# new flip-flops on clock leaves and chains
 set added [swap_scan_twins $added]
 seed_places $added
 set chains [trace_chains]
@@ -66,14 +57,14 @@ foreach flop $added {
 }
 write_chain_report [trace_chains] $::env(CHAIN_REPORT) $::env(STAGE_DIR)/chains.txt
 
+# placement and incremental routing
 set routed_cells $start_cells
 set routed_nets $start_nets
 set rerouted {}
 place_changes
 route_changes
 
-# setup and hold repair on extracted wires; each round's changes are placed
-# and routed as the edit's were, and the clock tree stays as built
+# setup and hold repair on extracted wires
 protect_clock_tree
 for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
   extract_wires
@@ -97,13 +88,13 @@ foreach obstruction [$block getObstructions] {
   }
 }
 
-# fillers of the start stay where nothing took their place, the rest of each
-# row is filled anew
+# fill
 restore_fill $start_fill
 filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# record of the changes
 extract_wires
 write_changes $::env(STAGE_DIR)
 report_eco_paths $::env(STAGE_DIR)/eco_paths.txt
