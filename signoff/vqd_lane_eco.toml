@@ -20,6 +20,11 @@ synth = "build/flow/lane_eco/synth/netlist.v"
 def = "build/flow/lane_eco/final.def"
 gds = "build/flow/lane_eco/final.gds"
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_rate"]
+reason = "revision B ignores the configured rate, and the ECO keeps revision A's ports"
+
 [frozen]
 start = "build/flow/lane/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
