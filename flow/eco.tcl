@@ -8,9 +8,11 @@ set block [ord::get_db_block]
 # revision A's routed level, as the start session recorded it
 source $::env(STAGE_DIR)/start.tcl
 
-# Repair aims at revision A's worst slack where that is below the margin, so
-# that it mends what the change cost and leaves the rest of the level alone
-set setup_aim [expr {min(0.0, [summary_figure $::env(REFERENCE_SLOW) setup_wns_ps])}]
+# Setup repair aims at zero, since a partition's timing view takes its worst
+# internal path as the clock's minimum period. Hold repair aims at revision
+# A's worst hold where that is below the margin, so that it mends what the
+# change cost and pads nothing else
+set setup_aim 0.0
 set hold_aim [expr {min($::env(HOLD_MARGIN), [summary_figure $::env(REFERENCE_FAST) hold_wns_ps])}]
 puts "eco: repair aims at setup [format %.1f $setup_aim] ps and hold [format %.1f $hold_aim] ps"
 

@@ -713,7 +713,6 @@ proc write_changes {folder} {
 
 # worst paths through the cells that the ECO added
 proc report_eco_paths {path} {
-  global start_cells
   set names [lmap inst [added_cells] {$inst getName}]
   if {![llength $names]} {
     close [open $path w]
