@@ -56,8 +56,11 @@ except = [
   "rebuffer5041", "rebuffer5568", "rebuffer6014", "rebuffer6029", "rebuffer6342", "rebuffer8248",
   "rebuffer842", "rebuffer848", "rebuffer851", "rebuffer853", "rebuffer856", "rebuffer863",
   "remap6380", "remap6381", "remap6392", "remap6398", "remap6404", "remap6427",
+  # an output port's buffer, which setup repair resized and legalization
+  # moved out of its padding
+  "output7463",
 ]
-reason = "the ECO adds the wait counts' flip-flops on an existing clock leaf and removes the fixed-priority grant logic and its buffers"
+reason = "the ECO adds the wait counts' flip-flops on an existing clock leaf and removes the fixed-priority grant logic and its buffers; setup repair resized one port buffer, which legalization moved"
 
 [[goal]]
 figure = "cells_added"
