@@ -6,18 +6,18 @@ CHECKS_BUILD ?= $(CHECKS_ROOT)/build
 CHECKS_STAGE ?= detail
 # REVISION=b checks revision B's routed levels (CHECKS_STAGE=final)
 REVISION ?= a
-CHECKS_OPTIONS = --build $(CHECKS_BUILD) --stage $(CHECKS_STAGE) --revision $(REVISION)
+CHECKS_OPTIONS = --build $(CHECKS_BUILD) --stage $(CHECKS_STAGE)
 CHECKS_WORK = $(CHECKS_BUILD)/checks$(if $(filter b,$(REVISION)),/revision_b)
 
 .PHONY: scan-shift reset-x scan-shift-self-test reset-x-self-test checks-self-test checks-netlists
 
 # shift through every chain of the stitched netlists
 scan-shift:
-	$(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py $(CHECKS_OPTIONS) --work $(CHECKS_WORK)/scan_shift
+	$(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py $(CHECKS_OPTIONS) --revision $(REVISION) --work $(CHECKS_WORK)/scan_shift
 
 # control outputs known after a minimum reset from an unknown state
 reset-x:
-	$(PYTHON) $(CHECKS_ROOT)/scripts/reset_x_check.py $(CHECKS_OPTIONS) --work $(CHECKS_WORK)/reset_x
+	$(PYTHON) $(CHECKS_ROOT)/scripts/reset_x_check.py $(CHECKS_OPTIONS) --revision $(REVISION) --work $(CHECKS_WORK)/reset_x
 
 # each check on bad copies of the netlists, where it must fail
 scan-shift-self-test:
