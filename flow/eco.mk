@@ -85,26 +85,32 @@ eco_edit: eco_synth final
 eco: $(ECO_START)
 	@mkdir -p $(ECO_DIR)/eco
 	@$(call eco_stage,eco) --inputs $(LEVEL_DIR)/final.odb $(ECO_INPUT_DB) $(ECO_EDIT) $(LEVEL_DIR)/scan_stitch/chains.txt \
-	  $(LEVEL_DIR)/final/slow/summary.txt $(LEVEL_DIR)/final/fast/summary.txt $(LATE_SHARED) \
+	  $(LEVEL_DIR)/final/func/slow/summary.txt $(LEVEL_DIR)/final/func/fast/summary.txt $(LATE_SHARED) \
 	  $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_start.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/sram_access.tcl $(ECO_LIBS) $(ECO_FAST_LIBS) \
 	  --outputs $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.def $(ECO_DIR)/eco/summary.txt $(ECO_DIR)/eco/chains.txt \
 	  -- START_DB=$(LEVEL_DIR)/final.odb CHAIN_REPORT=$(LEVEL_DIR)/scan_stitch/chains.txt STAGE_DIR=$(ECO_DIR)/eco \
 	     $(LAYOUT) $(FLOW_DIR)/eco_start.tcl \
 	  '&&' ECO_EDIT='"$(ECO_EDIT)"' START_DB=$(LEVEL_DIR)/final.odb CHAIN_REPORT=$(LEVEL_DIR)/scan_stitch/chains.txt \
-	     REFERENCE_SLOW=$(LEVEL_DIR)/final/slow/summary.txt REFERENCE_FAST=$(LEVEL_DIR)/final/fast/summary.txt \
+	     REFERENCE_SLOW=$(LEVEL_DIR)/final/func/slow/summary.txt REFERENCE_FAST=$(LEVEL_DIR)/final/func/fast/summary.txt \
 	     $(call eco_layout_run,$(ECO_INPUT_DB),eco)
 
-# database, DEF and netlist of revision B, and extracted timing at each
-# corner, one corner a session
+# database, DEF and netlist of revision B, then its wires extracted with
+# the kit's rules and timed in each mode at each corner, as for revision A
+ECO_SPEF := $(ECO_DIR)/final/parasitics.spef
+eco_final_timing = $(eco_views) $(3) SIGNOFF_MODE=$(1) INPUT_DEF=$(ECO_DIR)/final.def SPEF=$(ECO_SPEF) \
+  STAGE_DIR=$(ECO_DIR)/final/$(1)/$(2) $(OPENROAD) $(FLOW_DIR)/final_timing.tcl
 eco_final: eco
 	@mkdir -p $(ECO_DIR)/final
 	@$(call eco_stage,final) --inputs $(ECO_DIR)/eco.odb $(LATE_SHARED) $(FLOW_DIR)/final.tcl \
-	  $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/final_timing.tcl $(ECO_LIBS) $(ECO_FAST_LIBS) \
-	  --outputs $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v \
+	  $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/final_timing.tcl $(FLOW_DIR)/eco_frozen.py $(ECO_LIBS) $(ECO_FAST_LIBS) \
+	  --outputs $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_SPEF) \
+	    $(if $(partition_macros),,$(ECO_DIR)/frozen.toml) \
 	  -- $(call eco_layout_run,$(ECO_DIR)/eco.odb,final) \
-	  '&&' $(eco_views) INPUT_DB=$(ECO_DIR)/final.odb STAGE_DIR=$(ECO_DIR)/final/slow $(LAYOUT) $(FLOW_DIR)/final_timing.tcl \
-	  '&&' $(eco_views) LIBS='"$(ECO_FAST_LIBS)"' INPUT_DB=$(ECO_DIR)/final.odb STAGE_DIR=$(ECO_DIR)/final/fast \
-	     $(LAYOUT) $(FLOW_DIR)/final_timing.tcl
+	  '&&' $(eco_views) INPUT_DEF=$(ECO_DIR)/final.def SPEF=$(ECO_SPEF) $(OPENROAD) $(FLOW_DIR)/extract.tcl \
+	  $(foreach mode,$(MODES),'&&' $(call eco_final_timing,$(mode),slow) \
+	    '&&' $(call eco_final_timing,$(mode),fast,LIBS='"$(ECO_FAST_LIBS)"')) \
+	  $(if $(partition_macros),,'&&' python3 $(FLOW_DIR)/eco_frozen.py --start build/flow/$(LEVEL)/final.def \
+	    --changes $(ECO_DIR)/eco/changes.txt --new-flops $(ECO_EDIT_DIR)/new_flops.tsv --out $(ECO_DIR)/frozen.toml)
 
 # the top's GDS merges the revision B partitions
 eco_gds: eco_final
@@ -119,16 +125,16 @@ eco_gds: eco_final
 # clock port's driving cell, as for revision A
 eco_abstract: eco_gds
 	@mkdir -p $(ECO_DIR)/abstract
-	@$(call eco_stage,abstract) --inputs $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(SHARED) $(FLOW_DIR)/abstract.tcl \
+	@$(call eco_stage,abstract) --inputs $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(ECO_SPEF) $(SHARED) $(FLOW_DIR)/abstract.tcl \
 	  $(FLOW_DIR)/abstract_lef.py $(ECO_LIBS) $(ECO_FAST_LIBS) $(ECO_TYPICAL_LIBS) \
 	  --variables ABSTRACT_OPTIONS \
 	  --outputs $(ECO_DIR)/abstract/$(TOP).lef $(foreach corner,slow fast typical,$(ECO_DIR)/abstract/$(TOP)_$(corner).lib) \
 	  -- grep -v set_driving_cell $(SDC) '>' $(ECO_DIR)/abstract/views.sdc \
-	  '&&' $(eco_views) VIEW_CORNER=slow SDC=$(ECO_DIR)/abstract/views.sdc INPUT_DB=$(ECO_DIR)/final.odb \
+	  '&&' $(eco_views) VIEW_CORNER=slow SDC=$(ECO_DIR)/abstract/views.sdc SPEF=$(ECO_SPEF) INPUT_DB=$(ECO_DIR)/final.odb \
 	     STAGE_DIR=$(ECO_DIR)/abstract $(LAYOUT) $(FLOW_DIR)/abstract.tcl \
-	  '&&' $(eco_views) VIEW_CORNER=fast LIBS='"$(ECO_FAST_LIBS)"' SDC=$(ECO_DIR)/abstract/views.sdc \
+	  '&&' $(eco_views) VIEW_CORNER=fast LIBS='"$(ECO_FAST_LIBS)"' SDC=$(ECO_DIR)/abstract/views.sdc SPEF=$(ECO_SPEF) \
 	     INPUT_DB=$(ECO_DIR)/final.odb STAGE_DIR=$(ECO_DIR)/abstract $(LAYOUT) $(FLOW_DIR)/abstract.tcl \
-	  '&&' $(eco_views) VIEW_CORNER=typical LIBS='"$(ECO_TYPICAL_LIBS)"' SDC=$(ECO_DIR)/abstract/views.sdc \
+	  '&&' $(eco_views) VIEW_CORNER=typical LIBS='"$(ECO_TYPICAL_LIBS)"' SDC=$(ECO_DIR)/abstract/views.sdc SPEF=$(ECO_SPEF) \
 	     INPUT_DB=$(ECO_DIR)/final.odb STAGE_DIR=$(ECO_DIR)/abstract $(LAYOUT) $(FLOW_DIR)/abstract.tcl \
 	  '&&' python3 $(FLOW_DIR)/abstract_lef.py $(ECO_DIR)/abstract/$(TOP).lef $(ABSTRACT_OPTIONS)
 
@@ -146,9 +152,9 @@ eco_handoff: eco_abstract
 	  '&&' cp $(ECO_DIR)/final.v $(ECO_HANDOFF_DIR)/$(TOP).v \
 	  '&&' cp $(ECO_DIR)/abstract/$(TOP).lef $(ECO_HANDOFF_DIR)/$(TOP).lef \
 	  $(foreach corner,$(CORNERS),'&&' cp $(ECO_DIR)/abstract/$(TOP)_$(corner).lib $(ECO_HANDOFF_DIR)/$(TOP)_$(corner).lib \
-	    '&&' cp $(ECO_DIR)/abstract/$(corner).spef $(ECO_HANDOFF_DIR)/$(TOP)_$(corner).spef) \
+	    '&&' cp $(ECO_SPEF) $(ECO_HANDOFF_DIR)/$(TOP)_$(corner).spef) \
 	  $(foreach mode,$(MODES),'&&' $(eco_views) SIGNOFF_MODE=$(mode) INPUT_DB=$(ECO_DIR)/final.odb \
-	    SPEF=$(ECO_DIR)/abstract/slow.spef OUTPUT_SDC=$(ECO_HANDOFF_DIR)/$(TOP)_$(mode).sdc $(LAYOUT) $(FLOW_DIR)/handoff_sdc.tcl)
+	    SPEF=$(ECO_SPEF) OUTPUT_SDC=$(ECO_HANDOFF_DIR)/$(TOP)_$(mode).sdc $(LAYOUT) $(FLOW_DIR)/handoff_sdc.tcl)
 
 # floorplan and scan targets on revision B's routed level
 .PHONY: eco_check
