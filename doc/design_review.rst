@@ -92,7 +92,9 @@ are named by their plusargs in ``design.json``.
        in S3 that a frozen design can't absorb.
      - The shift comes from a per-symbol rate register at the S2 to S3
        boundary, and nine spare SRAM bits are reserved.
-     - The lane ECO's sign-off at SS (not built yet).
+     - Setup at SS in the whole sign-off run of ``vqd_lane_eco`` (``make
+       signoff``), and the slack of the rate register's cone before and after
+       the ECO in the record of revision B's ECOs.
    * - DR-10
      - serious
      - A 410 x 205 um outline leaves the east strip too narrow for the
@@ -112,7 +114,8 @@ are named by their plusargs in ``design.json``.
        150-cell ECO limit.
      - One arbiter module sees every lane, so the older-than bits can be
        shared.
-     - The codebook ECO's cell count (not built yet).
+     - The goal on ``cells_added`` (at most 150) in the whole sign-off run of
+       ``vqd_codebook_eco`` (``make signoff``).
    * - DR-13
      - minor
      - A lane slab of 205 x 41 um runs above its starting utilization.

@@ -17,8 +17,12 @@ workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 
+# the ECO's netlist is the routed revision A with the revised registers'
+# cones brought in from the patched RTL's synthesis and the dead logic
+# swept; the ECO's own check holds it to that synthesis, and rtl proves the
+# routed netlist against the patched RTL
 [files]
-synth = "build/flow/lane_eco/synth/netlist.v"
+synth = "build/flow/lane_eco/edit/eco.v"
 def = "build/flow/lane_eco/final.def"
 gds = "build/flow/lane_eco/final.gds"
 
