@@ -44,6 +44,16 @@ The two revisions have the same outline, pins, LEF views, power grid and
 clock ports, so either top drops into the same place in the chip. Their
 GDS, netlists, timing models and parasitics differ.
 
+The top's timing model (``vqd_top_slow.lib`` and the other two corners) is an
+extracted model of the routed top with its partitions, written from the
+``func`` constraints. It holds each clock's minimum period, pulse width and
+tree insertion delay, a setup and hold check from each input port to the
+registers that take it, a clock-to-output arc to each output port, and each
+port's capacitance. Every port is registered, so it has no combinational arc.
+The scan ports carry hold checks only, because ``func`` cuts their setup. It
+leaves out every path inside the decoder, its power, and shift mode, for
+which the shift-mode constraints stand.
+
 Each timing model was written in a session with its corner alone loaded, from
 the constraints without ``set_driving_cell``: with several corners loaded the
 fast model took the slow corner's clock-to-output, and a driving cell on the
