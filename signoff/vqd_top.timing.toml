@@ -52,6 +52,13 @@ from = ["u_bs_fifo.g_entry*"]
 reason = "FIFO words, loaded through a clock gate whose enable follows the synchronized write pointer"
 
 # scan
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_codebook.scan_in", "u_lane*.scan_in"]
+modes = ["func"]
+reason = "the top's scan inputs pass straight to the partitions' scan inputs, which reach only the scan input pins of flip-flops that scan_en = 0 holds unselected in func; the constraints cut their setup in func and time them in shift"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
