@@ -263,3 +263,30 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - 2,082, 4,056, 2,761
      - Closing before RTL freeze, and make signoff
+   * - lane, revision B
+     - ECO and whole sign-off (``beb511b``; failed on the bench)
+     - +12.8
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 2,092
+     - Revision B ECOs on the routed partitions
+   * - codebook, revision B
+     - ECO and whole sign-off (``beb511b``; failed on the bench)
+     - +11.5
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 4,063
+     - Revision B ECOs on the routed partitions
+   * - top, revision B
+     - ECO and whole sign-off (``beb511b``; failed on the bench)
+     - +87.4
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 2,761
+     - Revision B ECOs on the routed partitions
