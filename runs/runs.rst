@@ -335,3 +335,30 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - 2,565
      - Port-register skew and hold padding at the top
+   * - lane, revision B
+     - ECO and whole sign-off (``beb511b``; failed on the bench)
+     - +12.8
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 2,092
+     - Revision B ECOs on the routed partitions
+   * - codebook, revision B
+     - ECO and whole sign-off (``beb511b``; failed on the bench)
+     - +11.5
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 4,063
+     - Revision B ECOs on the routed partitions
+   * - top, revision B
+     - ECO and whole sign-off (``beb511b``; failed on the bench)
+     - +87.4
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 2,761
+     - Revision B ECOs on the routed partitions
