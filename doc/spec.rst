@@ -1754,11 +1754,12 @@ Placed cells
 
 The routed levels hold more cells than their netlists, because the layout adds
 repair buffers, hold buffers and the clock trees. The table counts the placed
-standard cells of each routed level by origin, from the routed DEFs of the
-whole sign-off run of commit ``67e3576``, with ``scripts/cell_counts.py``. A
-cell's origin is the name that the tree builder or the repair gives it.
-Taps, fill and decaps are given apart and are not counted as placed cells,
-and the SRAMs and partitions are macros.
+standard cells of each routed level by origin, from the routed DEFs of
+``make signoff`` on commit ``dc74bef``, with ``scripts/cell_counts.py``. A
+cell's origin is the name that the tree builder, the repair or the ECO gives
+it, and the ECO's new flip-flops keep their register names, so they count as
+synthesis. Taps, fill and decaps are given apart and are not counted as
+placed cells, and the SRAMs and partitions are macros.
 
 .. list-table:: Placed standard cells of the routed levels
    :header-rows: 1
@@ -1770,58 +1771,93 @@ and the SRAMs and partitions are macros.
      - Hold buffers
      - Clock tree
      - Resized or remapped
+     - ECO
      - Taps
      - Fill
-   * - ``vqd_lane`` (each of four)
-     - 13,130
-     - 11,598
-     - 759
-     - 540
+   * - ``vqd_lane`` (each of four), revision A
+     - 12,895
+     - 11,572
+     - 744
+     - 330
      - 189
-     - 44
+     - 60
+     - 0
      - 1,055
-     - 66,589
-   * - ``vqd_codebook``
-     - 23,688
-     - 16,816
-     - 6,047
-     - 446
-     - 166
-     - 213
+     - 67,766
+   * - ``vqd_lane``, revision B
+     - 12,942
+     - 11,572
+     - 739
+     - 328
+     - 189
+     - 60
+     - 54
+     - 1,055
+     - 67,449
+   * - ``vqd_codebook``, revision A
+     - 23,647
+     - 17,002
+     - 6,090
+     - 194
+     - 233
+     - 128
+     - 0
      - 8,192
-     - 63,469
-   * - ``vqd_top`` (own cells)
-     - 16,297
-     - 9,032
-     - 4,632
-     - 2,220
-     - 385
-     - 28
+     - 64,784
+   * - ``vqd_codebook``, revision B
+     - 23,640
+     - 16,981
+     - 6,018
+     - 194
+     - 233
+     - 127
+     - 87
+     - 8,192
+     - 64,594
+   * - ``vqd_top`` (own cells), both revisions
+     - 14,824
+     - 9,016
+     - 5,100
+     - 257
+     - 401
+     - 50
+     - 0
      - 6,323
-     - 888,667
-   * - Whole design, four lanes
-     - 92,505
-     - 72,240
-     - 13,715
-     - 4,826
-     - 1,307
-     - 417
+     - 894,211
+   * - Whole design, four lanes, revision A
+     - 90,051
+     - 72,306
+     - 14,166
+     - 1,771
+     - 1,390
+     - 418
+     - 0
      - 18,735
-     - 1,218,492
+     - 1,230,059
+   * - Whole design, four lanes, revision B
+     - 90,232
+     - 72,285
+     - 14,074
+     - 1,763
+     - 1,390
+     - 417
+     - 303
+     - 18,735
+     - 1,228,601
 
 There are no decap cells. The plan's 126,000 placed cells were four lanes of
 24,000, a codebook of 21,000 and a top of 9,000. The corrected planned size is
-the measured one, about 92,500 placed cells, of which each lane is 13,100. The
-codebook's repair buffers (6,047, of which 1,693 are on long nets) come from
-its 200 um height, across which the crossbar and the return queues reach the
-SRAM rows.
+the measured one, about 90,000 placed cells, of which each lane is 12,900.
+The codebook's repair buffers (6,090, of which 1,977 are on long nets and
+most of the rest on timing paths) come from its 200 um height, across which
+the crossbar and the return queues reach the SRAM rows.
 
 The lane is half its estimate because its logic is smaller, not because
 anything was left out. The plan took 3,100 um2 of lane cells at 0.13 um2 a
-cell. The routed lane has 2,082 um2 in 13,130 cells (0.159 um2 a cell). Its
-2,592 flip-flops take 953 um2, and its combinational logic 1,130 um2 in
-10,538 cells, about half of the 2,150 um2 that the plan's total leaves once
-those flip-flops are counted. Synthesis maps the adaptation, bypass and
+cell. The routed lane of commit ``67e3576`` had 2,082 um2 in 13,130 cells
+(0.159 um2 a cell). Its 2,592 flip-flops took 953 um2, and its combinational
+logic 1,130 um2 in 10,538 cells, about half of the 2,150 um2 that the plan's
+total leaves once those flip-flops are counted. Synthesis maps the adaptation, bypass and
 compare datapath of the fifteen frequencies into 4,379 complex cells
 (full adders and AND-OR and OR-AND cells of three or more inputs), each of
 which replaces several of the simple cells that the estimate assumed. The S2
