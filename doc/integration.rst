@@ -63,6 +63,17 @@ given with ``-through`` or ``-to`` (the reset and FIFO crossings bounded by
 rests on the SRAMs uses their typical-only views with a 10% derate and is an
 estimate.
 
+Sustained rate
+--------------
+
+The bench's workload run (``test=workload``, the full-size frame with no
+input gaps and ``vec_tready`` high) decodes 1,333 indices per 1,000
+``clk_core`` cycles in both revisions, against the 1,300 required, in the
+whole sign-off runs of ``make signoff`` on ``2ff8084`` (``vqd_top`` and
+``vqd_top_eco``). Revision B's arbitration bounds the wait at a bank to
+three cycles, which the interface manual turns into the latency that the
+NPU's tile buffer must cover (Geyserite-VQD interface manual).
+
 Outline, pins and layers
 ------------------------
 

@@ -362,3 +362,57 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - 2,761
      - Revision B ECOs on the routed partitions
+   * - lane
+     - whole sign-off, ``make signoff`` of ``2ff8084``
+     - +22.0
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 2,056
+     - Both revisions signed off
+   * - codebook
+     - whole sign-off, ``make signoff`` of ``2ff8084``
+     - +29.4
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 4,026
+     - Both revisions signed off
+   * - top
+     - whole sign-off, ``make signoff`` of ``2ff8084``
+     - +95.8
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 2,613
+     - Both revisions signed off
+   * - lane, revision B
+     - whole sign-off, ``make signoff`` of ``2ff8084``
+     - +10.6
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 2,066
+     - Both revisions signed off
+   * - codebook, revision B
+     - whole sign-off, ``make signoff`` of ``2ff8084``
+     - +8.5
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 4,033
+     - Both revisions signed off
+   * - top, revision B
+     - whole sign-off, ``make signoff`` of ``2ff8084``
+     - +95.8
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 2,613
+     - Both revisions signed off
