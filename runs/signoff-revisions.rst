@@ -144,9 +144,13 @@ Closure since RTL freeze
      - the scan ports carry no functional data (specification, "Port
        budgets")
 
-The flow's final timing, read on the same routed levels, equals sign-off's
-on the ten worst setup and hold endpoints of every level within 0.1 ps (run
-record "Final timing against sign-off").
+The ten worst setup and hold endpoints of every level were compared between
+the flow's final timing and sign-off on the levels rebuilt for that fix, and
+agree within 0.1 ps (run record "Final timing against sign-off"). On the
+levels of ``2ff8084`` only the worst figures were compared. The flow reads
+setup at SS +22.0, +29.4 and +95.8 ps and hold at FF +11.2, +7.4 and +2.6 ps
+(lane, codebook, top), and sign-off +21.96, +29.42 and +95.78 ps and +11.24,
++7.43 and +2.61 ps.
 
 Thin margins and open points
 ----------------------------
