@@ -183,3 +183,22 @@ What the whole runs leave out
   reason and not verified.
 - Every figure that rests on the SRAMs uses their typical-only views with a
   10% derate and is an estimate.
+
+Release runs
+------------
+
+``signoff run --release`` was then run on all six configurations from this
+repository at ``d24d0aa``, with the figures of the run above in
+``runs/signoff.csv``, on a build whose routed DEFs, GDS, netlists, views and
+ECO netlists are byte-identical to those of the clean-clone run. All six gave
+SIGNOFF PASS, with ``lock`` and ``record`` judged::
+
+    SIGNOFF PASS vqd_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vqd_codebook: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vqd_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vqd_codebook_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vqd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS vqd_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+A first attempt at the two tops stopped when the disk filled, and was run
+again.
