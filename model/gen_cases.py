@@ -1127,7 +1127,9 @@ substreams of their lane. Every frame of every case was also run through
 the model of the splitter and lanes with 3-word buffers, with and without
 random lane stalls, and finished without a deadlock.
 
-Data bits count the substream words, packet bits add the data headers, and
+"""
+
+CASE_TABLE_HEAD = """Data bits count the substream words, packet bits add the data headers, and
 total bits count every stream word, loads included. Each is given per
 decoded index.
 
@@ -1211,22 +1213,6 @@ REVISION_B_TABLE = """
 All cases
 ---------
 
-Data bits count the substream words, packet bits add the data headers, and
-total bits count every stream word, loads included. Each is given per
-decoded index.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Purpose
-     - Words
-     - Beats
-     - Frames
-     - Data bits
-     - Packet bits
-     - Total bits
-     - Final flags
 """
 
 EVENTS_HEAD = """
@@ -1249,14 +1235,14 @@ where ``bs_tlast`` cuts it short.
 
 def write_readme(folder, rows, revision="a"):
     if revision == "a":
-        text = README_HEAD.format(command=GENERATOR_COMMAND)
+        text = README_HEAD.format(command=GENERATOR_COMMAND) + CASE_TABLE_HEAD
     else:
         text = REVISION_B_HEAD.format(command=GENERATOR_COMMAND + " --revision b")
         for case, _, _ in rows:
             if case.run:
                 text += (f"   * - ``{case.name}``\n     - {case.purpose[0].upper() + case.purpose[1:]}\n"
                          f"     - {case.run}\n")
-        text += REVISION_B_RUNS + REVISION_B_TABLE
+        text += REVISION_B_RUNS + REVISION_B_TABLE + CASE_TABLE_HEAD
     for case, stats, _ in rows:
         flags = f"packet {stats['err_packet']}, underrun {stats['err_underrun']:04x}"
         text += (f"   * - ``{case.name}``\n     - {case.purpose[0].upper() + case.purpose[1:]}\n"
