@@ -28,6 +28,21 @@ def digest(command, inputs, variables):
     return hasher.hexdigest()
 
 
+def listing(path, name, command, inputs, variables):
+    """One stage's command, settings and inputs, each by its digest, for
+    comparing two versions of the flow without running it."""
+    def text_digest(text):
+        return hashlib.sha256(text.encode()).hexdigest()[:16]
+
+    lines = [f"{name} command {text_digest(command)}"]
+    for variable in sorted(variables):
+        lines.append(f"{name} variable {variable} {text_digest(os.environ.get(variable, ''))}")
+    for input_path in inputs:
+        lines.append(f"{name} input {input_path} {digest('', [input_path], [])[:16]}")
+    with open(path, "a") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--name", required=True)
@@ -40,6 +55,11 @@ def main():
     options = parser.parse_args()
 
     command = " ".join(options.command).removeprefix("-- ")
+    # STAGE_LIST names a file that takes the stage's parts in place of a run
+    if os.environ.get("STAGE_LIST"):
+        listing(os.environ["STAGE_LIST"], options.name, command, options.inputs, options.variables)
+        print(f"{options.name}: listed")
+        return 0
     current = digest(command, options.inputs, options.variables)
     outputs_exist = all(os.path.exists(path) for path in options.outputs)
     if outputs_exist and os.path.exists(options.stamp):
