@@ -38,7 +38,8 @@ def listing(path, name, command, inputs, variables):
     for variable in sorted(variables):
         lines.append(f"{name} variable {variable} {text_digest(os.environ.get(variable, ''))}")
     for input_path in inputs:
-        lines.append(f"{name} input {input_path} {digest('', [input_path], [])[:16]}")
+        found = os.path.exists(input_path)
+        lines.append(f"{name} input {input_path} {digest('', [input_path], [])[:16] if found else 'missing'}")
     with open(path, "a") as handle:
         handle.write("\n".join(lines) + "\n")
 
