@@ -2,12 +2,19 @@ SHELL := /bin/bash
 ROOT := $(abspath ..)
 FLOW_DIR := $(ROOT)/flow
 LEVEL ?= lane
+# the outline: frozen, the released one, or compact, the 2:1 derivative of at
+# most 76,000 um2 with a lower codebook. A level of the compact outline builds
+# in a folder of its own, named with the outline; the lanes have one outline
+OUTLINE ?= frozen
+export OUTLINE
 
 include $(ROOT)/tools/tools.mk
 include $(FLOW_DIR)/$(LEVEL).mk
 
+outline_suffix = $(if $(filter-out frozen,$(1)),_$(1))
+LEVEL_NAME := $(LEVEL)$(call outline_suffix,$(OUTLINE))
 BUILD := $(ROOT)/build/flow
-LEVEL_DIR := $(BUILD)/$(LEVEL)
+LEVEL_DIR := $(BUILD)/$(LEVEL_NAME)
 STAGE := python3 $(FLOW_DIR)/stage.py
 OPENROAD_PYTHON := openroad -python -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -36,17 +43,22 @@ STD_GDS := $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$
 FAST_STD_LIBS := $(subst _SS_,_FF_,$(STD_LIBS))
 TYPICAL_STD_LIBS := $(subst _SS_,_TT_,$(STD_LIBS))
 
-# SRAMs come from the kit, partitions from their own flow
+# SRAMs come from the kit, partitions from their own flow: the lanes from the
+# one outline they have, the codebook from the top's outline
 PARTITIONS := vqd_lane vqd_codebook
 PARTITION_LEVEL.vqd_lane := lane
 PARTITION_LEVEL.vqd_codebook := codebook
+PARTITION_OUTLINE.vqd_lane := frozen
+PARTITION_OUTLINE.vqd_codebook := $(OUTLINE)
+partition_dir = $(PARTITION_LEVEL.$(1))$(call outline_suffix,$(PARTITION_OUTLINE.$(1)))
+partition_make = $(MAKE) --no-print-directory LEVEL=$(PARTITION_LEVEL.$(1)) OUTLINE=$(PARTITION_OUTLINE.$(1))
 kit_macros := $(filter-out $(PARTITIONS),$(MACROS))
 partition_macros := $(filter $(PARTITIONS),$(MACROS))
-partition_views := $(foreach macro,$(partition_macros),$(BUILD)/$(PARTITION_LEVEL.$(macro))/abstract/$(macro))
+partition_views := $(foreach macro,$(partition_macros),$(BUILD)/$(call partition_dir,$(macro))/abstract/$(macro))
 MACRO_LIBS := $(foreach macro,$(kit_macros),$(LIB_DIR)/$(macro).lib) $(addsuffix _slow.lib,$(partition_views))
 FAST_MACRO_LIBS := $(foreach macro,$(kit_macros),$(LIB_DIR)/$(macro).lib) $(addsuffix _fast.lib,$(partition_views))
 TYPICAL_MACRO_LIBS := $(foreach macro,$(kit_macros),$(LIB_DIR)/$(macro).lib) $(addsuffix _typical.lib,$(partition_views))
-partition_gds := $(foreach macro,$(partition_macros),$(BUILD)/$(PARTITION_LEVEL.$(macro))/final.gds)
+partition_gds := $(foreach macro,$(partition_macros),$(BUILD)/$(call partition_dir,$(macro))/final.gds)
 MACRO_LEFS := $(foreach macro,$(kit_macros),$(LEF_DIR)/$(macro).lef) $(addsuffix .lef,$(partition_views))
 
 # tiny and x1p5 cells crowd the pins of M1 and M2; flip-flops with a Q pin
@@ -121,7 +133,7 @@ layout_run = INPUT_DB=$(if $(1),$(LEVEL_DIR)/$(1).odb) OUTPUT_DB=$(LEVEL_DIR)/$(
 SETTINGS := LEVEL TOP PLATFORM_DIR THREADS PDN_STRAP_PITCH PLACE_DENSITY PLACE_SEED PARTITIONS \
   SCAN_CHAINS SCAN_END_PORTS SYNC_FIRST_STAGES SCAN_CELL SCAN_MAX_LENGTH SCAN_MAX_FANOUT MAX_ROUTING_LAYER SETUP_MARGIN \
   DONT_USE LIBS LEFS ECO_ROOM_FANIN ECO_ROOM_FANOUT ECO_ROOM_LEVELS ECO_ROOM_PADDING
-stage_base = $(STAGE) --name $(LEVEL)-$(1) --stamp $(LEVEL_DIR)/$(1).stamp --log $(LEVEL_DIR)/logs/$(1).log
+stage_base = $(STAGE) --name $(LEVEL_NAME)-$(1) --stamp $(LEVEL_DIR)/$(1).stamp --log $(LEVEL_DIR)/logs/$(1).log
 stage_run = $(stage_base) --variables $(SETTINGS)
 LATE_SETTINGS := FAST_LIBS CTS_SRAM_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SLEW CTS_MAX_SKEW HOLD_MARGIN HOLD_REPAIR_OPTIONS FILL_CELLS
 late_stage_run = $(stage_run) --variables $(LATE_SETTINGS)
@@ -131,7 +143,7 @@ late_stage_run = $(stage_run) --variables $(LATE_SETTINGS)
 # a level with partitions starts from their views
 .PHONY: partitions
 partitions:
-	@$(foreach macro,$(partition_macros),$(MAKE) --no-print-directory LEVEL=$(PARTITION_LEVEL.$(macro)) abstract &&) true
+	@$(foreach macro,$(partition_macros),$(call partition_make,$(macro)) abstract &&) true
 
 synth: partitions
 	@OUT_DIR=$(SYNTH_DIR) SDC_DIR=$(SDC_DIR) $(call stage_base,synth) \
@@ -200,7 +212,7 @@ detail: scan_stitch
 
 # clock tree, then setup and hold repair against the built tree
 LATE_SHARED := $(SHARED) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/report_corners.tcl $(FLOW_DIR)/clock_leaves.tcl $(REPAIR_HOOK)
-.PHONY: cts grt route final gds
+.PHONY: cts grt route fix final gds
 cts: detail
 	@mkdir -p $(LEVEL_DIR)/cts
 	@$(call late_stage_run,cts) --inputs $(LEVEL_DIR)/detail.odb $(LATE_SHARED) $(FLOW_DIR)/cts.tcl \
@@ -218,74 +230,141 @@ route: grt
 	@$(call late_stage_run,route) --inputs $(LEVEL_DIR)/grt.odb $(LATE_SHARED) $(FLOW_DIR)/route.tcl \
 	  --outputs $(LEVEL_DIR)/route.odb $(LEVEL_DIR)/route.def -- $(call layout_run,grt,route)
 
+# the routed level's last misses, mended by the ECO stage's repair rounds.
+# Misses are read as the final stage reads them, from the kit's extraction
+# and OpenSTA in each mode and corner: the router's own timer reads output
+# budgets some 10 to 30 ps lower, and would mend ends that meet. A level
+# with no miss keeps its routed database
+fix_timing = SIGNOFF_MODE=$(1) INPUT_DEF=$(LEVEL_DIR)/route.def SPEF=$(LEVEL_DIR)/fix/parasitics.spef \
+  STAGE_DIR=$(LEVEL_DIR)/fix/$(1)/$(2) $(OPENROAD) $(FLOW_DIR)/final_timing.tcl
+fix: route
+	@mkdir -p $(LEVEL_DIR)/fix
+	@$(call late_stage_run,fix) --inputs $(LEVEL_DIR)/route.odb $(LEVEL_DIR)/route.def $(LEVEL_DIR)/scan_stitch/chains.txt \
+	  $(LATE_SHARED) $(FLOW_DIR)/fix.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/final_timing.tcl \
+	  $(FLOW_DIR)/eco_start.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/sram_access.tcl \
+	  --variables ECO_REPAIR_ROUNDS ECO_REPAIR_OPTIONS ECO_HOLD_OPTIONS \
+	  --outputs $(LEVEL_DIR)/fix.odb $(LEVEL_DIR)/fix.def \
+	  -- INPUT_DEF=$(LEVEL_DIR)/route.def SPEF=$(LEVEL_DIR)/fix/parasitics.spef $(OPENROAD) $(FLOW_DIR)/extract.tcl \
+	  $(foreach mode,$(MODES),'&&' $(call fix_timing,$(mode),slow) '&&' LIBS='"$(FAST_LIBS)"' $(call fix_timing,$(mode),fast)) \
+	  '&&' cat $(foreach mode,$(MODES),$(foreach corner,slow fast,$(LEVEL_DIR)/fix/$(mode)/$(corner)/summary.txt)) \
+	     '|' awk "'"'/_wns_ps / && $$2 < 0'"'" '>' $(LEVEL_DIR)/fix/misses.txt \
+	  '&&' START_DB=$(LEVEL_DIR)/route.odb CHAIN_REPORT=$(LEVEL_DIR)/scan_stitch/chains.txt STAGE_DIR=$(LEVEL_DIR)/fix \
+	     $(LAYOUT) $(FLOW_DIR)/eco_start.tcl \
+	  '&&' FIX_MISSES=$(LEVEL_DIR)/fix/misses.txt $(call layout_run,route,fix)
+
+# The late stages of both revisions run the same recipes over a revision's
+# settings: a is revision A in LEVEL_DIR, b is revision B, the ECO on
+# revision A's routed level, in ECO_DIR (eco.mk). rev_views is what a
+# revision's commands run with; revision B's partitions and macros are its own
+rev_dir.a = $(LEVEL_DIR)
+rev_dir.b = $(ECO_DIR)
+rev_stage.a = $(call late_stage_run,$(1))
+rev_stage.b = $(call eco_stage,$(1))
+rev_views.a =
+rev_views.b = $(eco_views)
+rev_netlist.a = $(NETLIST)
+rev_netlist.b = $(ECO_NETLIST)
+rev_spef.a = $(FINAL_SPEF)
+rev_spef.b = $(ECO_SPEF)
+rev_fast_libs.a = $(FAST_LIBS)
+rev_fast_libs.b = $(ECO_FAST_LIBS)
+rev_typical_libs.a = $(TYPICAL_LIBS)
+rev_typical_libs.b = $(ECO_TYPICAL_LIBS)
+rev_macro_lefs.a = $(MACRO_LEFS)
+rev_macro_lefs.b = $(ECO_MACRO_LEFS)
+rev_partition_gds.a = $(partition_gds)
+rev_partition_gds.b = $(eco_partition_gds)
+rev_handoff.a = $(HANDOFF_DIR)
+rev_handoff.b = $(ECO_HANDOFF_DIR)
+# revision B's views are inputs of its stages, and revision A's typical
+# libraries a setting of its views
+rev_view_inputs.a =
+rev_view_inputs.b = $(ECO_LIBS) $(ECO_FAST_LIBS)
+rev_abstract_inputs.a =
+rev_abstract_inputs.b = $(ECO_LIBS) $(ECO_FAST_LIBS) $(ECO_TYPICAL_LIBS)
+rev_abstract_variables.a = TYPICAL_LIBS
+rev_abstract_variables.b =
+
+# a layout session of a revision: (revision, input database, stage)
+rev_layout_run = $(rev_views.$(1)) INPUT_DB=$(2) OUTPUT_DB=$(rev_dir.$(1))/$(3).odb OUTPUT_DEF=$(rev_dir.$(1))/$(3).def \
+  STAGE_DIR=$(rev_dir.$(1))/$(3) NETLIST=$(rev_netlist.$(1)) $(LAYOUT) $(FLOW_DIR)/$(3).tcl
+
 # database, DEF and netlist of the routed level, then its wires extracted
 # with the kit's rules and timed in each mode at each corner, one a session.
 # Extraction and timing run in OpenROAD: the router's own extraction read the
 # capacitance of a net 13% lower to 53% higher than the kit's extractor, and
 # its timer counted an output's budget from the early clock arrival at the
 # reference register, with reconvergence credit, where OpenSTA counts it from
-# the late arrival
+# the late arrival. (revision, input database, more inputs, more outputs,
+# more commands)
 FINAL_SPEF := $(LEVEL_DIR)/final/parasitics.spef
-final_timing = SIGNOFF_MODE=$(1) INPUT_DEF=$(LEVEL_DIR)/final.def SPEF=$(FINAL_SPEF) \
-  STAGE_DIR=$(LEVEL_DIR)/final/$(1)/$(2) $(OPENROAD) $(FLOW_DIR)/final_timing.tcl
-final: route
+rev_final_timing = $(rev_views.$(1)) $(4) SIGNOFF_MODE=$(2) INPUT_DEF=$(rev_dir.$(1))/final.def SPEF=$(rev_spef.$(1)) \
+  STAGE_DIR=$(rev_dir.$(1))/final/$(2)/$(3) $(OPENROAD) $(FLOW_DIR)/final_timing.tcl
+final_stage = $(call rev_stage.$(1),final) --inputs $(2) $(LATE_SHARED) $(FLOW_DIR)/final.tcl \
+  $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/final_timing.tcl $(3) \
+  --outputs $(rev_dir.$(1))/final.odb $(rev_dir.$(1))/final.def $(rev_dir.$(1))/final.v $(rev_spef.$(1)) $(4) \
+  -- $(call rev_layout_run,$(1),$(2),final) \
+  '&&' $(rev_views.$(1)) INPUT_DEF=$(rev_dir.$(1))/final.def SPEF=$(rev_spef.$(1)) $(OPENROAD) $(FLOW_DIR)/extract.tcl \
+  $(foreach mode,$(MODES),'&&' $(call rev_final_timing,$(1),$(mode),slow) \
+    '&&' $(call rev_final_timing,$(1),$(mode),fast,LIBS='"$(rev_fast_libs.$(1))"')) $(5)
+final: fix
 	@mkdir -p $(LEVEL_DIR)/final
-	@$(call late_stage_run,final) --inputs $(LEVEL_DIR)/route.odb $(LATE_SHARED) $(FLOW_DIR)/final.tcl \
-	  $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/final_timing.tcl \
-	  --outputs $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.def $(LEVEL_DIR)/final.v $(FINAL_SPEF) \
-	  -- $(call layout_run,route,final) \
-	  '&&' INPUT_DEF=$(LEVEL_DIR)/final.def SPEF=$(FINAL_SPEF) $(OPENROAD) $(FLOW_DIR)/extract.tcl \
-	  $(foreach mode,$(MODES),'&&' $(call final_timing,$(mode),slow) \
-	    '&&' LIBS='"$(FAST_LIBS)"' $(call final_timing,$(mode),fast))
+	@$(call final_stage,a,$(LEVEL_DIR)/fix.odb)
 
-# the routed DEF and the cells' layouts merged into one GDS
+# the routed DEF and the cells' layouts merged into one GDS, the partitions'
+# of the same revision among them
+gds_stage = $(call rev_stage.$(1),gds) --inputs $(rev_dir.$(1))/final.def $(FLOW_DIR)/gds.py $(STD_GDS) \
+  $(rev_partition_gds.$(1)) $(rev_macro_lefs.$(1)) \
+  --variables GDS_ALLOW_EMPTY \
+  --outputs $(rev_dir.$(1))/final.gds \
+  -- klayout -zz -r $(FLOW_DIR)/gds.py -rd design_def=$(rev_dir.$(1))/final.def -rd top=$(TOP) \
+     -rd lefs='"$(TECH_LEF) $(STD_LEFS) $(rev_macro_lefs.$(1))"' -rd gds='"$(STD_GDS) $(rev_partition_gds.$(1))"' \
+     -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$(rev_dir.$(1))/final.gds
 gds: final
-	@$(call late_stage_run,gds) --inputs $(LEVEL_DIR)/final.def $(FLOW_DIR)/gds.py $(STD_GDS) $(partition_gds) $(MACRO_LEFS) \
-	  --variables GDS_ALLOW_EMPTY \
-	  --outputs $(LEVEL_DIR)/final.gds \
-	  -- klayout -zz -r $(FLOW_DIR)/gds.py -rd design_def=$(LEVEL_DIR)/final.def -rd top=$(TOP) \
-	     -rd lefs='"$(TECH_LEF) $(STD_LEFS) $(MACRO_LEFS)"' -rd gds='"$(STD_GDS) $(partition_gds)"' \
-	     -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$(LEVEL_DIR)/final.gds
+	@$(call gds_stage,a)
 
 # partition views for the top, from the routed level, one corner a session:
 # with several corners loaded, the fast view would take the slow corner's
 # clock-to-output. The clock port's driving cell would count into every arc
 # of the timing view, so the constraints go without it
+rev_abstract_run = $(rev_views.$(1)) VIEW_CORNER=$(2) $(3) SDC=$(rev_dir.$(1))/abstract/views.sdc SPEF=$(rev_spef.$(1)) \
+  INPUT_DB=$(rev_dir.$(1))/final.odb STAGE_DIR=$(rev_dir.$(1))/abstract $(LAYOUT) $(FLOW_DIR)/abstract.tcl
+abstract_stage = $(call rev_stage.$(1),abstract) --inputs $(rev_dir.$(1))/final.odb $(rev_dir.$(1))/final.gds $(rev_spef.$(1)) \
+  $(SHARED) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/abstract_lef.py $(rev_abstract_inputs.$(1)) \
+  --variables $(rev_abstract_variables.$(1)) ABSTRACT_OPTIONS \
+  --outputs $(rev_dir.$(1))/abstract/$(TOP).lef $(foreach corner,slow fast typical,$(rev_dir.$(1))/abstract/$(TOP)_$(corner).lib) \
+  -- grep -v set_driving_cell $(SDC) '>' $(rev_dir.$(1))/abstract/views.sdc \
+  '&&' $(call rev_abstract_run,$(1),slow) \
+  '&&' $(call rev_abstract_run,$(1),fast,LIBS='"$(rev_fast_libs.$(1))"') \
+  '&&' $(call rev_abstract_run,$(1),typical,LIBS='"$(rev_typical_libs.$(1))"') \
+  '&&' python3 $(FLOW_DIR)/abstract_lef.py $(rev_dir.$(1))/abstract/$(TOP).lef $(ABSTRACT_OPTIONS)
 .PHONY: abstract
 abstract: gds
 	@mkdir -p $(LEVEL_DIR)/abstract
-	@$(call late_stage_run,abstract) --inputs $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.gds $(FINAL_SPEF) $(SHARED) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/abstract_lef.py \
-	  --variables TYPICAL_LIBS ABSTRACT_OPTIONS \
-	  --outputs $(LEVEL_DIR)/abstract/$(TOP).lef $(foreach corner,slow fast typical,$(LEVEL_DIR)/abstract/$(TOP)_$(corner).lib) \
-	  -- grep -v set_driving_cell $(SDC) '>' $(LEVEL_DIR)/abstract/views.sdc \
-	  '&&' VIEW_CORNER=slow SDC=$(LEVEL_DIR)/abstract/views.sdc SPEF=$(FINAL_SPEF) INPUT_DB=$(LEVEL_DIR)/final.odb STAGE_DIR=$(LEVEL_DIR)/abstract \
-	     $(LAYOUT) $(FLOW_DIR)/abstract.tcl \
-	  '&&' VIEW_CORNER=fast LIBS='"$(FAST_LIBS)"' SDC=$(LEVEL_DIR)/abstract/views.sdc SPEF=$(FINAL_SPEF) INPUT_DB=$(LEVEL_DIR)/final.odb \
-	     STAGE_DIR=$(LEVEL_DIR)/abstract $(LAYOUT) $(FLOW_DIR)/abstract.tcl \
-	  '&&' VIEW_CORNER=typical LIBS='"$(TYPICAL_LIBS)"' SDC=$(LEVEL_DIR)/abstract/views.sdc SPEF=$(FINAL_SPEF) INPUT_DB=$(LEVEL_DIR)/final.odb \
-	     STAGE_DIR=$(LEVEL_DIR)/abstract $(LAYOUT) $(FLOW_DIR)/abstract.tcl \
-	  '&&' python3 $(FLOW_DIR)/abstract_lef.py $(LEVEL_DIR)/abstract/$(TOP).lef $(ABSTRACT_OPTIONS)
+	@$(call abstract_stage,a)
 
 # hand-off views of the routed level: GDS, LEF, the netlist, Liberty and
-# SPEF for each corner, and each mode's constraints with every figure resolved
-HANDOFF_DIR := $(ROOT)/build/handoff/revision_a/$(LEVEL)
+# SPEF for each corner, and each mode's constraints with every figure
+# resolved; each revision and outline has a folder of its own
+HANDOFF_DIR := $(ROOT)/build/handoff/revision_a/$(LEVEL_NAME)
 CORNERS := slow fast typical
 MODES := func shift
+handoff_stage = $(call rev_stage.$(1),handoff) --inputs $(rev_dir.$(1))/final.odb $(rev_dir.$(1))/final.gds $(rev_dir.$(1))/final.v \
+  $(rev_dir.$(1))/abstract $(SHARED) $(FLOW_DIR)/handoff_sdc.tcl \
+  --outputs $(foreach mode,$(MODES),$(rev_handoff.$(1))/$(TOP)_$(mode).sdc) \
+    $(foreach ext,gds v lef,$(rev_handoff.$(1))/$(TOP).$(ext)) \
+    $(foreach corner,$(CORNERS),$(rev_handoff.$(1))/$(TOP)_$(corner).lib $(rev_handoff.$(1))/$(TOP)_$(corner).spef) \
+  -- cp $(rev_dir.$(1))/final.gds $(rev_handoff.$(1))/$(TOP).gds \
+  '&&' cp $(rev_dir.$(1))/final.v $(rev_handoff.$(1))/$(TOP).v \
+  '&&' cp $(rev_dir.$(1))/abstract/$(TOP).lef $(rev_handoff.$(1))/$(TOP).lef \
+  $(foreach corner,$(CORNERS),'&&' cp $(rev_dir.$(1))/abstract/$(TOP)_$(corner).lib $(rev_handoff.$(1))/$(TOP)_$(corner).lib \
+    '&&' cp $(rev_spef.$(1)) $(rev_handoff.$(1))/$(TOP)_$(corner).spef) \
+  $(foreach mode,$(MODES),'&&' $(rev_views.$(1)) SIGNOFF_MODE=$(mode) INPUT_DB=$(rev_dir.$(1))/final.odb SPEF=$(rev_spef.$(1)) \
+    OUTPUT_SDC=$(rev_handoff.$(1))/$(TOP)_$(mode).sdc $(LAYOUT) $(FLOW_DIR)/handoff_sdc.tcl)
 .PHONY: handoff
 handoff: abstract
 	@mkdir -p $(HANDOFF_DIR)
-	@$(call late_stage_run,handoff) --inputs $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.gds $(LEVEL_DIR)/final.v \
-	  $(LEVEL_DIR)/abstract $(SHARED) $(FLOW_DIR)/handoff_sdc.tcl \
-	  --outputs $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) \
-	    $(foreach ext,gds v lef,$(HANDOFF_DIR)/$(TOP).$(ext)) \
-	    $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
-	  -- cp $(LEVEL_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds \
-	  '&&' cp $(LEVEL_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v \
-	  '&&' cp $(LEVEL_DIR)/abstract/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef \
-	  $(foreach corner,$(CORNERS),'&&' cp $(LEVEL_DIR)/abstract/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).lib \
-	    '&&' cp $(FINAL_SPEF) $(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
-	  $(foreach mode,$(MODES),'&&' SIGNOFF_MODE=$(mode) INPUT_DB=$(LEVEL_DIR)/final.odb SPEF=$(FINAL_SPEF) \
-	    OUTPUT_SDC=$(HANDOFF_DIR)/$(TOP)_$(mode).sdc $(LAYOUT) $(FLOW_DIR)/handoff_sdc.tcl)
+	@$(call handoff_stage,a)
 
 # checks of the placed design against the floorplan and scan targets
 CHECK_STAGE ?= detail
@@ -347,4 +426,8 @@ include $(FLOW_DIR)/eco.mk
 	@$(MAKE) --no-print-directory LEVEL=codebook $*
 %-top:
 	@$(MAKE) --no-print-directory LEVEL=top $*
+%-codebook_compact:
+	@$(MAKE) --no-print-directory LEVEL=codebook OUTLINE=compact $*
+%-top_compact:
+	@$(MAKE) --no-print-directory LEVEL=top OUTLINE=compact $*
 

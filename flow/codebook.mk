@@ -16,7 +16,11 @@ PDN_STRAP_PITCH := 2.7
 MAX_ROUTING_LAYER := M6
 
 # placement
-PLACE_DENSITY := 0.60
+# In the compact outline's 17.8 um band, 0.60 let the placer string the
+# crossbar's select trees along the 84 um bank channels (one path ran from
+# y = 95 down to 3 and up to 185 um, -32 ps after extraction); at 0.68 they
+# stay by the band
+PLACE_DENSITY := $(if $(filter compact,$(OUTLINE)),0.68,0.60)
 PLACE_SEED := 1
 
 # room for the late change to oldest-first arbitration: the request registers

@@ -1,8 +1,9 @@
 # Revision B: each partition's ECO on its routed revision A, and the top on
 # the ECO partitions' views. Revision A's stages stay as they are; these
-# write build/flow/LEVEL_eco/ and build/handoff/revision_b/LEVEL/.
+# write build/flow/LEVEL_eco/ and build/handoff/revision_b/LEVEL/, where
+# LEVEL carries the outline as in revision A.
 ECO_SOURCES ?= $(ROOT)/build/eco/src
-ECO_DIR := $(BUILD)/$(LEVEL)_eco
+ECO_DIR := $(BUILD)/$(LEVEL_NAME)_eco
 ECO_RTL_FILES := $(foreach dir,$(RTL_DIRS),$(sort $(wildcard $(ECO_SOURCES)/rtl/$(dir)/*.sv)))
 ECO_NETLIST := $(ECO_DIR)/synth/netlist.v
 
@@ -31,15 +32,15 @@ ECO_REPAIR_ROUNDS := 3
 export ECO_MAX_MOVED ECO_REPAIR_ROUNDS
 
 # views of the revision B partitions, where the level has any
-eco_partition_views := $(foreach macro,$(partition_macros),$(BUILD)/$(PARTITION_LEVEL.$(macro))_eco/abstract/$(macro))
-eco_partition_gds := $(foreach macro,$(partition_macros),$(BUILD)/$(PARTITION_LEVEL.$(macro))_eco/final.gds)
+eco_partition_views := $(foreach macro,$(partition_macros),$(BUILD)/$(call partition_dir,$(macro))_eco/abstract/$(macro))
+eco_partition_gds := $(foreach macro,$(partition_macros),$(BUILD)/$(call partition_dir,$(macro))_eco/final.gds)
 ECO_LIBS := $(STD_LIBS) $(foreach macro,$(kit_macros),$(LIB_DIR)/$(macro).lib) $(addsuffix _slow.lib,$(eco_partition_views))
 ECO_FAST_LIBS := $(FAST_STD_LIBS) $(foreach macro,$(kit_macros),$(LIB_DIR)/$(macro).lib) $(addsuffix _fast.lib,$(eco_partition_views))
 ECO_TYPICAL_LIBS := $(TYPICAL_STD_LIBS) $(foreach macro,$(kit_macros),$(LIB_DIR)/$(macro).lib) $(addsuffix _typical.lib,$(eco_partition_views))
 ECO_MACRO_LEFS := $(foreach macro,$(kit_macros),$(LEF_DIR)/$(macro).lef) $(addsuffix .lef,$(eco_partition_views))
 eco_views = LIBS='"$(ECO_LIBS)"' FAST_LIBS='"$(ECO_FAST_LIBS)"' LEFS='"$(STD_LEFS) $(ECO_MACRO_LEFS)"'
 
-eco_stage = $(STAGE) --name $(LEVEL)-eco_$(1) --stamp $(ECO_DIR)/$(1).stamp --log $(ECO_DIR)/logs/$(1).log \
+eco_stage = $(STAGE) --name $(LEVEL_NAME)-eco_$(1) --stamp $(ECO_DIR)/$(1).stamp --log $(ECO_DIR)/logs/$(1).log \
   --variables $(SETTINGS) $(LATE_SETTINGS) ECO_MAX_MOVED ECO_REPAIR_ROUNDS ECO_REPAIR_OPTIONS ECO_HOLD_OPTIONS
 eco_layout_run = $(eco_views) INPUT_DB=$(1) OUTPUT_DB=$(ECO_DIR)/$(2).odb OUTPUT_DEF=$(ECO_DIR)/$(2).def \
   STAGE_DIR=$(ECO_DIR)/$(2) NETLIST=$(ECO_NETLIST) $(LAYOUT) $(FLOW_DIR)/$(2).tcl
@@ -48,14 +49,14 @@ eco_layout_run = $(eco_views) INPUT_DB=$(1) OUTPUT_DB=$(ECO_DIR)/$(2).odb OUTPUT
 
 # a level with partitions takes their revision B views
 eco_partitions:
-	@$(foreach macro,$(partition_macros),$(MAKE) --no-print-directory LEVEL=$(PARTITION_LEVEL.$(macro)) eco_abstract &&) true
+	@$(foreach macro,$(partition_macros),$(call partition_make,$(macro)) eco_abstract &&) true
 
 # the patched RTL through the same synthesis script and settings as
 # revision A
 eco_synth:
 	@test -n "$(ECO_RTL_FILES)" || { echo "$(LEVEL)-eco_synth: no RTL in $(ECO_SOURCES)/rtl (make eco-sources)"; exit 1; }
 	@mkdir -p $(ECO_DIR)
-	@OUT_DIR=$(ECO_DIR)/synth SDC_DIR=$(SDC_DIR) RTL_FILES='"$(ECO_RTL_FILES)"' $(STAGE) --name $(LEVEL)-eco_synth \
+	@OUT_DIR=$(ECO_DIR)/synth SDC_DIR=$(SDC_DIR) RTL_FILES='"$(ECO_RTL_FILES)"' $(STAGE) --name $(LEVEL_NAME)-eco_synth \
 	  --stamp $(ECO_DIR)/synth.stamp --log $(ECO_DIR)/logs/synth.log \
 	  --inputs $(ECO_RTL_FILES) $(SDC) $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk $(FLOW_DIR)/$(LEVEL).mk $(MACRO_LIBS) \
 	  --variables STD_LIBS MACRO_LIBS SYNTH_DONT_USE BLACKBOXES LEAK_PRICE EFFORT THREADS \
@@ -95,66 +96,32 @@ eco: $(ECO_START)
 	     $(call eco_layout_run,$(ECO_INPUT_DB),eco)
 
 # database, DEF and netlist of revision B, then its wires extracted with
-# the kit's rules and timed in each mode at each corner, as for revision A
+# the kit's rules and timed in each mode at each corner, as for revision A;
+# a partition's frozen table is written from the ECO's own change list
 ECO_SPEF := $(ECO_DIR)/final/parasitics.spef
-eco_final_timing = $(eco_views) $(3) SIGNOFF_MODE=$(1) INPUT_DEF=$(ECO_DIR)/final.def SPEF=$(ECO_SPEF) \
-  STAGE_DIR=$(ECO_DIR)/final/$(1)/$(2) $(OPENROAD) $(FLOW_DIR)/final_timing.tcl
+eco_frozen_table = $(if $(partition_macros),,$(ECO_DIR)/frozen.toml)
+eco_frozen_command = $(if $(partition_macros),,'&&' python3 $(FLOW_DIR)/eco_frozen.py --start build/flow/$(LEVEL_NAME)/final.def \
+  --changes $(ECO_DIR)/eco/changes.txt --new-flops $(ECO_EDIT_DIR)/new_flops.tsv --out $(ECO_DIR)/frozen.toml)
 eco_final: eco
 	@mkdir -p $(ECO_DIR)/final
-	@$(call eco_stage,final) --inputs $(ECO_DIR)/eco.odb $(LATE_SHARED) $(FLOW_DIR)/final.tcl \
-	  $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/final_timing.tcl $(FLOW_DIR)/eco_frozen.py $(ECO_LIBS) $(ECO_FAST_LIBS) \
-	  --outputs $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_SPEF) \
-	    $(if $(partition_macros),,$(ECO_DIR)/frozen.toml) \
-	  -- $(call eco_layout_run,$(ECO_DIR)/eco.odb,final) \
-	  '&&' $(eco_views) INPUT_DEF=$(ECO_DIR)/final.def SPEF=$(ECO_SPEF) $(OPENROAD) $(FLOW_DIR)/extract.tcl \
-	  $(foreach mode,$(MODES),'&&' $(call eco_final_timing,$(mode),slow) \
-	    '&&' $(call eco_final_timing,$(mode),fast,LIBS='"$(ECO_FAST_LIBS)"')) \
-	  $(if $(partition_macros),,'&&' python3 $(FLOW_DIR)/eco_frozen.py --start build/flow/$(LEVEL)/final.def \
-	    --changes $(ECO_DIR)/eco/changes.txt --new-flops $(ECO_EDIT_DIR)/new_flops.tsv --out $(ECO_DIR)/frozen.toml)
+	@$(call final_stage,b,$(ECO_DIR)/eco.odb,$(FLOW_DIR)/eco_frozen.py $(rev_view_inputs.b),$(eco_frozen_table),$(eco_frozen_command))
 
 # the top's GDS merges the revision B partitions
 eco_gds: eco_final
-	@$(call eco_stage,gds) --inputs $(ECO_DIR)/final.def $(FLOW_DIR)/gds.py $(STD_GDS) $(eco_partition_gds) $(ECO_MACRO_LEFS) \
-	  --variables GDS_ALLOW_EMPTY \
-	  --outputs $(ECO_DIR)/final.gds \
-	  -- klayout -zz -r $(FLOW_DIR)/gds.py -rd design_def=$(ECO_DIR)/final.def -rd top=$(TOP) \
-	     -rd lefs='"$(TECH_LEF) $(STD_LEFS) $(ECO_MACRO_LEFS)"' -rd gds='"$(STD_GDS) $(eco_partition_gds)"' \
-	     -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$(ECO_DIR)/final.gds
+	@$(call gds_stage,b)
 
 # views of revision B, one corner a session, from constraints without the
 # clock port's driving cell, as for revision A
 eco_abstract: eco_gds
 	@mkdir -p $(ECO_DIR)/abstract
-	@$(call eco_stage,abstract) --inputs $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(ECO_SPEF) $(SHARED) $(FLOW_DIR)/abstract.tcl \
-	  $(FLOW_DIR)/abstract_lef.py $(ECO_LIBS) $(ECO_FAST_LIBS) $(ECO_TYPICAL_LIBS) \
-	  --variables ABSTRACT_OPTIONS \
-	  --outputs $(ECO_DIR)/abstract/$(TOP).lef $(foreach corner,slow fast typical,$(ECO_DIR)/abstract/$(TOP)_$(corner).lib) \
-	  -- grep -v set_driving_cell $(SDC) '>' $(ECO_DIR)/abstract/views.sdc \
-	  '&&' $(eco_views) VIEW_CORNER=slow SDC=$(ECO_DIR)/abstract/views.sdc SPEF=$(ECO_SPEF) INPUT_DB=$(ECO_DIR)/final.odb \
-	     STAGE_DIR=$(ECO_DIR)/abstract $(LAYOUT) $(FLOW_DIR)/abstract.tcl \
-	  '&&' $(eco_views) VIEW_CORNER=fast LIBS='"$(ECO_FAST_LIBS)"' SDC=$(ECO_DIR)/abstract/views.sdc SPEF=$(ECO_SPEF) \
-	     INPUT_DB=$(ECO_DIR)/final.odb STAGE_DIR=$(ECO_DIR)/abstract $(LAYOUT) $(FLOW_DIR)/abstract.tcl \
-	  '&&' $(eco_views) VIEW_CORNER=typical LIBS='"$(ECO_TYPICAL_LIBS)"' SDC=$(ECO_DIR)/abstract/views.sdc SPEF=$(ECO_SPEF) \
-	     INPUT_DB=$(ECO_DIR)/final.odb STAGE_DIR=$(ECO_DIR)/abstract $(LAYOUT) $(FLOW_DIR)/abstract.tcl \
-	  '&&' python3 $(FLOW_DIR)/abstract_lef.py $(ECO_DIR)/abstract/$(TOP).lef $(ABSTRACT_OPTIONS)
+	@$(call abstract_stage,b)
 
 # hand-off views of revision B
-ECO_HANDOFF_DIR := $(ROOT)/build/handoff/revision_b/$(LEVEL)
+ECO_HANDOFF_DIR := $(ROOT)/build/handoff/revision_b/$(LEVEL_NAME)
 .PHONY: eco_handoff
 eco_handoff: eco_abstract
 	@mkdir -p $(ECO_HANDOFF_DIR)
-	@$(call eco_stage,handoff) --inputs $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(ECO_DIR)/final.v \
-	  $(ECO_DIR)/abstract $(SHARED) $(FLOW_DIR)/handoff_sdc.tcl \
-	  --outputs $(foreach mode,$(MODES),$(ECO_HANDOFF_DIR)/$(TOP)_$(mode).sdc) \
-	    $(foreach ext,gds v lef,$(ECO_HANDOFF_DIR)/$(TOP).$(ext)) \
-	    $(foreach corner,$(CORNERS),$(ECO_HANDOFF_DIR)/$(TOP)_$(corner).lib $(ECO_HANDOFF_DIR)/$(TOP)_$(corner).spef) \
-	  -- cp $(ECO_DIR)/final.gds $(ECO_HANDOFF_DIR)/$(TOP).gds \
-	  '&&' cp $(ECO_DIR)/final.v $(ECO_HANDOFF_DIR)/$(TOP).v \
-	  '&&' cp $(ECO_DIR)/abstract/$(TOP).lef $(ECO_HANDOFF_DIR)/$(TOP).lef \
-	  $(foreach corner,$(CORNERS),'&&' cp $(ECO_DIR)/abstract/$(TOP)_$(corner).lib $(ECO_HANDOFF_DIR)/$(TOP)_$(corner).lib \
-	    '&&' cp $(ECO_SPEF) $(ECO_HANDOFF_DIR)/$(TOP)_$(corner).spef) \
-	  $(foreach mode,$(MODES),'&&' $(eco_views) SIGNOFF_MODE=$(mode) INPUT_DB=$(ECO_DIR)/final.odb \
-	    SPEF=$(ECO_SPEF) OUTPUT_SDC=$(ECO_HANDOFF_DIR)/$(TOP)_$(mode).sdc $(LAYOUT) $(FLOW_DIR)/handoff_sdc.tcl)
+	@$(call handoff_stage,b)
 
 # floorplan and scan targets on revision B's routed level
 .PHONY: eco_check

@@ -590,6 +590,25 @@ proc undo_repair_moves {} {
   puts "eco: $count cells that repair shifted are back in their places"
 }
 
+# rounds of setup and hold repair on extracted wires, each placing and
+# routing what it changed, until both meet their aims
+proc repair_rounds {setup_aim hold_aim} {
+  for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
+    extract_wires
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+    puts "eco: round $round, setup WNS [format %.1f $setup] ps, hold WNS [format %.1f $hold] ps"
+    if {$setup >= $setup_aim && $hold >= $hold_aim} break
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_aim -skip_last_gasp {*}$::env(ECO_REPAIR_OPTIONS)
+    repair_timing -hold -hold_margin $hold_aim {*}$::env(ECO_REPAIR_OPTIONS) {*}$::env(ECO_HOLD_OPTIONS)
+    undo_repair_moves
+    place_changes
+    route_changes
+  }
+}
+
 # buffers and gates of every clock tree keep their cells through repair
 proc protect_clock_tree {} {
   set block [ord::get_db_block]

@@ -76,7 +76,8 @@ def codebook_groups(ports, height, width):
 
     south = bits(ports, "clk_core") + bits(ports, "rst_core_n") + bits(ports, "scan_en") \
         + bits(ports, "scan_in") + bits(ports, "scan_out")
-    groups.append(("south", 0.35 * width, 0.65 * width, south))
+    low, high = plan.codebook_south_span(width)
+    groups.append(("south", low, high, south))
     return groups
 
 
@@ -93,15 +94,10 @@ def top_groups(ports, height, width):
     clocks = bits(ports, "clk_fab") + bits(ports, "rst_fab_n") + bits(ports, "clk_core") \
         + bits(ports, "rst_core_n") + bits(ports, "scan_en") + chains(0, 1)
     errors = bits(ports, "err_underrun") + bits(ports, "err_packet") + bits(ports, "err_stream_reset")
-    return [
-        ("west", 0.0, height, west),
-        ("east", 0.0, height, east),
-        ("south", 0.0, 0.03 * width, clocks),
-        ("south", 0.03 * width, 0.33 * width, chains(9, 48)),
-        ("south", 0.36 * width, 0.72 * width, chains(49, 58)),
-        ("south", 0.74 * width, 0.86 * width, chains(2, 8)),
-        ("south", 0.87 * width, width, errors),
-    ]
+    spans = plan.top_south_spans(width)
+    south = [clocks, chains(9, 48), chains(49, 58), chains(2, 8), errors]
+    return [("west", 0.0, height, west), ("east", 0.0, height, east)] \
+        + [("south", low, high, names) for (low, high), names in zip(spans, south)]
 
 
 def on_track(value, offset, pitch):

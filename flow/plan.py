@@ -1,4 +1,5 @@
 import math
+import os
 import re
 
 # placement site of the kit
@@ -19,14 +20,30 @@ PARTITION_GRID_X = 0.432
 PARTITION_GRID_Y = 2.16
 
 # top outline
-# The codebook stands 200.88 um high over an 8.64 um channel for clock, reset,
-# scan and status wires, which sets the height of the 2:1 outline. Four lanes
-# of 43.2 um with three 10.8 um channels stack north to south behind the west
-# strip, and the east strip takes what the partitions leave of the width.
+# The codebook stands over an 8.64 um channel for clock, reset, scan and
+# status wires, which sets the height of the 2:1 outline. Four lanes of
+# 43.2 um stack north to south behind the west strip, with a channel between
+# neighbours and one between the lanes and the codebook, and the east strip
+# takes what the partitions leave of the width.
+#
+# Two outlines share the lanes as hardened. The frozen one has a 200.88 um
+# codebook and 10.8 um channels. The compact one is 194.4 um high, the
+# highest multiple of the 2.16 um partition grid whose 2:1 outline stays
+# within 76,000 um2: its codebook is 185.76 um high, and the lanes' channels
+# are 6.48 um, three grid rows, which leaves 2.16 um below the south lane
+# (7.2 um channels would put lanes 1 to 3 off the grid).
+OUTLINE = os.environ.get("OUTLINE", "frozen")
+OUTLINES = {
+    "frozen": {"codebook_height": 200.88, "codebook_width": 163.296, "lane_channel": 10.8},
+    "compact": {"codebook_height": 185.76, "codebook_width": 176.688, "lane_channel": 6.48},
+}
+if OUTLINE not in OUTLINES:
+    raise SystemExit(f"plan: no outline {OUTLINE}, only {', '.join(OUTLINES)}")
 TOP_ASPECT = 2.0
 WEST_STRIP = 9.072
 EAST_STRIP_MIN = 18.144
-CHANNEL = 10.8
+CHANNEL = OUTLINES[OUTLINE]["lane_channel"]
+CODEBOOK_CHANNEL = 10.8
 SOUTH_CHANNEL = 8.64
 LANE_COUNT = 4
 
@@ -44,7 +61,8 @@ MIN_PAIR_CHANNEL = 4.0
 # Outlines are fixed from RTL freeze on. Each partition's width was derived
 # from its frozen netlist at the starting utilization and stands here, so that
 # an ECO's cells leave the outline as it is; the derivation is still made and
-# reported beside it.
+# reported beside it. The compact codebook's width is the derivation's at its
+# height, 176.688 um.
 LEVELS = {
     "lane": {
         "top": "vqd_lane",
@@ -56,8 +74,8 @@ LEVELS = {
     },
     "codebook": {
         "top": "vqd_codebook",
-        "height": 200.88,
-        "width": 163.296,
+        "height": OUTLINES[OUTLINE]["codebook_height"],
+        "width": OUTLINES[OUTLINE]["codebook_width"],
         "utilization": 0.44,
         # in each row, the backs of neighbouring pairs abut, and the two end
         # macros stand alone
@@ -179,8 +197,34 @@ def lane_origin(lane):
 
 
 def codebook_origin(lane_width=None):
-    x = None if lane_width is None else WEST_STRIP + lane_width + CHANNEL
+    x = None if lane_width is None else WEST_STRIP + lane_width + CODEBOOK_CHANNEL
     return (x, SOUTH_CHANNEL)
+
+
+def top_south_spans(width):
+    """Spans of the top's south edge for the clock and reset group, the lanes'
+    chains, the codebook's chains, the top's own chains and the error flags.
+
+    In the frozen outline a 4.32 um gap runs below the south lane. In the
+    compact one the south lane stands 2.16 um above the edge and blocks it
+    up to M6, so the lanes' chains come out in the channel between the
+    lanes and the codebook, and the clocks in the west strip."""
+    if OUTLINE == "frozen":
+        return [(0.0, 0.03 * width), (0.03 * width, 0.33 * width), (0.36 * width, 0.72 * width),
+                (0.74 * width, 0.86 * width), (0.87 * width, width)]
+    return [(0.3, WEST_STRIP - 0.3), (137.2, 160.0), (200.0, 272.0), (330.0, 360.0), (365.0, width - 2.0)]
+
+
+def codebook_south_span(width):
+    """Part of the codebook's south edge for clock, reset and scan pins.
+
+    In the compact codebook the wider bank channels bring an SRAM pin
+    column, and the M5 blockage over it, to 0.36 of the width, where the
+    clock pin ran into it; the pins stand over the backs of the two middle
+    SRAMs instead."""
+    if OUTLINE == "frozen":
+        return (0.35 * width, 0.65 * width)
+    return (0.42 * width, 0.58 * width)
 
 
 def middle_channel():

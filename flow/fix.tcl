@@ -1,0 +1,50 @@
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/eco_procs.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# the routed level as the start session recorded it
+source $::env(STAGE_DIR)/start.tcl
+
+# a level with no miss in the final stage's timing keeps its routed database
+set handle [open $::env(FIX_MISSES)]
+set misses [string trim [read $handle]]
+close $handle
+if {$misses eq ""} {
+  puts "fix: no miss, and the routed database is kept"
+  file copy -force $::env(INPUT_DB) $::env(OUTPUT_DB)
+  file copy -force [file rootname $::env(INPUT_DB)].def $::env(OUTPUT_DEF)
+  exit
+}
+puts "fix: misses [join [split $misses \n] {, }]"
+
+# Only the misses are mended, the way the ECO stage mends a change: cells
+# that meet both checks keep their places, new buffers and resized cells
+# are legalized beside them, and only the nets that they touch are routed
+# again. Both aims are zero, so no end that meets timing is padded
+source $::env(FLOW_DIR)/sram_access.tcl
+remove_fillers
+set routed_cells $start_cells
+set routed_nets $start_nets
+set rerouted {}
+protect_clock_tree
+repair_rounds 0.0 0.0
+
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M5"} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
+restore_fill $start_fill
+filler_placement -prefix FIX_FILLER_ $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+extract_wires
+write_changes $::env(STAGE_DIR)
+report_eco_paths $::env(STAGE_DIR)/fix_paths.txt
+
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
