@@ -250,7 +250,7 @@ fix: route
 	     '|' awk "'"'/_wns_ps / && $$2 < 0'"'" '>' $(LEVEL_DIR)/fix/misses.txt \
 	  '&&' START_DB=$(LEVEL_DIR)/route.odb CHAIN_REPORT=$(LEVEL_DIR)/scan_stitch/chains.txt STAGE_DIR=$(LEVEL_DIR)/fix \
 	     $(LAYOUT) $(FLOW_DIR)/eco_start.tcl \
-	  '&&' FIX_MISSES=$(LEVEL_DIR)/fix/misses.txt $(call layout_run,route,fix)
+	  '&&' SIGNOFF_MODE=func FIX_MISSES=$(LEVEL_DIR)/fix/misses.txt $(call layout_run,route,fix)
 
 # The late stages of both revisions run the same recipes over a revision's
 # settings: a is revision A in LEVEL_DIR, b is revision B, the ECO on

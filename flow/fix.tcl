@@ -19,17 +19,19 @@ if {$misses eq ""} {
 }
 puts "fix: misses [join [split $misses \n] {, }]"
 
-# Only the misses are mended, the way the ECO stage mends a change: cells
-# that meet both checks keep their places, new buffers and resized cells
-# are legalized beside them, and only the nets that they touch are routed
-# again. Both aims are zero, so no end that meets timing is padded
+# The misses are mended the way the ECO stage mends a change: cells keep
+# their places, new buffers and resized cells are legalized beside them, and
+# only the nets that they touch are routed again. The session times the func
+# mode, where sign-off cuts scan setup, and repairs to the flow's setup and
+# hold margins, since its own timer read the top's worst hold 6.7 ps above
+# OpenSTA's
 source $::env(FLOW_DIR)/sram_access.tcl
 remove_fillers
 set routed_cells $start_cells
 set routed_nets $start_nets
 set rerouted {}
 protect_clock_tree
-repair_rounds 0.0 0.0
+repair_rounds $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)
 
 foreach obstruction [$block getObstructions] {
   if {[[[$obstruction getBBox] getTechLayer] getName] eq "M5"} {
