@@ -17,10 +17,13 @@ test:
 signoff:
 	bash scripts/make_signoff.sh
 
-# views for chip integration of both revisions, from the routed levels, in
-# build/handoff/revision_a/LEVEL and build/handoff/revision_b/LEVEL
+# views for chip integration of both revisions and both outlines, from the
+# routed levels, in build/handoff/revision_a/LEVEL and
+# build/handoff/revision_b/LEVEL, the compact outline's codebook and top as
+# codebook_compact and top_compact
 handoff: eco-sources
-	$(MAKE) -C flow handoff-lane handoff-codebook handoff-top eco_handoff-lane eco_handoff-codebook eco_handoff-top
+	$(MAKE) -C flow handoff-lane handoff-codebook handoff-top eco_handoff-lane eco_handoff-codebook eco_handoff-top \
+	  handoff-codebook_compact handoff-top_compact eco_handoff-codebook_compact eco_handoff-top_compact
 
 model-test:
 	$(PYTHON) model/test_model.py

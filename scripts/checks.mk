@@ -4,20 +4,22 @@ include $(CHECKS_ROOT)/tools/checks.mk
 PYTHON ?= python3
 CHECKS_BUILD ?= $(CHECKS_ROOT)/build
 CHECKS_STAGE ?= detail
-# REVISION=b checks revision B's routed levels (CHECKS_STAGE=final)
+# REVISION=b checks revision B's routed levels (CHECKS_STAGE=final), and
+# OUTLINE=compact the compact outline's
 REVISION ?= a
+OUTLINE ?= frozen
 CHECKS_OPTIONS = --build $(CHECKS_BUILD) --stage $(CHECKS_STAGE)
-CHECKS_WORK = $(CHECKS_BUILD)/checks$(if $(filter b,$(REVISION)),/revision_b)
+CHECKS_WORK = $(CHECKS_BUILD)/checks$(if $(filter-out frozen,$(OUTLINE)),/$(OUTLINE))$(if $(filter b,$(REVISION)),/revision_b)
 
 .PHONY: scan-shift reset-x scan-shift-self-test reset-x-self-test checks-self-test checks-netlists
 
 # shift through every chain of the stitched netlists
 scan-shift:
-	$(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py $(CHECKS_OPTIONS) --revision $(REVISION) --work $(CHECKS_WORK)/scan_shift
+	OUTLINE=$(OUTLINE) $(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py $(CHECKS_OPTIONS) --revision $(REVISION) --work $(CHECKS_WORK)/scan_shift
 
 # control outputs known after a minimum reset from an unknown state
 reset-x:
-	$(PYTHON) $(CHECKS_ROOT)/scripts/reset_x_check.py $(CHECKS_OPTIONS) --revision $(REVISION) --work $(CHECKS_WORK)/reset_x
+	OUTLINE=$(OUTLINE) $(PYTHON) $(CHECKS_ROOT)/scripts/reset_x_check.py $(CHECKS_OPTIONS) --revision $(REVISION) --work $(CHECKS_WORK)/reset_x
 
 # each check on bad copies of the netlists, where it must fail
 scan-shift-self-test:

@@ -319,9 +319,13 @@ def directions_for(partitions):
 
 
 # the routed level's netlist leaves out taps and fillers
-# revision B's levels are the ECOs of revision A's, each in a folder of its own
+# revision B's levels are the ECOs of revision A's, each in a folder of its
+# own; the compact outline's codebook and top have folders named with it, and
+# its lanes are the frozen outline's
 def level_folder(build, level, revision="a"):
-    return Path(build) / "flow" / (f"{level}_eco" if revision == "b" else level)
+    outline = os.environ.get("OUTLINE", "frozen")
+    name = level if outline == "frozen" or level == "lane" else f"{level}_{outline}"
+    return Path(build) / "flow" / (f"{name}_eco" if revision == "b" else name)
 
 
 def stage_netlist(build, level, stage, revision="a"):

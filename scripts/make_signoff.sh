@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Every level of both revisions from its RTL to GDS, revision B by the ECOs
-# on revision A's routed levels, the sign-off command's whole run at each
-# level, and the project's own checks on the routed levels. Each step runs
+# Every level of both revisions and both outlines from its RTL to GDS,
+# revision B by the ECOs on revision A's routed levels, the sign-off
+# command's whole run at each level, and the project's own checks on the
+# routed levels. The compact outline's lanes are the frozen outline's. Each step runs
 # even when one before it failed, as far as its inputs exist; the summary
 # names every step that failed and the exit status is 1 if any did.
 #
@@ -50,30 +51,30 @@ signoff_level() {
   [ "$status" -eq 0 ] && [ "$verdict" = "SIGNOFF PASS" ]
 }
 
-# flow: the partitions to their views, then the top on those views;
-# revision B's partitions by their ECOs, then its top on their views
-step flow_partitions make -C flow THREADS="$THREADS" abstract-lane abstract-codebook
-step flow_top make -C flow THREADS="$THREADS" gds-top
+# flow: the partitions to their views, then the tops on those views;
+# revision B's partitions by their ECOs, then its tops on their views
+step flow_partitions make -C flow THREADS="$THREADS" abstract-lane abstract-codebook abstract-codebook_compact
+step flow_top make -C flow THREADS="$THREADS" gds-top gds-top_compact
 step eco_sources make eco-sources
-step flow_eco_partitions make -C flow THREADS="$THREADS" eco_abstract-lane eco_abstract-codebook
-step flow_eco_top make -C flow THREADS="$THREADS" eco_gds-top
+step flow_eco_partitions make -C flow THREADS="$THREADS" eco_abstract-lane eco_abstract-codebook eco_abstract-codebook_compact
+step flow_eco_top make -C flow THREADS="$THREADS" eco_gds-top eco_gds-top_compact
 
 # floorplan and scan targets on the routed levels
-for level in lane codebook top; do
+for level in lane codebook top codebook_compact top_compact; do
   step "floorplan_$level" make -C flow THREADS="$THREADS" "check-$level" CHECK_STAGE=final
   step "floorplan_${level}_eco" make -C flow THREADS="$THREADS" "eco_check-$level"
 done
 
-# whole sign-off runs of a revision: the partitions side by side, then the
-# top, which reads their views and layouts
+# whole sign-off runs of a revision: the partitions side by side, then each
+# top, which reads its partitions' views and layouts
 signoff_revision() {
   local suffix=$1
   local level
-  for level in vqd_lane vqd_codebook; do
+  for level in vqd_lane vqd_codebook vqd_codebook_compact; do
     ( step "signoff_$level$suffix" signoff_level "$level$suffix" ) > "$LOGS/step_$level$suffix.out" &
   done
   wait
-  for level in vqd_lane vqd_codebook; do
+  for level in vqd_lane vqd_codebook vqd_codebook_compact; do
     cat "$LOGS/step_$level$suffix.out"
     while read -r name result; do
       names+=("$name")
@@ -81,16 +82,22 @@ signoff_revision() {
     done < <(grep -E '^signoff_' "$LOGS/step_$level$suffix.out" | sed -E 's/^(\S+)\s+(.*)$/\1 \2/')
   done
   step "signoff_vqd_top$suffix" signoff_level "vqd_top$suffix"
+  step "signoff_vqd_top_compact$suffix" signoff_level "vqd_top_compact$suffix"
 }
 signoff_revision ""
 signoff_revision _eco
 
 # own checks on the routed netlists and the sign-off runs of each revision
-for revision in a b; do
-  step "scan_shift_$revision" make scan-shift CHECKS_STAGE=final REVISION=$revision
-  step "reset_x_$revision" make reset-x CHECKS_STAGE=final REVISION=$revision
-  step "flat_timing_$revision" make flat-timing REVISION=$revision
-  step "ir_split_$revision" make ir-split REVISION=$revision
+# and outline
+for outline in frozen compact; do
+  tag=${outline/frozen/}
+  tag=${tag:+_$tag}
+  for revision in a b; do
+    step "scan_shift${tag}_$revision" make scan-shift CHECKS_STAGE=final REVISION=$revision OUTLINE=$outline
+    step "reset_x${tag}_$revision" make reset-x CHECKS_STAGE=final REVISION=$revision OUTLINE=$outline
+    step "flat_timing${tag}_$revision" make flat-timing REVISION=$revision OUTLINE=$outline
+    step "ir_split${tag}_$revision" make ir-split REVISION=$revision OUTLINE=$outline
+  done
 done
 
 # each own check fails on bad copies of these netlists and runs

@@ -4,10 +4,14 @@ PYTHON ?= python3
 SIGNOFF_RUNS ?= $(SIGNOFF_CHECKS_ROOT)/build/signoff
 FLAT_BUILD ?= $(SIGNOFF_CHECKS_ROOT)/build/flat
 
-# REVISION=b takes revision B's runs, each level's under its _eco name
+# REVISION=b takes revision B's runs, each level's under its _eco name, and
+# OUTLINE=compact the compact outline's top and codebook, under their
+# _compact names
 REVISION ?= a
-REVISION_RUNS = $(if $(filter b,$(REVISION)),$(foreach level,vqd_top vqd_lane vqd_codebook,--run $(level)=$(SIGNOFF_RUNS)/$(level)_eco))
-REVISION_WORK = $(FLAT_BUILD)$(if $(filter b,$(REVISION)),/revision_b)
+OUTLINE ?= frozen
+run_name = $(1)$(if $(and $(filter-out frozen,$(OUTLINE)),$(filter-out vqd_lane,$(1))),_$(OUTLINE))$(if $(filter b,$(REVISION)),_eco)
+REVISION_RUNS = $(foreach level,vqd_top vqd_lane vqd_codebook,$(if $(filter-out $(level),$(call run_name,$(level))),--run $(level)=$(SIGNOFF_RUNS)/$(call run_name,$(level))))
+REVISION_WORK = $(FLAT_BUILD)$(if $(filter-out frozen,$(OUTLINE)),/$(OUTLINE))$(if $(filter b,$(REVISION)),/revision_b)
 
 .PHONY: flat-timing ir-split flat-timing-self-test ir-split-self-test signoff-checks-self-test
 
