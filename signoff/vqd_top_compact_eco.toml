@@ -1,0 +1,46 @@
+include = ["signoff/vqd_top_compact.limits.toml", "signoff/vqd_top.timing.toml"]
+design = "designs/vqd_top_eco.json"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+
+# the top's RTL is revision A's, so its synthesized netlist is too
+[files]
+synth = "build/flow/top_compact/synth/netlist.v"
+def = "build/flow/top_compact_eco/final.def"
+gds = "build/flow/top_compact_eco/final.gds"
+
+# revision B's partitions, placed as blocks; their views join at routing
+[[macro]]
+name = "vqd_lane"
+lef = "build/flow/lane_eco/abstract/vqd_lane.lef"
+gds = "build/flow/lane_eco/final.gds"
+lib = { slow = "build/flow/lane_eco/abstract/vqd_lane_slow.lib", typical = "build/flow/lane_eco/abstract/vqd_lane_typical.lib", fast = "build/flow/lane_eco/abstract/vqd_lane_fast.lib" }
+
+[[macro]]
+name = "vqd_codebook"
+lef = "build/flow/codebook_compact_eco/abstract/vqd_codebook.lef"
+gds = "build/flow/codebook_compact_eco/final.gds"
+lib = { slow = "build/flow/codebook_compact_eco/abstract/vqd_codebook_slow.lib", typical = "build/flow/codebook_compact_eco/abstract/vqd_codebook_typical.lib", fast = "build/flow/codebook_compact_eco/abstract/vqd_codebook_fast.lib" }
+
+# The top meets timing on the revision B views without repair, and its
+# layout is revision A's: the DEF is the same file, which the frozen check
+# takes as no change to judge. Its netlist is held to revision A's, which
+# has no places, so cells_moved is not measured here.
+[frozen]
+start = "build/flow/top_compact/final.v"
+keep = ["ports", "netlist", "clock_tree"]
+
+[[goal]]
+figure = "cells_added"
+max = 150
