@@ -976,7 +976,7 @@ had 18 um. It holds the assembler's 3,100 flip-flops and the ``vec_`` pins in
 1,830 um2 of cells, 8% of its core (design review DR-10 feared 84%), in the
 routed top of commit ``67e3576``.
 
-.. list-table:: Smaller outlines for a derivative (estimates, not laid out)
+.. list-table:: Smaller outlines for a derivative (the first an estimate, not laid out)
    :header-rows: 1
 
    * - Outline
@@ -995,24 +995,148 @@ routed top of commit ``67e3576``.
        east strip (about 15 um for the assembler at 60% and a 10.8 um channel)
        and the top's floorplan, grid and routing are redone
    * - 2:1 kept, lower codebook
-     - about 389 x 194
-     - about 75,600 um2 (14% less)
-     - the crossbar band shrinks from 32.9 to about 17.8 um, so the
-       crossbar and return queues (about 4,000 um2 of cells) must spread
-       into the channels between the SRAM pairs, and the lanes become
-       38.9 um slabs with 7.6 um channels. Every level gets a new floorplan
-       and a new sign-off, and the codebook's congestion, its tightest
-       setup paths and the top's south channel must be closed again
+     - 388.8 x 194.4
+     - 75,583 um2 (14% less)
+     - built as the compact outline (below): the crossbar band shrinks from
+       32.9 to 17.8 um, so the crossbar and return queues spread into the
+       channels between the SRAM pairs, and the hardened lanes keep their
+       43.2 um with 6.48 um channels. The codebook and the top get a new
+       floorplan and a new sign-off
 
 Both revisions keep the frozen outline, because the partitions are hardened
 and signed off on it and the ECOs must not move it. A derivative with a
-smaller outline is a new floorplan, and the second row is the cheaper one.
+smaller outline is a new floorplan; the second row is built beside the frozen
+outline as the compact outline.
 
 Since RTL freeze the widths stand in the flow's floorplan settings instead of
 being derived at each run, so that an ECO's cells don't move an outline. The
 floorplan step still derives the width and reports it beside the fixed one,
 and the floorplan check holds the starting utilization to its target within
 one point.
+
+Compact outline
+~~~~~~~~~~~~~~~
+
+The compact outline is a derivative of the same design, both revisions, in a
+2:1 outline of at most 76,000 um2. The RTL, the function and every target are
+those of the frozen outline, which stays buildable beside it. It reuses the
+hardened lanes as they are (outline, views and revision B's ECO) and lowers
+the codebook; the top's floorplan is redone around them. The flow builds it
+with the outline setting ``OUTLINE=compact``, in folders of its own.
+
+.. list-table:: Compact outline
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Area (um2)
+     - Derivation
+   * - ``vqd_lane``
+     - 127.872 x 43.200
+     - 5,524
+     - the frozen lane, its views and its revision B, unchanged
+   * - ``vqd_codebook`` (compact)
+     - 176.688 x 185.760
+     - 32,822 (at most 33,150)
+     - two rows of 84 um SRAMs and a 17.76 um band between them; the width
+       is the derivation's at 44% (43.6% by the floorplan step)
+   * - ``vqd_top`` (compact)
+     - 388.800 x 194.400 (2:1)
+     - 75,583 (at most 76,000; frozen 87,797)
+     - the codebook over the 8.64 um south channel
+
+The height comes first. The top's outline must lie on the 2.16 um partition
+grid, and 194.4 um is the highest such height whose 2:1 outline stays within
+76,000 um2 (90 steps of the grid); 196.56 um would give 77,271 um2. Less the 8.64 um
+south channel, the codebook is 185.76 um high, and its two SRAM rows of 84 um
+leave a band of 17.76 um between them, against 32.88 um in the frozen
+codebook.
+
+The codebook's width follows from the frozen netlist as in the frozen
+outline: 3,502 um2 of cells with every flip-flop at its scan twin's size, at
+44%, plus the sixteen SRAMs and their halos, over the lower height, rounded up
+to the partition grid. The lower band costs sites that the wider channels
+between the SRAM pairs give back, so the area stays within 1% of the frozen
+codebook's (32,803 um2) and within the limit. Each of the four channels where a
+bank's SRAM pins face each other is 8.316 um wide, against 5.67 um, and each
+end keeps half a channel.
+
+.. list-table:: Where the compact codebook's free sites lie (core less SRAMs
+   and halos, estimate)
+   :header-rows: 1
+
+   * - Region
+     - Compact (um2)
+     - Frozen (um2)
+   * - band between the SRAM rows
+     - about 2,740 (35%)
+     - about 4,980 (63%)
+   * - four bank channels, both rows
+     - about 4,080 (52%)
+     - about 2,330 (29%)
+   * - half channels at the west and east ends
+     - about 1,020 (13%)
+     - about 580 (7%)
+
+The groups of the netlist clustering study (see "Netlist clustering") are
+placed from their ties before the outline is fixed:
+
+* The request registers and the arbitration (1,391 cells) tie to ``req_`` on
+  the west edge and to the address pins of all sixteen SRAMs: the west end
+  of the band, spreading into bank 0's channel. The arbiter of revision B
+  replaces logic of this group, so the ECO room of each request register
+  and bank write flag stands here.
+* The write-data registers (``low_half`` and ``high_half``) tie to ``cbw_``,
+  which faces the middle lane channel, and to the data pins of all sixteen
+  SRAMs: the band, west of its middle.
+* Each bank's read registers and its part of the return crossbar (two
+  clusters, 1,100 and 2,260 cells) tie to the read data of that bank's four
+  SRAMs, whose pins face the bank's channel: that channel, north and south
+  of the band. This is the spread into the channels that the lower band
+  asks for.
+* The return queues (fourteen clusters, about 4,300 cells) tie only to
+  ``ret_``, 532 pins over 80 um in the middle of the east edge: the east
+  part of the band and the east half channel, and, for what does not fit,
+  bank 3's channel. Their output registers, which drive the ports, belong
+  nearest the pins.
+
+The return queues' registers alone take about 1,760 um2 of the 3,502 um2 of
+cells at synthesis (four queues of 1,073 entry and control flip-flops and 131
+output registers), more than half of the band's sites, so the queues must
+reach into the channels whatever the crossbar does. Placement is not fenced:
+the placer's density sets how far the groups spread, and their centres and
+their share in the band are measured on the placed codebook and recorded
+with the run.
+
+In the top, from west to east: the west strip (9.072 um) with the ``bs_``
+pins, the FIFO, the parser and the splitter; the four lanes stacked from the
+north edge at y = 151.2, 101.52, 51.84 and 2.16 um with 6.48 um channels,
+the south lane 2.16 um above the south edge; a 10.8 um channel; the codebook at
+(147.744, 8.64); and the east strip, 64.368 um wide, with the assembler and
+the ``vec_`` pins. Each lane's index port faces its request slice on the
+codebook's west edge across the 10.8 um channel, as in the frozen outline, and
+the write port faces the channel between lanes 1 and 2.
+
+The south lane blocks its part of the south edge up to M6, so the south pins
+move off it: the clocks, resets, ``scan_en`` and the FIFO's two chains in the
+west strip (0.3 to 8.8 um), the lanes' 40 chains in the channel between the
+lanes and the codebook and just east of it (137.2 to 160.0 um), the
+codebook's ten chains below it (200 to 272 um), the top's own seven chains
+(330 to 360 um) and the error flags (365 to 386.8 um) below the east strip.
+A lane's clock, reset, ``scan_en`` and scan pins stand on its west edge, with
+the ``sub_`` and ``cfg_`` pins, so the lanes' scan wires run from the west
+strip through the lane channels and the 2.16 um gap east to that group. In the
+flow's own constraints, which time scan at the functional clock, these wires
+of up to 330 um read about 140 ps short at global routing and take repeaters;
+sign-off cuts scan setup in ``func`` and times it in ``shift``. A third of the M7 tracks is left to the chip's
+NoC over the whole outline, as before, and the IR budget is split as in the
+frozen outline (the top's grid 2%, each partition 1%). Port-register skew is
+held to sign-off's limit, 5% of the ``clk_core`` period (52.1 ps), as in the
+frozen outline.
+
+The plan was reviewed before layout; the findings are rows of the design
+review record (DR-19 on). The run record "Compact outline" gives the
+attempts at placement and global routing and what each changed.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
