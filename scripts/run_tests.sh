@@ -79,8 +79,10 @@ done
 step lane_flow make -C flow ci-lane THREADS=8
 step lane_equivalence make -C flow equivalence-lane THREADS=8
 
-# every level through detailed placement, held to the floorplan and scan targets
-for level in lane codebook top; do
+# every level of both outlines through detailed placement, held to the
+# floorplan and scan targets; the compact top places on the routed views of
+# the compact codebook
+for level in lane codebook top codebook_compact top_compact; do
   step "placement_$level" make -C flow "check-$level" THREADS=8
 done
 
@@ -93,13 +95,13 @@ step scan_shift make scan-shift
 step reset_unknowns make reset-x
 step own_checks_self_test make checks-self-test
 
-# constraints and taps of every level on its placed design
-for level in lane codebook top; do
+# constraints and taps of every level of both outlines on its placed design
+for level in lane codebook top codebook_compact top_compact; do
   rm -f "$log_dir/early_vqd_$level.status"
   background_step "early_vqd_$level" signoff_step "build/signoff-ci/early/vqd_$level" "signoff/vqd_$level.toml" --early "build/flow/$level/detail.def"
 done
 wait
-for level in lane codebook top; do
+for level in lane codebook top codebook_compact top_compact; do
   collect "early_vqd_$level"
 done
 
