@@ -5,7 +5,10 @@ The architecture plan was reviewed against the requirements before design
 work began, by working concrete cases through it. The plan was fixed as each
 row's fix says, and the specification follows the fixed plan. Rows DR-1 to
 DR-13 come from the first review. Rows DR-14 to DR-18 come from a second
-reading of the plan and the requirements, after the first fixes. Bench runs
+reading of the plan and the requirements, after the first fixes. Rows DR-19
+to DR-33 come from a review of the compact outline's plan (specification,
+"Compact outline") against the requirements, before its layout; a row whose
+fix is "none" was found to hold, and its run shows it. Bench runs
 are named by their plusargs in ``design.json``.
 
 .. list-table::
@@ -170,3 +173,78 @@ are named by their plusargs in ``design.json``.
        36.9 bits per index.
      - Every case stream uses the typed headers. Bench ``test=errors``
        (illegal types and early ``bs_tlast``).
+   * - DR-19
+     - none
+     - The compact top (388.8 x 194.4 um) and codebook (176.688 x 185.76 um) must lie on the 2.16 um partition grid within 76,000 um2 and 33,150 um2.
+     - None: 194.4 um is the highest grid height whose 2:1 outline fits, and the codebook's origin is on the grid.
+     - Floorplan check on the routed compact top and codebook; whole sign-off runs of ``vqd_top_compact`` and ``vqd_codebook_compact`` (die area goals).
+   * - DR-20
+     - serious
+     - The band holds 2,740 um2 of sites, less than the crossbar and return queues alone, and the east end could reach 100% local density if the queues gather there.
+     - None in the plan. The built codebook spread the queues' entries over the whole band and places at a density of 0.68 (placed utilization 51.1%).
+     - Run record "Compact outline" (group centres, timing of each attempt); floorplan check (placed utilization).
+   * - DR-21
+     - serious
+     - About 530 wires must cross the band from west to east, 82% of its M4 and M6 tracks against 44% in the frozen band.
+     - None.
+     - Global routing of the compact codebook without overflow; routing with no fault; setup +20.9 ps at SS.
+   * - DR-22
+     - none
+     - The 532 ``ret_`` wires from the codebook's east edge to the assembler run on M4 and M6, so the M7 bands kept for the NoC do not touch them.
+     - None.
+     - Global routing of the compact top without overflow; whole sign-off run of ``vqd_top_compact``.
+   * - DR-23
+     - minor
+     - Most ``ret_`` pins face the backs of bank 3's east SRAMs, so their wires must reach them through the east half channel or over the SRAMs on M6.
+     - None.
+     - Global routing and routing of the compact codebook; its worst setup endpoints are the ``ret_data`` outputs, at +20.9 ps or more.
+   * - DR-24
+     - serious
+     - The plan gave lane origins of 100.8 and 50.4 um, off the 2.16 um grid and with unequal channels.
+     - The text was wrong. The flow places the lanes at 151.2, 101.52, 51.84 and 2.16 um with three 6.48 um channels, and the specification now says so.
+     - Floorplan check on the routed compact top (channels at most 12 um); the top's macro placement log.
+   * - DR-25
+     - minor
+     - The plan did not say where a lane's scan pins stand, so the route of the lanes' scan wires to the south pins was unclear.
+     - The specification states that a lane's clock, reset and scan pins stand on its west edge, and how the wires reach the south pins.
+     - Scan shift through every chain of the compact top (``make scan-shift OUTLINE=compact``).
+   * - DR-26
+     - minor
+     - The 2.16 um gap below the south lane and the lane channels carry the clock trunk, resets, ``scan_en``, error flags and the south lane's scan wires.
+     - None.
+     - Global routing of the compact top without overflow; clock-pin slew in the whole sign-off run.
+   * - DR-27
+     - none
+     - The 8.64 um south channel is the only horizontal path under the codebook to the east strip.
+     - None.
+     - Global routing of the compact top without overflow.
+   * - DR-28
+     - serious
+     - The plan named no limit for port-register skew at the top.
+     - The specification now gives sign-off's limit, 5% of the ``clk_core`` period (52.1 ps).
+     - Whole sign-off runs of ``vqd_top_compact`` and ``vqd_top_compact_eco`` (port skew).
+   * - DR-29
+     - none
+     - The top's 2% share of the IR budget on a 14% smaller die with the same straps reads about 1.1% to 1.25% by estimate.
+     - None.
+     - Whole sign-off runs (IR drop); ``make ir-split OUTLINE=compact`` on both revisions.
+   * - DR-30
+     - serious
+     - The ECO room beside the revision B arbiter is single free sites, too small for a flip-flop, and the lower band leaves less spare room than the frozen band.
+     - None. The ECO legalizes its cells by freeing neighbours up to its move limit.
+     - The compact codebook's ECO: 132 cells added and 23 moved (limits 150 and 400); whole sign-off run of ``vqd_codebook_compact_eco`` (frozen, goals).
+   * - DR-31
+     - minor
+     - Hold from the codebook into the assembler changes with the new positions and the codebook's new insertion delay.
+     - None.
+     - ``make flat-timing OUTLINE=compact`` on both revisions.
+   * - DR-32
+     - serious
+     - The compact levels keep the module names ``vqd_codebook`` and ``vqd_top``, so their views share names with the frozen outline's.
+     - The hand-off folders of the compact outline are named ``codebook_compact`` and ``top_compact``, and the integration notes say which outline each set is.
+     - ``make handoff``; integration notes, "Compact outline".
+   * - DR-33
+     - minor
+     - The outline table still described the compact outline with 38.9 um lanes and 7.6 um channels, and gave two areas for the crossbar and queues.
+     - The table now points to the compact outline as built, and the specification gives the queues' measured register area once.
+     - Specification, "Floorplan" and "Compact outline".
