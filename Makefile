@@ -53,10 +53,11 @@ mutants:
 model:
 	$(MAKE) -C model/murphi
 
-# the README's picture, from the routed top
+# the README's pictures, from the routed tops of both outlines
 picture:
-	$(MAKE) -C flow picture_routed-top
+	$(MAKE) -C flow picture_routed-top picture_routed-top_compact
 	convert $(BUILD)/flow/top/top_routed.png -resize 900x doc/images/vqd_top_routed.png
+	convert $(BUILD)/flow/top_compact/top_routed.png -resize 600x doc/images/vqd_top_compact_routed.png
 
 # revision B sources: the frozen RTL, models and testbench with the ECO
 # patches applied in order, where a reject or a fuzzy hunk fails

@@ -44,6 +44,27 @@ The two revisions have the same outline, pins, LEF views, power grid and
 clock ports, so either top drops into the same place in the chip. Their
 GDS, netlists, timing models and parasitics differ.
 
+Compact outline
+~~~~~~~~~~~~~~~
+
+The decoder also comes in a compact outline, the same design in both
+revisions at 388.800 x 194.400 um (75,583 um2) instead of 419.040 x
+209.520 um (specification, "Compact outline"). Its views stand beside the
+frozen outline's, in ``build/handoff/revision_a/LEVEL/`` and
+``build/handoff/revision_b/LEVEL/`` with ``LEVEL`` as ``codebook_compact``
+and ``top_compact``, and hold the same files. The module and cell names are
+the same in both outlines (``vqd_top``, ``vqd_codebook``), so a chip takes
+every file of one outline and never mixes them. The compact top is built on
+the compact codebook's views and on the frozen outline's lanes, so its lane
+files are those in ``lane/`` of the same revision.
+
+The compact top keeps the pin sides, the clock ports, the supply straps on
+M7 and the M7 bands left to the NoC, a third of the tracks over the whole
+outline. Its south pins move off the south lane: the clocks, resets,
+``scan_en`` and chains 0 and 1 sit in the west 9 um, the lanes' chains at
+137.2 to 160.0 um, the codebook's at 200 to 272 um, the top's own chains at
+330 to 360 um and the error flags at 365 to 386.8 um.
+
 The top's timing model (``vqd_top_slow.lib`` and the other two corners) is an
 extracted model of the routed top with its partitions, written from the
 ``func`` constraints. It holds each clock's minimum period, pulse width and

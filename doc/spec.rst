@@ -1104,9 +1104,12 @@ The return queues' registers alone take about 1,760 um2 of the 3,502 um2 of
 cells at synthesis (four queues of 1,073 entry and control flip-flops and 131
 output registers), more than half of the band's sites, so the queues must
 reach into the channels whatever the crossbar does. Placement is not fenced:
-the placer's density sets how far the groups spread, and their centres and
-their share in the band are measured on the placed codebook and recorded
-with the run.
+the placer's density sets how far the groups spread. On the built codebook
+the bank registers and the write-data registers stand where the list puts
+them, but the return queues' entries spread over the whole band and only
+their output registers stand at the east end (run record "Compact outline").
+The codebook places at a density of 0.68 where the frozen one takes 0.60,
+which keeps the crossbar out of the far ends of the bank channels.
 
 In the top, from west to east: the west strip (9.072 um) with the ``bs_``
 pins, the FIFO, the parser and the splitter; the four lanes stacked from the
