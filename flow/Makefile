@@ -211,7 +211,7 @@ detail: scan_stitch
 	     $(LAYOUT) $(FLOW_DIR)/timing.tcl
 
 # clock tree, then setup and hold repair against the built tree
-LATE_SHARED := $(SHARED) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/report_corners.tcl $(FLOW_DIR)/clock_leaves.tcl $(REPAIR_HOOK)
+LATE_SHARED := $(SHARED) $(FLOW_DIR)/port_buffers.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/report_corners.tcl $(FLOW_DIR)/clock_leaves.tcl $(REPAIR_HOOK)
 .PHONY: cts grt route fix final gds
 cts: detail
 	@mkdir -p $(LEVEL_DIR)/cts

@@ -85,6 +85,8 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
 # hold to the margin alone, as at global routing
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
+source $::env(FLOW_DIR)/port_buffers.tcl
+buffer_bare_inputs
 detailed_placement
 optimize_mirroring
 check_placement -verbose

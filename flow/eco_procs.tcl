@@ -590,6 +590,8 @@ proc undo_repair_moves {} {
   puts "eco: $count cells that repair shifted are back in their places"
 }
 
+source $::env(FLOW_DIR)/port_buffers.tcl
+
 # rounds of setup and hold repair on extracted wires, each placing and
 # routing what it changed, until both meet their aims
 proc repair_rounds {setup_aim hold_aim} {
@@ -603,6 +605,7 @@ proc repair_rounds {setup_aim hold_aim} {
     repair_design
     repair_timing -setup -setup_margin $setup_aim -skip_last_gasp {*}$::env(ECO_REPAIR_OPTIONS)
     repair_timing -hold -hold_margin $hold_aim {*}$::env(ECO_REPAIR_OPTIONS) {*}$::env(ECO_HOLD_OPTIONS)
+    buffer_bare_inputs
     undo_repair_moves
     place_changes
     route_changes
