@@ -434,3 +434,66 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - 2,613
      - Both revisions signed off
+   * - codebook, compact outline
+     - final stage, density 0.60
+     - -32.3
+     - -42.8
+     - +7.5
+     - 0
+     - 1
+     - not read
+     - Compact outline
+   * - codebook, compact outline
+     - final stage, density 0.68
+     - +39.5
+     - 0
+     - +7.4
+     - 0
+     - 1
+     - not read
+     - Compact outline
+   * - codebook, compact outline
+     - final stage, density 0.75
+     - +19.1
+     - 0
+     - +6.6
+     - 0
+     - 1
+     - not read
+     - Compact outline
+   * - codebook, compact outline
+     - final stage, density 0.68, south pins moved
+     - +20.9
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 4,102
+     - Compact outline
+   * - top, compact outline
+     - final stage, before the fix stage
+     - -0.9
+     - -0.9
+     - -3.8
+     - 0
+     - 0
+     - not read
+     - Compact outline
+   * - top, compact outline
+     - final stage, fix stage in func at the flow's margins
+     - +22.9
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 2,577
+     - Compact outline
+   * - top, compact outline
+     - final stage, rst_core_n buffered again
+     - +39.4
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - not read
+     - Compact outline
