@@ -13,12 +13,18 @@ ECO_NETLIST := $(ECO_DIR)/synth/netlist.v
 # change, so it has no edit.
 ECO_EDIT_DIR := $(ECO_DIR)/edit
 ECO_EDIT := $(ECO_EDIT_$(LEVEL))
+# A level with partitions has no edit: it takes their revision B views, and
+# its ECO times the func mode, as the fix stage does. The flow mode leaves
+# scan_en free and so times the scan ports' setup at the functional clock,
+# which the func mode cuts and the shift mode times at its own slow clock
+ECO_MODE :=
 ifneq ($(ECO_EDIT),)
 ECO_START := final
 ECO_INPUT_DB := $(LEVEL_DIR)/final.odb
 else ifneq ($(partition_macros),)
 ECO_START := eco_partitions final
 ECO_INPUT_DB := $(LEVEL_DIR)/final.odb
+ECO_MODE := SIGNOFF_MODE=func
 else
 ECO_START := eco_edit
 ECO_INPUT_DB := $(ECO_EDIT_DIR)/eco.odb
@@ -91,7 +97,7 @@ eco: $(ECO_START)
 	  --outputs $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.def $(ECO_DIR)/eco/summary.txt $(ECO_DIR)/eco/chains.txt \
 	  -- START_DB=$(LEVEL_DIR)/final.odb CHAIN_REPORT=$(LEVEL_DIR)/scan_stitch/chains.txt STAGE_DIR=$(ECO_DIR)/eco \
 	     $(LAYOUT) $(FLOW_DIR)/eco_start.tcl \
-	  '&&' ECO_EDIT='"$(ECO_EDIT)"' START_DB=$(LEVEL_DIR)/final.odb CHAIN_REPORT=$(LEVEL_DIR)/scan_stitch/chains.txt \
+	  '&&' $(ECO_MODE) ECO_EDIT='"$(ECO_EDIT)"' START_DB=$(LEVEL_DIR)/final.odb CHAIN_REPORT=$(LEVEL_DIR)/scan_stitch/chains.txt \
 	     REFERENCE_SLOW=$(LEVEL_DIR)/final/func/slow/summary.txt REFERENCE_FAST=$(LEVEL_DIR)/final/func/fast/summary.txt \
 	     $(call eco_layout_run,$(ECO_INPUT_DB),eco)
 

@@ -16,7 +16,8 @@ set setup_aim 0.0
 set hold_aim [expr {min($::env(HOLD_MARGIN), [summary_figure $::env(REFERENCE_FAST) hold_wns_ps])}]
 puts "eco: repair aims at setup [format %.1f $setup_aim] ps and hold [format %.1f $hold_aim] ps"
 
-# with no edit, and timing at its aims, the level stays as it is
+# with no edit, and timing at its aims, the level stays as it is; a level
+# without an edit is timed in the func mode (flow/eco.mk)
 if {$::env(INPUT_DB) eq $::env(START_DB) && ![llength $::env(ECO_EDIT)]} {
   extract_wires
   set start_setup [worst_slack -max]
