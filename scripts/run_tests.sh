@@ -80,10 +80,20 @@ step lane_flow make -C flow ci-lane THREADS=8
 step lane_equivalence make -C flow equivalence-lane THREADS=8
 
 # every level of both outlines through detailed placement, held to the
-# floorplan and scan targets; the compact top places on the routed views of
-# the compact codebook
-for level in lane codebook top codebook_compact top_compact; do
+# floorplan and scan targets. A top places on its partitions' routed views:
+# the lane, which both outlines share, is routed to its views first, then
+# each outline's codebook and top run side by side
+for level in lane codebook codebook_compact; do
   step "placement_$level" make -C flow "check-$level" THREADS=8
+done
+step lane_views make -C flow abstract-lane THREADS=8
+for level in top top_compact; do
+  rm -f "$log_dir/placement_$level.status"
+  background_step "placement_$level" make -C flow "check-$level" THREADS=8
+done
+wait
+for level in top top_compact; do
+  collect "placement_$level"
 done
 
 # the other levels' constraint and supply checks, each on its stitched placement
