@@ -15,6 +15,38 @@ vqd_codebook,setup_slack_ns,0.029422
 vqd_codebook,synth_cells,17266
 vqd_codebook,timed_endpoints,27962
 vqd_codebook,wire_length_um,425746
+vqd_codebook_compact,bench_cycles,16373
+vqd_codebook_compact,bench_indices_per_kcycle,1333
+vqd_codebook_compact,bench_steady_end_ns,16266
+vqd_codebook_compact,bench_steady_start_ns,10871
+vqd_codebook_compact,cell_area_um2,4101.46
+vqd_codebook_compact,core_area_um2,32620.9
+vqd_codebook_compact,die_area_um2,32821.6
+vqd_codebook_compact,excepted_endpoints,20
+vqd_codebook_compact,exceptions,4
+vqd_codebook_compact,hold_slack_ns,0.006894
+vqd_codebook_compact,period_ns,1.0416
+vqd_codebook_compact,power_mw,139.625
+vqd_codebook_compact,setup_slack_ns,0.020938
+vqd_codebook_compact,synth_cells,17266
+vqd_codebook_compact,timed_endpoints,27962
+vqd_codebook_compact,wire_length_um,452715
+vqd_codebook_compact_eco,bench_cycles,16373
+vqd_codebook_compact_eco,bench_indices_per_kcycle,1333
+vqd_codebook_compact_eco,bench_steady_end_ns,16266
+vqd_codebook_compact_eco,bench_steady_start_ns,10871
+vqd_codebook_compact_eco,cell_area_um2,4110.2
+vqd_codebook_compact_eco,core_area_um2,32620.9
+vqd_codebook_compact_eco,die_area_um2,32821.6
+vqd_codebook_compact_eco,excepted_endpoints,20
+vqd_codebook_compact_eco,exceptions,4
+vqd_codebook_compact_eco,hold_slack_ns,0.006905
+vqd_codebook_compact_eco,period_ns,1.0416
+vqd_codebook_compact_eco,power_mw,139.693
+vqd_codebook_compact_eco,setup_slack_ns,0.005491
+vqd_codebook_compact_eco,synth_cells,24184
+vqd_codebook_compact_eco,timed_endpoints,27994
+vqd_codebook_compact_eco,wire_length_um,461354
 vqd_codebook_eco,bench_cycles,16373
 vqd_codebook_eco,bench_indices_per_kcycle,1333
 vqd_codebook_eco,bench_steady_end_ns,16266
@@ -80,6 +112,40 @@ vqd_top,setup_slack_ns,0.09578
 vqd_top,synth_cells,9073
 vqd_top,timed_endpoints,19698
 vqd_top,wire_length_um,199290
+vqd_top_compact,bench_cycles,16373
+vqd_top_compact,bench_indices_per_kcycle,1333
+vqd_top_compact,bench_steady_end_ns,16266
+vqd_top_compact,bench_steady_start_ns,10871
+vqd_top_compact,cell_area_um2,2580.22
+vqd_top_compact,core_area_um2,75372.8
+vqd_top_compact,die_area_um2,75582.7
+vqd_top_compact,excepted_endpoints,430
+vqd_top_compact,exceptions,12
+vqd_top_compact,hold_slack_ns,0.007407
+vqd_top_compact,max_delays_ns,1
+vqd_top_compact,period_ns,1.0416
+vqd_top_compact,power_mw,303.862
+vqd_top_compact,setup_slack_ns,0.039403
+vqd_top_compact,synth_cells,9176
+vqd_top_compact,timed_endpoints,19698
+vqd_top_compact,wire_length_um,196913
+vqd_top_compact_eco,bench_cycles,16373
+vqd_top_compact_eco,bench_indices_per_kcycle,1333
+vqd_top_compact_eco,bench_steady_end_ns,16266
+vqd_top_compact_eco,bench_steady_start_ns,10871
+vqd_top_compact_eco,cell_area_um2,2580.22
+vqd_top_compact_eco,core_area_um2,75372.8
+vqd_top_compact_eco,die_area_um2,75582.7
+vqd_top_compact_eco,excepted_endpoints,430
+vqd_top_compact_eco,exceptions,12
+vqd_top_compact_eco,hold_slack_ns,0.007407
+vqd_top_compact_eco,max_delays_ns,1
+vqd_top_compact_eco,period_ns,1.0416
+vqd_top_compact_eco,power_mw,304.463
+vqd_top_compact_eco,setup_slack_ns,0.039403
+vqd_top_compact_eco,synth_cells,9176
+vqd_top_compact_eco,timed_endpoints,19682
+vqd_top_compact_eco,wire_length_um,196913
 vqd_top_eco,bench_cycles,16373
 vqd_top_eco,bench_indices_per_kcycle,1333
 vqd_top_eco,bench_steady_end_ns,16266
