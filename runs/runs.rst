@@ -497,3 +497,39 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - not read
      - Compact outline
+   * - codebook, compact outline
+     - whole sign-off, ``make signoff`` of ``daa7f16``
+     - +20.9
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 4,101
+     - Compact outline
+   * - codebook, compact outline, revision B
+     - whole sign-off, ``make signoff`` of ``daa7f16``
+     - +5.5
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 4,110
+     - Compact outline
+   * - top, compact outline
+     - whole sign-off, ``make signoff`` of ``daa7f16``
+     - +39.4
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 2,580
+     - Compact outline
+   * - top, compact outline, revision B
+     - whole sign-off, ``make signoff`` of ``daa7f16``
+     - +39.4
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 2,580
+     - Compact outline
