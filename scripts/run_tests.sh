@@ -31,10 +31,12 @@ signoff_step() {
   signoff run "$@" --out "$out"
 }
 
-# steps that run side by side report through status files
+# steps that run side by side report through status files; a status left
+# by an earlier run is removed first, so that collect never reads it
 background_step() {
   local name=$1
   shift
+  rm -f "$log_dir/$name.status"
   ( "$@" >"$log_dir/$name.log" 2>&1; echo $? >"$log_dir/$name.status" ) &
 }
 
@@ -65,10 +67,8 @@ step eco_sources make eco-sources
 # function at every level, the three levels side by side, and revision B's
 # at the top beside them
 for level in $levels; do
-  rm -f "$log_dir/bench_$level.status"
   background_step "bench_$level" signoff_step "build/signoff-ci/bench/$level" "signoff/$level.toml" --only lock,design,bench,coverage,mutants
 done
-rm -f "$log_dir/bench_vqd_top_eco.status"
 background_step bench_vqd_top_eco signoff_step build/signoff-ci/bench/vqd_top_eco signoff/vqd_top_eco.toml --only lock,design,bench
 wait
 for level in $levels vqd_top_eco; do
@@ -88,7 +88,6 @@ for level in lane codebook codebook_compact; do
 done
 step lane_views make -C flow abstract-lane THREADS=8
 for level in top top_compact; do
-  rm -f "$log_dir/placement_$level.status"
   background_step "placement_$level" make -C flow "check-$level" THREADS=8
 done
 wait
@@ -107,7 +106,6 @@ step own_checks_self_test make checks-self-test
 
 # constraints and taps of every level of both outlines on its placed design
 for level in lane codebook top codebook_compact top_compact; do
-  rm -f "$log_dir/early_vqd_$level.status"
   background_step "early_vqd_$level" signoff_step "build/signoff-ci/early/vqd_$level" "signoff/vqd_$level.toml" --early "build/flow/$level/detail.def"
 done
 wait
