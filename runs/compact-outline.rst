@@ -153,7 +153,7 @@ the functional clock::
 Three repair rounds resized ``max_length6622`` (BUFx6f to BUFx12f) on that
 wire and gained 0.9 ps, and the sign-off command's frozen netlist check
 failed on the resized cell (``make signoff`` of ``d60da24``: 43 of 44 steps
-passed). The func mode cuts that setup (specification, "Timing constraints")
+passed; that run's build was not kept, so its figures are not given here). The func mode cuts that setup (specification, "Timing constraints")
 and the shift mode times it at its own slow clock, so a level without an edit
 now runs its ECO in the func mode, as the fix stage does::
 
@@ -174,19 +174,24 @@ Sign-off
 all ten configurations. Its flows built the same routed levels as the working
 build of the same commit (equal DEFs, GDS, netlists and timing views at every
 level), and the frozen outline's rows of ``runs/signoff.csv`` came out
-unchanged. Lines from the compact configurations' reports::
+unchanged. Items of the compact configurations' reports (configuration,
+check, item, verdict and text, as ``report.json`` gives them), and the last
+line of the compact top's revision B log::
 
-    vqd_codebook_compact      slack setup/func/SS pass 0.042209 ns, g_bank[0].u_bank.read_lane[1] to g_return[1].u_queue.out_data[18]
-    vqd_codebook_compact      slack output_setup/func/SS pass 0.020938 ns, g_return[0].u_queue.out_data[0] to ret_data[0]
-    vqd_codebook_compact      goals die_area_um2 pass 32822 (at most 33150)
-    vqd_codebook_compact_eco  slack setup/func/SS pass 0.005491 ns, ret_ready[2] to g_lane[2].u_request.in_ready
-    vqd_codebook_compact_eco  goals cells_added pass 132 (at most 150); cells_moved pass 23 (at most 400)
-    vqd_codebook_compact_eco  clocks slew/func/TT pass 54.65 ps (at most 60), u_arbiter.wait_count[0]/CLK
-    vqd_top_compact           slack setup/func/SS pass 0.039403 ns, u_parser.state[3] to u_parser.difference_held[12]
-    vqd_top_compact           slack hold/func/FF pass 0.007407 ns
-    vqd_top_compact           goals die_area_um2 pass 75583 (at most 76000)
-    vqd_top_compact           ir drop/VDD pass 0.37314 % (at most 2), 2.61 mV at u_lane0
-    vqd_top_compact_eco       frozen ports, netlist, clock_tree pass 0 changes
+    vqd_codebook_compact slack setup/func/SS pass 0.042209 ns (at least 0), g_bank[0].u_bank.read_lane[1]$_DFF_P_/QN to g_return[1].u_queue.out_data[18]$_DFFE_PP_/D
+    vqd_codebook_compact slack output_setup/func/SS pass 0.020938 ns (at least 0), g_return[0].u_queue.out_data[0]$_DFFE_PP_/QN to ret_data[0]
+    vqd_codebook_compact goals die_area_um2 pass 32822 (at most 33150)
+    vqd_codebook_compact_eco slack setup/func/SS pass 0.005491 ns (at least 0), ret_ready[2] to g_lane[2].u_request.in_ready$_DFF_P_/D
+    vqd_codebook_compact_eco goals cells_added pass 132 (at most 150)
+    vqd_codebook_compact_eco goals cells_moved pass 23 (at most 400)
+    vqd_codebook_compact_eco clocks slew/func/TT pass 54.65 ps (at most 60), u_arbiter.wait_count[0]$_DFF_P_/CLK; 0 of 5628 pins over
+    vqd_top_compact slack setup/func/SS pass 0.039403 ns (at least 0), u_parser.state[3]$_DFFE_PP_/QN to u_parser.difference_held[12]$_DFF_P_/D
+    vqd_top_compact slack hold/func/FF pass 0.007407 ns (at least 0), u_parser.cfg_valid[2]$_DFF_P_/QN to u_parser.ready_seen[11]$_DFF_P_/SI
+    vqd_top_compact goals die_area_um2 pass 75583 (at most 76000)
+    vqd_top_compact ir drop/VDD pass 0.37314 % (at most 2), 2.61 mV at u_lane0 (73.008, 172.347)
+    vqd_top_compact_eco frozen ports pass 0 changes
+    vqd_top_compact_eco frozen netlist pass 0 changes
+    vqd_top_compact_eco frozen clock_tree pass 0 changes
     SIGNOFF PASS vqd_top_compact_eco: 28 passed; not applicable: lock, antenna, rebuilt, faults, record
 
 The project's own checks passed on the compact outline's routed levels of

@@ -497,6 +497,33 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - not read
      - Compact outline
+   * - top, compact outline, revision B
+     - ECO stage in the flow mode, three repair rounds (``d60da24``)
+     - -78.0
+     - not read
+     - +10.1
+     - not run
+     - not run
+     - not read
+     - Compact outline
+   * - top, compact outline, revision B
+     - whole sign-off, ``make signoff`` of ``d60da24``: frozen netlist check failed on the resized ``max_length6622``
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - Compact outline
+   * - top, compact outline, revision B
+     - ECO stage in the func mode, routed top kept (``daa7f16``)
+     - +30.2
+     - not read
+     - +10.1
+     - not run
+     - not run
+     - 2,580
+     - Compact outline
    * - codebook, compact outline
      - whole sign-off, ``make signoff`` of ``daa7f16``
      - +20.9
