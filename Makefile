@@ -6,7 +6,7 @@ include scripts/checks.mk
 include scripts/signoff_checks.mk
 include scripts/mutant_proofs.mk
 
-.PHONY: test model-test cases cases-check bench mutants model picture signoff handoff eco-sources
+.PHONY: test model-test cases cases-check bench mutants model picture signoff handoff eco-sources metal-sources
 
 # everything that CI runs
 test:
@@ -70,4 +70,17 @@ eco-sources:
 	cp -r rtl models tb $(ECO_SOURCES)/
 	for patch in $(ECO_PATCHES); do \
 	  patch -p1 --batch --forward --fuzz=0 -d $(ECO_SOURCES) -i $(CURDIR)/$$patch || exit 1; \
+	done
+
+# revision C sources: revision B's with the lanes' shift steps and the
+# revision C bench patch applied after them
+METAL_SOURCES := $(BUILD)/metal/src
+METAL_PATCHES := $(ECO_PATCHES) eco/lane_steps.patch $(wildcard eco/bench_steps.patch)
+
+metal-sources:
+	rm -rf $(METAL_SOURCES)
+	mkdir -p $(METAL_SOURCES)
+	cp -r rtl models tb $(METAL_SOURCES)/
+	for patch in $(METAL_PATCHES); do \
+	  patch -p1 --batch --forward --fuzz=0 -d $(METAL_SOURCES) -i $(CURDIR)/$$patch || exit 1; \
 	done

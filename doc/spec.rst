@@ -37,8 +37,16 @@ pins, macros, power grid and clock tree of revision A. Its RTL is a set of
 patches that the build applies to a copy of revision A's sources, so the
 frozen sources still build revision A.
 
+Revision C is revision B with the lanes' shift steps moved (see "Adaptation
+shift in revision C"). It is a metal-only ECO on revision B's routed lane:
+every cell and fill cell keeps its master and place, and only the
+connections of spare cells and the wires and vias of the layers named under
+"Spare cells" change. The codebook and the top are those of revision B, and
+the tops take revision C's lane views with no edit.
+
 Where the revisions differ, this document gives the rule of each under its
-own label (revision A, revision B). Everything else holds for both. The
+own label (revision A, revision B, revision C). Everything else holds for
+all of them. The
 reference model takes the revision as an argument, and the generated cases
 of revision B stand in a folder of their own.
 
@@ -332,6 +340,28 @@ The first seven uses of a context in a frame therefore adapt with shift 4,
 the 8th to the 63rd with shift 5, and the 64th and every later use with
 shift 6. The count stops at 64 and never wraps. The update formula above is
 the same in both revisions.
+
+Adaptation shift in revision C
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision C keeps the use count of revision B, with its saturation at 64, its
+bypasses and its clear at frame start, and steps the shift at 16 and 48 uses.
+
+.. list-table:: Adaptation shift in revision C
+   :header-rows: 1
+
+   * - ``u``
+     - Shift ``r``
+   * - 1 to 15
+     - 4
+   * - 16 to 47
+     - 5
+   * - 48 to 64
+     - 6
+
+The RTL of revision C is one more patch, applied after revision B's, to the
+rate class that S2 loads into the rate register. The SRAM word, the count
+register and the bypass points are those of revision B.
 
 CDF visibility
 ~~~~~~~~~~~~~~
