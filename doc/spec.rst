@@ -1208,6 +1208,124 @@ holds every ``scan_en`` net to 64 pins (the codebook's widest has 64). The SDFH 
 at every stage. The top's ``clk_fab`` registers (614 flip-flops) take two
 chains.
 
+Spare cells
+~~~~~~~~~~~
+
+Every level carries spare cells, so that a late logic change can be made
+in metal alone once the base layers are fixed. They come in modules of
+twelve LVT cells with two tie cells, from which a small fix of this design
+can be built:
+
+.. list-table:: Spare module
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx1``
+     - 1
+     - a register, also on a scan chain
+   * - ``NAND2x1``, ``NOR2x1``, ``NOR3x1``
+     - 1, 2, 1
+     - decodes and compares
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1, 1
+     - compares and enables
+   * - ``AOI22x1``
+     - 1
+     - a 2:1 multiplexer with an inverter, since the kit has no multiplexer cell
+   * - ``XNOR2x1``
+     - 1
+     - equality, or XOR with an inverter
+   * - ``INVx2``, ``BUFx4``
+     - 2, 1
+     - polarity and a load of up to four registers
+   * - ``TIELOx1``
+     - 2
+     - ties
+
+Every input of a spare cell, the flip-flop's ``CLK``, ``D``, ``SI`` and ``SE``
+included, is tied low, and every output is left open. The module has 28
+inputs, and each tie cell drives at most 16 of them, so the two ties carry 14
+each. A module is 6.10 um of row (1.65 um2).
+
+A level gets ``ceil(0.015 * N / 12)`` modules, where ``N`` is its number of
+logic cells after detailed placement, so the spares are about 1.5% of its
+cells. About a third of them (rounded) stand beside the logic that revision B
+changed, where a later change of the same kind is most likely, and the rest on
+a square grid over the free sites of the standard-cell area.
+
+.. list-table:: Spare modules by level
+   :header-rows: 1
+
+   * - Level
+     - Logic cells
+     - Modules (cells)
+     - Beside revision B's logic
+   * - Lane
+     - 12,173
+     - 16 (192)
+     - 5, at ``u_stage2.rate3``, ``base_from_update3`` and ``u_stage3.update``
+   * - Codebook (frozen, compact)
+     - about 20,600 and 21,200
+     - 26 and 27 (312 and 324)
+     - 9, at the request registers and bank write selects around the arbiters
+   * - Top (frozen, compact)
+     - about 13,300 and 13,400
+     - 17 (204)
+     - none, since revision B changes no top logic
+
+The lane's modules add 26.4 um2, half a point of utilization. The dense
+modules take the centroids of the target registers, cut into equal groups
+along x. The grid starts at a pitch of ``sqrt(A / M)`` for a core area ``A``
+and ``M`` uniform modules, and shrinks by 10% until enough tiles have room
+for three modules, which are then thinned evenly to ``M``. The lane's grid
+came out at 22.3 um.
+
+The spares are placed by a stage of their own after detailed placement and
+its setup repair, before the clock tree. A script reads the rows and the
+placed cells, finds the free runs of sites and puts each cell in the run
+nearest its module's place, with the row's orientation. The ECO room beside
+the registers that revision B rewires stays free. Placing them there, and not
+into the free sites after routing, lets the tree, repair and the router see
+them: no placed cell moves, the tie nets are routed with the rest, and the
+fill can't take their sites. Later legalization may move a spare like any
+other cell. The gates, ties and tie nets are marked ``dont_touch``, so that
+repair neither sizes nor buffers them. The flip-flop is not, because the tree
+builder stops on a ``dont_touch`` register.
+
+A metal-only change may rewire M2 to M6 and the vias V1 to V5 in a
+partition, and M7 and V6 as well at the top. M1, V0 and everything below
+belong to the cells and stay with the base layers. A spare gate is used by
+moving its inputs from the tie net onto logic nets and giving its output a
+net. A spare flip-flop joins a clock by moving ``CLK`` from the tie net onto
+the nearest leaf net of its clock's tree whose driver has room for one more
+sink, and ``SE`` onto the nearest net of the ``scan_en`` tree of the right
+polarity. It joins a chain after the member nearest to it: it takes the net
+that fed the next member's ``SI``, and its ``QN`` drives that ``SI``. The
+flow's ECO stage makes these joins for new flip-flops, and a metal-only
+change makes the same ones on a spare.
+
+Revision C uses five cells of the lane module nearest the rate and count
+registers: ``NOR3x1``, ``XNOR2x1``, ``NOR2x1``, ``AOI21x1`` and ``INVx2``
+form the three rate classes from bits 6 to 4 of the next use count, and the
+twelve rate registers move onto them.
+
+Decoupling capacitance
+~~~~~~~~~~~~~~~~~~~~~~
+
+The fill of every level places the kit's decap cells (``DECAPx10``, ``x6``,
+``x4``, ``x2`` and ``x1``, of the threshold voltage of their neighbours)
+ahead of detailed routing, widest first, so that they take every gap that
+holds one. Fillers close the gaps that are left. The router then sees the
+decaps' M1 and keeps clear of it. Where an ECO's new cell takes a fill site,
+the start's fill goes back around it and fillers close the rest, since decap
+cells added after routing could break spacing to the wires. The kit has no
+timing or power view of the decap cells, so the power figure of sign-off
+counts none of their leakage. Their leakage was estimated from the kit's cell
+netlists and models at each corner, and each level's decap area and the
+leakage that it adds are given with the sign-off results.
+
 Clock trees and routing
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -83,6 +83,17 @@ SCAN_CELL := 2.16
 SCAN_MAX_FANOUT := 24
 SYNC_FIRST_STAGES := *sync.stage1*
 
+# spare cells
+# modules of spare gates and a scan flip-flop, tied low, over 1.5% of a
+# level's logic cells; a third of them beside the cells that revision B
+# rewired, the rest on a grid over the free sites
+SPARE_CELLS := $(addsuffix _ASAP7_75t_L,SDFHx1 NAND2x1 NOR2x1 NOR2x1 NOR3x1 AOI21x1 OAI21x1 AOI22x1 XNOR2x1 INVx2 INVx2 BUFx4)
+SPARE_TIE_CELL := TIELOx1_ASAP7_75t_L
+SPARE_TIE_FANOUT := 16
+SPARE_SHARE := 1.5
+SPARE_DENSE_SHARE := 0.33
+SPARE_TARGETS ?= $(ECO_ROOM_FANIN) $(ECO_ROOM_FANOUT)
+
 # clock tree
 # LVT buffers; the slew aim at the slow corner keeps clock
 # pins under 60 ps at the typical one, and the skew limit keeps port
@@ -98,6 +109,11 @@ CTS_SRAM_BUFFER := BUFx8_ASAP7_75t_L
 HOLD_MARGIN := 10
 
 # routing
+# decap cells take the free sites ahead of detailed routing, largest first,
+# so that the router sees their first metal; fillers close what is left.
+# Each threshold voltage has its own, since the fill matches its neighbours'
+# implant
+DECAP_CELLS := $(foreach vt,$(VT),$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(call vt_tag,$(vt))))
 # fillers close every row for the rules deck; SRAMs ship no layout, so their
 # cells stay empty in the GDS
 FILL_CELLS := $(foreach vt,$(VT),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
@@ -116,7 +132,8 @@ export LEFS := $(STD_LEFS) $(MACRO_LEFS)
 
 export FAST_LIBS := $(FAST_STD_LIBS) $(FAST_MACRO_LIBS)
 export TYPICAL_LIBS := $(TYPICAL_STD_LIBS) $(TYPICAL_MACRO_LIBS)
-export CTS_SRAM_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SLEW CTS_MAX_SKEW HOLD_MARGIN FILL_CELLS GDS_ALLOW_EMPTY
+export CTS_SRAM_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SLEW CTS_MAX_SKEW HOLD_MARGIN FILL_CELLS DECAP_CELLS GDS_ALLOW_EMPTY
+export SPARE_CELLS SPARE_TIE_CELL SPARE_TIE_FANOUT SPARE_SHARE SPARE_DENSE_SHARE SPARE_TARGETS
 
 export STD_LIBS MACRO_LIBS STD_LEFS MACRO_LEFS DONT_USE SYNTH_DONT_USE BLACKBOXES LEAK_PRICE RTL_FILES
 
@@ -132,13 +149,14 @@ layout_run = INPUT_DB=$(if $(1),$(LEVEL_DIR)/$(1).odb) OUTPUT_DB=$(LEVEL_DIR)/$(
 # make's command line redoes the stages too
 SETTINGS := LEVEL TOP PLATFORM_DIR THREADS PDN_STRAP_PITCH PLACE_DENSITY PLACE_SEED PARTITIONS \
   SCAN_CHAINS SCAN_END_PORTS SYNC_FIRST_STAGES SCAN_CELL SCAN_MAX_LENGTH SCAN_MAX_FANOUT MAX_ROUTING_LAYER SETUP_MARGIN \
-  DONT_USE LIBS LEFS ECO_ROOM_FANIN ECO_ROOM_FANOUT ECO_ROOM_LEVELS ECO_ROOM_PADDING
+  DONT_USE LIBS LEFS ECO_ROOM_FANIN ECO_ROOM_FANOUT ECO_ROOM_LEVELS ECO_ROOM_PADDING \
+  SPARE_CELLS SPARE_TIE_CELL SPARE_TIE_FANOUT SPARE_SHARE SPARE_DENSE_SHARE SPARE_TARGETS
 stage_base = $(STAGE) --name $(LEVEL_NAME)-$(1) --stamp $(LEVEL_DIR)/$(1).stamp --log $(LEVEL_DIR)/logs/$(1).log
 stage_run = $(stage_base) --variables $(SETTINGS)
-LATE_SETTINGS := FAST_LIBS CTS_SRAM_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SLEW CTS_MAX_SKEW HOLD_MARGIN HOLD_REPAIR_OPTIONS FILL_CELLS
+LATE_SETTINGS := FAST_LIBS CTS_SRAM_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SLEW CTS_MAX_SKEW HOLD_MARGIN HOLD_REPAIR_OPTIONS FILL_CELLS DECAP_CELLS
 late_stage_run = $(stage_run) --variables $(LATE_SETTINGS)
 
-.PHONY: synth floorplan macros pins pdn taps scan_swap place scan_stitch detail
+.PHONY: synth floorplan macros pins pdn taps scan_swap place scan_stitch detail spares
 
 # a level with partitions starts from their views
 .PHONY: partitions
@@ -210,13 +228,20 @@ detail: scan_stitch
 	  '&&' SIGNOFF_MODE=func INPUT_DB=$(LEVEL_DIR)/detail.odb STAGE_DIR=$(LEVEL_DIR)/detail/func \
 	     $(LAYOUT) $(FLOW_DIR)/timing.tcl
 
+# spare modules in the free sites of the legal placement, ahead of the tree,
+# repair and the router, which all see them
+spares: detail
+	@mkdir -p $(LEVEL_DIR)/spares
+	@$(call stage_run,spares) --inputs $(LEVEL_DIR)/detail.odb $(SHARED) $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/eco_room.tcl \
+	  --outputs $(LEVEL_DIR)/spares.odb $(LEVEL_DIR)/spares/spares.txt -- $(call layout_run,detail,spares)
+
 # clock tree, then setup and hold repair against the built tree
 LATE_SHARED := $(SHARED) $(FLOW_DIR)/port_buffers.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/report_corners.tcl $(FLOW_DIR)/clock_leaves.tcl $(REPAIR_HOOK)
 .PHONY: cts grt route fix final gds
-cts: detail
+cts: spares
 	@mkdir -p $(LEVEL_DIR)/cts
-	@$(call late_stage_run,cts) --inputs $(LEVEL_DIR)/detail.odb $(LATE_SHARED) $(FLOW_DIR)/cts.tcl \
-	  --outputs $(LEVEL_DIR)/cts.odb -- $(call layout_run,detail,cts)
+	@$(call late_stage_run,cts) --inputs $(LEVEL_DIR)/spares.odb $(LATE_SHARED) $(FLOW_DIR)/cts.tcl \
+	  --outputs $(LEVEL_DIR)/cts.odb -- $(call layout_run,spares,cts)
 
 # global routing with repair on its wires; the stage fails on overflow
 grt: cts
@@ -367,7 +392,7 @@ handoff: abstract
 	@$(call handoff_stage,a)
 
 # checks of the placed design against the floorplan and scan targets
-CHECK_STAGE ?= detail
+CHECK_STAGE ?= spares
 .PHONY: check picture
 check: $(CHECK_STAGE)
 	@MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) $(OPENROAD_PYTHON) $(ROOT)/scripts/check_floorplan.py --level $(LEVEL) \
@@ -418,6 +443,7 @@ equivalence: $(EQUIVALENCE_STAGE)
 	@$(call EQUIVALENCE_RUN,$(EQUIVALENCE_NETLIST))
 
 include $(FLOW_DIR)/eco.mk
+include $(FLOW_DIR)/metal.mk
 
 # level shorthands, such as ci-lane or detail-codebook
 %-lane:

@@ -92,4 +92,4 @@ puts "eco edit: [llength [$block getInsts]] cells, [expr {[llength [$block getIn
 
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)
-write_verilog -remove_cells {TAPCELL* FILLER*} $::env(OUTPUT_VERILOG)
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(OUTPUT_VERILOG)

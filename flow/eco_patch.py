@@ -1601,8 +1601,13 @@ def write_flops(plan, path):
                       f"{odb_name(flop['neighbour'])}\t{x:.3f}\t{y:.3f}\n")
 
 
+# spare modules feed nothing, and the edit leaves them where they are
+SPARE = re.compile(r"spare_\d+_")
+
+
 def load(path, library):
     netlist = read_verilog(path)
+    netlist.instances = {name: instance for name, instance in netlist.instances.items() if not SPARE.match(name)}
     netlist.index(library)
     return netlist
 

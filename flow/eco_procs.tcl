@@ -26,12 +26,17 @@ proc net_pins {net} {
   lsort $pins
 }
 
-# every cell but the fillers, with its master and place
+# fillers and decaps
+proc is_fill {master} {
+  expr {$master in $::env(FILL_CELLS) || $master in $::env(DECAP_CELLS)}
+}
+
+# every cell but the fill, with its master and place
 proc cell_places {} {
   set places {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master in $::env(FILL_CELLS)} continue
+    if {[is_fill $master]} continue
     dict set places [$inst getName] [list $master {*}[$inst getLocation]]
   }
   return $places
@@ -42,7 +47,7 @@ proc added_cells {} {
   set added {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[dict exists $start_cells [$inst getName]]} continue
-    if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} continue
+    if {[is_fill [[$inst getMaster] getName]]} continue
     lappend added $inst
   }
   return $added
@@ -522,7 +527,7 @@ proc route_changes {} {
   set nets {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master in $::env(FILL_CELLS)} continue
+    if {[is_fill $master]} continue
     set name [$inst getName]
     if {[dict exists $routed_cells $name] && [dict get $routed_cells $name] eq [list $master {*}[$inst getLocation]]} continue
     foreach iterm [$inst getITerms] {

@@ -8,7 +8,7 @@ set start_cells {}
 set start_fill {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master in $::env(FILL_CELLS)} {
+  if {[is_fill $master]} {
     lappend start_fill [list [$inst getName] $master [$inst getOrient] {*}[$inst getLocation]]
   } else {
     dict set start_cells [$inst getName] [list $master {*}[$inst getLocation]]

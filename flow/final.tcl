@@ -4,4 +4,4 @@ set_propagated_clock [all_clocks]
 
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)
-write_verilog -remove_cells {TAPCELL* FILLER*} [file rootname $::env(OUTPUT_DB)].v
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} [file rootname $::env(OUTPUT_DB)].v

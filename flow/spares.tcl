@@ -1,0 +1,256 @@
+source $::env(FLOW_DIR)/load.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+
+# spare module and tie cell
+set module {}
+foreach name $::env(SPARE_CELLS) {
+  set master [$db findMaster $name]
+  if {$master eq "NULL"} {
+    error "spares: no cell $name"
+  }
+  lappend module $master
+}
+set tie_master [$db findMaster $::env(SPARE_TIE_CELL)]
+set tie_pins 0
+foreach master $module {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+      incr tie_pins
+    }
+  }
+}
+set ties_per_module [expr {int(ceil($tie_pins / double($::env(SPARE_TIE_FANOUT))))}]
+
+# module count from the placed logic cells
+set logic_cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
+    incr logic_cells
+  }
+}
+set modules [expr {int(ceil($::env(SPARE_SHARE) / 100.0 * $logic_cells / [llength $module]))}]
+set targets [get_cells -quiet $::env(SPARE_TARGETS)]
+set dense [expr {[llength $targets] ? int(round($modules * $::env(SPARE_DENSE_SHARE))) : 0}]
+set uniform [expr {$modules - $dense}]
+puts "spares: $logic_cells logic cells, $modules modules of [llength $module] cells and $ties_per_module ties, $dense beside [llength $targets] target cells"
+
+# Free sites, row by row. The sites next to the cells that the late
+# changes rewire stay free, because they are the ECO's room
+source $::env(FLOW_DIR)/eco_room.tcl
+if {[dict size $eco_room_cells]} {
+  set_placement_padding -left 0 -right 0 -instances [get_cells [dict keys $eco_room_cells]]
+}
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set row_ys [lsort -integer [dict keys $rows]]
+set row_base [lindex $row_ys 0]
+set row_height [expr {[lindex $row_ys 1] - $row_base}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set room_padding [expr {$::env(ECO_ROOM_PADDING) * $site_width}]
+
+proc take_span {y_min y_max x_min x_max} {
+  upvar #0 taken taken rows rows row_base base row_height height
+  for {set y [expr {$base + max(0, ($y_min - $base) / $height) * $height}]} {$y < $y_max} {incr y $height} {
+    if {[dict exists $rows $y]} {
+      dict lappend taken $y [list $x_min $x_max]
+    }
+  }
+}
+
+set taken {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  set pad [expr {[dict exists $eco_room_cells [$inst getName]] ? $room_padding : 0}]
+  take_span [$box yMin] [$box yMax] [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  take_span [$box yMin] [$box yMax] [$box xMin] [$box xMax]
+}
+
+set gaps {}
+dict for {y segments} $rows {
+  set spans [expr {[dict exists $taken $y] ? [lsort -integer -index 0 [dict get $taken $y]] : {}}]
+  foreach segment $segments {
+    lassign $segment x_min x_max
+    set cursor $x_min
+    foreach span [concat $spans [list [list $x_max $x_max]]] {
+      lassign $span low high
+      if {$high <= $cursor} continue
+      set low [expr {min($low, $x_max)}]
+      set start [expr {$x_min + int(ceil(($cursor - $x_min) / double($site_width))) * $site_width}]
+      if {$low - $start >= $site_width} {
+        dict lappend gaps $y [list $start $low]
+      }
+      set cursor [expr {max($cursor, $high)}]
+      if {$cursor >= $x_max} break
+    }
+  }
+}
+
+# Nearest free span that fits a cell, searched outwards row by row from
+# the point; the span is split around the cell
+proc take_site {x y width} {
+  upvar #0 gaps gaps row_base base row_height height row_ys row_ys
+  set x [expr {int($x)}]
+  set y [expr {int($y)}]
+  set best_cost -1
+  set center [expr {$base + int(round(($y - $base) / double($height))) * $height}]
+  set reach [expr {max(abs($center - $base), abs([lindex $row_ys end] - $center))}]
+  for {set offset 0} {$offset <= $reach} {incr offset $height} {
+    if {$best_cost >= 0 && $offset >= $best_cost + $height} break
+    foreach row_y [lsort -unique [list [expr {$center - $offset}] [expr {$center + $offset}]]] {
+      if {![dict exists $gaps $row_y]} continue
+      set index 0
+      foreach gap [dict get $gaps $row_y] {
+        lassign $gap start end
+        if {$end - $start >= $width} {
+          set place [expr {min(max($x - $width / 2, $start), $end - $width)}]
+          set cost [expr {abs($place + $width / 2 - $x) + abs($row_y - $y)}]
+          if {$best_cost < 0 || $cost < $best_cost} {
+            set best_cost $cost
+            set best [list $row_y $index $place]
+          }
+        }
+        incr index
+      }
+    }
+  }
+  if {$best_cost < 0} {
+    error "spares: no free span of [expr {$width / double($::units)}] um"
+  }
+  lassign $best row_y index place
+  lassign [lindex [dict get $gaps $row_y] $index] start end
+  set site $::site_width
+  set place [expr {$start + (($place - $start) / $site) * $site}]
+  set pieces {}
+  if {$place - $start >= $site} {
+    lappend pieces [list $start $place]
+  }
+  if {$end - $place - $width >= $site} {
+    lappend pieces [list [expr {$place + $width}] $end]
+  }
+  dict set gaps $row_y [lreplace [dict get $gaps $row_y] $index $index {*}$pieces]
+  set orient ""
+  foreach segment [dict get $::rows $row_y] {
+    if {[lindex $segment 0] <= $place && $place < [lindex $segment 1]} {
+      set orient [lindex $segment 2]
+    }
+  }
+  return [list $place $row_y $orient]
+}
+
+proc place_spare {master name x y} {
+  lassign [take_site $x $y [$master getWidth]] place row_y orient
+  set inst [odb::dbInst_create $::block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $place $row_y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Module places. The uniform ones take the centres of a square grid over
+# the free sites, thinned evenly to their count; those beside the late
+# changes take the centroids of the target cells, cut into groups along x
+set module_width [expr {[$tie_master getWidth] * $ties_per_module}]
+foreach master $module {
+  set module_width [expr {$module_width + [$master getWidth]}]
+}
+set core [$block getCoreArea]
+set pitch [expr {sqrt(double([$core dx]) * [$core dy] / max($uniform, 1))}]
+set places {}
+while {$uniform > 0} {
+  set tiles {}
+  dict for {y spans} $gaps {
+    foreach span $spans {
+      lassign $span start end
+      dict incr tiles [list [expr {int(($start + $end) / 2.0 / $pitch)}] [expr {int($y / $pitch)}]] [expr {$end - $start}]
+    }
+  }
+  set usable {}
+  foreach key [lsort -index 1 -integer [lsort -index 0 -integer [dict keys $tiles]]] {
+    if {[dict get $tiles $key] >= 3 * $module_width} {
+      lappend usable $key
+    }
+  }
+  if {[llength $usable] >= $uniform} break
+  if {$pitch < 20 * $module_width} {
+    error "spares: free sites for only [llength $usable] of $uniform uniform modules"
+  }
+  set pitch [expr {$pitch * 0.9}]
+}
+set step [expr {$uniform ? [llength $usable] / double($uniform) : 0}]
+puts "spares: uniform grid of [format %.1f [expr {$pitch / $units}]] um, [llength $usable] tiles with room"
+for {set i 0} {$i < $uniform} {incr i} {
+  lassign [lindex $usable [expr {int(($i + 0.5) * $step)}]] column line
+  lappend places [list [expr {($column + 0.5) * $pitch}] [expr {($line + 0.5) * $pitch}]]
+}
+if {$dense} {
+  set points {}
+  foreach cell $targets {
+    set box [[sta::sta_to_db_inst $cell] getBBox]
+    lappend points [list [$box xCenter] [$box yCenter]]
+  }
+  set points [lsort -real -index 0 $points]
+  set size [expr {[llength $points] / double($dense)}]
+  for {set i 0} {$i < $dense} {incr i} {
+    set group [lrange $points [expr {int($i * $size)}] [expr {int(($i + 1) * $size) - 1}]]
+    set xs 0
+    set ys 0
+    foreach point $group {
+      set xs [expr {$xs + [lindex $point 0]}]
+      set ys [expr {$ys + [lindex $point 1]}]
+    }
+    lappend places [list [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}]]
+  }
+}
+
+# Modules: ties first, at the module's place, then the cells around them.
+# Every input is tied low and every output left open
+set report [open $::env(STAGE_DIR)/spares.txt w]
+puts $report "module x_um y_um kind cells"
+set index 0
+foreach place $places {
+  lassign $place x y
+  set ties {}
+  for {set k 0} {$k < $ties_per_module} {incr k} {
+    set tie [place_spare $tie_master spare_${index}_tie$k $x $y]
+    set net [odb::dbNet_create $block spare_${index}_low$k]
+    [$tie findITerm L] connect $net
+    $tie setDoNotTouch 1
+    lappend ties $net
+  }
+  set pin 0
+  set cell 0
+  foreach master $module {
+    set inst [place_spare $master spare_${index}_$cell $x $y]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+      [$inst findITerm [$mterm getName]] connect [lindex $ties [expr {$pin / $::env(SPARE_TIE_FANOUT)}]]
+      incr pin
+    }
+    if {![$master isSequential]} {
+      $inst setDoNotTouch 1
+    }
+    incr cell
+  }
+  foreach net $ties {
+    $net setDoNotTouch 1
+  }
+  puts $report [format "%d %.2f %.2f %s %d" $index [expr {$x / double($units)}] [expr {$y / double($units)}] \
+    [expr {$index < $uniform ? "uniform" : "dense"}] [expr {$cell + $ties_per_module}]]
+  incr index
+}
+close $report
+global_connect
+check_placement -verbose
+puts "spares: $index modules placed, [expr {$index * [llength $module]}] spare cells"
+
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
