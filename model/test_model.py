@@ -527,10 +527,10 @@ def test_rate_field_ignored():
     assert all(shifts == results[0] for shifts in results)
 
 
-def test_rate_code_3_dropped_in_both_revisions():
+def test_rate_code_3_dropped_in_every_revision():
     rng = random.Random(47)
     frame = random_frame(rng, rate=0, length=2, source="palette")
-    for revision in ("a", "b"):
+    for revision in vm.REVISIONS:
         words = vm.encode_frame(frame, revision)[0]
         stream = [(1, vm.config_word(3, frame.width, frame.length))] + vm.config_packet(frame, revision)
         stream += gen_cases.flat(vm.data_packets(words))
@@ -569,6 +569,160 @@ def test_visibility_unchanged_in_revision_b():
     # here n - 2 and n - 3 share a context only where n - 1 does, so the count comes from n - 1
     assert decoded_b(stream, count_bypass=(2, 3)).frames[0].indices != frame.indices
     assert decoded_b(stream, count_bypass=(1,)).frames[0].indices == frame.indices
+
+
+# revision C
+
+def stepped_shift_c(uses):
+    # by hand: uses 1 to 15 at shift 4, 16 to 47 at 5, 48 and later at 6
+    return 4 if uses <= 15 else 5 if uses <= 47 else 6
+
+
+def decoded_c(stream, **variant):
+    return vm.decode_stream(stream, revision="c", **variant)
+
+
+def c_stream(frames):
+    stream = []
+    for frame in frames:
+        stream += vm.config_packet(frame, "c") + gen_cases.flat(vm.data_packets(vm.encode_frame(frame, "c")[0]))
+    return stream
+
+
+def test_shift_steps_revision_c_by_hand():
+    assert [vm.adaptation_shift(u, "c") for u in (1, 15, 16, 47, 48, 64)] == [4, 4, 5, 5, 6, 6]
+    rng = random.Random(50)
+    frame = class_frame(rng, 4, (2, 14, 14, 14))
+    stream = c_stream([frame])
+    decoded = decoded_c(stream).frames[0]
+    assert decoded.indices == frame.indices
+    shifts = decoded.adaptation_shifts[0]
+    for use in range(1, 4 * (vm.GROUPS - 1) + 1):
+        k = slot0_symbol(use)
+        assert shifts[k] == stepped_shift_c(use), f"use {use}"
+        assert shifts[k + 2] == stepped_shift_c(use), f"slot 2, use {use}"
+    assert [shifts[slot0_symbol(use)] for use in (15, 16, 47, 48, 64, 65, 156)] == [4, 5, 5, 6, 6, 6, 6]
+    # substreams 1 to 3 share context 7 in every group, so substream 1 takes its 16th use in group 6
+    # and substream 3 its 48th in group 16
+    assert [decoded.adaptation_shifts[t][vm.SLOTS * group] for group in (5, 6) for t in (1, 2, 3)] == [4] * 3 + [5] * 3
+    assert [decoded.adaptation_shifts[t][vm.SLOTS * 16] for t in (1, 2, 3)] == [5, 5, 6]
+    assert vm.decode_stream(stream, revision="b").frames[0].indices != frame.indices
+
+
+def test_count_carried_at_each_distance_revision_c():
+    rng = random.Random(51)
+    for distance in (1, 2, 3):
+        for first in range(vm.SUBSTREAMS - distance):
+            leads = [14] * vm.SUBSTREAMS
+            leads[first] = leads[first + distance] = 2
+            frame = class_frame(rng, 1, leads)
+            stream = c_stream([frame])
+            decoded = decoded_c(stream).frames[0]
+            assert decoded.indices == frame.indices
+            carried = tuple(d for d in vm.COUNT_BYPASS if d != distance)
+            assert decoded_c(stream, count_bypass=carried).frames[0].indices != frame.indices
+            for group in range(1, vm.GROUPS):
+                k = vm.SLOTS * group
+                assert decoded.adaptation_shifts[first][k] == stepped_shift_c(2 * group - 1)
+                assert decoded.adaptation_shifts[first + distance][k] == stepped_shift_c(2 * group), \
+                    f"distance {distance}, substreams {first} and {first + distance}, group {group}"
+            # the later substream takes the 16th use in group 8 and the 48th in group 24
+            later = decoded.adaptation_shifts[first + distance]
+            assert [later[vm.SLOTS * group] for group in (7, 8, 23, 24)] == [4, 5, 5, 6]
+            assert [decoded.adaptation_shifts[first][vm.SLOTS * group] for group in (8, 24, 25)] == [4, 5, 6]
+
+
+def test_count_carried_when_all_share_revision_c():
+    # all four substreams on context 1: the 16th use, by substream 3 in group 4, follows uses at n-1, n-2 and n-3
+    rng = random.Random(52)
+    frame = class_frame(rng, 1, (2, 3, 2, 3))
+    decoded = decoded_c(c_stream([frame])).frames[0]
+    assert decoded.indices == frame.indices
+    assert [decoded.adaptation_shifts[t][vm.SLOTS * 4] for t in range(4)] == [4, 4, 4, 5]
+    assert [decoded.adaptation_shifts[t][vm.SLOTS * 12] for t in range(4)] == [5, 5, 5, 6]
+    assert [decoded.adaptation_shifts[t][vm.SLOTS * 16] for t in range(4)] == [6, 6, 6, 6]
+
+
+def test_counts_cleared_each_frame_revision_c():
+    rng = random.Random(53)
+    frames = [class_frame(rng, 2, (2, 14, 14, 14)), class_frame(rng, 1, (2, 14, 14, 14))]
+    stream = c_stream(frames)
+    result = decoded_c(stream)
+    for frame, decoded in zip(frames, result.frames):
+        assert decoded.indices == frame.indices
+        shifts = decoded.adaptation_shifts[0]
+        assert [shifts[slot0_symbol(use)] for use in (1, 15, 16, 39)] == [4, 4, 5, 5]
+    # counts kept from the first frame's 78 uses would start the second at shift 6
+    kept = decoded_c(stream, clear_uses=False)
+    assert kept.frames[1].adaptation_shifts[0][slot0_symbol(1)] == 6
+    assert kept.frames[1].indices != frames[1].indices
+
+
+def test_revisions_step_apart():
+    # B and C agree below 8 uses and from 16 to 47 and at 64, and differ from 8 to 15 and from 48 to 63
+    differing = [u for u in range(1, vm.USE_LIMIT + 1) if vm.adaptation_shift(u, "b") != vm.adaptation_shift(u, "c")]
+    assert differing == list(range(8, 16)) + list(range(48, 64))
+    assert [vm.adaptation_shift(u) for u in range(1, vm.USE_LIMIT + 1)] == \
+        [stepped_shift(u) for u in range(1, vm.USE_LIMIT + 1)]
+    assert [vm.adaptation_shift(u, "c") for u in range(1, vm.USE_LIMIT + 1)] == \
+        [stepped_shift_c(u) for u in range(1, vm.USE_LIMIT + 1)]
+
+
+def test_revision_b_unchanged_by_c():
+    # the same frame coded under B and C: each decodes only under its own rules, and B's shifts are B's steps
+    rng = random.Random(54)
+    frame = class_frame(rng, 2, (2, 14, 14, 14))
+    b_result = decoded_b(b_stream([frame]))
+    c_result = decoded_c(c_stream([frame]))
+    assert b_result.frames[0].indices == frame.indices and c_result.frames[0].indices == frame.indices
+    assert decoded_b(c_stream([frame])).frames[0].indices != frame.indices
+    assert decoded_c(b_stream([frame])).frames[0].indices != frame.indices
+    for use in range(1, 2 * (vm.GROUPS - 1) + 1):
+        assert b_result.frames[0].adaptation_shifts[0][slot0_symbol(use)] == stepped_shift(use), f"use {use}"
+    assert vm.config_packet(frame, "c") == vm.config_packet(frame, "b")
+
+
+def test_rate_field_ignored_in_revision_c():
+    rng = random.Random(55)
+    frame = random_frame(rng, rate=0, length=2, source="palette")
+    words = vm.encode_frame(frame, "c")[0]
+    results = []
+    for rate in range(3):
+        stream = [(1, vm.config_word(rate, frame.width, frame.length))] + gen_cases.flat(vm.data_packets(words))
+        result = decoded_c(stream)
+        assert len(result.frames) == 1 and result.err_packet == 0 and not result.events, f"rate {rate}"
+        assert result.frames[0].indices == frame.indices
+        results.append(result.frames[0].adaptation_shifts)
+    assert all(shifts == results[0] for shifts in results)
+    stream = [(1, vm.config_word(3, frame.width, frame.length))] + vm.config_packet(frame, "c")
+    result = decoded_c(stream + gen_cases.flat(vm.data_packets(words)))
+    assert [text for _, text in result.events] == ["illegal configuration field"]
+    assert result.err_packet == 0 and result.frames[0].indices == frame.indices
+
+
+def test_round_trip_revision_c():
+    rng = random.Random(56)
+    apart = 0
+    for trial in range(16):
+        frame = random_frame(rng)
+        stream = c_stream([frame])
+        result = decoded_c(stream)
+        assert result.frames[0].indices == frame.indices, f"trial {trial}"
+        assert vm.stream_word_order(result.frames[0]) == vm.required_words(result.frames[0])
+        if vm.decode_stream(stream, revision="b").frames[0].indices != frame.indices:
+            apart += 1
+    assert apart >= 8
+
+
+def test_unknown_revision_refused():
+    frame = random_frame(random.Random(57), length=1)
+    for call in (lambda: vm.encode_frame(frame, "d"), lambda: vm.config_packet(frame, "B"),
+                 lambda: vm.decode_stream(b_stream([frame]), revision="")):
+        try:
+            call()
+        except vm.ModelError:
+            continue
+        raise AssertionError("an unknown revision was taken")
 
 
 # generated cases

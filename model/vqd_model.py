@@ -18,6 +18,10 @@ MAX_DATA_WORDS = 12
 CODEBOOK_SIZE = 4096
 USE_LIMIT = 64
 COUNT_BYPASS = (1, 2, 3)
+REVISIONS = ("a", "b", "c")
+
+# uses at which the adaptation shift steps from 4 to 5 and from 5 to 6
+SHIFT_STEPS = {"b": (8, USE_LIMIT), "c": (16, 48)}
 
 TYPE_CONFIG = 13
 TYPE_LOAD = 14
@@ -77,12 +81,18 @@ def scaled_bounds(range_value, cdf):
     return bounds
 
 
-def adaptation_shift(uses):
-    if uses < 8:
+def adaptation_shift(uses, revision="b"):
+    first, second = SHIFT_STEPS[revision]
+    if uses < first:
         return 4
-    if uses < USE_LIMIT:
+    if uses < second:
         return 5
     return 6
+
+
+def check_revision(revision):
+    if revision not in REVISIONS:
+        raise ModelError(f"unknown revision {revision!r}")
 
 
 def adapted(cdf, symbol, shift):
@@ -136,6 +146,7 @@ def top_words(value, bits, count):
 
 
 def encode_lane(frame, lane, revision="a"):
+    check_revision(revision)
     shift = 4 + frame.rate
     count = frame.symbol_count()
     prepared = [band_symbols(frame, SUBSTREAMS * lane + t) for t in range(SUBSTREAMS)]
@@ -164,10 +175,10 @@ def encode_lane(frame, lane, revision="a"):
         shifts[t].append(zeros)
         last_before = table[context]
         last_context = context
-        # revision B: the use of symbol n-1 counts for symbol n, unlike its update
-        if revision == "b":
+        # revisions B and C: the use of symbol n-1 counts for symbol n, unlike its update
+        if revision != "a":
             uses[context] = min(uses[context] + 1, USE_LIMIT)
-            shift = adaptation_shift(uses[context])
+            shift = adaptation_shift(uses[context], revision)
         table[context] = adapted(table[context], symbol, shift)
 
     # hold test walk
@@ -239,7 +250,8 @@ def config_word(rate, width, length):
 
 
 def config_packet(frame, revision="a"):
-    # revision B reserves the rate field and writes it as zero
+    # revisions B and C reserve the rate field and write it as zero
+    check_revision(revision)
     rate = frame.rate if revision == "a" else 0
     return [(1, config_word(rate, frame.width, frame.length))]
 
@@ -369,6 +381,7 @@ def decode_lane(rate, width, length, lane, band_words, lag=1, revision="a", coun
     """lag is how many of the latest updates the compares do not see; the hardware's is 1.
     count_bypass lists the distances in lane order over which a use count is carried; the hardware's are 1 to 3.
     uses is the lane's count table, cleared here unless given."""
+    check_revision(revision)
     shift = 4 + rate
     count = SYMBOLS_PER_POSITION * length
     table = [[2048 * k for k in range(16)] for _ in range(CONTEXTS)]
@@ -424,15 +437,15 @@ def decode_lane(rate, width, length, lane, band_words, lag=1, revision="a", coun
         windows[t] -= low_bound
         ranges[t] = high_bound - low_bound
 
-        # revision B: count the use, taking the newest carried count of the context
-        if revision == "b":
+        # revisions B and C: count the use, taking the newest carried count of the context
+        if revision != "a":
             base = uses[context]
             for distance, (carried_context, carried_uses) in enumerate(reversed(carried), start=1):
                 if carried_context == context and distance in count_bypass:
                     base = carried_uses
                     break
             counted = min(base + 1, USE_LIMIT)
-            shift = adaptation_shift(counted)
+            shift = adaptation_shift(counted, revision)
             carried.append((context, counted))
             if len(carried) > len(COUNT_BYPASS):
                 written_context, written_uses = carried.pop(0)
