@@ -31,13 +31,15 @@ model-test:
 cases:
 	$(PYTHON) model/gen_cases.py
 	$(PYTHON) model/gen_cases.py --revision b
+	$(PYTHON) model/gen_cases.py --revision c
 
-# the committed cases of both revisions must equal a fresh generation
+# the committed cases of every revision must equal a fresh generation
 cases-check:
 	rm -rf $(BUILD)/cases-check
 	mkdir -p $(BUILD)/cases-check
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases-check
 	$(PYTHON) model/gen_cases.py --revision b --out $(BUILD)/cases-check/revision_b
+	$(PYTHON) model/gen_cases.py --revision c --out $(BUILD)/cases-check/revision_c
 	diff -r tests/cases $(BUILD)/cases-check
 
 bench:

@@ -523,7 +523,8 @@ def damaged_band(frame, words, band, revision, least=1):
 
 
 def case_malformed(revision="a"):
-    rng = random.Random(108)
+    # revision C's coding brings the first band-last word too late for the misplaced packets at seed 108
+    rng = random.Random(4108 if revision == "c" else 108)
     first_values = vector_table(1108)
     second_values = vector_table(2108)
     decoy_values = vector_table(3108)
@@ -706,10 +707,10 @@ def use_events(frame, lane):
     return events
 
 
-def crossings(events, distance_test, since=0):
-    # the thresholds whose crossing use has its previous use at a distance that passes the test
+def crossings(events, distance_test, since=0, steps=vm.SHIFT_STEPS["b"]):
+    # the steps whose crossing use has its previous use at a distance that passes the test
     return {uses for n, _, uses, distance in events
-            if uses in (8, vm.USE_LIMIT) and n >= since and distance is not None and distance_test(distance)}
+            if uses in steps and n >= since and distance is not None and distance_test(distance)}
 
 
 def pairings(rng):
@@ -719,8 +720,8 @@ def pairings(rng):
     return pairs
 
 
-# The lane counterexamples of the protocol model, each an 8th use of a context by substream 3, told
-# apart by which of the three symbols before it in lane order share its context.
+# The lane counterexamples of the protocol model, each a first-step use of a context by substream 3 (the
+# 8th in revision B), told apart by which of the three symbols before it in lane order share its context.
 MODEL_PATTERNS = {
     frozenset({3}): "no S1 count bypass",
     frozenset({2}): "no S2 count bypass",
@@ -729,12 +730,12 @@ MODEL_PATTERNS = {
 }
 
 
-def model_patterns(frame, lane):
+def model_patterns(frame, lane, step=8):
     contexts = [vm.band_symbols(frame, vm.SUBSTREAMS * lane + t)[1] for t in range(vm.SUBSTREAMS)]
     order = [contexts[n % vm.SUBSTREAMS][n // vm.SUBSTREAMS] for n in range(vm.SUBSTREAMS * len(contexts[0]))]
     found = set()
     for n, _, uses, _ in use_events(frame, lane):
-        if uses == 8 and n % vm.SUBSTREAMS == 3:
+        if uses == step and n % vm.SUBSTREAMS == 3:
             sharing = frozenset(d for d in (1, 2, 3) if order[n - d] == order[n])
             if sharing in MODEL_PATTERNS:
                 found.add(MODEL_PATTERNS[sharing])
@@ -747,19 +748,24 @@ def must_differ(name, stream, intended, revision, **variant):
         raise vm.ModelError(f"{name}: decodes correctly with {variant}")
 
 
-def case_rate_steps(revision="b"):
+def ordinal(number):
+    suffix = "th" if 10 <= number % 100 <= 20 else {1: "st", 2: "nd", 3: "rd"}.get(number % 10, "th")
+    return f"{number}{suffix}"
+
+
+def stepped_uses(name, seed, revision, steps, apart):
     # The four substreams take four different classes in each group, the least used first, until every
-    # class has passed 64 uses. Each crossing of classes 1 to 6 then reads its count from the CDF SRAM,
-    # nine symbols or more after the previous use. The background class fills the rest of the frame and
-    # passes 128 uses in every lane.
-    rng = random.Random(201)
-    codebook = vector_table(1201)
+    # class has passed the second step. Each crossing of classes 1 to 6 then reads its count from the CDF
+    # SRAM, nine symbols or more after the previous use. The background class fills the rest of the frame
+    # and passes 128 uses in every lane.
+    rng = random.Random(seed)
+    codebook = vector_table(seed + 1000)
     low_symbols = rng.sample(range(256), 12)
     length = 4
     bands = []
     for _ in range(vm.LANES):
         plan = ClassPlan()
-        while min(plan.uses[1:BACKGROUND_CLASS]) <= vm.USE_LIMIT:
+        while min(plan.uses[1:BACKGROUND_CLASS]) <= steps[1]:
             order = sorted(range(1, BACKGROUND_CLASS), key=lambda value: (plan.uses[value], rng.random()))
             chosen = order[:vm.SUBSTREAMS]
             rng.shuffle(chosen)
@@ -768,68 +774,82 @@ def case_rate_steps(revision="b"):
     frame = vm.Frame(0, 1, length, bands)
     for lane in range(vm.LANES):
         events = use_events(frame, lane)
-        if crossings(events, lambda distance: distance >= 9) < {8, vm.USE_LIMIT}:
-            raise vm.ModelError(f"rate_steps: lane {lane} lacks a crossing through the SRAM")
+        if crossings(events, lambda distance: distance >= 9, steps=steps) < set(steps):
+            raise vm.ModelError(f"{name}: lane {lane} lacks a crossing through the SRAM")
         if max(uses for _, _, uses, _ in events) <= 2 * vm.USE_LIMIT:
-            raise vm.ModelError(f"rate_steps: lane {lane} has no context past 128 uses")
+            raise vm.ModelError(f"{name}: lane {lane} has no context past 128 uses")
     stream = flat(vm.load_packets_for(used_indices(frame), codebook))
     stream += flat(frame_packets(frame, revision))
-    must_differ("rate_steps", stream, [frame.indices], "a")
-    return Case("rate_steps", "contexts cross 8 and 64 uses with the previous use nine symbols back or more, and "
-                "one context of each lane passes 128 uses", stream, [frame.indices],
-                run="``+cases=rate_steps``, any input gaps and ``vec_tready`` pattern (run ``one_context``)")
+    for other in apart:
+        must_differ(name, stream, [frame.indices], other)
+    return Case(name, f"contexts cross {steps[0]} and {steps[1]} uses with the previous use nine symbols back or "
+                "more, and one context of each lane passes 128 uses", stream, [frame.indices],
+                run=f"``+cases={name}``, any input gaps and ``vec_tready`` pattern (run ``one_context``)")
 
 
-def bypass_plan(rng):
-    # six classes, each used by one pair of substreams in one group at its 7th and 8th uses and again at its
-    # 63rd and 64th, with a 65th use after
+def case_rate_steps(revision="b"):
+    return stepped_uses("rate_steps", 201, revision, vm.SHIFT_STEPS["b"], ["a"])
+
+
+def bypass_plan(rng, steps=vm.SHIFT_STEPS["b"]):
+    # six classes, each used by one pair of substreams in one group just before and at each step, with one
+    # use after the second step
+    first, second = steps
     plan = ClassPlan()
     pairs = pairings(rng)
-    for value, (first, distance) in enumerate(pairs, start=1):
-        plan.fill(value, 6)
-        plan.share(value, first, distance)
-    for value, (first, distance) in enumerate(pairs, start=1):
-        plan.fill(value, vm.USE_LIMIT - 2)
-        plan.share(value, first, distance)
-        plan.fill(value, vm.USE_LIMIT + 1)
+    for value, (start, distance) in enumerate(pairs, start=1):
+        plan.fill(value, first - 2)
+        plan.share(value, start, distance)
+    for value, (start, distance) in enumerate(pairs, start=1):
+        plan.fill(value, second - 2)
+        plan.share(value, start, distance)
+        plan.fill(value, second + 1)
     return plan
 
 
-def case_rate_bypass(revision="b"):
-    rng = random.Random(202)
-    codebook = vector_table(1202)
+def bypassed_uses(name, seed, revision, steps, apart):
+    rng = random.Random(seed)
+    codebook = vector_table(seed + 1000)
     low_symbols = rng.sample(range(256), 12)
     length = 4
     bands = []
     for _ in range(vm.LANES):
-        bands += bypass_plan(rng).bands(rng, length, low_symbols)
+        bands += bypass_plan(rng, steps).bands(rng, length, low_symbols)
     frame = vm.Frame(0, 1, length, bands)
     for lane in range(vm.LANES):
         events = use_events(frame, lane)
         for distance in (1, 2, 3):
-            if crossings(events, lambda d: d == distance) < {8, vm.USE_LIMIT}:
-                raise vm.ModelError(f"rate_bypass: lane {lane} lacks a crossing at distance {distance}")
-        missing = set(MODEL_PATTERNS.values()) - model_patterns(frame, lane)
+            if crossings(events, lambda d: d == distance, steps=steps) < set(steps):
+                raise vm.ModelError(f"{name}: lane {lane} lacks a crossing at distance {distance}")
+        missing = set(MODEL_PATTERNS.values()) - model_patterns(frame, lane, steps[0])
         if missing:
-            raise vm.ModelError(f"rate_bypass: lane {lane} lacks the model's patterns {sorted(missing)}")
+            raise vm.ModelError(f"{name}: lane {lane} lacks the model's patterns {sorted(missing)}")
     stream = flat(vm.load_packets_for(used_indices(frame), codebook))
     stream += flat(frame_packets(frame, revision))
     for missing in (1, 2, 3):
-        must_differ("rate_bypass", stream, [frame.indices], revision,
+        must_differ(name, stream, [frame.indices], revision,
                     count_bypass=tuple(d for d in vm.COUNT_BYPASS if d != missing))
-    must_differ("rate_bypass", stream, [frame.indices], "a")
-    return Case("rate_bypass", "in every lane, contexts reach their 8th and 64th uses one, two and three symbols "
-                "after their 7th and 63rd, in all six pairs of substreams", stream, [frame.indices],
+    for other in apart:
+        must_differ(name, stream, [frame.indices], other)
+    first, second = steps
+    return Case(name, f"in every lane, contexts reach their {ordinal(first)} and {ordinal(second)} uses one, two "
+                f"and three symbols after their {ordinal(first - 1)} and {ordinal(second - 1)}, in all six pairs "
+                "of substreams", stream, [frame.indices],
                 run="two runs: ``skew``, with no input gaps and ``vec_tready`` high, then ``hold_sweep``, with "
                 "85% input gaps and ``+ready=sweep``, which holds the lane between the two uses")
 
 
-def case_rate_frames(revision="b"):
-    # Frame 0 ends with six groups in which contexts reach their 64th and then their 8th use at each
-    # distance, the last at the lane's last symbol. Frame 1 takes the same classes from zero to their
-    # 8th use, which a count kept from frame 0 would adapt at shift 5 or 6 from the first use.
-    rng = random.Random(203)
-    codebook = vector_table(1203)
+def case_rate_bypass(revision="b"):
+    return bypassed_uses("rate_bypass", 202, revision, vm.SHIFT_STEPS["b"], ["a"])
+
+
+def framed_uses(name, seed, revision, steps, apart):
+    # Frame 0 ends with six groups in which contexts reach the second step and then the first at each
+    # distance, the last at the lane's last symbol. Frame 1 takes the same classes from zero to the first
+    # step, which a count kept from frame 0 would adapt at shift 5 or 6 from the first use.
+    first, second = steps
+    rng = random.Random(seed)
+    codebook = vector_table(seed + 1000)
     low_symbols = rng.sample(range(256), 12)
     frames = []
     for length in (2, 1):
@@ -840,15 +860,15 @@ def case_rate_frames(revision="b"):
             plan = ClassPlan()
             if length == 2:
                 for value in (1, 2, 3):
-                    plan.fill(value, vm.USE_LIMIT - 2)
+                    plan.fill(value, second - 2)
                 for value in (4, 5, 6):
-                    plan.fill(value, 6)
-                for value, (first, distance) in enumerate(each + each, start=1):
-                    plan.share(value, first, distance)
+                    plan.fill(value, first - 2)
+                for value, (start, distance) in enumerate(each + each, start=1):
+                    plan.share(value, start, distance)
             else:
-                for value, (first, distance) in enumerate(each + each, start=1):
-                    plan.fill(value, 6)
-                    plan.share(value, first, distance)
+                for value, (start, distance) in enumerate(each + each, start=1):
+                    plan.fill(value, first - 2)
+                    plan.share(value, start, distance)
             bands += plan.bands(rng, length, low_symbols, front=length == 2)
         frames.append(vm.Frame(0, 1, length, bands))
 
@@ -856,26 +876,31 @@ def case_rate_frames(revision="b"):
     for lane in range(vm.LANES):
         events = use_events(frames[0], lane)
         for distance in (1, 2, 3):
-            if crossings(events, lambda d: d == distance, len(events) - last_groups) < {8, vm.USE_LIMIT}:
-                raise vm.ModelError(f"rate_frames: lane {lane} lacks a crossing at distance {distance} at the end")
-        if events[-1][2:] != (8, 3):
-            raise vm.ModelError(f"rate_frames: the last symbol of lane {lane} is no crossing")
+            if crossings(events, lambda d: d == distance, len(events) - last_groups, steps) < set(steps):
+                raise vm.ModelError(f"{name}: lane {lane} lacks a crossing at distance {distance} at the end")
+        if events[-1][2:] != (first, 3):
+            raise vm.ModelError(f"{name}: the last symbol of lane {lane} is no crossing")
         events = use_events(frames[1], lane)
         for distance in (1, 2, 3):
-            if 8 not in crossings(events, lambda d: d == distance):
-                raise vm.ModelError(f"rate_frames: frame 1 of lane {lane} lacks a crossing at distance {distance}")
+            if first not in crossings(events, lambda d: d == distance, steps=steps):
+                raise vm.ModelError(f"{name}: frame 1 of lane {lane} lacks a crossing at distance {distance}")
     stream = flat(vm.load_packets_for(used_indices(frames[0]) | used_indices(frames[1]), codebook))
     for frame in frames:
         stream += flat(frame_packets(frame, revision))
     intended = [frame.indices for frame in frames]
-    must_differ("rate_frames", stream, intended, revision, clear_uses=False)
-    must_differ("rate_frames", stream, intended, "a")
-    return Case("rate_frames", "contexts cross 64 and 8 uses at each distance in the last six groups of a frame, "
-                "the last at each lane's last symbol, and the next frame counts the same contexts from zero",
+    must_differ(name, stream, intended, revision, clear_uses=False)
+    for other in apart:
+        must_differ(name, stream, intended, other)
+    return Case(name, f"contexts cross {second} and {first} uses at each distance in the last six groups of a "
+                "frame, the last at each lane's last symbol, and the next frame counts the same contexts from zero",
                 stream, intended,
                 run="two runs: ``skew``, with no input gaps and ``vec_tready`` high, so that the next "
                 "configuration reaches each lane before its frame ends and waits in its pending register, then "
                 "``credit_stalls``, with ``+ready=burst``")
+
+
+def case_rate_frames(revision="b"):
+    return framed_uses("rate_frames", 203, revision, vm.SHIFT_STEPS["b"], ["a"])
 
 
 def case_rate_field(revision="b"):
@@ -896,9 +921,10 @@ def case_rate_field(revision="b"):
             stream += [(1, vm.config_word(3, frame.width, frame.length))]
         words, _ = vm.encode_frame(frame, revision)
         stream += [(1, vm.config_word(frame.rate, frame.width, frame.length))] + flat(vm.data_packets(words))
+    steps = vm.SHIFT_STEPS[revision]
     for number, frame in enumerate(frames):
         for lane in range(vm.LANES):
-            if crossings(use_events(frame, lane), lambda d: True) < {8, vm.USE_LIMIT}:
+            if crossings(use_events(frame, lane), lambda d: True, steps=steps) < set(steps):
                 raise vm.ModelError(f"rate_field: lane {lane} of frame {number} misses a step")
 
     # a decoder that takes the shift from the field must fail on every frame
@@ -909,11 +935,25 @@ def case_rate_field(revision="b"):
         vm.decode_frame(frame, revision="a")
         if frame.indices == intended.indices:
             raise vm.ModelError(f"rate_field: frame {frame.number} decodes correctly at shift {4 + frame.rate}")
-    return Case("rate_field", "two frames with rate codes 1 and 2 in their configuration words, which revision B "
-                "ignores, and between them a configuration word with rate code 3, which is dropped",
+    return Case("rate_field", f"two frames with rate codes 1 and 2 in their configuration words, which revision "
+                f"{revision.upper()} ignores, and between them a configuration word with rate code 3, which is dropped",
                 stream, [frame.indices for frame in frames], ["illegal configuration field"],
                 run="``+cases=rate_field``, any pattern (run ``reload``). Both frames decode, and "
                 "``err_packet``, which the dropped word raises, is low again at the end.")
+
+
+# revision C cases
+
+def case_shift_steps(revision="c"):
+    return stepped_uses("shift_steps", 301, revision, vm.SHIFT_STEPS["c"], ["b", "a"])
+
+
+def case_shift_bypass(revision="c"):
+    return bypassed_uses("shift_bypass", 302, revision, vm.SHIFT_STEPS["c"], ["b", "a"])
+
+
+def case_shift_frames(revision="c"):
+    return framed_uses("shift_frames", 303, revision, vm.SHIFT_STEPS["c"], ["b", "a"])
 
 
 DELAY_WORDS = 5
@@ -929,6 +969,9 @@ CASES = [case_workload, case_basic, case_one_context, case_one_bank, case_skew, 
          case_edges, case_rows, case_late_words, case_buffers, case_malformed, case_errors_held, case_underrun,
          case_split_context, case_delayed_words]
 REVISION_B_CASES = [case_rate_steps, case_rate_bypass, case_rate_frames, case_rate_field]
+REVISION_C_CASES = [case_shift_steps, case_shift_bypass, case_shift_frames]
+CASE_SETS = {"a": CASES, "b": CASES + REVISION_B_CASES, "c": CASES + REVISION_B_CASES + REVISION_C_CASES}
+NEW_CASES = {"a": [], "b": REVISION_B_CASES, "c": REVISION_C_CASES}
 
 
 # checks and files
@@ -1063,6 +1106,15 @@ def held_freed_words(frame):
             if key <= completing + vm.SUBSTREAMS and position.get(word, blocked) >= blocked:
                 return [0] * vm.BANDS
     return freed
+
+
+def check_steps_crossed(case, steps):
+    parsed, _, _ = vm.parse_stream(case.stream)
+    for parsed_frame, indices in zip(parsed, case.intended):
+        frame = vm.Frame(0, parsed_frame.width, parsed_frame.length, indices)
+        for lane in range(vm.LANES):
+            if crossings(use_events(frame, lane), lambda d: True, steps=steps) < set(steps):
+                raise vm.ModelError(f"{case.name}: lane {lane} of frame {parsed_frame.number} misses a step")
 
 
 def write_case(folder, case, result):
@@ -1209,6 +1261,60 @@ place it, which the bench can't observe at the ports. The revision-A runs
 apply unchanged to the cases of the same names here.
 """
 
+REVISION_C_HEAD = """Generated test cases, revision C
+================================
+
+Every file in this folder is generated by the reference model with
+``{command}``, run from the repository root, and must not be edited by
+hand. The generator uses fixed seeds, so a second run gives the same files.
+The files have the formats of the revision-A cases (Generated test cases).
+
+The cases are decoded under the rules of revision C. The use count of each
+context is that of revision B, cleared at every frame start, carried through
+the three bypass points and held at 64. The adaptation shift steps on it at
+16 and 48 uses instead of 8 and 64, and the configuration word's rate field
+stays reserved. Every case of revision B, those taken over from revision A
+included, is generated again under these rules with its own name and seeds,
+except ``malformed``. Under revision C's coding its seed brings the first
+band-last word of its first frame too late for the misplaced packets that
+must follow it, so it takes a seed of its own. ``delayed_words`` searches
+the seeds of revision B. ``rate_steps``, ``rate_bypass`` and
+``rate_frames`` keep their use patterns, so their crossings of 8 and 64 uses
+are no step here. The generator checks that the four cases new in revision
+B also cross 16 and 48 uses in every lane of every frame.
+
+Three cases are new. Each of them fails, as the generator checks, when it is
+decoded with the rules of revision B and with those of revision A. Like the
+new cases of revision B they use ``W`` = 1, so that the generator can place
+each use of a context at a chosen symbol of the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Exercises
+     - Bench run
+"""
+
+REVISION_C_RUNS = """
+The generator also checks that ``shift_bypass`` fails when the count is
+carried over one of the three distances and not over the others, and that
+``shift_frames`` fails when the counts are kept from one frame to the next.
+In every lane ``shift_bypass`` holds, at the 16th use of a context, the lane
+patterns of the protocol model's revision-B counterexamples: a use by
+substream 3 whose context is shared among the three symbols before it by
+``n - 3`` alone, by ``n - 2`` alone, by ``n - 1`` alone, and by all three.
+In revision C such a count fault first shows as a wrong shift at the 16th
+use. The protocol model itself has not been run with the steps of
+revision C.
+
+The revision-C bench reads its cases from ``tests/cases/revision_c`` and
+takes their plain names (``+cases=workload``). The runs named above are those
+of the revision-C design files of the lane and the top, which keep every run
+of revision B with its cases. What the revision-B cases say about holds and
+bypass points applies here unchanged (Generated test cases, revision B).
+"""
+
 REVISION_B_TABLE = """
 All cases
 ---------
@@ -1233,16 +1339,17 @@ where ``bs_tlast`` cuts it short.
 """
 
 
-def write_readme(folder, rows, revision="a"):
+def write_readme(folder, rows, revision="a", new_names=()):
     if revision == "a":
         text = README_HEAD.format(command=GENERATOR_COMMAND) + CASE_TABLE_HEAD
     else:
-        text = REVISION_B_HEAD.format(command=GENERATOR_COMMAND + " --revision b")
+        head, runs = (REVISION_B_HEAD, REVISION_B_RUNS) if revision == "b" else (REVISION_C_HEAD, REVISION_C_RUNS)
+        text = head.format(command=f"{GENERATOR_COMMAND} --revision {revision}")
         for case, _, _ in rows:
-            if case.run:
+            if case.name in new_names:
                 text += (f"   * - ``{case.name}``\n     - {case.purpose[0].upper() + case.purpose[1:]}\n"
                          f"     - {case.run}\n")
-        text += REVISION_B_RUNS + REVISION_B_TABLE + CASE_TABLE_HEAD
+        text += runs + REVISION_B_TABLE + CASE_TABLE_HEAD
     for case, stats, _ in rows:
         flags = f"packet {stats['err_packet']}, underrun {stats['err_underrun']:04x}"
         text += (f"   * - ``{case.name}``\n     - {case.purpose[0].upper() + case.purpose[1:]}\n"
@@ -1257,10 +1364,16 @@ def write_readme(folder, rows, revision="a"):
 
 
 def generate(folder, names=None, revision="a"):
+    vm.check_revision(revision)
     folder.mkdir(parents=True, exist_ok=True)
     rows = []
-    for make in CASES if revision == "a" else CASES + REVISION_B_CASES:
+    new_names = set()
+    for make in CASE_SETS[revision]:
         case = make(revision)
+        if make in NEW_CASES[revision]:
+            new_names.add(case.name)
+        if revision == "c" and make in REVISION_B_CASES:
+            check_steps_crossed(case, vm.SHIFT_STEPS["c"])
         if names and case.name not in names:
             continue
         result = vm.decode_stream(case.stream, revision=revision)
@@ -1268,21 +1381,21 @@ def generate(folder, names=None, revision="a"):
         write_case(folder, case, result)
         rows.append((case, statistics(case, result), result))
     if not names:
-        write_readme(folder, rows, revision)
+        write_readme(folder, rows, revision, new_names)
     return rows
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--revision", choices=("a", "b"), default="a")
+    parser.add_argument("--revision", choices=vm.REVISIONS, default="a")
     parser.add_argument("--out", type=Path)
     parser.add_argument("cases", nargs="*")
     arguments = parser.parse_args()
     out = arguments.out
     if out is None:
         out = REPOSITORY / "tests" / "cases"
-        if arguments.revision == "b":
-            out = out / "revision_b"
+        if arguments.revision != "a":
+            out = out / f"revision_{arguments.revision}"
     rows = generate(out, arguments.cases, arguments.revision)
     print(f"{'case':12} {'words':>6} {'beats':>6} {'frames':>6} {'data':>7} {'packets':>7} {'total':>7}  flags")
     for case, stats, _ in rows:

@@ -728,7 +728,7 @@ def test_unknown_revision_refused():
 # generated cases
 
 def test_generated_cases_are_current():
-    for revision, folder in (("a", CASES), ("b", CASES / "revision_b")):
+    for revision, folder in (("a", CASES), ("b", CASES / "revision_b"), ("c", CASES / "revision_c")):
         assert (folder / "README.rst").exists(), f"{folder} is missing"
         with tempfile.TemporaryDirectory() as scratch:
             gen_cases.generate(Path(scratch), revision=revision)
@@ -740,7 +740,7 @@ def test_generated_cases_are_current():
 
 
 def test_case_files_decode_to_expectations():
-    for revision, folder in (("a", CASES), ("b", CASES / "revision_b")):
+    for revision, folder in (("a", CASES), ("b", CASES / "revision_b"), ("c", CASES / "revision_c")):
         names = sorted(p.name[:-len(".stream.hex")] for p in folder.glob("*.stream.hex"))
         assert len(names) >= 10
         for name in names:
