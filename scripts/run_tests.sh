@@ -64,14 +64,18 @@ step cases_current make cases-check
 # revision B's sources, the frozen RTL and testbench with the ECO patches
 step eco_sources make eco-sources
 
-# function at every level, the three levels side by side, and revision B's
-# at the top beside them
+# revision C's sources, revision B's with the lanes' shift steps and their bench patch
+step metal_sources make metal-sources
+
+# function at every level, the three levels side by side, and revisions B
+# and C at the top beside them
 for level in $levels; do
   background_step "bench_$level" signoff_step "build/signoff-ci/bench/$level" "signoff/$level.toml" --only lock,design,bench,coverage,mutants
 done
 background_step bench_vqd_top_eco signoff_step build/signoff-ci/bench/vqd_top_eco signoff/vqd_top_eco.toml --only lock,design,bench
+background_step bench_vqd_top_metal signoff_step build/signoff-ci/bench/vqd_top_metal signoff/vqd_top_metal.toml --only lock,design,bench
 wait
-for level in $levels vqd_top_eco; do
+for level in $levels vqd_top_eco vqd_top_metal; do
   collect "bench_$level"
 done
 
