@@ -1480,6 +1480,12 @@ checked, not the shift's effect), the frame-start sweep that clears the counts
 (they are cleared at once), the copies of the rate register for each SRAM
 group, and more than three contexts.
 
+Revision C is not model-checked. It moves only the uses at which the class
+steps, and the use count and its bypasses, which the lane model checks, are
+those of revision B. The reference model takes
+revision C as the switch value ``c``, and the generated cases of revision C
+stand in ``tests/cases/revision_c``.
+
 Timing constraints
 ------------------
 
