@@ -366,12 +366,19 @@ handoff: abstract
 	@mkdir -p $(HANDOFF_DIR)
 	@$(call handoff_stage,a)
 
-# checks of the placed design against the floorplan and scan targets
+# checks of the placed design against the floorplan and scan targets. Past
+# the spares stage the spare plan counts that stage's logic cells, since the
+# clock tree and repair add cells after it; SPARES_USED names a list of the
+# spare cells that a metal-only change connected
 CHECK_STAGE ?= detail
+SPARES_USED ?=
+SPARE_STAGES := spares cts grt route fix final
+check_spares_options = $(if $(filter $(1),$(SPARE_STAGES)),--spares-def $(2)/spares.def) $(if $(SPARES_USED),--used $(SPARES_USED))
 .PHONY: check picture
 check: $(CHECK_STAGE)
 	@MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) $(OPENROAD_PYTHON) $(ROOT)/scripts/check_floorplan.py --level $(LEVEL) \
-	  --floorplan $(LEVEL_DIR)/pins.def --placed $(LEVEL_DIR)/$(CHECK_STAGE).def \
+	  --stage $(CHECK_STAGE) --floorplan $(LEVEL_DIR)/pins.def --placed $(LEVEL_DIR)/$(CHECK_STAGE).def \
+	  $(call check_spares_options,$(CHECK_STAGE),$(LEVEL_DIR)) \
 	  --json $(LEVEL_DIR)/$(CHECK_STAGE)/floorplan_check.json 2>&1 | grep -v '^\[INFO' ; exit $${PIPESTATUS[0]}
 
 # the floorplan check must fail on each of a set of bad inputs made from

@@ -133,7 +133,8 @@ eco_handoff: eco_abstract
 .PHONY: eco_check
 eco_check: eco_final
 	@MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) $(OPENROAD_PYTHON) $(ROOT)/scripts/check_floorplan.py --level $(LEVEL) \
-	  --floorplan $(LEVEL_DIR)/pins.def --placed $(ECO_DIR)/final.def \
+	  --stage final --floorplan $(LEVEL_DIR)/pins.def --placed $(ECO_DIR)/final.def \
+	  $(call check_spares_options,final,$(LEVEL_DIR)) \
 	  --json $(ECO_DIR)/final/floorplan_check.json 2>&1 | grep -v '^\[INFO' ; exit $${PIPESTATUS[0]}
 
 # equivalence of revision B's routed netlist with the patched RTL, by the

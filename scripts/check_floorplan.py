@@ -1,6 +1,7 @@
 import argparse
 import fnmatch
 import json
+import math
 import os
 import re
 import sys
@@ -27,6 +28,20 @@ TOP_CHANNEL = 12.0
 M4_TRACK = (0.012, 0.048)
 SYNC_FIRST_STAGES = ["*sync.stage1*"]
 
+# spare modules and fill
+STAGES = ["floorplan", "macros", "pins", "pdn", "taps", "scan_swap", "place", "scan_stitch", "detail", "spares",
+          "cts", "grt", "route", "fix", "final"]
+SPARE_SHARE = 1.5
+SPARE_DENSE_SHARE = 1 / 3
+SPARE_MODULE = [f"{name}_ASAP7_75t_L" for name in ("SDFHx1", "NAND2x1", "NOR2x1", "NOR2x1", "NOR3x1", "AOI21x1",
+                                                   "OAI21x1", "AOI22x1", "XNOR2x1", "INVx2", "INVx2", "BUFx4")]
+SPARE_TIE_FANOUT = 16
+SPREAD_PITCHES = 1.0
+DENSE_PITCHES = 0.25
+REPLACED_FILL = ("ECO_FILLER_", "FIX_FILLER_")
+SPARE_CELL = re.compile(r"spare_(\d+)_(\d+)$")
+SPARE_TIE = re.compile(r"spare_(\d+)_tie(\d+)$")
+
 PIN_SIDES = {
     "lane": [("sub_", "west"), ("cfg_", "west"), ("clk_", "west"), ("rst_", "west"), ("scan_", "west"),
              ("idx_", "east")],
@@ -45,13 +60,16 @@ class Report:
         self.figures = {}
 
     def check(self, name, passed, detail):
-        self.rows.append((name, passed, detail))
+        self.rows.append((name, bool(passed), detail))
+
+    def not_applicable(self, name, reason):
+        self.rows.append((name, None, reason))
 
     def figure(self, name, value):
         self.figures[name] = value
 
     def failed(self):
-        return [row for row in self.rows if not row[1]]
+        return [row for row in self.rows if row[1] is False]
 
 
 def load(def_path):
@@ -424,8 +442,13 @@ def follow(net):
     return flops, ports
 
 
+def is_spare(inst):
+    return bool(SPARE_CELL.match(inst.getName()) or SPARE_TIE.match(inst.getName()))
+
+
 def check_scan(report, block):
-    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+    # spare flip-flops stay off the chains, tied or used
+    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH") and not is_spare(inst)]
     plain = [inst for inst in block.getInsts() if re.match(r"DFF", inst.getMaster().getName())]
     domains = {inst.getName(): clock_domain(inst) for inst in flops}
     report.figure("scan_flops", len(flops))
@@ -508,6 +531,321 @@ def check_scan(report, block):
     report.check("scan chains", not problems, "; ".join(problems[:6]) or detail)
 
 
+def centres(block, insts):
+    scale = block.getDbUnitsPerMicron()
+    boxes = [inst.getBBox() for inst in insts]
+    return numpy.array([[(box.xMin() + box.xMax()) / 2 / scale, (box.yMin() + box.yMax()) / 2 / scale]
+                        for box in boxes]).reshape(-1, 2)
+
+
+def nearest(points, places):
+    """Distance from each point to the nearest place, and that place's index."""
+    if not len(places):
+        return numpy.full(len(points), numpy.inf), numpy.zeros(len(points), dtype=int)
+    nearest_distance = numpy.full(len(points), numpy.inf)
+    nearest_index = numpy.zeros(len(points), dtype=int)
+    for index, place in enumerate(places):
+        distance = numpy.hypot(points[:, 0] - place[0], points[:, 1] - place[1])
+        closer = distance < nearest_distance
+        nearest_distance[closer] = distance[closer]
+        nearest_index[closer] = index
+    return nearest_distance, nearest_index
+
+
+def logic_cells(block):
+    return [inst for inst in block.getInsts()
+            if inst.getMaster().getType() in ("CORE", "CORE_TIEHIGH", "CORE_TIELOW") and not is_spare(inst)]
+
+
+def half_up(value):
+    return int(math.floor(value + 0.5))
+
+
+def flow_settings():
+    """The spare settings that the flow exports."""
+    missing = [name for name in ("SPARE_CELLS", "SPARE_SHARE", "SPARE_TARGETS") if name not in os.environ]
+    if missing:
+        return None, f"the flow's settings {', '.join(missing)} are not set"
+    try:
+        share = float(os.environ["SPARE_SHARE"])
+    except ValueError:
+        return None, f"SPARE_SHARE is {os.environ['SPARE_SHARE']!r}, not a number"
+    cells = os.environ["SPARE_CELLS"].split()
+    if not cells:
+        return None, "SPARE_CELLS is empty"
+    return {"share": share, "cells": cells, "targets": os.environ["SPARE_TARGETS"].split()}, None
+
+
+def spare_grid(block, settings, planned):
+    """Target cells, the planned modules beside them, and the pitch of the uniform grid."""
+    targets = [inst for inst in logic_cells(block)
+               if any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in settings["targets"])]
+    dense = half_up(planned * SPARE_DENSE_SHARE) if targets else 0
+    core = microns(block, block.getCoreArea())
+    pitch = math.sqrt((core[2] - core[0]) * (core[3] - core[1]) / max(planned - dense, 1))
+    return targets, dense, pitch
+
+
+def spare_plan(settings, logic):
+    return math.ceil(settings["share"] / 100 * logic / len(settings["cells"]))
+
+
+class Spares:
+    """The spare modules of a level, by the names that the spares stage gives them."""
+
+    def __init__(self, block):
+        self.cells = {}
+        self.ties = {}
+        for inst in block.getInsts():
+            cell = SPARE_CELL.match(inst.getName())
+            tie = SPARE_TIE.match(inst.getName())
+            if cell:
+                self.cells.setdefault(int(cell.group(1)), {})[int(cell.group(2))] = inst
+            elif tie:
+                self.ties.setdefault(int(tie.group(1)), {})[int(tie.group(2))] = inst
+        self.modules = sorted(set(self.cells) | set(self.ties))
+        self.all_cells = [inst for module in self.modules for _, inst in sorted(self.cells.get(module, {}).items())]
+
+    @staticmethod
+    def tie_module(net):
+        """Module whose tie cell drives the net, or None."""
+        for iterm in net.getITerms():
+            if not iterm.isOutputSignal():
+                continue
+            match = SPARE_TIE.match(iterm.getInst().getName())
+            if match and iterm.getInst().getMaster().getType() in ("CORE_TIELOW", "CORE_TIEHIGH"):
+                return int(match.group(1))
+        return None
+
+    def places(self, block, unused_only=False):
+        """Centre of each module's cells, or of its unused cells where it has any."""
+        found = []
+        for module in self.modules:
+            cells = [inst for _, inst in sorted(self.cells.get(module, {}).items())
+                     if not (unused_only and self.connection(inst))]
+            if cells:
+                found.append(centres(block, cells).mean(axis=0))
+        return found
+
+    def connection(self, inst):
+        """Why a spare cell counts as used, or None while it is tied and open."""
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+            if iterm.isOutputSignal():
+                return f"{pin} drives {net.getName()}"
+            if iterm.isInputSignal() and self.tie_module(net) is None:
+                return f"{pin} is on {net.getName()}, not a tie net"
+        return None
+
+
+def check_spares(report, block, stage, base, used_list):
+    spares = Spares(block)
+    items = ("spares", "spare spread", "spare dense share", "spare ties")
+    if STAGES.index(stage) < STAGES.index("spares") and not spares.modules:
+        for name in items:
+            report.not_applicable(name, f"not applicable at the {stage} stage, which comes before the spares stage")
+        return
+    settings, problem = flow_settings()
+    if problem is None and not spares.modules:
+        problem = f"no spare modules at the {stage} stage"
+    if problem:
+        for name in items:
+            report.check(name, False, problem)
+        return
+
+    # count against the plan, from the logic cells that the spares stage saw
+    counted = base if base is not None else block
+    logic = len(logic_cells(counted))
+    planned = spare_plan(settings, logic)
+    problems = []
+    if abs(settings["share"] - SPARE_SHARE) > 1e-9:
+        problems.append(f"the flow plans {settings['share']:g}% spares, not {SPARE_SHARE:g}%")
+    if settings["cells"] != SPARE_MODULE:
+        problems.append(f"the flow's module of {len(settings['cells'])} cells differs from the planned one")
+    if len(spares.modules) != planned:
+        problems.append(f"{len(spares.modules)} modules, not the {planned} planned")
+    for module in spares.modules:
+        cells = spares.cells.get(module, {})
+        for index in sorted(set(cells) | set(range(len(SPARE_MODULE)))):
+            wanted = SPARE_MODULE[index] if index < len(SPARE_MODULE) else "nothing"
+            found = cells[index].getMaster().getName() if index in cells else "missing"
+            if found != wanted:
+                problems.append(f"spare_{module}_{index} is {found}, not {wanted}")
+        if not spares.ties.get(module):
+            problems.append(f"module {module} has no tie cell")
+    used = [inst for inst in spares.all_cells if spares.connection(inst)]
+    left = len(spares.all_cells) - len(used)
+    report.figure("spare_modules", len(spares.modules))
+    report.figure("spare_modules_planned", planned)
+    report.figure("spare_cells", len(spares.all_cells))
+    report.figure("spare_cells_used", len(used))
+    report.figure("spare_cells_left", left)
+    source = "at the spares stage" if base is not None or stage == "spares" else "in this layout"
+    ties = sorted({len(found) for found in spares.ties.values()})
+    report.check("spares", not problems, "; ".join(problems[:6]) or
+                 f"{len(spares.modules)} modules of {len(SPARE_MODULE)} cells and {'/'.join(map(str, ties))} ties "
+                 f"({planned} planned for {logic} logic cells {source} at {SPARE_SHARE:g}%); "
+                 f"{len(spares.all_cells)} placed, {len(used)} used, {left} left")
+
+    # spread: the uniform modules sit at the centres of a square grid of this
+    # pitch, and one full pitch reaches the centre of a square left without a
+    # module (under a macro, or without room) from the modules beside it
+    targets, dense, pitch = spare_grid(block, settings, planned)
+    reach = SPREAD_PITCHES * pitch
+    open_modules = spares.places(block, unused_only=True)
+    logic_insts = logic_cells(block)
+    distance, _ = nearest(centres(block, logic_insts), open_modules)
+    worst = float(distance.max()) if len(distance) else 0.0
+    far = numpy.flatnonzero(distance > reach)
+    report.figure("spare_grid_pitch_um", round(pitch, 2))
+    report.figure("spare_spread_worst_um", round(worst, 2))
+    if len(far):
+        farthest = logic_insts[int(distance.argmax())].getName()
+        report.check("spare spread", False, f"{len(far)} logic cells farther than {reach:.1f} um from a module with "
+                     f"unused cells, {farthest} at {worst:.1f} um")
+    else:
+        report.check("spare spread", True, f"every logic cell within {worst:.1f} um of a module with unused cells, "
+                     f"at most {reach:.1f} um, one pitch of the grid of {planned - dense} modules")
+
+    # dense share: a module within a quarter pitch of a target cell is nearer
+    # than the grid's mean distance to a point of its square (0.38 pitch), so
+    # it stands beside the targets rather than there by the grid
+    if not settings["targets"]:
+        report.not_applicable("spare dense share", "not applicable: the level names no cells for revision B to rewire")
+    elif not targets:
+        report.check("spare dense share", False, f"the patterns {' '.join(settings['targets'])} match no logic cell")
+    else:
+        radius = DENSE_PITCHES * pitch
+        beside, _ = nearest(numpy.array(open_modules).reshape(-1, 2), centres(block, targets))
+        count = int((beside <= radius).sum())
+        report.figure("spare_modules_beside_targets", count)
+        report.check("spare dense share", count >= dense,
+                     f"{count} modules within {radius:.1f} um of the {len(targets)} target cells, "
+                     f"{'at least' if count >= dense else 'under'} the {dense} planned")
+
+    # ties and the used list
+    problems = []
+    widest = 0
+    for module in spares.modules:
+        for tie in spares.ties.get(module, {}).values():
+            nets = [iterm.getNet() for iterm in tie.getITerms() if iterm.isOutputSignal() and iterm.getNet()]
+            for net in nets:
+                fanout = sum(1 for iterm in net.getITerms() if iterm.isInputSignal())
+                widest = max(widest, fanout)
+                if fanout > SPARE_TIE_FANOUT:
+                    problems.append(f"tie net {net.getName()} has {fanout} pins, over {SPARE_TIE_FANOUT}")
+    names = {inst.getName() for inst in spares.all_cells}
+    for name in sorted(used_list - names):
+        problems.append(f"the used list names {name}, which is no spare cell")
+    for inst in spares.all_cells:
+        module = int(SPARE_CELL.match(inst.getName()).group(1))
+        connection = spares.connection(inst)
+        if connection:
+            if inst.getName() not in used_list:
+                problems.append(f"{connection}, and {inst.getName()} is not in the used list")
+            continue
+        if inst.getName() in used_list:
+            problems.append(f"{inst.getName()} is in the used list but still tied and open")
+        for iterm in inst.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+            if iterm.getNet() is None:
+                problems.append(f"{pin} is open")
+            elif spares.tie_module(iterm.getNet()) != module:
+                problems.append(f"{pin} is tied by module {spares.tie_module(iterm.getNet())}, not its own")
+    report.figure("spare_tie_widest_fanout", widest)
+    if problems:
+        more = f" and {len(problems) - 6} more" if len(problems) > 6 else ""
+        report.check("spare ties", False, "; ".join(problems[:6]) + more)
+    else:
+        listed = f"{len(used)} used, all listed" if used else "none used"
+        report.check("spare ties", True, f"{left} unused cells tied in their own modules, outputs open, tie fanout at "
+                     f"most {widest}; {listed}")
+
+
+def check_fill(report, block, stage):
+    fill = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith(("FILLER", "DECAP"))]
+    if not fill:
+        if STAGES.index(stage) >= STAGES.index("route"):
+            report.check("decap fill", False, f"no filler or decap cells at the routed {stage} stage")
+        else:
+            report.not_applicable("decap fill", f"not applicable at the {stage} stage, which comes before the fill")
+        return
+    decap_widths = [master.getWidth() for library in block.getDataBase().getLibs() for master in library.getMasters()
+                    if master.getName().startswith("DECAP")]
+    if not decap_widths:
+        report.check("decap fill", False, "the libraries hold no decap cell")
+        return
+    smallest = min(decap_widths)
+    scale = block.getDbUnitsPerMicron()
+
+    def area(insts):
+        return sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts) / scale / scale
+
+    decaps = [inst for inst in fill if inst.getMaster().getName().startswith("DECAP")]
+    fillers = [inst for inst in fill if inst.getMaster().getName().startswith("FILLER")]
+    decap_area, filler_area = area(decaps), area(fillers)
+    share = 100 * decap_area / (decap_area + filler_area)
+
+    # runs of abutting fillers along each row: fillers that the ECO or the
+    # timing fix put in place of removed fill may make up a run wide enough
+    # for a decap, a run of the route stage's own fillers may not
+    rows = {}
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() or not inst.isPlaced():
+            continue
+        box = inst.getBBox()
+        name = inst.getMaster().getName()
+        kind = ("replaced" if inst.getName().startswith(REPLACED_FILL) else "filler") if name.startswith("FILLER") \
+            else "cell"
+        rows.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), kind))
+    wide_runs = []
+    replaced_runs = 0
+    for y, cells in rows.items():
+        cells.sort()
+        runs = []
+        current = []
+        for x_min, x_max, kind in cells:
+            if current and (kind == "cell" or x_min != current[-1][1]):
+                runs.append(current)
+                current = []
+            if kind != "cell":
+                current.append((x_min, x_max, kind))
+        if current:
+            runs.append(current)
+        for run in runs:
+            if run[-1][1] - run[0][0] >= smallest and any(kind == "replaced" for _, _, kind in run):
+                replaced_runs += 1
+            plain_start = plain_end = None
+            for x_min, x_max, kind in run + [(None, None, "replaced")]:
+                if kind == "filler":
+                    plain_start = x_min if plain_start is None else plain_start
+                    plain_end = x_max
+                    continue
+                if plain_start is not None and plain_end - plain_start >= smallest:
+                    wide_runs.append((plain_start, y))
+                plain_start = None
+    report.figure("decap_area_um2", round(decap_area, 2))
+    report.figure("filler_area_um2", round(filler_area, 2))
+    report.figure("decap_share_of_fill_pct", round(share, 2))
+    report.figure("filler_runs_for_a_decap", len(wide_runs))
+    report.figure("replaced_fill_runs", replaced_runs)
+    problems = []
+    if not decaps:
+        problems.append("no decap cells")
+    if wide_runs:
+        x, y = wide_runs[0]
+        problems.append(f"{len(wide_runs)} runs of fillers wide enough for a {smallest / scale:.3f} um decap, "
+                        f"the first at ({x / scale:.3f}, {y / scale:.3f})")
+    summary = (f"decaps {decap_area:.1f} um2, {share:.1f}% of the {decap_area + filler_area:.1f} um2 of fill; "
+               f"{replaced_runs} runs of replaced fill")
+    report.check("decap fill", not problems, "; ".join(problems + [summary]))
+
+
 def check_top_outline(report, block):
     die = microns(block, block.getDieArea())
     width, height = die[2] - die[0], die[3] - die[1]
@@ -534,35 +872,61 @@ def check_top_outline(report, block):
     report.check("top outline", not problems, "; ".join(problems[:6]) or f"{width:.1f} x {height:.1f} um, channels at most {widest:.2f} um")
 
 
+def run_checks(level, floorplan, placed, stage, spare_base=None, used_list=frozenset()):
+    report = Report()
+    check_utilization(report, level, floorplan, placed)
+    check_slvt(report, placed)
+    check_macros(report, placed)
+    check_pins(report, level, placed)
+    check_layers(report, level, placed)
+    check_scan(report, placed)
+    if level == "top":
+        check_top_outline(report, placed)
+    check_spares(report, placed, stage, spare_base, used_list)
+    check_fill(report, placed, stage)
+    return report
+
+
+def read_used(path):
+    if path is None:
+        return frozenset()
+    if not os.path.isfile(path):
+        raise SystemExit(f"check: no used-spare list {path}")
+    with open(path) as handle:
+        return frozenset(line.strip() for line in handle if line.strip())
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
+    parser.add_argument("--stage", required=True, choices=STAGES, help="flow stage that wrote the placed DEF")
     parser.add_argument("--floorplan", required=True, help="DEF with the synthesized netlist, rows cut")
     parser.add_argument("--placed", required=True, help="DEF after scan stitching or later")
+    parser.add_argument("--spares-def", help="DEF of the spares stage, whose logic cells set the spare plan")
+    parser.add_argument("--used", help="spare cells that a metal-only ECO connected, one name a line")
     parser.add_argument("--json")
     options = parser.parse_args()
 
-    report = Report()
+    used_list = read_used(options.used)
     floorplan = load(options.floorplan)
     placed = load(options.placed)
-    check_utilization(report, options.level, floorplan, placed)
-    check_slvt(report, placed)
-    check_macros(report, placed)
-    check_pins(report, options.level, placed)
-    check_layers(report, options.level, placed)
-    check_scan(report, placed)
-    if options.level == "top":
-        check_top_outline(report, placed)
+    spare_base = None
+    if options.spares_def and STAGES.index(options.stage) > STAGES.index("spares"):
+        spare_base = load(options.spares_def)
+    report = run_checks(options.level, floorplan, placed, options.stage, spare_base, used_list)
 
+    tags = {True: "pass", False: "FAIL", None: "n/a "}
     for name, passed, detail in report.rows:
-        print(f"{'pass' if passed else 'FAIL'}  {name:20s} {detail}")
+        print(f"{tags[passed]}  {name:20s} {detail}")
     if options.json:
         with open(options.json, "w") as handle:
-            json.dump({"level": options.level, "figures": {key: float(value) for key, value in report.figures.items()},
-                       "checks": [{"name": name, "passed": bool(passed), "detail": detail}
+            json.dump({"level": options.level, "stage": options.stage,
+                       "figures": {key: float(value) for key, value in report.figures.items()},
+                       "checks": [{"name": name, "passed": passed, "detail": detail}
                                   for name, passed, detail in report.rows]}, handle, indent=2)
     failed = report.failed()
-    print(f"{len(report.rows) - len(failed)} passed, {len(failed)} failed")
+    skipped = sum(1 for row in report.rows if row[1] is None)
+    print(f"{len(report.rows) - len(failed) - skipped} passed, {len(failed)} failed, {skipped} not applicable")
     return 1 if failed else 0
 
 
