@@ -387,7 +387,8 @@ check: $(CHECK_STAGE)
 check_test: $(CHECK_STAGE)
 	@mkdir -p $(LEVEL_DIR)/check_test
 	@cd $(ROOT)/scripts && MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) $(OPENROAD_PYTHON) test_check_floorplan.py \
-	  --level $(LEVEL) --floorplan $(LEVEL_DIR)/pins.def --placed $(LEVEL_DIR)/$(CHECK_STAGE).def \
+	  --level $(LEVEL) --stage $(CHECK_STAGE) --floorplan $(LEVEL_DIR)/pins.def --placed $(LEVEL_DIR)/$(CHECK_STAGE).def \
+	  $(if $(filter $(CHECK_STAGE),$(SPARE_STAGES)),--spares-def $(LEVEL_DIR)/spares.def) \
 	  --out $(LEVEL_DIR)/check_test 2>&1 | grep -v '^\[INFO' ; exit $${PIPESTATUS[0]}
 
 # picture of the placed level, without the supply grid
