@@ -685,7 +685,8 @@ def check_spares(report, block, stage, base, used_list):
     report.figure("spare_cells_left", left)
     source = "at the spares stage" if base is not None or stage == "spares" else "in this layout"
     ties = sorted({len(found) for found in spares.ties.values()})
-    report.check("spares", not problems, "; ".join(problems[:6]) or
+    more = f" and {len(problems) - 6} more" if len(problems) > 6 else ""
+    report.check("spares", not problems, "; ".join(problems[:6]) + more if problems else
                  f"{len(spares.modules)} modules of {len(SPARE_MODULE)} cells and {'/'.join(map(str, ties))} ties "
                  f"({planned} planned for {logic} logic cells {source} at {SPARE_SHARE:g}%); "
                  f"{len(spares.all_cells)} placed, {len(used)} used, {left} left")
@@ -839,10 +840,10 @@ def check_fill(report, block, stage):
         problems.append("no decap cells")
     if wide_runs:
         x, y = wide_runs[0]
-        problems.append(f"{len(wide_runs)} runs of fillers wide enough for a {smallest / scale:.3f} um decap, "
+        problems.append(f"{len(wide_runs)} run{'s' if len(wide_runs) != 1 else ''} of fillers wide enough for a {smallest / scale:.3f} um decap, "
                         f"the first at ({x / scale:.3f}, {y / scale:.3f})")
     summary = (f"decaps {decap_area:.1f} um2, {share:.1f}% of the {decap_area + filler_area:.1f} um2 of fill; "
-               f"{replaced_runs} runs of replaced fill")
+               f"{replaced_runs} run{'s' if replaced_runs != 1 else ''} of replaced fill")
     report.check("decap fill", not problems, "; ".join(problems + [summary]))
 
 
