@@ -150,6 +150,8 @@ class NotApplicable(Exception):
 
 # settings of the check for the case at hand, reset before each case
 run = {}
+# logic cells of the spares stage, which set the plan past that stage
+plan = {}
 
 
 def spares_of(block):
@@ -238,7 +240,7 @@ def spread_geometry(block, spares):
     settings, problem = check.flow_settings()
     if problem:
         raise NotApplicable(problem)
-    planned = check.spare_plan(settings, len(check.logic_cells(block)))
+    planned = check.spare_plan(settings, plan["logic"] if "logic" in plan else len(check.logic_cells(block)))
     return check.spare_grid(block, settings, planned)
 
 
@@ -264,38 +266,53 @@ def grid_module_missing(block):
     return "spare spread"
 
 
-def decaps_replaced(block):
-    """Every decap swapped for fillers of the same width."""
+def replace_decaps(block, count=None, prefix=""):
+    """Decaps swapped for fillers of the same width, all of them or the first few."""
     decaps = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("DECAP")]
     if not decaps:
         raise NotApplicable("the base has no decaps")
     database = block.getDataBase()
-    for inst in decaps:
+    for inst in decaps[:count]:
         tag = inst.getMaster().getName().rsplit("_ASAP7_75t_", 1)[1]
         wide, narrow = database.findMaster(f"FILLER_ASAP7_75t_{tag}"), database.findMaster(f"FILLERxp5_ASAP7_75t_{tag}")
         x, y = inst.getLocation()
         end = x + inst.getMaster().getWidth()
         orient, name = inst.getOrient(), inst.getName()
         odb.dbInst_destroy(inst)
-        count = 0
+        index = 0
         while x < end:
             master = wide if end - x >= wide.getWidth() else narrow
-            filler = odb.dbInst_create(block, master, f"{name}_filler{count}")
+            filler = odb.dbInst_create(block, master, f"{prefix}{name}_filler{index}")
             filler.setOrient(orient)
             filler.setLocation(x, y)
             filler.setPlacementStatus("PLACED")
             x += master.getWidth()
-            count += 1
+            index += 1
     return "decap fill"
+
+
+def decaps_replaced(block):
+    return replace_decaps(block)
+
+
+def decap_gap_filled(block):
+    """One decap's sites closed by fillers of the route stage's own naming."""
+    return replace_decaps(block, count=1)
+
+
+def eco_fill_replaced(block):
+    """The same sites closed by fillers that an ECO put in place of removed fill, which the check must accept."""
+    return replace_decaps(block, count=1, prefix="ECO_FILLER_")
 
 
 MUTATIONS = [turn_macro, row_in_halo, pin_on_wrong_side, chain_on_first_stage, chain_too_long, mixed_clocks,
              too_much_slvt, routed_too_high, wire_too_high, spares_removed, flow_share_wrong, spare_input_untied,
-             tie_net_17_pins, spare_output_connected, dense_module_missing, grid_module_missing, decaps_replaced]
+             tie_net_17_pins, spare_output_connected, dense_module_missing, grid_module_missing, decaps_replaced,
+             decap_gap_filled]
 # the top has no starting utilization to crowd, and the partitions no outline of their own
 LEVEL_MUTATIONS = {"lane": [crowded_start], "codebook": [crowded_start], "top": [wide_channel]}
 # changes that the check must accept
-ACCEPTED = [listed_spare_used]
+ACCEPTED = [listed_spare_used, eco_fill_replaced]
 
 
 def main():
@@ -316,6 +333,8 @@ def main():
         base = check.load(options.spares_def) if later else None
         return check.run_checks(options.level, floorplan, placed, run["stage"], base, run["used"])
 
+    if later:
+        plan["logic"] = len(check.logic_cells(check.load(options.spares_def)))
     passed = failed = skipped = 0
     run.update(stage=options.stage, used=frozenset())
     report = checked(check.load(options.floorplan), check.load(options.placed))
