@@ -139,7 +139,7 @@ export STD_LIBS MACRO_LIBS STD_LEFS MACRO_LEFS DONT_USE SYNTH_DONT_USE BLACKBOXE
 
 SYNTH_DIR := $(LEVEL_DIR)/synth
 NETLIST := $(SYNTH_DIR)/netlist.v
-SHARED := $(FLOW_DIR)/Makefile $(FLOW_DIR)/load.tcl $(FLOW_DIR)/plan.py $(FLOW_DIR)/$(LEVEL).mk $(SDC)
+SHARED := $(FLOW_DIR)/load.tcl $(FLOW_DIR)/plan.py $(FLOW_DIR)/$(LEVEL).mk $(SDC)
 
 # a layout stage reads the database of the stage before and writes its own
 layout_run = INPUT_DB=$(if $(1),$(LEVEL_DIR)/$(1).odb) OUTPUT_DB=$(LEVEL_DIR)/$(2).odb \
@@ -391,12 +391,19 @@ handoff: abstract
 	@mkdir -p $(HANDOFF_DIR)
 	@$(call handoff_stage,a)
 
-# checks of the placed design against the floorplan and scan targets
+# checks of the placed design against the floorplan and scan targets. Past
+# the spares stage the spare plan counts that stage's logic cells, since the
+# clock tree and repair add cells after it; SPARES_USED names a list of the
+# spare cells that a metal-only change connected
 CHECK_STAGE ?= spares
+SPARES_USED ?=
+SPARE_STAGES := spares cts grt route fix final
+check_spares_options = $(if $(filter $(1),$(SPARE_STAGES)),--spares-def $(2)/spares.def) $(if $(SPARES_USED),--used $(SPARES_USED))
 .PHONY: check picture
 check: $(CHECK_STAGE)
 	@MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) $(OPENROAD_PYTHON) $(ROOT)/scripts/check_floorplan.py --level $(LEVEL) \
-	  --floorplan $(LEVEL_DIR)/pins.def --placed $(LEVEL_DIR)/$(CHECK_STAGE).def \
+	  --stage $(CHECK_STAGE) --floorplan $(LEVEL_DIR)/pins.def --placed $(LEVEL_DIR)/$(CHECK_STAGE).def \
+	  $(call check_spares_options,$(CHECK_STAGE),$(LEVEL_DIR)) \
 	  --json $(LEVEL_DIR)/$(CHECK_STAGE)/floorplan_check.json 2>&1 | grep -v '^\[INFO' ; exit $${PIPESTATUS[0]}
 
 # the floorplan check must fail on each of a set of bad inputs made from
@@ -405,7 +412,8 @@ check: $(CHECK_STAGE)
 check_test: $(CHECK_STAGE)
 	@mkdir -p $(LEVEL_DIR)/check_test
 	@cd $(ROOT)/scripts && MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) $(OPENROAD_PYTHON) test_check_floorplan.py \
-	  --level $(LEVEL) --floorplan $(LEVEL_DIR)/pins.def --placed $(LEVEL_DIR)/$(CHECK_STAGE).def \
+	  --level $(LEVEL) --stage $(CHECK_STAGE) --floorplan $(LEVEL_DIR)/pins.def --placed $(LEVEL_DIR)/$(CHECK_STAGE).def \
+	  $(if $(filter $(CHECK_STAGE),$(SPARE_STAGES)),--spares-def $(LEVEL_DIR)/spares.def) \
 	  --out $(LEVEL_DIR)/check_test 2>&1 | grep -v '^\[INFO' ; exit $${PIPESTATUS[0]}
 
 # picture of the placed level, without the supply grid
