@@ -18,12 +18,13 @@ signoff:
 	bash scripts/make_signoff.sh
 
 # views for chip integration of both revisions and both outlines, from the
-# routed levels, in build/handoff/revision_a/LEVEL and
-# build/handoff/revision_b/LEVEL, the compact outline's codebook and top as
-# codebook_compact and top_compact
-handoff: eco-sources
+# routed levels, in build/handoff/revision_a/LEVEL, revision_b/LEVEL and
+# revision_c/LEVEL (revision C: the lane and both tops), the compact
+# outline's codebook and top as codebook_compact and top_compact
+handoff: eco-sources metal-sources
 	$(MAKE) -C flow handoff-lane handoff-codebook handoff-top eco_handoff-lane eco_handoff-codebook eco_handoff-top \
-	  handoff-codebook_compact handoff-top_compact eco_handoff-codebook_compact eco_handoff-top_compact
+	  handoff-codebook_compact handoff-top_compact eco_handoff-codebook_compact eco_handoff-top_compact \
+	  metal_handoff-lane metal_handoff-top metal_handoff-top_compact
 
 model-test:
 	$(PYTHON) model/test_model.py

@@ -1246,8 +1246,9 @@ can be built:
 
 Every input of a spare cell, the flip-flop's ``CLK``, ``D``, ``SI`` and ``SE``
 included, is tied low, and every output is left open. The module has 28
-inputs, and each tie cell drives at most 16 of them, so the two ties carry 14
-each. A module is 6.10 um of row (1.65 um2).
+inputs, and a tie cell drives at most 16 of them, so the first tie carries 16
+and the second 12. The kit's tie cells have no load or fanout limit, and the
+tie nets are a few microns long. A module is 6.10 um of row (1.65 um2).
 
 A level gets ``ceil(0.015 * N / 12)`` modules, where ``N`` is its number of
 logic cells after detailed placement, so the spares are about 1.5% of its
@@ -1295,8 +1296,10 @@ repair neither sizes nor buffers them. The flip-flop is not, because the tree
 builder stops on a ``dont_touch`` register.
 
 A metal-only change may rewire M2 to M6 and the vias V1 to V5 in a
-partition, and M7 and V6 as well at the top. M1, V0 and everything below
-belong to the cells and stay with the base layers. A spare gate is used by
+partition, and M7 and V6 as well at the top. The router draws no M1 wire, and
+a V1 via's M1 enclosure lies inside the cell pin that it lands on, so the M1
+and V0 masks and everything below stay those of the cells, with the base
+layers. A spare gate is used by
 moving its inputs from the tie net onto logic nets and giving its output a
 net. A spare flip-flop joins a clock by moving ``CLK`` from the tie net onto
 the nearest leaf net of its clock's tree whose driver has room for one more
@@ -1306,10 +1309,14 @@ that fed the next member's ``SI``, and its ``QN`` drives that ``SI``. The
 flow's ECO stage makes these joins for new flip-flops, and a metal-only
 change makes the same ones on a spare.
 
-Revision C uses five cells of the lane module nearest the rate and count
-registers: ``NOR3x1``, ``XNOR2x1``, ``NOR2x1``, ``AOI21x1`` and ``INVx2``
-form the three rate classes from bits 6 to 4 of the next use count, and the
-twelve rate registers move onto them.
+Revision C uses seven spare cells of the two lane modules nearest the rate
+and count registers. ``NOR3x1``, ``XNOR2x1``, ``NOR2x1``, ``AOI21x1`` and
+``INVx2`` form the three rate classes from bits 6 to 4 of the next use count,
+and the twelve rate registers move onto them. The four copies of each rate
+bit span 82 um of the lane, so the two NOR outputs drive them through a
+``BUFx4`` each, the second from the next module. Unbuffered, those classes
+kept their setup margin at SS only up to about 23 fF of wire, against the
+15 fF that revision B's class nets carry.
 
 Decoupling capacitance
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -16,7 +16,7 @@ set tie_master [$db findMaster $::env(SPARE_TIE_CELL)]
 set tie_pins 0
 foreach master $module {
   foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+    if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
       incr tie_pins
     }
   }
@@ -231,13 +231,11 @@ foreach place $places {
   foreach master $module {
     set inst [place_spare $master spare_${index}_$cell $x $y]
     foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+      if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
       [$inst findITerm [$mterm getName]] connect [lindex $ties [expr {$pin / $::env(SPARE_TIE_FANOUT)}]]
       incr pin
     }
-    if {![$master isSequential]} {
-      $inst setDoNotTouch 1
-    }
+    $inst setDoNotTouch 1
     incr cell
   }
   foreach net $ties {

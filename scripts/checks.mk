@@ -4,12 +4,12 @@ include $(CHECKS_ROOT)/tools/checks.mk
 PYTHON ?= python3
 CHECKS_BUILD ?= $(CHECKS_ROOT)/build
 CHECKS_STAGE ?= detail
-# REVISION=b checks revision B's routed levels (CHECKS_STAGE=final), and
+# REVISION=b or c checks revision B's or C's routed levels (CHECKS_STAGE=final), and
 # OUTLINE=compact the compact outline's
 REVISION ?= a
 OUTLINE ?= frozen
 CHECKS_OPTIONS = --build $(CHECKS_BUILD) --stage $(CHECKS_STAGE)
-CHECKS_WORK = $(CHECKS_BUILD)/checks$(if $(filter-out frozen,$(OUTLINE)),/$(OUTLINE))$(if $(filter b,$(REVISION)),/revision_b)
+CHECKS_WORK = $(CHECKS_BUILD)/checks$(if $(filter-out frozen,$(OUTLINE)),/$(OUTLINE))$(if $(filter-out a,$(REVISION)),/revision_$(REVISION))
 
 .PHONY: scan-shift reset-x scan-shift-self-test reset-x-self-test checks-self-test checks-netlists
 

@@ -321,11 +321,13 @@ def directions_for(partitions):
 # the routed level's netlist leaves out taps and fillers
 # revision B's levels are the ECOs of revision A's, each in a folder of its
 # own; the compact outline's codebook and top have folders named with it, and
-# its lanes are the frozen outline's
+# its lanes are the frozen outline's. Revision C changes the lane in metal and
+# the tops take it, while its codebook is revision B's
 def level_folder(build, level, revision="a"):
     outline = os.environ.get("OUTLINE", "frozen")
     name = level if outline == "frozen" or level == "lane" else f"{level}_{outline}"
-    return Path(build) / "flow" / (f"{name}_eco" if revision == "b" else name)
+    suffix = {"a": "", "b": "_eco", "c": "_eco" if level == "codebook" else "_metal"}[revision]
+    return Path(build) / "flow" / f"{name}{suffix}"
 
 
 def stage_netlist(build, level, stage, revision="a"):
@@ -399,7 +401,7 @@ def check_options(work):
     parser.add_argument("--stage", default="detail")
     parser.add_argument("--work", default=work)
     parser.add_argument("--levels", nargs="+", default=["lane", "codebook", "top"])
-    parser.add_argument("--revision", choices=["a", "b"], default="a")
+    parser.add_argument("--revision", choices=["a", "b", "c"], default="a")
     parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=PATH",
                         help="a netlist to use in place of the stage's")
     add_simulator_arguments(parser)

@@ -1,29 +1,28 @@
 #!/usr/bin/env bash
-# Every level of both revisions and both outlines from its RTL to GDS,
-# revision B by the ECOs on revision A's routed levels, the sign-off
-# command's whole run at each level, and the project's own checks on the
-# routed levels. The compact outline's lanes are the frozen outline's. Each step runs
-# even when one before it failed, as far as its inputs exist; the summary
-# names every step that failed and the exit status is 1 if any did.
+# Every level of the three revisions and both outlines from its RTL to GDS,
+# revision B by the ECOs on revision A's routed levels and revision C by the
+# metal-only ECO on revision B's lane, the sign-off command's whole run at
+# each level, and the project's own checks on the routed levels. The compact
+# outline's lanes are the frozen outline's. Each step runs even when one
+# before it failed, as far as its inputs exist; the summary names every step
+# that failed and the exit status is 1 if any did.
 #
 #   SIGNOFF_FLAGS=--record   renews runs/signoff.csv from these runs
-#   THREADS=8                threads of each flow stage (part of each stage's inputs)
+#   THREADS=4                threads of each flow stage (part of each stage's inputs)
+#   JOBS=3                   steps side by side
 set -u
 cd "$(dirname "$0")/.."
 
-THREADS=${THREADS:-8}
+THREADS=${THREADS:-4}
+JOBS=${JOBS:-3}
 SIGNOFF_FLAGS=${SIGNOFF_FLAGS:-}
 BUILD=build
 LOGS=$BUILD/make_signoff
 mkdir -p "$LOGS"
 rm -f "$LOGS"/*.log "$LOGS"/summary.txt
 
-declare -a names=() results=()
-
 record() {
-  names+=("$1")
-  results+=("$2")
-  printf '%-24s %s\n' "$1" "$2" | tee -a "$LOGS/summary.txt"
+  printf '%-32s %s\n' "$1" "$2" | tee -a "$LOGS/summary.txt"
 }
 
 # a step passes when its command exits 0; its log keeps the whole output
@@ -39,6 +38,19 @@ step() {
   fi
 }
 
+# a step among others side by side, at most JOBS at once; settle waits for
+# all of them
+side_step() {
+  while [ "$(jobs -rp | wc -l)" -ge "$JOBS" ]; do
+    wait -n
+  done
+  step "$@" &
+}
+
+settle() {
+  wait
+}
+
 # the whole run passes only on the verdict SIGNOFF PASS; OPEN, PARTIAL and
 # FAIL all count as failed here
 signoff_level() {
@@ -51,68 +63,57 @@ signoff_level() {
   [ "$status" -eq 0 ] && [ "$verdict" = "SIGNOFF PASS" ]
 }
 
-# flow: the partitions to their views, then the tops on those views;
-# revision B's partitions by their ECOs, then its tops on their views
-step flow_partitions make -C flow THREADS="$THREADS" abstract-lane abstract-codebook abstract-codebook_compact
-step flow_top make -C flow THREADS="$THREADS" gds-top gds-top_compact
+# flow: each partition through its revisions, then each top on the views
 step eco_sources make eco-sources
-step flow_eco_partitions make -C flow THREADS="$THREADS" eco_abstract-lane eco_abstract-codebook eco_abstract-codebook_compact
-step flow_eco_top make -C flow THREADS="$THREADS" eco_gds-top eco_gds-top_compact
+step metal_sources make metal-sources
+side_step flow_lane make -C flow THREADS="$THREADS" abstract-lane eco_abstract-lane metal_abstract-lane
+side_step flow_codebook make -C flow THREADS="$THREADS" abstract-codebook eco_abstract-codebook
+side_step flow_codebook_compact make -C flow THREADS="$THREADS" abstract-codebook_compact eco_abstract-codebook_compact
+settle
+side_step flow_top make -C flow THREADS="$THREADS" gds-top eco_gds-top metal_gds-top
+side_step flow_top_compact make -C flow THREADS="$THREADS" gds-top_compact eco_gds-top_compact metal_gds-top_compact
+settle
 
-# floorplan and scan targets on the routed levels
+# floorplan, scan and spare targets on the routed levels
 for level in lane codebook top codebook_compact top_compact; do
-  step "floorplan_$level" make -C flow THREADS="$THREADS" "check-$level" CHECK_STAGE=final
-  step "floorplan_${level}_eco" make -C flow THREADS="$THREADS" "eco_check-$level"
+  side_step "floorplan_$level" make -C flow THREADS="$THREADS" "check-$level" CHECK_STAGE=final
+  side_step "floorplan_${level}_eco" make -C flow THREADS="$THREADS" "eco_check-$level"
 done
+for level in lane top top_compact; do
+  side_step "floorplan_${level}_metal" make -C flow THREADS="$THREADS" "metal_check-$level"
+done
+settle
 
-# whole sign-off runs of a revision: the partitions side by side, then each
-# top, which reads its partitions' views and layouts
-signoff_revision() {
-  local suffix=$1
-  local level
-  for level in vqd_lane vqd_codebook vqd_codebook_compact; do
-    ( step "signoff_$level$suffix" signoff_level "$level$suffix" ) > "$LOGS/step_$level$suffix.out" &
-  done
-  wait
-  for level in vqd_lane vqd_codebook vqd_codebook_compact; do
-    cat "$LOGS/step_$level$suffix.out"
-    while read -r name result; do
-      names+=("$name")
-      results+=("$result")
-    done < <(grep -E '^signoff_' "$LOGS/step_$level$suffix.out" | sed -E 's/^(\S+)\s+(.*)$/\1 \2/')
-  done
-  step "signoff_vqd_top$suffix" signoff_level "vqd_top$suffix"
-  step "signoff_vqd_top_compact$suffix" signoff_level "vqd_top_compact$suffix"
-}
-signoff_revision ""
-signoff_revision _eco
+# whole sign-off runs, the tops first since they take longest
+for level in vqd_top vqd_top_compact vqd_top_eco vqd_top_compact_eco vqd_top_metal vqd_top_compact_metal \
+  vqd_lane vqd_codebook vqd_codebook_compact vqd_lane_eco vqd_codebook_eco vqd_codebook_compact_eco vqd_lane_metal; do
+  side_step "signoff_$level" signoff_level "$level"
+done
+settle
 
 # own checks on the routed netlists and the sign-off runs of each revision
 # and outline
 for outline in frozen compact; do
   tag=${outline/frozen/}
   tag=${tag:+_$tag}
-  for revision in a b; do
-    step "scan_shift${tag}_$revision" make scan-shift CHECKS_STAGE=final REVISION=$revision OUTLINE=$outline
-    step "reset_x${tag}_$revision" make reset-x CHECKS_STAGE=final REVISION=$revision OUTLINE=$outline
-    step "flat_timing${tag}_$revision" make flat-timing REVISION=$revision OUTLINE=$outline
-    step "ir_split${tag}_$revision" make ir-split REVISION=$revision OUTLINE=$outline
+  for revision in a b c; do
+    side_step "scan_shift${tag}_$revision" make scan-shift CHECKS_STAGE=final REVISION=$revision OUTLINE=$outline
+    side_step "reset_x${tag}_$revision" make reset-x CHECKS_STAGE=final REVISION=$revision OUTLINE=$outline
+    side_step "flat_timing${tag}_$revision" make flat-timing REVISION=$revision OUTLINE=$outline
+    side_step "ir_split${tag}_$revision" make ir-split REVISION=$revision OUTLINE=$outline
   done
 done
+settle
 
 # each own check fails on bad copies of these netlists and runs
-step checks_self_test make checks-self-test CHECKS_STAGE=final
-step signoff_checks_self_test make signoff-checks-self-test
+side_step checks_self_test make checks-self-test CHECKS_STAGE=final
+side_step signoff_checks_self_test make signoff-checks-self-test
 
-# hand-off views of both revisions
-step handoff make handoff THREADS="$THREADS"
+# hand-off views of the three revisions
+side_step handoff make handoff THREADS="$THREADS"
+settle
 
-failed=0
-for result in "${results[@]}"; do
-  case $result in
-    pass*) ;;
-    *) failed=$((failed + 1)) ;;
-  esac
-done
-echo "make signoff: ${#results[@]} steps, $((${#results[@]} - failed)) passed, $failed failed (summary in $LOGS/summary.txt)"
+steps=$(wc -l < "$LOGS/summary.txt")
+failed=$(awk '$2 != "pass"' "$LOGS/summary.txt" | wc -l)
+echo "make signoff: $steps steps, $((steps - failed)) passed, $failed failed (summary in $LOGS/summary.txt)"
 [ "$failed" -eq 0 ]

@@ -110,7 +110,7 @@ step own_checks_self_test make checks-self-test
 
 # constraints and taps of every level of both outlines on its placed design
 for level in lane codebook top codebook_compact top_compact; do
-  background_step "early_vqd_$level" signoff_step "build/signoff-ci/early/vqd_$level" "signoff/vqd_$level.toml" --early "build/flow/$level/detail.def"
+  background_step "early_vqd_$level" signoff_step "build/signoff-ci/early/vqd_$level" "signoff/vqd_$level.toml" --early "build/flow/$level/spares.def"
 done
 wait
 for level in lane codebook top codebook_compact top_compact; do

@@ -4,14 +4,17 @@ PYTHON ?= python3
 SIGNOFF_RUNS ?= $(SIGNOFF_CHECKS_ROOT)/build/signoff
 FLAT_BUILD ?= $(SIGNOFF_CHECKS_ROOT)/build/flat
 
-# REVISION=b takes revision B's runs, each level's under its _eco name, and
+# REVISION=b takes revision B's runs, each level's under its _eco name,
+# REVISION=c revision C's, the lane and top under _metal and the codebook
+# under _eco, and
 # OUTLINE=compact the compact outline's top and codebook, under their
 # _compact names
 REVISION ?= a
 OUTLINE ?= frozen
-run_name = $(1)$(if $(and $(filter-out frozen,$(OUTLINE)),$(filter-out vqd_lane,$(1))),_$(OUTLINE))$(if $(filter b,$(REVISION)),_eco)
+revision_suffix = $(if $(filter b,$(REVISION)),_eco,$(if $(filter c,$(REVISION)),$(if $(filter vqd_codebook,$(1)),_eco,_metal)))
+run_name = $(1)$(if $(and $(filter-out frozen,$(OUTLINE)),$(filter-out vqd_lane,$(1))),_$(OUTLINE))$(call revision_suffix,$(1))
 REVISION_RUNS = $(foreach level,vqd_top vqd_lane vqd_codebook,$(if $(filter-out $(level),$(call run_name,$(level))),--run $(level)=$(SIGNOFF_RUNS)/$(call run_name,$(level))))
-REVISION_WORK = $(FLAT_BUILD)$(if $(filter-out frozen,$(OUTLINE)),/$(OUTLINE))$(if $(filter b,$(REVISION)),/revision_b)
+REVISION_WORK = $(FLAT_BUILD)$(if $(filter-out frozen,$(OUTLINE)),/$(OUTLINE))$(if $(filter-out a,$(REVISION)),/revision_$(REVISION))
 
 .PHONY: flat-timing ir-split flat-timing-self-test ir-split-self-test signoff-checks-self-test
 

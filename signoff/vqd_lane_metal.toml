@@ -19,3 +19,34 @@ to_ns = "steady_end_ns"
 what = "unread_input"
 names = ["cfg_rate"]
 reason = "revision C ignores the configured rate as revision B does, and keeps revision A's ports"
+
+# revision C's RTL through the same synthesis, which equiv holds the routed
+# lane to
+[files]
+synth = "build/flow/lane_metal/synth/netlist.v"
+def = "build/flow/lane_metal/final.def"
+gds = "build/flow/lane_metal/final.gds"
+
+# A metal-only change on revision B's routed lane: the cells and fill stay,
+# and so does V0. M2 to M6 and the vias V1 to V5 may change; M1 is not held,
+# because each V1 via brings its own M1 enclosure, which the check counts
+[frozen]
+start = "build/flow/lane_eco/final.def"
+keep = ["ports", "placement", "base_layers", "pins", "outline"]
+layers = ["V0"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0

@@ -13,3 +13,39 @@ model = ["models/fakeram_256x128.sv"]
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# the top's RTL is revision A's, so its synthesized netlist is too
+[files]
+synth = "build/flow/top_compact/synth/netlist.v"
+def = "build/flow/top_compact_metal/final.def"
+gds = "build/flow/top_compact_metal/final.gds"
+
+# revision C's lane and revision B's codebook, placed as blocks
+[[macro]]
+name = "vqd_lane"
+lef = "build/flow/lane_metal/abstract/vqd_lane.lef"
+gds = "build/flow/lane_metal/final.gds"
+lib = { slow = "build/flow/lane_metal/abstract/vqd_lane_slow.lib", typical = "build/flow/lane_metal/abstract/vqd_lane_typical.lib", fast = "build/flow/lane_metal/abstract/vqd_lane_fast.lib" }
+
+[[macro]]
+name = "vqd_codebook"
+lef = "build/flow/codebook_compact_eco/abstract/vqd_codebook.lef"
+gds = "build/flow/codebook_compact_eco/final.gds"
+lib = { slow = "build/flow/codebook_compact_eco/abstract/vqd_codebook_slow.lib", typical = "build/flow/codebook_compact_eco/abstract/vqd_codebook_typical.lib", fast = "build/flow/codebook_compact_eco/abstract/vqd_codebook_fast.lib" }
+
+# the top takes revision C's lane views with no edit of its own
+[frozen]
+start = "build/flow/top_compact_eco/final.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "outline"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
