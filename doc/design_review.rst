@@ -8,7 +8,10 @@ DR-13 come from the first review. Rows DR-14 to DR-18 come from a second
 reading of the plan and the requirements, after the first fixes. Rows DR-19
 to DR-33 come from a review of the compact outline's plan (specification,
 "Compact outline") against the requirements, before its layout; a row whose
-fix is "none" was found to hold, and its run shows it. Bench runs
+fix is "none" was found to hold, and its run shows it. Rows DR-34 to DR-43
+come from a review of the spare-cell and decap plan and of revision C
+(specification, "Spare cells", "Decoupling capacitance" and "Adaptation
+shift in revision C"), made on the lane's first build with spares. Bench runs
 are named by their plusargs in ``design.json``.
 
 .. list-table::
@@ -248,3 +251,53 @@ are named by their plusargs in ``design.json``.
      - The outline table still described the compact outline with 38.9 um lanes and 7.6 um channels, and gave two areas for the crossbar and queues.
      - The table now points to the compact outline as built, and the specification gives the queues' measured register area once.
      - Specification, "Floorplan" and "Compact outline".
+   * - DR-34
+     - moderate
+     - The spare flip-flops' ``CLK`` pins were left open in the first build, since only pins of signal type were tied, and the tie nets carried 16 and 11 pins; a floating clock input can draw crowbar current.
+     - The spares stage ties clock pins too; the first tie carries 16 inputs and the second 12, as the specification now states. The floorplan check fails an open spare input.
+     - Floorplan check (``spare ties``) and its self-test case "one spare input untied".
+   * - DR-35
+     - moderate
+     - Revision C's class nets had no wire budget: at SS, NOR3 and NOR2 outputs driving four rate registers over 82 um kept margin only up to about 23 fF of wire (class 1 failed by 16.8 ps at 25 fF), against 15 fF on revision B's class nets.
+     - Both NOR outputs drive the registers through a spare ``BUFx4`` each, the second from the next module (modelled: at least 29.8 ps of slack at 35 fF).
+     - Revision C's lane, final stage timing at SS and the sign-off run of ``vqd_lane_metal``.
+   * - DR-36
+     - minor
+     - The spare flip-flops came out as ``SDFHx1_ASAP7_75t_R`` after the spares stage, against the LVT module of the plan, because they were left free for the tree builder and a later repair swapped their threshold.
+     - The spare flip-flops are ``dont_touch`` as well; their clock is tied, so the tree builder never reaches them.
+     - Floorplan check (``spares``), which counts masters.
+   * - DR-37
+     - minor
+     - The claim that M1 stays with the base layers was untested, and the router's V1 vias bring M1 enclosures, so a frozen check that holds M1 counts 12 changes in revision C.
+     - The specification says that the M1 mask stays because each enclosure lies inside a cell pin; ``vqd_lane_metal`` holds V0 only, with placement and base layers. A mask comparison of M1 between revisions B and C was not made.
+     - ``signoff run signoff/vqd_lane_metal.toml`` (frozen); the M1 mask comparison is open.
+   * - DR-38
+     - none
+     - Hold on a spare-fed path at FF: revision C modelled at FF keeps at least 144 ps of hold slack on the twelve rate registers.
+     - None.
+     - Revision C's lane, final stage timing at FF.
+   * - DR-39
+     - none
+     - Tie fanout: the kit's ``TIELOx1`` has no load, fanout or timing limit, and the tie nets stay within a module; unused outputs have no net.
+     - None.
+     - Sign-off ``electrical`` at every level.
+   * - DR-40
+     - none
+     - Spare flip-flops are in neither the RTL nor the synthesized netlist, feed nothing and are on no chain.
+     - None; the scan check leaves spare flip-flops out of the chain count.
+     - Sign-off ``equiv``, ``rtl`` and ``structure``; floorplan check (``scan chains``).
+   * - DR-41
+     - none
+     - The decaps have no Liberty view, so the power figure counts none of their leakage. By SPICE on the kit's netlists the lane's 1,700 um2 of decaps leak about 0.1 uW, far below the figure's resolution.
+     - None; the leakage is estimated beside the power figure.
+     - ``make decap-leakage``.
+   * - DR-42
+     - none
+     - Room for revision B's cells: the ECO removes the fill and puts it back around its cells, so decap sites are free to it; the lane's revision B added 75 cells and left 1,700 um2 of decap.
+     - None.
+     - Revision B's ECO stage at every partition.
+   * - DR-43
+     - none
+     - The module counts (16 for the lane, 26 and 27 for the codebooks, 17 for the tops) and areas follow from the formula, and every module stays within 3.5 x 4.3 um.
+     - None.
+     - Floorplan check (``spares``) at every level.

@@ -9,9 +9,10 @@ specification (Geyserite-VQD specification).
 Views
 -----
 
-``make handoff`` writes the views of each level of both revisions from its
-routed database into ``build/handoff/revision_a/LEVEL/`` and
-``build/handoff/revision_b/LEVEL/`` (``lane``, ``codebook``, ``top``).
+``make handoff`` writes the views of each level of the three revisions from
+its routed database into ``build/handoff/revision_a/LEVEL/``,
+``build/handoff/revision_b/LEVEL/`` (``lane``, ``codebook``, ``top``) and
+``build/handoff/revision_c/LEVEL/`` (``lane``, ``top``).
 Revision A is the design as first signed off, and revision B is revision A
 with both late changes, made as ECOs on revision A's routed partitions. The
 top of revision B is revision A's routed top on the revision B partitions'
@@ -28,7 +29,8 @@ views. Each revision's folders hold:
    * - ``NAME.lef``
      - the level's abstract: pins, supply pins and routing obstructions
    * - ``NAME.v``
-     - the routed netlist, without taps and fillers
+     - the routed netlist, without taps, fillers and decaps; spare cells
+       are in it, tied
    * - ``NAME_slow.lib``, ``NAME_fast.lib``, ``NAME_typical.lib``
      - timing models at SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT
    * - ``NAME_slow.spef``, ``NAME_fast.spef``, ``NAME_typical.spef``
@@ -43,6 +45,31 @@ partitions' files are those that the top of the same revision was built on.
 The two revisions have the same outline, pins, LEF views, power grid and
 clock ports, so either top drops into the same place in the chip. Their
 GDS, netlists, timing models and parasitics differ.
+
+Revision C
+~~~~~~~~~~
+
+Revision C is revision B with the lanes' adaptation shift stepped at 16 and
+48 uses instead of 8 and 64 (specification, "Adaptation shift in revision
+C"). It was made as a metal-only change on revision B's routed lane: seven
+spare cells of the lane's spare modules were rewired, and twelve nets were
+routed again on M2 to M6. No cell or fill cell was added, removed, resized or
+moved, so revision B's base layers serve revision C unchanged. The codebook
+is revision B's, and each top is revision B's routed top on revision C's lane
+views. ``make handoff`` writes revision C's views into
+``build/handoff/revision_c/LEVEL/`` for ``lane``, ``top`` and
+``top_compact``; a chip of revision C takes the codebook files of revision B.
+
+Every level carries spare modules of twelve tied cells (a scan flip-flop,
+NAND, NOR, AOI, OAI, XNOR, inverters and a buffer) at about 1.5% of its
+cells, and decap cells in the fill (specification, "Spare cells" and
+"Decoupling capacitance"). A later logic change is made on this base in the
+same way as revision C: the change is mapped by hand onto spare cells near
+the logic it alters, their inputs leave the tie nets, the nets whose pins
+changed are routed again on M2 to M6 (M7 at the top), and sign-off's frozen
+check holds placement and base layers to the revision that it starts from.
+A spare flip-flop joins a clock leaf with room for one more sink and the
+nearest scan chain in metal, as the specification states.
 
 Compact outline
 ~~~~~~~~~~~~~~~

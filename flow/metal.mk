@@ -38,7 +38,7 @@ rev_view_inputs.c = $(METAL_LIBS) $(METAL_FAST_LIBS)
 rev_abstract_inputs.c = $(METAL_LIBS) $(METAL_FAST_LIBS) $(METAL_TYPICAL_LIBS)
 rev_abstract_variables.c =
 
-.PHONY: metal_partitions metal_synth metal metal_final metal_gds metal_abstract metal_handoff metal_check metal_equivalence
+.PHONY: metal_partitions metal_synth metal metal_final metal_gds metal_abstract metal_handoff metal_check metal_equivalence metal_masks
 
 # a top takes the revision C lane and the revision B codebook
 metal_partitions:
@@ -111,3 +111,9 @@ metal_equivalence: private SYNTH_DIR := $(METAL_DIR)/synth
 metal_equivalence: private RTL_FILES := $(METAL_RTL_FILES)
 metal_equivalence: metal_final
 	@$(call EQUIVALENCE_RUN,$(METAL_DIR)/final.v)
+
+# every mask below the layers that a metal-only change may redraw is
+# revision B's, shape for shape
+metal_masks: metal_gds eco_gds
+	@$(PYTHON_EXE) $(ROOT)/scripts/base_masks.py --start $(ECO_DIR)/final.gds --changed $(METAL_DIR)/final.gds \
+	  --top $(TOP) --kind $(if $(partition_macros),top,partition)

@@ -81,6 +81,7 @@ for level in lane codebook top codebook_compact top_compact; do
 done
 for level in lane top top_compact; do
   side_step "floorplan_${level}_metal" make -C flow THREADS="$THREADS" "metal_check-$level"
+  side_step "base_masks_${level}_metal" make -C flow THREADS="$THREADS" "metal_masks-$level"
 done
 settle
 

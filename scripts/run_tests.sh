@@ -57,40 +57,47 @@ collect() {
 
 levels="vqd_lane vqd_codebook vqd_top"
 
-# model and generated cases
-step model_tests make model-test
-step cases_current make cases-check
-
-# revision B's sources, the frozen RTL and testbench with the ECO patches
+# revision B's sources, the frozen RTL and testbench with the ECO patches,
+# and revision C's, revision B's with the lanes' shift steps and their bench
+# patch
 step eco_sources make eco-sources
-
-# revision C's sources, revision B's with the lanes' shift steps and their bench patch
 step metal_sources make metal-sources
 
-# function at every level, the three levels side by side, and revisions B
-# and C at the top beside them
+# The model, the generated cases and the function at every level run side
+# by side, with revisions B and C at the top beside them, while the main
+# partition's flow runs through global placement and scan to its checks and
+# its equivalence with the RTL
+background_step model_tests make model-test
+background_step cases_current make cases-check
 for level in $levels; do
   background_step "bench_$level" signoff_step "build/signoff-ci/bench/$level" "signoff/$level.toml" --only lock,design,bench,coverage,mutants
 done
 background_step bench_vqd_top_eco signoff_step build/signoff-ci/bench/vqd_top_eco signoff/vqd_top_eco.toml --only lock,design,bench
 background_step bench_vqd_top_metal signoff_step build/signoff-ci/bench/vqd_top_metal signoff/vqd_top_metal.toml --only lock,design,bench
+step lane_flow make -C flow ci-lane THREADS=8
+step lane_equivalence make -C flow equivalence-lane THREADS=8
 wait
+for name in model_tests cases_current; do
+  collect "$name"
+done
 for level in $levels vqd_top_eco vqd_top_metal; do
   collect "bench_$level"
 done
 
-# the main partition's flow through global placement and scan, its checks, and its equivalence with the RTL
-step lane_flow make -C flow ci-lane THREADS=8
-step lane_equivalence make -C flow equivalence-lane THREADS=8
-
 # every level of both outlines through detailed placement, held to the
 # floorplan and scan targets. A top places on its partitions' routed views:
 # the lane, which both outlines share, is routed to its views first, then
-# each outline's codebook and top run side by side
-for level in lane codebook codebook_compact; do
-  step "placement_$level" make -C flow "check-$level" THREADS=8
+# each outline's codebook and top run side by side; the codebooks place
+# beside the lane's route
+step placement_lane make -C flow check-lane THREADS=8
+for level in codebook codebook_compact; do
+  background_step "placement_$level" make -C flow "check-$level" THREADS=8
 done
 step lane_views make -C flow abstract-lane THREADS=8
+wait
+for level in codebook codebook_compact; do
+  collect "placement_$level"
+done
 for level in top top_compact; do
   background_step "placement_$level" make -C flow "check-$level" THREADS=8
 done

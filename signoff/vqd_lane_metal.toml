@@ -1,5 +1,8 @@
 include = ["signoff/vqd_lane.limits.toml", "signoff/vqd_lane.timing.toml"]
 design = "designs/vqd_lane_metal.json"
+# the routed lane descends from revision A's synthesis through two ECOs, and
+# its proof against revision C's own synthesis needs the longer budget
+patience = 3
 
 [[macro]]
 name = "fakeregfile_128x64"
