@@ -269,8 +269,8 @@ are named by their plusargs in ``design.json``.
    * - DR-37
      - minor
      - The claim that M1 stays with the base layers was untested, and the router's V1 vias bring M1 enclosures, so a frozen check that holds M1 counts 12 changes in revision C.
-     - The specification says that the M1 mask stays because each enclosure lies inside a cell pin; ``vqd_lane_metal`` holds V0 only, with placement and base layers. A mask comparison of M1 between revisions B and C was not made.
-     - ``signoff run signoff/vqd_lane_metal.toml`` (frozen); the M1 mask comparison is open.
+     - The specification says that the M1 mask stays because each enclosure lies inside a cell pin; ``vqd_lane_metal`` holds V0, with placement and base layers, and an own check compares every GDS layer below M2 between revisions B and C after merging shapes.
+     - ``signoff run signoff/vqd_lane_metal.toml`` (frozen); ``make -C flow metal_masks-lane`` (19 of 19 base layers unchanged).
    * - DR-38
      - none
      - Hold on a spare-fed path at FF: revision C modelled at FF keeps at least 144 ps of hold slack on the twelve rate registers.
