@@ -6,7 +6,7 @@ include scripts/checks.mk
 include scripts/signoff_checks.mk
 include scripts/mutant_proofs.mk
 
-.PHONY: test model-test cases cases-check bench mutants model picture signoff handoff eco-sources metal-sources
+.PHONY: test model-test cases cases-check bench mutants model picture signoff handoff eco-sources metal-sources decap-leakage
 
 # everything that CI runs
 test:
@@ -39,6 +39,12 @@ cases-check:
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases-check
 	$(PYTHON) model/gen_cases.py --revision b --out $(BUILD)/cases-check/revision_b
 	diff -r tests/cases $(BUILD)/cases-check
+
+# the decap cells' leakage, which the Liberty files lack, against the
+# committed figures
+decap-leakage:
+	$(PYTHON) scripts/decap_leakage.py $(BUILD)/decap_leakage.csv --work $(BUILD)/decap_leakage
+	diff runs/decap_leakage.csv $(BUILD)/decap_leakage.csv
 
 bench:
 	for level in $(LEVELS); do \
