@@ -48,9 +48,10 @@ puts "eco: the edit adds [llength $added] cells and removes [llength [removed_ce
 set added [swap_scan_twins $added]
 seed_places $added
 set chains [trace_chains]
-foreach flop $added {
-  if {![string match SDFH* [[$flop getMaster] getName]]} continue
-  join_clock_leaf $flop
+set flops [lmap inst $added {expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+measure_clock_leaves $flops
+hang_new_flops
+foreach flop $flops {
   if {[[$flop findITerm SE] getNet] eq "NULL"} {
     join_scan_enable $flop
   }
@@ -65,6 +66,7 @@ set routed_cells $start_cells
 set routed_nets $start_nets
 set rerouted {}
 place_changes
+hang_new_flops
 route_changes
 
 # setup and hold repair on extracted wires

@@ -205,36 +205,115 @@ proc distance {from to} {
   expr {abs([$a xCenter] - [$b xCenter]) + abs([$a yCenter] - [$b yCenter])}
 }
 
-# a new flip-flop hangs on the leaf of its gate's tree whose buffer is nearest
+# clock wire capacitance in fF a database unit
+proc clock_wire_load {} {
+  expr {[est::wire_clk_capacitance [sta::cmd_scene]] * 1e9 / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc pin_load {iterm} {
+  set pin [lindex [get_lib_pins */[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]] 0]
+  expr {$pin eq "" ? 0.0 : [get_property $pin capacitance]}
+}
+
+# new flip-flops of the edit, none in the fix stage
+set new_flops {}
+
+# The load in fF of each leaf of the new flip-flops' trees, with the new
+# flip-flops off their leaves: pin capacitance and the routed wire at the
+# clock wire's capacitance. The extractor can't serve here, since the edit's
+# nets still carry revision A's wires; on the compact codebook's leaves this
+# wire load came within 1.1 fF of the final stage's extraction.
+proc measure_clock_leaves {flops} {
+  global new_flops clock_nets start_loads
+  set new_flops $flops
+  set clock_nets {}
+  foreach flop $flops {
+    set clock [$flop findITerm CLK]
+    if {[$clock getNet] eq "NULL"} {
+      error "eco: [$flop getName] has no clock"
+    }
+    dict set clock_nets [$flop getName] [$clock getNet]
+    $clock disconnect
+  }
+  set wire_load [clock_wire_load]
+  set start_loads {}
+  foreach net [lsort -unique [dict values $clock_nets]] {
+    foreach leaf [clock_leaf_nets $net] {
+      set load 0.0
+      foreach iterm [$leaf getITerms] {
+        if {![$iterm isOutputSignal]} {
+          set load [expr {$load + [pin_load $iterm]}]
+        }
+      }
+      if {[$leaf getWire] ne "NULL"} {
+        set load [expr {$load + [[$leaf getWire] getLength] * $wire_load}]
+      }
+      dict set start_loads [$leaf getName] $load
+    }
+  }
+}
+
+# The new flip-flops hang on their leaves again from the start's loads,
+# after each placement too: legalization and repair move and resize them,
+# and at the compact codebook they ended up to 47 um from the leaf buffer
+# that their first places had chosen
+proc hang_new_flops {} {
+  global new_flops start_loads leaf_loads
+  set leaf_loads $start_loads
+  foreach flop $new_flops {
+    set clock [$flop findITerm CLK]
+    if {[$clock getNet] ne "NULL"} {
+      $clock disconnect
+    }
+  }
+  foreach flop $new_flops {
+    join_clock_leaf $flop
+  }
+}
+
+# A new flip-flop hangs on the nearest leaf of its gate's tree that has room
+# for it: its clock pin and a wire from the leaf's nearest pin may not take
+# the leaf's load past that of the tree's largest leaf. Eight new flip-flops
+# on the one nearest leaf took the compact codebook's clock pins from 33 to
+# 55 ps at TT, against a limit of 60.
 proc join_clock_leaf {flop} {
+  global clock_nets leaf_loads
   set clock [$flop findITerm CLK]
-  set net [$clock getNet]
-  if {$net eq "NULL"} {
-    error "eco: [$flop getName] has no clock"
-  }
-  set leaves [clock_leaf_nets $net]
-  if {$net in $leaves} {
-    return
-  }
-  set best ""
+  set leaves [clock_leaf_nets [dict get $clock_nets [$flop getName]]]
+  set bound [tcl::mathfunc::max {*}[lmap leaf $leaves {dict get $leaf_loads [$leaf getName]}]]
+  set pin_load [pin_load $clock]
+  set wire_load [clock_wire_load]
+  set candidates {}
   foreach leaf $leaves {
     set driver [driver_of $leaf]
     if {$driver eq ""} continue
-    set leaf_distance [distance $driver $flop]
-    if {$best eq "" || $leaf_distance < $best_distance} {
-      set best $leaf
-      set best_distance $leaf_distance
+    set reach [distance $driver $flop]
+    foreach iterm [$leaf getITerms] {
+      set reach [expr {min($reach, [distance [$iterm getInst] $flop])}]
+    }
+    set load [dict get $leaf_loads [$leaf getName]]
+    lappend candidates [list [distance $driver $flop] $leaf $load [expr {$load + $pin_load + $reach * $wire_load}]]
+  }
+  if {![llength $candidates]} {
+    error "eco: [$flop getName] finds no clock leaf"
+  }
+  set choice ""
+  foreach candidate [lsort -real -index 0 $candidates] {
+    if {[lindex $candidate 3] <= $bound} {
+      set choice $candidate
+      break
     }
   }
-  if {$best eq ""} {
-    error "eco: [$flop getName] finds no clock leaf below [$net getName]"
+  if {$choice eq ""} {
+    set choice [lindex [lsort -real -index 3 $candidates] 0]
+    puts "eco: warning: no leaf has room for [$flop getName], which takes the least loaded one"
   }
-  if {$best ne $net} {
-    $clock disconnect
-    $clock connect $best
-  }
+  lassign $choice leaf_distance best before after
+  $clock connect $best
+  dict set leaf_loads [$best getName] $after
   set units [[ord::get_db_block] getDbUnitsPerMicron]
-  puts "eco: [$flop getName] clocked from [$best getName], [format %.1f [expr {$best_distance / double($units)}]] um from its buffer"
+  puts "eco: [$flop getName] clocked from [$best getName], [format %.1f [expr {$leaf_distance / double($units)}]] um from its buffer,\
+    load [format %.1f $before] fF before and [format %.1f $after] fF after, bound [format %.1f $bound] fF"
 }
 
 # SE joins the net of the scan enable tree, of scan_en's polarity, whose
@@ -608,6 +687,7 @@ proc repair_rounds {setup_aim hold_aim} {
     buffer_bare_inputs
     undo_repair_moves
     place_changes
+    hang_new_flops
     route_changes
   }
 }
