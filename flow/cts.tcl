@@ -68,6 +68,8 @@ dict for {name pins} $srams {
 
 # a buffer at every data port, so that no port meets logic directly
 buffer_ports -inputs -outputs
+source $::env(FLOW_DIR)/port_buffers.tcl
+keep_port_buffers
 detailed_placement
 
 # port budgets follow the built tree, so the constraints are read again
@@ -85,8 +87,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
 # hold to the margin alone, as at global routing
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
-source $::env(FLOW_DIR)/port_buffers.tcl
-buffer_bare_inputs
+check_port_buffers
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -627,12 +627,16 @@ proc route_changes {} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    # a port net, kept from repair, is let go for the moment
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     foreach iterm [$net getITerms] {
       if {[[$iterm getInst] isDoNotTouch]} continue
       $iterm disconnect
       $iterm connect $net
       break
     }
+    $net setDoNotTouch $kept
     dict set rerouted $name 1
     incr count
   }
@@ -684,7 +688,7 @@ proc repair_rounds {setup_aim hold_aim} {
     repair_design
     repair_timing -setup -setup_margin $setup_aim -skip_last_gasp {*}$::env(ECO_REPAIR_OPTIONS)
     repair_timing -hold -hold_margin $hold_aim {*}$::env(ECO_REPAIR_OPTIONS) {*}$::env(ECO_HOLD_OPTIONS)
-    buffer_bare_inputs
+    check_port_buffers
     undo_repair_moves
     place_changes
     hang_new_flops

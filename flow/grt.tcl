@@ -30,7 +30,7 @@ rehang_far_flops 25
 # the assembler the padding of ends that met it took some 1,400 buffers
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
 source $::env(FLOW_DIR)/port_buffers.tcl
-buffer_bare_inputs
+check_port_buffers
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
