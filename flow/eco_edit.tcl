@@ -73,8 +73,17 @@ proc detach {name pin} {
   $iterm disconnect
 }
 
+# A port buffer that the edit sweeps serves a port that the revised design
+# no longer reads, and the port's net, kept from repair since the clock
+# tree, is let go
 proc remove_cell {name} {
-  odb::dbInst_destroy [find_cell $name]
+  set inst [find_cell $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 0
+    }
+  }
+  odb::dbInst_destroy $inst
 }
 
 proc remove_net {name} {
