@@ -246,8 +246,9 @@ fix: route
 	  --outputs $(LEVEL_DIR)/fix.odb $(LEVEL_DIR)/fix.def \
 	  -- INPUT_DEF=$(LEVEL_DIR)/route.def SPEF=$(LEVEL_DIR)/fix/parasitics.spef $(OPENROAD) $(FLOW_DIR)/extract.tcl \
 	  $(foreach mode,$(MODES),'&&' $(call fix_timing,$(mode),slow) '&&' LIBS='"$(FAST_LIBS)"' $(call fix_timing,$(mode),fast)) \
-	  '&&' cat $(foreach mode,$(MODES),$(foreach corner,slow fast,$(LEVEL_DIR)/fix/$(mode)/$(corner)/summary.txt)) \
-	     '|' awk "'"'/_wns_ps / && $$2 < 0'"'" '>' $(LEVEL_DIR)/fix/misses.txt \
+	  '&&' awk "'"'/_wns_ps / && $$2 < 0 {count = split(FILENAME, part, "/"); print part[count - 2], part[count - 1], $$0}'"'" \
+	     $(foreach mode,$(MODES),$(foreach corner,slow fast,$(LEVEL_DIR)/fix/$(mode)/$(corner)/summary.txt)) \
+	     '>' $(LEVEL_DIR)/fix/misses.txt \
 	  '&&' START_DB=$(LEVEL_DIR)/route.odb CHAIN_REPORT=$(LEVEL_DIR)/scan_stitch/chains.txt STAGE_DIR=$(LEVEL_DIR)/fix \
 	     $(LAYOUT) $(FLOW_DIR)/eco_start.tcl \
 	  '&&' SIGNOFF_MODE=func FIX_MISSES=$(LEVEL_DIR)/fix/misses.txt $(call layout_run,route,fix)

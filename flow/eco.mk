@@ -13,18 +13,13 @@ ECO_NETLIST := $(ECO_DIR)/synth/netlist.v
 # change, so it has no edit.
 ECO_EDIT_DIR := $(ECO_DIR)/edit
 ECO_EDIT := $(ECO_EDIT_$(LEVEL))
-# A level with partitions has no edit: it takes their revision B views, and
-# its ECO times the func mode, as the fix stage does. The flow mode leaves
-# scan_en free and so times the scan ports' setup at the functional clock,
-# which the func mode cuts and the shift mode times at its own slow clock
-ECO_MODE :=
+# A level with partitions has no edit: it takes their revision B views
 ifneq ($(ECO_EDIT),)
 ECO_START := final
 ECO_INPUT_DB := $(LEVEL_DIR)/final.odb
 else ifneq ($(partition_macros),)
 ECO_START := eco_partitions final
 ECO_INPUT_DB := $(LEVEL_DIR)/final.odb
-ECO_MODE := SIGNOFF_MODE=func
 else
 ECO_START := eco_edit
 ECO_INPUT_DB := $(ECO_EDIT_DIR)/eco.odb
@@ -88,17 +83,22 @@ eco_edit: eco_synth final
 # gate's leaves and on the chains, setup and hold repaired, the changed nets
 # routed again and the rows filled; floorplan, pins, macros, grid and clock
 # tree stay as revision A built them. A first session records revision A's
-# level, which the ECO session compares with
+# level, which the ECO session compares with. The ECO times the func and
+# shift modes, as sign-off does: the flow mode leaves scan_en free and so
+# times the scan ports' setup at the functional clock, which the func mode
+# cuts and the shift mode times at its own slow clock
 eco: $(ECO_START)
 	@mkdir -p $(ECO_DIR)/eco
 	@$(call eco_stage,eco) --inputs $(LEVEL_DIR)/final.odb $(ECO_INPUT_DB) $(ECO_EDIT) $(LEVEL_DIR)/scan_stitch/chains.txt \
-	  $(LEVEL_DIR)/final/func/slow/summary.txt $(LEVEL_DIR)/final/func/fast/summary.txt $(LATE_SHARED) \
+	  $(LEVEL_DIR)/final/func/slow/summary.txt $(LEVEL_DIR)/final/func/fast/summary.txt \
+	  $(LEVEL_DIR)/final/shift/fast/summary.txt $(LATE_SHARED) \
 	  $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_start.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/sram_access.tcl $(ECO_LIBS) $(ECO_FAST_LIBS) \
 	  --outputs $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.def $(ECO_DIR)/eco/summary.txt $(ECO_DIR)/eco/chains.txt \
 	  -- START_DB=$(LEVEL_DIR)/final.odb CHAIN_REPORT=$(LEVEL_DIR)/scan_stitch/chains.txt STAGE_DIR=$(ECO_DIR)/eco \
 	     $(LAYOUT) $(FLOW_DIR)/eco_start.tcl \
-	  '&&' $(ECO_MODE) ECO_EDIT='"$(ECO_EDIT)"' START_DB=$(LEVEL_DIR)/final.odb CHAIN_REPORT=$(LEVEL_DIR)/scan_stitch/chains.txt \
+	  '&&' SIGNOFF_MODE=func ECO_EDIT='"$(ECO_EDIT)"' START_DB=$(LEVEL_DIR)/final.odb CHAIN_REPORT=$(LEVEL_DIR)/scan_stitch/chains.txt \
 	     REFERENCE_SLOW=$(LEVEL_DIR)/final/func/slow/summary.txt REFERENCE_FAST=$(LEVEL_DIR)/final/func/fast/summary.txt \
+	     REFERENCE_SHIFT_FAST=$(LEVEL_DIR)/final/shift/fast/summary.txt \
 	     $(call eco_layout_run,$(ECO_INPUT_DB),eco)
 
 # database, DEF and netlist of revision B, then its wires extracted with

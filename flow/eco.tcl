@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/eco_procs.tcl
 set_propagated_clock [all_clocks]
+load_shift_mode
 
 set block [ord::get_db_block]
 
@@ -10,14 +11,14 @@ source $::env(STAGE_DIR)/start.tcl
 
 # Setup repair aims at zero, since a partition's timing view takes its worst
 # internal path as the clock's minimum period. Hold repair aims at revision
-# A's worst hold where that is below the margin, so that it mends what the
-# change cost and pads nothing else
+# A's worst hold in either mode where that is below the margin, so that it
+# mends what the change cost and pads nothing else
 set setup_aim 0.0
-set hold_aim [expr {min($::env(HOLD_MARGIN), [summary_figure $::env(REFERENCE_FAST) hold_wns_ps])}]
+set hold_aim [expr {min($::env(HOLD_MARGIN), [summary_figure $::env(REFERENCE_FAST) hold_wns_ps],
+  [summary_figure $::env(REFERENCE_SHIFT_FAST) hold_wns_ps])}]
 puts "eco: repair aims at setup [format %.1f $setup_aim] ps and hold [format %.1f $hold_aim] ps"
 
-# with no edit, and timing at its aims, the level stays as it is; a level
-# without an edit is timed in the func mode (flow/eco.mk)
+# with no edit, and timing at its aims, the level stays as it is
 if {$::env(INPUT_DB) eq $::env(START_DB) && ![llength $::env(ECO_EDIT)]} {
   extract_wires
   set start_setup [worst_slack -max]

@@ -1,10 +1,30 @@
-# extracted wires at both corners; the kit has one set of extraction rules
+# extracted wires at every corner of each mode; the kit has one set of
+# extraction rules
 proc extract_wires {} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   set spef $::env(STAGE_DIR)/parasitics.spef
   write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+  foreach scene [get_scenes] {
+    read_spef -corner [get_property $scene name] $spef
+  }
+}
+
+# The func mode's constraints move under a mode of that name, and the shift
+# mode's join them with corners of their own, so that repair and the slack
+# figures take both modes. The shift mode times scan setup at its own slow
+# clock, and the func mode cuts it.
+proc load_shift_mode {} {
+  set ::env(SIGNOFF_MODE) func
+  read_sdc -mode func $::env(SDC)
+  set_propagated_clock [all_clocks]
+  set ::env(SIGNOFF_MODE) shift
+  read_sdc -mode shift $::env(SDC)
+  set_mode shift
+  define_scene shift_slow -mode shift -liberty $::env(LIBS)
+  define_scene shift_fast -mode shift -liberty $::env(FAST_LIBS)
+  set_propagated_clock [all_clocks]
+  set_mode func
+  set ::env(SIGNOFF_MODE) func
 }
 
 proc summary_figure {path name} {
@@ -682,7 +702,8 @@ proc repair_rounds {setup_aim hold_aim} {
     extract_wires
     set setup [worst_slack -max]
     set hold [worst_slack -min]
-    puts "eco: round $round, setup WNS [format %.1f $setup] ps, hold WNS [format %.1f $hold] ps"
+    puts "eco: round $round, setup WNS [format %.1f $setup] ps, hold WNS [format %.1f $hold] ps,\
+      shift mode hold WNS [format %.1f [worst_slack -min -scene shift_fast]] ps"
     if {$setup >= $setup_aim && $hold >= $hold_aim} break
     global_route -start_incremental
     repair_design

@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/eco_procs.tcl
 set_propagated_clock [all_clocks]
+load_shift_mode
 set block [ord::get_db_block]
 
 # the routed level as the start session recorded it
@@ -22,8 +23,8 @@ puts "fix: misses [join [split $misses \n] {, }]"
 # The misses are mended the way the ECO stage mends a change: cells keep
 # their places, new buffers and resized cells are legalized beside them, and
 # only the nets that they touch are routed again. The session times the func
-# mode, where sign-off cuts scan setup, and repairs to the flow's setup and
-# hold margins, since its own timer read the top's worst hold 6.7 ps above
+# and shift modes, as sign-off does, and repairs to the flow's setup and hold
+# margins, since its own timer read the top's worst hold 6.7 ps above
 # OpenSTA's
 source $::env(FLOW_DIR)/sram_access.tcl
 remove_fillers
