@@ -59,9 +59,9 @@ metal_synth:
 
 # A partition's edit rewires spares on revision B's routed level and routes
 # the nets whose pins changed; the session fails if any cell or fill cell of
-# the base changed. A top keeps revision B's routed level where timing on
-# the revision C views meets the ECO's aims, and is timed in the func mode
-# as revision B's top is
+# the base changed. A top takes revision B's routed level as it is, since a
+# metal-only revision allows it no repair, and the final stage times it on
+# the revision C views
 metal_start = START_DB=$(ECO_DIR)/final.odb CHAIN_REPORT=$(ECO_DIR)/eco/chains.txt STAGE_DIR=$(METAL_DIR)/metal \
   $(LAYOUT) $(FLOW_DIR)/eco_start.tcl
 metal_run = $(metal_views) INPUT_DB=$(ECO_DIR)/final.odb OUTPUT_DB=$(METAL_DIR)/metal.odb OUTPUT_DEF=$(METAL_DIR)/metal.def \
@@ -69,15 +69,13 @@ metal_run = $(metal_views) INPUT_DB=$(ECO_DIR)/final.odb OUTPUT_DB=$(METAL_DIR)/
 metal_prerequisites = $(if $(partition_macros),metal_partitions eco_final,metal_synth eco_final)
 metal: $(metal_prerequisites)
 	@mkdir -p $(METAL_DIR)/metal
-	@$(call metal_stage,metal) --inputs $(ECO_DIR)/final.odb $(ECO_DIR)/eco/chains.txt $(METAL_EDIT) $(LATE_SHARED) \
-	  $(FLOW_DIR)/metal.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_start.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/sram_access.tcl \
-	  $(METAL_LIBS) $(METAL_FAST_LIBS) $(ECO_DIR)/final/func/slow/summary.txt $(ECO_DIR)/final/func/fast/summary.txt \
-	  --outputs $(METAL_DIR)/metal.odb $(METAL_DIR)/metal.def $(METAL_DIR)/metal/summary.txt \
-	  -- $(metal_start) \
-	  $(if $(partition_macros), \
-	    '&&' SIGNOFF_MODE=func ECO_EDIT= REFERENCE_SLOW=$(ECO_DIR)/final/func/slow/summary.txt \
-	      REFERENCE_FAST=$(ECO_DIR)/final/func/fast/summary.txt $(metal_run) $(LAYOUT) $(FLOW_DIR)/eco.tcl, \
-	    '&&' METAL_EDIT='"$(METAL_EDIT)"' $(metal_run) $(LAYOUT) $(FLOW_DIR)/metal.tcl)
+	@$(call metal_stage,metal) --inputs $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/eco/chains.txt $(METAL_EDIT) \
+	  $(LATE_SHARED) $(FLOW_DIR)/metal.tcl $(FLOW_DIR)/eco_start.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/sram_access.tcl \
+	  $(METAL_LIBS) $(METAL_FAST_LIBS) \
+	  --outputs $(METAL_DIR)/metal.odb $(METAL_DIR)/metal.def \
+	  -- $(if $(partition_macros), \
+	    cp $(ECO_DIR)/final.odb $(METAL_DIR)/metal.odb '&&' cp $(ECO_DIR)/final.def $(METAL_DIR)/metal.def, \
+	    $(metal_start) '&&' METAL_EDIT='"$(METAL_EDIT)"' $(metal_run) $(LAYOUT) $(FLOW_DIR)/metal.tcl)
 
 # database, DEF and netlist of revision C, extracted and timed in each mode
 # at each corner as the other revisions are

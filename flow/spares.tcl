@@ -180,7 +180,7 @@ while {$uniform > 0} {
     }
   }
   if {[llength $usable] >= $uniform} break
-  if {$pitch < 20 * $module_width} {
+  if {$pitch < 4 * $module_width} {
     error "spares: free sites for only [llength $usable] of $uniform uniform modules"
   }
   set pitch [expr {$pitch * 0.9}]

@@ -33,14 +33,18 @@ lef = "build/flow/codebook_eco/abstract/vqd_codebook.lef"
 gds = "build/flow/codebook_eco/final.gds"
 lib = { slow = "build/flow/codebook_eco/abstract/vqd_codebook_slow.lib", typical = "build/flow/codebook_eco/abstract/vqd_codebook_typical.lib", fast = "build/flow/codebook_eco/abstract/vqd_codebook_fast.lib" }
 
-# The top meets timing on the revision B views without repair, and its
-# layout is revision A's: the DEF is the same file, which the frozen check
-# takes as no change to judge. Its netlist is held to revision A's, which
-# has no places, so cells_moved is not measured here.
+# The top's RTL does not change. Its ECO on the revision B views may repair
+# setup and hold in the func and shift modes, so the netlist is held to
+# revision A's logic, with sizes and buffers free, and the tree and ports
+# to revision A's
 [frozen]
-start = "build/flow/top/final.v"
-keep = ["ports", "netlist", "clock_tree"]
+start = "build/flow/top/final.def"
+keep = ["ports", "logic", "clock_tree", "pins", "outline"]
 
 [[goal]]
 figure = "cells_added"
 max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 400
