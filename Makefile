@@ -6,7 +6,7 @@ include scripts/checks.mk
 include scripts/signoff_checks.mk
 include scripts/mutant_proofs.mk
 
-.PHONY: test model-test cases cases-check bench mutants model picture signoff handoff eco-sources metal-sources decap-leakage
+.PHONY: test model-test cases cases-check bench mutants model picture picture-spares signoff handoff eco-sources metal-sources decap-leakage
 
 # everything that CI runs
 test:
@@ -67,6 +67,13 @@ picture:
 	$(MAKE) -C flow picture_routed-top picture_routed-top_compact
 	convert $(BUILD)/flow/top/top_routed.png -resize 900x doc/images/vqd_top_routed.png
 	convert $(BUILD)/flow/top_compact/top_routed.png -resize 600x doc/images/vqd_top_compact_routed.png
+
+# the lane's spare cells on its placed picture, those that revision C used
+# in red
+picture-spares:
+	$(MAKE) -C flow picture-lane metal_final-lane THREADS=4
+	$(PYTHON) scripts/spare_picture.py --def $(BUILD)/flow/lane_metal/final.def --picture $(BUILD)/flow/lane/lane.png \
+	  --resolution 0.08 --used $(BUILD)/flow/lane_metal/metal/used_spares.txt doc/images/vqd_lane_spares.png
 
 # revision B sources: the frozen RTL, models and testbench with the ECO
 # patches applied in order, where a reject or a fuzzy hunk fails

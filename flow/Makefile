@@ -417,9 +417,9 @@ check_test: $(CHECK_STAGE)
 	  $(if $(filter $(CHECK_STAGE),$(SPARE_STAGES)),--spares-def $(LEVEL_DIR)/spares.def) \
 	  --out $(LEVEL_DIR)/check_test 2>&1 | grep -v '^\[INFO' ; exit $${PIPESTATUS[0]}
 
-# picture of the placed level, without the supply grid
-picture: detail
-	@PICTURE_DEF=$(LEVEL_DIR)/detail.def PICTURE=$(LEVEL_DIR)/$(LEVEL).png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+# picture of the placed level with its spares, without the supply grid
+picture: spares
+	@PICTURE_DEF=$(LEVEL_DIR)/spares.def PICTURE=$(LEVEL_DIR)/$(LEVEL).png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit $(FLOW_DIR)/picture.tcl \
 	  > $(LEVEL_DIR)/logs/picture.log 2>&1
 	@echo "$(LEVEL)-picture: $(LEVEL_DIR)/$(LEVEL).png"

@@ -38,7 +38,7 @@ rev_view_inputs.c = $(METAL_LIBS) $(METAL_FAST_LIBS)
 rev_abstract_inputs.c = $(METAL_LIBS) $(METAL_FAST_LIBS) $(METAL_TYPICAL_LIBS)
 rev_abstract_variables.c =
 
-.PHONY: metal_partitions metal_synth metal metal_final metal_gds metal_abstract metal_handoff metal_check metal_equivalence metal_masks
+.PHONY: metal_partitions metal_synth metal_reference metal metal_final metal_gds metal_abstract metal_handoff metal_check metal_equivalence metal_masks
 
 # a top takes the revision C lane and the revision B codebook
 metal_partitions:
@@ -57,6 +57,24 @@ metal_synth:
 	  --outputs $(METAL_NETLIST) \
 	  -- $(SYNTHESIS)
 
+# The reference netlist of the equivalence checks: revision C's changed
+# registers' cones from its synthesis brought into revision B's routed
+# netlist, as revision B's edit was made, and checked against that
+# synthesis. The routed lane descends from revision A's synthesis through two
+# ECOs, and its proof against revision C's own synthesis left four stage 3
+# registers undecided, in logic that revision C doesn't touch
+METAL_REFERENCE_DIR := $(METAL_DIR)/reference
+metal_reference: metal_synth eco_final
+	@mkdir -p $(METAL_REFERENCE_DIR)
+	@$(call metal_stage,reference) --inputs $(ECO_DIR)/final.v $(ECO_DIR)/final.def $(ECO_DIR)/final.odb $(METAL_NETLIST) \
+	  $(FLOW_DIR)/eco_patch.py $(FLOW_DIR)/eco_edit.tcl \
+	  --outputs $(METAL_REFERENCE_DIR)/edits.tcl $(METAL_REFERENCE_DIR)/eco.v \
+	  -- python3 $(FLOW_DIR)/eco_patch.py plan --routed $(ECO_DIR)/final.v --def $(ECO_DIR)/final.def \
+	     --revised $(METAL_NETLIST) --out $(METAL_REFERENCE_DIR) \
+	  '&&' INPUT_DB=$(ECO_DIR)/final.odb ECO_EDITS=$(METAL_REFERENCE_DIR)/edits.tcl OUTPUT_DB=$(METAL_REFERENCE_DIR)/eco.odb \
+	     OUTPUT_DEF=$(METAL_REFERENCE_DIR)/eco.def OUTPUT_VERILOG=$(METAL_REFERENCE_DIR)/eco.v $(LAYOUT) $(FLOW_DIR)/eco_edit.tcl \
+	  '&&' python3 $(FLOW_DIR)/eco_patch.py check --edited $(METAL_REFERENCE_DIR)/eco.v --revised $(METAL_NETLIST)
+
 # A partition's edit rewires spares on revision B's routed level and routes
 # the nets whose pins changed; the session fails if any cell or fill cell of
 # the base changed. A top takes revision B's routed level as it is, since a
@@ -66,7 +84,7 @@ metal_start = START_DB=$(ECO_DIR)/final.odb CHAIN_REPORT=$(ECO_DIR)/eco/chains.t
   $(LAYOUT) $(FLOW_DIR)/eco_start.tcl
 metal_run = $(metal_views) INPUT_DB=$(ECO_DIR)/final.odb OUTPUT_DB=$(METAL_DIR)/metal.odb OUTPUT_DEF=$(METAL_DIR)/metal.def \
   STAGE_DIR=$(METAL_DIR)/metal NETLIST=$(METAL_NETLIST) START_DB=$(ECO_DIR)/final.odb CHAIN_REPORT=$(ECO_DIR)/eco/chains.txt
-metal_prerequisites = $(if $(partition_macros),metal_partitions eco_final,metal_synth eco_final)
+metal_prerequisites = $(if $(partition_macros),metal_partitions eco_final,metal_reference eco_final)
 metal: $(metal_prerequisites)
 	@mkdir -p $(METAL_DIR)/metal
 	@$(call metal_stage,metal) --inputs $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/eco/chains.txt $(METAL_EDIT) \

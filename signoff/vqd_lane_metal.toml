@@ -1,8 +1,5 @@
 include = ["signoff/vqd_lane.limits.toml", "signoff/vqd_lane.timing.toml"]
 design = "designs/vqd_lane_metal.json"
-# the routed lane descends from revision A's synthesis through two ECOs, and
-# its proof against revision C's own synthesis needs the longer budget
-patience = 3
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -23,10 +20,11 @@ what = "unread_input"
 names = ["cfg_rate"]
 reason = "revision C ignores the configured rate as revision B does, and keeps revision A's ports"
 
-# revision C's RTL through the same synthesis, which equiv holds the routed
-# lane to
+# The reference is revision B's routed netlist with revision C's changed
+# cones from its own synthesis, which the flow checks against that synthesis;
+# rtl holds the routed lane to revision C's RTL directly
 [files]
-synth = "build/flow/lane_metal/synth/netlist.v"
+synth = "build/flow/lane_metal/reference/eco.v"
 def = "build/flow/lane_metal/final.def"
 gds = "build/flow/lane_metal/final.gds"
 
