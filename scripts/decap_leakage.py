@@ -11,16 +11,18 @@ from pathlib import Path
 
 PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "asap7"
 PLATFORM_DIR = Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
-NETLIST = PDK_ROOT / "netlist" / "asap7sc7p5t_28_R.cdl"
+NETLISTS = PDK_ROOT / "netlist"
 MODELS = PDK_ROOT / "models" / "ngspice"
 OSDI = PDK_ROOT / "models" / "osdi" / "bsimcmg.osdi"
-LEF = PLATFORM_DIR / "lef" / "asap7sc7p5t_28_R_1x_220121a.lef"
 
-DECAPS = ["DECAPx10_ASAP7_75t_R", "DECAPx6_ASAP7_75t_R", "DECAPx4_ASAP7_75t_R", "DECAPx2_ASAP7_75t_R", "DECAPx1_ASAP7_75t_R"]
+# cell name suffix and Liberty name of each threshold voltage
+VARIANTS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+SIZES = [10, 6, 4, 2, 1]
+DECAPS = [f"DECAPx{size}_ASAP7_75t_{variant}" for variant in VARIANTS for size in SIZES]
 CORNERS = ["TT", "SS", "FF"]
 
-# the inverter has Liberty leakage to hold the method against
-REFERENCE = "INVx1_ASAP7_75t_R"
+# the inverters have Liberty leakage to hold the method against
+REFERENCES = [f"INVx1_ASAP7_75t_{variant}" for variant in VARIANTS]
 REFERENCE_INPUTS = ["A"]
 REFERENCE_FACTOR = 2.0
 
@@ -31,8 +33,23 @@ def fail(message):
     sys.exit(f"decap_leakage: {message}")
 
 
-def liberty_path(corner):
-    return PLATFORM_DIR / "lib" / "NLDM" / f"asap7sc7p5t_INVBUF_RVT_{corner}_nldm_220122.lib.gz"
+def variant_of(cell):
+    match = re.fullmatch(r"\w+_ASAP7_75t_([A-Z]+)", cell)
+    if not match or match.group(1) not in VARIANTS:
+        fail(f"{cell} is not a cell of the {', '.join(VARIANTS)} libraries")
+    return match.group(1)
+
+
+def netlist_path(directory, variant):
+    return directory / f"asap7sc7p5t_28_{variant}.cdl"
+
+
+def lef_path(variant):
+    return PLATFORM_DIR / "lef" / f"asap7sc7p5t_28_{variant}_1x_220121a.lef"
+
+
+def liberty_path(variant, corner):
+    return PLATFORM_DIR / "lib" / "NLDM" / f"asap7sc7p5t_INVBUF_{VARIANTS[variant]}_{corner}_nldm_220122.lib.gz"
 
 
 def read_text(path):
@@ -77,31 +94,38 @@ def liberty_leakage(text, cell, path):
     return sum(values)
 
 
-def read_corner(corner):
-    path = liberty_path(corner)
-    text = read_text(path)
-    volts = float(liberty_value(text, "nom_voltage", path))
-    celsius = float(liberty_value(text, "nom_temperature", path))
-    scale = to_nanowatts(liberty_value(text, "leakage_power_unit", path), path)
-    reference_nw = liberty_leakage(text, REFERENCE, path) * scale
-    return volts, celsius, reference_nw
+class Corner:
+    def __init__(self, variant, corner):
+        self.path = liberty_path(variant, corner)
+        self.text = read_text(self.path)
+        self.volts = float(liberty_value(self.text, "nom_voltage", self.path))
+        self.celsius = float(liberty_value(self.text, "nom_temperature", self.path))
+        self.scale = to_nanowatts(liberty_value(self.text, "leakage_power_unit", self.path), self.path)
+
+    def leakage(self, cell):
+        return liberty_leakage(self.text, cell, self.path) * self.scale
 
 
 def read_widths(cells):
-    text = read_text(LEF)
     widths = {}
+    texts = {}
     for cell in cells:
-        match = re.search(rf"^MACRO {cell}\s*$.*?^\s*SIZE\s+([.\d]+)\s+BY", text, re.MULTILINE | re.DOTALL)
+        lef = lef_path(variant_of(cell))
+        if lef not in texts:
+            texts[lef] = read_text(lef)
+        match = re.search(rf"^MACRO {cell}\s*$.*?^\s*SIZE\s+([.\d]+)\s+BY", texts[lef], re.MULTILINE | re.DOTALL)
         if not match:
-            fail(f"{LEF} has no size for {cell}")
+            fail(f"{lef} has no size for {cell}")
         widths[cell] = float(match.group(1))
     return widths
 
 
 # device names get an N so that ngspice hands them to the OSDI model, and
 # w goes because BSIM-CMG sizes a device by nfin alone
-def read_subcircuit(netlist, cell):
-    lines = read_text(netlist).splitlines()
+def read_subcircuit(netlist, cell, texts):
+    if netlist not in texts:
+        texts[netlist] = read_text(netlist)
+    lines = texts[netlist].splitlines()
     joined = []
     for line in lines:
         if line.startswith("+") and joined:
@@ -214,40 +238,50 @@ def supply_current(deck, observed, volts, work, name):
     return current
 
 
-def reference_leakage(netlist, corner, volts, celsius, work):
-    ports, devices, nets = read_subcircuit(netlist, REFERENCE)
+def reference_leakage(reference, subcircuit, corner, conditions, work):
+    ports, devices, nets = subcircuit
     states = []
     for code in range(2 ** len(REFERENCE_INPUTS)):
         inputs = {pin: (code >> bit) & 1 for bit, pin in enumerate(REFERENCE_INPUTS)}
-        deck, observed = build_deck(REFERENCE, ports, devices, nets, corner, volts, celsius, inputs)
-        states.append(volts * supply_current(deck, observed, volts, work, f"{REFERENCE}_{corner}_{code}") * 1e9)
+        deck, observed = build_deck(reference, ports, devices, nets, corner, conditions.volts, conditions.celsius, inputs)
+        states.append(conditions.volts * supply_current(deck, observed, conditions.volts, work, f"{reference}_{corner}_{code}") * 1e9)
     return sum(states) / len(states), states
 
 
 def measure(args, work):
-    subcircuits = {cell: read_subcircuit(args.netlist, cell) for cell in args.cells}
+    texts = {}
+    subcircuits = {cell: read_subcircuit(netlist_path(args.netlists, variant_of(cell)), cell, texts) for cell in args.cells + args.references}
     widths = read_widths(args.cells)
+    variants = sorted({variant_of(cell) for cell in args.cells + args.references}, key=list(VARIANTS).index)
 
     rows = []
     mismatches = []
     for corner in args.corners:
-        volts, celsius, liberty_nw = read_corner(corner)
+        conditions = {variant: Corner(variant, corner) for variant in variants}
+        settings = {(conditions[variant].volts, conditions[variant].celsius) for variant in variants}
+        if len(settings) > 1:
+            fail(f"the Liberty files of {corner} differ in voltage or temperature: {sorted(settings)}")
 
-        mean_nw, states = reference_leakage(args.netlist, corner, volts, celsius, work)
-        ratio = mean_nw / liberty_nw
-        by_state = " ".join(f"{state:.4g}" for state in states)
-        print(f"{REFERENCE} at {corner}, {volts:g} V, {celsius:g} C: SPICE {by_state} nW by input state, mean {mean_nw:.4g} nW, Liberty {liberty_nw:.4g} nW, ratio {ratio:.2f}")
-        if not 1 / REFERENCE_FACTOR <= ratio <= REFERENCE_FACTOR:
-            mismatches.append(f"{corner} ratio {ratio:.2f}")
+        for reference in args.references:
+            condition = conditions[variant_of(reference)]
+            liberty_nw = condition.leakage(reference)
+            mean_nw, states = reference_leakage(reference, subcircuits[reference], corner, condition, work)
+            ratio = mean_nw / liberty_nw
+            by_state = " ".join(f"{state:.4g}" for state in states)
+            print(f"{reference} at {corner}, {condition.volts:g} V, {condition.celsius:g} C: SPICE {by_state} nW by input state, mean {mean_nw:.4g} nW, Liberty {liberty_nw:.4g} nW, ratio {ratio:.2f}")
+            if not 1 / REFERENCE_FACTOR <= ratio <= REFERENCE_FACTOR:
+                mismatches.append(f"{reference} {corner} ratio {ratio:.2f}")
 
         for cell in args.cells:
+            condition = conditions[variant_of(cell)]
+            volts = condition.volts
             ports, devices, nets = subcircuits[cell]
-            deck, observed = build_deck(cell, ports, devices, nets, corner, volts, celsius, {})
+            deck, observed = build_deck(cell, ports, devices, nets, corner, volts, condition.celsius, {})
             leakage_nw = volts * supply_current(deck, observed, volts, work, f"{cell}_{corner}") * 1e9
-            rows.append([cell, corner, f"{volts:g}", f"{celsius:g}", f"{leakage_nw:.4g}", f"{widths[cell]:g}"])
+            rows.append([cell, corner, f"{volts:g}", f"{condition.celsius:g}", f"{leakage_nw:.4g}", f"{widths[cell]:g}"])
 
     if mismatches:
-        fail(f"{REFERENCE} SPICE leakage is not within a factor of {REFERENCE_FACTOR:g} of Liberty: {', '.join(mismatches)}")
+        fail(f"SPICE leakage is not within a factor of {REFERENCE_FACTOR:g} of Liberty: {', '.join(mismatches)}")
 
     with open(args.out, "w", newline="") as handle:
         writer = csv.writer(handle, lineterminator="\n")
@@ -262,7 +296,8 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--cells", nargs="+", default=DECAPS)
     parser.add_argument("--corners", nargs="+", default=CORNERS, choices=CORNERS)
-    parser.add_argument("--netlist", type=Path, default=NETLIST)
+    parser.add_argument("--references", nargs="*", default=REFERENCES)
+    parser.add_argument("--netlists", type=Path, default=NETLISTS)
     parser.add_argument("--work", type=Path)
     args = parser.parse_args()
 
