@@ -1,12 +1,13 @@
 PYTHON ?= python3
 LEVELS := vqd_lane vqd_codebook vqd_top
 BUILD := build
+FLOW ?= $(BUILD)/flow
 
 include scripts/checks.mk
 include scripts/signoff_checks.mk
 include scripts/mutant_proofs.mk
 
-.PHONY: test model-test cases cases-check bench mutants model picture signoff handoff eco-sources metal-sources decap-leakage
+.PHONY: test model-test cases cases-check bench mutants model picture signoff handoff eco-sources metal-sources decap-leakage fill-report
 
 # everything that CI runs
 test:
@@ -48,6 +49,12 @@ cases-check:
 decap-leakage:
 	$(PYTHON) scripts/decap_leakage.py $(BUILD)/decap_leakage.csv --work $(BUILD)/decap_leakage
 	diff runs/decap_leakage.csv $(BUILD)/decap_leakage.csv
+
+# decap and filler area and decap leakage of each routed level under FLOW
+fill-report:
+	@defs="$(wildcard $(FLOW)/*/final.def)"; \
+	if [ -z "$$defs" ]; then echo "fill-report: no routed level under $(FLOW)" >&2; exit 1; fi; \
+	mkdir -p $(BUILD) && $(PYTHON) scripts/fill_report.py $$defs --csv $(BUILD)/fill_report.csv
 
 bench:
 	for level in $(LEVELS); do \
