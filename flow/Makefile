@@ -92,7 +92,7 @@ SPARE_TIE_CELL := TIELOx1_ASAP7_75t_L
 SPARE_TIE_FANOUT := 16
 SPARE_SHARE := 1.5
 SPARE_DENSE_SHARE := 0.33
-SPARE_TARGETS ?= $(ECO_ROOM_FANIN) $(ECO_ROOM_FANOUT)
+SPARE_TARGETS = $(ECO_ROOM_FANIN) $(ECO_ROOM_FANOUT)
 
 # clock tree
 # LVT buffers; the slew aim at the slow corner keeps clock

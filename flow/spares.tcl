@@ -155,9 +155,14 @@ proc place_spare {master name x y} {
   return $inst
 }
 
-# Module places. The uniform ones take the centres of a square grid over
-# the free sites, thinned evenly to their count; those beside the late
-# changes take the centroids of the target cells, cut into groups along x
+# Module places. Those beside the late changes take the target cells
+# nearest the centroids of the targets, cut into groups along x. The
+# uniform ones go to tiles of a grid of an eighth of the uniform pitch with
+# room around them (three module widths of free sites in the tile and its
+# eight neighbours), so that the farthest logic cell
+# is as near to a module as the count allows: a farthest-point choice among
+# the logic cells, improved by rounds that move each place to the middle of
+# the cells it serves, each round snapped to the nearest free tiles
 set module_width [expr {[$tie_master getWidth] * $ties_per_module}]
 foreach master $module {
   set module_width [expr {$module_width + [$master getWidth]}]
@@ -165,32 +170,6 @@ foreach master $module {
 set core [$block getCoreArea]
 set pitch [expr {sqrt(double([$core dx]) * [$core dy] / max($uniform, 1))}]
 set places {}
-while {$uniform > 0} {
-  set tiles {}
-  dict for {y spans} $gaps {
-    foreach span $spans {
-      lassign $span start end
-      dict incr tiles [list [expr {int(($start + $end) / 2.0 / $pitch)}] [expr {int($y / $pitch)}]] [expr {$end - $start}]
-    }
-  }
-  set usable {}
-  foreach key [lsort -index 1 -integer [lsort -index 0 -integer [dict keys $tiles]]] {
-    if {[dict get $tiles $key] >= 3 * $module_width} {
-      lappend usable $key
-    }
-  }
-  if {[llength $usable] >= $uniform} break
-  if {$pitch < 4 * $module_width} {
-    error "spares: free sites for only [llength $usable] of $uniform uniform modules"
-  }
-  set pitch [expr {$pitch * 0.9}]
-}
-set step [expr {$uniform ? [llength $usable] / double($uniform) : 0}]
-puts "spares: uniform grid of [format %.1f [expr {$pitch / $units}]] um, [llength $usable] tiles with room"
-for {set i 0} {$i < $uniform} {incr i} {
-  lassign [lindex $usable [expr {int(($i + 0.5) * $step)}]] column line
-  lappend places [list [expr {($column + 0.5) * $pitch}] [expr {($line + 0.5) * $pitch}]]
-}
 if {$dense} {
   set points {}
   foreach cell $targets {
@@ -207,9 +186,179 @@ if {$dense} {
       set xs [expr {$xs + [lindex $point 0]}]
       set ys [expr {$ys + [lindex $point 1]}]
     }
-    lappend places [list [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}]]
+    # the group's member nearest its centroid, so that the module stands
+    # beside a target cell even where the group spans two clusters
+    set cx [expr {$xs / [llength $group]}]
+    set cy [expr {$ys / [llength $group]}]
+    set best {}
+    foreach point $group {
+      set distance [expr {hypot([lindex $point 0] - $cx, [lindex $point 1] - $cy)}]
+      if {$best eq {} || $distance < [lindex $best 0]} {
+        set best [list $distance {*}$point]
+      }
+    }
+    lappend places [lrange $best 1 2]
   }
 }
+
+set tile [expr {$pitch / 8.0}]
+set room {}
+dict for {y spans} $gaps {
+  foreach span $spans {
+    lassign $span start end
+    dict incr room [list [expr {int(($start + $end) / 2.0 / $tile)}] [expr {int($y / $tile)}]] [expr {$end - $start}]
+  }
+}
+set candidates {}
+dict for {key free} $room {
+  lassign $key column line
+  set around 0
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set near [list [expr {$column + $dx}] [expr {$line + $dy}]]
+      if {[dict exists $room $near]} {
+        incr around [dict get $room $near]
+      }
+    }
+  }
+  if {$around >= 3 * $module_width} {
+    lappend candidates [list [expr {($column + 0.5) * $tile}] [expr {($line + 0.5) * $tile}]]
+  }
+}
+if {[llength $candidates] < $uniform} {
+  error "spares: free sites for only [llength $candidates] of $uniform uniform modules"
+}
+
+# logic cells, merged into bins of a 25th of the pitch
+set bin [expr {max($pitch / 25.0, 1.0)}]
+set cell_bins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
+  if {[string match spare_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  dict set cell_bins [list [expr {int([$box xCenter] / $bin)}] [expr {int([$box yCenter] / $bin)}]] 1
+}
+set cells {}
+foreach key [dict keys $cell_bins] {
+  lassign $key column line
+  lappend cells [list [expr {($column + 0.5) * $bin}] [expr {($line + 0.5) * $bin}]]
+}
+
+proc nearest_candidate {x y taken} {
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach candidate $::candidates {
+    if {![dict exists $taken $index]} {
+      lassign $candidate cx cy
+      set distance [expr {hypot($cx - $x, $cy - $y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  return $best
+}
+
+# nearest place of each cell: distance and index
+proc serve {places} {
+  set result {}
+  foreach point $::cells {
+    lassign $point x y
+    set best_distance -1
+    set best 0
+    set index 0
+    foreach place $places {
+      set distance [expr {hypot([lindex $place 0] - $x, [lindex $place 1] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best_distance $distance
+        set best $index
+      }
+      incr index
+    }
+    lappend result [list $best_distance $best]
+  }
+  return $result
+}
+
+proc farthest {served} {
+  set worst -1
+  set worst_index 0
+  set index 0
+  foreach entry $served {
+    if {[lindex $entry 0] > $worst} {
+      set worst [lindex $entry 0]
+      set worst_index $index
+    }
+    incr index
+  }
+  return [list $worst $worst_index]
+}
+
+# distinct tiles with room nearest to free points
+proc snap {points} {
+  set taken {}
+  set result {}
+  foreach point $points {
+    set index [nearest_candidate {*}$point $taken]
+    dict set taken $index 1
+    lappend result [lindex $::candidates $index]
+  }
+  return $result
+}
+
+set chosen {}
+if {$uniform} {
+  # farthest-point start on the logic cells themselves, then rounds that
+  # move each place to the middle of the cells that it serves; each round
+  # is snapped to tiles with room, and the best snapped round is kept
+  set free {}
+  for {set i 0} {$i < $uniform} {incr i} {
+    if {[llength [concat $places $free]]} {
+      lassign [farthest [serve [concat $places $free]]] worst far
+      lappend free [lindex $cells $far]
+    } else {
+      lappend free [list [$core xCenter] [$core yCenter]]
+    }
+  }
+  set chosen [snap $free]
+  set worst [lindex [farthest [serve [concat $places $chosen]]] 0]
+  puts "spares: farthest-point start, farthest logic cell [format %.1f [expr {$worst / $units}]] um"
+  for {set round 1} {$round <= 20} {incr round} {
+    set boxes {}
+    foreach entry [serve [concat $places $free]] point $cells {
+      set owner [expr {[lindex $entry 1] - [llength $places]}]
+      if {$owner < 0} continue
+      lassign $point x y
+      if {[dict exists $boxes $owner]} {
+        lassign [dict get $boxes $owner] x0 y0 x1 y1
+        dict set boxes $owner [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+      } else {
+        dict set boxes $owner [list $x $y $x $y]
+      }
+    }
+    set moved {}
+    for {set i 0} {$i < $uniform} {incr i} {
+      if {[dict exists $boxes $i]} {
+        lassign [dict get $boxes $i] x0 y0 x1 y1
+        lappend moved [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+      } else {
+        lappend moved [lindex $free $i]
+      }
+    }
+    set free $moved
+    set snapped [snap $free]
+    set snapped_worst [lindex [farthest [serve [concat $places $snapped]]] 0]
+    if {$snapped_worst < $worst} {
+      set chosen $snapped
+      set worst $snapped_worst
+    }
+  }
+  puts "spares: best of 20 rounds, farthest logic cell [format %.1f [expr {$worst / $units}]] um, pitch [format %.1f [expr {$pitch / $units}]] um"
+}
+set places [concat $chosen $places]
 
 # Modules: ties first, at the module's place, then the cells around them.
 # Every input is tied low and every output left open

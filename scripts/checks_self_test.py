@@ -78,6 +78,16 @@ def scan_mutations(path):
     mutations["order"] = (
         f"{scan_shift.plain(first.name)} and {scan_shift.plain(second.name)} exchanged at the head of chain 7",
         swapped, [r"chain 7 traced as .* the report gives"])
+    # a spare flip-flop whose scan enable a change has taken from its tie
+    # cell is no longer a spare, and must be on a chain
+    if level.spare_flops:
+        spare = level.spare_flops[0]
+        mutations["spare"] = (
+            f"SE of spare flip-flop {scan_shift.plain(spare.name)} taken from its tie cell to scan_en",
+            edit_pin(text, spare, "SE", graph.net_of(victim, "SE")),
+            [r"FAIL 1 scan flip-flops on no chain, such as " + re.escape(scan_shift.plain(spare.name))])
+    else:
+        print("scan-shift self-test: the lane netlist at this stage has no spare flip-flop, so the spare case is left out")
     return {label: ("lane",) + mutation for label, mutation in mutations.items()}
 
 

@@ -10,11 +10,14 @@
 #   SIGNOFF_FLAGS=--record   renews runs/signoff.csv from these runs
 #   THREADS=4                threads of each flow stage (part of each stage's inputs)
 #   JOBS=3                   steps side by side
+#   SIGNOFF_JOBS=4           whole sign-off runs side by side
 set -u
 cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-4}
 JOBS=${JOBS:-3}
+FLOW_JOBS=$JOBS
+SIGNOFF_JOBS=${SIGNOFF_JOBS:-4}
 SIGNOFF_FLAGS=${SIGNOFF_FLAGS:-}
 BUILD=build
 LOGS=$BUILD/make_signoff
@@ -85,12 +88,37 @@ for level in lane top top_compact; do
 done
 settle
 
-# whole sign-off runs, the tops first since they take longest
-for level in vqd_top vqd_top_compact vqd_top_eco vqd_top_compact_eco vqd_top_metal vqd_top_compact_metal \
-  vqd_lane vqd_codebook vqd_codebook_compact vqd_lane_eco vqd_codebook_eco vqd_codebook_compact_eco vqd_lane_metal; do
+# whole sign-off runs. A top's levels check needs its partitions' own runs
+# to have passed on the same GDS, so a top waits for them to end before it
+# takes a place; the partitions go first, and the tops take the places that
+# they leave. SIGNOFF_JOBS runs side by side
+after() {
+  local level
+  for level in "$@"; do
+    until grep -q "^signoff_$level " "$LOGS/summary.txt" 2>/dev/null; do
+      sleep 10
+    done
+  done
+}
+
+JOBS=$SIGNOFF_JOBS
+for level in vqd_codebook vqd_codebook_compact vqd_lane vqd_codebook_eco vqd_codebook_compact_eco vqd_lane_eco \
+  vqd_lane_metal; do
   side_step "signoff_$level" signoff_level "$level"
 done
+after vqd_lane vqd_codebook
+side_step signoff_vqd_top signoff_level vqd_top
+after vqd_codebook_compact
+side_step signoff_vqd_top_compact signoff_level vqd_top_compact
+after vqd_lane_eco vqd_codebook_eco
+side_step signoff_vqd_top_eco signoff_level vqd_top_eco
+after vqd_codebook_compact_eco
+side_step signoff_vqd_top_compact_eco signoff_level vqd_top_compact_eco
+after vqd_lane_metal
+side_step signoff_vqd_top_metal signoff_level vqd_top_metal
+side_step signoff_vqd_top_compact_metal signoff_level vqd_top_compact_metal
 settle
+JOBS=$FLOW_JOBS
 
 # own checks on the routed netlists and the sign-off runs of each revision
 # and outline

@@ -23,6 +23,30 @@ def is_scan_flop(cell):
     return cell.startswith("SDFH")
 
 
+# spare modules of the spares stage: cells spare_M_K, tie cells spare_M_tieK
+# driving the nets spare_M_lowK
+SPARE_CELL = re.compile(r"spare_\d+_\d+$")
+SPARE_TIE = re.compile(r"spare_\d+_tie\d+$")
+
+
+def tie_nets(module):
+    """The nets that the spare modules' tie cells drive."""
+    nets = set()
+    for instance in module.instances:
+        if SPARE_TIE.match(plain(instance.name)) and instance.cell.startswith("TIELO"):
+            nets.update(instance.pins.get("L", []))
+    return nets
+
+
+def unused_spare(instance, ties):
+    """A spare flip-flop that is still a spare: every input on a spare tie
+    net. A spare that a change has used must be on a chain like any other."""
+    if not SPARE_CELL.match(plain(instance.name)):
+        return False
+    inputs = [instance.pins.get(pin) for pin in ("CLK", "D", "SE", "SI")]
+    return all(bits and all(bit in ties for bit in bits) for bits in inputs)
+
+
 def is_plain_register(cell):
     return re.match(r"(DFF|DHL|DLL|SDFL|ASYNC)", cell) is not None
 
@@ -65,6 +89,7 @@ class Level:
         self.partitions = partitions
         self.chains = []
         self.problems = []
+        self.spare_flops = []
         self.clock_cache = {}
 
     def follow(self, net):
@@ -193,6 +218,9 @@ class Level:
                     chain.error = f"{plain(instance.name)}.scan_out[{inner_chain}] is open"
                     break
         missing = [flop for flop in flops if flop.name not in on_chain]
+        ties = tie_nets(self.module)
+        self.spare_flops = [flop for flop in missing if unused_spare(flop, ties)]
+        missing = [flop for flop in missing if flop not in self.spare_flops]
         if missing:
             self.problems.append(f"{len(missing)} scan flip-flops on no chain, such as {plain(missing[0].name)}")
         if not flops:
@@ -396,6 +424,9 @@ def check_level(name, levels, netlists, options):
         through = "".join(f", {segment[0]} chain {segment[1]} ({segment[2]})" for segment in chain.segments)
         parity = "odd" if chain.parity else "even"
         print(f"   {chain.index:>5}  {chain.domain or '?':8} {chain.length:>6}  {parity:6}  {result}{through}")
+    if level.spare_flops:
+        print(f"   {len(level.spare_flops)} spare flip-flops off the chains, every input on a spare tie cell, "
+              f"such as {plain(level.spare_flops[0].name)}")
     for problem in level.problems:
         print(f"   FAIL {problem}")
     print(f"   {name}: {'FAIL' if failures else 'PASS'}")
