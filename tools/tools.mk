@@ -66,4 +66,10 @@ comma := ,
 # and hold buffers go only where an end misses the margin
 ECO_REPAIR_OPTIONS ?= -skip_cell_moves -skip_placing_again
 ECO_HOLD_OPTIONS ?= -hold_missed_only
-export ECO_REPAIR_OPTIONS ECO_HOLD_OPTIONS
+# The ECO's setup repair weighs area against slack by the layout tool's own
+# ratio, and stopped 22 to 40 ps short at revision B's compact codebook with
+# 38% of the core free, since each step gained less than the area it took.
+# An ECO is bounded by the cells it adds, not by area, so a percent of the
+# period is worth 20 percent of area to it
+ECO_OPT_CONFIG ?= -area_per_period 20
+export ECO_REPAIR_OPTIONS ECO_HOLD_OPTIONS ECO_OPT_CONFIG
