@@ -1276,12 +1276,24 @@ a square grid over the free sites of the standard-cell area.
      - 17 (204)
      - none, since revision B changes no top logic
 
-The lane's modules add 26.4 um2, half a point of utilization. The dense
-modules take the centroids of the target registers, cut into equal groups
-along x. The grid starts at a pitch of ``sqrt(A / M)`` for a core area ``A``
-and ``M`` uniform modules, and shrinks by 10% until enough tiles have room
-for three modules, which are then thinned evenly to ``M``. The lane's grid
-came out at 22.3 um.
+The lane's modules add 26.4 um2, half a point of utilization. The targets
+are cut into equal groups along x, and each dense module stands at the
+target cell nearest its group's centroid, so that a group that spans two
+clusters still puts its module beside a target. The uniform modules are
+placed so that the logic cell farthest from any module is as near as their
+count allows. The first place is the core's centre, and each next one the
+logic cell farthest from all places so far (with the dense modules counted
+as places). Twenty rounds then move each place to the middle of the box of
+the logic cells that it serves. After each round the places are snapped to
+distinct tiles of a grid of an eighth of the pitch ``sqrt(A / M)``, for a
+core area ``A`` and ``M`` uniform modules, which have three module widths
+of free sites in the tile and its eight neighbours. The best snapped round
+is kept. The floorplan check holds every logic cell to one pitch from a
+module with unused cells. The farthest logic cell at the spares stage was
+13.7 um from a module at the lane (pitch 22.3 um), 31.2 um at the codebook
+(43.8 um), 31.6 um at the compact codebook (42.6 um) and 43.8 um at the
+compact top (66.6 um). Thinning an evenly spaced grid to ``M`` tiles left
+holes over a pitch wide at the codebook and the compact top.
 
 The spares are placed by a stage of their own after detailed placement and
 its setup repair, before the clock tree. A script reads the rows and the

@@ -42,7 +42,7 @@ ECO_MACRO_LEFS := $(foreach macro,$(kit_macros),$(LEF_DIR)/$(macro).lef) $(addsu
 eco_views = LIBS='"$(ECO_LIBS)"' FAST_LIBS='"$(ECO_FAST_LIBS)"' LEFS='"$(STD_LEFS) $(ECO_MACRO_LEFS)"'
 
 eco_stage = $(STAGE) --name $(LEVEL_NAME)-eco_$(1) --stamp $(ECO_DIR)/$(1).stamp --log $(ECO_DIR)/logs/$(1).log \
-  --variables $(SETTINGS) $(LATE_SETTINGS) ECO_MAX_MOVED ECO_REPAIR_ROUNDS ECO_REPAIR_OPTIONS ECO_HOLD_OPTIONS
+  --variables $(SETTINGS) $(LATE_SETTINGS) ECO_MAX_MOVED ECO_REPAIR_ROUNDS ECO_REPAIR_OPTIONS ECO_HOLD_OPTIONS ECO_OPT_CONFIG
 eco_layout_run = $(eco_views) INPUT_DB=$(1) OUTPUT_DB=$(ECO_DIR)/$(2).odb OUTPUT_DEF=$(ECO_DIR)/$(2).def \
   STAGE_DIR=$(ECO_DIR)/$(2) NETLIST=$(ECO_NETLIST) $(LAYOUT) $(FLOW_DIR)/$(2).tcl
 

@@ -70,8 +70,12 @@ place_changes
 hang_new_flops
 route_changes
 
-# setup and hold repair on extracted wires
+# setup and hold repair on extracted wires, with the repair settings that
+# the ECO names
 protect_clock_tree
+if {$::env(ECO_OPT_CONFIG) ne ""} {
+  set_opt_config {*}$::env(ECO_OPT_CONFIG)
+}
 repair_rounds $setup_aim $hold_aim
 
 # the M5 blockages over the SRAM pins served the router alone
