@@ -3,115 +3,131 @@ vqd_codebook,bench_cycles,16373
 vqd_codebook,bench_indices_per_kcycle,1333
 vqd_codebook,bench_steady_end_ns,16266
 vqd_codebook,bench_steady_start_ns,10871
-vqd_codebook,cell_area_um2,4025.84
+vqd_codebook,cell_area_um2,4081.5
 vqd_codebook,core_area_um2,32586
 vqd_codebook,die_area_um2,32802.9
 vqd_codebook,excepted_endpoints,20
 vqd_codebook,exceptions,4
-vqd_codebook,hold_slack_ns,0.007434
+vqd_codebook,hold_slack_ns,0.005901
 vqd_codebook,period_ns,1.0416
-vqd_codebook,power_mw,138.784
-vqd_codebook,setup_slack_ns,0.029422
+vqd_codebook,power_mw,138.766
+vqd_codebook,setup_slack_ns,0.033393
 vqd_codebook,synth_cells,17266
 vqd_codebook,timed_endpoints,27962
-vqd_codebook,wire_length_um,425746
+vqd_codebook,wire_length_um,424045
 vqd_codebook_compact,bench_cycles,16373
 vqd_codebook_compact,bench_indices_per_kcycle,1333
 vqd_codebook_compact,bench_steady_end_ns,16266
 vqd_codebook_compact,bench_steady_start_ns,10871
-vqd_codebook_compact,cell_area_um2,4101.46
+vqd_codebook_compact,cell_area_um2,4133.82
 vqd_codebook_compact,core_area_um2,32620.9
 vqd_codebook_compact,die_area_um2,32821.6
 vqd_codebook_compact,excepted_endpoints,20
 vqd_codebook_compact,exceptions,4
-vqd_codebook_compact,hold_slack_ns,0.006894
+vqd_codebook_compact,hold_slack_ns,0.00544
 vqd_codebook_compact,period_ns,1.0416
-vqd_codebook_compact,power_mw,139.625
-vqd_codebook_compact,setup_slack_ns,0.020938
+vqd_codebook_compact,power_mw,139.573
+vqd_codebook_compact,setup_slack_ns,0.018079
 vqd_codebook_compact,synth_cells,17266
 vqd_codebook_compact,timed_endpoints,27962
-vqd_codebook_compact,wire_length_um,452715
+vqd_codebook_compact,wire_length_um,452738
 vqd_codebook_compact_eco,bench_cycles,16373
 vqd_codebook_compact_eco,bench_indices_per_kcycle,1333
 vqd_codebook_compact_eco,bench_steady_end_ns,16266
 vqd_codebook_compact_eco,bench_steady_start_ns,10871
-vqd_codebook_compact_eco,cell_area_um2,4110.2
+vqd_codebook_compact_eco,cell_area_um2,4142.24
 vqd_codebook_compact_eco,core_area_um2,32620.9
 vqd_codebook_compact_eco,die_area_um2,32821.6
 vqd_codebook_compact_eco,excepted_endpoints,20
 vqd_codebook_compact_eco,exceptions,4
-vqd_codebook_compact_eco,hold_slack_ns,0.006905
+vqd_codebook_compact_eco,hold_slack_ns,0.0081
 vqd_codebook_compact_eco,period_ns,1.0416
-vqd_codebook_compact_eco,power_mw,139.693
-vqd_codebook_compact_eco,setup_slack_ns,0.005491
-vqd_codebook_compact_eco,synth_cells,24184
+vqd_codebook_compact_eco,power_mw,139.637
+vqd_codebook_compact_eco,setup_slack_ns,0.006306
+vqd_codebook_compact_eco,synth_cells,24622
 vqd_codebook_compact_eco,timed_endpoints,27994
-vqd_codebook_compact_eco,wire_length_um,461354
+vqd_codebook_compact_eco,wire_length_um,462246
 vqd_codebook_eco,bench_cycles,16373
 vqd_codebook_eco,bench_indices_per_kcycle,1333
 vqd_codebook_eco,bench_steady_end_ns,16266
 vqd_codebook_eco,bench_steady_start_ns,10871
-vqd_codebook_eco,cell_area_um2,4032.84
+vqd_codebook_eco,cell_area_um2,4087.97
 vqd_codebook_eco,core_area_um2,32586
 vqd_codebook_eco,die_area_um2,32802.9
 vqd_codebook_eco,excepted_endpoints,20
 vqd_codebook_eco,exceptions,4
-vqd_codebook_eco,hold_slack_ns,0.007093
+vqd_codebook_eco,hold_slack_ns,0.006025
 vqd_codebook_eco,period_ns,1.0416
-vqd_codebook_eco,power_mw,138.819
-vqd_codebook_eco,setup_slack_ns,0.008537
-vqd_codebook_eco,synth_cells,23625
+vqd_codebook_eco,power_mw,138.797
+vqd_codebook_eco,setup_slack_ns,0.015918
+vqd_codebook_eco,synth_cells,24036
 vqd_codebook_eco,timed_endpoints,27994
-vqd_codebook_eco,wire_length_um,429370
+vqd_codebook_eco,wire_length_um,427947
 vqd_lane,bench_cycles,16373
 vqd_lane,bench_indices_per_kcycle,1333
 vqd_lane,bench_steady_end_ns,16266
 vqd_lane,bench_steady_start_ns,10871
-vqd_lane,cell_area_um2,2055.82
+vqd_lane,cell_area_um2,2081.5
 vqd_lane,core_area_um2,5477.41
 vqd_lane,die_area_um2,5524.07
 vqd_lane,excepted_endpoints,20
 vqd_lane,exceptions,4
-vqd_lane,hold_slack_ns,0.011243
+vqd_lane,hold_slack_ns,0.010764
 vqd_lane,period_ns,1.0416
-vqd_lane,power_mw,39.933
-vqd_lane,setup_slack_ns,0.021961
+vqd_lane,power_mw,39.9221
+vqd_lane,setup_slack_ns,0.017854
 vqd_lane,synth_cells,11439
 vqd_lane,timed_endpoints,11036
-vqd_lane,wire_length_um,82352.3
+vqd_lane,wire_length_um,82597
 vqd_lane_eco,bench_cycles,16373
 vqd_lane_eco,bench_indices_per_kcycle,1333
 vqd_lane_eco,bench_steady_end_ns,16266
 vqd_lane_eco,bench_steady_start_ns,10871
-vqd_lane_eco,cell_area_um2,2065.53
+vqd_lane_eco,cell_area_um2,2091.21
 vqd_lane_eco,core_area_um2,5477.41
 vqd_lane_eco,die_area_um2,5524.07
 vqd_lane_eco,excepted_endpoints,20
 vqd_lane_eco,exceptions,4
-vqd_lane_eco,hold_slack_ns,0.011791
+vqd_lane_eco,hold_slack_ns,0.010739
 vqd_lane_eco,period_ns,1.0416
-vqd_lane_eco,power_mw,40.0664
-vqd_lane_eco,setup_slack_ns,0.010557
-vqd_lane_eco,synth_cells,12940
+vqd_lane_eco,power_mw,40.0545
+vqd_lane_eco,setup_slack_ns,0.01905
+vqd_lane_eco,synth_cells,13210
 vqd_lane_eco,timed_endpoints,11118
-vqd_lane_eco,wire_length_um,83952.9
+vqd_lane_eco,wire_length_um,84280.3
+vqd_lane_metal,bench_cycles,16373
+vqd_lane_metal,bench_indices_per_kcycle,1333
+vqd_lane_metal,bench_steady_end_ns,16266
+vqd_lane_metal,bench_steady_start_ns,10871
+vqd_lane_metal,cell_area_um2,2091.21
+vqd_lane_metal,core_area_um2,5477.41
+vqd_lane_metal,die_area_um2,5524.07
+vqd_lane_metal,excepted_endpoints,20
+vqd_lane_metal,exceptions,4
+vqd_lane_metal,hold_slack_ns,0.010654
+vqd_lane_metal,period_ns,1.0416
+vqd_lane_metal,power_mw,40.092
+vqd_lane_metal,setup_slack_ns,0.023339
+vqd_lane_metal,synth_cells,13213
+vqd_lane_metal,timed_endpoints,11118
+vqd_lane_metal,wire_length_um,84311
 vqd_top,bench_cycles,16373
 vqd_top,bench_indices_per_kcycle,1333
 vqd_top,bench_steady_end_ns,16266
 vqd_top,bench_steady_start_ns,10871
-vqd_top,cell_area_um2,2613
+vqd_top,cell_area_um2,2577.32
 vqd_top,core_area_um2,87571
 vqd_top,die_area_um2,87797.3
 vqd_top,excepted_endpoints,430
 vqd_top,exceptions,12
-vqd_top,hold_slack_ns,0.002609
+vqd_top,hold_slack_ns,0.003672
 vqd_top,max_delays_ns,1
 vqd_top,period_ns,1.0416
-vqd_top,power_mw,303.28
-vqd_top,setup_slack_ns,0.09578
-vqd_top,synth_cells,9073
+vqd_top,power_mw,303.002
+vqd_top,setup_slack_ns,0.123112
+vqd_top,synth_cells,9179
 vqd_top,timed_endpoints,19698
-vqd_top,wire_length_um,199290
+vqd_top,wire_length_um,194356
 vqd_top_compact,bench_cycles,16373
 vqd_top_compact,bench_indices_per_kcycle,1333
 vqd_top_compact,bench_steady_end_ns,16266
