@@ -52,8 +52,9 @@ Revision C
 Revision C is revision B with the lanes' adaptation shift stepped at 16 and
 48 uses instead of 8 and 64 (specification, "Adaptation shift in revision
 C"). It was made as a metal-only change on revision B's routed lane: seven
-spare cells of the lane's spare modules were rewired, and twelve nets were
-routed again on M2 to M6. No cell or fill cell was added, removed, resized or
+spare cells of the lane's spare modules were rewired, and nets were
+routed again on M2 to M6 (15 by the metal stage's count, 19 by sign-off's
+frozen check). No cell or fill cell was added, removed, resized or
 moved, so revision B's base layers serve revision C unchanged. The codebook
 is revision B's, and each top is revision B's routed top on revision C's lane
 views. ``make handoff`` writes revision C's views into
@@ -64,8 +65,9 @@ Every level carries spare modules of twelve tied cells (a scan flip-flop,
 NAND, NOR, AOI, OAI, XNOR, inverters and a buffer) at about 1.5% of its
 cells, and decap cells in the fill (specification, "Spare cells" and
 "Decoupling capacitance"). A later logic change is made on this base in the
-same way as revision C: the change is mapped by hand onto spare cells near
-the logic it alters, their inputs leave the tie nets, the nets whose pins
+same way as revision C: an edit script of the change's own maps it onto the
+spare cells nearest the logic it alters, as revision C's does (implementation
+flow notes, "Stages"), their inputs leave the tie nets, the nets whose pins
 changed are routed again on M2 to M6 (M7 at the top), and sign-off's frozen
 check holds placement and base layers to the revision that it starts from.
 A spare flip-flop joins a clock leaf with room for one more sink and the

@@ -1268,11 +1268,11 @@ a square grid over the free sites of the standard-cell area.
      - 16 (192)
      - 5, at ``u_stage2.rate3``, ``base_from_update3`` and ``u_stage3.update``
    * - Codebook (frozen, compact)
-     - about 20,600 and 21,200
+     - 20,610 and 21,230
      - 26 and 27 (312 and 324)
      - 9, at the request registers and bank write selects around the arbiters
    * - Top (frozen, compact)
-     - about 13,300 and 13,400
+     - 13,165 and 13,157
      - 17 (204)
      - none, since revision B changes no top logic
 
@@ -1289,11 +1289,14 @@ distinct tiles of a grid of an eighth of the pitch ``sqrt(A / M)``, for a
 core area ``A`` and ``M`` uniform modules, which have three module widths
 of free sites in the tile and its eight neighbours. The best snapped round
 is kept. The floorplan check holds every logic cell to one pitch from a
-module with unused cells. The farthest logic cell at the spares stage was
-13.7 um from a module at the lane (pitch 22.3 um), 31.2 um at the codebook
-(43.8 um), 31.6 um at the compact codebook (42.6 um) and 43.8 um at the
-compact top (66.6 um). Thinning an evenly spaced grid to ``M`` tiles left
-holes over a pitch wide at the codebook and the compact top.
+module with unused cells. On the routed levels of ``make signoff`` at
+``50c8392``, the farthest logic cell was 13.7 um from a module at the lane
+(pitch 22.3 um), 31.1 um at the codebook (43.8 um), 31.4 um at the compact
+codebook (42.6 um), 51.8 um at the top (71.8 um) and 54.7 um at the compact
+top (66.6 um). The plan before, which thinned an evenly spaced grid to
+``M`` tiles, left logic cells up to 39.5 um from a module at the codebook
+against a pitch of 35.4 um (where a fault since mended had planned all 26
+modules on the grid), and 69.7 um at the compact top against 66.6 um.
 
 The spares are placed by a stage of their own after detailed placement and
 its setup repair, before the clock tree. A script reads the rows and the

@@ -560,3 +560,156 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - 2,580
      - Compact outline
+   * - lane
+     - spares and decap fill, global route (working build of ``50c8392``)
+     - +2.0
+     - 0
+     - +10.1
+     - 0
+     - not run
+     - 2,081.5
+     - Tapeout base and revision C
+   * - codebook, compact outline, revision B
+     - ECO stage, final stage (clean clone of ``b3adfba``, stopped)
+     - -22.3
+     - -93.5
+     - +7.3
+     - 0
+     - not run
+     - not read
+     - Tapeout base and revision C
+   * - codebook, compact outline, revision B
+     - ECO stage with the ECO's area weighing, final stage (working build of ``50c8392``)
+     - +6.3
+     - 0
+     - +8.1
+     - 0
+     - not run
+     - not read
+     - Tapeout base and revision C
+   * - lane, revision C
+     - metal stage (``make signoff`` of ``50c8392``)
+     - +8.2
+     - not read
+     - +10.1
+     - not run
+     - not run
+     - 2,091.2
+     - Tapeout base and revision C
+   * - lane
+     - whole sign-off, ``make signoff`` of ``50c8392``: PASS
+     - +17.9
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 2,081.5
+     - Tapeout base and revision C
+   * - codebook
+     - whole sign-off, ``make signoff`` of ``50c8392``: PASS
+     - +33.4
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 4,081.5
+     - Tapeout base and revision C
+   * - top
+     - whole sign-off, ``make signoff`` of ``50c8392``: PASS
+     - +123.1
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 2,577.3
+     - Tapeout base and revision C
+   * - codebook, compact outline
+     - whole sign-off, ``make signoff`` of ``50c8392``: PASS
+     - +18.1
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 4,133.8
+     - Tapeout base and revision C
+   * - top, compact outline
+     - whole sign-off, ``make signoff`` of ``50c8392``: PASS
+     - +136.2
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 2,649.1
+     - Tapeout base and revision C
+   * - lane, revision B
+     - whole sign-off, ``make signoff`` of ``50c8392``: PASS
+     - +19.1
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 2,091.2
+     - Tapeout base and revision C
+   * - codebook, revision B
+     - whole sign-off, ``make signoff`` of ``50c8392``: PASS
+     - +15.9
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 4,088.0
+     - Tapeout base and revision C
+   * - top, revision B
+     - whole sign-off, ``make signoff`` of ``50c8392``: FAIL on ``frozen`` and the goals that it feeds
+     - +123.0
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 2,577.3
+     - Tapeout base and revision C
+   * - codebook, compact outline, revision B
+     - whole sign-off, ``make signoff`` of ``50c8392``: PASS
+     - +6.3
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 4,142.2
+     - Tapeout base and revision C
+   * - top, compact outline, revision B
+     - whole sign-off, ``make signoff`` of ``50c8392``: FAIL on ``frozen`` and the goals that it feeds
+     - +136.2
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 2,649.1
+     - Tapeout base and revision C
+   * - lane, revision C
+     - whole sign-off, ``make signoff`` of ``50c8392``: PASS
+     - +23.3
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 2,091.2
+     - Tapeout base and revision C
+   * - top, revision C
+     - whole sign-off, ``make signoff`` of ``50c8392``: FAIL on ``frozen`` and the goals that it feeds
+     - +123.0
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 2,577.3
+     - Tapeout base and revision C
+   * - top, compact outline, revision C
+     - whole sign-off, ``make signoff`` of ``50c8392``: FAIL on ``frozen`` and the goals that it feeds
+     - +136.2
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 2,649.1
+     - Tapeout base and revision C
