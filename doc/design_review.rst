@@ -284,8 +284,8 @@ are named by their plusargs in ``design.json``.
    * - DR-40
      - none
      - Spare flip-flops are in neither the RTL nor the synthesized netlist, feed nothing and are on no chain.
-     - None; the scan check leaves spare flip-flops out of the chain count.
-     - Sign-off ``equiv``, ``rtl`` and ``structure``; floorplan check (``scan chains``).
+     - None; the floorplan check and the scan shift check leave spare flip-flops out of the chain count while every input is on a spare tie net.
+     - Sign-off ``equiv``, ``rtl`` and ``structure``; floorplan check (``scan chains``); scan shift and its self-test case of a spare whose ``SE`` left its tie.
    * - DR-41
      - none
      - The decaps have no Liberty view, so the power figure counts none of their leakage. By SPICE on the kit's netlists the lane's 1,700 um2 of decaps leak about 0.1 uW, far below the figure's resolution.

@@ -372,6 +372,32 @@ lane and at both tops. The lane's revision C bench runs, including the cases
 ``shift_steps``, ``shift_bypass`` and ``shift_frames``, passed in the whole
 runs of ``vqd_lane_metal`` and the revision C tops.
 
+Release 3.0
+-----------
+
+``signoff run --release`` ran on each configuration in this repository, on a
+build whose flow outputs are copies of the clean clone's, the partitions at
+``e91144c`` and the tops at ``ede85b2`` (the same configurations and RTL,
+and the same rows of ``runs/signoff.csv`` for each run's own
+configuration). The last lines of the 13 runs::
+
+    SIGNOFF PASS vqd_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vqd_codebook: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vqd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS vqd_codebook_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vqd_top_compact: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS vqd_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vqd_codebook_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vqd_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS vqd_codebook_compact_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vqd_top_compact_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS vqd_lane_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vqd_top_metal: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS vqd_top_compact_metal: 31 passed; not applicable: antenna, rebuilt, faults
+
+``lock`` and ``record`` passed in every run (``record`` 18 or 19 items), and
+``frozen`` passed at the revision B and C tops from their netlist starts.
+
 Not run or not met
 ------------------
 
