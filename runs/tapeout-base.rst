@@ -411,4 +411,5 @@ Not run or not met
 - The tops' pictures were not made again on the new base. A ``make
   picture`` in the clean clone ran the flow's stages again at its default
   thread count, which is part of each stage's inputs, and was stopped.
-- CI ran in 35.3 minutes beside the release runs, and was not timed alone.
+- CI ran in 35.3 minutes beside the release runs; alone, on a clean clone
+  of ``5b09206``, it passed all 27 steps in 19.8 minutes.
