@@ -713,3 +713,21 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - 2,649.1
      - Tapeout base and revision C
+   * - all levels, three revisions
+     - whole ``make signoff`` of ``ea7335a``: 41 of 63 steps; floorplan checks at codebooks and tops (spare targets, spread), scan shift (tied spares), all six tops (``levels``) failed
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - Tapeout base and revision C
+   * - all levels, three revisions
+     - release runs of Release 3.0 (``e91144c`` partitions, ``ede85b2`` tops): SIGNOFF PASS at all 13
+     - as the ``make signoff`` run of ``50c8392``
+     - 0
+     - as that run
+     - 0
+     - 0
+     - as that run
+     - Tapeout base and revision C
