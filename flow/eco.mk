@@ -137,6 +137,14 @@ eco_check: eco_final
 	  $(call check_spares_options,final,$(LEVEL_DIR)) \
 	  --json $(ECO_DIR)/final/floorplan_check.json 2>&1 | grep -v '^\[INFO' ; exit $${PIPESTATUS[0]}
 
+# die, rows, pins and cell places against revision A's routed level, at
+# the ECO's bounds on added and moved cells; its cells take fill and decap
+# sites, and removed and resized cells are counted
+.PHONY: eco_layout
+eco_layout: eco_final
+	@python3 $(ROOT)/scripts/frozen_layout.py --start $(LEVEL_DIR)/final.def --changed $(ECO_DIR)/final.def \
+	  --fill free --max-added $(ECO_MAX_ADDED) --max-moved $(ECO_MAX_MOVED)
+
 # equivalence of revision B's routed netlist with the patched RTL, by the
 # same job as revision A's
 .PHONY: eco_equivalence

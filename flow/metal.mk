@@ -38,7 +38,7 @@ rev_view_inputs.c = $(METAL_LIBS) $(METAL_FAST_LIBS)
 rev_abstract_inputs.c = $(METAL_LIBS) $(METAL_FAST_LIBS) $(METAL_TYPICAL_LIBS)
 rev_abstract_variables.c =
 
-.PHONY: metal_partitions metal_synth metal_reference metal metal_final metal_gds metal_abstract metal_handoff metal_check metal_equivalence metal_masks
+.PHONY: metal_partitions metal_synth metal_reference metal metal_final metal_gds metal_abstract metal_handoff metal_check metal_equivalence metal_masks metal_layout
 
 # a top takes the revision C lane and the revision B codebook
 metal_partitions:
@@ -128,8 +128,14 @@ metal_equivalence: private RTL_FILES := $(METAL_RTL_FILES)
 metal_equivalence: metal_final
 	@$(call EQUIVALENCE_RUN,$(METAL_DIR)/final.v)
 
+# die, rows, pins and every cell, fill and decap included, where revision
+# B placed it: no cell added, removed, resized or moved
+metal_layout: metal_final eco_final
+	@python3 $(ROOT)/scripts/frozen_layout.py --start $(ECO_DIR)/final.def --changed $(METAL_DIR)/final.def \
+	  --fill same --max-added 0 --max-removed 0 --max-moved 0 --max-resized 0
+
 # every mask below the layers that a metal-only change may redraw is
 # revision B's, shape for shape
 metal_masks: metal_gds eco_gds
-	@$(PYTHON_EXE) $(ROOT)/scripts/base_masks.py --start $(ECO_DIR)/final.gds --changed $(METAL_DIR)/final.gds \
+	@$(or $(PYTHON_EXE),python3) $(ROOT)/scripts/base_masks.py --start $(ECO_DIR)/final.gds --changed $(METAL_DIR)/final.gds \
 	  --top $(TOP) --kind $(if $(partition_macros),top,partition)

@@ -11,7 +11,7 @@ OUTLINE ?= frozen
 CHECKS_OPTIONS = --build $(CHECKS_BUILD) --stage $(CHECKS_STAGE)
 CHECKS_WORK = $(CHECKS_BUILD)/checks$(if $(filter-out frozen,$(OUTLINE)),/$(OUTLINE))$(if $(filter-out a,$(REVISION)),/revision_$(REVISION))
 
-.PHONY: scan-shift reset-x scan-shift-self-test reset-x-self-test checks-self-test checks-netlists
+.PHONY: scan-shift reset-x scan-shift-self-test reset-x-self-test layout-checks-self-test checks-self-test checks-netlists
 
 # shift through every chain of the stitched netlists
 scan-shift:
@@ -28,7 +28,11 @@ scan-shift-self-test:
 reset-x-self-test:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/checks_self_test.py reset-x $(CHECKS_OPTIONS) --work $(CHECKS_BUILD)/checks/self_test
 
-checks-self-test: scan-shift-self-test reset-x-self-test
+# the ECO revisions' layout comparisons on a small layout and bad copies
+layout-checks-self-test:
+	$(PYTHON) $(CHECKS_ROOT)/scripts/layout_checks_self_test.py --work $(CHECKS_BUILD)/checks/self_test/layout
+
+checks-self-test: scan-shift-self-test reset-x-self-test layout-checks-self-test
 
 # the netlists that the checks read, brought up to date by the flow
 checks-netlists:

@@ -77,14 +77,17 @@ side_step flow_top make -C flow THREADS="$THREADS" gds-top eco_gds-top metal_gds
 side_step flow_top_compact make -C flow THREADS="$THREADS" gds-top_compact eco_gds-top_compact metal_gds-top_compact
 settle
 
-# floorplan, scan and spare targets on the routed levels
+# floorplan, scan and spare targets on the routed levels, and each ECO
+# revision's die, pins, cell places and base masks against its start
 for level in lane codebook top codebook_compact top_compact; do
   side_step "floorplan_$level" make -C flow THREADS="$THREADS" "check-$level" CHECK_STAGE=final
   side_step "floorplan_${level}_eco" make -C flow THREADS="$THREADS" "eco_check-$level"
+  side_step "layout_${level}_eco" make -C flow THREADS="$THREADS" "eco_layout-$level"
 done
 for level in lane top top_compact; do
   side_step "floorplan_${level}_metal" make -C flow THREADS="$THREADS" "metal_check-$level"
   side_step "base_masks_${level}_metal" make -C flow THREADS="$THREADS" "metal_masks-$level"
+  side_step "layout_${level}_metal" make -C flow THREADS="$THREADS" "metal_layout-$level"
 done
 settle
 

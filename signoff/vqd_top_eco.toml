@@ -39,7 +39,9 @@ lib = { slow = "build/flow/codebook_eco/abstract/vqd_codebook_slow.lib", typical
 # revision A's. The start is revision A's netlist, not its DEF: where the
 # ECO repairs nothing, the layout is revision A's to the byte, and the
 # frozen check refuses a start DEF equal to the final one ("frozen.start is
-# the final layout itself"). cells_moved is not measured from a netlist.
+# the final layout itself"). cells_moved is not measured from a netlist:
+# die, rows, pins and cell places are held by the project's own DEF
+# comparison (make -C flow eco_layout-LEVEL); signoff/pending lists the item.
 [frozen]
 start = "build/flow/top/final.v"
 keep = ["ports", "logic", "clock_tree"]

@@ -36,10 +36,11 @@ lib = { slow = "build/flow/codebook_eco/abstract/vqd_codebook_slow.lib", typical
 # The top takes revision C's lane views with no edit of its own, so its
 # layout is revision B's to the byte. The frozen check refuses a start DEF
 # equal to the final one ("frozen.start is the final layout itself"), so
-# the start is revision B's netlist, and placement and base layers are held
-# by the project's own comparison of the masks below M2 (flow notes,
-# "Checks"); signoff/pending lists the item. cells_moved is not measured
-# from a netlist.
+# the start is revision B's netlist. Die, rows, pins and every cell's place,
+# fill and decaps included, are held by the project's own DEF comparison
+# (make -C flow metal_layout-LEVEL), and the base layers by its comparison
+# of the masks below M2 (metal_masks-LEVEL); signoff/pending lists the item.
+# cells_moved is not measured from a netlist.
 [frozen]
 start = "build/flow/top_eco/final.v"
 keep = ["ports", "netlist", "clock_tree"]

@@ -1,0 +1,147 @@
+"""The two layout comparisons of the ECO revisions, base_masks.py (GDS
+layers below M2) and frozen_layout.py (die, rows, pins, cell places), each
+on a small layout written here and on bad copies of it, where it must fail
+with the line that names the change. A good copy must pass, so that a
+comparison that fails on everything fails this test too.
+
+    layout_checks_self_test.py --work DIR
+"""
+
+import argparse
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+import klayout.db as db
+
+SCRIPTS = Path(__file__).resolve().parent
+
+DEF = """VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN small ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 20000 10000 ) ;
+ROW ROW_0 asap7sc7p5t 540 540 N DO 300 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 540 810 FS DO 300 BY 1 STEP 54 0 ;
+COMPONENTS 5 ;
+    - u_nand NAND2xp5_ASAP7_75t_R + PLACED ( 1080 540 ) N ;
+    - u_flop SDFHx1_ASAP7_75t_R + PLACED ( 2160 540 ) N ;
+    - TAP_0 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 540 540 ) N ;
+    - FILLER_0_1 DECAPx4_ASAP7_75t_R + SOURCE DIST + PLACED ( 3240 540 ) N ;
+    - FILLER_1_1 FILLERxp5_ASAP7_75t_R + SOURCE DIST + PLACED ( 1080 810 ) FS ;
+END COMPONENTS
+PINS 2 ;
+    - clk + NET clk + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -12 -12 ) ( 12 12 )
+        + PLACED ( 0 5000 ) N ;
+    - out + NET out + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -12 -12 ) ( 12 12 )
+        + PLACED ( 20000 5000 ) N ;
+END PINS
+END DESIGN
+"""
+
+# name: (changes to the text as pattern and replacement pairs, options, pattern that the run must print, whether it must pass)
+DEF_CASES = {
+    "same": (None, ["--fill", "same", "--max-added", "0", "--max-moved", "0"], r"^pass: 0 of", True),
+    "cell_moved": ((r"u_nand NAND2xp5_ASAP7_75t_R \+ PLACED \( 1080 540 \)",
+                    "u_nand NAND2xp5_ASAP7_75t_R + PLACED ( 1134 540 )"),
+                   ["--max-moved", "0"], r"^FAIL  logic cells moved: 1 \(at most 0\)", False),
+    "cell_resized": (("NAND2xp5_ASAP7", "NAND2xp67_ASAP7"), ["--max-resized", "0"],
+                     r"^FAIL  logic cells resized: 1", False),
+    "tap_moved": ((r"FIXED \( 540 540 \)", "FIXED ( 594 540 )"), ["--max-moved", "0"],
+                  r"^FAIL  logic cells moved: 1", False),
+    "decap_removed": ((r"    - FILLER_0_1 [^\n]*\n", "", r"COMPONENTS 5 ;", "COMPONENTS 4 ;"), ["--fill", "same"],
+                      r"^FAIL  fill and decap cells: 1 ", False),
+    "decap_removed_free": ((r"    - FILLER_0_1 [^\n]*\n", "", r"COMPONENTS 5 ;", "COMPONENTS 4 ;"), ["--fill", "free"],
+                           r"^pass: 0 of", True),
+    "cell_added": ((r"    - u_flop ", "    - u_new BUFx2_ASAP7_75t_R + PLACED ( 3240 540 ) N ;\n    - u_flop ",
+                    r"COMPONENTS 5 ;", "COMPONENTS 6 ;"),
+                   ["--max-added", "0"], r"^FAIL  logic cells added: 1 \(at most 0\)", False),
+    "pin_moved": ((r"PLACED \( 20000 5000 \)", "PLACED ( 20000 5400 )"), [],
+                  r"^FAIL  pins: 2, 0 removed, 0 added, 1 with other shapes", False),
+    "die_changed": ((r"\( 20000 10000 \)", "( 20000 10270 )"), [], r"^FAIL  die:", False),
+    "row_changed": ((r"DO 300 BY 1", "DO 299 BY 1"), [], r"^FAIL  rows:", False),
+    "count_wrong": ((r"COMPONENTS 5 ;", "COMPONENTS 6 ;"), [], r"^FAIL .*header gives 6 statements, 5 read", False),
+    "unread_line": ((r"    - FILLER_1_1 ", "    junk\n    - FILLER_1_1 "), [], r"^FAIL .*unread line", False),
+}
+
+# GDS layers: 19 (M1) is a base layer, 20 (M2) may change
+GDS_CASES = {
+    "same": (None, r"^pass  19/0", True),
+    "m1_shape_added": ((19, db.Box(3000, 3000, 3100, 3500)), r"^FAIL  19/0: 1 pieces differ", False),
+    "m2_shape_added": ((20, db.Box(3000, 3000, 3100, 3500)), r"^1 of 1 base layers unchanged", True),
+    "layer_added": ((2, db.Box(0, 0, 100, 100)), r"^FAIL the layer sets differ", False),
+}
+
+
+def run(command):
+    result = subprocess.run(command, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def judge(name, status, output, pattern, must_pass):
+    seen = re.search(pattern, output, re.M) is not None
+    ok = seen and ((status == 0) == must_pass)
+    want = "pass" if must_pass else "fail"
+    print(f"{'pass' if ok else 'FAIL'}  {name}: must {want}, exit {status}, "
+          f"{'printed' if seen else 'did not print'} /{pattern}/")
+    if not ok:
+        print("    " + output.strip().replace("\n", "\n    "))
+    return ok
+
+
+def write_gds(path, extra):
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("small")
+    for layer, box in ((19, db.Box(0, 0, 1000, 72)), (20, db.Box(0, 500, 72, 2000))):
+        top.shapes(layout.layer(layer, 0)).insert(box)
+    if extra:
+        layer, box = extra
+        top.shapes(layout.layer(layer, 0)).insert(box)
+    layout.write(str(path))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--work", required=True)
+    options = parser.parse_args()
+    work = Path(options.work)
+    work.mkdir(parents=True, exist_ok=True)
+
+    results = []
+    start = work / "start.def"
+    start.write_text(DEF)
+    for name, (change, arguments, pattern, must_pass) in DEF_CASES.items():
+        text = DEF
+        for pattern_index in range(0, len(change or ()), 2):
+            text, count = re.subn(change[pattern_index], change[pattern_index + 1], text, count=1)
+            if count != 1:
+                sys.exit(f"layout_checks_self_test: case {name} finds no {change[pattern_index]}")
+        changed = work / f"{name}.def"
+        changed.write_text(text)
+        status, output = run([sys.executable, str(SCRIPTS / "frozen_layout.py"), "--start", str(start),
+                              "--changed", str(changed), *arguments])
+        results.append(judge(f"frozen_layout {name}", status, output, pattern, must_pass))
+
+    start = work / "start.gds"
+    write_gds(start, None)
+    for name, (extra, pattern, must_pass) in GDS_CASES.items():
+        changed = work / f"{name}.gds"
+        write_gds(changed, extra)
+        status, output = run([sys.executable, str(SCRIPTS / "base_masks.py"), "--start", str(start),
+                              "--changed", str(changed), "--top", "small", "--kind", "partition"])
+        results.append(judge(f"base_masks {name}", status, output, pattern, must_pass))
+
+    failed = results.count(False)
+    print(f"{len(results) - failed} of {len(results)} cases as they must be")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
