@@ -1620,11 +1620,105 @@ checked, not the shift's effect), the frame-start sweep that clears the counts
 (they are cleared at once), the copies of the rate register for each SRAM
 group, and more than three contexts.
 
-Revision C is not model-checked. It moves only the uses at which the class
-steps, and the use count and its bypasses, which the lane model checks, are
-those of revision B. The reference model takes
+Revision C
+~~~~~~~~~~
+
+The lane model runs revision C as a third setting of its revision switch.
+The use count, its saturation at 64, its bypasses and its clear at frame
+start are those of revision B, and the class steps at 16 and 48 uses
+("Adaptation shift in revision C"). The class is taken from the count after
+the symbol's own use, compared against both steps as in the rate select of
+revision C's S2, so uses 48 to 64 are class 2 and the upper step lies below
+the saturation. The band and the contexts are those of the revision B run,
+in which one context can take 65 of the 68 symbols. The run must reach each
+class step through each source of the count (the S1 bypass, the SRAM read,
+the S2 bypass and the count of symbol ``n - 1``) and a use after the count
+has saturated. The revision B run must now reach the same covers at 8 and
+64 uses, and its result and state count are unchanged. The codebook model
+does not change in revision C and is not run again.
+
+.. list-table:: Revision C run
+   :header-rows: 1
+
+   * - Run
+     - Size
+     - Result
+     - States
+     - Time
+   * - ``lane_c``
+     - three contexts, 17 symbols per substream
+     - pass
+     - 3,792,741
+     - 70 s
+
+Figures are from one run of the lane model's three revisions on two
+threads, with other work on the machine, in which the revision A and B runs
+kept their state counts. Every variant below failed within 50 s,
+and the variants at the upper step took 24 s to 27 s.
+
+In revision C too every symbol's rate class equals the class of its uses,
+for every pattern of holds and contexts. Each count fault first shows as a
+wrong shift at the 16th use of a context, and class compares at revision B's
+upper step first at the 48th.
+
+.. list-table:: Revision C variants that must fail
+   :header-rows: 1
+
+   * - Variant
+     - Verifier report
+     - Scenario
+   * - ``lane_c_upper_step_at_saturation``: class 2 only at the saturation,
+       as in revision B
+     - rate class
+     - 48 symbols on A. The 48th use is classed 1.
+   * - ``lane_c_lower_step_of_revision_b``: class 1 from 8 uses, as in
+       revision B
+     - rate class
+     - Eight symbols on A. The eighth use is classed 1.
+   * - ``lane_c_upper_step_late``: class 2 from 49 uses
+     - rate class
+     - 48 symbols on A. The 48th use is classed 1.
+   * - ``lane_c_upper_step_early``: class 2 from 47 uses
+     - rate class
+     - 47 symbols on A. The 47th use is classed 2.
+   * - ``lane_c_lower_step_late``: class 1 from 17 uses
+     - rate class
+     - 16 symbols on A. The 16th use is classed 0.
+   * - ``lane_c_lower_step_early``: class 1 from 15 uses
+     - rate class
+     - 15 symbols on A. The 15th use is classed 1.
+   * - ``lane_c_no_s1_count_bypass``
+     - rate class
+     - 15 symbols on A, two on B, then one on A. That symbol's read misses
+       symbol 14's write, so its 16th use is classed as the 15th.
+   * - ``lane_c_no_s2_count_bypass``
+     - rate class
+     - 15 symbols on A, one on B, then one on A, which misses symbol 14's
+       registered update at its 16th use.
+   * - ``lane_c_previous_use_missed``: class from the bypassed count alone
+     - rate class
+     - 16 symbols on A. Each misses the use of the one before, and the 16th
+       is classed on a count of 8.
+   * - ``lane_c_own_use_missed``: class from the uses before the symbol
+     - rate class
+     - 16 symbols on A. The 16th is classed on 15 uses.
+   * - ``lane_c_count_select_not_held``: the S1 against S2 compare is loaded
+       during a hold
+     - read of an empty count register
+     - Three symbols on A and a one-cycle hold as symbol 0 reaches S2, as
+       in revision B.
+   * - ``lane_c_short_band``: 12 symbols per substream, without faults
+     - cover not reached
+     - A context reaches 48 uses only with all 48 symbols on it, so no step
+       at 48 uses comes through the S1 bypass.
+
+The step variants run with the count check, since their counts are right.
+The revision C model leaves out what the revision B model leaves out. It
+checks the class loaded into the rate register, not the shift that each SRAM
+group takes from it, and its class function is written to the compares of
+revision C's patch rather than read from it. The reference model takes
 revision C as the switch value ``c``, and the generated cases of revision C
-stand in ``tests/cases/revision_c``.
+are in ``tests/cases/revision_c``.
 
 Timing constraints
 ------------------

@@ -1305,8 +1305,8 @@ patterns of the protocol model's revision-B counterexamples: a use by
 substream 3 whose context is shared among the three symbols before it by
 ``n - 3`` alone, by ``n - 2`` alone, by ``n - 1`` alone, and by all three.
 In revision C such a count fault first shows as a wrong shift at the 16th
-use. The protocol model itself has not been run with the steps of
-revision C.
+use. The protocol model, run with the steps of revision C, also finds
+each of these faults at a 16th use.
 
 The revision-C bench reads its cases from ``tests/cases/revision_c`` and
 takes their plain names (``+cases=workload``). The runs named above are those

@@ -10,9 +10,13 @@ CHECK = ./check.sh $(WORK)
 CODEBOOK_B = REVISION=2 LANES=4 BANKS=1 QUIET_LOADS=1 DRAIN_CHECK=0
 LANE_B = REVISION=2 CONTEXTS=3 SYMBOLS=17
 
-.PHONY: all codebook lane codebook_b lane_b alternatives
+# revision c at the size of revision b, which takes one context past the
+# steps at 16 and 48 uses and on to the saturation
+LANE_C = REVISION=3 CONTEXTS=3 SYMBOLS=17
 
-all: codebook lane codebook_b lane_b
+.PHONY: all codebook lane codebook_b lane_b lane_c alternatives
+
+all: codebook lane codebook_b lane_b lane_c
 
 codebook:
 	$(CHECK) codebook codebook.m pass
@@ -50,6 +54,21 @@ lane_b:
 	$(CHECK) lane_b_own_use_missed lane.m 'rate class other than that of the uses up to n' $(LANE_B) FAULT=9
 	$(CHECK) lane_b_count_select_not_held lane.m 'read of undefined value in count_s3|other than' $(LANE_B) FAULT=10
 	$(CHECK) lane_b_count_check lane.m 'use count other than the uses up to n' $(LANE_B) FAULT=8
+
+lane_c:
+	$(CHECK) lane_c lane.m pass $(LANE_C)
+	$(CHECK) lane_c_upper_step_at_saturation lane.m 'rate class other than that of the uses up to n' $(LANE_C) S2_UPPER_STEP=64
+	$(CHECK) lane_c_lower_step_of_revision_b lane.m 'rate class other than that of the uses up to n' $(LANE_C) S2_STEP=8
+	$(CHECK) lane_c_upper_step_late lane.m 'rate class other than that of the uses up to n' $(LANE_C) S2_UPPER_STEP=49
+	$(CHECK) lane_c_upper_step_early lane.m 'rate class other than that of the uses up to n' $(LANE_C) S2_UPPER_STEP=47
+	$(CHECK) lane_c_lower_step_late lane.m 'rate class other than that of the uses up to n' $(LANE_C) S2_STEP=17
+	$(CHECK) lane_c_lower_step_early lane.m 'rate class other than that of the uses up to n' $(LANE_C) S2_STEP=15
+	$(CHECK) lane_c_no_s1_count_bypass lane.m 'rate class other than that of the uses up to n' $(LANE_C) FAULT=6 COUNT_CHECK=0
+	$(CHECK) lane_c_no_s2_count_bypass lane.m 'rate class other than that of the uses up to n' $(LANE_C) FAULT=7 COUNT_CHECK=0
+	$(CHECK) lane_c_previous_use_missed lane.m 'rate class other than that of the uses up to n' $(LANE_C) FAULT=8 COUNT_CHECK=0
+	$(CHECK) lane_c_own_use_missed lane.m 'rate class other than that of the uses up to n' $(LANE_C) FAULT=9
+	$(CHECK) lane_c_count_select_not_held lane.m 'read of undefined value in count_s3|other than' $(LANE_C) FAULT=10
+	$(CHECK) lane_c_short_band lane.m 'cover "upper step through the s1 bypass" not hit' REVISION=3 CONTEXTS=3 SYMBOLS=12
 
 # design choices that the specification leaves open, each expected to pass
 alternatives:

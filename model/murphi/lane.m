@@ -30,12 +30,18 @@ const
   -- a band before the next band's words
   ORDER: 0;
 
-  -- 1 rate set per frame; 2 rate class stepped on each context's use count
+  -- 1 rate set per frame; 2 rate class stepped on each context's use count;
+  -- 3 as 2 with the class steps of revision C
   REVISION: 1;
 
-  -- use count steps, the upper one also the saturation
-  COUNT_STEP: 8;
+  -- use count saturation and the uses at which the class steps to 1 and 2
   COUNT_SATURATION: 64;
+  COUNT_STEP: REVISION = 3 ? 16 : 8;
+  COUNT_UPPER_STEP: REVISION = 3 ? 48 : COUNT_SATURATION;
+
+  -- steps of the class compares in S2, checked against the steps above
+  S2_STEP: COUNT_STEP;
+  S2_UPPER_STEP: COUNT_UPPER_STEP;
 
   -- 0 checks the rate class alone, so that a count fault shows in the shift
   COUNT_CHECK: 1;
@@ -275,14 +281,19 @@ begin
   return count + 1;
 end;
 
-function rate_class(count: count_t): class_t;
+function class_of(count: count_t; lower: count_t; upper: count_t): class_t;
 begin
-  if count < COUNT_STEP then
+  if count < lower then
     return 0;
-  elsif count < COUNT_SATURATION then
+  elsif count < upper then
     return 1;
   end;
   return 2;
+end;
+
+function rate_class(count: count_t): class_t;
+begin
+  return class_of(count, COUNT_STEP, COUNT_UPPER_STEP);
 end;
 
 procedure reset_lanes();
@@ -351,7 +362,7 @@ begin
   select[1] := stage_valid(0, 0) & stage_valid(0, 3) & context[0] = context[3];
   select[2] := stage_valid(0, 1) & stage_valid(0, 3) & context[1] = context[3];
   select[3] := stage_valid(0, 2) & stage_valid(0, 3) & context[2] = context[3];
-  if REVISION = 2 then
+  if REVISION >= 2 then
     adjacent := stage_valid(0, 1) & stage_valid(0, 2) & context[1] = context[2];
   end;
 end;
@@ -384,7 +395,7 @@ begin
     -- s1: first bypass, update of n-3 written as n was read
     if stage_valid(0, 1) then
       cdf_s1 := (select[1] & FAULT != 4) ? update : read_data;
-      if REVISION = 2 then
+      if REVISION >= 2 then
         count_s1 := (select[1] & FAULT != 6) ? update_count : read_count;
       end;
     end;
@@ -396,11 +407,11 @@ begin
 
       -- use count and rate class, from symbol n-1's count when it shares
       -- the context, since the bypassed count lacks that use
-      if REVISION = 2 then
+      if REVISION >= 2 then
         count := (select[2] & FAULT != 7) ? update_count : count_s2;
         count_base := (adjacent & FAULT != 8) ? count_s3 : count;
         uses := count_after(count_base);
-        class := rate_class(FAULT = 9 ? count_base : uses);
+        class := class_of(FAULT = 9 ? count_base : uses, S2_STEP, S2_UPPER_STEP);
       end;
     end;
 
@@ -409,7 +420,7 @@ begin
       base := (select[3] & FAULT != 5) ? update : cdf_s3;
       assert base = retired[context[3]] "adaptation base other than the updates up to n-1";
       written := (base + 1) % VERSIONS;
-      if REVISION = 2 then
+      if REVISION >= 2 then
         assert rate_s3 = rate_class(count_after(used[context[3]])) "rate class other than that of the uses up to n";
         assert COUNT_CHECK = 0 | count_s3 = count_after(used[context[3]]) "use count other than the uses up to n";
       end;
@@ -443,7 +454,7 @@ begin
     end;
 
     -- use counts move with the cdf words
-    if REVISION = 2 then
+    if REVISION >= 2 then
       if stage_valid(0, 0) then
         read_count := sram_count[context[0]];
       else
@@ -592,7 +603,7 @@ begin
   else
     for x: context_t do
       assert sram[x] = retired[x] "update lost at the end of the band";
-      if REVISION = 2 then
+      if REVISION >= 2 then
         assert COUNT_CHECK = 0 | sram_count[x] = used[x] "use count lost at the end of the band";
       end;
     end;
@@ -642,9 +653,9 @@ ruleset lane_profile: 0..LANE_PROFILES - 1; other_profile: 0..OTHER_PROFILES - 1
   var
     digits: 0..LANE_PROFILES;
   begin
-    -- revision B leaves the bit buffers as they are, so its run takes the
-    -- pipeline start alone
-    if REVISION = 2 then
+    -- revisions B and C leave the bit buffers as they are, so their runs
+    -- take the pipeline start alone
+    if REVISION >= 2 then
       start_pipeline();
       return;
     end;
@@ -673,6 +684,18 @@ ruleset lane_profile: 0..LANE_PROFILES - 1; other_profile: 0..OTHER_PROFILES - 1
   end;
 end;
 
+function s1_count_kept(): boolean;
+begin
+  return !words_part & !lane[0].hold & stage_valid(0, 1) &
+    !(stage_valid(0, 2) & context[1] = context[2]) &
+    !(stage_valid(0, 3) & context[1] = context[3]);
+end;
+
+function s2_moving(): boolean;
+begin
+  return !words_part & !lane[0].hold & stage_valid(0, 2);
+end;
+
 cover "s1 bypass taken"
   !words_part & !lane[0].hold & select[1];
 cover "s2 bypass taken"
@@ -690,13 +713,40 @@ cover "rate class from the s1 bypass"
   REVISION = 1 | (!words_part & !lane[0].hold & select[1] & rate_class(update_count) = 1);
 cover "saturated rate class"
   REVISION = 1 | (!words_part & stage_valid(0, 3) & rate_s3 = 2);
+cover "use after the count saturates"
+  REVISION = 1 | (!words_part & stage_valid(0, 3) & count_s3 = COUNT_SATURATION &
+  used[context[3]] = COUNT_SATURATION);
+
+-- each class step through each source of the count: the s1 bypass and the
+-- sram read seen in s1, where symbols n-1 and n-2 have other contexts, and
+-- the s2 bypass and the count of symbol n-1 seen in s2.  The count of symbol
+-- n-1 is read only with S3 valid, so that a select fault is reported by the
+-- pipeline rather than by a cover.
+cover "lower step through the s1 bypass"
+  REVISION = 1 | (s1_count_kept() & select[1] & count_after(update_count) = COUNT_STEP);
+cover "upper step through the s1 bypass"
+  REVISION = 1 | (s1_count_kept() & select[1] & count_after(update_count) = COUNT_UPPER_STEP);
+cover "lower step from the sram read"
+  REVISION = 1 | (s1_count_kept() & !select[1] & count_after(read_count) = COUNT_STEP);
+cover "upper step from the sram read"
+  REVISION = 1 | (s1_count_kept() & !select[1] & count_after(read_count) = COUNT_UPPER_STEP);
+cover "lower step through the s2 bypass"
+  REVISION = 1 | (s2_moving() & !adjacent & select[2] & count_after(update_count) = COUNT_STEP);
+cover "upper step through the s2 bypass"
+  REVISION = 1 | (s2_moving() & !adjacent & select[2] & count_after(update_count) = COUNT_UPPER_STEP);
+cover "lower step from the count of symbol n-1"
+  REVISION = 1 | (s2_moving() & adjacent & stage_valid(0, 3) &
+  count_after(count_s3) = COUNT_STEP);
+cover "upper step from the count of symbol n-1"
+  REVISION = 1 | (s2_moving() & adjacent & stage_valid(0, 3) &
+  count_after(count_s3) = COUNT_UPPER_STEP);
 
 cover "lane held for bits"
-  REVISION = 2 | words_part & exists l: lane_t do bits_short(l) end;
+  REVISION >= 2 | words_part & exists l: lane_t do bits_short(l) end;
 cover "splitter blocked on a full buffer"
-  REVISION = 2 | words_part & position < stream_length &
+  REVISION >= 2 | words_part & position < stream_length &
   !sub_ready(stream[position].lane, stream[position].substream);
 cover "full buffer while another lane waits for bits"
-  REVISION = 2 | words_part & position < stream_length &
+  REVISION >= 2 | words_part & position < stream_length &
   !sub_ready(stream[position].lane, stream[position].substream) &
   exists l: lane_t do l != stream[position].lane & bits_short(l) end;
