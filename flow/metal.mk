@@ -139,3 +139,27 @@ metal_layout: metal_final eco_final
 metal_masks: metal_gds eco_gds
 	@$(or $(PYTHON_EXE),python3) $(ROOT)/scripts/base_masks.py --start $(ECO_DIR)/final.gds --changed $(METAL_DIR)/final.gds \
 	  --top $(TOP) --kind $(if $(partition_macros),top,partition)
+
+# Probe of a spare flip-flop's metal join on the lane: revision C's edit,
+# then a spare flip-flop joined to a clock leaf, the scan enable and a chain,
+# routed in build/flow/lane_probe/ and held to revision B's base as
+# revision C is. The scan shift reads it through a tree of its own, whose
+# revision B chain report is the probe's. Nothing else reads the probe.
+PROBE_DIR := $(BUILD)/$(LEVEL_NAME)_probe
+PROBE_SCAN := $(BUILD)/$(LEVEL_NAME)_probe_scan
+include $(ROOT)/tools/checks.mk
+.PHONY: metal_probe
+metal_probe:
+	@$(MAKE) --no-print-directory metal_gds LEVEL=$(LEVEL) OUTLINE=$(OUTLINE) METAL_DIR=$(PROBE_DIR) \
+	  METAL_EDIT_$(LEVEL)="$(METAL_EDIT) $(FLOW_DIR)/probe_spare_flop.tcl"
+	@python3 $(ROOT)/scripts/frozen_layout.py --start $(ECO_DIR)/final.def --changed $(PROBE_DIR)/final.def \
+	  --fill same --max-added 0 --max-removed 0 --max-moved 0 --max-resized 0
+	@$(or $(PYTHON_EXE),python3) $(ROOT)/scripts/base_masks.py --start $(ECO_DIR)/final.gds --changed $(PROBE_DIR)/final.gds \
+	  --top $(TOP) --kind partition
+	@for mode in $(MODES); do for corner in slow fast; do \
+	  printf '%s %s: ' $$mode $$corner; cat $(PROBE_DIR)/final/$$mode/$$corner/summary.txt | tr '\n' ' '; echo; done; done
+	@rm -rf $(PROBE_SCAN) && mkdir -p $(PROBE_SCAN)/flow/$(LEVEL_NAME)_eco/eco \
+	  && ln -s $(PROBE_DIR) $(PROBE_SCAN)/flow/$(LEVEL_NAME)_metal \
+	  && cp $(PROBE_DIR)/metal/chains.txt $(PROBE_SCAN)/flow/$(LEVEL_NAME)_eco/eco/chains.txt
+	@python3 $(ROOT)/scripts/scan_shift.py --build $(PROBE_SCAN) --stage final --levels $(LEVEL) --revision c \
+	  --work $(PROBE_SCAN)/scan_shift
