@@ -32,6 +32,11 @@ set routed_cells $start_cells
 set routed_nets $start_nets
 set rerouted {}
 protect_clock_tree
+
+# The repair rounds hang the ECO's new flip-flops on their leaves, and this
+# stage has none; without the empty list the first round stopped on an unset
+# variable, a path that no level's fix stage had taken
+measure_clock_leaves {}
 repair_rounds $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)
 
 foreach obstruction [$block getObstructions] {
