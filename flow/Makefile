@@ -337,6 +337,19 @@ final: fix
 	@mkdir -p $(LEVEL_DIR)/final
 	@$(call final_stage,a,$(LEVEL_DIR)/fix.odb)
 
+# probe of the two-mode hold repair on the routed level: the shift mode's
+# hold uncertainty goes 20 ps over the lane's 8, so that the shift mode
+# misses, and the fix stage's repair rounds must mend it. Nothing is kept
+PROBE_SHIFT_HOLD_UNCERTAINTY := 28
+.PHONY: probe_shift_hold
+probe_shift_hold: final
+	@mkdir -p $(LEVEL_DIR)/probe_shift_hold
+	@START_DB=$(LEVEL_DIR)/final.odb CHAIN_REPORT=$(LEVEL_DIR)/scan_stitch/chains.txt STAGE_DIR=$(LEVEL_DIR)/probe_shift_hold \
+	  $(LAYOUT) $(FLOW_DIR)/eco_start.tcl > $(LEVEL_DIR)/probe_shift_hold/start.log 2>&1
+	@SIGNOFF_MODE=func INPUT_DB=$(LEVEL_DIR)/final.odb STAGE_DIR=$(LEVEL_DIR)/probe_shift_hold NETLIST=$(NETLIST) \
+	  PROBE_SHIFT_HOLD_UNCERTAINTY=$(PROBE_SHIFT_HOLD_UNCERTAINTY) $(LAYOUT) $(FLOW_DIR)/probe_shift_hold.tcl \
+	  > $(LEVEL_DIR)/probe_shift_hold/probe.log 2>&1; status=$$?; grep -E '^(probe|eco):|Error' $(LEVEL_DIR)/probe_shift_hold/probe.log; exit $$status
+
 # the routed DEF and the cells' layouts merged into one GDS, the partitions'
 # of the same revision among them
 gds_stage = $(call rev_stage.$(1),gds) --inputs $(rev_dir.$(1))/final.def $(FLOW_DIR)/gds.py $(STD_GDS) \
