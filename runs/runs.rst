@@ -731,3 +731,30 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - as that run
      - Tapeout base and revision C
+   * - all levels, three revisions
+     - whole ``make signoff`` of ``c156040``: 71 of 71 steps, SIGNOFF PASS at all 13
+     - as the ``make signoff`` run of ``50c8392``
+     - 0
+     - as that run
+     - 0
+     - 0
+     - as that run
+     - Tapeout base and revision C
+   * - lane, revision C with a spare flip-flop (probe)
+     - ``make -C flow metal_probe-lane``, flow timing on extracted wires
+     - +23.2
+     - 0
+     - +6.8
+     - not read
+     - 0 (router)
+     - not read
+     - Tapeout base and revision C
+   * - lane, revision A with the shift mode's hold uncertainty at 28 ps (probe)
+     - ``make -C flow probe_shift_hold-lane``, the session's own timing after three repair rounds
+     - +11.5
+     - 0
+     - +10.1
+     - not read
+     - not read
+     - not read
+     - Tapeout base and revision C

@@ -398,18 +398,103 @@ configuration). The last lines of the 13 runs::
 ``lock`` and ``record`` passed in every run (``record`` 18 or 19 items), and
 ``frozen`` passed at the revision B and C tops from their netlist starts.
 
+After Release 3.0
+-----------------
+
+``make signoff`` ran again on a clean clone of ``c156040`` with
+``SIGNOFF_FLAGS=--record``. All 71 steps passed in 2 h 07 min, SIGNOFF PASS
+came at all 13 configurations, and ``runs/signoff.csv`` was left as it was,
+so every recorded figure of the run of ``50c8392`` came out again::
+
+    make signoff: 71 steps, 71 passed, 0 failed
+    SIGNOFF PASS vqd_top_metal: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+    SIGNOFF PASS vqd_top_compact_metal: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+The run's eight new steps are the own DEF comparison of each ECO revision
+with the revision before (``eco_layout`` at all five levels of revision B,
+``metal_layout`` at the lane and both tops of revision C). Sign-off's frozen
+check still ends in an error on a start DEF equal to the final layout with
+``signoff`` 1.6d (``--only frozen`` on ``vqd_top_metal`` started from
+revision B's DEF), so the revision B and C tops keep their netlist starts,
+and the comparison judges their die, rows, pins and cell places instead.
+It read at the revision B lane and compact codebook::
+
+    logic cells: 14224 at the start, 14271 now; 77 added, 30 removed, 0 moved, 5 resized
+    logic cells: 32619 at the start, 32610 now; 126 added, 135 removed, 50 moved, 162 resized
+
+and nothing changed at the tops, where both revisions B and C are the
+revision before to the byte. ``make layout-checks-self-test`` runs the DEF
+comparison and the mask comparison on a small layout and 16 copies of it,
+of which 12 must fail (a moved cell, a moved tap, a resized cell, a removed
+decap, an added cell, a moved pin, a changed die or row, a wrong count, an
+unread line, an M1 shape, a new layer) and four must pass.
+
+Two probes exercise flow paths that no level takes on this base.
+``make -C flow metal_probe-lane`` makes revision C's edit and then joins the
+spare flip-flop of the free module nearest ``count3[0]`` to that register's
+next state, a clock leaf, the scan enable tree and a chain, by the ECO
+stage's own procedures, and routes it as a metal-only change::
+
+    eco: spare_6_0 clocked from clknet_leaf_5__02849_, 5.9 um from its buffer, load 17.4 fF before and 18.7 fF after, bound 19.4 fF
+    eco: spare_6_0 joins chain 3 after u_stage1.triple2\[1\]$_DFF_P_
+    eco: cells_added 0
+    eco: cells_moved 0
+    eco: nets_rerouted 21
+
+The DEF comparison and the masks below M2 held revision B's base (19 of 19
+layers unchanged), the scan shift passed all ten chains with chain 3 one
+longer (268), and the flow's timing in both modes read:
+
+.. list-table:: Spare flip-flop probe against revision C, flow timing on extracted wires
+   :header-rows: 1
+
+   * - Mode and corner
+     - Revision C, setup and hold
+     - Probe, setup and hold
+   * - func, SS
+     - +23.3 ps, +30.2 ps
+     - +23.2 ps, +29.3 ps
+   * - func, FF
+     - +134.7 ps, +10.7 ps
+     - +134.8 ps, +6.8 ps
+   * - shift, FF
+     - +9,095.2 ps, +11.5 ps
+     - +9,095.2 ps, +11.5 ps
+
+The probe's worst hold is the spare's own scan hop, from ``spare_6_0`` to
+the ``SI`` of ``u_stage1.cdf2[114]``. A metal-only change can't add a hold
+buffer, but a spare ``BUFx4`` or the two inverters of a module could take
+one. Sign-off and equivalence were not run on the probe.
+
+``make -C flow probe_shift_hold-lane`` loads the routed lane in both modes,
+raises the shift mode's hold uncertainty from 8 to 28 ps so that only the
+shift mode misses by more than the session's own reading of func, and runs
+the fix stage's repair rounds. Its first run stopped in the first round on
+an unset variable: the rounds hang the ECO's new flip-flops on their clock
+leaves, and the fix stage, unlike the ECO stage, never set the empty list.
+Every level's fix stage in every run of this base read no miss and kept
+its routed database, so the defect had never shown. ``1d34f71`` sets the
+list in the fix stage, and the probe then read::
+
+    probe: shift mode hold uncertainty 28 ps, hold WNS func -0.8 ps, shift -10.5 ps, setup WNS 0.2 ps
+    eco: round 1, setup WNS 0.4 ps, hold WNS -10.5 ps, shift mode hold WNS -10.5 ps
+    eco: round 2, setup WNS 2.6 ps, hold WNS 9.4 ps, shift mode hold WNS 9.4 ps
+    eco: round 3, setup WNS 11.5 ps, hold WNS 10.1 ps, shift mode hold WNS 10.1 ps
+    probe: 2638 cells added, 5186 nets routed again
+
+The session's own timer reads func hold 11 ps under the final stage's
+OpenSTA figure for the same lane (+10.7 ps), as the ECO stage's first round
+at the lane does. 2,638 hold cells for a 20 ps shift of one mode's
+uncertainty show that the repair takes the shift scene, not that such a
+repair would be the right fix. The Murphi lane model now runs revision C
+as well (specification, "Model checking").
+
 Not run or not met
 ------------------
 
-- No whole ``make signoff`` has run on ``d86cfc7``; the four tops that it
-  changes are signed off by their release runs, which gave SIGNOFF PASS at
-  all 13 configurations on ``ede85b2`` (Release 3.0).
-- The Murphi models were not run with revision C's shift steps.
-- No spare flip-flop is used, so the metal join of a spare flip-flop to a
-  clock leaf and a scan chain is not exercised, and the shift-mode path of
-  the two-mode hold repair met no miss of its own.
-- The tops' pictures were not made again on the new base. A ``make
-  picture`` in the clean clone ran the flow's stages again at its default
-  thread count, which is part of each stage's inputs, and was stopped.
+- No spare flip-flop is used by a revision; its metal join ran only in the
+  probe above, whose layout went through neither sign-off nor equivalence.
+- The two-mode hold repair ran only in the probe above; no level has met a
+  real miss in its fix stage on this base.
 - CI ran in 35.3 minutes beside the release runs; alone, on a clean clone
   of ``5b09206``, it passed all 27 steps in 19.8 minutes.
