@@ -70,8 +70,16 @@ spare cells nearest the logic it alters, as revision C's does (implementation
 flow notes, "Stages"), their inputs leave the tie nets, the nets whose pins
 changed are routed again on M2 to M6 (M7 at the top), and sign-off's frozen
 check holds placement and base layers to the revision that it starts from.
-A spare flip-flop joins a clock leaf with room for one more sink and the
-nearest scan chain in metal, as the specification states.
+Where the level is the revision before to the byte, as a top that only
+takes new partition views is, that check can't start from the layout, and
+the project's own DEF and mask comparisons (``make -C flow metal_layout-LEVEL``
+and ``metal_masks-LEVEL``) hold them instead. A spare flip-flop joins a clock
+leaf with room for one more sink, the scan enable tree and the nearest scan
+chain in metal, as the specification states. That join has been made only
+in a probe at the lane (``make -C flow metal_probe-lane``), where the
+spare's own scan hop kept +6.8 ps of hold at FF by the flow's timing; a
+change that uses a spare flip-flop must check that hop, and can take a
+spare buffer onto it.
 
 Compact outline
 ~~~~~~~~~~~~~~~
