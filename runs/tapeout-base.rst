@@ -482,7 +482,11 @@ list in the fix stage, and the probe then read::
     eco: round 3, setup WNS 11.5 ps, hold WNS 10.1 ps, shift mode hold WNS 10.1 ps
     probe: 2638 cells added, 5186 nets routed again
 
-The session's own timer reads func hold 11 ps under the final stage's
+Both probes and the tops' pictures were run again in the clean clone of
+``c156040`` after its ``make signoff``, brought to ``50d63a6``, and gave the
+lines above to the digit. There the changed fix stage ran again at all five
+levels, read no miss each time, and every final stage was kept with its
+inputs unchanged. The session's own timer reads func hold 11 ps under the final stage's
 OpenSTA figure for the same lane (+10.7 ps), as the ECO stage's first round
 at the lane does. 2,638 hold cells for a 20 ps shift of one mode's
 uncertainty show that the repair takes the shift scene, not that such a
@@ -496,5 +500,6 @@ Not run or not met
   probe above, whose layout went through neither sign-off nor equivalence.
 - The two-mode hold repair ran only in the probe above; no level has met a
   real miss in its fix stage on this base.
-- CI ran in 35.3 minutes beside the release runs; alone, on a clean clone
-  of ``5b09206``, it passed all 27 steps in 19.8 minutes.
+- CI passed all 27 steps on a clean clone of ``50d63a6`` with an empty home
+  folder in 19.6 minutes, beside the probes and a picture run (19.8 minutes
+  alone for ``5b09206``).
