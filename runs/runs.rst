@@ -758,3 +758,12 @@ only indicative. Area is the standard-cell area in um2.
      - not read
      - not read
      - Tapeout base and revision C
+   * - all levels, three revisions
+     - release runs of Release 3.1 (``21331da``) on the build of the ``make signoff`` run of ``c156040``: SIGNOFF PASS at all 13
+     - as that run
+     - 0
+     - as that run
+     - 0
+     - 0
+     - as that run
+     - Tapeout base and revision C

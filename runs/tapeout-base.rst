@@ -493,6 +493,31 @@ uncertainty show that the repair takes the shift scene, not that such a
 repair would be the right fix. The Murphi lane model now runs revision C
 as well (specification, "Model checking").
 
+Release 3.1
+-----------
+
+``signoff run --release`` ran on each configuration at ``21331da``, in this
+repository on the build of the ``make signoff`` run of ``c156040`` (moved
+into the build folder, no stage rebuilt), four runs side by side, the
+partitions first. The last lines of the 13 runs::
+
+    SIGNOFF PASS vqd_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vqd_codebook: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vqd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS vqd_codebook_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vqd_top_compact: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS vqd_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vqd_codebook_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vqd_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS vqd_codebook_compact_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vqd_top_compact_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS vqd_lane_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vqd_top_metal: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS vqd_top_compact_metal: 31 passed; not applicable: antenna, rebuilt, faults
+
+``lock`` and ``record`` passed in every run, and ``frozen`` passed at the
+revision B and C tops from their netlist starts.
+
 Not run or not met
 ------------------
 
