@@ -337,18 +337,25 @@ final: fix
 	@mkdir -p $(LEVEL_DIR)/final
 	@$(call final_stage,a,$(LEVEL_DIR)/fix.odb)
 
-# probe of the two-mode hold repair on the routed level: the shift mode's
-# hold uncertainty goes 20 ps over the lane's 8, so that the shift mode
-# misses, and the fix stage's repair rounds must mend it. Nothing is kept
+# probe of the two-mode hold repair: the fix stage's own session on the
+# routed level, where the shift mode's hold uncertainty goes 20 ps over the
+# lane's 8 ahead of the repair rounds, which must leave hold met in both
+# modes. Its database stays in the probe's folder, which nothing else reads
 PROBE_SHIFT_HOLD_UNCERTAINTY := 28
+PROBE_HOLD_DIR = $(LEVEL_DIR)/probe_shift_hold
 .PHONY: probe_shift_hold
 probe_shift_hold: final
-	@mkdir -p $(LEVEL_DIR)/probe_shift_hold
-	@START_DB=$(LEVEL_DIR)/final.odb CHAIN_REPORT=$(LEVEL_DIR)/scan_stitch/chains.txt STAGE_DIR=$(LEVEL_DIR)/probe_shift_hold \
-	  $(LAYOUT) $(FLOW_DIR)/eco_start.tcl > $(LEVEL_DIR)/probe_shift_hold/start.log 2>&1
-	@SIGNOFF_MODE=func INPUT_DB=$(LEVEL_DIR)/final.odb STAGE_DIR=$(LEVEL_DIR)/probe_shift_hold NETLIST=$(NETLIST) \
-	  PROBE_SHIFT_HOLD_UNCERTAINTY=$(PROBE_SHIFT_HOLD_UNCERTAINTY) $(LAYOUT) $(FLOW_DIR)/probe_shift_hold.tcl \
-	  > $(LEVEL_DIR)/probe_shift_hold/probe.log 2>&1; status=$$?; grep -E '^(probe|eco):|Error' $(LEVEL_DIR)/probe_shift_hold/probe.log; exit $$status
+	@mkdir -p $(PROBE_HOLD_DIR)
+	@echo "shift fast hold, from the probe's uncertainty" > $(PROBE_HOLD_DIR)/misses.txt
+	@START_DB=$(LEVEL_DIR)/final.odb CHAIN_REPORT=$(LEVEL_DIR)/scan_stitch/chains.txt STAGE_DIR=$(PROBE_HOLD_DIR) \
+	  $(LAYOUT) $(FLOW_DIR)/eco_start.tcl > $(PROBE_HOLD_DIR)/start.log 2>&1
+	@SIGNOFF_MODE=func FIX_MISSES=$(PROBE_HOLD_DIR)/misses.txt FIX_PROBE=$(FLOW_DIR)/probe_shift_hold.tcl \
+	  PROBE_SHIFT_HOLD_UNCERTAINTY=$(PROBE_SHIFT_HOLD_UNCERTAINTY) INPUT_DB=$(LEVEL_DIR)/final.odb \
+	  OUTPUT_DB=$(PROBE_HOLD_DIR)/fix.odb OUTPUT_DEF=$(PROBE_HOLD_DIR)/fix.def STAGE_DIR=$(PROBE_HOLD_DIR) \
+	  NETLIST=$(NETLIST) $(LAYOUT) $(FLOW_DIR)/fix.tcl > $(PROBE_HOLD_DIR)/fix.log 2>&1; status=$$?; \
+	  grep -E '^(probe|eco|fix):|Error' $(PROBE_HOLD_DIR)/fix.log; exit $$status
+	@awk '/^hold_wns_ps / {found = 1; print "probe: the fix stage ends with hold WNS " $$2 " ps over both modes"; \
+	  if ($$2 < 0) bad = 1} END {exit !found || bad}' $(PROBE_HOLD_DIR)/summary.txt
 
 # the routed DEF and the cells' layouts merged into one GDS, the partitions'
 # of the same revision among them

@@ -20,6 +20,11 @@ if {$misses eq ""} {
 }
 puts "fix: misses [join [split $misses \n] {, }]"
 
+# a probe of the repair may alter the constraints here (flow notes, "Checks")
+if {[info exists ::env(FIX_PROBE)]} {
+  source $::env(FIX_PROBE)
+}
+
 # The misses are mended the way the ECO stage mends a change: cells keep
 # their places, new buffers and resized cells are legalized beside them, and
 # only the nets that they touch are routed again. The session times the func

@@ -150,12 +150,8 @@ PROBE_SCAN := $(BUILD)/$(LEVEL_NAME)_probe_scan
 include $(ROOT)/tools/checks.mk
 .PHONY: metal_probe
 metal_probe:
-	@$(MAKE) --no-print-directory metal_gds LEVEL=$(LEVEL) OUTLINE=$(OUTLINE) METAL_DIR=$(PROBE_DIR) \
+	@$(MAKE) --no-print-directory metal_layout metal_masks LEVEL=$(LEVEL) OUTLINE=$(OUTLINE) METAL_DIR=$(PROBE_DIR) \
 	  METAL_EDIT_$(LEVEL)="$(METAL_EDIT) $(FLOW_DIR)/probe_spare_flop.tcl"
-	@python3 $(ROOT)/scripts/frozen_layout.py --start $(ECO_DIR)/final.def --changed $(PROBE_DIR)/final.def \
-	  --fill same --max-added 0 --max-removed 0 --max-moved 0 --max-resized 0
-	@$(or $(PYTHON_EXE),python3) $(ROOT)/scripts/base_masks.py --start $(ECO_DIR)/final.gds --changed $(PROBE_DIR)/final.gds \
-	  --top $(TOP) --kind partition
 	@for mode in $(MODES); do for corner in slow fast; do \
 	  printf '%s %s: ' $$mode $$corner; cat $(PROBE_DIR)/final/$$mode/$$corner/summary.txt | tr '\n' ' '; echo; done; done
 	@rm -rf $(PROBE_SCAN) && mkdir -p $(PROBE_SCAN)/flow/$(LEVEL_NAME)_eco/eco \

@@ -750,7 +750,7 @@ only indicative. Area is the standard-cell area in um2.
      - not read
      - Tapeout base and revision C
    * - lane, revision A with the shift mode's hold uncertainty at 28 ps (probe)
-     - ``make -C flow probe_shift_hold-lane``, the session's own timing after three repair rounds
+     - ``make -C flow probe_shift_hold-lane``, the fix stage's own timing after three repair rounds
      - +11.5
      - 0
      - +10.1

@@ -466,10 +466,13 @@ the ``SI`` of ``u_stage1.cdf2[114]``. A metal-only change can't add a hold
 buffer, but a spare ``BUFx4`` or the two inverters of a module could take
 one. Sign-off and equivalence were not run on the probe.
 
-``make -C flow probe_shift_hold-lane`` loads the routed lane in both modes,
-raises the shift mode's hold uncertainty from 8 to 28 ps so that only the
-shift mode misses by more than the session's own reading of func, and runs
-the fix stage's repair rounds. Its first run stopped in the first round on
+``make -C flow probe_shift_hold-lane`` runs the fix stage's own session on
+the routed lane with a miss given, and a hook of the session raises the
+shift mode's hold uncertainty from 8 to 28 ps ahead of the repair rounds,
+so that the shift mode misses by more than the session's own reading of
+func. (The probe's first form copied the session's set-up and rounds into
+a script of its own; it now runs the fix stage itself, and gave the same
+lines.) Its first run stopped in the first round on
 an unset variable: the rounds hang the ECO's new flip-flops on their clock
 leaves, and the fix stage, unlike the ECO stage, never set the empty list.
 Every level's fix stage in every run of this base read no miss and kept
@@ -480,13 +483,17 @@ list in the fix stage, and the probe then read::
     eco: round 1, setup WNS 0.4 ps, hold WNS -10.5 ps, shift mode hold WNS -10.5 ps
     eco: round 2, setup WNS 2.6 ps, hold WNS 9.4 ps, shift mode hold WNS 9.4 ps
     eco: round 3, setup WNS 11.5 ps, hold WNS 10.1 ps, shift mode hold WNS 10.1 ps
-    probe: 2638 cells added, 5186 nets routed again
+    eco: cells_added 2638
+    eco: nets_rerouted 5186
+    probe: the fix stage ends with hold WNS 10.1 ps over both modes
 
 Both probes and the tops' pictures were run again in the clean clone of
 ``c156040`` after its ``make signoff``, brought to ``50d63a6``, and gave the
 lines above to the digit. There the changed fix stage ran again at all five
 levels, read no miss each time, and every final stage was kept with its
-inputs unchanged. The session's own timer reads func hold 11 ps under the final stage's
+inputs unchanged; after the hook was added to the fix stage
+(``FIX_PROBE``), the lane's fix stage ran again, read no miss, and its final
+stage was again kept. The session's own timer reads func hold 11 ps under the final stage's
 OpenSTA figure for the same lane (+10.7 ps), as the ECO stage's first round
 at the lane does. 2,638 hold cells for a 20 ps shift of one mode's
 uncertainty show that the repair takes the shift scene, not that such a
