@@ -749,6 +749,24 @@ only indicative. Area is the standard-cell area in um2.
      - 0 (router)
      - not read
      - Tapeout base and revision C
+   * - lane, revision C with a spare flip-flop (probe), first run
+     - failed in the metal stage: the probe's script joined the clock leaf before the leaves' loads were set (mended in the probe's own script before ``55f3c81``)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - Tapeout base and revision C
+   * - lane, revision A with the shift mode's hold uncertainty raised (probe), first runs
+     - at 23 ps the probe's own precondition failed, since the session reads func hold at -0.8 ps; at 28 ps the fix stage's first repair round stopped on an unset variable (mended in ``1d34f71``)
+     - +0.2 (session's own timing)
+     - not read
+     - -10.5 in shift mode (session's own timing)
+     - not read
+     - not read
+     - not read
+     - Tapeout base and revision C
    * - lane, revision A with the shift mode's hold uncertainty at 28 ps (probe)
      - ``make -C flow probe_shift_hold-lane``, the fix stage's own timing after three repair rounds
      - +11.5
@@ -757,6 +775,15 @@ only indicative. Area is the standard-cell area in um2.
      - not read
      - not read
      - not read
+     - Tapeout base and revision C
+   * - all levels, three revisions
+     - release runs at ``21331da`` in the clean clone of ``c156040``, stopped after a few minutes with no verdict, since that clone has no locked limits beside it for ``lock`` to compare; run again in this repository (the next row)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
      - Tapeout base and revision C
    * - all levels, three revisions
      - release runs of Release 3.1 (``21331da``) on the build of the ``make signoff`` run of ``c156040``: SIGNOFF PASS at all 13
