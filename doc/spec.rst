@@ -44,8 +44,14 @@ connections of spare cells and the wires and vias of the layers named under
 "Spare cells" change. The codebook and the top are those of revision B, and
 the tops take revision C's lane views with no edit.
 
+Revision D is revision C with a clock-gated codebook, which saves power
+and changes no function (see "Clock gating in revision D"). Its codebook is
+synthesized and laid out again, in both outlines, in the outline, pins,
+macro places and power grid of revision B's, and its tops are revision C's
+tops on the revision D codebook's views.
+
 Where the revisions differ, this document gives the rule of each under its
-own label (revision A, revision B, revision C). Everything else holds for
+own label (revision A, revision B, revision C, revision D). Everything else holds for
 all of them. The
 reference model takes the revision as an argument, and the generated cases
 of revision B stand in a folder of their own.
@@ -679,6 +685,257 @@ free entry gets no ``req_ready``, and its next index stays in its index FIFO
 the assembler takes a vector from the queue, so its length is set by
 ``ret_ready`` and finally by ``vec_tready``. Once taken, a request is
 granted within its bound whatever the other lanes' credits.
+
+Clock gating in revision D
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision D is revision C with a clock-gated codebook, for power alone. Its
+function is revision C's exactly: the lanes are revision C's, the codebook's
+behaviour at its ports is revision B's (oldest-first arbitration), and the
+top is revision A's RTL. The codebook is synthesized and laid out again from
+its RTL, which is revision B's with the gates below, as a patch applied after
+revision B's codebook patch (``eco/codebook_gating.patch``); revisions A, B
+and C build from the same sources as before.
+
+Revision C's codebook has no clock gate. Its sixteen SRAM clock pins and its
+5,600 flip-flops take every edge of ``clk_core``. The kit's SRAM view charges
+1.345 pJ on each clock edge, rising and falling, whatever ``ce_in`` is: 2.58
+mW for each SRAM at 960 MHz, 41.3 mW of the codebook's 138.8 mW on the
+workload (sign-off's ``power/instances.tsv``: 2.583 mW of internal power on
+each ``fakeram_256x128``). On the workload the lanes send 1.33 requests a
+cycle, so each SRAM is read in about 8.3% of the cycles and written in none.
+The return queues' 4,192 entry registers are written on about 4% of the
+cycles each and hold otherwise, by a multiplexer that recirculates their
+output.
+
+Gates
+^^^^^
+
+Each gate is a ``vqd_clock_gate`` (the kit's ``ICGx2``) on ``clk_core``, whose
+enable is the condition under which revision B loads the cells that it
+drives, so that each gated register takes the same value at every edge as in
+revision B, and each SRAM sees an edge exactly in the cycles in which
+revision B enables it.
+
+.. list-table:: Clock gates of revision D
+   :header-rows: 1
+
+   * - Gate
+     - Count
+     - Enable
+     - Drives
+     - Test enable
+   * - ``g_bank[k].u_bank.g_ram[r].u_ram.u_gate``
+     - 16
+     - the SRAM's ``ce_in``: on a write cycle of the bank the written SRAM,
+       else the SRAM of the granted request's address
+     - the clock pin of one SRAM
+     - tied low
+   * - ``g_return[l].u_queue.g_entry[e].u_gate``
+     - 32
+     - ``push`` and the write pointer at entry ``e``
+     - one entry of a return queue, 131 flip-flops
+     - ``scan_en``
+   * - ``g_lane[l].u_request.u_held_gate``
+     - 4
+     - the request's ``accept`` (``req_valid`` and ``req_ready``)
+     - ``held_index`` and ``held_tag`` of a lane, 15 flip-flops
+     - ``scan_en``
+   * - ``u_low_gate``
+     - 1
+     - ``cbw_valid`` and not ``cbw_half``
+     - ``low_half``, 64 flip-flops
+     - ``scan_en``
+   * - ``u_high_gate``
+     - 1
+     - ``cbw_valid`` and ``cbw_half``
+     - ``high_half`` and ``write_address``, 74 flip-flops
+     - ``scan_en``
+
+The gates drive 4,850 of the codebook's flip-flops and all its SRAMs. Each
+SRAM keeps ``ce_in`` as well, so a gate left open changes power and not
+function, and the RTL reads the same with each gate taken as the enable of
+its registers. The registers without a hold condition in revision B are not
+gated: the bank read registers (``issue_*``, ``read_tag``, ``read_data``,
+``read_lane``) load on every cycle, and a gate on a new condition such as
+``issue_lane`` would change their values in cycles that nothing reads, so
+that revision D would no longer equal revision B register for register. The
+queues' output registers load on ``load_out``, which is high whenever the
+output register is empty or is taken, that is on nearly every cycle of the
+workload, and comes from ``ret_ready``, the partition's slowest input path;
+a gate would save little there and add a gate's setup to that path. The
+pointers, occupancy bits, credits, wait counts and the other control
+registers have a reset and change on most cycles; they stay on the ungated
+tree.
+
+Enable timing at SS
+^^^^^^^^^^^^^^^^^^^
+
+A gate's clock pin is a sink of the tree, clocked like a flip-flop's. The
+SRAM behind it is clocked later by the gate's own delay: 70 to 80 ps at SS
+into the SRAM pin's 25 fF and its wire (``ICGx2``, input slew 40 to 60 ps).
+The gate's enable has a setup of 58 to 77 ps at SS for input slews of 5 to
+80 ps and enable slews up to 80 ps, against 50 ps for the SRAM's ``ce_in``.
+In revision B the SRAM's clock comes from a buffer of its own beside the
+nearest leaf, which puts it within a few picoseconds of the flip-flops' (the
+worst path of the compact codebook of revision B: clock at the SRAM at 247.7
+ps, at the launching wait count at 265.1 ps). So the enable of an SRAM gate
+must arrive about 10 to 30 ps earlier than revision B's ``ce_in`` at the same
+pin, and a path that meets ``ce_in`` with less than that would miss at the
+gate. Revision B's compact codebook has +6.3 ps on ``ce_in`` (from
+``u_arbiter.wait_count[1]`` through the grant and the request crossbar), and
+would miss. At the same time every other SRAM input, ``ce_in``, ``we_in``,
+``addr_in`` and ``wd_in``, gains the gate's delay, since the SRAM pin is now
+later than the registers that drive it, and the read data (218 ps clock to
+output at TT, with the 10% derate) loses it on its path to ``read_data``,
+which has about 500 ps of slack.
+
+The SRAM gate's enable can't be registered a stage earlier: it is the grant
+of the cycle, which depends on the request registers, wait counts and bank
+write flags of the same cycle, and a stage earlier it would be a function of
+``req_valid``, ``req_index`` and ``cbw_*`` at the ports and of the previous
+grant, through the port budgets' 30% of the period. Revision D meets it by
+synthesis from the RTL, which times the enable against the gate (revision
+B's path is an ECO's and was never synthesized as a whole), and by the
+placement below, which puts the gate beside the SRAM's pins where ``ce_in``
+ends today. If the routed codebook still misses at a gate, the gate's clock
+pin moves one buffer deeper in the tree (useful skew): the SRAM pin then
+arrives a buffer's delay later again, which its other inputs take, and the
+read data path's slack pays for it. The run record gives the enable paths at
+placement, global route and sign-off.
+
+The register gates' enables are shallow. The queue entries' comes from the
+bank read registers (``read_lane``) and the write pointer, two levels of
+logic. The held registers' comes from ``req_valid`` and the ``req_ready``
+register, and the halves' from ``cbw_valid`` and ``cbw_half``, behind the
+port budget: 30% of the period at the input leaves about 650 ps for two
+gates and the gate's setup. None needs a stage earlier.
+
+Hold at FF across a gated branch: a flip-flop behind a gate is clocked later
+than its ungated neighbours by the gate's delay less what the tree builder
+balances, so a short path into a gated group, such as the return crossbar
+from the bank read registers into a queue entry, has less hold margin, and a
+path out of it more. Hold repair at FF covers the first; the run record gives
+the hold of the gated groups' inputs.
+
+Placement of the gates
+^^^^^^^^^^^^^^^^^^^^^^
+
+After global placement a flow script (``flow/gate_places.tcl``) finds every
+clock gate by query, its cell being a clock gate, and the cells on its
+output net. A gate that drives an SRAM goes beside that SRAM's clock pin,
+and a gate that drives registers goes to the centre of its registers.
+Detailed placement then legalizes it, and the clock tree is built from those
+places. The SRAM pin's clock net then has one short wire, and the entry
+gates stand within their 131 registers.
+
+Scan
+^^^^
+
+The register gates take ``scan_en`` as their test enable, so every gated
+flip-flop is clocked in every shift cycle and shifts as before; the chains
+group each gate's registers together as the flow groups the top's. The SRAM
+gates' test enable is tied low: the SRAMs are on no chain and need no clock
+in shift. In shift an SRAM gate opens only where the shifting registers make
+its ``ce_in`` high, exactly the edges that act on the SRAM in revision B,
+where the SRAM took every edge and ignored those without ``ce_in``. As in
+revision B, the codebook's contents are not kept through a shift, and the
+codebook is loaded again after test. On the return to func the gates' latches
+take their functional enables in the low phase after ``scan_en`` falls, so the
+first functional edge is gated by the first functional enable.
+
+Reset
+^^^^^
+
+No gate opens for reset: every gated register is a data register without
+reset in revision B, and an SRAM has no reset. During a core reset the local
+reset register clears the request registers, the bank issue and read
+registers and the write flags one edge after ``rst_core_n`` falls, and from
+then each SRAM's ``ce_in`` and each entry gate's enable stay low, so the
+gates stay closed. The held gates follow ``req_valid`` and ``req_ready``, and
+``req_ready`` is cleared by the reset; the halves' gates follow the
+``cbw_`` port, on which the parser, reset by the same core reset, drives no
+beat. The first access after the reset is the first request taken once
+``req_ready`` rises: its grant raises ``ce_in`` in its first cycle in the
+request register, the gate's latch takes it in the low phase of that cycle,
+and the SRAM sees the edge at the end of it, as revision B's SRAM would act.
+
+Power before and after
+^^^^^^^^^^^^^^^^^^^^^^
+
+An estimate from the kit's views and the workload's activity, from the
+sign-off run of revision B's frozen codebook (138.8 mW, of which 80.0 mW is
+the fixed 5 mW of each SRAM that the limits add):
+
+.. list-table:: Estimated power of the codebook on the workload
+   :header-rows: 1
+
+   * - Part
+     - Revision B (mW)
+     - Revision D (mW)
+     - Reason
+   * - SRAM clock pins
+     - 41.33
+     - 3.43
+     - each SRAM takes edges on 8.3% of cycles
+   * - Queue entry flip-flops (4,192)
+     - 4.84
+     - 0.25
+     - 1.155 uW each on every cycle (``SDFHx1``, internal power), written on
+       4.2% of cycles; their data pins keep their switching
+   * - Other gated flip-flops (198)
+     - 0.23
+     - 0.03
+     - the held registers on a third of the cycles, the halves on none
+   * - Clock tree
+     - 3.04
+     - about 1.3
+     - the leaves behind the gates switch with their gate; the gates' own
+       pins (54 gates at about 1.5 uW) count here
+   * - The rest
+     - 89.39
+     - 89.39
+     - the fixed SRAM power, the ungated registers, logic and leakage
+   * - Total
+     - 138.8
+     - about 94
+     - goal 105.0
+
+So the codebook should come to about 94 mW in both outlines, and each top
+to about 259 mW against its goal of 270.0. The estimate leaves out the
+recirculating multiplexers, which revision D drops, and the hold buffers
+that the gated branches may add.
+
+Layout
+^^^^^^
+
+Kept from revision B's codebook in both outlines: the outline, the pins and
+the LEF view (the flow's floorplan, macro and pin steps place them from the
+same scripts, and revision D's build is compared with revision B's), the
+macro places and orientations, the power grid, the spare plan (the same
+module, share and third beside the arbitration's registers) and the decap
+fill. Everything between is built again: synthesis, placement, scan
+stitching, the clock tree, routing and repair.
+
+The tops of revision D are revision C's tops, taken as they are. Their RTL
+is revision A's, and the codebook's LEF view, pins and outline are revision
+B's, so no cell, wire or pin of the top changes. Only the codebook's timing
+and power views change, and the tops are timed and signed off on them with
+revision C's lane views.
+
+Checks
+^^^^^^
+
+The locked bench sees function only, and a gate left open changes no
+output. An extra bench of the revision D configurations
+(``tb/vqd_gating_tb.sv``) checks at every SRAM that its clock has an edge
+exactly in the cycles in which it is read or written, and at every gated
+group that its gate's clock has an edge only in a cycle that loads it or in
+shift, so that the group holds while its gate is closed. It is seen to fail
+on a gate tied open. Equivalence of revision D's codebook RTL with revision
+B's, with the gates taken as enables, is proved by the equivalence checker
+(``make lp-equivalence``), beside sign-off's ``equiv`` and ``rtl`` on the
+routed codebook.
 
 Assembler
 ---------
