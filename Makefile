@@ -7,7 +7,7 @@ include scripts/checks.mk
 include scripts/signoff_checks.mk
 include scripts/mutant_proofs.mk
 
-.PHONY: test model-test cases cases-check bench mutants model picture picture-spares signoff handoff eco-sources metal-sources decap-leakage fill-report
+.PHONY: test model-test cases cases-check bench mutants model picture picture-spares signoff handoff eco-sources metal-sources lp-sources decap-leakage fill-report
 
 # everything that CI runs
 test:
@@ -106,4 +106,17 @@ metal-sources:
 	cp -r rtl models tb $(METAL_SOURCES)/
 	for patch in $(METAL_PATCHES); do \
 	  patch -p1 --batch --forward --fuzz=0 -d $(METAL_SOURCES) -i $(CURDIR)/$$patch || exit 1; \
+	done
+
+# revision D sources: revision C's with the codebook's clock gates applied
+# after them
+LP_SOURCES := $(BUILD)/lp/src
+LP_PATCHES := $(METAL_PATCHES) eco/codebook_gating.patch
+
+lp-sources:
+	rm -rf $(LP_SOURCES)
+	mkdir -p $(LP_SOURCES)
+	cp -r rtl models tb $(LP_SOURCES)/
+	for patch in $(LP_PATCHES); do \
+	  patch -p1 --batch --forward --fuzz=0 -d $(LP_SOURCES) -i $(CURDIR)/$$patch || exit 1; \
 	done
