@@ -12,7 +12,11 @@ include $(ROOT)/tools/tools.mk
 include $(FLOW_DIR)/$(LEVEL).mk
 
 outline_suffix = $(if $(filter-out frozen,$(1)),_$(1))
-LEVEL_NAME := $(LEVEL)$(call outline_suffix,$(OUTLINE))
+# revision D (REVISION=d) builds the codebook again from its own sources and
+# takes the tops as revision C left them, in folders named with _lp
+REVISION ?= a
+revision_suffix = $(if $(filter d,$(REVISION)),_lp)
+LEVEL_NAME := $(LEVEL)$(call outline_suffix,$(OUTLINE))$(revision_suffix)
 BUILD := $(ROOT)/build/flow
 LEVEL_DIR := $(BUILD)/$(LEVEL_NAME)
 STAGE := python3 $(FLOW_DIR)/stage.py
@@ -51,6 +55,9 @@ PARTITION_LEVEL.vqd_codebook := codebook
 PARTITION_OUTLINE.vqd_lane := frozen
 PARTITION_OUTLINE.vqd_codebook := $(OUTLINE)
 partition_dir = $(PARTITION_LEVEL.$(1))$(call outline_suffix,$(PARTITION_OUTLINE.$(1)))
+ifeq ($(REVISION),d)
+partition_dir = $(if $(filter vqd_lane,$(1)),lane_metal,codebook$(call outline_suffix,$(OUTLINE))_lp)
+endif
 partition_make = $(MAKE) --no-print-directory LEVEL=$(PARTITION_LEVEL.$(1)) OUTLINE=$(PARTITION_OUTLINE.$(1))
 kit_macros := $(filter-out $(PARTITIONS),$(MACROS))
 partition_macros := $(filter $(PARTITIONS),$(MACROS))
@@ -121,7 +128,9 @@ GDS_ALLOW_EMPTY := fake.*
 # extra options of the LEF view's clean-up, set by a level
 ABSTRACT_OPTIONS ?=
 
-RTL_FILES := $(foreach dir,$(RTL_DIRS),$(sort $(wildcard $(ROOT)/rtl/$(dir)/*.sv)))
+LP_SOURCES ?= $(ROOT)/build/lp/src
+RTL_ROOT := $(if $(filter d,$(REVISION)),$(LP_SOURCES)/rtl,$(ROOT)/rtl)
+RTL_FILES := $(foreach dir,$(RTL_DIRS),$(sort $(wildcard $(RTL_ROOT)/$(dir)/*.sv)))
 SDC := $(ROOT)/constraints/$(TOP).sdc
 
 export LEVEL TOP FLOW_DIR PLATFORM_DIR TECH_LEF SDC THREADS PDN_STRAP_PITCH PLACE_DENSITY PLACE_SEED PARTITIONS
@@ -144,7 +153,7 @@ SHARED := $(FLOW_DIR)/load.tcl $(FLOW_DIR)/plan.py $(FLOW_DIR)/$(LEVEL).mk $(SDC
 # a layout stage reads the database of the stage before and writes its own
 layout_run = INPUT_DB=$(if $(1),$(LEVEL_DIR)/$(1).odb) OUTPUT_DB=$(LEVEL_DIR)/$(2).odb \
   OUTPUT_DEF=$(LEVEL_DIR)/$(2).def STAGE_DIR=$(LEVEL_DIR)/$(2) NETLIST=$(NETLIST) \
-  $(LAYOUT) $(FLOW_DIR)/$(2).tcl
+  $(LAYOUT) $(FLOW_DIR)/$(or $(3),$(2)).tcl
 # every exported setting counts into each stage's inputs, so an override on
 # make's command line redoes the stages too
 SETTINGS := LEVEL TOP PLATFORM_DIR THREADS PDN_STRAP_PITCH PLACE_DENSITY PLACE_SEED PARTITIONS \
@@ -212,7 +221,7 @@ scan_swap: taps
 place: scan_swap
 	@mkdir -p $(LEVEL_DIR)/place
 	@$(call stage_run,place) --inputs $(LEVEL_DIR)/scan_swap.odb $(SHARED) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/eco_room.tcl \
-	  --outputs $(LEVEL_DIR)/place.odb -- $(call layout_run,scan_swap,place)
+	  $(PLACE_GATES_INPUTS) --outputs $(LEVEL_DIR)/place.odb -- $(call layout_run,scan_swap,place,$(PLACE_SCRIPT))
 
 scan_stitch: place
 	@mkdir -p $(LEVEL_DIR)/scan_stitch
@@ -392,7 +401,7 @@ abstract: gds
 # hand-off views of the routed level: GDS, LEF, the netlist, Liberty and
 # SPEF for each corner, and each mode's constraints with every figure
 # resolved; each revision and outline has a folder of its own
-HANDOFF_DIR := $(ROOT)/build/handoff/revision_a/$(LEVEL_NAME)
+HANDOFF_DIR := $(ROOT)/build/handoff/revision_$(REVISION)/$(LEVEL)$(call outline_suffix,$(OUTLINE))
 CORNERS := slow fast typical
 MODES := func shift
 handoff_stage = $(call rev_stage.$(1),handoff) --inputs $(rev_dir.$(1))/final.odb $(rev_dir.$(1))/final.gds $(rev_dir.$(1))/final.v \
@@ -473,6 +482,7 @@ equivalence: $(EQUIVALENCE_STAGE)
 
 include $(FLOW_DIR)/eco.mk
 include $(FLOW_DIR)/metal.mk
+include $(FLOW_DIR)/lp.mk
 
 # level shorthands, such as ci-lane or detail-codebook
 %-lane:
@@ -485,4 +495,12 @@ include $(FLOW_DIR)/metal.mk
 	@$(MAKE) --no-print-directory LEVEL=codebook OUTLINE=compact $*
 %-top_compact:
 	@$(MAKE) --no-print-directory LEVEL=top OUTLINE=compact $*
+%-codebook_lp:
+	@$(MAKE) --no-print-directory LEVEL=codebook REVISION=d $*
+%-codebook_compact_lp:
+	@$(MAKE) --no-print-directory LEVEL=codebook OUTLINE=compact REVISION=d $*
+%-top_lp:
+	@$(MAKE) --no-print-directory LEVEL=top REVISION=d $*
+%-top_compact_lp:
+	@$(MAKE) --no-print-directory LEVEL=top OUTLINE=compact REVISION=d $*
 

@@ -5,14 +5,18 @@ resized), with fill and decap cells counted apart from logic.
 
     frozen_layout.py --start A.def --changed B.def [--max-added N]
         [--max-removed N] [--max-moved N] [--max-resized N] [--fill same|free]
+        [--kept PATTERN ...]
 
 A figure without its limit is counted and printed, not judged. --fill same holds fill and decap cells to the
 start's too, as a metal-only change must; --fill free lets an ECO take
-their sites. A section whose statement count differs from its header, or a
+their sites. --kept names cells, by glob on their DEF names, that must
+stand in both with the same master, place and orientation, as the SRAMs of a
+level that is built again in its floorplan. A section whose statement count differs from its header, or a
 statement that cannot be read, fails the check.
 """
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -112,6 +116,7 @@ def main():
         parser.add_argument(f"--max-{figure}", type=int, default=None,
                             help=f"bound on logic cells {figure}; left out, they are counted only")
     parser.add_argument("--fill", choices=["same", "free"], default="same")
+    parser.add_argument("--kept", nargs="+", default=[])
     options = parser.parse_args()
 
     try:
@@ -140,6 +145,13 @@ def main():
             f"pins: {len(changed['pins'])}, {len(lost)} removed, {len(new)} added, {len(redrawn)} with other shapes"
             + "".join(f"\n        {kind} {name}" for kind, names in (("removed", lost), ("added", new),
                                                                        ("redrawn", redrawn)) for name in names[:5]))
+
+    for pattern in options.kept:
+        names = sorted(name for name in set(start["components"]) | set(changed["components"])
+                       if fnmatch.fnmatchcase(name, pattern))
+        differ = [name for name in names if start["components"].get(name) != changed["components"].get(name)]
+        verdict(names and not differ, f"kept cells {pattern}: {len(names)}, {len(differ)} missing, resized or moved"
+                + "".join(f"\n        {name}" for name in differ[:5]))
 
     figures = {}
     for kind in ("logic", "fill"):

@@ -322,11 +322,15 @@ def directions_for(partitions):
 # revision B's levels are the ECOs of revision A's, each in a folder of its
 # own; the compact outline's codebook and top have folders named with it, and
 # its lanes are the frozen outline's. Revision C changes the lane in metal and
-# the tops take it, while its codebook is revision B's
+# the tops take it, while its codebook is revision B's. Revision D builds the
+# codebook again in folders named with _lp, beside tops that take it and
+# revision C's lane
 def level_folder(build, level, revision="a"):
     outline = os.environ.get("OUTLINE", "frozen")
     name = level if outline == "frozen" or level == "lane" else f"{level}_{outline}"
-    suffix = {"a": "", "b": "_eco", "c": "_eco" if level == "codebook" else "_metal"}[revision]
+    if revision == "d" and level == "lane":
+        return Path(build) / "flow" / "lane_metal"
+    suffix = {"a": "", "b": "_eco", "c": "_eco" if level == "codebook" else "_metal", "d": "_lp"}[revision]
     return Path(build) / "flow" / f"{name}{suffix}"
 
 
@@ -401,7 +405,7 @@ def check_options(work):
     parser.add_argument("--stage", default="detail")
     parser.add_argument("--work", default=work)
     parser.add_argument("--levels", nargs="+", default=["lane", "codebook", "top"])
-    parser.add_argument("--revision", choices=["a", "b", "c"], default="a")
+    parser.add_argument("--revision", choices=["a", "b", "c", "d"], default="a")
     parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=PATH",
                         help="a netlist to use in place of the stage's")
     add_simulator_arguments(parser)

@@ -66,6 +66,13 @@ DEF_CASES = {
                   r"^FAIL  pins: 2, 0 removed, 0 added, 1 with other shapes", False),
     "die_changed": ((r"\( 20000 10000 \)", "( 20000 10270 )"), [], r"^FAIL  die:", False),
     "row_changed": ((r"DO 300 BY 1", "DO 299 BY 1"), [], r"^FAIL  rows:", False),
+    "kept_same": ((r"u_nand NAND2xp5_ASAP7_75t_R \+ PLACED \( 1080 540 \)",
+                   "u_other NAND2xp5_ASAP7_75t_R + PLACED ( 1134 540 )"),
+                  ["--fill", "free", "--kept", "u_flop", "TAP_*"], r"^pass: 0 of", True),
+    "kept_moved": ((r"u_flop SDFHx1_ASAP7_75t_R \+ PLACED \( 2160 540 \) N",
+                    "u_flop SDFHx1_ASAP7_75t_R + PLACED ( 2160 540 ) FN"),
+                   ["--kept", "u_flop"], r"^FAIL  kept cells u_flop: 1, 1 missing", False),
+    "kept_none": (None, ["--kept", "u_sram*"], r"^FAIL  kept cells u_sram\*: 0,", False),
     "count_wrong": ((r"COMPONENTS 5 ;", "COMPONENTS 6 ;"), [], r"^FAIL .*header gives 6 statements, 5 read", False),
     "unread_line": ((r"    - FILLER_1_1 ", "    junk\n    - FILLER_1_1 "), [], r"^FAIL .*unread line", False),
 }

@@ -394,10 +394,14 @@ def simulate(level, netlists, work, options):
 
 def check_level(name, levels, netlists, options):
     level = levels[name]
-    # the ECO writes the chains that it changed into a report of its own, and
-    # revision C's metal-only change keeps revision B's chains
-    stage = "scan_stitch" if options.revision == "a" else "eco"
-    report = gates.level_folder(options.build, name, "b" if options.revision == "c" else options.revision) / stage / "chains.txt"
+    # the ECO writes the chains that it changed into a report of its own,
+    # revision C's metal-only change keeps revision B's chains, and revision
+    # D's codebook is stitched again while its lane and tops are revision C's
+    revision = options.revision
+    if revision == "c" or (revision == "d" and name != "codebook"):
+        revision = "b"
+    stage = "scan_stitch" if revision in ("a", "d") else "eco"
+    report = gates.level_folder(options.build, name, revision) / stage / "chains.txt"
     compared = level.compare_report(report)
     failures = list(level.problems)
     print(f"== {name}: {netlists[0]}")

@@ -6,12 +6,13 @@ FLAT_BUILD ?= $(SIGNOFF_CHECKS_ROOT)/build/flat
 
 # REVISION=b takes revision B's runs, each level's under its _eco name,
 # REVISION=c revision C's, the lane and top under _metal and the codebook
-# under _eco, and
+# under _eco, REVISION=d revision D's, the lane under _metal and the
+# codebook and top under _lp, and
 # OUTLINE=compact the compact outline's top and codebook, under their
 # _compact names
 REVISION ?= a
 OUTLINE ?= frozen
-revision_suffix = $(if $(filter b,$(REVISION)),_eco,$(if $(filter c,$(REVISION)),$(if $(filter vqd_codebook,$(1)),_eco,_metal)))
+revision_suffix = $(if $(filter b,$(REVISION)),_eco,$(if $(filter c,$(REVISION)),$(if $(filter vqd_codebook,$(1)),_eco,_metal),$(if $(filter d,$(REVISION)),$(if $(filter vqd_lane,$(1)),_metal,_lp))))
 run_name = $(1)$(if $(and $(filter-out frozen,$(OUTLINE)),$(filter-out vqd_lane,$(1))),_$(OUTLINE))$(call revision_suffix,$(1))
 REVISION_RUNS = $(foreach level,vqd_top vqd_lane vqd_codebook,$(if $(filter-out $(level),$(call run_name,$(level))),--run $(level)=$(SIGNOFF_RUNS)/$(call run_name,$(level))))
 REVISION_WORK = $(FLAT_BUILD)$(if $(filter-out frozen,$(OUTLINE)),/$(OUTLINE))$(if $(filter-out a,$(REVISION)),/revision_$(REVISION))

@@ -1,0 +1,70 @@
+{
+  "top": "vqd_codebook",
+  "files": [
+    "build/lp/src/rtl/common/vqd_clock_gate.sv",
+    "build/lp/src/rtl/codebook/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0416,
+      "target_ns": 1.0416
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "vqd_tb",
+    "files": [
+      "build/lp/src/rtl/common/*.sv",
+      "build/lp/src/rtl/lane/*.sv",
+      "build/lp/src/rtl/top/*.sv",
+      "build/lp/src/tb/vqd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/revision_c"
+    ],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=basic +cases=basic,edges,rows +ready=toggle",
+      "+test=one_context +cases=one_context,late_words,rate_steps,shift_steps +ready=random +gaps=20 +seed=3",
+      "+test=one_bank +cases=one_bank,buffers +ready=burst +hold_output +seed=4",
+      "+test=skew +cases=skew,rate_bypass,rate_frames,shift_bypass,shift_frames +gaps=5,0 +seed=5",
+      "+test=reload +cases=reload,rate_field +ready=random +ready_pct=40 +seed=6",
+      "+test=errors +cases=malformed,underrun,errors_held +gaps=30 +ready=burst +seed=7",
+      "+test=core_reset +ready=random +seed=9",
+      "+test=fab_reset +cases=basic,malformed +ready=burst +seed=10",
+      "+test=reset_sweep +ready=random +ready_pct=70 +seed=11",
+      "+test=hold_sweep +cases=one_context,split_context,one_context,split_context,delayed_words,rate_bypass,shift_bypass +ready=sweep +gaps=0,0,85,85 +seed=12",
+      "+test=credit_stalls +cases=one_bank,basic,rate_frames,shift_frames +ready=burst +burst_high=24 +burst_low=400 +seed=13"
+    ],
+    "instance": "dut.u_codebook"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/vqd_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/codebook.mk",
+    "sdc": [
+      "constraints/vqd_codebook.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "indices_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
