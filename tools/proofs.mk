@@ -3,7 +3,8 @@
 # registers kept and proved against it after the reset, since the checker takes
 # a netlist only on the candidate side. Arguments: proof folder (real path,
 # holding the copies frozen/ and mutated/), top, RTL folders, standard cell
-# libraries, macro libraries, model sources, clocks, resets, reset cycles.
+# libraries, macro libraries, model sources, clocks, resets, reset cycles,
+# and lines more for the job file where a proof needs them, each as key:value.
 PROOF_THREADS ?= 4
 PROOF_BUDGET ?= 1800
 proof_list = $(subst $(eval) ,$(comma) ,$(foreach item,$(1),'$(item)'))
@@ -30,6 +31,7 @@ define MUTANT_PROOF_RUN
 	  echo "reset: {$(subst =,: ,$(subst $(eval) ,$(comma) ,$(foreach reset,$(8),$(reset)=0)))}"; \
 	  echo "reset_cycles: $(9)"; \
 	  echo "constants: {scan_en: 0}"; \
+	  $(foreach line,$(10),echo "$(subst :,: ,$(line))";) \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(PROOF_THREADS)"; \
 	  echo "budget_wall_s: $(PROOF_BUDGET)"; \
@@ -40,3 +42,9 @@ define MUTANT_PROOF_RUN
 	  grep -h "Verdict" $(1)/run.log | sed 's/^.*Verdict/Verdict/'; cat $(1)/status.txt; exit $$status
 endef
 comma := ,
+
+# revision D's codebook against revision B's, each clock gate read as the
+# enable of the registers behind it. The SRAM gates have no partner of their
+# own in the reference (control-hazard), so the rule against clock pulses
+# that the reference lacks is off; the gates are the kit's latch cells
+LP_PROOF_OPTIONS := clock_gates:as_enables control_rule:off
