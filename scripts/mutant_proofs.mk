@@ -74,3 +74,19 @@ mutant-proofs-self-test:
 	  if [ $$status -eq 0 ]; then echo "mutant proof passed on $(PROOF_CONTROL), which changes the outputs"; exit 1; fi
 	grep -q "^exit 1 " $(call proof_folder,$(PROOF_CONTROL))/status.txt
 	echo "mutant proof fails on $(PROOF_CONTROL) as it must"
+
+# revision D's codebook RTL equal to revision B's, its clock gates taken as
+# enables and its SRAMs as boxes compared at their pins. A box's clock pin
+# can't be read as an enable, so the reference copy takes revision D's gate
+# on each SRAM's clock, whose enable is the SRAM's own ce_in: the SRAM does
+# nothing on an edge without ce_in, so the gate changes no state of it
+LP_PROOF_REFERENCE ?= $(PROOFS_ROOT)/build/eco/src
+LP_PROOF_SOURCES ?= $(PROOFS_ROOT)/build/lp/src
+.PHONY: lp-equivalence
+lp-equivalence:
+	test -d $(LP_PROOF_REFERENCE)/rtl/codebook && test -d $(LP_PROOF_SOURCES)/rtl/codebook
+	rm -rf $(call proof_folder,lp) && mkdir -p $(call proof_folder,lp)/frozen $(call proof_folder,lp)/mutated
+	cp -r $(LP_PROOF_REFERENCE)/rtl $(call proof_folder,lp)/frozen/
+	cp -r $(LP_PROOF_SOURCES)/rtl $(call proof_folder,lp)/mutated/
+	patch -p1 -s -d $(call proof_folder,lp)/frozen < $(PROOFS_ROOT)/tb/proofs/codebook_gating.reference.patch
+	$(call MUTANT_PROOF_RUN,$(call proof_folder,lp),vqd_codebook,common codebook,$(PROOF_STD_LIBS),$(proof_lib_dir)/fakeram_256x128.lib,,clk_core,rst_core_n,3,$(LP_PROOF_OPTIONS))
