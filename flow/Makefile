@@ -433,7 +433,7 @@ check_spares_options = $(if $(filter $(1),$(SPARE_STAGES)),--spares-def $(2)/spa
 check: $(CHECK_STAGE)
 	@MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) $(OPENROAD_PYTHON) $(ROOT)/scripts/check_floorplan.py --level $(LEVEL) \
 	  --stage $(CHECK_STAGE) --floorplan $(LEVEL_DIR)/pins.def --placed $(LEVEL_DIR)/$(CHECK_STAGE).def \
-	  $(call check_spares_options,$(CHECK_STAGE),$(LEVEL_DIR)) \
+	  $(call check_spares_options,$(CHECK_STAGE),$(LEVEL_DIR)) $(CHECK_OPTIONS) \
 	  --json $(LEVEL_DIR)/$(CHECK_STAGE)/floorplan_check.json 2>&1 | grep -v '^\[INFO' ; exit $${PIPESTATUS[0]}
 
 # the floorplan check must fail on each of a set of bad inputs made from

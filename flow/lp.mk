@@ -5,6 +5,9 @@
 ifeq ($(REVISION),d)
 PLACE_SCRIPT := place_gates
 PLACE_GATES_INPUTS := $(FLOW_DIR)/place_gates.tcl
+# the gated registers need no load multiplexers, so revision D's netlist
+# starts at 36% in revision B's outline against its 44%
+CHECK_OPTIONS := $(if $(filter codebook,$(LEVEL)),--utilization 36)
 endif
 
 # the top's stages count its partitions' views as inputs

@@ -37,6 +37,46 @@ foreach inst [$block getInsts] {
 }
 puts "gates: $moved clock gates placed beside their loads"
 
+# output registers beside their pins
+# the gated entries carry no load multiplexer, so the placer draws them and
+# the queues' output registers toward the crossbar, 100 um from the ret_ pins
+# that the output budget of 211.6 ps must reach
+proc driving_register {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set cell [$iterm getInst]
+    set master [$cell getMaster]
+    if {[$master isSequential]} {
+      return $cell
+    }
+    set inputs {}
+    foreach pin [$cell getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend inputs $pin
+      }
+    }
+    if {[llength $inputs] == 1 && [[lindex $inputs 0] getNet] ne "NULL"} {
+      return [driving_register [[lindex $inputs 0] getNet]]
+    }
+  }
+  return ""
+}
+
+set core [$block getCoreArea]
+set placed 0
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "OUTPUT" || [$port getNet] eq "NULL"} continue
+  set register [driving_register [$port getNet]]
+  if {$register eq ""} continue
+  set box [$port getBBox]
+  set master [$register getMaster]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $register setLocation $x $y
+  incr placed
+}
+puts "gates: $placed output registers placed beside their pins"
+
 estimate_parasitics -placement
 repair_design
 source $::env(FLOW_DIR)/report.tcl

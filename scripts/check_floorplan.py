@@ -142,8 +142,8 @@ def free_area(block):
     return grid.sum() * step * 0.27
 
 
-def check_utilization(report, level, floorplan, placed):
-    target = TARGETS[level]["utilization"]
+def check_utilization(report, level, floorplan, placed, utilization=None):
+    target = TARGETS[level]["utilization"] if utilization is None else utilization
     start_area = sum(cell_area(floorplan, inst, True) for inst in std_cells(floorplan))
     start = 100 * start_area / free_area(floorplan)
     placed_area = sum(cell_area(placed, inst, False) for inst in std_cells(placed))
@@ -446,6 +446,26 @@ def is_spare(inst):
     return bool(SPARE_CELL.match(inst.getName()) or SPARE_TIE.match(inst.getName()))
 
 
+def clocks_only_macros(gate):
+    pending = [gate.findITerm("GCLK").getNet()]
+    found = False
+    while pending:
+        net = pending.pop()
+        if net is None:
+            continue
+        for iterm in net.getITerms():
+            if iterm.getIoType() != "INPUT":
+                continue
+            master = iterm.getInst().getMaster()
+            if master.isBlock():
+                found = True
+            elif re.match(r"(BUF|HB|INV|CKINV)", master.getName()):
+                pending.append(iterm.getInst().findITerm("Y").getNet())
+            else:
+                return False
+    return found
+
+
 def check_scan(report, block):
     # spare flip-flops stay off the chains, tied or used
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH") and not is_spare(inst)]
@@ -521,7 +541,9 @@ def check_scan(report, block):
                     pending.append(iterm.getInst().findITerm("Y").getNet())
                 elif iterm.getMTerm().getName() == "SE":
                     reached += 1
-        sinks = len(flops) + sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith("ICG"))
+        # a gate that clocks only SRAMs shifts nothing, and its test enable is tied low
+        gates = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("ICG")]
+        sinks = len(flops) + sum(1 for gate in gates if not clocks_only_macros(gate))
         if reached < sinks:
             problems.append(f"scan_en reaches {reached} SE pins of {sinks}")
         if widest > SCAN_EN_FANOUT:
@@ -873,9 +895,9 @@ def check_top_outline(report, block):
     report.check("top outline", not problems, "; ".join(problems[:6]) or f"{width:.1f} x {height:.1f} um, channels at most {widest:.2f} um")
 
 
-def run_checks(level, floorplan, placed, stage, spare_base=None, used_list=frozenset()):
+def run_checks(level, floorplan, placed, stage, spare_base=None, used_list=frozenset(), utilization=None):
     report = Report()
-    check_utilization(report, level, floorplan, placed)
+    check_utilization(report, level, floorplan, placed, utilization)
     check_slvt(report, placed)
     check_macros(report, placed)
     check_pins(report, level, placed)
@@ -905,6 +927,8 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after scan stitching or later")
     parser.add_argument("--spares-def", help="DEF of the spares stage, whose logic cells set the spare plan")
     parser.add_argument("--used", help="spare cells that a metal-only ECO connected, one name a line")
+    parser.add_argument("--utilization", type=float,
+                        help="starting utilization in percent where a revision's netlist sets its own")
     parser.add_argument("--json")
     options = parser.parse_args()
 
@@ -914,7 +938,7 @@ def main():
     spare_base = None
     if options.spares_def and STAGES.index(options.stage) > STAGES.index("spares"):
         spare_base = load(options.spares_def)
-    report = run_checks(options.level, floorplan, placed, options.stage, spare_base, used_list)
+    report = run_checks(options.level, floorplan, placed, options.stage, spare_base, used_list, options.utilization)
 
     tags = {True: "pass", False: "FAIL", None: "n/a "}
     for name, passed, detail in report.rows:
