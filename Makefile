@@ -6,6 +6,7 @@ FLOW ?= $(BUILD)/flow
 include scripts/checks.mk
 include scripts/signoff_checks.mk
 include scripts/mutant_proofs.mk
+include scripts/gating_bench.mk
 
 .PHONY: test model-test cases cases-check bench mutants model picture picture-spares signoff handoff eco-sources metal-sources lp-sources decap-leakage fill-report
 
@@ -18,14 +19,16 @@ test:
 signoff:
 	bash scripts/make_signoff.sh
 
-# views for chip integration of both revisions and both outlines, from the
-# routed levels, in build/handoff/revision_a/LEVEL, revision_b/LEVEL and
-# revision_c/LEVEL (revision C: the lane and both tops), the compact
-# outline's codebook and top as codebook_compact and top_compact
-handoff: eco-sources metal-sources
+# views for chip integration of every revision and both outlines, from the
+# routed levels, in build/handoff/revision_a/LEVEL to revision_d/LEVEL
+# (revision C: the lane and both tops; revision D: the codebook and both
+# tops), the compact outline's codebook and top as codebook_compact and
+# top_compact
+handoff: eco-sources metal-sources lp-sources
 	$(MAKE) -C flow handoff-lane handoff-codebook handoff-top eco_handoff-lane eco_handoff-codebook eco_handoff-top \
 	  handoff-codebook_compact handoff-top_compact eco_handoff-codebook_compact eco_handoff-top_compact \
-	  metal_handoff-lane metal_handoff-top metal_handoff-top_compact
+	  metal_handoff-lane metal_handoff-top metal_handoff-top_compact \
+	  handoff-codebook_lp handoff-codebook_compact_lp lp_handoff-top_lp lp_handoff-top_compact_lp
 
 model-test:
 	$(PYTHON) model/test_model.py

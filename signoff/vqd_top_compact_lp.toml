@@ -5,9 +5,10 @@ design = "designs/vqd_top_lp.json"
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+# the codebook SRAM model with revision D's clock edge check
 [[macro]]
 name = "fakeram_256x128"
-model = ["models/fakeram_256x128.sv"]
+model = ["tb/fakeram_256x128_edges.sv"]
 
 [power]
 workload = "test=workload"
