@@ -29,7 +29,7 @@ BASE_DIR := $(BUILD)/$(LEVEL)$(call outline_suffix,$(OUTLINE))
 METAL_TOP_DIR := $(BASE_DIR)_metal
 RELEASED_CODEBOOK_DIR := $(BUILD)/codebook$(call outline_suffix,$(OUTLINE))_eco
 
-.PHONY: lp_partitions lp lp_final lp_gds lp_abstract lp_handoff lp_check lp_layout lp_views lp_equivalence
+.PHONY: lp_partitions lp lp_final lp_gds lp_abstract lp_handoff lp_check lp_layout lp_views lp_equivalence lp_gate_timing
 
 lp_partitions:
 	@$(MAKE) --no-print-directory LEVEL=lane OUTLINE=frozen REVISION=a metal_abstract
@@ -83,3 +83,13 @@ lp_views:
 # equivalence of the routed codebook with revision D's RTL
 lp_equivalence: final
 	@$(call EQUIVALENCE_RUN,$(LEVEL_DIR)/final.v)
+
+# the gates' enables, the SRAM pins behind them and the paths into the
+# gated entries, in func mode at SS and FF on the routed codebook
+lp_gate_timing: final
+	@mkdir -p $(LEVEL_DIR)/final/gates
+	@SIGNOFF_MODE=func INPUT_DEF=$(LEVEL_DIR)/final.def SPEF=$(FINAL_SPEF) REPORT=$(LEVEL_DIR)/final/gates/slow.txt \
+	  $(OPENROAD) $(FLOW_DIR)/gate_timing.tcl > $(LEVEL_DIR)/final/gates/slow.log 2>&1
+	@SIGNOFF_MODE=func LIBS="$(FAST_LIBS)" INPUT_DEF=$(LEVEL_DIR)/final.def SPEF=$(FINAL_SPEF) \
+	  REPORT=$(LEVEL_DIR)/final/gates/fast.txt $(OPENROAD) $(FLOW_DIR)/gate_timing.tcl > $(LEVEL_DIR)/final/gates/fast.log 2>&1
+	@echo "$(LEVEL_NAME)-lp_gate_timing: $(LEVEL_DIR)/final/gates/slow.txt and fast.txt"

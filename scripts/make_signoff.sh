@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Every level of the three revisions and both outlines from its RTL to GDS,
-# revision B by the ECOs on revision A's routed levels and revision C by the
-# metal-only ECO on revision B's lane, the sign-off command's whole run at
+# Every level of the four revisions and both outlines from its RTL to GDS,
+# revision B by the ECOs on revision A's routed levels, revision C by the
+# metal-only ECO on revision B's lane and revision D by the clock-gated
+# codebook built again beside revision C's tops, the sign-off command's whole run at
 # each level, and the project's own checks on the routed levels. The compact
 # outline's lanes are the frozen outline's. Each step runs even when one
 # before it failed, as far as its inputs exist; the summary names every step
@@ -69,12 +70,18 @@ signoff_level() {
 # flow: each partition through its revisions, then each top on the views
 step eco_sources make eco-sources
 step metal_sources make metal-sources
+step lp_sources make lp-sources
 side_step flow_lane make -C flow THREADS="$THREADS" abstract-lane eco_abstract-lane metal_abstract-lane
 side_step flow_codebook make -C flow THREADS="$THREADS" abstract-codebook eco_abstract-codebook
 side_step flow_codebook_compact make -C flow THREADS="$THREADS" abstract-codebook_compact eco_abstract-codebook_compact
 settle
+side_step flow_codebook_lp make -C flow THREADS="$THREADS" abstract-codebook_lp
+side_step flow_codebook_compact_lp make -C flow THREADS="$THREADS" abstract-codebook_compact_lp
 side_step flow_top make -C flow THREADS="$THREADS" gds-top eco_gds-top metal_gds-top
 side_step flow_top_compact make -C flow THREADS="$THREADS" gds-top_compact eco_gds-top_compact metal_gds-top_compact
+settle
+side_step flow_top_lp make -C flow THREADS="$THREADS" lp_gds-top_lp
+side_step flow_top_compact_lp make -C flow THREADS="$THREADS" lp_gds-top_compact_lp
 settle
 
 # floorplan, scan and spare targets on the routed levels, and each ECO
@@ -89,6 +96,18 @@ for level in lane top top_compact; do
   side_step "base_masks_${level}_metal" make -C flow THREADS="$THREADS" "metal_masks-$level"
   side_step "layout_${level}_metal" make -C flow THREADS="$THREADS" "metal_layout-$level"
 done
+# revision D: the codebook's floorplan, scan and spares, its die, pins and
+# SRAMs against revision B's and its LEF view; each top held to revision C's
+for level in codebook codebook_compact; do
+  side_step "floorplan_${level}_lp" make -C flow THREADS="$THREADS" "check-${level}_lp" CHECK_STAGE=final
+  side_step "layout_${level}_lp" make -C flow THREADS="$THREADS" "lp_layout-${level}_lp"
+  side_step "views_${level}_lp" make -C flow THREADS="$THREADS" "lp_views-${level}_lp"
+done
+for level in top top_compact; do
+  side_step "floorplan_${level}_lp" make -C flow THREADS="$THREADS" "lp_check-${level}_lp"
+  side_step "layout_${level}_lp" make -C flow THREADS="$THREADS" "lp_layout-${level}_lp"
+done
+side_step lp_equivalence make lp-equivalence
 settle
 
 # whole sign-off runs. A top's levels check needs its partitions' own runs
@@ -106,7 +125,7 @@ after() {
 
 JOBS=$SIGNOFF_JOBS
 for level in vqd_codebook vqd_codebook_compact vqd_lane vqd_codebook_eco vqd_codebook_compact_eco vqd_lane_eco \
-  vqd_lane_metal; do
+  vqd_lane_metal vqd_codebook_lp vqd_codebook_compact_lp; do
   side_step "signoff_$level" signoff_level "$level"
 done
 after vqd_lane vqd_codebook
@@ -120,6 +139,10 @@ side_step signoff_vqd_top_compact_eco signoff_level vqd_top_compact_eco
 after vqd_lane_metal
 side_step signoff_vqd_top_metal signoff_level vqd_top_metal
 side_step signoff_vqd_top_compact_metal signoff_level vqd_top_compact_metal
+after vqd_codebook_lp
+side_step signoff_vqd_top_lp signoff_level vqd_top_lp
+after vqd_codebook_compact_lp
+side_step signoff_vqd_top_compact_lp signoff_level vqd_top_compact_lp
 settle
 JOBS=$FLOW_JOBS
 
@@ -128,7 +151,7 @@ JOBS=$FLOW_JOBS
 for outline in frozen compact; do
   tag=${outline/frozen/}
   tag=${tag:+_$tag}
-  for revision in a b c; do
+  for revision in a b c d; do
     side_step "scan_shift${tag}_$revision" make scan-shift CHECKS_STAGE=final REVISION=$revision OUTLINE=$outline
     side_step "reset_x${tag}_$revision" make reset-x CHECKS_STAGE=final REVISION=$revision OUTLINE=$outline
     side_step "flat_timing${tag}_$revision" make flat-timing REVISION=$revision OUTLINE=$outline
@@ -141,7 +164,7 @@ settle
 side_step checks_self_test make checks-self-test CHECKS_STAGE=final
 side_step signoff_checks_self_test make signoff-checks-self-test
 
-# hand-off views of the three revisions
+# hand-off views of the four revisions
 side_step handoff make handoff THREADS="$THREADS"
 settle
 

@@ -58,10 +58,11 @@ collect() {
 levels="vqd_lane vqd_codebook vqd_top"
 
 # revision B's sources, the frozen RTL and testbench with the ECO patches,
-# and revision C's, revision B's with the lanes' shift steps and their bench
-# patch
+# revision C's, revision B's with the lanes' shift steps and their bench
+# patch, and revision D's, revision C's with the codebook's clock gates
 step eco_sources make eco-sources
 step metal_sources make metal-sources
+step lp_sources make lp-sources
 
 # The model, the generated cases and the function at every level run side
 # by side, with revisions B and C at the top beside them, while the main
@@ -74,15 +75,18 @@ for level in $levels; do
 done
 background_step bench_vqd_top_eco signoff_step build/signoff-ci/bench/vqd_top_eco signoff/vqd_top_eco.toml --only lock,design,bench
 background_step bench_vqd_top_metal signoff_step build/signoff-ci/bench/vqd_top_metal signoff/vqd_top_metal.toml --only lock,design,bench
+background_step bench_vqd_codebook_lp signoff_step build/signoff-ci/bench/vqd_codebook_lp signoff/vqd_codebook_lp.toml --only lock,design,bench
+background_step lp_equivalence make lp-equivalence PROOF_THREADS=2
 step lane_flow make -C flow ci-lane THREADS=8
 step lane_equivalence make -C flow equivalence-lane THREADS=8
 wait
 for name in model_tests cases_current; do
   collect "$name"
 done
-for level in $levels vqd_top_eco vqd_top_metal; do
+for level in $levels vqd_top_eco vqd_top_metal vqd_codebook_lp; do
   collect "bench_$level"
 done
+collect lp_equivalence
 
 # every level of both outlines through detailed placement, held to the
 # floorplan and scan targets. A top places on its partitions' routed views:
@@ -90,12 +94,12 @@ done
 # each outline's codebook and top run side by side; the codebooks place
 # beside the lane's route
 step placement_lane make -C flow check-lane THREADS=8
-for level in codebook codebook_compact; do
+for level in codebook codebook_compact codebook_lp; do
   background_step "placement_$level" make -C flow "check-$level" THREADS=8
 done
 step lane_views make -C flow abstract-lane THREADS=8
 wait
-for level in codebook codebook_compact; do
+for level in codebook codebook_compact codebook_lp; do
   collect "placement_$level"
 done
 for level in top top_compact; do
