@@ -8,7 +8,7 @@ include scripts/signoff_checks.mk
 include scripts/mutant_proofs.mk
 include scripts/gating_bench.mk
 
-.PHONY: test model-test cases cases-check bench mutants model picture picture-spares signoff handoff eco-sources metal-sources lp-sources decap-leakage fill-report
+.PHONY: test model-test cases cases-check bench mutants model picture picture-spares signoff handoff eco-sources metal-sources lp-sources decap-leakage fill-report gate-activity picture-gates
 
 # everything that CI runs
 test:
@@ -123,3 +123,17 @@ lp-sources:
 	for patch in $(LP_PATCHES); do \
 	  patch -p1 --batch --forward --fuzz=0 -d $(LP_SOURCES) -i $(CURDIR)/$$patch || exit 1; \
 	done
+
+# share of cycles in which each of revision D's clock gates opens, from the
+# workload activity of the codebooks' whole sign-off runs
+gate-activity:
+	for run in vqd_codebook_lp vqd_codebook_compact_lp; do \
+	  echo "$$run:"; $(PYTHON) scripts/gate_activity.py $(BUILD)/signoff/$$run --csv $(BUILD)/signoff/$$run/gate_activity.csv || exit 1; \
+	done
+
+# revision D's compact codebook, placed, with its clock gates in red
+picture-gates:
+	$(MAKE) -C flow picture-codebook_compact_lp THREADS=4
+	$(PYTHON) scripts/spare_picture.py --def $(BUILD)/flow/codebook_compact_lp/spares.def \
+	  --picture $(BUILD)/flow/codebook_compact_lp/codebook.png --resolution 0.15 --mark 'u_icg$$' --width 700 \
+	  doc/images/vqd_codebook_compact_lp_gates.png

@@ -36,7 +36,7 @@ lp_partitions:
 	@$(MAKE) --no-print-directory LEVEL=codebook OUTLINE=$(OUTLINE) REVISION=d abstract
 
 # The codebook's outline, pins and LEF view are revision B's, so the top's
-# layout is revision C's, copied as it stands; only its views change
+# layout starts from revision C's, copied as it stands
 lp: lp_partitions
 	@$(MAKE) --no-print-directory LEVEL=$(LEVEL) OUTLINE=$(OUTLINE) REVISION=a metal_final
 	@mkdir -p $(LEVEL_DIR)
@@ -44,9 +44,34 @@ lp: lp_partitions
 	  --outputs $(LEVEL_DIR)/lp.odb $(LEVEL_DIR)/lp.def \
 	  -- cp $(METAL_TOP_DIR)/final.odb $(LEVEL_DIR)/lp.odb '&&' cp $(METAL_TOP_DIR)/final.def $(LEVEL_DIR)/lp.def
 
-lp_final: lp
+# The fix stage's repair rounds on the copy, against revision D's views: the
+# codebook's tree is deeper than revision B's behind its gates, so its pins'
+# hold needs rise, and the top's paths into them may miss at FF. A top with
+# no miss keeps revision C's database as it is
+LP_CHAINS := $(BASE_DIR)_eco/eco/chains.txt
+lp_fix_timing = SIGNOFF_MODE=$(1) INPUT_DEF=$(LEVEL_DIR)/lp.def SPEF=$(LEVEL_DIR)/lp_fix/parasitics.spef \
+  STAGE_DIR=$(LEVEL_DIR)/lp_fix/$(1)/$(2) $(OPENROAD) $(FLOW_DIR)/final_timing.tcl
+lp_fix: lp
+	@mkdir -p $(LEVEL_DIR)/lp_fix
+	@$(call late_stage_run,lp_fix) --inputs $(LEVEL_DIR)/lp.odb $(LEVEL_DIR)/lp.def $(LP_CHAINS) $(rev_view_inputs.d) \
+	  $(LATE_SHARED) $(FLOW_DIR)/fix.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/final_timing.tcl \
+	  $(FLOW_DIR)/eco_start.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/sram_access.tcl \
+	  --variables ECO_REPAIR_ROUNDS ECO_REPAIR_OPTIONS ECO_HOLD_OPTIONS \
+	  --outputs $(LEVEL_DIR)/lp_fix.odb $(LEVEL_DIR)/lp_fix.def \
+	  -- INPUT_DEF=$(LEVEL_DIR)/lp.def SPEF=$(LEVEL_DIR)/lp_fix/parasitics.spef $(OPENROAD) $(FLOW_DIR)/extract.tcl \
+	  $(foreach mode,$(MODES),'&&' $(call lp_fix_timing,$(mode),slow) '&&' LIBS='"$(FAST_LIBS)"' $(call lp_fix_timing,$(mode),fast)) \
+	  '&&' awk "'"'/_wns_ps / && $$2 < 0 {count = split(FILENAME, part, "/"); print part[count - 2], part[count - 1], $$0}'"'" \
+	     $(foreach mode,$(MODES),$(foreach corner,slow fast,$(LEVEL_DIR)/lp_fix/$(mode)/$(corner)/summary.txt)) \
+	     '>' $(LEVEL_DIR)/lp_fix/misses.txt \
+	  '&&' START_DB=$(LEVEL_DIR)/lp.odb CHAIN_REPORT=$(LP_CHAINS) STAGE_DIR=$(LEVEL_DIR)/lp_fix \
+	     $(LAYOUT) $(FLOW_DIR)/eco_start.tcl \
+	  '&&' SIGNOFF_MODE=func FIX_MISSES=$(LEVEL_DIR)/lp_fix/misses.txt INPUT_DB=$(LEVEL_DIR)/lp.odb \
+	     OUTPUT_DB=$(LEVEL_DIR)/lp_fix.odb OUTPUT_DEF=$(LEVEL_DIR)/lp_fix.def STAGE_DIR=$(LEVEL_DIR)/lp_fix \
+	     NETLIST=$(NETLIST) $(LAYOUT) $(FLOW_DIR)/fix.tcl
+
+lp_final: lp_fix
 	@mkdir -p $(LEVEL_DIR)/final
-	@$(call final_stage,d,$(LEVEL_DIR)/lp.odb,$(rev_view_inputs.d))
+	@$(call final_stage,d,$(LEVEL_DIR)/lp_fix.odb,$(rev_view_inputs.d))
 
 lp_gds: lp_final
 	@$(call gds_stage,d)
@@ -66,12 +91,13 @@ lp_check: lp_final
 	  --placed $(LEVEL_DIR)/final.def $(call check_spares_options,final,$(BASE_DIR)) \
 	  --json $(LEVEL_DIR)/final/floorplan_check.json 2>&1 | grep -v '^\[INFO' ; exit $${PIPESTATUS[0]}
 
-# a top: every cell, fill and pin where revision C put it. The codebook: the
-# die, rows, pins and SRAMs of the released codebook (revision B's)
+# a top: revision C's die, rows and pins, and its cells where revision C put
+# them but for the fix stage's repair, held to an ECO's bounds. The codebook:
+# the die, rows, pins and SRAMs of the released codebook (revision B's)
 lp_layout:
 	@$(if $(partition_macros), \
 	  python3 $(ROOT)/scripts/frozen_layout.py --start $(METAL_TOP_DIR)/final.def --changed $(LEVEL_DIR)/final.def \
-	    --fill same --max-added 0 --max-removed 0 --max-moved 0 --max-resized 0, \
+	    --fill free --max-added 150 --max-removed 0 --max-moved 400, \
 	  python3 $(ROOT)/scripts/frozen_layout.py --start $(RELEASED_CODEBOOK_DIR)/final.def --changed $(LEVEL_DIR)/final.def \
 	    --fill free --kept '*u_ram.u_ram')
 
