@@ -11,7 +11,11 @@ to DR-33 come from a review of the compact outline's plan (specification,
 fix is "none" was found to hold, and its run shows it. Rows DR-34 to DR-43
 come from a review of the spare-cell and decap plan and of revision C
 (specification, "Spare cells", "Decoupling capacitance" and "Adaptation
-shift in revision C"), made on the lane's first build with spares. Bench runs
+shift in revision C"), made on the lane's first build with spares. Rows
+DR-44 to DR-56 come from a review of the clock-gating plan of revision D
+(specification, "Clock gating in revision D") against the requirements, made
+on the plan before its RTL, by working concrete cases through it and
+recomputing its figures from the kit's Liberty views. Bench runs
 are named by their plusargs in ``design.json``.
 
 .. list-table::
@@ -301,3 +305,68 @@ are named by their plusargs in ``design.json``.
      - The module counts (16 for the lane, 26 and 27 for the codebooks, 17 for the tops) and areas follow from the formula, and every module stays within 3.5 x 4.3 um.
      - None.
      - Floorplan check (``spares``) at every level.
+   * - DR-44
+     - serious
+     - Hold at the SRAM pins behind a gate: the SRAM is clocked later than the registers that drive it by the gated branch's delay, so its 50 ps hold comes 40 to 60 ps after their edge at FF. A read granted in the first cycle after a write of the same SRAM changes ``we_in`` and ``addr_in`` about 55 to 80 ps after the write edge, which would corrupt the write.
+     - The SRAM inputs are in the flow's hold repair at FF like every other endpoint; the plan names the race and the margins.
+     - Routed codebooks at FF: ``wd_in`` +5.5 ps (frozen) and +10.2 ps (compact), from ``make -C flow lp_gate_timing-LEVEL``; sign-off ``slack``. Gating bench ``test=loads`` reads an SRAM in the cycle after its write.
+   * - DR-45
+     - none
+     - Back-to-back reads of one SRAM: the gate's latch is open in each low phase and gives one full pulse for each cycle with ``ce_in``.
+     - None.
+     - Gating bench ``test=contention``; the SRAM model's edge check in every bench.
+   * - DR-46
+     - none
+     - Two lanes meeting on one bank, on the same SRAM and on different SRAMs of it: one grant gives one edge at the granted SRAM, the loser's SRAM sees none and its held gate stays closed.
+     - None.
+     - Gating bench ``test=contention`` with two and four lanes on one bank.
+   * - DR-47
+     - none
+     - A codebook load in mid-traffic, against the load rule: the halves' gates follow the beats as revision B loads them and the written SRAM's gate opens on its ``ce_in``, so revision D does what revision B does.
+     - None.
+     - Equivalence with revision B (``make lp-equivalence``); gating bench ``test=loads``.
+   * - DR-48
+     - minor
+     - Core reset in mid-traffic: the ``cbw_`` port has no ready, so a beat during a reset still loads a half; it is the write flags, held clear by the synchronous reset, that keep it from the SRAMs, not the parser's reset, as the plan said.
+     - The plan states the write-flag rule and that the codebook's resets are synchronous.
+     - Gating bench ``test=core_reset`` (requests taken within three cycles after the reset, every return checked); four-state reset check on revision D's routed levels.
+   * - DR-49
+     - minor
+     - Shift and the return to func: ``scan_en`` to the 38 register gates' test pins is timed in neither mode, and the control registers hold shifted data after test.
+     - The plan states that ``scan_en`` is static like every SE pin's, and that a core reset follows test.
+     - Scan shift check on revision D's routed levels (every chain shifts through the open gates).
+   * - DR-50
+     - moderate
+     - The plan's gate delay (70 to 80 ps) is the TT value: ``ICGx2`` into an SRAM pin takes 108 to 128 ps at SS with a 181 to 217 ps slew, and can't drive an entry's 131 clock pins at all.
+     - The tree builder puts a buffer behind every gate; the plan gives the built latencies in place of the estimate.
+     - Clock tree stage report; sign-off ``clocks`` and ``electrical`` on both codebooks.
+   * - DR-51
+     - serious
+     - The SRAM gates' enable, recomputed from revision B's +6.3 ps on ``ce_in``, has -17 to +12 ps at SS, and the held request registers, behind their own gates, might launch it late.
+     - The enable is synthesized with the grant from the RTL, not taken from revision B's ECO netlist; the held gates stay, since their branch is balanced by the tree builder. Useful skew was held in reserve.
+     - Routed codebooks at SS: SRAM gate enables +181.7 ps (frozen) and +91.4 ps (compact), paths from the request registers included (``lp_gate_timing``).
+   * - DR-52
+     - moderate
+     - Hold into a gated queue entry: the crossbar's short paths from the ungated read registers may fall 20 to 30 ps short at FF if the gated branch is late.
+     - Hold repair at FF.
+     - Routed codebooks at FF: entries +57.7 ps (frozen) and +37.2 ps (compact) (``lp_gate_timing``); sign-off ``slack``.
+   * - DR-53
+     - moderate
+     - Power recomputed: 94.35 mW as planned, but the entries come to 0.20 mW, not 0.25, the entries' data pins switch behind a closed gate (0.3 to 1.0 mW), and 37.9 mW of the saving rests on the kit's SRAM view charging clock energy whatever ``ce_in`` is.
+     - The plan corrects the entry row, adds the data pins and states that the goal is met on the kit's view.
+     - Sign-off ``power``: 95.1 mW (frozen) and 96.0 mW (compact); ``make gate-activity``.
+   * - DR-54
+     - moderate
+     - "A gate left open changes no output" holds for the SRAM gates only; a register gate is the only hold condition of its registers, so its enable must be exact.
+     - The plan restates the rule per gate class; the entry enable is revision B's write condition exactly.
+     - ``make gating-bench-self-test`` (four of five gates tied open caught, the high half's gate a listed miss); ``make lp-equivalence``.
+   * - DR-55
+     - minor
+     - The gated flip-flop count (4,850) does not match the table (4,390).
+     - Corrected to 4,390.
+     - Placed netlist: 4,390 flip-flops behind the 38 register gates.
+   * - DR-56
+     - moderate
+     - The basis of revision D: the requirements' late changes are ECOs on a frozen tree with 150 added and 400 moved cells, and revision D rebuilds the codebook.
+     - The plan states that revision D is a new hardening, signed off in configurations of its own with revision C's limits and the power goals of its locked limits.
+     - The four revision D sign-off configurations.

@@ -48,7 +48,8 @@ Revision D is revision C with a clock-gated codebook, which saves power
 and changes no function (see "Clock gating in revision D"). Its codebook is
 synthesized and laid out again, in both outlines, in the outline, pins,
 macro places and power grid of revision B's, and its tops are revision C's
-tops on the revision D codebook's views.
+tops on the revision D codebook's views, with the flow's hold repair where
+those views ask for it.
 
 Where the revisions differ, this document gives the rule of each under its
 own label (revision A, revision B, revision C, revision D). Everything else holds for
@@ -689,7 +690,13 @@ granted within its bound whatever the other lanes' credits.
 Clock gating in revision D
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Revision D is revision C with a clock-gated codebook, for power alone. Its
+Revision D is revision C with a clock-gated codebook, for power alone. It is
+a new hardening of the codebook, not an ECO: the late changes of revisions B
+and C kept the frozen clock tree and an ECO's bounds of 150 added and 400
+moved cells, while revision D builds the codebook again, clock tree included,
+and is signed off in configurations of its own with revision C's limits and
+a power goal of at most 105.0 mW for the codebook and 270.0 mW for the top
+(the locked limits of the revision D configurations). Its
 function is revision C's exactly: the lanes are revision C's, the codebook's
 behaviour at its ports is revision B's (oldest-first arbitration), and the
 top is revision A's RTL. The codebook is synthesized and laid out again from
@@ -752,10 +759,15 @@ revision B enables it.
      - ``high_half`` and ``write_address``, 74 flip-flops
      - ``scan_en``
 
-The gates drive 4,850 of the codebook's flip-flops and all its SRAMs. Each
-SRAM keeps ``ce_in`` as well, so a gate left open changes power and not
-function, and the RTL reads the same with each gate taken as the enable of
-its registers. The registers without a hold condition in revision B are not
+The gates drive 4,390 of the codebook's 5,628 flip-flops and all its SRAMs.
+Each SRAM keeps ``ce_in`` as well, so an SRAM gate left open changes power
+and not function. The gated registers have no load multiplexer of their own
+in revision D, so a register gate left open reloads its registers on every
+edge and does change function: their enables must be exact, never a
+superset. The RTL reads the same as revision B's with each gate taken as the
+enable of its registers. The entry enable is revision B's write condition
+exactly, since revision B writes the slot of every vector, also one that
+passes straight to an empty output register. The registers without a hold condition in revision B are not
 gated: the bank read registers (``issue_*``, ``read_tag``, ``read_data``,
 ``read_lane``) load on every cycle, and a gate on a new condition such as
 ``issue_lane`` would change their values in cycles that nothing reads, so
@@ -771,52 +783,64 @@ tree.
 Enable timing at SS
 ^^^^^^^^^^^^^^^^^^^
 
-A gate's clock pin is a sink of the tree, clocked like a flip-flop's. The
-SRAM behind it is clocked later by the gate's own delay: 70 to 80 ps at SS
-into the SRAM pin's 25 fF and its wire (``ICGx2``, input slew 40 to 60 ps).
-The gate's enable has a setup of 58 to 77 ps at SS for input slews of 5 to
-80 ps and enable slews up to 80 ps, against 50 ps for the SRAM's ``ce_in``.
-In revision B the SRAM's clock comes from a buffer of its own beside the
-nearest leaf, which puts it within a few picoseconds of the flip-flops' (the
-worst path of the compact codebook of revision B: clock at the SRAM at 247.7
-ps, at the launching wait count at 265.1 ps). So the enable of an SRAM gate
-must arrive about 10 to 30 ps earlier than revision B's ``ce_in`` at the same
-pin, and a path that meets ``ce_in`` with less than that would miss at the
-gate. Revision B's compact codebook has +6.3 ps on ``ce_in`` (from
-``u_arbiter.wait_count[1]`` through the grant and the request crossbar), and
-would miss. At the same time every other SRAM input, ``ce_in``, ``we_in``,
-``addr_in`` and ``wd_in``, gains the gate's delay, since the SRAM pin is now
-later than the registers that drive it, and the read data (218 ps clock to
-output at TT, with the 10% derate) loses it on its path to ``read_data``,
-which has about 500 ps of slack.
+A gate's clock pin is a sink of the tree, and the tree builder balances the
+registers behind each gate against the ungated ones, so it puts the gates'
+clock pins early: on the routed frozen codebook they see the clock at about
+210 ps at SS, where the ungated registers see it at about 300 ps. Each gated
+branch has a buffer behind the gate, since one ``ICGx2`` can't drive 131
+clock pins (92 fF limit) and drives an SRAM pin's 25 fF with a slew of about
+200 ps at SS. The tree builder puts that buffer behind the SRAM gates too,
+which keeps the SRAM pin's slew within the clock limits.
 
-The SRAM gate's enable can't be registered a stage earlier: it is the grant
-of the cycle, which depends on the request registers, wait counts and bank
-write flags of the same cycle, and a stage earlier it would be a function of
-``req_valid``, ``req_index`` and ``cbw_*`` at the ports and of the previous
-grant, through the port budgets' 30% of the period. Revision D meets it by
-synthesis from the RTL, which times the enable against the gate (revision
-B's path is an ECO's and was never synthesized as a whole), and by the
-placement below, which puts the gate beside the SRAM's pins where ``ce_in``
-ends today. If the routed codebook still misses at a gate, the gate's clock
-pin moves one buffer deeper in the tree (useful skew): the SRAM pin then
-arrives a buffer's delay later again, which its other inputs take, and the
-read data path's slack pays for it. The run record gives the enable paths at
-placement, global route and sign-off.
+The gate's enable therefore has less time than revision B's ``ce_in``, about
+90 ps less with the gate's setup of 58 to 85 ps at SS against the SRAM's 50
+ps. In revision B's compact codebook ``ce_in`` has +6.3 ps, from
+``u_arbiter.wait_count[1]`` through the grant and the request crossbar, a
+path that the ECO built from revision A's netlist and that was never
+synthesized as a whole, so that path would miss at the gate. The enable
+can't be registered a stage earlier: it is the grant of the cycle, which
+depends on the request registers, wait counts and bank write flags of the
+same cycle, and a stage earlier it would be a function of ``req_valid``,
+``req_index`` and ``cbw_*`` at the ports and of the previous grant, through
+the port budgets' 30% of the period. A superset enable (any valid request
+for the SRAM) would be shallower, but the gating check holds the SRAM to an
+edge only in a cycle that reads or writes it, so the enable stays exact.
+Revision D meets it by synthesizing the grant and the enables together from
+the RTL: the arbitration path that revision B's ECO left at about 950 ps
+comes to about 650 ps. On the routed codebooks the SRAM gates' enables have
++181.7 ps (frozen) and +91.4 ps (compact) at SS. The useful skew that the
+plan held in reserve, the gate's clock pin one buffer deeper, was not
+needed.
+
+Every other SRAM input, ``ce_in``, ``we_in``, ``addr_in`` and ``wd_in``, gains
+the branch's delay at setup, since the SRAM pin is now later than the
+registers that drive it, and needs as much more at hold: the SRAM's 50 ps of
+hold now comes about 50 ps after the launching registers' edge at FF. Hold
+repair at FF pads those paths in the flow, and the routed codebooks keep
++5.5 ps (frozen) and +10.2 ps (compact) at the SRAMs' ``wd_in``. The read
+data loses the branch's delay on its way to ``read_data``, which has about
+500 ps of slack.
 
 The register gates' enables are shallow. The queue entries' comes from the
 bank read registers (``read_lane``) and the write pointer, two levels of
 logic. The held registers' comes from ``req_valid`` and the ``req_ready``
 register, and the halves' from ``cbw_valid`` and ``cbw_half``, behind the
-port budget: 30% of the period at the input leaves about 650 ps for two
-gates and the gate's setup. None needs a stage earlier.
+port budget. None needs a stage earlier.
 
-Hold at FF across a gated branch: a flip-flop behind a gate is clocked later
-than its ungated neighbours by the gate's delay less what the tree builder
-balances, so a short path into a gated group, such as the return crossbar
-from the bank read registers into a queue entry, has less hold margin, and a
-path out of it more. Hold repair at FF covers the first; the run record gives
-the hold of the gated groups' inputs.
+Hold at FF across a gated branch: the registers behind a gate are balanced
+to the ungated ones only within the tree's skew, so a short path into a
+gated group, such as the return crossbar from the bank read registers into a
+queue entry, has less hold margin, and a path out of it more. Hold repair at
+FF covers the first. On the routed codebooks the queue entries keep +57.7 ps
+(frozen) and +37.2 ps (compact) at FF, and the held gates' enables, whose
+clock pins are early, +27.7 and +29.5 ps. ``make -C flow
+lp_gate_timing-LEVEL`` reports these paths from the routed level.
+
+The gated tree is deeper than revision B's (eight levels, 291 to 309 ps at
+SS against 217 to 234 ps), so the codebook's timing views ask more hold at
+its inputs. In the compact top, revision C's top reads hold misses of up to
+35.8 ps at FF into the codebook's ``scan_in`` and ``req_index`` pins on those
+views, which the top's fix stage mends (see "Layout" below).
 
 Placement of the gates
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -828,6 +852,34 @@ and a gate that drives registers goes to the centre of its registers.
 Detailed placement then legalizes it, and the clock tree is built from those
 places. The SRAM pin's clock net then has one short wire, and the entry
 gates stand within their 131 registers.
+
+The same step puts each register that drives an output port beside that
+port's pin. Without the load multiplexers the placer draws the queue
+entries toward the crossbar, and the output registers, which read the
+entries, came with them: on the first placement of the frozen codebook a
+queue's output register stood 100 um from its ``ret_`` pin, and the ``ret_``
+outputs missed their 211.6 ps budget by 39.7 ps at global routing. Beside
+their pins they miss by 15.4 ps there, as revision A's codebook did at the
+same stage, and meet at the final stage.
+
+The picture shows the placed compact codebook with its 54 gates in red
+(``make picture-gates``). The SRAM gates stand at the SRAMs' clock pins, at
+the band and at the die's north and south edges, and the entry gates among
+their entries in the band and bank 2's channel.
+
+.. image:: images/vqd_codebook_compact_lp_gates.png
+   :width: 500
+   :alt: The placed compact codebook of revision D with its clock gates marked in red
+
+In the compact outline the output registers now stand at the east end as
+planned (x = 170 to 174 um of 176.7 um), but the queue entries still spread
+over the band's eastern two thirds (their quartiles at x = 66, 108 and 149
+um, against 38, 95 and 139 um in revision B). Each entry takes the 131 bits
+of the return crossbar from all four banks' read registers, which stand in
+the bank channels along the whole band, and the entries need 1,760 um2, more
+than half of the band's sites, so the placer keeps them between the
+crossbar and the output registers. "Compact outline" planned them at the
+east end; that plan is not met, and placement is not fenced to force it.
 
 Scan
 ^^^^
@@ -842,20 +894,27 @@ where the SRAM took every edge and ignored those without ``ce_in``. As in
 revision B, the codebook's contents are not kept through a shift, and the
 codebook is loaded again after test. On the return to func the gates' latches
 take their functional enables in the low phase after ``scan_en`` falls, so the
-first functional edge is gated by the first functional enable.
+first functional edge is gated by the first functional enable. ``scan_en`` is
+a static test signal, held at 1 in shift and at 0 in func by the constraints,
+so its paths to the gates' test pins are timed in neither mode, as its paths
+to the flip-flops' SE pins are not. It must settle before the first edge of
+either mode, and the control registers hold shifted data after test, so a
+core reset follows test before traffic.
 
 Reset
 ^^^^^
 
 No gate opens for reset: every gated register is a data register without
-reset in revision B, and an SRAM has no reset. During a core reset the local
-reset register clears the request registers, the bank issue and read
-registers and the write flags one edge after ``rst_core_n`` falls, and from
-then each SRAM's ``ce_in`` and each entry gate's enable stay low, so the
-gates stay closed. The held gates follow ``req_valid`` and ``req_ready``, and
-``req_ready`` is cleared by the reset; the halves' gates follow the
-``cbw_`` port, on which the parser, reset by the same core reset, drives no
-beat. The first access after the reset is the first request taken once
+reset in revision B, and an SRAM has no reset. The codebook's resets are
+synchronous, from its local reset register. During a core reset that
+register clears the request registers, the bank issue and read registers and
+the write flags one edge after ``rst_core_n`` falls, and from then each
+SRAM's ``ce_in`` and each entry gate's enable stay low, so the gates stay
+closed. The held gates follow ``req_valid`` and ``req_ready``, and
+``req_ready`` is cleared by the reset. The halves' gates follow the ``cbw_``
+port, which has no ready, so a beat that arrives during the reset still
+loads a half, as in revision B; what keeps it from the SRAMs is the write
+flags, which the reset holds clear. The first access after the reset is the first request taken once
 ``req_ready`` rises: its grant raises ``ce_in`` in its first cycle in the
 request register, the gate's latch takes it in the low phase of that cycle,
 and the SRAM sees the edge at the end of it, as revision B's SRAM would act.
@@ -880,9 +939,9 @@ the fixed 5 mW of each SRAM that the limits add):
      - each SRAM takes edges on 8.3% of cycles
    * - Queue entry flip-flops (4,192)
      - 4.84
-     - 0.25
+     - 0.20
      - 1.155 uW each on every cycle (``SDFHx1``, internal power), written on
-       4.2% of cycles; their data pins keep their switching
+       4.2% of cycles
    * - Other gated flip-flops (198)
      - 0.23
      - 0.03
@@ -903,39 +962,75 @@ the fixed 5 mW of each SRAM that the limits add):
 
 So the codebook should come to about 94 mW in both outlines, and each top
 to about 259 mW against its goal of 270.0. The estimate leaves out the
-recirculating multiplexers, which revision D drops, and the hold buffers
-that the gated branches may add.
+recirculating multiplexers, which revision D drops, the hold buffers that
+the gated branches add, and the entries' data pins: with the clock parked
+low behind a closed gate, each entry's master latch is open and follows the
+crossbar, about 0.5 fJ a toggle, some 0.3 to 1.0 mW over the 4,192 entries.
+
+Most of the saving rests on the kit's SRAM view, which charges its clock
+energy on every edge whatever ``ce_in`` is. An SRAM that gated its own clock
+internally would leave about 6.6 mW to save, and the codebook would stay near
+132 mW. The power goals are met on the kit's view.
+
+The sign-off runs measure 95.1 mW (frozen) and 96.0 mW (compact), with the
+SRAMs' clock pins at 3.38 mW and the gates open on the workload as planned:
+the SRAM gates on 8.1% of cycles (7.4% to 9.3%), the entry gates on 4.1%,
+the held gates on 32.5% and the halves' gates on none (``make
+gate-activity``).
 
 Layout
 ^^^^^^
 
 Kept from revision B's codebook in both outlines: the outline, the pins and
 the LEF view (the flow's floorplan, macro and pin steps place them from the
-same scripts, and revision D's build is compared with revision B's), the
-macro places and orientations, the power grid, the spare plan (the same
-module, share and third beside the arbitration's registers) and the decap
-fill. Everything between is built again: synthesis, placement, scan
-stitching, the clock tree, routing and repair.
+same scripts, and the build compares revision D's DEF and LEF view with
+revision B's), the macro places and orientations, the power grid, the spare
+plan (the same module, share and third beside the arbitration's registers)
+and the decap fill. Everything between is built again: synthesis,
+placement, scan stitching, the clock tree, routing and repair. Without the
+4,192 load multiplexers revision D's netlist starts at 36% utilization in
+the outline where revision B's started at 44%, and the floorplan check holds
+it to 36%.
 
-The tops of revision D are revision C's tops, taken as they are. Their RTL
-is revision A's, and the codebook's LEF view, pins and outline are revision
-B's, so no cell, wire or pin of the top changes. Only the codebook's timing
-and power views change, and the tops are timed and signed off on them with
-revision C's lane views.
+The tops of revision D start from revision C's routed tops. Their RTL is
+revision A's, and the codebook's LEF view, pins and outline are revision
+B's, so no pin or wire of the top has to move, and the tops are not laid out
+again. They are timed on revision D's codebook views and revision C's lane
+views, and the flow's fix stage mends what misses. The frozen top reads no
+miss and stays revision C's to the byte. The compact top reads hold misses
+of up to 35.8 ps at FF into the codebook's ``scan_in`` and ``req_index``
+pins, whose hold needs rose with the codebook's deeper tree, and the fix
+stage adds 103 buffers and resizes 4 cells, moving none. Its die, rows, pins
+and every other cell stay revision C's, which the own DEF comparison holds
+to an ECO's bounds (at most 150 added and 400 moved).
 
 Checks
 ^^^^^^
 
-The locked bench sees function only, and a gate left open changes no
-output. An extra bench of the revision D configurations
-(``tb/vqd_gating_tb.sv``) checks at every SRAM that its clock has an edge
-exactly in the cycles in which it is read or written, and at every gated
-group that its gate's clock has an edge only in a cycle that loads it or in
-shift, so that the group holds while its gate is closed. It is seen to fail
-on a gate tied open. Equivalence of revision D's codebook RTL with revision
-B's, with the gates taken as enables, is proved by the equivalence checker
-(``make lp-equivalence``), beside sign-off's ``equiv`` and ``rtl`` on the
-routed codebook.
+The locked bench sees function only, and an SRAM gate left open changes no
+output. In the revision D configurations the SRAM's simulation model
+(``tb/fakeram_256x128_edges.sv``) fails on a clock edge without ``ce_in``, so
+every bench, the locked one included, sees an SRAM clocked in a cycle that
+neither reads nor writes it; a missing edge loses a read or a write, which
+the benches see as wrong data. A register gate left open overwrites its
+registers, which the extra bench of the codebook (``tb/vqd_gating_tb.sv``)
+sees at the ports: it keeps a copy of the codebook's contents and of each
+lane's returns and holds requests, queue entries and write halves for long
+while others are written. ``make gating-bench-self-test`` ties each kind of
+gate open in turn. Four of the five are caught. The high half's gate is not:
+``high_half`` and ``write_address`` are read only in the write cycle right
+after their own beat, so reloading them later changes nothing at any port or
+SRAM pin, and that gate is a listed miss.
+
+Equivalence of revision D's codebook RTL with revision B's, with the gates
+taken as enables, is proved by the equivalence checker (``make
+lp-equivalence``), beside sign-off's ``equiv`` and ``rtl`` on the routed
+codebook. An SRAM is a box compared at its pins, and its clock pin can't be
+read as an enable, so the reference takes revision D's SRAM gates on
+``ce_in``; the SRAM does nothing on an edge without ``ce_in``, so that gate
+changes no state of it. The checker's rule against clock pulses that the
+reference lacks is off in that proof, since it finds no partner for the SRAM
+gates; the gates are the kit's latch-based cells.
 
 Assembler
 ---------
@@ -1395,6 +1490,9 @@ the placer's density sets how far the groups spread. On the built codebook
 the bank registers and the write-data registers stand where the list puts
 them, but the return queues' entries spread over the whole band and only
 their output registers stand at the east end (run record "Compact outline").
+Revision D's codebook, laid out again, puts its output registers beside the
+``ret_`` pins, and its entries still spread (see "Clock gating in revision
+D").
 The codebook places at a density of 0.68 where the frozen one takes 0.60,
 which keeps the crossbar out of the far ends of the bank channels.
 

@@ -90,3 +90,15 @@ lp-equivalence:
 	cp -r $(LP_PROOF_SOURCES)/rtl $(call proof_folder,lp)/mutated/
 	patch -p1 -s -d $(call proof_folder,lp)/frozen < $(PROOFS_ROOT)/tb/proofs/codebook_gating.reference.patch
 	$(call MUTANT_PROOF_RUN,$(call proof_folder,lp),vqd_codebook,common codebook,$(PROOF_STD_LIBS),$(proof_lib_dir)/fakeram_256x128.lib,,clk_core,rst_core_n,3,$(LP_PROOF_OPTIONS))
+
+# the proof must end as a difference on a copy whose queue entry gate is
+# tied open, not as a pass or an undecided run
+LP_PROOF_BAD := $(PROOFS_ROOT)/build/lp-proof-bad/src
+.PHONY: lp-equivalence-self-test
+lp-equivalence-self-test:
+	rm -rf $(LP_PROOF_BAD) && mkdir -p $(LP_PROOF_BAD) && cp -r $(LP_PROOF_SOURCES)/rtl $(LP_PROOF_BAD)/
+	patch -p1 -s -d $(LP_PROOF_BAD) < $(PROOFS_ROOT)/tb/gating_open/entry_gate.patch
+	$(MAKE) -C $(PROOFS_ROOT) lp-equivalence LP_PROOF_SOURCES=$(LP_PROOF_BAD); status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "revision D proof passed with an entry gate tied open"; exit 1; fi
+	grep -q "^exit 1 " $(call proof_folder,lp)/status.txt
+	echo "revision D proof fails with an entry gate tied open, as it must"

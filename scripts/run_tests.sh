@@ -75,8 +75,9 @@ for level in $levels; do
 done
 background_step bench_vqd_top_eco signoff_step build/signoff-ci/bench/vqd_top_eco signoff/vqd_top_eco.toml --only lock,design,bench
 background_step bench_vqd_top_metal signoff_step build/signoff-ci/bench/vqd_top_metal signoff/vqd_top_metal.toml --only lock,design,bench
-background_step bench_vqd_codebook_lp signoff_step build/signoff-ci/bench/vqd_codebook_lp signoff/vqd_codebook_lp.toml --only lock,design,bench
-background_step lp_equivalence make lp-equivalence PROOF_THREADS=2
+background_step bench_vqd_codebook_lp signoff_step build/signoff-ci/bench/vqd_codebook_lp signoff/vqd_codebook_lp.toml --only lock,design,bench,coverage
+background_step lp_equivalence make lp-equivalence lp-equivalence-self-test PROOF_THREADS=2
+background_step gating_bench make gating-bench GATING_THREADS=2
 step lane_flow make -C flow ci-lane THREADS=8
 step lane_equivalence make -C flow equivalence-lane THREADS=8
 wait
@@ -87,6 +88,7 @@ for level in $levels vqd_top_eco vqd_top_metal vqd_codebook_lp; do
   collect "bench_$level"
 done
 collect lp_equivalence
+collect gating_bench
 
 # every level of both outlines through detailed placement, held to the
 # floorplan and scan targets. A top places on its partitions' routed views:
@@ -113,6 +115,9 @@ done
 # the other levels' constraint and supply checks, each on its stitched placement
 step codebook_flow make -C flow ci-codebook THREADS=8
 step top_flow make -C flow ci-top THREADS=8
+
+# each gate of revision D tied open in turn, which the gating bench must see
+step gating_bench_self_test make gating-bench-self-test GATING_THREADS=8
 
 # the stitched chains of every level shift, and control outputs are known after reset
 step scan_shift make scan-shift

@@ -1,0 +1,235 @@
+Revision D: clock-gated codebook
+================================
+
+Revision D gates the codebook's clocks for power (specification, "Clock
+gating in revision D"). Its codebook is synthesized and laid out again from
+revision B's RTL with the gates added, in both outlines, and its tops start
+from revision C's routed tops. This record covers the plan's review, the
+placement and routing runs that judged it, the tops, the checks special to
+the gating, the sign-off run and the release.
+
+Plan and review
+---------------
+
+The plan went into the specification before the RTL, and a review that had
+only the requirements and the plan worked the cases of the design review
+record (rows DR-44 to DR-56) through it. It found the SRAM pins' hold behind
+a late gated clock, a gate delay read at TT instead of SS, an enable margin
+that revision B's ECO path would not have met, a flip-flop count that did
+not add up, a power estimate that left out the entries' data pins and rests
+on the kit's SRAM view, and a claim that an open gate changes no output,
+which holds for the SRAM gates alone. The plan was corrected where the runs
+below answer each row.
+
+Placement and global routing
+----------------------------
+
+The first placement of both codebooks (flow at ``b299104``) put every gate
+where it belongs, by the query step after global placement: each SRAM gate
+beside its SRAM's clock pin, each entry gate among its 131 registers. Its
+worst paths were the ``ret_`` outputs. Without the load multiplexers the
+placer drew the entries toward the crossbar, and the queues' output
+registers came with them, one 100 um from its pin::
+
+    Startpoint: g_return[0].u_queue.out_data[105]$_DFFE_PP_
+      319.5 ^ .../CLK (SDFHx2_ASAP7_75t_L)
+      435.5 v .../QN  (16.0 fF, 102.6 ps slew)
+      534.8 ^ ret_data[105] (out)
+      -39.7   slack (VIOLATED)
+
+The same step now puts each register that drives an output port beside its
+pin (``5150ef8``). The enable paths had 107 ps or more at SS already at the
+clock tree stage, since the grant is synthesized anew: the path that
+revision B's ECO left at about 950 ps from ``u_arbiter.wait_count`` to
+``ce_in`` comes to about 650 ps.
+
+.. list-table:: Revision D's codebooks at global routing (flow, SS setup, FF hold)
+   :header-rows: 1
+
+   * - Run
+     - Frozen: WNS, TNS, hold
+     - Compact: WNS, TNS, hold
+   * - first placement (``b299104``)
+     - -39.7, -517.8, +10.4 ps
+     - -19.2, -138.0, +10.3 ps
+   * - output registers beside their pins (``5150ef8``)
+     - -15.4, -74.9, +9.7 ps
+     - -2.4, -4.3, +9.3 ps
+   * - revision A's codebook at the same stage, for comparison
+     - -10.2, -20.8, +8.8 ps
+     - -11.2, -81.0, +9.1 ps
+
+Global routing had no overflow, and both levels went on to detailed
+routing.
+
+Routed codebooks
+----------------
+
+Both codebooks met at the final stage with no miss for the fix stage to
+mend: setup +35.8 ps (frozen) and +5.7 ps (compact) at SS, hold +5.5 and
++8.3 ps at FF. ``make -C flow lp_gate_timing-LEVEL`` gives the enables and
+the paths around the gated branches:
+
+.. list-table:: Paths of the gated branches on the routed codebooks (flow timing, func mode)
+   :header-rows: 1
+
+   * - Paths
+     - Frozen
+     - Compact
+   * - SRAM gate enables, setup at SS
+     - +181.7 ps (``g_bank[3].u_bank.g_ram[1]``)
+     - +91.4 ps (``g_bank[2].u_bank.g_ram[1]``)
+   * - held request gate enables, hold at FF
+     - +27.7 ps
+     - +29.5 ps
+   * - SRAM inputs behind a gate, hold at FF
+     - +5.5 ps (``wd_in[111]``)
+     - +10.2 ps (``wd_in[117]``)
+   * - SRAM inputs, setup at SS
+     - +118.8 ps (``addr_in[3]``)
+     - +118.7 ps (``addr_in[0]``)
+   * - queue entries' inputs, hold at FF
+     - +57.7 ps
+     - +37.2 ps
+
+The die, rows, 704 pins and the 16 SRAMs' places and orientations are
+revision B's in both outlines (``make -C flow lp_layout-LEVEL``), and the
+LEF views are revision B's byte for byte (``lp_views``). The floorplan and
+scan check passed with 36% starting utilization, 10 chains of up to 563
+flip-flops through the open gates, and 21 and 22 spare modules. The scan
+shift check (revision D, frozen) shifted all 59 chains of the top, and the
+four-state reset check (revision D, compact) passed.
+
+In the compact codebook the output registers stand at the east end, x = 170
+to 174 um, but the entries spread over the band's eastern two thirds (x
+quartiles 66, 108 and 149 um, against 38, 95 and 139 um in revision B); the
+specification's "Compact outline" plan for them is not met, and is corrected
+with the reason.
+
+Tops
+----
+
+Revision C's routed tops, timed on revision D's codebook views, gave no miss
+in the frozen outline. The compact top missed hold at FF into the
+codebook's pins::
+
+    u_codebook/scan_in[4] (vqd_codebook)   318.1  282.3  -35.8 (VIOLATED)
+    u_codebook/scan_in[5] (vqd_codebook)   311.2  285.4  -25.8 (VIOLATED)
+    u_codebook/scan_in[0] (vqd_codebook)   296.4  288.2   -8.2 (VIOLATED)
+    u_codebook/req_index[16] (vqd_codebook) 304.9 303.4   -1.5 (VIOLATED)
+
+The gated tree is deeper than revision B's (eight levels, 291 to 309 ps at
+SS against 217 to 234 ps), so the codebook's views ask more hold at its
+inputs, and the top's clock reaches the codebook where revision B's tree
+needed it. The fix stage's repair rounds, run on the copy of revision C's
+top (``a0d0c23``), added 103 buffers and resized 4 cells, moved none and
+routed 208 nets again; hold then read +4.8 ps at FF in the flow's timing.
+The frozen top's fix stage read no miss and kept revision C's database.
+
+Equivalence and the gating checks
+---------------------------------
+
+``make lp-equivalence`` proves revision D's codebook RTL equal to revision
+B's, with the gates read as enables and the SRAMs compared at their pins
+(EQUIVALENT, about 45 s). Its first run, with revision B's SRAMs clocked
+ungated, found the SRAM clock pins different, which is why the reference
+takes revision D's SRAM gates. The proof leaves registers free, so it judges
+outputs and SRAM pins, not each register, and it runs with the control rule
+off. ``make lp-equivalence-self-test`` ties one entry gate open and requires
+a difference.
+
+``make gating-bench`` runs the extra bench's four runs from a zero start and
+three random starts (16 of 16 BENCH PASS in 7.6 s). ``make
+gating-bench-self-test`` ties each kind of gate open in a copy:
+
+.. list-table:: Gates tied open
+   :header-rows: 1
+
+   * - Gate
+     - Caught by
+     - Check that fired
+   * - an SRAM gate
+     - 5 of 5 runs
+     - the SRAM model's clock edge without ``ce_in``
+   * - the held request gate
+     - 5 of 5 runs
+     - returned data or tag
+   * - the low half's gate
+     - 5 of 5 runs
+     - returned data
+   * - an entry gate
+     - 4 of 5 runs
+     - returned data after stalls (the top bench's workload run passes)
+   * - the high half's gate
+     - none
+     - a listed miss: its registers are read only in the cycle after their
+       beat
+
+Power
+-----
+
+The sign-off runs of both codebooks on the build of ``a0d0c23`` (run
+ahead of the ``make signoff`` run below, whose figures follow) gave:
+
+.. list-table:: Codebook power on the workload, by sign-off's groups (mW)
+   :header-rows: 1
+
+   * - Group
+     - Revision B, frozen
+     - Revision D, frozen
+     - Revision B, compact
+     - Revision D, compact
+   * - ``clock_power_mw``
+     - 3.04
+     - 1.37
+     - 3.13
+     - 1.52
+   * - ``sequential_power_mw``
+     - 7.02
+     - 3.19
+     - 7.22
+     - 3.24
+   * - ``combinational_power_mw``
+     - 5.27
+     - 5.03
+     - 5.84
+     - 5.74
+   * - ``macro_power_mw``
+     - 123.47
+     - 85.51
+     - 123.45
+     - 85.50
+   * - ``leakage_power_mw``
+     - 2.07
+     - 2.07
+     - 2.07
+     - 2.08
+   * - ``power_mw``
+     - 138.80
+     - 95.11
+     - 139.64
+     - 96.00
+
+The macro group holds the fixed 5 mW of each SRAM that the limits add (80
+mW) and the SRAMs' own internal power, whose lines in
+``power/instances.tsv`` fall from 2.583 mW to about 0.21 mW each::
+
+    g_bank[0].u_bank.g_ram[0].u_ram.u_ram  fakeram_256x128  0.00258338893763721 ...   (revision B)
+    SRAM internal power, 16 macros: 41.335 mW (revision B), 3.381 mW (revision D)
+
+The gates open on the workload as planned (``make gate-activity``): the
+SRAM gates on 8.11% of cycles (7.38% to 9.29%), the entry gates on 4.06%,
+the held gates on 32.45% and the halves' gates on none.
+
+Not run or not met
+------------------
+
+- The high half's gate tied open is caught by no bench and by no proof,
+  since nothing reads those registers while the gate would reload them.
+- The compact codebook's queue entries are not at the east end, as
+  "Compact outline" planned; the specification is corrected.
+- The saving rests on the kit's SRAM view, which charges clock energy on
+  every edge; an SRAM that gates its own clock would leave about 6.6 mW to
+  save.
+- The ``scan_en`` paths to the gates' test pins are timed in neither mode,
+  as for every SE pin.
