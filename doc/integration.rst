@@ -9,10 +9,11 @@ specification (Geyserite-VQD specification).
 Views
 -----
 
-``make handoff`` writes the views of each level of the three revisions from
+``make handoff`` writes the views of each level of the four revisions from
 its routed database into ``build/handoff/revision_a/LEVEL/``,
-``build/handoff/revision_b/LEVEL/`` (``lane``, ``codebook``, ``top``) and
-``build/handoff/revision_c/LEVEL/`` (``lane``, ``top``).
+``build/handoff/revision_b/LEVEL/`` (``lane``, ``codebook``, ``top``),
+``build/handoff/revision_c/LEVEL/`` (``lane``, ``top``) and
+``build/handoff/revision_d/LEVEL/`` (``codebook``, ``top``).
 Revision A is the design as first signed off, and revision B is revision A
 with both late changes, made as ECOs on revision A's routed partitions. The
 top of revision B is revision A's routed top on the revision B partitions'
@@ -80,6 +81,32 @@ in a probe at the lane (``make -C flow metal_probe-lane``), where the
 spare's own scan hop kept +6.8 ps of hold at FF by the flow's timing; a
 change that uses a spare flip-flop must check that hop, and can take a
 spare buffer onto it.
+
+Revision D
+~~~~~~~~~~
+
+Revision D is revision C with a clock-gated codebook, for power alone
+(specification, "Clock gating in revision D"). Its function is revision C's,
+and nothing changes for the chip at the pins: the codebook and the top keep
+revision B's and revision C's outlines, pins, supply pins and LEF views, the
+codebook's LEF view byte for byte, and the top's pin sides and clock ports.
+What changes are the timing and power views. The codebook is synthesized and
+laid out again, so its GDS, netlist, timing models and parasitics are new,
+and its clock tree is deeper behind its gates (291 to 309 ps at SS against
+217 to 234 ps), which its timing models carry into the top. The frozen top
+is revision C's layout as it stands; the compact top adds 103 hold buffers
+into the codebook's ``scan_in`` and ``req_index`` pins, which the deeper tree
+needed, and moves nothing. ``make handoff`` writes revision D's views into
+``build/handoff/revision_d/LEVEL/`` for ``codebook``, ``codebook_compact``,
+``top`` and ``top_compact``; a chip of revision D takes revision C's lane
+files.
+
+On the workload the codebook draws 95.1 mW (compact 96.0 mW) against
+revision C's 138.8 mW (139.6 mW), since its SRAMs now see a clock edge only in
+a cycle that reads or writes them, and its return queues' entries only when
+written. The saving rests on the kit's SRAM view, which charges clock energy
+on every edge whatever ``ce_in`` is. The top's figures are in the
+README's targets table.
 
 Compact outline
 ~~~~~~~~~~~~~~~
