@@ -794,3 +794,39 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - as that run
      - Tapeout base and revision C
+   * - codebook, revision D, both outlines
+     - global routing at ``b299104``, the gates placed by query after global placement
+     - -39.7 (frozen), -19.2 (compact)
+     - -517.8, -138.0
+     - +10.4, +10.3
+     - 0
+     - not run
+     - 3,506, 3,640
+     - Revision D: clock-gated codebook
+   * - codebook, revision D, both outlines
+     - global routing at ``5150ef8``, the output registers beside their pins
+     - -15.4 (frozen), -2.4 (compact)
+     - -74.9, -4.3
+     - +9.7, +9.3
+     - 0
+     - not run
+     - 3,523, 3,640
+     - Revision D: clock-gated codebook
+   * - codebook, revision D, both outlines
+     - final stage at ``5150ef8`` (flow timing, extracted), no miss for the fix stage
+     - +35.8 (frozen), +5.7 (compact)
+     - 0
+     - +5.5, +8.3
+     - 0
+     - not read
+     - 3,523, 3,640
+     - Revision D: clock-gated codebook
+   * - top, revision D, both outlines
+     - final stage at ``a0d0c23`` on revision C's tops: the frozen top with no miss, the compact top after the fix stage's 103 hold buffers (it read -35.8 ps at FF before)
+     - +123.0 (frozen), +136.2 (compact)
+     - 0
+     - +3.7, +4.8
+     - 0
+     - not read
+     - as revision C, +103 cells (compact)
+     - Revision D: clock-gated codebook
