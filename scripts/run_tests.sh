@@ -90,6 +90,10 @@ done
 collect lp_equivalence
 collect gating_bench
 
+# each gate of revision D tied open in turn, which the gating bench must
+# see, beside the placements
+background_step gating_bench_self_test make gating-bench-self-test GATING_THREADS=4
+
 # every level of both outlines through detailed placement, held to the
 # floorplan and scan targets. A top places on its partitions' routed views:
 # the lane, which both outlines share, is routed to its views first, then
@@ -111,13 +115,11 @@ wait
 for level in top top_compact; do
   collect "placement_$level"
 done
+collect gating_bench_self_test
 
 # the other levels' constraint and supply checks, each on its stitched placement
 step codebook_flow make -C flow ci-codebook THREADS=8
 step top_flow make -C flow ci-top THREADS=8
-
-# each gate of revision D tied open in turn, which the gating bench must see
-step gating_bench_self_test make gating-bench-self-test GATING_THREADS=8
 
 # the stitched chains of every level shift, and control outputs are known after reset
 step scan_shift make scan-shift
