@@ -47,6 +47,22 @@ vqd_codebook_compact_eco,setup_slack_ns,0.006306
 vqd_codebook_compact_eco,synth_cells,24622
 vqd_codebook_compact_eco,timed_endpoints,27994
 vqd_codebook_compact_eco,wire_length_um,462246
+vqd_codebook_compact_lp,bench_cycles,16373
+vqd_codebook_compact_lp,bench_indices_per_kcycle,1333
+vqd_codebook_compact_lp,bench_steady_end_ns,16266
+vqd_codebook_compact_lp,bench_steady_start_ns,10871
+vqd_codebook_compact_lp,cell_area_um2,3640.47
+vqd_codebook_compact_lp,core_area_um2,32620.9
+vqd_codebook_compact_lp,die_area_um2,32821.6
+vqd_codebook_compact_lp,excepted_endpoints,20
+vqd_codebook_compact_lp,exceptions,4
+vqd_codebook_compact_lp,hold_slack_ns,0.00834
+vqd_codebook_compact_lp,period_ns,1.0416
+vqd_codebook_compact_lp,power_mw,96.0008
+vqd_codebook_compact_lp,setup_slack_ns,0.005717
+vqd_codebook_compact_lp,synth_cells,13309
+vqd_codebook_compact_lp,timed_endpoints,28102
+vqd_codebook_compact_lp,wire_length_um,497519
 vqd_codebook_eco,bench_cycles,16373
 vqd_codebook_eco,bench_indices_per_kcycle,1333
 vqd_codebook_eco,bench_steady_end_ns,16266
@@ -63,6 +79,22 @@ vqd_codebook_eco,setup_slack_ns,0.015918
 vqd_codebook_eco,synth_cells,24036
 vqd_codebook_eco,timed_endpoints,27994
 vqd_codebook_eco,wire_length_um,427947
+vqd_codebook_lp,bench_cycles,16373
+vqd_codebook_lp,bench_indices_per_kcycle,1333
+vqd_codebook_lp,bench_steady_end_ns,16266
+vqd_codebook_lp,bench_steady_start_ns,10871
+vqd_codebook_lp,cell_area_um2,3522.47
+vqd_codebook_lp,core_area_um2,32586
+vqd_codebook_lp,die_area_um2,32802.9
+vqd_codebook_lp,excepted_endpoints,20
+vqd_codebook_lp,exceptions,4
+vqd_codebook_lp,hold_slack_ns,0.005485
+vqd_codebook_lp,period_ns,1.0416
+vqd_codebook_lp,power_mw,95.1108
+vqd_codebook_lp,setup_slack_ns,0.035848
+vqd_codebook_lp,synth_cells,13309
+vqd_codebook_lp,timed_endpoints,28102
+vqd_codebook_lp,wire_length_um,421295
 vqd_lane,bench_cycles,16373
 vqd_lane,bench_indices_per_kcycle,1333
 vqd_lane,bench_steady_end_ns,16266
@@ -162,6 +194,23 @@ vqd_top_compact_eco,setup_slack_ns,0.136238
 vqd_top_compact_eco,synth_cells,9143
 vqd_top_compact_eco,timed_endpoints,19682
 vqd_top_compact_eco,wire_length_um,197452
+vqd_top_compact_lp,bench_cycles,16373
+vqd_top_compact_lp,bench_indices_per_kcycle,1333
+vqd_top_compact_lp,bench_steady_end_ns,16266
+vqd_top_compact_lp,bench_steady_start_ns,10871
+vqd_top_compact_lp,cell_area_um2,2657.16
+vqd_top_compact_lp,core_area_um2,75372.8
+vqd_top_compact_lp,die_area_um2,75582.7
+vqd_top_compact_lp,excepted_endpoints,430
+vqd_top_compact_lp,exceptions,12
+vqd_top_compact_lp,hold_slack_ns,0.004797
+vqd_top_compact_lp,max_delays_ns,1
+vqd_top_compact_lp,period_ns,1.0416
+vqd_top_compact_lp,power_mw,260.92
+vqd_top_compact_lp,setup_slack_ns,0.136238
+vqd_top_compact_lp,synth_cells,9143
+vqd_top_compact_lp,timed_endpoints,19682
+vqd_top_compact_lp,wire_length_um,197457
 vqd_top_compact_metal,bench_cycles,16373
 vqd_top_compact_metal,bench_indices_per_kcycle,1333
 vqd_top_compact_metal,bench_steady_end_ns,16266
@@ -196,6 +245,23 @@ vqd_top_eco,setup_slack_ns,0.122982
 vqd_top_eco,synth_cells,9179
 vqd_top_eco,timed_endpoints,19682
 vqd_top_eco,wire_length_um,194356
+vqd_top_lp,bench_cycles,16373
+vqd_top_lp,bench_indices_per_kcycle,1333
+vqd_top_lp,bench_steady_end_ns,16266
+vqd_top_lp,bench_steady_start_ns,10871
+vqd_top_lp,cell_area_um2,2577.32
+vqd_top_lp,core_area_um2,87571
+vqd_top_lp,die_area_um2,87797.3
+vqd_top_lp,excepted_endpoints,430
+vqd_top_lp,exceptions,12
+vqd_top_lp,hold_slack_ns,0.003672
+vqd_top_lp,max_delays_ns,1
+vqd_top_lp,period_ns,1.0416
+vqd_top_lp,power_mw,260.034
+vqd_top_lp,setup_slack_ns,0.122982
+vqd_top_lp,synth_cells,9179
+vqd_top_lp,timed_endpoints,19682
+vqd_top_lp,wire_length_um,194356
 vqd_top_metal,bench_cycles,16373
 vqd_top_metal,bench_indices_per_kcycle,1333
 vqd_top_metal,bench_steady_end_ns,16266
