@@ -221,6 +221,70 @@ The gates open on the workload as planned (``make gate-activity``): the
 SRAM gates on 8.11% of cycles (7.38% to 9.29%), the entry gates on 4.06%,
 the held gates on 32.45% and the halves' gates on none.
 
+Sign-off
+--------
+
+``make signoff`` ran from a clean clone of ``a0d0c23`` with
+``SIGNOFF_FLAGS=--record`` and passed all 99 of its steps in 3 h 22 min on 15
+cores, beside a CI run and a whole sign-off run for its first half hour.
+Every one of the 17 configurations gave SIGNOFF PASS::
+
+    SIGNOFF PASS vqd_codebook_lp            setup +35.8 ps, hold +5.5 ps, 95.11 mW, IR 0.34%
+    SIGNOFF PASS vqd_codebook_compact_lp    setup +5.7 ps,  hold +8.3 ps, 96.00 mW, IR 0.41%
+    SIGNOFF PASS vqd_top_lp                 setup +123.0 ps, hold +3.7 ps, 260.03 mW, IR 0.75%
+    SIGNOFF PASS vqd_top_compact_lp         setup +136.2 ps, hold +4.8 ps, 260.92 mW, IR 0.37%
+
+``runs/signoff.csv`` gained the rows of these four and kept every other row,
+so revisions A to C reproduced every recorded figure. The own checks at
+revision D passed in both outlines: the floorplan and scan check of both
+codebooks and both tops, ``lp_layout`` and ``lp_views``, ``make
+lp-equivalence``, scan shift through every chain, the four-state reset
+check, flat timing (worst setup +23.34 ps in a lane, worst hold +3.67 and
++4.80 ps at the tops; inside the codebook +5.49 ps of hold at FF at an
+SRAM's ``wd_in`` behind its gate) and the IR split (worst 1.088% on VSS at
+the frozen codebook, against revision C's 1.363%). Coverage of both revision
+D codebooks is 100% of lines and branches, with the gating bench among the
+runs; mutants caught 29 of 30 and 20 of 20 at the codebooks and 30 of 30
+and 18 of 20 at the tops, whose two control survivors sit in the SRAM enables: ``read_here`` stuck at
+1 reads an SRAM whose data nothing selects, which changes power only and
+which the top of revision C shows too, and ``write_here`` stuck at 1 writes a
+second SRAM of the bank in a load, whose row the top bench does not read
+back.
+
+.. list-table:: Tops on the workload, by sign-off's groups (mW)
+   :header-rows: 1
+
+   * - Group
+     - Revision C, frozen
+     - Revision D, frozen
+     - Revision C, compact
+     - Revision D, compact
+   * - ``clock_power_mw``
+     - 1.09
+     - 1.09
+     - 1.12
+     - 1.12
+   * - ``sequential_power_mw``
+     - 1.80
+     - 1.80
+     - 1.83
+     - 1.83
+   * - ``combinational_power_mw``
+     - 1.66
+     - 1.66
+     - 1.59
+     - 1.60
+   * - ``macro_power_mw`` (lanes and codebook)
+     - 299.17
+     - 255.48
+     - 300.01
+     - 256.37
+   * - ``power_mw``
+     - 303.72
+     - 260.03
+     - 304.55
+     - 260.92
+
 Not run or not met
 ------------------
 

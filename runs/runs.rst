@@ -830,3 +830,12 @@ only indicative. Area is the standard-cell area in um2.
      - not read
      - as revision C, +103 cells (compact)
      - Revision D: clock-gated codebook
+   * - all levels, four revisions
+     - ``make signoff`` of ``a0d0c23`` from a clean clone, ``--record``: 99 of 99 steps, SIGNOFF PASS at all 17, 3 h 22 min
+     - +5.7 (worst, revision D's compact codebook)
+     - 0
+     - +3.7 (frozen tops)
+     - 0
+     - 0
+     - as the targets table
+     - Revision D: clock-gated codebook
