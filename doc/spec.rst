@@ -786,7 +786,7 @@ Enable timing at SS
 A gate's clock pin is a sink of the tree, and the tree builder balances the
 registers behind each gate against the ungated ones, so it puts the gates'
 clock pins early: on the routed frozen codebook they see the clock at about
-210 ps at SS, where the ungated registers see it at about 300 ps. Each gated
+200 ps at SS, where the ungated registers see it at about 290 ps. Each gated
 branch has a buffer behind the gate, since one ``ICGx2`` can't drive 131
 clock pins (92 fF limit) and drives an SRAM pin's 25 fF with a slew of about
 200 ps at SS. The tree builder puts that buffer behind the SRAM gates too,
@@ -807,7 +807,7 @@ for the SRAM) would be shallower, but the gating check holds the SRAM to an
 edge only in a cycle that reads or writes it, so the enable stays exact.
 Revision D meets it by synthesizing the grant and the enables together from
 the RTL: the arbitration path that revision B's ECO left at about 950 ps
-comes to about 650 ps. On the routed codebooks the SRAM gates' enables have
+comes to about 670 ps. On the routed codebooks the SRAM gates' enables have
 +181.7 ps (frozen) and +91.4 ps (compact) at SS. The useful skew that the
 plan held in reserve, the gate's clock pin one buffer deeper, was not
 needed.

@@ -41,7 +41,8 @@ The same step now puts each register that drives an output port beside its
 pin (``5150ef8``). The enable paths had 107 ps or more at SS already at the
 clock tree stage, since the grant is synthesized anew: the path that
 revision B's ECO left at about 950 ps from ``u_arbiter.wait_count`` to
-``ce_in`` comes to about 650 ps.
+``ce_in`` comes to about 670 ps on the routed codebook (290.1 ps at the launching
+wait count, 955.8 ps at the gate).
 
 .. list-table:: Revision D's codebooks at global routing (flow, SS setup, FF hold)
    :header-rows: 1
