@@ -169,8 +169,9 @@ gating-bench-self-test`` ties each kind of gate open in a copy:
 Power
 -----
 
-The sign-off runs of both codebooks on the build of ``a0d0c23`` (run
-ahead of the ``make signoff`` run below, whose figures follow) gave:
+The whole sign-off runs of the ``make signoff`` run below gave these figures
+for revision D, the same as runs made ahead of it on the flow's working
+build, and revision B's are those of the same run:
 
 .. list-table:: Codebook power on the workload, by sign-off's groups (mW)
    :header-rows: 1
@@ -213,14 +214,26 @@ ahead of the ``make signoff`` run below, whose figures follow) gave:
 
 The macro group holds the fixed 5 mW of each SRAM that the limits add (80
 mW) and the SRAMs' own internal power, whose lines in
-``power/instances.tsv`` fall from 2.583 mW to about 0.21 mW each::
+``power/instances.tsv`` (instance, cell, internal, switching, leakage and
+total power in W) fall from 2.583 mW to about 0.21 mW each::
 
-    g_bank[0].u_bank.g_ram[0].u_ram.u_ram  fakeram_256x128  0.00258338893763721 ...   (revision B)
-    SRAM internal power, 16 macros: 41.335 mW (revision B), 3.381 mW (revision D)
+    revision B, frozen:
+    g_bank[0].u_bank.g_ram[0].u_ram.u_ram  fakeram_256x128  0.00258338893763721    1.3643e-06  0.0001289  0.0027136532589793205
+    g_bank[3].u_bank.g_ram[1].u_ram.u_ram  fakeram_256x128  0.002583335852250457   9.5179e-07  0.0001289  0.002713187597692013
+    revision D, frozen:
+    g_bank[0].u_bank.g_ram[0].u_ram.u_ram  fakeram_256x128  0.00020476974896155298 1.2788e-06  0.0001289  0.00033494853414595127
+    g_bank[3].u_bank.g_ram[1].u_ram.u_ram  fakeram_256x128  0.00020172545919194818 9.5240e-07  0.0001289  0.0003315778449177742
 
-The gates open on the workload as planned (``make gate-activity``): the
-SRAM gates on 8.11% of cycles (7.38% to 9.29%), the entry gates on 4.06%,
-the held gates on 32.45% and the halves' gates on none.
+Summed over the 16 SRAMs, their internal power falls from 41.335 mW to 3.381
+mW.
+
+The gates open on the workload as planned (``make gate-activity`` on the
+same runs, both outlines alike)::
+
+    SRAM gates: 16, open on 8.11% of cycles on average, 7.38% to 9.29%
+    queue entry gates: 32, open on 4.06% of cycles on average, 4.06% to 4.07%
+    held request gates: 4, open on 32.45% of cycles on average, 32.45% to 32.46%
+    write half gates: 2, open on 0.00% of cycles on average, 0.00% to 0.00%
 
 Sign-off
 --------
