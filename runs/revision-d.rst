@@ -299,6 +299,24 @@ back.
      - 304.55
      - 260.92
 
+Release 4.0
+-----------
+
+Release 4.0 is commit ``cb5dc91``, which differs from ``a0d0c23`` in
+documents, CI, the own checks' targets and ``runs/signoff.csv`` only.
+``signoff run --release`` ran on all 17 configurations from this repository
+on the build of the ``make signoff`` run above, four side by side, in 2 h 03
+min, and each gave SIGNOFF PASS with ``lock`` and ``record`` judged::
+
+    SIGNOFF PASS vqd_codebook_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vqd_codebook_compact_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vqd_top_lp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS vqd_top_compact_lp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  lock         3 of 3 items passed
+    PASS  record       19 of 19 items passed
+
+The other 13 configurations passed as in Release 3.1.
+
 Not run or not met
 ------------------
 

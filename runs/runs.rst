@@ -839,3 +839,12 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - as the targets table
      - Revision D: clock-gated codebook
+   * - all levels, four revisions
+     - release runs of Release 4.0 (``cb5dc91``) on the build of the ``make signoff`` run of ``a0d0c23``: SIGNOFF PASS at all 17, lock and record judged
+     - as that run
+     - 0
+     - as that run
+     - 0
+     - 0
+     - as that run
+     - Revision D: clock-gated codebook
