@@ -133,8 +133,11 @@ Equivalence and the gating checks
 ``make lp-equivalence`` proves revision D's codebook RTL equal to revision
 B's, with the gates read as enables and the SRAMs compared at their pins
 (EQUIVALENT, about 45 s). Its first run, with revision B's SRAMs clocked
-ungated, found the SRAM clock pins different, which is why the reference
-takes revision D's SRAM gates. The proof leaves registers free, so it judges
+ungated, found the SRAM clock pins different (NOT-EQUIVALENT), which is why the
+reference takes revision D's SRAM gates. The second, with those gates in the
+reference, ended undecided (exit 2, ``control-hazard``: an SRAM gate has no
+partner of its own in the reference), and the third, with the control rule
+off, passed. The proof leaves registers free, so it judges
 outputs and SRAM pins, not each register, and it runs with the control rule
 off. ``make lp-equivalence-self-test`` ties one entry gate open and requires
 a difference.
@@ -237,6 +240,12 @@ same runs, both outlines alike)::
 
 Sign-off
 --------
+
+Whole sign-off runs of both revision D codebooks and the compact top, on the
+flow's working build ahead of the clean run, failed only ``record``, since
+``runs/signoff.csv`` had no rows for them yet, and the top ``levels`` with it,
+since its codebook's run had failed; every other check passed, with the
+power and slack figures that the clean run then gave again.
 
 ``make signoff`` ran from a clean clone of ``a0d0c23`` with
 ``SIGNOFF_FLAGS=--record`` and passed all 99 of its steps in 3 h 22 min on 15

@@ -830,6 +830,24 @@ only indicative. Area is the standard-cell area in um2.
      - not read
      - as revision C, +103 cells (compact)
      - Revision D: clock-gated codebook
+   * - codebook, revision D (RTL)
+     - ``make lp-equivalence``: NOT-EQUIVALENT with revision B's SRAMs clocked ungated, undecided (control-hazard) with revision D's SRAM gates in the reference, EQUIVALENT with the control rule off
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
+     - Revision D: clock-gated codebook
+   * - codebook (both outlines) and compact top, revision D
+     - whole sign-off runs on the flow's working build ahead of the clean run: SIGNOFF FAIL on ``record`` alone (no rows yet), the top on ``levels`` too
+     - +35.8, +5.7, +136.2
+     - 0
+     - +5.5, +8.3, +4.8
+     - 0
+     - 0
+     - as the clean run
+     - Revision D: clock-gated codebook
    * - all levels, four revisions
      - ``make signoff`` of ``a0d0c23`` from a clean clone, ``--record``: 99 of 99 steps, SIGNOFF PASS at all 17, 3 h 22 min
      - +5.7 (worst, revision D's compact codebook)
