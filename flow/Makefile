@@ -269,23 +269,26 @@ route: grt
 # and OpenSTA in each mode and corner: the router's own timer reads output
 # budgets some 10 to 30 ps lower, and would mend ends that meet. A level
 # with no miss keeps its routed database
-fix_timing = SIGNOFF_MODE=$(1) INPUT_DEF=$(LEVEL_DIR)/route.def SPEF=$(LEVEL_DIR)/fix/parasitics.spef \
-  STAGE_DIR=$(LEVEL_DIR)/fix/$(1)/$(2) $(OPENROAD) $(FLOW_DIR)/final_timing.tcl
+# (stage, stage it starts from, chain report, more inputs); revision D's
+# tops take the same recipe
+fix_timing = SIGNOFF_MODE=$(1) INPUT_DEF=$(LEVEL_DIR)/$(3).def SPEF=$(LEVEL_DIR)/$(4)/parasitics.spef \
+  STAGE_DIR=$(LEVEL_DIR)/$(4)/$(1)/$(2) $(OPENROAD) $(FLOW_DIR)/final_timing.tcl
+fix_stage = $(call late_stage_run,$(1)) --inputs $(LEVEL_DIR)/$(2).odb $(LEVEL_DIR)/$(2).def $(3) $(4) \
+  $(LATE_SHARED) $(FLOW_DIR)/fix.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/final_timing.tcl \
+  $(FLOW_DIR)/eco_start.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/sram_access.tcl \
+  --variables ECO_REPAIR_ROUNDS ECO_REPAIR_OPTIONS ECO_HOLD_OPTIONS \
+  --outputs $(LEVEL_DIR)/$(1).odb $(LEVEL_DIR)/$(1).def \
+  -- INPUT_DEF=$(LEVEL_DIR)/$(2).def SPEF=$(LEVEL_DIR)/$(1)/parasitics.spef $(OPENROAD) $(FLOW_DIR)/extract.tcl \
+  $(foreach mode,$(MODES),'&&' $(call fix_timing,$(mode),slow,$(2),$(1)) '&&' LIBS='"$(FAST_LIBS)"' $(call fix_timing,$(mode),fast,$(2),$(1))) \
+  '&&' awk "'"'/_wns_ps / && $$2 < 0 {count = split(FILENAME, part, "/"); print part[count - 2], part[count - 1], $$0}'"'" \
+     $(foreach mode,$(MODES),$(foreach corner,slow fast,$(LEVEL_DIR)/$(1)/$(mode)/$(corner)/summary.txt)) \
+     '>' $(LEVEL_DIR)/$(1)/misses.txt \
+  '&&' START_DB=$(LEVEL_DIR)/$(2).odb CHAIN_REPORT=$(3) STAGE_DIR=$(LEVEL_DIR)/$(1) \
+     $(LAYOUT) $(FLOW_DIR)/eco_start.tcl \
+  '&&' SIGNOFF_MODE=func FIX_MISSES=$(LEVEL_DIR)/$(1)/misses.txt $(call layout_run,$(2),$(1),fix)
 fix: route
 	@mkdir -p $(LEVEL_DIR)/fix
-	@$(call late_stage_run,fix) --inputs $(LEVEL_DIR)/route.odb $(LEVEL_DIR)/route.def $(LEVEL_DIR)/scan_stitch/chains.txt \
-	  $(LATE_SHARED) $(FLOW_DIR)/fix.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/final_timing.tcl \
-	  $(FLOW_DIR)/eco_start.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/sram_access.tcl \
-	  --variables ECO_REPAIR_ROUNDS ECO_REPAIR_OPTIONS ECO_HOLD_OPTIONS \
-	  --outputs $(LEVEL_DIR)/fix.odb $(LEVEL_DIR)/fix.def \
-	  -- INPUT_DEF=$(LEVEL_DIR)/route.def SPEF=$(LEVEL_DIR)/fix/parasitics.spef $(OPENROAD) $(FLOW_DIR)/extract.tcl \
-	  $(foreach mode,$(MODES),'&&' $(call fix_timing,$(mode),slow) '&&' LIBS='"$(FAST_LIBS)"' $(call fix_timing,$(mode),fast)) \
-	  '&&' awk "'"'/_wns_ps / && $$2 < 0 {count = split(FILENAME, part, "/"); print part[count - 2], part[count - 1], $$0}'"'" \
-	     $(foreach mode,$(MODES),$(foreach corner,slow fast,$(LEVEL_DIR)/fix/$(mode)/$(corner)/summary.txt)) \
-	     '>' $(LEVEL_DIR)/fix/misses.txt \
-	  '&&' START_DB=$(LEVEL_DIR)/route.odb CHAIN_REPORT=$(LEVEL_DIR)/scan_stitch/chains.txt STAGE_DIR=$(LEVEL_DIR)/fix \
-	     $(LAYOUT) $(FLOW_DIR)/eco_start.tcl \
-	  '&&' SIGNOFF_MODE=func FIX_MISSES=$(LEVEL_DIR)/fix/misses.txt $(call layout_run,route,fix)
+	@$(call fix_stage,fix,route,$(LEVEL_DIR)/scan_stitch/chains.txt)
 
 # The late stages of both revisions run the same recipes over a revision's
 # settings: a is revision A in LEVEL_DIR, b is revision B, the ECO on

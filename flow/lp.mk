@@ -49,25 +49,9 @@ lp: lp_partitions
 # hold needs rise, and the top's paths into them may miss at FF. A top with
 # no miss keeps revision C's database as it is
 LP_CHAINS := $(BASE_DIR)_eco/eco/chains.txt
-lp_fix_timing = SIGNOFF_MODE=$(1) INPUT_DEF=$(LEVEL_DIR)/lp.def SPEF=$(LEVEL_DIR)/lp_fix/parasitics.spef \
-  STAGE_DIR=$(LEVEL_DIR)/lp_fix/$(1)/$(2) $(OPENROAD) $(FLOW_DIR)/final_timing.tcl
 lp_fix: lp
 	@mkdir -p $(LEVEL_DIR)/lp_fix
-	@$(call late_stage_run,lp_fix) --inputs $(LEVEL_DIR)/lp.odb $(LEVEL_DIR)/lp.def $(LP_CHAINS) $(rev_view_inputs.d) \
-	  $(LATE_SHARED) $(FLOW_DIR)/fix.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/final_timing.tcl \
-	  $(FLOW_DIR)/eco_start.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/sram_access.tcl \
-	  --variables ECO_REPAIR_ROUNDS ECO_REPAIR_OPTIONS ECO_HOLD_OPTIONS \
-	  --outputs $(LEVEL_DIR)/lp_fix.odb $(LEVEL_DIR)/lp_fix.def \
-	  -- INPUT_DEF=$(LEVEL_DIR)/lp.def SPEF=$(LEVEL_DIR)/lp_fix/parasitics.spef $(OPENROAD) $(FLOW_DIR)/extract.tcl \
-	  $(foreach mode,$(MODES),'&&' $(call lp_fix_timing,$(mode),slow) '&&' LIBS='"$(FAST_LIBS)"' $(call lp_fix_timing,$(mode),fast)) \
-	  '&&' awk "'"'/_wns_ps / && $$2 < 0 {count = split(FILENAME, part, "/"); print part[count - 2], part[count - 1], $$0}'"'" \
-	     $(foreach mode,$(MODES),$(foreach corner,slow fast,$(LEVEL_DIR)/lp_fix/$(mode)/$(corner)/summary.txt)) \
-	     '>' $(LEVEL_DIR)/lp_fix/misses.txt \
-	  '&&' START_DB=$(LEVEL_DIR)/lp.odb CHAIN_REPORT=$(LP_CHAINS) STAGE_DIR=$(LEVEL_DIR)/lp_fix \
-	     $(LAYOUT) $(FLOW_DIR)/eco_start.tcl \
-	  '&&' SIGNOFF_MODE=func FIX_MISSES=$(LEVEL_DIR)/lp_fix/misses.txt INPUT_DB=$(LEVEL_DIR)/lp.odb \
-	     OUTPUT_DB=$(LEVEL_DIR)/lp_fix.odb OUTPUT_DEF=$(LEVEL_DIR)/lp_fix.def STAGE_DIR=$(LEVEL_DIR)/lp_fix \
-	     NETLIST=$(NETLIST) $(LAYOUT) $(FLOW_DIR)/fix.tcl
+	@$(call fix_stage,lp_fix,lp,$(LP_CHAINS),$(rev_view_inputs.d))
 
 lp_final: lp_fix
 	@mkdir -p $(LEVEL_DIR)/final
