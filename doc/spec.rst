@@ -1117,7 +1117,9 @@ The parser takes ``flush`` as its stream reset. It never sees a raw reset.
      - clk_core
      - two registers after ``core_reset``, so that the top's units and the
        partitions (whose own input register is the second stage) take and
-       leave reset at the same edge
+       leave reset at the same edge; ``assembler_reset`` also resets the
+       assembler's port, ``vec_tvalid`` with it, and ``parser_reset`` the
+       ``err_`` flags
    * - ``held``, ``waiting``, ``zeroed``, ``open``
      - clk_fab
      - write side of the handshake
@@ -1133,9 +1135,11 @@ A core reset first closes ``bs_tready``: ``u_rst_core_fab_sync`` raises
 ``held`` at a clk_fab edge. The core logic enters reset only when the
 synchronized core reset meets ``held`` or ``flush`` in clk_core, so the read
 side drops the FIFO's words and the core logic resets after ``bs_tready`` has
-closed. ``vec_tvalid`` and the ``err_`` flags take their reset value directly
-from the synchronized core reset. Every core register, the partitions'
-included, takes one reset edge. The codebook SRAMs are not cleared.
+closed. ``vec_tvalid`` and the ``err_`` flags take their reset with the
+top's other units, two registers after ``core_reset``, and no core register
+takes a reset from any other path, so the whole core resets or none of it
+does. Every core register, the partitions' included, takes one reset edge.
+The codebook SRAMs are not cleared.
 
 Fab reset
 ~~~~~~~~~
@@ -1224,8 +1228,11 @@ while the FIFO is ending an earlier reset is remembered and run after it.
      - 17.3 ns
 
 The cycle counts cover the bounds above for any clocks whose periods are at
-least ``d``. A reset shorter than its minimum may be ignored, or may act as a
-fab reset, and both resets together below their minimum can corrupt the FIFO.
+least ``d``. A ``rst_core_n`` shorter than its minimum may be ignored, may
+act as a fab reset, or may act as a core reset, and never resets part of the
+core alone. A ``rst_fab_n`` shorter than its minimum may be ignored or may
+act as a fab reset. Both resets together below their minimum can corrupt the
+FIFO.
 
 Latency
 ~~~~~~~
@@ -1239,15 +1246,17 @@ Latency
    * - ``bs_tready`` low after either reset falls
      - d + 4 Tf
      - 6.0 ns
-   * - ``vec_tvalid`` and ``err_`` flags low after ``rst_core_n`` falls
-     - d + 4 Tc
-     - 5.2 ns
+   * - ``vec_tvalid`` and ``err_`` flags low after an isolated
+       ``rst_core_n`` falls
+     - 2d + 4 Tf + 7 Tc
+     - 14.3 ns
    * - ``bs_tready`` high after an isolated reset rises
      - 3d + 8 Tf + 5 Tc
      - 18.2 ns
 
-``bs_tready`` opens later when a reset arrives while the FIFO is still ending
-an earlier one. The DMA waits for ``bs_tready``, and a word offered in its
+When a reset arrives while the FIFO is still ending an earlier one,
+``bs_tready`` opens later, and ``vec_tvalid`` and the flags fall within
+3d + 4 Tf + 10 Tc (18.4 ns). The DMA waits for ``bs_tready``, and a word offered in its
 first cycle is taken.
 
 Recovery of the stream

@@ -129,9 +129,10 @@ module vqd_top (
   // the read side stays flushed from the first reset stage to the last
   assign core_hold = core_reset | core_reset_delayed | parser_reset;
 
-  // outputs drop as soon as the core reset is synchronized
-  assign flag_reset = parser_reset | core_request;
-  assign assembler_port_reset = assembler_reset | core_request;
+  // the assembler's port and the error flags reset with the top's other units,
+  // so that the whole core resets or none of it does
+  assign flag_reset = parser_reset;
+  assign assembler_port_reset = assembler_reset;
 
   // bitstream input
   vqd_bitstream_fifo u_bs_fifo (
