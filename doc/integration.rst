@@ -151,13 +151,14 @@ estimate.
 Sustained rate
 --------------
 
-The bench's workload run (``test=workload``, the full-size frame with no
-input gaps and ``vec_tready`` high) decodes 1,333 indices per 1,000
-``clk_core`` cycles in both revisions, against the 1,300 required, in the
-whole sign-off runs of ``make signoff`` on ``2ff8084`` (``vqd_top`` and
-``vqd_top_eco``). Revision B's arbitration bounds the wait at a bank to
-three cycles, which the interface manual turns into the latency that the
-NPU's tile buffer must cover (Geyserite-VQD interface manual).
+The testbench's workload run (``test=workload``, a full codebook load and
+two frames of W = 16 and L = 6, Geyserite-VQD specification, "Rates")
+decodes 1,333 indices per 1,000 ``clk_core`` cycles in revisions A and B,
+against the 1,300 required, in the whole sign-off runs of ``make signoff`` on
+``2ff8084`` (``vqd_top`` and ``vqd_top_eco``). The arbitration of revisions B
+to D bounds the wait at a bank to three cycles, which the interface manual
+turns into the latency that the NPU's tile buffer must cover (Geyserite-VQD
+interface manual).
 
 Outline, pins and layers
 ------------------------
@@ -195,12 +196,13 @@ each partition. The chip's grid is expected to feed every M7 strap.
 Clocks and resets
 -----------------
 
-``clk_core`` runs at 960 MHz (1041.6 ps) and ``clk_fab`` at 800 MHz (1250 ps).
-They are asynchronous to each other. In shift mode both run at 100 MHz with
-``scan_en`` held at 1. The interface manual's port budgets count from the
-mean clock arrival at each clock's registers inside the decoder; the timing
-models' arcs count from the clock ports, with the decoder's own clock
-insertion inside them.
+``clk_core`` runs at up to 960 MHz (1041.6 ps) and ``clk_fab`` at up to
+800 MHz (1250 ps). They are asynchronous to each other, and either may stop
+outside the reset window (Geyserite-VQD specification, "Clocks"). In shift
+mode both run at 100 MHz with ``scan_en`` held at 1. The interface manual's
+port budgets count from the mean clock arrival at each clock's registers
+inside the decoder; the timing models' arcs count from the clock ports, with
+the decoder's own clock insertion inside them.
 
 ``rst_core_n`` and ``rst_fab_n`` are asynchronous and active low. Each is
 synchronized on assertion and on release in every domain that it reaches. A

@@ -8,10 +8,13 @@ codebook partitions are joined by the interfaces below. The bitstream's
 packets, which carry the configuration, are given in the specification
 (Geyserite-VQD specification, "Bitstream format").
 
-Both revisions of the design (Geyserite-VQD specification, "Revisions") have
-the same ports. They differ at the ports in the meaning of the configuration
-word's rate field and in the waits of the codebook, and the sections below
-give both where they differ.
+The four revisions of the design, A to D (Geyserite-VQD specification,
+"Revisions"), have the same ports. Revision A differs from the others at the
+ports in the meaning of the configuration word's rate field and in the waits
+of the codebook. Revision B differs from revisions C and D in the steps of
+its adaptation shift, so that they decode different streams, and revisions C
+and D behave alike at the ports. The sections below give the rule of each
+revision where they differ.
 
 Ports
 -----
@@ -100,8 +103,12 @@ stitches the chains.
        registers, 9 + 10 l + j for chain j of lane l, 49 + j for chain j
        of the codebook
 
-The error flags are sticky. ``err_packet`` and ``err_stream_reset`` are
-cleared when the parser takes a legal configuration word outside a frame.
+The error flags are sticky. A flag that a word sets or clears shows its new
+value from the second ``clk_core`` cycle after the cycle in which the parser
+takes that word, and a flag that one word sets and the next clears can show
+for one cycle only. Software that must see every error latches the flags.
+``err_packet`` and ``err_stream_reset`` are cleared when the parser takes a
+legal configuration word outside a frame.
 ``err_underrun`` shows each lane's ``cfg_underrun`` one cycle later, and a lane
 clears its bits when a configuration takes effect in it. A core reset clears
 every flag. Codebook contents that were never loaded are undefined.
@@ -136,7 +143,8 @@ every flag. Codebook contents that were never loaded are undefined.
    * - ``cfg_rate``, ``cfg_width``, ``cfg_length``
      - in
      - 2, 12, 16
-     - rate code (ignored in revision B), row width ``W``, band length ``L``
+     - rate code (ignored in revisions B to D), row width ``W``, band length
+       ``L``
    * - ``cfg_column``
      - in
      - 48
@@ -273,22 +281,31 @@ in the specification (Geyserite-VQD specification, "Bitstream format").
      - 0, 1 and 2. Code 3 drops the configuration word and sets
        ``err_packet``.
    * - B
-     - reserved: each update's shift steps on its context's use count
-       (Geyserite-VQD specification, "Use count in revision B")
+     - reserved: each update's shift steps on its context's use count at 8
+       and 64 uses (Geyserite-VQD specification, "Use count in revision B")
      - written as zero by the encoder. Codes 1 and 2 are accepted and have no
        effect. Code 3 drops the configuration word and sets ``err_packet``,
        as in revision A.
+   * - C and D
+     - reserved: the shift steps at 16 and 48 uses (Geyserite-VQD
+       specification, "Adaptation shift in revision C")
+     - as in revision B
+
+The steps decide the CDFs and so the decoded indices. Revision B decodes
+only streams encoded with its own steps, and revisions C and D only streams
+encoded with revision C's steps. A stream encoded with the other steps
+decodes to other indices and gives wrong vectors.
 
 Codebook waits and latency
 --------------------------
 
 A lane's index reaches the codebook's request register and waits there for
 its bank. In revision A each bank grants the lowest waiting lane, and the
-wait of lanes 2 and 3 has no bound. In revision B
-each bank grants the request that began to wait earliest, the lowest lane
-among those of one cycle, and no request waits more than 3 cycles, even with
-all four lanes on one bank in every cycle (Geyserite-VQD specification, "Bank
-arbitration in revision B"). The bound assumes the load rule of the ``cbw_``
+wait of lanes 2 and 3 has no bound. In revisions B to D each bank grants
+the request that began to wait earliest, the lowest lane among those of one
+cycle, and no request waits more than 3 cycles, even with all four lanes on
+one bank in every cycle (Geyserite-VQD specification, "Bank arbitration in
+revision B"). The bound assumes the load rule of the ``cbw_``
 port: beats only while ``cbw_idle`` is high, after two consecutive idle
 cycles of the registered status. A request that meets the write of a beat
 sent against that rule can wait four cycles. A lane whose return queue is full gets no
@@ -309,7 +326,7 @@ assembler's input register, and the vector completes a pair of its band.
    * - request register, valid from cycle ``e + 1``
      - 1
    * - wait for the bank
-     - revision A: no bound for lanes 2 and 3. Revision B: 0 to 3
+     - revision A: no bound for lanes 2 and 3. Revisions B to D: 0 to 3
    * - bank read and return queue, from the grant to ``ret_valid``
      - 3
    * - assembler input register, beat grant and output slice, from the
@@ -317,19 +334,19 @@ assembler's input register, and the vector completes a pair of its band.
      - 2, and up to 3 more while the pairs of the other three lanes go first
        in the round robin
    * - total, from cycle ``e`` to the first cycle of ``vec_tvalid``
-     - revision B: 6 to 12
+     - revisions B to D: 6 to 12
 
 The first vector of a pair waits in its band's holding register and leaves
 with the second, which is the band's next index. A vector behind others of
 its lane leaves after them, at the rate at which the NPU takes beats.
 
-For the NPU's tile buffer, revision B bounds the delay that bank conflicts
-add to any one vector at 3 cycles. In those cycles the port carries at most
-three beats, so a tile buffer that waits for a delayed vector holds at most
-three beats (six vectors) more than in a run without conflicts. When all four
-lanes keep one bank busy, revision B gives the bank's grants to the four
-lanes in turn, so the four lanes' bands advance at the same rate. Revision A
-gives no such figure: lanes 0 and 1 can take one bank in every cycle, and
+For the NPU's tile buffer, revisions B to D bound the delay that bank
+conflicts add to any one vector at 3 cycles. In those cycles the port
+carries at most three beats, so a tile buffer that waits for a delayed
+vector holds at most three beats (six vectors) more than in a run without
+conflicts. When all four lanes keep one bank busy, revisions B to D give the
+bank's grants to the four lanes in turn, so the four lanes' bands advance at
+the same rate. Revision A gives no such figure: lanes 0 and 1 can take one bank in every cycle, and
 lanes 2 and 3 then wait until those lanes run out of words or indices.
 
 Where requests meet
@@ -347,17 +364,18 @@ Where requests meet
    * - Two or more lanes on one bank in one cycle
      - Revision A: the lowest-numbered lane is granted and the others retry in
        the next cycle. Fixed priority does not bound the wait of lanes 2 and
-       3. Revision B: the request that began to wait earliest is granted, the
-       lowest lane among requests that began in the same cycle, and no
-       request waits more than 3 cycles. In both, each lane's returns stay in
-       its issue order and every request reads the vector of its index.
+       3. Revisions B to D: the request that began to wait earliest is
+       granted, the lowest lane among requests that began in the same cycle,
+       and no request waits more than 3 cycles. In every revision, each
+       lane's returns stay in its issue order and every request reads the
+       vector of its index.
    * - A codebook write against reads
      - Writes come only while the codebook is idle, so they meet no read in
        a legal stream. A read that meets one anyway is delayed a cycle, and in
-       revision B it can then wait four cycles. The write takes its bank in the cycle after its second
-       beat, and a request for that bank in that cycle waits one cycle. A
-       request taken at the edge of the second beat, or later, reads the new
-       vector.
+       revisions B to D it can then wait four cycles. The write takes its
+       bank in the cycle after its second beat, and a request for that bank
+       in that cycle waits one cycle. A request taken at the edge of the
+       second beat, or later, reads the new vector.
    * - Two beats of one codebook write
      - Half 0 is held until half 1 arrives. A vector is written whole at its
        second beat and never in part.
@@ -383,8 +401,8 @@ Where requests meet
        reset then acts as described for it alone, and the FIFO's pointers
        return to zero.
    * - A reset against a transfer on ``bs_``
-     - A word taken by ``bs_tready`` before a reset closes it is dropped with
-       the FIFO's contents. No word is taken while either side of the FIFO is
-       in reset. The reset sequences, minimum lengths and the recovery of the
-       stream are given in the specification (Geyserite-VQD specification,
-       "Resets").
+     - A word taken by ``bs_tready`` shortly before a reset closes it may be
+       dropped with the FIFO's contents. No word is taken while either side of
+       the FIFO is in reset. The reset sequences, minimum lengths and the
+       recovery of the stream, with the packets that the DMA sends again, are
+       given in the specification (Geyserite-VQD specification, "Resets").

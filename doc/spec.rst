@@ -28,7 +28,7 @@ their RTL as patches applied to a copy.
 Revisions
 ---------
 
-Both revisions of the design are delivered. Revision A is the frozen design,
+Four revisions of the design are delivered. Revision A is the frozen design,
 as signed off. Revision B is revision A with both late changes: each lane
 adapts a CDF with a shift that steps on the context's use count instead of
 the configured rate, and each codebook bank grants the request that has
@@ -89,6 +89,22 @@ one symbol per cycle give 4/3 index per cycle, which is 1.280e9 per second at
 960 MHz. The sustained rate with the workload's bank conflicts must stay at or
 above 1.3 index per cycle (1.248e9 per second, 1300 per thousand cycles), so
 holds and conflicts may cost at most 2.5% of the ideal rate.
+
+The workload is the testbench's case of that name (``+test=workload``). It
+loads all 4,096 codebook vectors and then decodes two frames of ``W`` = 16
+and ``L`` = 6 (240 indices a band, 7,680 in all, at rate codes 0 and 1 in
+revision A), with no input gaps and ``vec_tready`` high. Each band's indices
+are drawn at random by the reference model. The leading symbol repeats that
+of the same group at the band's previous position with probability 0.2.
+Otherwise each of the first two symbols takes its band's favourite value for
+that slot, or one next to it, with probability 0.4, and a uniform value
+else. A favourite moves to a new uniform value with probability 0.05 at
+every index. The last symbol is always uniform, so each index falls in a
+bank drawn uniformly and independently of the others. The rate is counted in
+each frame from the beat that completes its first eighth to the beat that
+completes its seventh eighth (2,880 indices), and the cycles and indices of
+both frames are summed. This leaves out the CDF initialization, the pipeline
+fill and the drain, which a full-size frame amortizes.
 
 A band is a run of 32,400 positions in raster order (1,296,000 indices), so
 that every band takes the same number of cycles. A band may start in
@@ -169,8 +185,8 @@ A configuration packet is one word and starts a frame.
      - Legal values
    * - 59:58
      - revision A: adaptation rate code ``rate``, the shift is ``4 + rate``.
-       Revision B: reserved
-     - 0, 1, 2. Revision B: written as zero, and 1 and 2 are accepted
+       Revisions B to D: reserved
+     - 0, 1, 2. Revisions B to D: written as zero, and 1 and 2 are accepted
    * - 57:46
      - row width ``W`` in positions
      - 1 to 4095
@@ -182,11 +198,10 @@ A configuration packet is one word and starts a frame.
      -
 
 A configuration word with an illegal field (rate code 3, ``W`` = 0 or ``L``
-= 0) is dropped and flagged (``err_packet``) in both revisions. In revision B
-the encoder writes the rate field as zero, and codes 0, 1 and 2 have no effect
-on decoding. Bits 29:0 of the configuration
-word and bits 35:0 of the codebook-load header are written as zero and
-ignored. The full-size frame uses ``W`` = 960 and ``L`` = 32,400.
+= 0) is dropped and flagged (``err_packet``) in every revision. In revisions
+B to D the encoder writes the rate field as zero, and codes 0, 1 and 2 have
+no effect on decoding. Bits 29:0 of the configuration word and bits 35:0 of
+the codebook-load header are written as zero and ignored. The full-size frame uses ``W`` = 960 and ``L`` = 32,400.
 
 Codebook-load packet
 ~~~~~~~~~~~~~~~~~~~~
@@ -218,7 +233,8 @@ words and flagged (``err_packet``). Data packets found while no frame is
 open, and data words for a band whose band-last word has already passed,
 are dropped and flagged the same way. Data words are checked one entry at a
 time, so the other entries of such a packet are still processed. A stream
-that ends inside an open frame leaves that frame's output undefined.
+that ends inside an open frame stops that frame's output. The beats that come
+are the frame's own, and the rest waits for the missing words until a reset.
 
 Word order
 ~~~~~~~~~~
@@ -236,6 +252,12 @@ not sent. Where the hold test requires a word beyond the end of the flushed
 bits, the encoder sends that word filled with zeros. Every band's first word
 has the key (0, lane, substream), so a frame's data begins with the first
 words of bands 0 to 15 in order.
+
+A stream whose words break this order, or whose band-last word comes ahead
+of the last word that the hold test requires, is not supported. Its output
+is undefined, and it can stop the decoder until a core reset. Because the
+substreams of a lane share their CDFs, a band that runs out of bits changes
+the bits that its neighbours take, and the order no longer fits them.
 
 Indices and contexts
 --------------------
@@ -590,10 +612,17 @@ registered, so a lane can place a request at most every second cycle, which
 covers its rate of one index in three cycles.
 
 In revision A, fixed priority does not bound the wait of lanes 2 and 3: two or three higher
-lanes that keep one bank busy hold it in every cycle. One bank serves at most
-one index per cycle, so a frame whose indices all fall in one bank decodes at
-that rate whatever the arbitration. The waits end when the higher lanes run
-out of words or indices, so they cost rate but never deadlock the decoder.
+lanes that keep one bank busy hold it in every cycle. The waits end when the
+higher lanes run out of words or indices, so they cost rate but never
+deadlock the decoder.
+
+One bank serves at most one index per cycle. On a frame whose indices all
+fall in one bank, revisions B to D decode one index a cycle and revision A
+stays below it. The testbench's ``one_bank`` case holds one frame of
+``W`` = 7 and ``L`` = 5 with every index in bank 0. Run with no input gaps and
+``vec_tready`` high (``+test=workload +cases=one_bank``) on the RTL of commit
+``a5f3e75``, it gave 900 indices per 1,000 cycles over the workload's steady
+window (see "Rates") in revision A, and 1,000 in revisions B, C and D.
 
 The parser starts the beats of a codebook-load packet only after its
 registered status has shown, for two consecutive cycles, ``cfg_done`` and no
@@ -1074,6 +1103,11 @@ reset handshake flags and the resets. Each is bounded by a maximum delay of
 1.0 ns. In the ``shift`` mode both clock ports run at 100 MHz with
 ``scan_en`` held at 1.
 
+Either clock may run at any period at or above its period in the table, at
+any ratio and phase to the other. The rates under "Rates" are those at 960
+and 800 MHz. Outside the window in which both clocks must run (see
+"Resets"), either clock may stop low and start again.
+
 Resets
 ------
 
@@ -1083,7 +1117,11 @@ domain, which synchronizes assertion as well as release. There are three:
 ``u_rst_core_sync`` (``rst_core_n`` in clk_core), ``u_rst_fab_sync``
 (``rst_fab_n`` in clk_fab) and ``u_rst_core_fab_sync`` (``rst_core_n`` in
 clk_fab). All other registers use synchronous reset. Both clocks must run
-while either reset is asserted and until ``bs_tready`` opens again.
+while either reset is asserted and until ``bs_tready`` opens again. At
+power-up both resets are asserted together. ``rst_core_n`` alone resets the
+decoder only from a known state. From an unknown one, ``held``, ``waiting``
+and ``flush`` keep each other unknown in a four-state simulation, and
+``bs_tready`` and the error flags stay unknown.
 
 The FIFO's two sides run a four-phase handshake. The write side raises
 ``held`` when either reset reaches it, and ``bs_tready`` closes at the same
@@ -1145,9 +1183,10 @@ Fab reset
 ~~~~~~~~~
 
 A fab reset alone closes ``bs_tready`` and makes the read side flush the
-FIFO. The parser drops the packet that it was reading and returns to its
-header state. If a frame is open, the parser waits until the splitter has
-delivered the words that it holds and then passes each band without its
+FIFO. The parser drops the packet that it was reading, without setting
+``err_packet``, and returns to its header state. If a frame is open, the
+parser waits until the splitter has delivered the words that it holds and
+then passes each band without its
 band-last word a zero word marked band-last, one a cycle, each to a band whose
 substream shows ``sub_ready``, lowest band first. It sets
 ``err_stream_reset`` with the first such word. Choosing only ready substreams
@@ -1262,24 +1301,37 @@ first cycle is taken.
 Recovery of the stream
 ~~~~~~~~~~~~~~~~~~~~~~
 
+A reset of the decoder ends the transfer on ``bs_`` as a reset of the
+stream (``ARESETn``) would. The DMA abandons the word that it offered and
+may drop ``bs_tvalid``, and it restarts at a packet boundary once
+``bs_tready`` opens. It sends again every codebook-load packet that had a
+word among the last ten words that ``bs_tready`` took before it closed,
+since the reset can drop that many:
+
+- up to eight in the input register and the FIFO together, the most that
+  ``bs_tready`` lets in,
+- one in the read side's word register,
+- a codebook-load header that the parser holds while it waits for the
+  decoder to be idle.
+
+A vector is written whole at its second beat, so a codebook-load packet cut
+by a reset leaves each of its vectors either old or new.
+
 After a core reset the decoder holds no frame, configuration or vector in
 flight, and the error flags are clear. The codebook SRAMs keep their
-contents. A vector is written whole at its second beat, so a codebook-load
-packet cut by the reset leaves each of its vectors either old or new. The DMA
-restarts at a packet boundary. It sends again any codebook-load packet that
-was cut, then a configuration packet and the frame from its first data
-packet. The NPU discards the vectors that it received of the cut frame.
+contents. After the codebook-load packets, the DMA sends a configuration
+packet and the frame from its first data packet. The NPU discards the
+vectors that it received of the cut frame.
 
 After a fab reset alone the core keeps its configuration, its codebook and the
 vectors already decoded. The lanes decode the ended bands to their full
 length, taking zeros past the last word, so the rest of the cut frame still
 arrives on ``vec_``, with ``err_underrun`` set for each band that ran out of
-bits and ``err_stream_reset`` set. The cut frame cannot be resumed. The DMA
-restarts at a packet boundary. It sends again any codebook-load packet that
-was cut, then the configuration of the next frame and its data. That
-configuration waits in the lanes' pending registers until the cut frame ends.
-A fab reset between frames ends no band and leaves ``err_stream_reset`` clear,
-and the DMA goes on with its next packet.
+bits and ``err_stream_reset`` set. The cut frame cannot be resumed. After
+the codebook-load packets, the DMA sends the configuration of the next frame
+and its data. That configuration waits in the lanes' pending registers until
+the cut frame ends. A fab reset between frames ends no band and leaves
+``err_stream_reset`` clear.
 
 Ports
 -----
