@@ -43,8 +43,8 @@ views. Each revision's folders hold:
 
 The chip takes ``vqd_top``'s files of the revision it builds. The
 partitions' files are those that the top of the same revision was built on.
-The two revisions have the same outline, pins, LEF views, power grid and
-clock ports, so either top drops into the same place in the chip. Their
+The four revisions have the same outline, pins, LEF views, power grid and
+clock ports, so any of their tops drops into the same place in the chip. Their
 GDS, netlists, timing models and parasitics differ.
 
 Revision C
@@ -163,7 +163,7 @@ interface manual).
 Outline, pins and layers
 ------------------------
 
-The top is 419.040 x 209.520 um in both revisions. Its height is the
+The top is 419.040 x 209.520 um in every revision. Its height is the
 codebook's (two rows of 84 um SRAMs and a 32.9 um crossbar band) plus an
 8.64 um south channel, and its width follows from the 2:1 aspect ratio. The
 east strip, which holds the assembler, is therefore 108 um wide where about

@@ -17,10 +17,14 @@ plan review in the design review record.
 RTL freeze
 ----------
 
-The RTL under ``rtl/`` and the simulation models under ``models/`` are frozen
-as of commit ``a70deeb``, their last change, and the outlines in the table
-under "Floorplan" are fixed with them. A later RTL change needs a reason from
-a report, a design review finding or a failing test, named in its commit. The
+The RTL under ``rtl/`` and the simulation models under ``models/`` were
+frozen at commit ``a70deeb``, and the outlines in the table under
+"Floorplan" are fixed with them. A later RTL change needs a reason from a
+report, a design review finding or a failing test, named in its commit. The
+one change since, at commit ``a5f3e75``, makes the assembler's port and the
+error flags reset with the rest of the core (see "Core reset"). It is in the
+top's RTL, which every revision shares, and every top is laid out again with
+it. The
 two late changes, the lanes' count-based adaptation rate and the codebook's
 oldest-first arbitration, come as ECOs on the frozen routed databases, with
 their RTL as patches applied to a copy.
@@ -28,8 +32,8 @@ their RTL as patches applied to a copy.
 Revisions
 ---------
 
-Four revisions of the design are delivered. Revision A is the frozen design,
-as signed off. Revision B is revision A with both late changes: each lane
+Four revisions of the design are delivered. Revision A is the frozen design
+with the top's reset change. Revision B is revision A with both late changes: each lane
 adapts a CDF with a shift that steps on the context's use count instead of
 the configured rate, and each codebook bank grants the request that has
 waited longest instead of the lowest lane. Revision B keeps the floorplan,
@@ -1446,7 +1450,7 @@ routed top of commit ``67e3576``.
        43.2 um with 6.48 um channels. The codebook and the top get a new
        floorplan and a new sign-off
 
-Both revisions keep the frozen outline, because the partitions are hardened
+Every revision keeps the frozen outline, because the partitions are hardened
 and signed off on it and the ECOs must not move it. A derivative with a
 smaller outline is a new floorplan; the second row is built beside the frozen
 outline as the compact outline.
@@ -1460,7 +1464,7 @@ one point.
 Compact outline
 ~~~~~~~~~~~~~~~
 
-The compact outline is a derivative of the same design, both revisions, in a
+The compact outline is a derivative of the same design, every revision, in a
 2:1 outline of at most 76,000 um2. The RTL, the function and every target are
 those of the frozen outline, which stays buildable beside it. It reuses the
 hardened lanes as they are (outline, views and revision B's ECO) and lowers
