@@ -50,7 +50,7 @@
       "+test=skew +cases=skew,rate_bypass,rate_frames,shift_bypass,shift_frames +gaps=5,0 +seed=5",
       "+test=reload +cases=reload,rate_field +ready=random +ready_pct=40 +seed=6",
       "+test=errors +cases=malformed,underrun,errors_held +gaps=30 +ready=burst +seed=7",
-      "+test=core_reset +ready=random +seed=9",
+      "+test=core_reset,short_reset +ready=random +seed=9",
       "+test=fab_reset +cases=basic,malformed +ready=burst +seed=10",
       "+test=reset_sweep +ready=random +ready_pct=70 +seed=11",
       "+test=hold_sweep +cases=one_context,split_context,one_context,split_context,delayed_words,rate_bypass,shift_bypass +ready=sweep +gaps=0,0,85,85 +seed=12",

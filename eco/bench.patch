@@ -528,7 +528,7 @@ diff -ruN a/tb/vqd_tb.sv b/tb/vqd_tb.sv
  
    // a frame counts as open once this many words have followed its configuration,
    // because by then the configuration has left the 8-word FIFO and the parser
-@@ -197,7 +198,7 @@
+@@ -211,7 +212,7 @@
      int beat_total;
      int frame;
  
@@ -537,7 +537,7 @@ diff -ruN a/tb/vqd_tb.sv b/tb/vqd_tb.sv
      handle = $fopen(path, "r");
      if (handle == 0)
        fail({"missing case file ", path});
-@@ -214,7 +215,7 @@
+@@ -228,7 +229,7 @@
      if (frame_count < 1 || frame_count > FRAME_LIMIT)
        fail($sformatf("case %s: %0d frames out of range", name, frame_count));
  
@@ -546,7 +546,7 @@ diff -ruN a/tb/vqd_tb.sv b/tb/vqd_tb.sv
      handle = $fopen(path, "r");
      if (handle == 0)
        fail({"missing case file ", path});
-@@ -222,7 +223,7 @@
+@@ -236,7 +237,7 @@
      $readmemh(path, stream_words, 0, stream_count - 1);
  
      if (expect_count > 0) begin
@@ -555,7 +555,7 @@ diff -ruN a/tb/vqd_tb.sv b/tb/vqd_tb.sv
        handle = $fopen(path, "r");
        if (handle == 0)
          fail({"missing case file ", path});
-@@ -261,7 +262,7 @@
+@@ -275,7 +276,7 @@
      int handle;
      string path;
      logic [31:0] words [BANDS];

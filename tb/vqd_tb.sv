@@ -18,6 +18,15 @@ module vqd_tb;
   // because by then the configuration has left the 8-word FIFO and the parser
   localparam int OPEN_MARGIN_WORDS = 16;
 
+  // short rst_core_n pulses
+  localparam int FRAME_PULSES = 48;
+  localparam int IDLE_PULSES = 24;
+  localparam real SHORT_RESET_MIN_NS = 2.0;
+  localparam real SHORT_RESET_MAX_NS = 9.0;
+  localparam int FILL_CYCLES = 48;
+  localparam int WATCH_CYCLES = 48;
+  localparam int DROPPED_CYCLES = 200;
+
   localparam real FAB_PERIOD_NS = 1.25;
   localparam real CROSSING_NS = 1.0;
 
@@ -142,9 +151,9 @@ module vqd_tb;
     return period;
   endfunction
 
-  // Reset lengths and port latencies from the clock periods. The latency bounds keep the 1.0 ns
-  // allowance for each crossing although the simulation has no wire delay, since the design's
-  // cycle counts alone come within a nanosecond of them.
+  // Reset lengths and port latencies from the clock periods. The latency bounds are the
+  // specification's, with the 1.0 ns allowance for each crossing, although the simulation has no
+  // wire delay.
   function automatic real core_reset_min_ns();
     return 8.0 * FAB_PERIOD_NS + 7.0 * core_period_ns();
   endfunction
@@ -158,7 +167,12 @@ module vqd_tb;
   endfunction
 
   function automatic real vec_close_ns();
-    return CROSSING_NS + 4.0 * core_period_ns();
+    return 2.0 * CROSSING_NS + 4.0 * FAB_PERIOD_NS + 7.0 * core_period_ns();
+  endfunction
+
+  // a core reset that arrives while the FIFO is still ending an earlier reset
+  function automatic real vec_close_late_ns();
+    return 3.0 * CROSSING_NS + 4.0 * FAB_PERIOD_NS + 10.0 * core_period_ns();
   endfunction
 
   function automatic real bs_open_ns();
@@ -468,11 +482,22 @@ module vqd_tb;
   realtime reset_start = 0.0;
   realtime reset_end = 0.0;
   realtime core_reset_start = 0.0;
+  realtime last_assertion = 0.0;
+
+  // The FIFO may be ending a reset from the reset's end until bs_tready is seen open at a clk_fab
+  // edge past the closing bound of the last assertion. A core reset asserted in that time, or from
+  // the start state, where the FIFO's state is unknown, gets the longer latency.
+  bit fifo_settled = 1'b0;
+  real vec_close_limit_ns;
+
+  initial vec_close_limit_ns = vec_close_late_ns();
 
   always @(rst_core_n or rst_fab_n) begin
     if (rst_core_n === 1'b1 && rst_fab_n === 1'b1) begin
-      if (in_reset)
+      if (in_reset) begin
         reset_end = $realtime;
+        fifo_settled = 1'b0;
+      end
       in_reset = 1'b0;
     end else if (!in_reset) begin
       in_reset = 1'b1;
@@ -480,8 +505,13 @@ module vqd_tb;
     end
   end
 
-  always @(negedge rst_core_n)
+  always @(negedge rst_core_n or negedge rst_fab_n)
+    last_assertion = $realtime;
+
+  always @(negedge rst_core_n) begin
     core_reset_start = $realtime;
+    vec_close_limit_ns = fifo_settled ? vec_close_ns() : vec_close_late_ns();
+  end
 
   // bitstream source
   longint core_cycle = 0;
@@ -512,6 +542,8 @@ module vqd_tb;
       fab_quiet_cycles++;
       if (fab_quiet_cycles > 8 && $isunknown(bs_tready))
         fail("bs_tready unknown after reset");
+      if (bs_tready === 1'b1 && $realtime - last_assertion > bs_close_ns() + FAB_PERIOD_NS)
+        fifo_settled = 1'b1;
     end
 
     if (taken) begin
@@ -595,6 +627,7 @@ module vqd_tb;
   int sweep_cycle = 0;
   bit vec_stalled = 1'b0;
   bit sink_held = 1'b0;
+  string beat_note = "";
   logic [260:0] stalled_beat;
 
   function automatic void take_beat();
@@ -610,7 +643,7 @@ module vqd_tb;
       fail($sformatf("vec_tdest %b or vec_tlast %b unknown in a beat", vec_tdest, vec_tlast));
     band = vec_tdest;
     if (band_queue[band].size() == 0)
-      fail($sformatf("unexpected beat on band %0d (tlast %b, tdata %h)", band, vec_tlast, vec_tdata));
+      fail($sformatf("unexpected beat on band %0d (tlast %b, tdata %h)%s", band, vec_tlast, vec_tdata, beat_note));
     entry = band_queue[band].pop_front();
     queued_beats--;
     index = entry & INDEX_MASK;
@@ -643,7 +676,7 @@ module vqd_tb;
     // vec_tvalid and the flags low while the core reset is active, and every frame dropped
     if (!rst_core_n) begin
       core_quiet_cycles = 0;
-      if ($realtime - core_reset_start > vec_close_ns()) begin
+      if ($realtime - core_reset_start > vec_close_limit_ns) begin
         if (vec_tvalid !== 1'b0 || err_underrun !== '0 || err_packet !== 1'b0 || err_stream_reset !== 1'b0)
           fail($sformatf("%0.3f ns into a core reset: vec_tvalid %b, err_underrun %h, err_packet %b, err_stream_reset %b",
                          $realtime - core_reset_start, vec_tvalid, err_underrun, err_packet, err_stream_reset));
@@ -659,8 +692,9 @@ module vqd_tb;
     if (core_quiet_cycles > 8 && $isunknown({vec_tvalid, err_underrun, err_packet, err_stream_reset}))
       fail("vec_tvalid or an error flag unknown after reset");
 
-    // a stalled beat holds until taken
-    if (vec_stalled && rst_core_n && core_quiet_cycles > 8) begin
+    // a stalled beat holds until taken, unless a core reset drops it within its latency
+    if (vec_stalled && rst_core_n && core_quiet_cycles > 8 &&
+        $realtime - core_reset_start > vec_close_limit_ns + core_period_ns()) begin
       if (vec_tvalid !== 1'b1)
         fail($sformatf("vec_tvalid dropped before band %0d's beat was taken", stalled_beat[259:256]));
       if ({vec_tdest, vec_tlast, vec_tdata} !== stalled_beat)
@@ -670,7 +704,7 @@ module vqd_tb;
     stalled_beat = {vec_tdest, vec_tlast, vec_tdata};
 
     // outputs are judged once the reset has had its latency to act
-    if (vec_tvalid === 1'b1 && vec_tready && !(rst_core_n !== 1'b1 && $realtime - core_reset_start <= vec_close_ns()))
+    if (vec_tvalid === 1'b1 && vec_tready && !(rst_core_n !== 1'b1 && $realtime - core_reset_start <= vec_close_limit_ns))
       take_beat();
     if (err_stream_reset === 1'b1)
       stream_reset_seen = 1'b1;
@@ -699,6 +733,90 @@ module vqd_tb;
       default: vec_tready <= 1'b1;
     endcase
   end
+
+  // ports around a short rst_core_n pulse, sampled at each clk_core edge
+  realtime core_edge_time;
+  realtime fab_edge_time;
+  bit watching = 1'b0;
+  bit watch_idle;
+  bit watch_stalled;
+  logic [260:0] watch_beat;
+  logic [17:0] watch_start_flags;
+  logic [17:0] watch_flags;
+  logic [17:0] watch_set_flags;
+  bit watch_dropped;
+  bit watch_offered;
+  bit watch_cleared;
+  bit watch_set;
+  bit watch_closed;
+  bit watch_zero;
+  realtime watch_zero_time;
+  realtime watch_closed_time;
+  realtime watch_dropped_time;
+  realtime watch_offered_time;
+  realtime watch_cleared_time;
+  realtime watch_set_time;
+
+  always @(posedge clk_fab)
+    fab_edge_time = $realtime;
+
+  always @(posedge clk_core) begin
+    logic [17:0] flags;
+    logic [260:0] beat;
+    core_edge_time = $realtime;
+    flags = {err_underrun, err_packet, err_stream_reset};
+    beat = {vec_tdest, vec_tlast, vec_tdata};
+    if (watching) begin
+      if (bs_tready !== 1'b1 && !watch_closed) begin
+        watch_closed = 1'b1;
+        watch_closed_time = $realtime;
+      end
+
+      // a beat that waits must stay until taken, unless the whole core resets
+      if (watch_stalled && vec_tvalid !== 1'b1 && !watch_dropped) begin
+        watch_dropped = 1'b1;
+        watch_dropped_time = $realtime;
+      end
+      if (watch_stalled && vec_tvalid === 1'b1 && beat !== watch_beat)
+        fail($sformatf("band %0d's beat changed while stalled, around a short rst_core_n", watch_beat[259:256]));
+      if ((watch_idle || watch_dropped) && vec_tvalid !== 1'b0 && !watch_offered) begin
+        watch_offered = 1'b1;
+        watch_offered_time = $realtime;
+      end
+      watch_stalled = (vec_tvalid === 1'b1) && (vec_tready !== 1'b1);
+      watch_beat = beat;
+
+      // nothing is sent meanwhile, so no flag may rise
+      if ($isunknown(flags))
+        fail($sformatf("error flags unknown around a short rst_core_n: %b", flags));
+      if ((watch_flags & ~flags) != '0 && !watch_cleared) begin
+        watch_cleared = 1'b1;
+        watch_cleared_time = $realtime;
+      end
+      if (flags == '0 && watch_start_flags != '0 && !watch_zero) begin
+        watch_zero = 1'b1;
+        watch_zero_time = $realtime;
+      end
+      if ((flags & ~watch_flags) != '0 && !watch_set) begin
+        watch_set = 1'b1;
+        watch_set_time = $realtime;
+        watch_set_flags = flags & ~watch_flags;
+      end
+      watch_flags = flags;
+    end
+  end
+
+  function automatic string flag_names(logic [17:0] flags);
+    string text;
+    text = "";
+    if (flags[1])
+      text = {text, " err_packet"};
+    if (flags[0])
+      text = {text, " err_stream_reset"};
+    if (flags[17:2] != '0)
+      text = {text, $sformatf(" err_underrun %h", flags[17:2])};
+    return text.substr(1, text.len() - 1);
+  endfunction
 
   task automatic core_cycles(int count);
     repeat (count) @(negedge clk_core);
@@ -1126,6 +1244,278 @@ module vqd_tb;
     finish_stream("end of stream after the reset sweep");
   endtask
 
+  // A rst_core_n below its minimum length may be ignored, act as a fab reset or act as a core reset,
+  // and never resets part of the core. After each pulse, vec_ and the flags keep their state, or
+  // vec_tvalid and every flag fall and nothing is offered or flagged again.
+  task automatic start_watch(bit idle);
+    @(negedge clk_core);
+    watch_idle = idle;
+    watch_stalled = (vec_tvalid === 1'b1) && (vec_tready !== 1'b1);
+    watch_beat = {vec_tdest, vec_tlast, vec_tdata};
+    watch_start_flags = {err_underrun, err_packet, err_stream_reset};
+    watch_flags = watch_start_flags;
+    watch_dropped = 1'b0;
+    watch_offered = 1'b0;
+    watch_cleared = 1'b0;
+    watch_set = 1'b0;
+    watch_closed = 1'b0;
+    watch_zero = 1'b0;
+    watching = 1'b1;
+  endtask
+
+  // waits for a time whose phases after the rising edges of clk_fab and clk_core come closest to
+  // those given, within the next six clk_fab cycles
+  task automatic wait_phases(real fab_phase, real core_phase);
+    realtime base;
+    realtime start;
+    realtime best;
+    real period;
+    real offset;
+    real distance;
+    real best_distance;
+    period = core_period_ns();
+    @(posedge clk_fab);
+    base = $realtime;
+    best = base + FAB_PERIOD_NS + fab_phase;
+    best_distance = period;
+    for (int cycle = 1; cycle <= 6; cycle++) begin
+      start = base + cycle * FAB_PERIOD_NS + fab_phase;
+      offset = start - core_edge_time;
+      offset = offset - period * $floor(offset / period);
+      distance = (offset > core_phase) ? offset - core_phase : core_phase - offset;
+      if (distance > period / 2.0)
+        distance = period - distance;
+      if (distance < best_distance) begin
+        best_distance = distance;
+        best = start;
+      end
+    end
+    #(best - $realtime);
+  endtask
+
+  // Lengths from 2 to 9 ns in equal steps, each at its own phases against both clocks. Both ends
+  // fall on even picoseconds, away from the clk_core edges on odd ones, and off the clk_fab edges.
+  task automatic short_core_pulse(int pulse, int pulses, output string what);
+    real length;
+    real fab_phase;
+    real end_phase;
+    length = SHORT_RESET_MIN_NS + (SHORT_RESET_MAX_NS - SHORT_RESET_MIN_NS) * pulse / (pulses - 1);
+    length = 0.002 * $floor(length * 500.0 + 0.5);
+    fab_phase = FAB_PERIOD_NS * (((5 * pulse) % 8) + 0.5) / 8.0;
+    fab_phase = 0.002 * $floor(fab_phase * 500.0 + 0.5);
+    end_phase = fab_phase + length - FAB_PERIOD_NS * $floor((fab_phase + length) / FAB_PERIOD_NS);
+    if (end_phase < 0.001 || end_phase > FAB_PERIOD_NS - 0.001)
+      length += 0.002;
+    wait_phases(fab_phase, core_period_ns() * (((3 * pulse) % 7) + 0.5) / 7.0);
+    if (!fifo_settled)
+      fail("bench error: a short rst_core_n while the FIFO may still be ending a reset");
+    what = $sformatf("rst_core_n low for %0.3f ns at %0.3f ns (%0.3f ns after clk_core rose, %0.3f ns after clk_fab)",
+                     length, $realtime, $realtime - core_edge_time, $realtime - fab_edge_time);
+    if (trace)
+      $display("%s", what);
+    rst_core_n = 1'b0;
+    #(length);
+    rst_core_n = 1'b1;
+  endtask
+
+  // 1 where the pulse reset the whole core, 0 where vec_ and the flags kept their state
+  function automatic bit judge_short_reset(string what);
+    logic [17:0] flags;
+    realtime latest;
+    string outputs;
+    flags = {err_underrun, err_packet, err_stream_reset};
+    if (!watch_dropped && !watch_cleared) begin
+      if (watch_set)
+        fail($sformatf("%s: %s set at %0.3f ns with nothing sent", what, flag_names(watch_set_flags), watch_set_time));
+      if (watch_offered)
+        fail($sformatf("%s: vec_tvalid rose at %0.3f ns with the decoder idle", what, watch_offered_time));
+      return 1'b0;
+    end
+
+    // the whole core or nothing
+    if (watch_dropped && watch_offered)
+      fail($sformatf("%s: vec_tvalid fell at %0.3f ns with band %0d's beat untaken, and a beat was offered again at %0.3f ns",
+                     what, watch_dropped_time, watch_beat[259:256], watch_offered_time));
+    if (watch_offered)
+      fail($sformatf("%s: vec_tvalid rose at %0.3f ns with the decoder idle", what, watch_offered_time));
+    if (watch_set)
+      fail($sformatf("%s: flags fell from %s at %0.3f ns, and %s rose again at %0.3f ns", what,
+                     flag_names(watch_start_flags), watch_cleared_time, flag_names(watch_set_flags), watch_set_time));
+    if (flags !== '0 && watch_dropped)
+      fail($sformatf("%s: %s still set after vec_tvalid fell", what, flag_names(flags)));
+    if (flags !== '0)
+      fail($sformatf("%s: %s still set after another flag fell", what, flag_names(flags)));
+    if (watch_stalled || vec_tvalid !== 1'b0)
+      fail($sformatf("%s: vec_tvalid %b after the flags fell", what, vec_tvalid));
+
+    // bs_tready closed first, and the outputs low within the latency of an isolated reset, the value
+    // read at an edge being that of the edge before
+    latest = watch_dropped ? watch_dropped_time : 0.0;
+    if (watch_zero && watch_zero_time > latest)
+      latest = watch_zero_time;
+    if (!watch_closed || watch_closed_time >= latest)
+      fail({what, ": the core reset without bs_tready closing first"});
+    outputs = "vec_tvalid and the flags";
+    if (watch_idle)
+      outputs = "the flags";
+    if (latest - core_period_ns() - core_reset_start > vec_close_limit_ns)
+      fail($sformatf("%s: %s low %0.3f ns after rst_core_n fell, later than %0.3f ns", what, outputs,
+                     latest - core_period_ns() - core_reset_start, vec_close_limit_ns));
+    return 1'b1;
+  endfunction
+
+  // The frame goes whole with an illegal one-word packet behind it. Its err_packet shows that the
+  // parser has closed the frame, so that a pulse that acts as a fab reset ends no band.
+  task automatic short_resets_in_frame(int frame);
+    int pulse;
+    int kept;
+    int closed;
+    int resets;
+    string what;
+    kept = 0;
+    closed = 0;
+    resets = 0;
+    for (pulse = 0; pulse < FRAME_PULSES; pulse++) begin
+      source_start((pulse == 0) ? frame_first_word[frame] : frame_config_word[frame], stream_count + 1);
+      while (source_position < frame_config_word[frame] + OPEN_MARGIN_WORDS)
+        @(negedge clk_fab);
+      core_cycles(8);
+      if (err_packet !== 1'b0)
+        fail($sformatf("err_packet %b after the configuration of frame %0d", err_packet, frame));
+      wait_source_done();
+      while (err_packet !== 1'b1)
+        @(negedge clk_core);
+
+      // a beat waits on the port and first vectors in the holding registers
+      sink_held = 1'b1;
+      core_cycles(FILL_CYCLES);
+      if (vec_tvalid !== 1'b1 || queued_beats == 0)
+        fail($sformatf("bench error: no beat of frame %0d waits for the pulse (%0d beats left)", frame, queued_beats));
+
+      start_watch(1'b0);
+      short_core_pulse(pulse, FRAME_PULSES, what);
+      wait_bs_open();
+      core_cycles(WATCH_CYCLES);
+      if (judge_short_reset(what)) begin
+        if (trace)
+          $display("%0.3f ns: the whole core reset", $realtime);
+        resets++;
+        flush_expected();
+        beat_note = {", after ", what, " reset the core"};
+        sink_held = 1'b0;
+        core_cycles(DROPPED_CYCLES);
+        if (watch_offered)
+          fail($sformatf("%s: a beat offered at %0.3f ns after the core reset", what, watch_offered_time));
+        if (watch_set)
+          fail($sformatf("%s: %s set again at %0.3f ns after the core reset", what, flag_names(watch_set_flags),
+                         watch_set_time));
+        beat_note = "";
+        watching = 1'b0;
+      end else begin
+        if (trace)
+          $display("%0.3f ns: the core kept its state, bs_tready closed %b", $realtime, watch_closed);
+        kept++;
+        if (watch_closed)
+          closed++;
+        watching = 1'b0;
+        sink_held = 1'b0;
+        wait_drained();
+        core_cycles(50);
+        check_flags('0, 1'b1, 1'b0, {what, ", at the end of the frame"});
+      end
+    end
+
+    source_start(frame_config_word[frame], stream_count);
+    finish_stream("end of the frame after the short resets");
+    $display("case %s: %0d short rst_core_n pulses on a waiting beat, %0d kept the core's state (%0d of them closed bs_tready), %0d reset the whole core",
+             case_name, FRAME_PULSES, kept, closed, resets);
+  endtask
+
+  // The decoder idle with flags set: those of the case's whole stream where it ends with flags, else
+  // err_stream_reset and the underruns of a frame cut by a fab reset between packets, and err_packet
+  // from an illegal packet after it.
+  task automatic set_idle_flags(bit clean, int frame);
+    int position;
+    if (!clean) begin
+      source_start(0, stream_count);
+      finish_stream("end of stream before the short resets");
+    end else begin
+      position = pick_data_packet(frame);
+      if (position < 0 || cut_state(frame, position, position + 1) != CUT_OPEN)
+        fail($sformatf("frame %0d has no data packet to cut", frame));
+      source_start(frame_first_word[frame], position);
+      wait_source_done();
+      uncheck_frame(frame);
+      pulse_resets(0.0, 0.0, 0.0, fab_reset_min_ns());
+      wait_bs_open();
+      wait_drained();
+      core_cycles(50);
+      if (err_stream_reset !== 1'b1)
+        fail("err_stream_reset not set by a fab reset in an open frame");
+      source_start(stream_count, stream_count + 1);
+      wait_source_done();
+      while (err_packet !== 1'b1)
+        @(negedge clk_core);
+      core_cycles(8);
+    end
+    if (err_packet !== 1'b1)
+      fail("bench error: err_packet clear ahead of the short resets");
+  endtask
+
+  task automatic short_resets_idle(bit clean, int frame);
+    int pulse;
+    int kept;
+    int closed;
+    int resets;
+    string what;
+    kept = 0;
+    closed = 0;
+    resets = 0;
+    set_idle_flags(clean, frame);
+    for (pulse = 0; pulse < IDLE_PULSES; pulse++) begin
+      if ({err_underrun, err_packet, err_stream_reset} === '0)
+        set_idle_flags(clean, frame);
+      if (queued_beats != 0 || vec_tvalid !== 1'b0)
+        fail("bench error: decoder not idle ahead of a short reset");
+      start_watch(1'b1);
+      short_core_pulse(pulse, IDLE_PULSES, what);
+      wait_bs_open();
+      core_cycles(WATCH_CYCLES);
+      if (judge_short_reset(what)) begin
+        resets++;
+        core_cycles(DROPPED_CYCLES);
+        if (watch_set)
+          fail($sformatf("%s: %s set again at %0.3f ns after the core reset", what, flag_names(watch_set_flags),
+                         watch_set_time));
+        if (watch_offered)
+          fail($sformatf("%s: vec_tvalid rose at %0.3f ns with the decoder idle", what, watch_offered_time));
+      end else begin
+        kept++;
+        if (watch_closed)
+          closed++;
+      end
+      watching = 1'b0;
+    end
+    $display("case %s: %0d short rst_core_n pulses with the decoder idle and flags set, %0d kept them (%0d closed bs_tready), %0d cleared them",
+             case_name, IDLE_PULSES, kept, closed, resets);
+  endtask
+
+  // pulses in the frame of a clean case, then with the decoder idle
+  task automatic run_short_reset();
+    int frame;
+    bit clean;
+    frame = check_frame;
+    clean = case_info[3][15:0] == '0 && case_info[4][0] == 1'b0 && case_info[5][0] == 1'b0;
+    power_on_reset();
+    if (clean) begin
+      if (frame_config_word[frame] < 0 || frame_end_word[frame] != stream_count)
+        fail($sformatf("frame %0d of case %s is not a last frame with a configuration", frame, case_name));
+      stream_words[stream_count] = {4'b0001, 4'hf, 60'h0};
+      short_resets_in_frame(frame);
+    end
+    short_resets_idle(clean, frame);
+  endtask
+
   function automatic void split_list(string text, ref string items [$]);
     int start;
     start = 0;
@@ -1141,14 +1531,11 @@ module vqd_tb;
     string ready_name;
     string case_list;
     string gap_list;
+    string tests [$];
     string names [$];
     string gaps [$];
 
     void'($value$plusargs("test=%s", test_name));
-    case_list = test_name;
-    if (test_name == "core_reset" || test_name == "fab_reset" || test_name == "reset_sweep")
-      case_list = "basic";
-    void'($value$plusargs("cases=%s", case_list));
     void'($value$plusargs("seed=%d", seed));
     gap_list = "0";
     void'($value$plusargs("gaps=%s", gap_list));
@@ -1172,32 +1559,46 @@ module vqd_tb;
     source_random = next_random(seed_state ^ 32'h1234567);
     sink_random = next_random(seed_state ^ 32'h7654321);
 
-    // comma-separated case names, and input gaps for each case, the last one for the rest
-    split_list(case_list, names);
+    // comma-separated tests, each on its case names, and input gaps for each case, the last one for the rest
+    split_list(test_name, tests);
     split_list(gap_list, gaps);
+    if (tests.size() == 0)
+      fail({"no test in ", test_name});
     if (gaps.size() == 0)
       fail({"no input gaps in ", gap_list});
     foreach (gaps[index])
       if (gaps[index] != $sformatf("%0d", gaps[index].atoi()) || !(gaps[index].atoi() inside {[0:100]}))
         fail({"input gaps of ", gaps[index], "%"});
 
-    foreach (names[index]) begin
-      case_name = names[index];
-      gap_pct = gaps[(index < gaps.size()) ? index : gaps.size() - 1].atoi();
-      load_case(case_name);
-      if (check_frame < 0 || check_frame >= frame_count)
-        fail($sformatf("frame %0d not in case %s", check_frame, case_name));
-      $display("test %s: case %s, seed %0d, gaps %0d%%, vec_tready %s", test_name, case_name, seed, gap_pct,
-               ready_name);
-      case (test_name)
-        "core_reset": run_core_reset();
-        "fab_reset": run_fab_reset();
-        "reset_sweep": run_reset_sweep();
-        default: run_stream();
+    foreach (tests[test_index]) begin
+      case (tests[test_index])
+        "core_reset", "fab_reset", "reset_sweep": case_list = "basic";
+        "short_reset": case_list = "basic,errors_held";
+        default: case_list = tests[test_index];
       endcase
+      void'($value$plusargs("cases=%s", case_list));
+      names.delete();
+      split_list(case_list, names);
+
+      foreach (names[index]) begin
+        case_name = names[index];
+        gap_pct = gaps[(index < gaps.size()) ? index : gaps.size() - 1].atoi();
+        load_case(case_name);
+        if (check_frame < 0 || check_frame >= frame_count)
+          fail($sformatf("frame %0d not in case %s", check_frame, case_name));
+        $display("test %s: case %s, seed %0d, gaps %0d%%, vec_tready %s", tests[test_index], case_name, seed, gap_pct,
+                 ready_name);
+        case (tests[test_index])
+          "core_reset": run_core_reset();
+          "fab_reset": run_fab_reset();
+          "reset_sweep": run_reset_sweep();
+          "short_reset": run_short_reset();
+          default: run_stream();
+        endcase
+      end
+      if (tests[test_index] == "workload")
+        report_rate();
     end
-    if (test_name == "workload")
-      report_rate();
     $display("BENCH PASS");
     $finish;
   end
