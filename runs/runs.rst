@@ -866,3 +866,30 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - as that run
      - Revision D: clock-gated codebook
+   * - every top, four revisions, both outlines
+     - laid out again from synthesis with the reset change of ``a5f3e75`` (flow, final stage, frozen and compact)
+     - +117.9, +94.0
+     - 0
+     - +2.6, +2.3
+     - 0
+     - 0
+     - as the targets table
+     - Whole-core reset from a short rst_core_n
+   * - ``vqd_top_metal``
+     - ``signoff run --only frozen`` with revision B's routed DEF as its start, tried again on the new tops: error, "frozen.start is the final layout itself" (tool row stands)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Whole-core reset from a short rst_core_n
+   * - all levels, four revisions
+     - ``make signoff`` of ``88c03c1``, ``--record``: 99 of 99 steps, SIGNOFF PASS at all 17, 2 h 40 min, in a clone whose levels were built there at ``284469b`` and ``a5f3e75``
+     - +5.7 (worst, revision D's compact codebook)
+     - 0
+     - +2.1 (revision D's compact top); flat +1.30
+     - 0
+     - 0
+     - as the targets table
+     - Whole-core reset from a short rst_core_n
