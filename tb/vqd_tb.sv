@@ -1364,6 +1364,16 @@ module vqd_tb;
     return 1'b1;
   endfunction
 
+  // after a whole core reset no beat is offered and no flag rises, with nothing sent
+  task automatic expect_quiet(string what);
+    core_cycles(DROPPED_CYCLES);
+    if (watch_offered)
+      fail($sformatf("%s: vec_tvalid rose at %0.3f ns after the core reset", what, watch_offered_time));
+    if (watch_set)
+      fail($sformatf("%s: %s set again at %0.3f ns after the core reset", what, flag_names(watch_set_flags),
+                     watch_set_time));
+  endtask
+
   // The frame goes whole with an illegal one-word packet behind it. Its err_packet shows that the
   // parser has closed the frame, so that a pulse that acts as a fab reset ends no band.
   task automatic short_resets_in_frame(int frame);
@@ -1403,12 +1413,7 @@ module vqd_tb;
         flush_expected();
         beat_note = {", after ", what, " reset the core"};
         sink_held = 1'b0;
-        core_cycles(DROPPED_CYCLES);
-        if (watch_offered)
-          fail($sformatf("%s: a beat offered at %0.3f ns after the core reset", what, watch_offered_time));
-        if (watch_set)
-          fail($sformatf("%s: %s set again at %0.3f ns after the core reset", what, flag_names(watch_set_flags),
-                         watch_set_time));
+        expect_quiet(what);
         beat_note = "";
         watching = 1'b0;
       end else begin
@@ -1483,12 +1488,7 @@ module vqd_tb;
       core_cycles(WATCH_CYCLES);
       if (judge_short_reset(what)) begin
         resets++;
-        core_cycles(DROPPED_CYCLES);
-        if (watch_set)
-          fail($sformatf("%s: %s set again at %0.3f ns after the core reset", what, flag_names(watch_set_flags),
-                         watch_set_time));
-        if (watch_offered)
-          fail($sformatf("%s: vec_tvalid rose at %0.3f ns with the decoder idle", what, watch_offered_time));
+        expect_quiet(what);
       end else begin
         kept++;
         if (watch_closed)
