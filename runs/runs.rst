@@ -866,6 +866,33 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - as that run
      - Revision D: clock-gated codebook
+   * - top, RTL of revisions A to D
+     - bench ``+test=workload +cases=one_bank`` (one frame, every index in bank 0): 900 indices per 1,000 cycles in revision A, 1,000 in B to D
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Rate on one bank
+   * - every top, RTL of revisions A to D
+     - bench ``+test=core_reset,short_reset`` on the top before ``a5f3e75``: BENCH FAIL at the first pulse (``vec_tvalid`` fell untaken, a beat offered again); on the mended top BENCH PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Whole-core reset from a short rst_core_n
+   * - lane, codebook, compact codebook, both tops of revision A
+     - ``make picture`` at the flow's default thread count, which is part of each stage's inputs: their stages rebuilt at eight threads, stopped after 28 min; the ``make signoff`` run rebuilt them at four
+     - not read
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Whole-core reset from a short rst_core_n
    * - every top, four revisions, both outlines
      - laid out again from synthesis with the reset change of ``a5f3e75`` (flow, final stage, frozen and compact)
      - +117.9, +94.0
