@@ -11,7 +11,7 @@ OUTLINE ?= frozen
 CHECKS_OPTIONS = --build $(CHECKS_BUILD) --stage $(CHECKS_STAGE)
 CHECKS_WORK = $(CHECKS_BUILD)/checks$(if $(filter-out frozen,$(OUTLINE)),/$(OUTLINE))$(if $(filter-out a,$(REVISION)),/revision_$(REVISION))
 
-.PHONY: scan-shift reset-x scan-shift-self-test reset-x-self-test layout-checks-self-test checks-self-test checks-netlists
+.PHONY: scan-shift reset-x metal-gaps scan-shift-self-test reset-x-self-test layout-checks-self-test checks-self-test checks-netlists
 
 # shift through every chain of the stitched netlists
 scan-shift:
@@ -20,6 +20,17 @@ scan-shift:
 # control outputs known after a minimum reset from an unknown state
 reset-x:
 	OUTLINE=$(OUTLINE) $(PYTHON) $(CHECKS_ROOT)/scripts/reset_x_check.py $(CHECKS_OPTIONS) --revision $(REVISION) --work $(CHECKS_WORK)/reset_x
+
+# every gap below the smallest spacing on M1 to M3 over the whole routed GDS
+# of one level under the flow's build folder (GAPS_LEVEL=top_compact_eco,
+# say), line ends and via landings included, which sign-off's sampled DRC
+# leaves out
+GAPS_LEVEL ?= top
+gaps_cell = $(if $(filter lane%,$(1)),vqd_lane,$(if $(filter codebook%,$(1)),vqd_codebook,vqd_top))
+metal-gaps:
+	mkdir -p $(CHECKS_BUILD)/checks/metal_gaps
+	$(PYTHON) $(CHECKS_ROOT)/scripts/metal_gaps.py --gds $(CHECKS_BUILD)/flow/$(GAPS_LEVEL)/final.gds \
+	  --top $(call gaps_cell,$(GAPS_LEVEL)) --markers $(CHECKS_BUILD)/checks/metal_gaps/$(GAPS_LEVEL).txt
 
 # each check on bad copies of the netlists, where it must fail
 scan-shift-self-test:

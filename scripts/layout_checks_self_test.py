@@ -1,8 +1,8 @@
 """The two layout comparisons of the ECO revisions, base_masks.py (GDS
-layers below M2) and frozen_layout.py (die, rows, pins, cell places), each
-on a small layout written here and on bad copies of it, where it must fail
-with the line that names the change. A good copy must pass, so that a
-comparison that fails on everything fails this test too.
+layers below M2) and frozen_layout.py (die, rows, pins, cell places), and the
+gap measurement metal_gaps.py, each on a small layout written here and on bad
+copies of it, where it must fail with the line that names the fault. A good
+copy must pass, so that a check that fails on everything fails this test too.
 
     layout_checks_self_test.py --work DIR
 """
@@ -85,6 +85,44 @@ GDS_CASES = {
     "layer_added": ((2, db.Box(0, 0, 100, 100)), r"^FAIL the layer sets differ", False),
 }
 
+# M3 shapes in nm, added to a clean layout of two partitions' copies of one
+# cell (wires at 36 nm pitch) and a top wire 18 nm beside them; name: (boxes,
+# pattern that the run must print, exit status)
+GAP_CASES = {
+    "clean": ((), r"^pass  M3: no gap below 18 nm", 0),
+    "long_edges": (((2000, 0, 2018, 1000), (2035, 0, 2053, 1000)),
+                   r"^FAIL  M3: 1 gaps below 18 nm .* narrowest 17\.0 nm", 1),
+    "line_end": (((3000, 0, 3018, 1000), (2982, 1017, 3000, 1047)),
+                 r"^FAIL  M3: 1 gaps below 18 nm .* narrowest 17\.0 nm", 1),
+    "stub_beside": (((4000, 0, 4018, 1000), (4035, 400, 4053, 430)),
+                    r"^FAIL  M3: 1 gaps below 18 nm .* narrowest 17\.0 nm", 1),
+    "corner": (((5000, 0, 5018, 1000), (5029, 1011, 5047, 2000)),
+               r"^FAIL  M3: \d+ gaps below 18 nm .* narrowest 15\.6 nm", 1),
+    "at_rule": (((6000, 0, 6018, 1000), (6036, 0, 6054, 1000)), r"^pass  M3: no gap below 18 nm", 0),
+    "top_to_partition": (((143, 0, 161, 1700),), r"^FAIL  M3: 2 gaps below 18 nm .* narrowest 17\.0 nm", 1),
+    "no_layer": (None, r"^ERROR .* no shape on M3", 2),
+}
+
+
+def write_gap_gds(path, boxes):
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("small")
+    part = layout.create_cell("part")
+    m3 = layout.layer(30, 0)
+    for layer in (19, 20):
+        top.shapes(layout.layer(layer, 0)).insert(db.Box(0, 0, 1000, 72))
+    if boxes is not None:
+        for column in range(4):
+            part.shapes(m3).insert(db.Box(column * 36, 0, column * 36 + 18, 800))
+        # the top's wire 18 nm west of the partitions' copies
+        top.shapes(m3).insert(db.Box(-36, 0, -18, 1000))
+        for box in boxes:
+            top.shapes(m3).insert(db.Box(*box))
+    top.insert(db.CellInstArray(part.cell_index(), db.Trans(0, 0)))
+    top.insert(db.CellInstArray(part.cell_index(), db.Trans(0, 900)))
+    layout.write(str(path))
+
 
 def run(command):
     result = subprocess.run(command, capture_output=True, text=True)
@@ -144,6 +182,19 @@ def main():
         status, output = run([sys.executable, str(SCRIPTS / "base_masks.py"), "--start", str(start),
                               "--changed", str(changed), "--top", "small", "--kind", "partition"])
         results.append(judge(f"base_masks {name}", status, output, pattern, must_pass))
+
+    for name, (boxes, pattern, status_wanted) in GAP_CASES.items():
+        path = work / f"gaps_{name}.gds"
+        write_gap_gds(path, boxes)
+        status, output = run([sys.executable, str(SCRIPTS / "metal_gaps.py"), "--gds", str(path), "--top", "small",
+                              "--layers", "M3"])
+        seen = re.search(pattern, output, re.M) is not None
+        ok = seen and status == status_wanted
+        print(f"{'pass' if ok else 'FAIL'}  metal_gaps {name}: must exit {status_wanted}, exit {status}, "
+              f"{'printed' if seen else 'did not print'} /{pattern}/")
+        if not ok:
+            print("    " + output.strip().replace("\n", "\n    "))
+        results.append(ok)
 
     failed = results.count(False)
     print(f"{len(results) - failed} of {len(results)} cases as they must be")

@@ -108,6 +108,12 @@ for level in top top_compact; do
   side_step "layout_${level}_lp" make -C flow THREADS="$THREADS" "lp_layout-${level}_lp"
 done
 side_step lp_equivalence make lp-equivalence
+# every gap below the smallest spacing on M1 to M3 over each routed level's
+# whole GDS, which sign-off's sampled DRC leaves out at line ends and vias
+for level in lane lane_eco lane_metal codebook codebook_eco codebook_lp codebook_compact codebook_compact_eco \
+  codebook_compact_lp top top_eco top_metal top_lp top_compact top_compact_eco top_compact_metal top_compact_lp; do
+  side_step "metal_gaps_$level" make metal-gaps GAPS_LEVEL=$level
+done
 settle
 
 # whole sign-off runs. A top's levels check needs its partitions' own runs
