@@ -395,7 +395,7 @@ abstract_stage = $(call rev_stage.$(1),abstract) --inputs $(rev_dir.$(1))/final.
   '&&' $(call rev_abstract_run,$(1),slow) \
   '&&' $(call rev_abstract_run,$(1),fast,LIBS='"$(rev_fast_libs.$(1))"') \
   '&&' $(call rev_abstract_run,$(1),typical,LIBS='"$(rev_typical_libs.$(1))"') \
-  '&&' python3 $(FLOW_DIR)/abstract_lef.py $(rev_dir.$(1))/abstract/$(TOP).lef $(ABSTRACT_OPTIONS)
+  '&&' python3 $(FLOW_DIR)/abstract_lef.py $(rev_dir.$(1))/abstract/$(TOP).lef --gds $(rev_dir.$(1))/final.gds $(ABSTRACT_OPTIONS)
 .PHONY: abstract
 abstract: gds
 	@mkdir -p $(LEVEL_DIR)/abstract

@@ -1,20 +1,37 @@
 import argparse
+import math
 import re
 
 import klayout.db as db
 
 import plan
 
-# The view blocks each routing layer over the whole partition and 23 nm
-# beyond its south edge, pins included, so the top's router met the
-# obstruction below the die and where it entered an M5 pin from the channel.
-# Each layer's obstruction is cut back to the die, and the layers of
-# --open_layers are opened over every pin on them from the pin's inner end out
-# through the edge, with some room at its sides. The M4 pins on the west and
-# east edges are entered along M4 and stay closed, since openings merged along
-# their dense rows drew the router's vias into the partition's edge.
+# The view blocks each routing layer over the whole partition, pins included.
+# The layout tool's obstruction reaches 23 nm beyond the south edge over the
+# whole width, where the top's router could not enter an M5 pin from the
+# channel, so each layer's obstruction is cut back to the die, and the layers
+# of --open_layers are opened over every pin on them from the pin's inner end
+# out through the edge, with some room at its sides. The M4 pins on the west
+# and east edges are entered along M4 and stay closed, since openings merged
+# along their dense rows drew the router's vias into the partition's edge.
+#
+# With --gds, every shape of the level's own layout that reaches beyond the
+# die on a metal or via layer is then blocked as drawn: the rails on the
+# north and south edges stand half a rail outside, and the grid's via stacks
+# on them up to 23 nm (M5), so the top's router keeps its spacing to them.
+# A gap of up to 36 nm between such shapes is blocked with them. The
+# openings over pins don't reach these shapes.
 
 UNITS = 1000
+
+# gaps up to this wide, in nm, between shapes beyond the die are blocked too
+CLOSE_GAP = 36
+
+# GDS layer of each metal and via layer (the platform's layer map)
+GDS_LAYERS = {
+    "M1": 19, "V1": 21, "M2": 20, "V2": 25, "M3": 30, "V3": 35, "M4": 40, "V4": 45,
+    "M5": 50, "V5": 55, "M6": 60, "V6": 65, "M7": 70, "V7": 75, "M8": 80, "V8": 85, "M9": 90,
+}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("lef")
@@ -22,6 +39,8 @@ parser.add_argument("--side_room", type=float, default=0.1)
 parser.add_argument("--open_layers", nargs="*", default=["M5"])
 parser.add_argument("--free_bands", metavar="LAYER",
                     help="open the bands of this layer that the chip keeps for its NoC")
+parser.add_argument("--gds", help="the level's GDS, whose shapes beyond the die the view blocks")
+parser.add_argument("--cell", help="the level's cell in --gds (default: the view's macro)")
 options = parser.parse_args()
 
 with open(options.lef) as handle:
@@ -63,9 +82,42 @@ if options.free_bands:
     for left in range(0, die.right, period):
         noc_bands.insert(db.Box(left, die.bottom, min(left + band, die.right), die.top))
 
+# shapes of the layout beyond the die, in the view's units, rounded outward
+beyond = {}
+if options.gds:
+    macro = options.cell or re.search(r"\n\s*MACRO\s+(\S+)", text).group(1)
+    layout = db.Layout()
+    layout.read(options.gds)
+    cell = layout.cell(macro)
+    if cell is None:
+        raise SystemExit(f"abstract: {options.gds} has no cell {macro}")
+    scale = layout.dbu * UNITS
+    die_gds = db.Region(db.Box(round(die.left / scale), round(die.bottom / scale),
+                               round(die.right / scale), round(die.top / scale)))
+    for layer, number in GDS_LAYERS.items():
+        index = layout.find_layer(number, 0)
+        if index is None:
+            continue
+        outside = (db.Region(cell.begin_shapes_rec(index)) - die_gds).merged()
+        # gaps narrower than two spacings, such as those between the cuts of
+        # a via row, hold no wire of the top: each run is blocked as one
+        close = round(CLOSE_GAP / 2 / scale)
+        outside = outside.sized(close).sized(-close)
+        if outside.is_empty():
+            continue
+        region = db.Region()
+        for polygon in outside.decompose_trapezoids_to_region(1).each():
+            box = polygon.bbox()
+            region.insert(db.Box(math.floor(box.left * scale + 1e-6), math.floor(box.bottom * scale + 1e-6),
+                                 math.ceil(box.right * scale - 1e-6), math.ceil(box.top * scale - 1e-6)))
+        beyond[layer] = region.merged()
+
 obstruction = re.search(r"\n(\s*)OBS\s*\n(.*?)\n\s*END\s*\n", text, re.S)
 lines = []
-for layer, rects in re.findall(r"LAYER\s+(\S+)\s*;((?:\s*RECT[^;]*;)+)", obstruction.group(2)):
+layers = re.findall(r"LAYER\s+(\S+)\s*;((?:\s*RECT[^;]*;)+)", obstruction.group(2))
+named = {layer for layer, _ in layers}
+layers += [(layer, "") for layer in GDS_LAYERS if layer in beyond and layer not in named]
+for layer, rects in layers:
     region = db.Region()
     for rect in re.finditer(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", rects):
         left, bottom, right, top = (round(float(value) * UNITS) for value in rect.groups())
@@ -74,6 +126,7 @@ for layer, rects in re.findall(r"LAYER\s+(\S+)\s*;((?:\s*RECT[^;]*;)+)", obstruc
     region -= openings.get(layer, db.Region())
     if layer == options.free_bands:
         region -= noc_bands
+    region += beyond.get(layer, db.Region())
     lines.append(f"    LAYER {layer} ;")
     for polygon in region.merged().decompose_trapezoids_to_region(1).each():
         box = polygon.bbox()
@@ -83,4 +136,6 @@ start, end = obstruction.span(2)
 with open(options.lef, "w") as handle:
     handle.write(text[:start] + "\n".join(lines) + text[end:])
 print(f"abstract: {options.lef}, pins opened on {', '.join(sorted(openings)) or 'no layer'}"
-      + (f", {options.free_bands} bands open for the NoC" if options.free_bands else ""))
+      + (f", {options.free_bands} bands open for the NoC" if options.free_bands else "")
+      + (", shapes beyond the die blocked: " + (", ".join(f"{layer} {region.count()}" for layer, region in beyond.items())
+                                                 or "none") if options.gds else ""))
