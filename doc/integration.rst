@@ -28,7 +28,11 @@ views. Each revision's folders hold:
      - the level's layout, standard cells and partitions merged in. The
        SRAMs are the kit's abstract macros and have no layout of their own.
    * - ``NAME.lef``
-     - the level's abstract: pins, supply pins and routing obstructions
+     - the level's abstract: pins, supply pins and routing obstructions.
+       The obstructions cover the die and every metal and via shape of the
+       layout beyond it: the rails on the north and south edges stand 9 nm
+       outside the outline, and the grid's via stacks on them up to 23 nm
+       (M5), and the view gives them as drawn.
    * - ``NAME.v``
      - the routed netlist, without taps, fillers and decaps; spare cells
        are in it, tied

@@ -1799,7 +1799,12 @@ with margins before timing. From global routing until the nets are routed an
 M5 blockage lies over each SRAM pin column, because vias from M5 onto the
 narrow M4 pins broke the end-of-line rule against the macros' M4 obstruction. Each partition's LEF
 view is cut to the die and opened over its south M5 pins, so that the top's
-wires reach them. Timing views are written one corner to a session from the
+wires reach them. Every metal and via shape of the partition's layout that
+reaches beyond the die is blocked in the view as drawn: the M1 and M2 rails
+on the north and south edges stand 9 nm outside, and the grid's via stacks
+on them reach 17 nm on M3 and 23 nm on M5, so the top's wires keep their
+spacing to them. The top's own view blocks its shapes beyond its die in the
+same way. Timing views are written one corner to a session from the
 constraints without ``set_driving_cell``.
 
 Model checking
