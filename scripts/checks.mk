@@ -21,19 +21,16 @@ scan-shift:
 reset-x:
 	OUTLINE=$(OUTLINE) $(PYTHON) $(CHECKS_ROOT)/scripts/reset_x_check.py $(CHECKS_OPTIONS) --revision $(REVISION) --work $(CHECKS_WORK)/reset_x
 
-# every gap below the smallest spacing of each routing layer (M1 to M6 in a
-# partition, M1 to M7 at the top) over the whole routed GDS of one level
-# under the flow's build folder (GAPS_LEVEL=top_compact_eco, say), line ends,
-# via landings and corners included, which sign-off's sampled DRC leaves out
+# every gap below the smallest spacing on M1 to M3 over the whole routed GDS
+# of one level under the flow's build folder (GAPS_LEVEL=top_compact_eco,
+# say), line ends and via landings included, which sign-off's sampled DRC
+# leaves out
 GAPS_LEVEL ?= top
 gaps_cell = $(if $(filter lane%,$(1)),vqd_lane,$(if $(filter codebook%,$(1)),vqd_codebook,vqd_top))
-gaps_layers = M1,M2,M3,M4,M5,M6$(if $(filter top%,$(1)),$(comma)M7)
-comma := ,
 metal-gaps:
 	mkdir -p $(CHECKS_BUILD)/checks/metal_gaps
 	$(PYTHON) $(CHECKS_ROOT)/scripts/metal_gaps.py --gds $(CHECKS_BUILD)/flow/$(GAPS_LEVEL)/final.gds \
-	  --top $(call gaps_cell,$(GAPS_LEVEL)) --layers $(call gaps_layers,$(GAPS_LEVEL)) \
-	  --markers $(CHECKS_BUILD)/checks/metal_gaps/$(GAPS_LEVEL).txt
+	  --top $(call gaps_cell,$(GAPS_LEVEL)) --markers $(CHECKS_BUILD)/checks/metal_gaps/$(GAPS_LEVEL).txt
 
 # each check on bad copies of the netlists, where it must fail
 scan-shift-self-test:

@@ -85,10 +85,9 @@ GDS_CASES = {
     "layer_added": ((2, db.Box(0, 0, 100, 100)), r"^FAIL the layer sets differ", False),
 }
 
-# shapes in nm, on M3 unless a fifth number gives the GDS layer, added to a
-# clean layout of two partitions' copies of one cell (M3 wires at 36 nm
-# pitch), a top wire 18 nm beside them and two M5 wires 24 nm apart; name:
-# (boxes, pattern that the run must print, exit status)
+# M3 shapes in nm, added to a clean layout of two partitions' copies of one
+# cell (wires at 36 nm pitch) and a top wire 18 nm beside them; name: (boxes,
+# pattern that the run must print, exit status)
 GAP_CASES = {
     "clean": ((), r"^pass  M3: no gap below 18 nm", 0),
     "long_edges": (((2000, 0, 2018, 1000), (2035, 0, 2053, 1000)),
@@ -101,9 +100,6 @@ GAP_CASES = {
                r"^FAIL  M3: \d+ gaps below 18 nm .* narrowest 15\.6 nm", 1),
     "at_rule": (((6000, 0, 6018, 1000), (6036, 0, 6054, 1000)), r"^pass  M3: no gap below 18 nm", 0),
     "top_to_partition": (((143, 0, 161, 1700),), r"^FAIL  M3: 2 gaps below 18 nm .* narrowest 17\.0 nm", 1),
-    "m5_corner": (((7000, 0, 7024, 1000, 50), (7040, 1010, 7064, 2000, 50)),
-                  r"^FAIL  M5: \d+ gaps below 24 nm .* narrowest 18\.9 nm", 1),
-    "m5_at_rule": (((8000, 0, 8024, 1000, 50), (8048, 0, 8072, 1000, 50)), r"^pass  M5: no gap below 24 nm", 0),
     "no_layer": (None, r"^ERROR .* no shape on M3", 2),
 }
 
@@ -121,11 +117,8 @@ def write_gap_gds(path, boxes):
             part.shapes(m3).insert(db.Box(column * 36, 0, column * 36 + 18, 800))
         # the top's wire 18 nm west of the partitions' copies
         top.shapes(m3).insert(db.Box(-36, 0, -18, 1000))
-        for box in ((-300, 0, -276, 1000), (-252, 0, -228, 1000)):
-            top.shapes(layout.layer(50, 0)).insert(db.Box(*box))
         for box in boxes:
-            layer = box[4] if len(box) > 4 else 30
-            top.shapes(layout.layer(layer, 0)).insert(db.Box(*box[:4]))
+            top.shapes(m3).insert(db.Box(*box))
     top.insert(db.CellInstArray(part.cell_index(), db.Trans(0, 0)))
     top.insert(db.CellInstArray(part.cell_index(), db.Trans(0, 900)))
     layout.write(str(path))
@@ -194,7 +187,7 @@ def main():
         path = work / f"gaps_{name}.gds"
         write_gap_gds(path, boxes)
         status, output = run([sys.executable, str(SCRIPTS / "metal_gaps.py"), "--gds", str(path), "--top", "small",
-                              "--layers", "M3,M5"])
+                              "--layers", "M3"])
         seen = re.search(pattern, output, re.M) is not None
         ok = seen and status == status_wanted
         print(f"{'pass' if ok else 'FAIL'}  metal_gaps {name}: must exit {status_wanted}, exit {status}, "

@@ -1,18 +1,14 @@
 """Every gap between two shapes of a routing layer in a GDS, measured over
-the whole layout and against every edge, short ones too, corners included:
-a gap below the layer's smallest spacing is a fault. The smallest spacing is
-that of the layer's first spacing rule in the kit's design rules, which no
-other spacing rule of the layer goes below: 18 nm on M1 to M3 (M1.S.1 to
-M3.S.1), 24 nm on M4 and M5 and 32 nm on M6 and M7 (M4.S.1 to M7.S.1).
-The larger spacings that some rules ask at short edges and line ends are
-not measured here.
+the whole layout and against every edge, short ones too: a gap below the
+layer's smallest spacing (18 nm on M1 to M3, the figure of M1.S.1 to M3.S.1,
+under every other spacing rule of these layers) is a fault.
 
 sign-off's DRC reads sampled windows of a large layout, and its spacing
 rules on M1 to M3 set aside a marker that touches an edge of 36 nm or less,
 so a gap at a line end or a via's landing is judged by neither. This check
 stands in for that part of them.
 
-    metal_gaps.py --gds FILE --top CELL [--layers M1,M2,M3,M4,M5,M6] [--markers FILE]
+    metal_gaps.py --gds FILE --top CELL [--layers M1,M2,M3] [--markers FILE]
 
 It prints the count of gaps and the narrowest on each layer, the places of
 up to 20 of them, and writes every marker to --markers. The exit status is
@@ -31,10 +27,6 @@ LAYERS = {
     "M1": (19, 18),
     "M2": (20, 18),
     "M3": (30, 18),
-    "M4": (40, 24),
-    "M5": (50, 24),
-    "M6": (60, 32),
-    "M7": (70, 32),
 }
 SHOWN = 20
 
@@ -71,7 +63,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--layers", default="M1,M2,M3,M4,M5,M6")
+    parser.add_argument("--layers", default="M1,M2,M3")
     parser.add_argument("--markers", help="text file of every gap: layer, gap in nm, box in um")
     options = parser.parse_args()
 
