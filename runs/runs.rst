@@ -920,3 +920,57 @@ only indicative. Area is the standard-cell area in um2.
      - 0
      - as the targets table
      - Whole-core reset from a short rst_core_n
+   * - every routed level, four revisions, both outlines, of ``1517abe``
+     - built again in a clean clone on an empty build folder; the own gap check on M1 to M3 over each whole GDS
+     - 
+     - 
+     - 
+     - 
+     - one M3 gap of 14.0 nm in each compact top, at (9.879, 144.744) um; none at the other 13 levels
+     - 
+     - Gaps at the partitions' edges
+   * - ``vqd_top_compact_eco`` of ``1517abe``
+     - ``signoff run --only drc --seed 1``: SIGNOFF FAIL, 156 of 780 windows
+     - 
+     - 
+     - 
+     - 
+     - ``rule/M4.S.2`` 26 markers, all in the compact codebook's column at x = 210.9 um; no M3 marker
+     - 
+     - Gaps at the partitions' edges
+   * - ``vqd_codebook_compact`` of ``1517abe``
+     - ``signoff run --only drc --seed 1``: passed, 69 of 342 windows
+     - 
+     - 
+     - 
+     - 
+     - 0 in its windows; 66 M4 spaces below 40 nm across the track over the whole layout (own measurement), as in the other compact codebooks
+     - 
+     - Gaps at the partitions' edges
+   * - compact top, revision A
+     - laid out again from synthesis on views that block the partitions' shapes beyond their dies
+     - not read
+     - 
+     - 
+     - 0
+     - 0 router markers; no gap below 18 nm on M1 to M3
+     - 
+     - Gaps at the partitions' edges
+   * - all levels, four revisions
+     - ``make signoff`` of ``8b82e42``, ``--record``: 116 of 116 steps, SIGNOFF PASS at all 17, 2 h 42 min, in a clean clone of ``fc74167`` on an empty build folder
+     - +5.7 (worst, revision D's compact codebook); tops +117.4, +51.7
+     - 0
+     - +1.9 (frozen top); flat +1.95
+     - 0
+     - 0 in the default windows; no gap below 18 nm on M1 to M3 at any level
+     - as the targets table
+     - Gaps at the partitions' edges
+   * - ``vqd_top_compact_eco`` of ``8b82e42``
+     - ``signoff run --only drc --seed 1``: SIGNOFF FAIL, 156 of 780 windows
+     - 
+     - 
+     - 
+     - 
+     - ``rule/M4.S.2`` 34 markers, all in the compact codebook's column; no M3 marker
+     - 
+     - Gaps at the partitions' edges

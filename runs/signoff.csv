@@ -152,82 +152,82 @@ vqd_top,core_area_um2,87571
 vqd_top,die_area_um2,87797.3
 vqd_top,excepted_endpoints,430
 vqd_top,exceptions,12
-vqd_top,hold_slack_ns,0.002634
+vqd_top,hold_slack_ns,0.001947
 vqd_top,max_delays_ns,1
 vqd_top,period_ns,1.0416
 vqd_top,power_mw,303.027
-vqd_top,setup_slack_ns,0.117941
+vqd_top,setup_slack_ns,0.117399
 vqd_top,synth_cells,9154
 vqd_top,timed_endpoints,19698
-vqd_top,wire_length_um,196064
+vqd_top,wire_length_um,196030
 vqd_top_compact,bench_cycles,16373
 vqd_top_compact,bench_indices_per_kcycle,1333
 vqd_top_compact,bench_steady_end_ns,16266
 vqd_top_compact,bench_steady_start_ns,10871
-vqd_top_compact,cell_area_um2,2638.75
+vqd_top_compact,cell_area_um2,2608.99
 vqd_top_compact,core_area_um2,75372.8
 vqd_top_compact,die_area_um2,75582.7
 vqd_top_compact,excepted_endpoints,430
 vqd_top_compact,exceptions,12
-vqd_top_compact,hold_slack_ns,0.00227
+vqd_top_compact,hold_slack_ns,0.002876
 vqd_top_compact,max_delays_ns,1
 vqd_top_compact,period_ns,1.0416
-vqd_top_compact,power_mw,303.873
-vqd_top_compact,setup_slack_ns,0.094017
+vqd_top_compact,power_mw,303.776
+vqd_top_compact,setup_slack_ns,0.051715
 vqd_top_compact,synth_cells,9100
 vqd_top_compact,timed_endpoints,19698
-vqd_top_compact,wire_length_um,195239
+vqd_top_compact,wire_length_um,195266
 vqd_top_compact_eco,bench_cycles,16373
 vqd_top_compact_eco,bench_indices_per_kcycle,1333
 vqd_top_compact_eco,bench_steady_end_ns,16266
 vqd_top_compact_eco,bench_steady_start_ns,10871
-vqd_top_compact_eco,cell_area_um2,2638.75
+vqd_top_compact_eco,cell_area_um2,2608.99
 vqd_top_compact_eco,core_area_um2,75372.8
 vqd_top_compact_eco,die_area_um2,75582.7
 vqd_top_compact_eco,excepted_endpoints,430
 vqd_top_compact_eco,exceptions,12
-vqd_top_compact_eco,hold_slack_ns,0.00227
+vqd_top_compact_eco,hold_slack_ns,0.002876
 vqd_top_compact_eco,max_delays_ns,1
 vqd_top_compact_eco,period_ns,1.0416
-vqd_top_compact_eco,power_mw,304.466
-vqd_top_compact_eco,setup_slack_ns,0.094017
+vqd_top_compact_eco,power_mw,304.369
+vqd_top_compact_eco,setup_slack_ns,0.051715
 vqd_top_compact_eco,synth_cells,9100
 vqd_top_compact_eco,timed_endpoints,19682
-vqd_top_compact_eco,wire_length_um,195239
+vqd_top_compact_eco,wire_length_um,195266
 vqd_top_compact_lp,bench_cycles,16373
 vqd_top_compact_lp,bench_indices_per_kcycle,1333
 vqd_top_compact_lp,bench_steady_end_ns,16266
 vqd_top_compact_lp,bench_steady_start_ns,10871
-vqd_top_compact_lp,cell_area_um2,2643.69
+vqd_top_compact_lp,cell_area_um2,2615.68
 vqd_top_compact_lp,core_area_um2,75372.8
 vqd_top_compact_lp,die_area_um2,75582.7
 vqd_top_compact_lp,excepted_endpoints,430
 vqd_top_compact_lp,exceptions,12
-vqd_top_compact_lp,hold_slack_ns,0.002056
+vqd_top_compact_lp,hold_slack_ns,0.002876
 vqd_top_compact_lp,max_delays_ns,1
 vqd_top_compact_lp,period_ns,1.0416
-vqd_top_compact_lp,power_mw,260.993
-vqd_top_compact_lp,setup_slack_ns,0.094028
+vqd_top_compact_lp,power_mw,260.904
+vqd_top_compact_lp,setup_slack_ns,0.051715
 vqd_top_compact_lp,synth_cells,9100
 vqd_top_compact_lp,timed_endpoints,19682
-vqd_top_compact_lp,wire_length_um,195248
+vqd_top_compact_lp,wire_length_um,195265
 vqd_top_compact_metal,bench_cycles,16373
 vqd_top_compact_metal,bench_indices_per_kcycle,1333
 vqd_top_compact_metal,bench_steady_end_ns,16266
 vqd_top_compact_metal,bench_steady_start_ns,10871
-vqd_top_compact_metal,cell_area_um2,2638.75
+vqd_top_compact_metal,cell_area_um2,2608.99
 vqd_top_compact_metal,core_area_um2,75372.8
 vqd_top_compact_metal,die_area_um2,75582.7
 vqd_top_compact_metal,excepted_endpoints,430
 vqd_top_compact_metal,exceptions,12
-vqd_top_compact_metal,hold_slack_ns,0.00227
+vqd_top_compact_metal,hold_slack_ns,0.002876
 vqd_top_compact_metal,max_delays_ns,1
 vqd_top_compact_metal,period_ns,1.0416
-vqd_top_compact_metal,power_mw,304.625
-vqd_top_compact_metal,setup_slack_ns,0.094017
+vqd_top_compact_metal,power_mw,304.528
+vqd_top_compact_metal,setup_slack_ns,0.051715
 vqd_top_compact_metal,synth_cells,9100
 vqd_top_compact_metal,timed_endpoints,19682
-vqd_top_compact_metal,wire_length_um,195239
+vqd_top_compact_metal,wire_length_um,195266
 vqd_top_eco,bench_cycles,16373
 vqd_top_eco,bench_indices_per_kcycle,1333
 vqd_top_eco,bench_steady_end_ns,16266
@@ -237,14 +237,14 @@ vqd_top_eco,core_area_um2,87571
 vqd_top_eco,die_area_um2,87797.3
 vqd_top_eco,excepted_endpoints,430
 vqd_top_eco,exceptions,12
-vqd_top_eco,hold_slack_ns,0.002634
+vqd_top_eco,hold_slack_ns,0.001947
 vqd_top_eco,max_delays_ns,1
 vqd_top_eco,period_ns,1.0416
-vqd_top_eco,power_mw,303.587
-vqd_top_eco,setup_slack_ns,0.117941
+vqd_top_eco,power_mw,303.588
+vqd_top_eco,setup_slack_ns,0.117399
 vqd_top_eco,synth_cells,9154
 vqd_top_eco,timed_endpoints,19682
-vqd_top_eco,wire_length_um,196064
+vqd_top_eco,wire_length_um,196030
 vqd_top_lp,bench_cycles,16373
 vqd_top_lp,bench_indices_per_kcycle,1333
 vqd_top_lp,bench_steady_end_ns,16266
@@ -254,14 +254,14 @@ vqd_top_lp,core_area_um2,87571
 vqd_top_lp,die_area_um2,87797.3
 vqd_top_lp,excepted_endpoints,430
 vqd_top_lp,exceptions,12
-vqd_top_lp,hold_slack_ns,0.002634
+vqd_top_lp,hold_slack_ns,0.001947
 vqd_top_lp,max_delays_ns,1
 vqd_top_lp,period_ns,1.0416
-vqd_top_lp,power_mw,260.058
-vqd_top_lp,setup_slack_ns,0.117941
+vqd_top_lp,power_mw,260.059
+vqd_top_lp,setup_slack_ns,0.117399
 vqd_top_lp,synth_cells,9154
 vqd_top_lp,timed_endpoints,19682
-vqd_top_lp,wire_length_um,196064
+vqd_top_lp,wire_length_um,196030
 vqd_top_metal,bench_cycles,16373
 vqd_top_metal,bench_indices_per_kcycle,1333
 vqd_top_metal,bench_steady_end_ns,16266
@@ -271,11 +271,11 @@ vqd_top_metal,core_area_um2,87571
 vqd_top_metal,die_area_um2,87797.3
 vqd_top_metal,excepted_endpoints,430
 vqd_top_metal,exceptions,12
-vqd_top_metal,hold_slack_ns,0.002634
+vqd_top_metal,hold_slack_ns,0.001947
 vqd_top_metal,max_delays_ns,1
 vqd_top_metal,period_ns,1.0416
 vqd_top_metal,power_mw,303.745
-vqd_top_metal,setup_slack_ns,0.117941
+vqd_top_metal,setup_slack_ns,0.117399
 vqd_top_metal,synth_cells,9154
 vqd_top_metal,timed_endpoints,19682
-vqd_top_metal,wire_length_um,196064
+vqd_top_metal,wire_length_um,196030
