@@ -98,9 +98,9 @@ What changes are the timing and power views. The codebook is synthesized and
 laid out again, so its GDS, netlist, timing models and parasitics are new,
 and its clock tree is deeper behind its gates (291 to 309 ps at SS against
 217 to 234 ps), which its timing models carry into the top. The frozen top
-is revision C's layout as it stands. The compact top adds 64 cells, 63 of
+is revision C's layout as it stands. The compact top adds 81 cells, 80 of
 them hold buffers on paths into the codebook's pins, which the deeper tree
-needed, and moves 2. ``make handoff`` writes revision D's views into
+needed, and resizes one. ``make handoff`` writes revision D's views into
 ``build/handoff/revision_d/LEVEL/`` for ``codebook``, ``codebook_compact``,
 ``top`` and ``top_compact``; a chip of revision D takes revision C's lane
 files.

@@ -1031,10 +1031,10 @@ B's, so no pin or wire of the top has to move, and the tops are not laid out
 again. They are timed on revision D's codebook views and revision C's lane
 views, and the flow's fix stage mends what misses. The frozen top reads no
 miss and stays revision C's to the byte. The compact top reads hold misses
-of up to 41.0 ps at FF into the codebook's pins (the worst at
+of up to 43.2 ps at FF into the codebook's pins (the worst at
 ``scan_in[4]``), whose hold needs rose with the codebook's deeper tree, and
-the fix stage adds 64 cells (63 of them hold buffers), resizes 6 and moves
-2. Its die, rows, pins
+the fix stage adds 81 cells (80 of them hold buffers), resizes one and moves
+none. Its die, rows, pins
 and every other cell stay revision C's, which the own DEF comparison holds
 to an ECO's bounds (at most 150 added and 400 moved).
 
