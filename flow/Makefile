@@ -388,14 +388,15 @@ gds: final
 rev_abstract_run = $(rev_views.$(1)) VIEW_CORNER=$(2) $(3) SDC=$(rev_dir.$(1))/abstract/views.sdc SPEF=$(rev_spef.$(1)) \
   INPUT_DB=$(rev_dir.$(1))/final.odb STAGE_DIR=$(rev_dir.$(1))/abstract $(LAYOUT) $(FLOW_DIR)/abstract.tcl
 abstract_stage = $(call rev_stage.$(1),abstract) --inputs $(rev_dir.$(1))/final.odb $(rev_dir.$(1))/final.gds $(rev_spef.$(1)) \
-  $(SHARED) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/abstract_lef.py $(rev_abstract_inputs.$(1)) \
+  $(SHARED) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/abstract_lef.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(rev_abstract_inputs.$(1)) \
   --variables $(rev_abstract_variables.$(1)) ABSTRACT_OPTIONS \
   --outputs $(rev_dir.$(1))/abstract/$(TOP).lef $(foreach corner,slow fast typical,$(rev_dir.$(1))/abstract/$(TOP)_$(corner).lib) \
   -- grep -v set_driving_cell $(SDC) '>' $(rev_dir.$(1))/abstract/views.sdc \
   '&&' $(call rev_abstract_run,$(1),slow) \
   '&&' $(call rev_abstract_run,$(1),fast,LIBS='"$(rev_fast_libs.$(1))"') \
   '&&' $(call rev_abstract_run,$(1),typical,LIBS='"$(rev_typical_libs.$(1))"') \
-  '&&' python3 $(FLOW_DIR)/abstract_lef.py $(rev_dir.$(1))/abstract/$(TOP).lef --gds $(rev_dir.$(1))/final.gds $(ABSTRACT_OPTIONS)
+  '&&' python3 $(FLOW_DIR)/abstract_lef.py $(rev_dir.$(1))/abstract/$(TOP).lef --gds $(rev_dir.$(1))/final.gds \
+     --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(ABSTRACT_OPTIONS)
 .PHONY: abstract
 abstract: gds
 	@mkdir -p $(LEVEL_DIR)/abstract

@@ -27,11 +27,20 @@ UNITS = 1000
 # gaps up to this wide, in nm, between shapes beyond the die are blocked too
 CLOSE_GAP = 36
 
-# GDS layer of each metal and via layer (the platform's layer map)
-GDS_LAYERS = {
-    "M1": 19, "V1": 21, "M2": 20, "V2": 25, "M3": 30, "V3": 35, "M4": 40, "V4": 45,
-    "M5": 50, "V5": 55, "M6": 60, "V6": 65, "M7": 70, "V7": 75, "M8": 80, "V8": 85, "M9": 90,
-}
+# metal and via layers whose shapes beyond the die the view blocks; their
+# GDS layers come from the layer map of the platform's KLayout technology
+BLOCKED_LAYERS = ("M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9")
+
+
+def gds_layers(tech):
+    """Layer name to GDS layer and datatype, from the layer map in a .lyt."""
+    with open(tech) as handle:
+        entries = re.findall(r"'(\S+)\s*:\s*(\d+)/(\d+)'", handle.read())
+    mapping = {name: (int(layer), int(datatype)) for name, layer, datatype in entries}
+    missing = [name for name in BLOCKED_LAYERS if name not in mapping]
+    if missing:
+        raise SystemExit(f"abstract: {tech} maps no GDS layer for {', '.join(missing)}")
+    return mapping
 
 parser = argparse.ArgumentParser()
 parser.add_argument("lef")
@@ -41,6 +50,7 @@ parser.add_argument("--free_bands", metavar="LAYER",
                     help="open the bands of this layer that the chip keeps for its NoC")
 parser.add_argument("--gds", help="the level's GDS, whose shapes beyond the die the view blocks")
 parser.add_argument("--cell", help="the level's cell in --gds (default: the view's macro)")
+parser.add_argument("--tech", help="the platform's KLayout technology (.lyt), whose layer map names --gds's layers")
 options = parser.parse_args()
 
 with open(options.lef) as handle:
@@ -85,6 +95,9 @@ if options.free_bands:
 # shapes of the layout beyond the die, in the view's units, rounded outward
 beyond = {}
 if options.gds:
+    if not options.tech:
+        raise SystemExit("abstract: --gds needs --tech for its layer map")
+    layer_map = gds_layers(options.tech)
     macro = options.cell or re.search(r"\n\s*MACRO\s+(\S+)", text).group(1)
     layout = db.Layout()
     layout.read(options.gds)
@@ -94,8 +107,8 @@ if options.gds:
     scale = layout.dbu * UNITS
     die_gds = db.Region(db.Box(round(die.left / scale), round(die.bottom / scale),
                                round(die.right / scale), round(die.top / scale)))
-    for layer, number in GDS_LAYERS.items():
-        index = layout.find_layer(number, 0)
+    for layer in BLOCKED_LAYERS:
+        index = layout.find_layer(*layer_map[layer])
         if index is None:
             continue
         outside = (db.Region(cell.begin_shapes_rec(index)) - die_gds).merged()
@@ -116,7 +129,7 @@ obstruction = re.search(r"\n(\s*)OBS\s*\n(.*?)\n\s*END\s*\n", text, re.S)
 lines = []
 layers = re.findall(r"LAYER\s+(\S+)\s*;((?:\s*RECT[^;]*;)+)", obstruction.group(2))
 named = {layer for layer, _ in layers}
-layers += [(layer, "") for layer in GDS_LAYERS if layer in beyond and layer not in named]
+layers += [(layer, "") for layer in BLOCKED_LAYERS if layer in beyond and layer not in named]
 for layer, rects in layers:
     region = db.Region()
     for rect in re.finditer(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", rects):

@@ -24,13 +24,12 @@ reset-x:
 # every gap below the smallest spacing on M1 to M3 over the whole routed GDS
 # of one level under the flow's build folder (GAPS_LEVEL=top_compact_eco,
 # say), line ends and via landings included, which sign-off's sampled DRC
-# leaves out
+# leaves out; the check measures the GDS's one top cell
 GAPS_LEVEL ?= top
-gaps_cell = $(if $(filter lane%,$(1)),vqd_lane,$(if $(filter codebook%,$(1)),vqd_codebook,vqd_top))
 metal-gaps:
 	mkdir -p $(CHECKS_BUILD)/checks/metal_gaps
 	$(PYTHON) $(CHECKS_ROOT)/scripts/metal_gaps.py --gds $(CHECKS_BUILD)/flow/$(GAPS_LEVEL)/final.gds \
-	  --top $(call gaps_cell,$(GAPS_LEVEL)) --markers $(CHECKS_BUILD)/checks/metal_gaps/$(GAPS_LEVEL).txt
+	  --markers $(CHECKS_BUILD)/checks/metal_gaps/$(GAPS_LEVEL).txt
 
 # each check on bad copies of the netlists, where it must fail
 scan-shift-self-test:

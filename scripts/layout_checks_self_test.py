@@ -196,6 +196,20 @@ def main():
             print("    " + output.strip().replace("\n", "\n    "))
         results.append(ok)
 
+    # without --top the check finds the layout's one top cell, and refuses a
+    # layout with two
+    path = work / "gaps_long_edges.gds"
+    status, output = run([sys.executable, str(SCRIPTS / "metal_gaps.py"), "--gds", str(path), "--layers", "M3"])
+    results.append(judge("metal_gaps long_edges, top cell found", status, output,
+                         r"^FAIL  M3: 1 gaps below 18 nm .*\n(.*\n)*metal gaps: 1 below .* of small$", False))
+    layout = db.Layout()
+    layout.read(str(path))
+    layout.create_cell("stray").shapes(layout.layer(30, 0)).insert(db.Box(0, 0, 18, 100))
+    two_tops = work / "gaps_two_tops.gds"
+    layout.write(str(two_tops))
+    status, output = run([sys.executable, str(SCRIPTS / "metal_gaps.py"), "--gds", str(two_tops), "--layers", "M3"])
+    results.append(judge("metal_gaps two top cells", status, output, r"^ERROR .* has 2 top cells", False))
+
     failed = results.count(False)
     print(f"{len(results) - failed} of {len(results)} cases as they must be")
     sys.exit(1 if failed else 0)

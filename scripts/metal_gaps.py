@@ -8,7 +8,10 @@ rules on M1 to M3 set aside a marker that touches an edge of 36 nm or less,
 so a gap at a line end or a via's landing is judged by neither. This check
 stands in for that part of them.
 
-    metal_gaps.py --gds FILE --top CELL [--layers M1,M2,M3] [--markers FILE]
+    metal_gaps.py --gds FILE [--top CELL] [--layers M1,M2,M3] [--markers FILE]
+
+Without --top it measures the layout's one top cell, and fails on a layout
+with several.
 
 It prints the count of gaps and the narrowest on each layer, the places of
 up to 20 of them, and writes every marker to --markers. The exit status is
@@ -62,7 +65,7 @@ def gaps(layout, cell, store, layer, spacing_nm):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
-    parser.add_argument("--top", required=True)
+    parser.add_argument("--top", help="cell to measure (default: the layout's one top cell)")
     parser.add_argument("--layers", default="M1,M2,M3")
     parser.add_argument("--markers", help="text file of every gap: layer, gap in nm, box in um")
     options = parser.parse_args()
@@ -79,10 +82,18 @@ def main():
     except RuntimeError as error:
         print(f"ERROR {options.gds} can't be read: {error}")
         sys.exit(2)
-    cell = layout.cell(options.top)
-    if cell is None:
-        print(f"ERROR {options.gds} has no cell {options.top}")
-        sys.exit(2)
+    if options.top:
+        cell = layout.cell(options.top)
+        if cell is None:
+            print(f"ERROR {options.gds} has no cell {options.top}")
+            sys.exit(2)
+    else:
+        tops = layout.top_cells()
+        if len(tops) != 1:
+            print(f"ERROR {options.gds} has {len(tops)} top cells ({', '.join(top.name for top in tops)}); "
+                  f"name one with --top")
+            sys.exit(2)
+        cell = tops[0]
     dbu = layout.dbu
     store = db.DeepShapeStore()
     store.threads = 1
@@ -122,7 +133,7 @@ def main():
     if options.markers:
         with open(options.markers, "w") as handle:
             handle.write("".join(line + "\n" for line in marker_lines))
-    print(f"metal gaps: {total} below the smallest spacing on {', '.join(names)} of {options.top}")
+    print(f"metal gaps: {total} below the smallest spacing on {', '.join(names)} of {cell.name}")
     sys.exit(1 if total else 0)
 
 
