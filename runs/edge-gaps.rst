@@ -126,6 +126,33 @@ repair buffer), resized one and moved none, against 64 added, 6 resized and
 ``signoff run signoff/vqd_top_compact_eco.toml --only drc --seed 1`` on the
 new layout failed again on ``rule/M4.S.2`` alone: 34 markers, all in the
 compact codebook's column at x = 210.876 and 210.914 um, and no M3 marker.
+Excerpts, the whole run's drc and then the one with ``--seed 1``::
+
+    PASS  drc          3 of 3 items passed, 1590 s
+            note: the deck ran on 156 of the die's 780 windows; --seed draws others
+    SIGNOFF PASS vqd_top_compact_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+    FAIL  drc          3 of 4 items passed, 1074 s
+            fail rule/M4.S.2: 34 of 'Min. horizontal spacing between M4 : 40nm' at
+            (210.88, 183.03) in vqd_top, (210.91, 183.03) in vqd_top, (210.88, 180.73)
+            in vqd_top and 31 more; stock blocks have none
+            note: the deck ran on 156 of the die's 780 windows; --seed draws others
+
+and the gap check of ``make signoff`` on the compact top of revision D::
+
+    pass  M1: no gap below 18 nm among 1603220 merged shapes
+    pass  M2: no gap below 18 nm among 459504 merged shapes
+    pass  M3: no gap below 18 nm among 302691 merged shapes
+
+Commit ``9a0de72`` then made the view step read the GDS layer numbers from
+the platform's layer map in place of its own copy, and the gap check find
+the GDS's top cell in place of a name per folder. On the routed levels of
+this run the views it writes are byte for byte those before (lane, compact
+codebook, revision D's frozen codebook, compact top of revision A and frozen
+top of revision D), ``make -C flow abstract-lane abstract-codebook_compact
+gds-top_compact`` kept every stage of the compact top, and the gap check
+gave the same result on all 17 levels and the 14.0 nm gap on the old compact
+top of revision B. That commit has not been through ``make signoff``.
 
 Left out
 --------

@@ -974,3 +974,12 @@ only indicative. Area is the standard-cell area in um2.
      - ``rule/M4.S.2`` 34 markers, all in the compact codebook's column; no M3 marker
      - 
      - Gaps at the partitions' edges
+   * - lane, compact codebook, revision D's codebook, two tops, of ``8b82e42``
+     - the view step of ``9a0de72`` (layer numbers from the platform's layer map) on their routed levels; then ``make -C flow abstract-lane abstract-codebook_compact gds-top_compact``
+     - 
+     - 
+     - 
+     - 
+     - views byte for byte as before; every top stage kept; gap check as before on all 17 levels
+     - 
+     - Gaps at the partitions' edges
