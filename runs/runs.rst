@@ -983,3 +983,12 @@ only indicative. Area is the standard-cell area in um2.
      - views byte for byte as before; every top stage kept; gap check as before on all 17 levels
      - 
      - Gaps at the partitions' edges
+   * - CI, ``make test``
+     - clean clones with an empty home folder: ``25c986f`` 33 of 33 in 46.6 min beside ``make signoff``; ``a43a0e1`` 33 of 33 in 17.3 min; ``9a0de72`` 33 of 33 in 15.6 min
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Gaps at the partitions' edges
