@@ -57,5 +57,83 @@ if {[llength $partitions]} {
 
 pdngen
 
+# whether one of a via's landings stands within the spacing window of a pin
+# on its layer; counts the via under that layer's name
+proc near_pin {sbox pins along across counts} {
+  upvar $counts removed
+  foreach shape [$sbox getViaBoxes] {
+    set layer [$shape getTechLayer]
+    if {[$layer getType] ne "ROUTING" || ![dict exists $pins [$layer getName]]} continue
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+    foreach pin [dict get $pins [$layer getName]] {
+      lassign $pin px0 py0 px1 py1
+      set gap_x [expr {max($px0 - $x1, $x0 - $px1)}]
+      set gap_y [expr {max($py0 - $y1, $y0 - $py1)}]
+      if {$horizontal ? ($gap_x < $along && $gap_y < $across) : ($gap_y < $along && $gap_x < $across)} {
+        dict incr removed [$layer getName]
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# A grid via whose landing stands within the kit's line-end spacing of a
+# macro's signal pin on the same layer is taken out, since the pin is fixed
+# and the router's wire on it starts at the pin's edge: M4.S.2 to M7.S.2 ask
+# 40 nm along the track where the two overlap across it, and M4.S.3 to
+# M7.S.3 the same of tips on nearby tracks, each shape widened by 48 nm
+# across the track, so the window across is 96 nm. An SRAM's supply bars
+# end 24 nm inside its pin edge, so a strap that passes over the pin column
+# would land its vias there. The macro keeps its other straps.
+proc clear_vias_at_macro_pins {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set along [expr {round(0.040 * $units)}]
+  set across [expr {round(0.096 * $units)}]
+  # each layer's signal pin shapes of the macros, with the layer's direction
+  set pins [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set transform [$inst getTransform]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set layer [$shape getTechLayer]
+          if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+          set box [odb::Rect]
+          $box init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+          $transform apply $box
+          dict lappend pins [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set removed [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      set doomed {}
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] && [near_pin $sbox $pins $along $across removed]} {
+          lappend doomed $sbox
+        }
+      }
+      foreach sbox $doomed {
+        odb::dbSBox_destroy $sbox
+      }
+    }
+  }
+  if {[dict size $removed] == 0} {
+    puts "pdn: no grid via near a macro's signal pin"
+  }
+  dict for {layer count} $removed {
+    puts "pdn: $count grid vias taken out whose $layer landing stands near a macro's signal pin"
+  }
+}
+clear_vias_at_macro_pins
+
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)
