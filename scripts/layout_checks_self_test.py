@@ -103,6 +103,34 @@ GAP_CASES = {
     "no_layer": (None, r"^ERROR .* no shape on M3", 2),
 }
 
+# M4 shapes in nm on east-west tracks 24 nm wide at a 48 nm pitch, beside a
+# clean pair of wires 40 nm apart end to end; name: (boxes, pattern, exit)
+ALONG_CASES = {
+    "m4_clean": ((), r"^pass  M4: no gap below 40 nm along the track", 0),
+    "m4_line_end": (((2000, 0, 2500, 24), (2538, 0, 3000, 24)),
+                    r"^FAIL  M4: 1 gaps below 40 nm along the track .* narrowest 38\.0 nm", 1),
+    # a via's landing off the track grid, overlapping the wire's span by 12 nm
+    "m4_landing": (((2000, 0, 2500, 24), (2454, 36, 2500, 60), (2538, 48, 3000, 72)),
+                   r"^FAIL  M4: 1 gaps below 40 nm along the track .* narrowest 38\.0 nm", 1),
+    "m4_at_rule": (((2000, 0, 2500, 24), (2540, 0, 3000, 24)), r"^pass  M4: no gap below 40 nm", 0),
+    # ends on tracks side by side, whose spans don't overlap: not this rule
+    "m4_next_track": (((2000, 0, 2500, 24), (2520, 48, 3000, 72)), r"^pass  M4: no gap below 40 nm", 0),
+    # long wires side by side 24 nm apart: a parallel run, not a line end
+    "m4_parallel": (((2000, 0, 3000, 24), (2000, 48, 3000, 72)), r"^pass  M4: no gap below 40 nm", 0),
+}
+
+
+def write_along_gds(path, boxes):
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("small")
+    m4 = layout.layer(40, 0)
+    top.shapes(m4).insert(db.Box(0, 0, 800, 24))
+    top.shapes(m4).insert(db.Box(840, 0, 1600, 24))
+    for box in boxes:
+        top.shapes(m4).insert(db.Box(*box))
+    layout.write(str(path))
+
 
 def write_gap_gds(path, boxes):
     layout = db.Layout()
@@ -195,6 +223,12 @@ def main():
         if not ok:
             print("    " + output.strip().replace("\n", "\n    "))
         results.append(ok)
+
+    for name, (boxes, pattern, status_wanted) in ALONG_CASES.items():
+        path = work / f"gaps_{name}.gds"
+        write_along_gds(path, boxes)
+        status, output = run([sys.executable, str(SCRIPTS / "metal_gaps.py"), "--gds", str(path), "--layers", "M4"])
+        results.append(judge(f"metal_gaps {name}", status, output, pattern, status_wanted == 0))
 
     # without --top the check finds the layout's one top cell, and refuses a
     # layout with two

@@ -1,14 +1,19 @@
-"""Every gap between two shapes of a routing layer in a GDS, measured over
-the whole layout and against every edge, short ones too: a gap below the
-layer's smallest spacing (18 nm on M1 to M3, the figure of M1.S.1 to M3.S.1,
-under every other spacing rule of these layers) is a fault.
+"""Gaps between shapes of the routing layers in a GDS, measured over the
+whole layout:
 
-sign-off's DRC reads sampled windows of a large layout, and its spacing
-rules on M1 to M3 set aside a marker that touches an edge of 36 nm or less,
-so a gap at a line end or a via's landing is judged by neither. This check
-stands in for that part of them.
+- M1 to M3: every gap below 18 nm (the figure of M1.S.1 to M3.S.1, under
+  every other spacing rule of these layers), Euclidian, against every edge,
+  short ones too;
+- M4: every gap below 40 nm along the track (M4.S.2), measured as the kit's
+  rule does: by projection, between the edges that run across the track
+  (M4 runs east-west, so its line ends face each other east and west).
 
-    metal_gaps.py --gds FILE [--top CELL] [--layers M1,M2,M3] [--markers FILE]
+sign-off's DRC reads sampled windows of a large layout, so a fault outside
+them is judged by nothing else, and its spacing rules on M1 to M3 set aside
+a marker that touches an edge of 36 nm or less, so a gap at a line end or a
+via's landing is judged by neither. This check stands in for those parts.
+
+    metal_gaps.py --gds FILE [--top CELL] [--layers M1,M2,M3,M4] [--markers FILE]
 
 Without --top it measures the layout's one top cell, and fails on a layout
 with several.
@@ -24,13 +29,16 @@ import sys
 
 import klayout.db as db
 
-# GDS layer of each routing layer (the platform's layer map) and its smallest
-# spacing in nm, from the kit's design rules
+# GDS layer of each routing layer (the platform's layer map), the spacing in
+# nm from the kit's design rules, and how it is measured: "any" between any
+# two edges (Euclidian), "along" between edges across the track (projection)
 LAYERS = {
-    "M1": (19, 18),
-    "M2": (20, 18),
-    "M3": (30, 18),
+    "M1": (19, 18, "any"),
+    "M2": (20, 18, "any"),
+    "M3": (30, 18, "any"),
+    "M4": (40, 40, "along"),
 }
+ALONG = {"any": "", "along": " along the track"}
 SHOWN = 20
 
 
@@ -48,16 +56,24 @@ def segment_distance(first, second):
                point_to_segment(second.p1, first), point_to_segment(second.p2, first))
 
 
-def gaps(layout, cell, store, layer, spacing_nm):
+def gaps(layout, cell, store, layer, spacing_nm, kind):
     index = layout.find_layer(layer, 0)
     if index is None:
         return None
     region = db.Region(cell.begin_shapes_rec(index), store)
     region.merge()
     distance = int(round(spacing_nm / 1000.0 / layout.dbu))
-    # Euclidian: corners and line ends count, with no lower bound on the
-    # length of an edge or on the run that two edges share
-    pairs = region.space_check(distance, False, db.Metrics.Euclidian)
+    if kind == "any":
+        # Euclidian: corners and line ends count, with no lower bound on the
+        # length of an edge or on the run that two edges share
+        pairs = region.space_check(distance, False, db.Metrics.Euclidian)
+    else:
+        # the line ends of an east-west layer are its north-south edges; two
+        # of them facing each other closer than the rule, where their spans
+        # overlap, are a gap along the track. Parallel runs on tracks side
+        # by side are other rules', and are not measured here.
+        ends = region.edges().with_angle(90, False)
+        pairs = ends.space_check(distance, False, db.Metrics.Projection)
     pairs.flatten()
     return region, pairs
 
@@ -66,7 +82,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
     parser.add_argument("--top", help="cell to measure (default: the layout's one top cell)")
-    parser.add_argument("--layers", default="M1,M2,M3")
+    parser.add_argument("--layers", default="M1,M2,M3,M4")
     parser.add_argument("--markers", help="text file of every gap: layer, gap in nm, box in um")
     options = parser.parse_args()
 
@@ -101,8 +117,8 @@ def main():
     marker_lines = []
     total = 0
     for name in names:
-        layer, spacing_nm = LAYERS[name]
-        result = gaps(layout, cell, store, layer, spacing_nm)
+        layer, spacing_nm, kind = LAYERS[name]
+        result = gaps(layout, cell, store, layer, spacing_nm, kind)
         if result is None:
             print(f"ERROR {options.gds} has no shape on {name} ({layer}/0)")
             sys.exit(2)
@@ -116,10 +132,10 @@ def main():
         shapes = region.count()
         if found:
             narrowest = min(gap for gap, _ in found)
-            print(f"FAIL  {name}: {len(found)} gaps below {spacing_nm} nm among {shapes} merged shapes, "
+            print(f"FAIL  {name}: {len(found)} gaps below {spacing_nm} nm{ALONG[kind]} among {shapes} merged shapes, "
                   f"narrowest {narrowest:.1f} nm")
         else:
-            print(f"pass  {name}: no gap below {spacing_nm} nm among {shapes} merged shapes")
+            print(f"pass  {name}: no gap below {spacing_nm} nm{ALONG[kind]} among {shapes} merged shapes")
         for number, (gap, box) in enumerate(found):
             centre = box.center()
             line = (f"{name} {gap:.1f} nm at ({centre.x * dbu:.3f}, {centre.y * dbu:.3f}) um, "
@@ -133,7 +149,7 @@ def main():
     if options.markers:
         with open(options.markers, "w") as handle:
             handle.write("".join(line + "\n" for line in marker_lines))
-    print(f"metal gaps: {total} below the smallest spacing on {', '.join(names)} of {cell.name}")
+    print(f"metal gaps: {total} below the rule's spacing on {', '.join(names)} of {cell.name}")
     sys.exit(1 if total else 0)
 
 
