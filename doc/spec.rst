@@ -1603,7 +1603,15 @@ remaining tracks. The SRAMs get M5 and M6 straps joined to their M4 supply
 pins. The M5 and M6 straps of both partitions stand at a 2.7 um pitch, half
 the kit's: the codebook's sixteen SRAMs draw 80 mW, and at 5.4 um only one or
 two straps of each net crossed a lane SRAM, where the lane's drop reached
-0.99% of its 1% share.
+0.99% of its 1% share. The grid sets none of its vias where a landing would
+stand closer to a macro's signal pin than the kit's line-end spacing of
+40 nm along the track (M4.S.2 to M7.S.2, and M4.S.3 to M7.S.3 for tips on
+the tracks beside it): the pin is fixed, and the router's wire on it starts
+at the pin's edge. An SRAM's M4 supply bars end 24 nm inside its pin edge,
+so this takes out the VIA45s of a strap that passes over a pin column; in
+the compact codebook one M5 strap passes over the east pin column of bank
+1's SRAMs 0 and 2 and keeps none of its 200 vias there, and the frozen
+codebook, the lane and the tops lose none.
 
 Scan
 ~~~~

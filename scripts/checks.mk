@@ -21,10 +21,11 @@ scan-shift:
 reset-x:
 	OUTLINE=$(OUTLINE) $(PYTHON) $(CHECKS_ROOT)/scripts/reset_x_check.py $(CHECKS_OPTIONS) --revision $(REVISION) --work $(CHECKS_WORK)/reset_x
 
-# every gap below the smallest spacing on M1 to M3 over the whole routed GDS
-# of one level under the flow's build folder (GAPS_LEVEL=top_compact_eco,
-# say), line ends and via landings included, which sign-off's sampled DRC
-# leaves out; the check measures the GDS's one top cell
+# every gap below the smallest spacing on M1 to M3, and every M4 line end
+# closer than M4.S.2's 40 nm along the track, over the whole routed GDS of
+# one level under the flow's build folder (GAPS_LEVEL=top_compact_eco, say),
+# line ends and via landings included, which sign-off's sampled DRC leaves
+# out; the check measures the GDS's one top cell
 GAPS_LEVEL ?= top
 metal-gaps:
 	mkdir -p $(CHECKS_BUILD)/checks/metal_gaps
