@@ -44,8 +44,9 @@ or the lanes. They stand in one column 2.304 um apart at x = 63.151 um in
 the codebook, where the grid's M5 strap at x = 63.109 um lands its VIA45 on
 the M4 supply pins of bank 1's first SRAM, 38 nm from the ends of the
 router's M4 wires on the signal pins at that SRAM's east edge. The compact
-codebooks were not laid out again, so these places stand in every compact
-level (``signoff/pending``, listed miss). On ``vqd_codebook_compact`` of the
+codebooks were not laid out again in this change, so these places stayed in
+every compact level until the power grid was mended (run record "Grid vias
+at the SRAM pins"). On ``vqd_codebook_compact`` of the
 same layout, ``--only drc --seed 1`` passed (69 of 342 windows); the default
 windows pass at every level.
 
@@ -159,4 +160,5 @@ Left out
 
 The own check does not measure the 25, 27 and 31 nm that the kit's rules ask
 at edges of 36 nm or less (M1.S.2 to M3.S.5). The M4.S.2 places in the
-compact codebook stand.
+compact codebook were left to a later change (run record "Grid vias at the
+SRAM pins").

@@ -992,3 +992,48 @@ only indicative. Area is the standard-cell area in um2.
      - 
      - 
      - Gaps at the partitions' edges
+   * - compact codebook and compact top of revision A, frozen codebook, frozen top, lane, of ``1cbf4c9`` (the routed levels of the ``make signoff`` run of ``8b82e42``)
+     - the gap check of ``636de7e`` with M4.S.2, over each whole GDS
+     - 
+     - 
+     - 
+     - 
+     - 66 M4 gaps of 38.0 nm along the track in the compact codebook and the compact top, all at x = 63.151 um in the codebook; none at the other three
+     - 
+     - Grid vias at the SRAM pins
+   * - every level, four revisions, both outlines
+     - the grid of ``aebd129`` on the build of the run before: ``pdn`` again at every level
+     - +18.1 (compact codebook at the final stage, as before)
+     - 0
+     - +5.4
+     - not read
+     - 200 grid VIA45s taken out in each compact codebook, none elsewhere; their final DEFs differ by those 200 lines alone; views and every top layout as before
+     - 
+     - Grid vias at the SRAM pins
+   * - ``vqd_top_compact_eco`` and ``vqd_codebook_compact`` of ``aebd129``
+     - ``signoff run --only drc --seed 1``: passed, 156 of 780 and 69 of 342 windows
+     - 
+     - 
+     - 
+     - 
+     - 0 in their windows (34 ``rule/M4.S.2`` markers at the top before)
+     - 
+     - Grid vias at the SRAM pins
+   * - all levels, four revisions
+     - ``make signoff`` of ``a1b78f3``, ``--record``: 116 of 116 steps, SIGNOFF PASS at all 17, 2 h 59 min, in a clean clone on an empty build folder
+     - +5.7 (worst, revision D's compact codebook); tops +117.4, +51.7
+     - 0
+     - +1.9 (frozen top); flat +1.95
+     - 0
+     - 0 in the default windows; gap check with M4.S.2 passed at all 17 levels
+     - as the targets table
+     - Grid vias at the SRAM pins
+   * - CI, ``make test``
+     - clean clone of ``a1b78f3`` with an empty home folder: 33 of 33 in 18.8 min, beside ``make signoff``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Grid vias at the SRAM pins
