@@ -57,11 +57,14 @@ tips on the tracks beside it). The stage's log counts them at each level:
      - none ("no grid via near a macro's signal pin")
 
 The strap is a VDD strap; each of the two SRAMs keeps 9 of its 109 vias
-on it, its six other VDD straps and seven VSS straps. On
-the build of the revision before, the ``pdn`` databases of the lane, the
-frozen codebooks and both tops came out byte for byte as before, so none of
-their later stages ran again. In the three compact codebooks every stage
-from ``pdn`` on ran again, and the final DEF differs from the one before
+on it, its six other VDD straps and seven VSS straps. Run first on the
+build of the ``make signoff`` run of ``8b82e42``, the ``pdn`` databases of
+the lane, the frozen codebooks and both tops came out byte for byte as
+before, so none of their later stages ran again. In the three compact
+codebooks every stage from ``pdn`` on ran again, and the final DEF differs
+from the one before (taken from the clean build of ``1517abe``, whose
+compact codebooks of revisions A and D have the GDS of the run of
+``8b82e42`` byte for byte)
 only by the 200 ``VIA45`` lines taken out: the placement, clock tree and
 signal routes came out the same, and so did the LEF and timing views. Every
 compact top therefore kept its layout, and only its GDS, which merges the
@@ -92,8 +95,9 @@ passed; so did
 17 configurations, 2 h 59 min. Every level's final DEF and GDS came out byte
 for byte as in the build above, and ``runs/signoff.csv`` as it was in every
 row: the compact codebooks' timing, power, static IR drop (0.291% in
-revisions A and B, 0.414% in D) and clock figures did not move. The gap check passed at all 17 routed levels; on
-the compact codebook of revision A::
+revisions A and B, 0.414% in D) and clock figures did not move. The gap
+check passed at all 17 routed levels; on the compact codebook of revision
+A::
 
     pass  M1: no gap below 18 nm among 374993 merged shapes
     pass  M2: no gap below 18 nm among 137346 merged shapes
