@@ -1029,7 +1029,7 @@ only indicative. Area is the standard-cell area in um2.
      - as the targets table
      - Grid vias at the SRAM pins
    * - CI, ``make test``
-     - clean clone of ``a1b78f3`` with an empty home folder: 33 of 33 in 18.8 min, beside ``make signoff``
+     - clean clones with an empty home folder: ``a1b78f3`` 33 of 33 in 18.8 min, beside ``make signoff``; ``c5e7dc0`` 33 of 33 in 18.3 min, idle
      - 
      - 
      - 
