@@ -230,6 +230,14 @@ def main():
         status, output = run([sys.executable, str(SCRIPTS / "metal_gaps.py"), "--gds", str(path), "--layers", "M4"])
         results.append(judge(f"metal_gaps {name}", status, output, pattern, status_wanted == 0))
 
+    # a layer map without M4 can't name the layer, and the check refuses it
+    no_m4 = work / "no_m4.lyt"
+    no_m4.write_text("<layer-map>layer_map('M1 : 19/0';'M2 : 20/0';'M3 : 30/0')</layer-map>\n")
+    status, output = run([sys.executable, str(SCRIPTS / "metal_gaps.py"), "--gds", str(work / "gaps_m4_line_end.gds"),
+                          "--layers", "M4", "--tech", str(no_m4)])
+    results.append(judge("metal_gaps layer map without M4", status, output, r"^ERROR .* maps no GDS layer for M4$",
+                         False))
+
     # without --top the check finds the layout's one top cell, and refuses a
     # layout with two
     path = work / "gaps_long_edges.gds"

@@ -14,9 +14,12 @@ a marker that touches an edge of 36 nm or less, so a gap at a line end or a
 via's landing is judged by neither. This check stands in for those parts.
 
     metal_gaps.py --gds FILE [--top CELL] [--layers M1,M2,M3,M4] [--markers FILE]
+                  [--tech LYT]
 
 Without --top it measures the layout's one top cell, and fails on a layout
-with several.
+with several. The GDS layer of each routing layer comes from the layer map
+of the platform's KLayout technology (--tech, by default
+$PLATFORM_DIR/KLayout/asap7.lyt), as in the view step.
 
 It prints the count of gaps and the narrowest on each layer, the places of
 up to 20 of them, and writes every marker to --markers. The exit status is
@@ -25,21 +28,33 @@ up to 20 of them, and writes every marker to --markers. The exit status is
 
 import argparse
 import math
+import os
+import re
 import sys
 
 import klayout.db as db
 
-# GDS layer of each routing layer (the platform's layer map), the spacing in
-# nm from the kit's design rules, and how it is measured: "any" between any
-# two edges (Euclidian), "along" between edges across the track (projection)
+# the spacing of each routing layer in nm, from the kit's design rules, and
+# how it is measured: "any" between any two edges (Euclidian), or along the
+# layer's track, east-west or north-south, between the edges that run
+# across it (projection)
 LAYERS = {
-    "M1": (19, 18, "any"),
-    "M2": (20, 18, "any"),
-    "M3": (30, 18, "any"),
-    "M4": (40, 40, "along"),
+    "M1": (18, "any"),
+    "M2": (18, "any"),
+    "M3": (18, "any"),
+    "M4": (40, "east-west"),
 }
-ALONG = {"any": "", "along": " along the track"}
+# the angle of the edges across a track of each direction
+ACROSS_ANGLE = {"east-west": 90, "north-south": 0}
 SHOWN = 20
+DEFAULT_TECH = os.path.join(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"), "KLayout", "asap7.lyt")
+
+
+def gds_layers(tech):
+    """Layer name to GDS layer and datatype, from the layer map in a .lyt."""
+    with open(tech) as handle:
+        entries = re.findall(r"'(\S+)\s*:\s*(\d+)/(\d+)'", handle.read())
+    return {name: (int(layer), int(datatype)) for name, layer, datatype in entries}
 
 
 def segment_distance(first, second):
@@ -57,7 +72,7 @@ def segment_distance(first, second):
 
 
 def gaps(layout, cell, store, layer, spacing_nm, kind):
-    index = layout.find_layer(layer, 0)
+    index = layout.find_layer(*layer)
     if index is None:
         return None
     region = db.Region(cell.begin_shapes_rec(index), store)
@@ -68,11 +83,11 @@ def gaps(layout, cell, store, layer, spacing_nm, kind):
         # length of an edge or on the run that two edges share
         pairs = region.space_check(distance, False, db.Metrics.Euclidian)
     else:
-        # the line ends of an east-west layer are its north-south edges; two
-        # of them facing each other closer than the rule, where their spans
-        # overlap, are a gap along the track. Parallel runs on tracks side
-        # by side are other rules', and are not measured here.
-        ends = region.edges().with_angle(90, False)
+        # the line ends are the edges across the track; two of them facing
+        # each other closer than the rule, where their spans overlap, are a
+        # gap along the track. Parallel runs on tracks side by side are other
+        # rules', and are not measured here.
+        ends = region.edges().with_angle(ACROSS_ANGLE[kind], False)
         pairs = ends.space_check(distance, False, db.Metrics.Projection)
     pairs.flatten()
     return region, pairs
@@ -84,12 +99,24 @@ def main():
     parser.add_argument("--top", help="cell to measure (default: the layout's one top cell)")
     parser.add_argument("--layers", default="M1,M2,M3,M4")
     parser.add_argument("--markers", help="text file of every gap: layer, gap in nm, box in um")
+    parser.add_argument("--tech", default=DEFAULT_TECH,
+                        help="the platform's KLayout technology (.lyt), whose layer map names the GDS layers")
     options = parser.parse_args()
 
     names = [name.strip() for name in options.layers.split(",") if name.strip()]
     unknown = [name for name in names if name not in LAYERS]
     if not names or unknown:
         print(f"ERROR layers {unknown or names} are not among {', '.join(LAYERS)}")
+        sys.exit(2)
+
+    try:
+        layer_map = gds_layers(options.tech)
+    except OSError as error:
+        print(f"ERROR {options.tech} can't be read: {error}")
+        sys.exit(2)
+    unmapped = [name for name in names if name not in layer_map]
+    if unmapped:
+        print(f"ERROR {options.tech} maps no GDS layer for {', '.join(unmapped)}")
         sys.exit(2)
 
     layout = db.Layout()
@@ -117,10 +144,11 @@ def main():
     marker_lines = []
     total = 0
     for name in names:
-        layer, spacing_nm, kind = LAYERS[name]
+        spacing_nm, kind = LAYERS[name]
+        layer = layer_map[name]
         result = gaps(layout, cell, store, layer, spacing_nm, kind)
         if result is None:
-            print(f"ERROR {options.gds} has no shape on {name} ({layer}/0)")
+            print(f"ERROR {options.gds} has no shape on {name} ({layer[0]}/{layer[1]})")
             sys.exit(2)
         region, pairs = result
         found = []
@@ -132,10 +160,10 @@ def main():
         shapes = region.count()
         if found:
             narrowest = min(gap for gap, _ in found)
-            print(f"FAIL  {name}: {len(found)} gaps below {spacing_nm} nm{ALONG[kind]} among {shapes} merged shapes, "
+            print(f"FAIL  {name}: {len(found)} gaps below {spacing_nm} nm{'' if kind == 'any' else ' along the track'} among {shapes} merged shapes, "
                   f"narrowest {narrowest:.1f} nm")
         else:
-            print(f"pass  {name}: no gap below {spacing_nm} nm{ALONG[kind]} among {shapes} merged shapes")
+            print(f"pass  {name}: no gap below {spacing_nm} nm{'' if kind == 'any' else ' along the track'} among {shapes} merged shapes")
         for number, (gap, box) in enumerate(found):
             centre = box.center()
             line = (f"{name} {gap:.1f} nm at ({centre.x * dbu:.3f}, {centre.y * dbu:.3f}) um, "
