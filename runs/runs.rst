@@ -1028,6 +1028,15 @@ only indicative. Area is the standard-cell area in um2.
      - 0 in the default windows; gap check with M4.S.2 passed at all 17 levels
      - as the targets table
      - Grid vias at the SRAM pins
+   * - every routed level of the ``make signoff`` run of ``a1b78f3``, and the compact codebook before the fix
+     - the gap check of ``8615113`` (layer numbers from the platform's layer map)
+     - 
+     - 
+     - 
+     - 
+     - no gap at any of the 17 levels; 66 gaps of 38.0 nm on M4 in the codebook before the fix, as before
+     - 
+     - Grid vias at the SRAM pins
    * - CI, ``make test``
      - clean clones with an empty home folder: ``a1b78f3`` 33 of 33 in 18.8 min, beside ``make signoff``; ``c5e7dc0`` 33 of 33 in 18.3 min, idle
      - 

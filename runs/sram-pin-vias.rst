@@ -112,6 +112,13 @@ revision B::
     SIGNOFF PASS vqd_codebook_compact_lp: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS vqd_top_compact_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
 
+Commit ``8615113`` then made the gap check read its GDS layer numbers from
+the platform's layer map, as the view step does, in place of its own copy.
+Run again on the 17 routed levels of this ``make signoff`` run it found no
+gap at any of them, and on the compact codebook of the layout before the fix
+the same 66 gaps of 38.0 nm. That commit has not been through ``make
+signoff``.
+
 No script or patch of an ECO or a metal change became unneeded: revision
 B's codebook is still made by its ECO on revision A's routed codebook, and
 takes the grid from it.
