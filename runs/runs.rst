@@ -1038,7 +1038,7 @@ only indicative. Area is the standard-cell area in um2.
      - 
      - Grid vias at the SRAM pins
    * - CI, ``make test``
-     - clean clones with an empty home folder: ``a1b78f3`` 33 of 33 in 18.8 min, beside ``make signoff``; ``c5e7dc0`` 33 of 33 in 18.3 min, idle
+     - clean clones with an empty home folder: ``a1b78f3`` 33 of 33 in 18.8 min, beside ``make signoff``; ``c5e7dc0`` 33 of 33 in 18.3 min, idle; ``8615113`` 33 of 33 in 18.7 min, idle
      - 
      - 
      - 
